@@ -1,0 +1,146 @@
+Gnatcatcher-BDM plan
+====================
+
+Gnatcatcher-BDM is the Bluetooth BR/EDR/LE demodulator of the combo chip. The wideband channelizer on the west
+side hands it complex samples of up to twelve channels at 8 Msps each. Three lanes time-share the channels, each
+lane running one channel context at a time from its replay buffer at one sample per cycle. Demodulated symbols,
+with 8-bit soft values and status, leave on the east side for the link controller. A 192-bit Wi-Fi sample bus
+crosses the block from south to north through two register stages. The block is signed off flat on ASAP7 at
+850 MHz.
+
+The ports, registers and the rules where requests meet are in the interface specification. The exact arithmetic
+of every stage is in the algorithm notes and the reference model, which is the definition of every output value.
+The lane's memories and scheduling are in the lane notes.
+
+Lane
+----
+
+Each lane has four context slots. Samples arrive on the lane's ``chan_`` port with a 4-bit channel tag. A sample
+whose tag matches an enabled context is written into that context's part of the replay buffer. Any other sample is
+accepted, dropped and counted. The lane then reads one context at a time back out of the buffer and runs it through
+five stages:
+
+#. AGC and channel filter. A 17-tap symmetric filter with one coefficient set for 1 Msym/s and one for 2 Msym/s.
+   The AGC gain of each sample is chosen on the write side from the power of the context's previous 32-sample block
+   and stored with the sample, so every later re-read of the sample sees the same gain.
+#. GFSK detector. The conjugate product of filtered samples one symbol apart goes through a CORDIC arctangent to a
+   16-bit phase, the NCO frequency is removed in the phase domain, and an 8-state Viterbi detector decides the bits.
+   A correlator compares the decisions with the context's sync word or access address.
+#. DPSK sync correlator. After an EDR header and its guard time, the correlator searches the sync sequence in the
+   buffered samples over a timing window and estimates timing, frequency and phase. Below its threshold the packet
+   is basic rate and stays on GFSK.
+#. Carrier and timing loops with the pi/4-DQPSK and 8DPSK slicers. At the rate switch the lane replays every
+   buffered sample from the sync start through the interpolator, derotator, loops and slicers.
+#. LE preamble search, as in the UCLouvain thesis on a low-power software-defined BLE transceiver (Sections 5.4 to
+   5.6). The one-pole filter with feedback 7/8 on the conjugate product, a magnitude threshold, the peak in the
+   targeted preamble period for timing, and a preamble-aided offset estimate that seeds the NCO. The lane then
+   replays the context through the GFSK detector from just before the access address.
+
+A context's output depends on its own samples alone. Every feedback delay is counted in samples of the context
+(the carrier loop's is 12), loop registers advance only with the context's own samples, and all state that is not
+an exact function of the last 32 buffered samples is saved in the context record at a switch. The model is
+therefore a per-channel model, and the bench holds each channel's beats to it whatever the traffic.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 48
+
+   * - memory
+     - macro
+     - count
+     - use
+   * - replay buffer
+     - ``fakeram_256x64``
+     - 2 per lane
+     - 256 samples of history per context, two samples and their gain codes per word
+   * - context records
+     - ``fakeram7_128x64``
+     - 1
+     - ten 64-bit words per context, 120 words for three lanes
+
+Each single-port replay SRAM is busy at most half the time, because writes and reads each need half a word per
+cycle. A one-pair write buffer absorbs collisions. The context SRAM is shared by the lanes through the context
+manager. A switch moves at most 20 words (one record out, one in), which fits the plan of 64 lost lane cycles per
+switch.
+
+Sizes and budgets
+-----------------
+
+Rate switch. From the read of the last sample of the sync window, the lane spends about 150 cycles on the
+correlation, 224 on the replay, 100 on pipeline latency and 100 on record traffic, 574 in all against the budget
+of 1,900. Two contexts of one lane switching together are served one after the other, ahead of every other
+context, and finish within 1,148 cycles against 4,037.
+
+Intake pause. A lane cannot replay faster than one sample per cycle. A context streamed at one sample per cycle
+therefore takes no new samples for about the length of its replay and correlation, about 400 cycles a rate switch.
+At 8 Msps a sample arrives every 106 cycles, so nothing is lost there.
+
+Lane load. Twelve channels at 8 Msps give 96 Msps, against 3 x 850 Msps of lane capacity. Switching costs at most
+64 cycles per switch, and the switch policy keeps it near a tenth of the lane's time.
+
+Clocking
+--------
+
+``dsp_clk`` clocks everything but the configuration ring. ``ring_clk`` clocks the ring node and its registers.
+Each context's enable crosses into ``dsp_clk`` through a two-flop synchronizer, and its stopped bit crosses back the
+same way. Fields are read across the boundary only while the context is held off, so they are a qualified crossing.
+Status counters cross through a request and acknowledge handshake.
+
+Clock gates (the kit's integrated clock gate behind ``bdm_clock_gate``) sit at every stage of every lane, so the
+DPSK path, the LE search and the Viterbi detector stop while the running context does not use them. Their test
+enable is ``scan_en``.
+
+Every flip-flop is a scan flip-flop except the synchronizer stages. The flip-flops have no reset pin, so each
+domain's reset is synchronized and used as a synchronous reset. Chains are stitched by location after the first
+global placement, 16 on ``dsp_clk`` and one on ``ring_clk``.
+
+Timing budget. The period is 1,176 ps. Less 35 ps of setup uncertainty and 5% of on-chip variation, a stage holds
+about 1,080 ps of logic and wire, about one 12-bit multiply and one add. The Viterbi add-compare-select and the NCO
+phase update are single-cycle recurrences, reported in their own path groups (``acs`` and ``nco``) and held to at
+least 25 ps of slack.
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.6 to 1, long side east to west, sized at RTL freeze from 54% utilization of cells
+and macros over the core. The trial uses the plan's estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - standard cells with scan (estimate)
+     - 7,000 um2
+   * - six replay SRAMs, 16.72 x 42.00 um
+     - 4,213 um2
+   * - context SRAM, 16.72 x 21.60 um
+     - 361 um2
+   * - core at 54%
+     - 21,434 um2, 185.2 x 115.7 um
+
+The replay SRAMs stand in two rows in the west half, unrotated and mirrored so that their pins face east. The north
+row holds lane 0's pair and lane 1's first SRAM, flush with the north core edge. The south row holds lane 2's pair
+and lane 1's second, flush with the south edge. With an 8 um strip for the input registers on the west edge and an
+8 um channel east of each SRAM, a row ends 82 um from the west core edge. The two rows take 84 um of the 116 um core
+height, and the context SRAM (21.6 um tall) stands in the band between them near the west edge.
+
+The Wi-Fi corridor is a band about 28 um wide at the middle of the die. Its 193 pins per edge at three M5 tracks'
+pitch (0.144 um) take 27.8 um. Bit i of ``wifi_out_data`` lies at the same x as bit i of ``wifi_in_data``. The first
+stage sits within 10 um of the south edge and the second within 10 um of the north edge, and the wires between them
+run on M5 and M7. No macro stands in the corridor.
+
+Lane 0 lies in the north third, lane 1 in the middle and lane 2 in the south, each running from west to east. The
+output arbiter and the ``lc_`` registers sit at the middle of the east edge. East and west pins are on M4, north and
+south pins on M5. Signals use M2 to M7.
+
+Power grid
+----------
+
+M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that carry the block's supply pins. The strap pitch comes
+from the drop analysis against 3% of the supply on each rail, with 1.1 mW for each replay SRAM and 0.5 mW for the
+context SRAM. These macro powers are estimates, because the macros have no characterized power.
