@@ -1,0 +1,27 @@
+# Commands of the synthesis, layout, equivalence and simulation tools. The flow's
+# make include calls only the variables defined here.
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+TOOL_THREADS ?= 8
+
+# SYNTHESIS
+# Run with SYNTH_TOP, SYNTH_PARAMS, SYNTH_SOURCES, SYNTH_SDC, SYNTH_NETLIST and
+# SYNTH_REPORTS exported by the caller.
+SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
+SYNTH_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SYNTH_THREADS=$(TOOL_THREADS) \
+            EDA_NO_STAMP=1 gatesyn $(SYNTH_SCRIPT)
+
+# LAYOUT
+# The router takes OpenROAD's commands and Tcl, so the OpenROAD-flow-scripts
+# make flow runs on it unchanged. Its databases are not readable by OpenROAD:
+# layouts pass to the open tools as DEF.
+LAYOUT_EXE := /usr/local/bin/laypnr
+LAYOUT_RUN = $(LAYOUT_EXE) -threads $(TOOL_THREADS) -exit
+
+# EQUIVALENCE
+EQUIV_REFERENCE = gatesyn ref
+EQUIV_RUN = eqcheck --config
+
+# SIMULATION
+# Four-state simulation; exits 1 on $error or a failed assertion.
+SIM_RUN = poppy sim
