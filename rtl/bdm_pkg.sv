@@ -53,12 +53,41 @@ package bdm_pkg;
   localparam int COEF_TAPS = 9;
   typedef logic [COEF_TAPS-1:0][COEF_W-1:0] coef_set_t;   // tap i in [i], two's complement
 
+  // CONFIGURATION RING
+  localparam int RING_HOP_BYTE = 0;           // byte positions in a frame
+  localparam int RING_CMD_BYTE = 1;
+  localparam int RING_ADDR_BYTE = 2;
+  localparam int RING_DATA_BYTE = 3;
+  localparam int RING_CMD_WRITE = 7;          // bits of the command byte
+  localparam int RING_CMD_READ = 6;
+  localparam int RING_CMD_ACK = 5;
+  localparam int RING_CMD_REFUSED = 4;
+  localparam int RING_NODE_LATENCY = 3;       // ring_clk cycles per node
+
+  // REGISTER MAP
+  localparam int CTX_BLOCK = 32;              // address stride of a context
+  localparam logic [4:0] REG_CTL = 5'h00;
+  localparam logic [4:0] REG_TAG = 5'h01;
+  localparam logic [4:0] REG_SYNC_THR = 5'h02;
+  localparam logic [4:0] REG_DPSK_THR = 5'h03;
+  localparam logic [4:0] REG_PRE_THR = 5'h04;
+  localparam logic [4:0] REG_EOP_THR = 5'h05;
+  localparam logic [4:0] REG_MAXLEN_LO = 5'h06;
+  localparam logic [4:0] REG_MAXLEN_HI = 5'h07;
+  localparam logic [4:0] REG_SYNC0 = 5'h08;
+  localparam logic [4:0] REG_STATE = 5'h10;
+  localparam logic [11:0] LANE_BASE = 12'h200;
+  localparam int LANE_BLOCK = 16;
+  localparam logic [3:0] REG_DROPS = 4'h0;
+  localparam logic [11:0] COEF_BASE = 12'h300;
+  localparam int COEF_SET_BLOCK = 32;
+
   // OUTPUT BEAT
   typedef struct packed {
     logic [TAG_W-1:0] tag;
     logic [2:0] bits;
     logic [1:0] count;
-    logic [23:0] soft;
+    logic [23:0] soft_values;                 // bit i in [8i+7:8i]
     logic [7:0] status;
   } beat_t;
 
