@@ -1,0 +1,25 @@
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/lane
+VERILATOR ?= verilator
+VFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert --default-language 1800-2009
+
+SRAM_MODELS := $(ROOT)/models/fakeram_256x64.v $(ROOT)/models/fakeram7_128x64.v
+BUF_FILES := $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/bdm_sram_256x64.sv $(SRAM_MODELS) \
+             $(ROOT)/rtl/lane/bdm_replay_buf.sv
+CTX_FILES := $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/bdm_sram_128x64.sv $(SRAM_MODELS) $(ROOT)/rtl/bdm_ctx_mgr.sv
+
+.PHONY: all replay_buf ctx_mgr
+
+all: replay_buf ctx_mgr
+
+$(BUILD)/agc_vectors.hex: gen_agc_vectors.py $(ROOT)/model/bdm_model/agc.py
+	mkdir -p $(BUILD)
+	python3 gen_agc_vectors.py $@
+
+replay_buf: $(BUILD)/agc_vectors.hex
+	$(VERILATOR) $(VFLAGS) --top-module tb_replay_buf --Mdir $(BUILD)/replay_buf $(BUF_FILES) tb_replay_buf.sv
+	cd $(ROOT) && $(BUILD)/replay_buf/Vtb_replay_buf
+
+ctx_mgr:
+	$(VERILATOR) $(VFLAGS) --top-module tb_ctx_mgr --Mdir $(BUILD)/ctx_mgr $(CTX_FILES) tb_ctx_mgr.sv
+	cd $(ROOT) && $(BUILD)/ctx_mgr/Vtb_ctx_mgr
