@@ -1,7 +1,7 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/lane
 VERILATOR ?= verilator
-VFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert --default-language 1800-2009
+VFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert
 
 SRAM_MODELS := $(ROOT)/models/fakeram_256x64.v $(ROOT)/models/fakeram7_128x64.v
 BUF_FILES := $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/bdm_sram_256x64.sv $(SRAM_MODELS) \
@@ -21,5 +21,8 @@ replay_buf: $(BUILD)/agc_vectors.hex
 	cd $(ROOT) && $(BUILD)/replay_buf/Vtb_replay_buf
 
 ctx_mgr:
-	$(VERILATOR) $(VFLAGS) --top-module tb_ctx_mgr --Mdir $(BUILD)/ctx_mgr $(CTX_FILES) tb_ctx_mgr.sv
-	cd $(ROOT) && $(BUILD)/ctx_mgr/Vtb_ctx_mgr
+	for lanes in 2 3 4; do \
+	  $(VERILATOR) $(VFLAGS) --top-module tb_ctx_mgr -GNUM_LANES=$$lanes --Mdir $(BUILD)/ctx_mgr_$$lanes \
+	    $(CTX_FILES) tb_ctx_mgr.sv > $(BUILD)/ctx_mgr_$$lanes.log && \
+	  (cd $(ROOT) && echo "NUM_LANES $$lanes" && $(BUILD)/ctx_mgr_$$lanes/Vtb_ctx_mgr) || exit 1; \
+	done
