@@ -114,14 +114,17 @@ class OffsetTracker:
     symbol (1/8 cycle at index 0.32). centre moves by the error / 8, rounded
     half up, and is held to +-LIMIT (94 kHz at 1 Msym/s) so that noise
     between packets cannot leave it where the first symbols would be decided
-    wrongly. The lane uses f = centre / S per sample, rounded half up. The
-    tracker starts at zero with every search and runs on every GFSK strobe.
+    wrongly. A strobe whose product H has |HI| + |HQ| below FLOOR leaves the
+    centre as it is, because the phase of a silent channel says nothing. The
+    lane uses f = centre / S per sample, rounded half up. The tracker starts
+    at zero with every search and runs on every GFSK strobe.
     """
 
     WIDTH = 16
     SHIFT = 3
     DEVIATION = 8192
     LIMIT = 6144
+    FLOOR = 64
 
     def __init__(self, cfg):
         self.shift = samples_per_symbol(cfg["mode"]).bit_length() - 1
@@ -130,7 +133,9 @@ class OffsetTracker:
     def init_state(self):
         self.centre = 0
 
-    def step(self, phase):
+    def step(self, phase, h):
+        if abs(h[0]) + abs(h[1]) < self.FLOOR:
+            return round_shift(self.centre, self.shift)
         value = to_signed(phase, 16)
         error = value - self.centre
         error += -self.DEVIATION if error > 0 else self.DEVIATION
@@ -202,33 +207,50 @@ class Channel:
         return [unit for unit in (self.filter, self.discrim, self.viterbi, self.sync, self.power, self.offset,
                                   self.le_search, self.dpsk, self.carrier) if unit is not None]
 
-    def sequencer_bits(self):
+    SEQUENCER_FIELDS = (("state", 3, False), ("f_nco", 16, True), ("anchor", INDEX_W, False),
+                        ("window_last", INDEX_W, False), ("decisions", 4, False), ("drop", 2, False),
+                        ("delivered", 16, False), ("dpsk_count", 4, False), ("basic", 1, False),
+                        ("flags", 8, False))
+
+    def state_bits(self):
         packer = BitPacker()
-        packer.add("state", self.state, 3)
-        packer.add("f_nco", self.f_nco, 16, signed=True)
-        packer.add("anchor", self.anchor, INDEX_W)
-        packer.add("window_last", self.window_last, INDEX_W)
-        packer.add("decisions", self.decisions, 6)
-        packer.add("drop", self.drop, 2)
-        packer.add("delivered", self.delivered, 16)
-        packer.add("dpsk_count", self.dpsk_count, 4)
-        packer.add("basic", self.basic, 1)
-        packer.add("flags", self.flags, 8)
-        packer.add("frontier", wrap(self.frontier, INDEX_W), INDEX_W)
+        for name, width, signed in self.SEQUENCER_FIELDS:
+            packer.add(name, getattr(self, name), width, signed)
         return packer.result()
+
+    def load_state(self, value):
+        reader = BitReader(value)
+        for name, width, signed in self.SEQUENCER_FIELDS:
+            setattr(self, name, reader.take(width, signed))
 
     # MAIN LOOP
 
-    def run(self, samples):
+    def run(self, samples, switch_every=None):
+        """Beats of the context. switch_every = n saves the record, clears
+        every unit and restores it after every n-th read, as a context switch
+        does, to show that the record holds the whole state."""
+        from .record import switch
         self.samples = list(samples)
         self.gains = [self.agc.step(i, q) for i, q in self.samples]
         self.beats = []
         self.position = 0
         self.frontier = 0
+        reads = 0
         while self.position < len(self.samples):
             self.read(self.position)
             self.position += 1
+            reads += 1
+            if switch_every and reads % switch_every == 0:
+                switch(self)
         return self.beats
+
+    def warm_up(self, target):
+        for index in range(target - WARMUP, target):
+            sample, gain = self.raw(index)
+            z = self.filter.warm(sample[0], sample[1], gain)
+            self.discrim.warm(*z)
+            if self.carrier is not None:
+                self.carrier.warm(z)
 
     def raw(self, index):
         if index < 0:
@@ -239,12 +261,7 @@ class Channel:
         distance = self.frontier - target
         if distance > REPLAY_LIMIT:
             raise RuntimeError(f"{reason} replay of {distance} samples exceeds {REPLAY_LIMIT}")
-        for index in range(target - WARMUP, target):
-            sample, gain = self.raw(index)
-            z = self.filter.warm(sample[0], sample[1], gain)
-            self.discrim.warm(*z)
-            if self.carrier is not None:
-                self.carrier.warm(z)
+        self.warm_up(target)
         self.position = target - 1
         self.events.append({"event": reason, "sample": target, "replayed": distance})
 
@@ -276,7 +293,7 @@ class Channel:
     def gfsk(self, index, k, z):
         out = self.discrim.step(z[0], z[1], k, self.f_nco)
         if out["strobe"]:
-            tracked = self.offset.step(out["phase"]) if not self.le else self.f_nco
+            tracked = self.offset.step(out["phase"], out["h"]) if not self.le else self.f_nco
             decision = self.viterbi.step(out["corr"])
             self.decisions = min(self.decisions + 1, VITERBI_DELAY + 1)
             if self.decisions > VITERBI_DELAY:
