@@ -123,7 +123,88 @@ def filter_vectors(rng):
     write("filter_coef.hex", COEF[0] + COEF[1], 10)
 
 
-UNITS = {"filter": filter_vectors}
+# DISCRIMINATOR
+
+def filtered(samples, mode, gain=1):
+    model = ChannelFilter({"mode": mode, "coef": COEF})
+    return [model.step(i, q, gain) for i, q in samples]
+
+
+def discrim_vectors(rng):
+    stimulus = []
+    product = []
+    phase = []
+    loads = []
+    states = []
+
+    def cycle(mode, f_nco, valid=0, warm=0, index=0, z=(0, 0), hold=None, tau=None, load=False, init=False,
+              check=False):
+        hold_fields = [(1, 1), (hold[0], 1), (hold[1], 16)] if hold else [(0, 18)]
+        tau_fields = [(1, 1), (tau, 3)] if tau is not None else [(0, 4)]
+        stimulus.append(pack([(valid, 1), (warm, 1), (index, 16), (z[0], 12), (z[1], 12), (mode, 3), (f_nco, 16)]
+                             + hold_fields + tau_fields + [(load, 1), (init, 1), (check, 1)]))
+
+    runs = [(BR, 0, 0.32, 0), (LE1M, 612, 0.5, 100e3), (LE2M, -700, 0.5, -170e3), (EDR2, 40, 0.32, 20e3)]
+    for mode, f_nco, h, offset in runs:
+        model = Discriminator({"mode": mode})
+        sps = 4 if mode == LE2M else 8
+        bits = [int(b) for b in rng.integers(0, 2, 1700 // sps)]
+        raw = noise(rng, 40, 200) + gfsk(rng, bits, sps, h, offset, 800, 25)
+        z = filtered(raw, mode, 1)
+        if mode == BR:
+            z[100:140] = [(int(rng.choice([2047, -2048])), int(rng.choice([2047, -2048]))) for _ in range(40)]
+        cycle(mode, f_nco, init=True)
+        model.init_state()
+        index = int(rng.integers(0, 65536))
+        for n, (zi, zq) in enumerate(z):
+            if n == 900:
+                for _ in range(30):
+                    cycle(mode, f_nco)
+                cycle(mode, f_nco, check=True)
+                saved = model.state_bits()[0]
+                states.append(saved)
+                cycle(mode, f_nco, init=True)
+                model.init_state()
+                loads.append(saved)
+                cycle(mode, f_nco, load=True)
+                model.load_state(saved)
+                for back in range(32, 0, -1):
+                    cycle(mode, f_nco, valid=1, warm=1, index=index - back, z=z[n - back])
+                    model.warm(*z[n - back])
+            if n in (300, 1200) and mode in (BR, EDR2):
+                target = index + int(rng.integers(5, 70))
+                value = 1 if n == 300 else 0
+                cycle(mode, f_nco, hold=(value, target))
+                model.hold(value, target)
+            if n == 200 and mode in (LE1M, LE2M):
+                for _ in range(20):
+                    cycle(mode, f_nco)
+                tau = int(rng.integers(0, sps))
+                cycle(mode, f_nco, tau=tau)
+                model.set_timing(tau)
+            for _ in range(gaps(rng, mode == LE1M)):
+                cycle(mode, f_nco)
+            warm = int(n < 32)
+            cycle(mode, f_nco, valid=1, warm=warm, index=index, z=(zi, zq))
+            if warm:
+                model.warm(zi, zq)
+            else:
+                out = model.step(zi, zq, index, f_nco)
+                product.append(pack([(index, 16), (out["h"][0], 16), (out["h"][1], 16)]))
+                phase.append(pack([(index, 16), (out["phase"], 16), (out["corr"], 16), (out["strobe"], 1)]))
+            index = wrap(index + 1, 16)
+        for _ in range(30):
+            cycle(mode, f_nco)
+        cycle(mode, f_nco, check=True)
+        states.append(model.state_bits()[0])
+    write("discrim_stim.hex", stimulus, 86)
+    write("discrim_product.hex", product, 48)
+    write("discrim_phase.hex", phase, 49)
+    write("discrim_load.hex", loads, 116)
+    write("discrim_state.hex", states, 116)
+
+
+UNITS = {"filter": filter_vectors, "discrim": discrim_vectors}
 
 
 def main():
