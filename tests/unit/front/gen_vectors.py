@@ -204,7 +204,81 @@ def discrim_vectors(rng):
     write("discrim_state.hex", states, 116)
 
 
-UNITS = {"filter": filter_vectors, "discrim": discrim_vectors}
+# VITERBI DETECTOR
+
+def strobe_stream(rng, mode, count, offset):
+    """(index, a', strobe) of a noisy GFSK burst through the filter and discriminator models."""
+    sps = 4 if mode == LE2M else 8
+    h = 0.5 if is_le(mode) else 0.32
+    bits = [int(b) for b in rng.integers(0, 2, count)]
+    z = filtered(gfsk(rng, bits, sps, h, offset, 800, 12), mode)
+    model = Discriminator({"mode": mode})
+    if is_le(mode):
+        model.set_timing(7 if sps == 8 else 3)
+    stream = []
+    for index, (zi, zq) in enumerate(z):
+        out = model.step(zi, zq, index, 0)
+        stream.append((index, out["corr"], int(out["strobe"])))
+    return stream
+
+
+def viterbi_vectors(rng):
+    stimulus = []
+    expected = []
+    loads = []
+    states = []
+
+    def cycle(mode, valid=0, warm=0, strobe=0, index=0, corr=0, flush=False, load=False, init=False, check=False):
+        stimulus.append(pack([(valid, 1), (warm, 1), (strobe, 1), (index, 16), (corr, 16), (mode, 3),
+                              (flush, 1), (load, 1), (init, 1), (check, 1)]))
+
+    def idle(mode, count):
+        for _ in range(count):
+            cycle(mode)
+
+    for mode, offset in ((BR, 0), (LE1M, 0), (EDR3, 0), (LE2M, 0), (BR, 60e3)):
+        model = Viterbi({"mode": mode})
+        cycle(mode, init=True)
+        stream = strobe_stream(rng, mode, 300, offset)
+        if mode == EDR3:
+            stream = [(n, int(rng.integers(0, 65536)), int(rng.random() < 0.3)) for n in range(1200)]
+        for n, (index, corr, strobe) in enumerate(stream):
+            if n == len(stream) // 2:
+                idle(mode, 10)
+                cycle(mode, check=True)
+                saved = model.state_bits()[0]
+                states.append(saved)
+                cycle(mode, init=True)
+                loads.append(saved)
+                cycle(mode, load=True)
+                model.load_state(saved)
+            if n % 500 == 250:
+                idle(mode, 10)
+                cycle(mode, flush=True)
+                for bit, soft in model.flush():
+                    expected.append(pack([(1, 1), (0, 16), (bit, 1), (soft, 8)]))
+                idle(mode, 20)
+            for _ in range(gaps(rng, mode == LE2M)):
+                cycle(mode)
+            warm = int(rng.random() < 0.02)
+            cycle(mode, valid=1, warm=warm, strobe=strobe, index=index, corr=corr)
+            if strobe and not warm:
+                bit, soft = model.step(corr)
+                expected.append(pack([(0, 1), (index, 16), (bit, 1), (soft, 8)]))
+        idle(mode, 10)
+        cycle(mode, flush=True)
+        for bit, soft in model.flush():
+            expected.append(pack([(1, 1), (0, 16), (bit, 1), (soft, 8)]))
+        idle(mode, 25)
+        cycle(mode, check=True)
+        states.append(model.state_bits()[0])
+    write("viterbi_stim.hex", stimulus, 44)
+    write("viterbi_expect.hex", expected, 26)
+    write("viterbi_load.hex", loads, 216)
+    write("viterbi_state.hex", states, 216)
+
+
+UNITS = {"filter": filter_vectors, "discrim": discrim_vectors, "viterbi": viterbi_vectors}
 
 
 def main():
