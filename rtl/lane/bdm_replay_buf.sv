@@ -29,12 +29,14 @@ module bdm_replay_buf
   input  logic [1:0]       rd_ctx,
   input  logic [15:0]      rd_next,
   input  logic             rd_warm,
+  input  logic             rd_first,         // first read of the sample
   output logic             rd_take,
   output logic             rd_busy,          // a taken sample has not left yet
 
   // SAMPLES TO THE PIPELINE
   output logic             smp_valid,
   output logic             smp_warm,
+  output logic             smp_first,
   output logic [1:0]       smp_ctx,
   output logic [15:0]      smp_index,
   output logic [23:0]      smp_data,
@@ -349,7 +351,7 @@ module bdm_replay_buf
   logic        sram_2;
   logic        pair_valid_2;
   logic [53:0] pair_mux;
-  logic [53:0] pair_hold;
+  logic [26:0] pair_hold;                  // upper sample of the last pair
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
@@ -384,34 +386,36 @@ module bdm_replay_buf
 
   always_ff @(posedge clk) begin
     if (pair_valid_2) begin
-      pair_hold <= pair_mux;
+      pair_hold <= pair_mux[53:27];
     end
   end
 
   // SAMPLE OUTPUT
-  logic [2:0]       take_valid;
-  logic [2:0]       take_warm;
-  logic [2:0]       take_odd;
-  logic [2:0][1:0]  take_ctx;
-  logic [2:0][15:0] take_index;
+  logic [1:0]       take_valid;
+  logic [1:0]       take_warm;
+  logic [1:0]       take_first;
+  logic [1:0]       take_odd;
+  logic [1:0][1:0]  take_ctx;
+  logic [1:0][15:0] take_index;
   logic [WORD_SAMPLE_W-1:0] out_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      take_valid <= 3'd0;
+      take_valid <= 2'd0;
     end else begin
-      take_valid <= {take_valid[1:0], rd_take};
+      take_valid <= {take_valid[0], rd_take};
     end
   end
 
   always_ff @(posedge clk) begin
-    take_warm <= {take_warm[1:0], rd_warm};
-    take_odd <= {take_odd[1:0], rd_next[0]};
-    take_ctx <= {take_ctx[1:0], rd_ctx};
-    take_index <= {take_index[1:0], rd_next};
+    take_warm <= {take_warm[0], rd_warm};
+    take_first <= {take_first[0], rd_first};
+    take_odd <= {take_odd[0], rd_next[0]};
+    take_ctx <= {take_ctx[0], rd_ctx};
+    take_index <= {take_index[0], rd_next};
   end
 
-  assign out_word = take_odd[1] ? pair_hold[53:27] : pair_mux[26:0];
+  assign out_word = take_odd[1] ? pair_hold : pair_mux[26:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -423,6 +427,7 @@ module bdm_replay_buf
 
   always_ff @(posedge clk) begin
     smp_warm <= take_warm[1];
+    smp_first <= take_first[1];
     smp_ctx <= take_ctx[1];
     smp_index <= take_index[1];
     smp_gain <= out_word[26:24];
