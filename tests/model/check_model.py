@@ -36,7 +36,7 @@ def config(mode, packet):
         "mode": mode,
         "sync_thr": 28 if le else 54,
         "dpsk_thr": 40,
-        "pre_thr": 18,
+        "pre_thr": 24 if mode == stimulus.LE2M else 18,
         "eop_thr": 60,
         "max_len": 0,
         "sync_word": packet.access_address if le else packet.sync_word,
