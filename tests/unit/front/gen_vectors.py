@@ -278,7 +278,66 @@ def viterbi_vectors(rng):
     write("viterbi_state.hex", states, 216)
 
 
-UNITS = {"filter": filter_vectors, "discrim": discrim_vectors, "viterbi": viterbi_vectors}
+# SYNC-WORD CORRELATOR
+
+def sync_word_vectors(rng):
+    stimulus = []
+    expected = []
+    loads = []
+    states = []
+    words = []
+
+    def cycle(mode, threshold, valid=0, warm=0, index=0, bit=0, load=False, init=False, check=False):
+        stimulus.append(pack([(valid, 1), (warm, 1), (bit, 1), (index, 16), (mode, 3), (threshold, 8),
+                              (len(words), 4), (load, 1), (init, 1), (check, 1)]))
+
+    runs = ((BR, 64), (BR, 58), (LE1M, 32), (LE2M, 28), (EDR2, 0), (BR, 200))
+    for mode, threshold in runs:
+        word = int(rng.integers(0, 2 ** 62)) * 4 + int(rng.integers(0, 4))
+        words.append(word)
+        model = SyncWord({"mode": mode, "sync_word": word, "sync_thr": threshold})
+        cycle(mode, threshold, init=True)
+        length = 32 if is_le(mode) else 64
+        bits = []
+        for _ in range(4):
+            bits += [int(b) for b in rng.integers(0, 2, int(rng.integers(10, 60)))]
+            copy = [(word >> n) & 1 for n in range(length)]
+            for _ in range(int(rng.integers(0, 4))):
+                copy[int(rng.integers(0, length))] ^= 1
+            bits += copy
+        index = int(rng.integers(0, 65536))
+        for n, bit in enumerate(bits):
+            if n == len(bits) // 2:
+                for _ in range(6):
+                    cycle(mode, threshold)
+                cycle(mode, threshold, check=True)
+                saved = model.state_bits()[0]
+                states.append(saved)
+                cycle(mode, threshold, init=True)
+                loads.append(saved)
+                cycle(mode, threshold, load=True)
+                model.load_state(saved)
+            for _ in range(gaps(rng, True)):
+                cycle(mode, threshold)
+            warm = int(rng.random() < 0.03)
+            cycle(mode, threshold, valid=1, warm=warm, index=index, bit=bit)
+            if not warm:
+                found, count = model.step(bit)
+                expected.append(pack([(index, 16), (found, 1), (count, 7)]))
+            index = wrap(index + 1, 16)
+        for _ in range(6):
+            cycle(mode, threshold)
+        cycle(mode, threshold, check=True)
+        states.append(model.state_bits()[0])
+    write("sync_word_stim.hex", stimulus, 37)
+    write("sync_word_expect.hex", expected, 24)
+    write("sync_word_load.hex", loads, 64)
+    write("sync_word_state.hex", states, 64)
+    write("sync_word_words.hex", words, 64)
+
+
+UNITS = {"filter": filter_vectors, "discrim": discrim_vectors, "viterbi": viterbi_vectors,
+         "sync_word": sync_word_vectors}
 
 
 def main():
