@@ -1,0 +1,104 @@
+# Flow targets: synth, floorplan, place, cts, route, gds. Each stage runs again
+# only when the content of its inputs or its settings has changed.
+
+FLOW_BUILD := $(BUILD)/flow
+NUM_LANES ?= 3
+DESIGN_TOP := bdm_top
+
+RTL_SOURCES = rtl/bdm_pkg.sv $(sort $(filter-out rtl/bdm_pkg.sv,$(wildcard rtl/*.sv rtl/lane/*.sv)))
+NETLIST := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
+OUTLINE := $(FLOW_BUILD)/outline.mk
+STAMPS := $(FLOW_BUILD)/stamps
+FLOORPLAN_HOOKS = flow/common.tcl flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl
+PLACE_HOOKS = flow/common.tcl flow/scan_stitch.tcl flow/report_paths.tcl
+
+ORFS_RESULTS = $(abspath $(FLOW_BUILD)/orfs)/results/asap7/bdm/base
+ORFS_REPORTS = $(abspath $(FLOW_BUILD)/orfs)/reports/asap7/bdm/base
+ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath flow/config.mk) \
+       WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) \
+       OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS) \
+       SYNTH_NETLIST=$(abspath $(NETLIST)) OUTLINE_FILE=$(abspath $(OUTLINE)) \
+       DONT_USE_CELLS='$(ORFS_DONT_USE)'
+
+.PHONY: synth floorplan place cts route gds FORCE
+
+# A stamp holds the sums of a stage's inputs and its settings. It is rewritten
+# only when they change, so make reruns a stage only on a change of content.
+# $(1) stamp, $(2) input files, $(3) settings
+define content_stamp
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# SYNTHESIS
+$(eval $(call content_stamp,synth,$(RTL_SOURCES) constraints/bdm_func.sdc $(SYNTH_SCRIPT),NUM_LANES=$(NUM_LANES)))
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(dir $@)
+	SYNTH_TOP=$(DESIGN_TOP) SYNTH_PARAMS="NUM_LANES=$(NUM_LANES)" SYNTH_SOURCES="$(RTL_SOURCES)" \
+	SYNTH_SDC=constraints/bdm_func.sdc SYNTH_NETLIST=$@ SYNTH_REPORTS=$(FLOW_BUILD)/synth/reports \
+	$(SYNTH_RUN) > $(FLOW_BUILD)/synth/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/synth/synth.log; exit 1; }
+
+synth: $(NETLIST)
+
+# OUTLINE
+$(eval $(call content_stamp,outline,$(NETLIST) flow/outline.tcl,))
+
+$(OUTLINE): $(STAMPS)/outline
+	NETLIST=$(NETLIST) DESIGN_NAME=$(DESIGN_TOP) OUTLINE=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(LAYOUT_RUN) flow/outline.tcl > $(FLOW_BUILD)/outline.log 2>&1 || { tail -20 $(FLOW_BUILD)/outline.log; exit 1; }
+	@tail -1 $@
+
+# FLOORPLAN
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(OUTLINE) constraints/bdm_func.sdc flow/config.mk $(FLOORPLAN_HOOKS),$(ORFS_DONT_USE)))
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/bdm_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+# PLACEMENT
+$(eval $(call content_stamp,place,$(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/config.mk $(PLACE_HOOKS),))
+
+$(ORFS_RESULTS)/3_place.odb: $(STAMPS)/place
+	$(ORFS) do-place
+	@mkdir -p $(FLOW_BUILD)/place
+	ODB_FILE=$(ORFS_RESULTS)/3_place.odb DEF_FILE=$(FLOW_BUILD)/place/$(DESIGN_TOP).def \
+	$(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_BUILD)/place/write_def.log 2>&1
+	cp $(ORFS_REPORTS)/3_place_paths.rpt $(FLOW_BUILD)/place/
+	cp $(ORFS_RESULTS)/wifi_pin_order.csv $(FLOW_BUILD)/place/
+
+place: $(ORFS_RESULTS)/3_place.odb
+
+# CLOCK TREE, ROUTING, GDS
+$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc flow/config.mk,))
+
+$(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(ORFS) do-cts
+
+cts: $(ORFS_RESULTS)/4_cts.odb
+
+$(eval $(call content_stamp,route,$(ORFS_RESULTS)/4_cts.odb flow/config.mk,))
+
+$(ORFS_RESULTS)/5_route.odb: $(STAMPS)/route
+	$(ORFS) do-route
+
+route: $(ORFS_RESULTS)/5_route.odb
+
+$(eval $(call content_stamp,gds,$(ORFS_RESULTS)/5_route.odb flow/config.mk,))
+
+$(ORFS_RESULTS)/6_final.gds: $(STAMPS)/gds
+	$(ORFS) do-finish
+	@mkdir -p $(FLOW_BUILD)/final
+	ODB_FILE=$(ORFS_RESULTS)/6_final.odb DEF_FILE=$(FLOW_BUILD)/final/$(DESIGN_TOP).def \
+	$(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_BUILD)/final/write_def.log 2>&1
+	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
+
+gds: $(ORFS_RESULTS)/6_final.gds

@@ -1,0 +1,97 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set block [ord::get_db_block]
+
+# Clock port behind a register's clock pin, through clock gates and buffers.
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Orders a stripe of flops as a loop that starts and ends on the east side:
+# westward along its upper half, then eastward along its lower half.
+proc loop_order {flops} {
+  set by_y [lsort -integer -decreasing -index 1 [lmap inst $flops { list $inst [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0] }]]
+  set half [expr {[llength $by_y] / 2}]
+  set upper [lsort -integer -decreasing -index 2 [lrange $by_y 0 [expr {$half - 1}]]]
+  set lower [lsort -integer -increasing -index 2 [lrange $by_y $half end]]
+  lmap entry [concat $upper $lower] { lindex $entry 0 }
+}
+
+proc stitch {chain flops} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block scan_in_$chain]
+    [$block findBTerm scan_in\[$chain\]] connect $net
+  }
+  foreach inst $flops {
+    [$inst findITerm SI] connect $net
+    set net [net_of [$inst findITerm QN] scan_chain${chain}_[$inst getId]]
+  }
+
+  # The RTL ties scan_out low; its tie cell goes once the port is rewired.
+  set port [$block findBTerm scan_out\[$chain\]]
+  set old [$port getNet]
+  $port disconnect
+  $port connect $net
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+  }
+  utl::info FLW 830 "scan chain $chain: [llength $flops] flops"
+}
+
+# DOMAINS
+set domains {}
+foreach inst [insts_of_master SDFH*] {
+  dict lappend domains [clock_port [$inst findITerm CLK]] $inst
+}
+foreach port [dict keys $domains] {
+  if {$port ni {dsp_clk ring_clk}} {
+    utl::error FLW 831 "[llength [dict get $domains $port]] scan flops clocked from '$port'"
+  }
+}
+
+# DSP_CLK CHAINS
+# Equal stripes from north to south, one chain each.
+set chains $::env(SCAN_CHAINS_DSP)
+set flops [lsort -integer -decreasing -index 1 [lmap inst [dict get $domains dsp_clk] { list $inst [lindex [$inst getLocation] 1] }]]
+set count [llength $flops]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $count / $chains}]
+  set last [expr {($chain + 1) * $count / $chains - 1}]
+  stitch $chain [loop_order [lmap entry [lrange $flops $first $last] { lindex $entry 0 }]]
+}
+
+# RING_CLK CHAIN
+if {[dict exists $domains ring_clk]} {
+  stitch $chains [loop_order [dict get $domains ring_clk]]
+}
