@@ -13,7 +13,7 @@ for test in $tests; do
     reset_sync) rtl="rtl/bdm_reset_sync.sv" ;;
     wifi_pipe) rtl="rtl/bdm_wifi_pipe.sv rtl/bdm_reset_sync.sv" ;;
     out_arb) rtl="rtl/bdm_pkg.sv rtl/bdm_out_arb.sv" ;;
-    cfg_ring) rtl="rtl/bdm_pkg.sv rtl/bdm_sync.sv rtl/bdm_cfg_ring.sv" ;;
+    cfg_ring) rtl="rtl/bdm_pkg.sv rtl/bdm_sync.sv rtl/bdm_reset_sync.sv rtl/bdm_cfg_ring.sv" ;;
     *) echo "$test: unknown test"; status=1; continue ;;
   esac
   mkdir -p "$build/$test"
