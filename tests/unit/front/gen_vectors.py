@@ -336,8 +336,82 @@ def sync_word_vectors(rng):
     write("sync_word_words.hex", words, 64)
 
 
+# LE PREAMBLE SEARCH
+
+ACCESS_ADDRESS = 0x8E89BED6
+
+
+def le_packet(rng, sps, offset, snr_db, lead):
+    preamble = [0, 1] * 4 if not ACCESS_ADDRESS & 1 else [1, 0] * 4
+    bits = preamble + [(ACCESS_ADDRESS >> n) & 1 for n in range(32)]
+    bits += [int(b) for b in rng.integers(0, 2, 40)]
+    return noise(rng, lead, 25) + gfsk(rng, bits, sps, 0.5, offset, 900, snr_db) + noise(rng, 30, 25)
+
+
+def le_search_vectors(rng):
+    stimulus = []
+    expected = []
+    loads = []
+    states = []
+
+    def cycle(mode, threshold, valid=0, warm=0, index=0, h=(0, 0), phase=0, load=False, init=False,
+              check=False):
+        stimulus.append(pack([(valid, 1), (warm, 1), (index, 16), (h[0], 16), (h[1], 16), (phase, 16),
+                              (mode, 3), (threshold, 8), (load, 1), (init, 1), (check, 1)]))
+
+    runs = [(LE1M, 9, 100e3, 20, False), (LE2M, 8, -150e3, 18, True), (LE1M, 7, -40e3, 14, True),
+            (LE2M, 10, 150e3, 25, False), (BR, 1, 0, 20, False), (LE1M, 0, 0, 20, False)]
+    for mode, threshold, offset, snr_db, save in runs:
+        sps = 4 if mode == LE2M else 8
+        cfg = {"mode": mode, "pre_thr": threshold}
+        model = LeSearch(cfg)
+        front = Discriminator({"mode": mode})
+        cycle(mode, threshold, init=True)
+        index = int(rng.integers(0, 65536))
+        for packet in range(2):
+            z = filtered(le_packet(rng, sps, offset, snr_db, int(rng.integers(20, 120))), mode)
+            for n, (zi, zq) in enumerate(z):
+                warm = int(n < 16 and packet == 0)
+                if warm:
+                    front.warm(zi, zq)
+                    cycle(mode, threshold, valid=1, warm=1, index=index)
+                    index = wrap(index + 1, 16)
+                    continue
+                out = front.step(zi, zq, index, 0)
+                if save and model.state == 1 and wrap(index - model.detect_index, 8) == 3 * sps:
+                    for _ in range(20):
+                        cycle(mode, threshold)
+                    cycle(mode, threshold, check=True)
+                    saved = model.state_bits()[0]
+                    states.append(saved)
+                    cycle(mode, threshold, init=True)
+                    loads.append(saved)
+                    cycle(mode, threshold, load=True)
+                    model.load_state(saved)
+                for _ in range(gaps(rng, packet == 1)):
+                    cycle(mode, threshold)
+                cycle(mode, threshold, valid=1, index=index, h=out["h"], phase=out["phase"])
+                events = model.step(out["h"], out["phase"], index) if mode in (LE1M, LE2M) else None
+                if events and "detect" in events:
+                    expected.append(pack([(0, 1), (0, 3), (0, 16)]))
+                if events and "done" in events:
+                    tau, frequency = events["done"]
+                    expected.append(pack([(1, 1), (tau, 3), (frequency, 16)]))
+                index = wrap(index + 1, 16)
+            for _ in range(20):
+                cycle(mode, threshold)
+            cycle(mode, threshold, check=True)
+            states.append(model.state_bits()[0])
+            cycle(mode, threshold, init=True)
+            model.init_state()
+    write("le_search_stim.hex", stimulus, 96)
+    write("le_search_expect.hex", expected, 20)
+    write("le_search_load.hex", loads, 298)
+    write("le_search_state.hex", states, 298)
+
+
 UNITS = {"filter": filter_vectors, "discrim": discrim_vectors, "viterbi": viterbi_vectors,
-         "sync_word": sync_word_vectors}
+         "sync_word": sync_word_vectors, "le_search": le_search_vectors}
 
 
 def main():
