@@ -27,9 +27,6 @@ PACKET_DPSK = 3                 # DPSK symbols delivered
 SEARCH_LE = 4                   # LE preamble search
 ACCESS_LE = 5                   # LE access-address check after the replay
 
-STATE_NAMES = {SEARCH_GFSK: "search", PACKET_GFSK: "gfsk", HOLD_EDR: "hold", PACKET_DPSK: "dpsk",
-               SEARCH_LE: "le_search", ACCESS_LE: "le_access"}
-
 INDEX_W = 16
 WARMUP = 32
 REPLAY_LIMIT = 224

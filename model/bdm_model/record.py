@@ -1,4 +1,4 @@
-from .channel import (ACCESS_LE, BR, EDR2, EDR3, LE1M, LE2M, PACKET_DPSK, SEARCH_LE, Channel)
+from .channel import BR, EDR2, EDR3, LE1M, LE2M, PACKET_DPSK, SEARCH_LE, Channel
 from .formats import field
 
 WORDS = 10
