@@ -12,7 +12,7 @@ for test in $tests; do
     wrappers) rtl="rtl/bdm_sync.sv rtl/bdm_clock_gate.sv rtl/bdm_sram_256x64.sv rtl/bdm_sram_128x64.sv $models" ;;
     reset_sync) rtl="rtl/bdm_reset_sync.sv" ;;
     wifi_pipe) rtl="rtl/bdm_wifi_pipe.sv rtl/bdm_reset_sync.sv" ;;
-    out_arb) rtl="rtl/bdm_pkg.sv rtl/bdm_out_arb.sv" ;;
+    out_arb) rtl="rtl/bdm_pkg.sv rtl/bdm_reset_sync.sv rtl/bdm_out_arb.sv" ;;
     cfg_ring) rtl="rtl/bdm_pkg.sv rtl/bdm_sync.sv rtl/bdm_reset_sync.sv rtl/bdm_cfg_ring.sv" ;;
     *) echo "$test: unknown test"; status=1; continue ;;
   esac
