@@ -14,7 +14,7 @@ set site 0.054
 # arguments.
 proc slot_x {slot core_lx strip channel ram_width site} {
   set x [expr {$strip + $slot * ($ram_width + $channel)}]
-  expr {$core_lx + round($x / $site) * $site}
+  expr {$core_lx + ceil($x / $site) * $site}
 }
 
 # REPLAY SRAMS
