@@ -188,10 +188,12 @@ module bdm_viterbi
   assign issue = acs_valid || (flush_count != 4'd0);
   assign position = acs_valid ? 4'(DEPTH - 1) : flush_count;
 
+  logic [DEPTH-1:0]    full_survivor [STATES];
+
   always_comb begin
     for (int s = 0; s < STATES; s++) begin
-      column[s] = (position >= 4'd3) ? survivor[s][position - 4'd3]
-                : (position == 4'd2) ? s[0] : (position == 4'd1) ? s[1] : s[2];
+      full_survivor[s] = {survivor[s], s[0], s[1], s[2]};
+      column[s] = full_survivor[s][position];
     end
     for (int g = 0; g < 2; g++) begin
       for (int n = 0; n < 4; n++) begin
