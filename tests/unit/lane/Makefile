@@ -6,11 +6,13 @@ VFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert
 SRAM_MODELS := $(ROOT)/models/fakeram_256x64.v $(ROOT)/models/fakeram7_128x64.v
 BUF_FILES := $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/bdm_sram_256x64.sv $(SRAM_MODELS) \
              $(ROOT)/rtl/lane/bdm_replay_buf.sv
+CTRL_FILES := $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/bdm_sram_256x64.sv $(ROOT)/rtl/bdm_sram_128x64.sv $(SRAM_MODELS) \
+              $(ROOT)/rtl/lane/bdm_replay_buf.sv $(ROOT)/rtl/lane/bdm_lane_ctrl.sv $(ROOT)/rtl/bdm_ctx_mgr.sv
 CTX_FILES := $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/bdm_sram_128x64.sv $(SRAM_MODELS) $(ROOT)/rtl/bdm_ctx_mgr.sv
 
-.PHONY: all replay_buf ctx_mgr
+.PHONY: all replay_buf ctx_mgr lane_ctrl
 
-all: replay_buf ctx_mgr
+all: replay_buf ctx_mgr lane_ctrl
 
 $(BUILD)/agc_vectors.hex: gen_agc_vectors.py $(ROOT)/model/bdm_model/agc.py
 	mkdir -p $(BUILD)
@@ -26,3 +28,7 @@ ctx_mgr:
 	    $(CTX_FILES) tb_ctx_mgr.sv > $(BUILD)/ctx_mgr_$$lanes.log && \
 	  (cd $(ROOT) && echo "NUM_LANES $$lanes" && $(BUILD)/ctx_mgr_$$lanes/Vtb_ctx_mgr) || exit 1; \
 	done
+
+lane_ctrl:
+	$(VERILATOR) $(VFLAGS) --top-module tb_lane_ctrl --Mdir $(BUILD)/lane_ctrl $(CTRL_FILES) tb_lane_ctrl.sv
+	cd $(ROOT) && $(BUILD)/lane_ctrl/Vtb_lane_ctrl
