@@ -35,6 +35,7 @@ module bdm_lane_ctrl
 
   // PIPELINE
   input  logic                   pipe_idle,
+  input  logic                   out_stop,           // beat FIFO nearly full
   output logic                   unit_valid,         // the units hold a context
   output logic [1:0]             unit_ctx,
   output logic                   state_load,
@@ -180,7 +181,7 @@ module bdm_lane_ctrl
   assign rd_ctx = unit_ctx;
   assign rd_warm = warm_left != 6'd0;
   assign rd_first = !rd_warm && rd_next == frontier[unit_ctx];
-  assign rd_want = state == S_RUN && !stop_run && !seek_pending && !leave_reg
+  assign rd_want = state == S_RUN && !stop_run && !seek_pending && !leave_reg && !out_stop
                    && !(window_open[unit_ctx] && !rd_warm && rd_next == window_end[unit_ctx]);
 
   // RECORD REQUESTS

@@ -47,6 +47,7 @@ module tb_lane_ctrl;
   logic             seq_seek;
   logic [15:0]      seq_seek_index;
   logic             pipe_idle;
+  logic             out_stop;
   logic             unit_valid;
   logic [1:0]       unit_ctx;
   logic             state_load;
@@ -131,6 +132,7 @@ module tb_lane_ctrl;
     .seq_seek        (seq_seek),
     .seq_seek_index  (seq_seek_index),
     .pipe_idle       (pipe_idle),
+    .out_stop        (out_stop),
     .unit_valid      (unit_valid),
     .unit_ctx        (unit_ctx),
     .state_load      (state_load),
@@ -196,6 +198,13 @@ module tb_lane_ctrl;
         other_word[lane] <= 4'($urandom % 10);
       end
     end
+  end
+
+  // OUTPUT BACK-PRESSURE
+  int stop_percent = 0;
+
+  always @(posedge clk) begin
+    out_stop <= ($urandom % 100) < stop_percent;
   end
 
   // SOURCE
@@ -418,10 +427,12 @@ module tb_lane_ctrl;
     cycle = 0;
 
     // Four contexts at about 8 Msps each (37 per mille of cycles), with the
-    // record port shared with two busy lanes.
+    // record port shared with two busy lanes and the beat FIFO stopping the
+    // lane in one cycle of five.
     reset_all();
     ctx_enable = 4'hF;
     other_percent = 60;
+    stop_percent = 20;
     for (int c = 0; c < 4; c++) begin
       rate[c] = 37;
       left[c] = 1200;
@@ -436,6 +447,21 @@ module tb_lane_ctrl;
     check(ready_low == 0, "steady: chan_ready never fell");
     check(cost_count < total_sent() / 16, "steady: at most one switch per 16 samples");
     other_percent = 0;
+    stop_percent = 0;
+
+    // The same traffic with an idle record port and no back-pressure gives
+    // the switch cost of the lane alone.
+    reset_all();
+    ctx_enable = 4'hF;
+    for (int c = 0; c < 4; c++) begin
+      rate[c] = 37;
+      left[c] = 600;
+    end
+    while (left[0] + left[1] + left[2] + left[3] > 0) @(negedge clk);
+    repeat (WAIT_LIMIT + 2000) @(negedge clk);
+    $display("quiet: %0d processed, %0d switches, switch cost %0d mean %0d max cycles",
+             total_processed(), cost_count, cost_count ? cost_sum / cost_count : 0, cost_max);
+    check(errors == 0 && total_processed() == 2400, "quiet: every sample once, in order");
 
     // The lane runs B at full rate. A receives 20 samples and stops; it is
     // served within the wait bound after B runs dry.
