@@ -10,9 +10,9 @@ CTRL_FILES := $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/bdm_sram_256x64.sv $(ROOT)/rtl/
               $(ROOT)/rtl/lane/bdm_replay_buf.sv $(ROOT)/rtl/lane/bdm_lane_ctrl.sv $(ROOT)/rtl/bdm_ctx_mgr.sv
 CTX_FILES := $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/bdm_sram_128x64.sv $(SRAM_MODELS) $(ROOT)/rtl/bdm_ctx_mgr.sv
 
-.PHONY: all replay_buf ctx_mgr lane_ctrl
+.PHONY: all replay_buf collision ctx_mgr lane_ctrl
 
-all: replay_buf ctx_mgr lane_ctrl
+all: replay_buf collision ctx_mgr lane_ctrl
 
 $(BUILD)/agc_vectors.hex: gen_agc_vectors.py $(ROOT)/model/bdm_model/agc.py
 	mkdir -p $(BUILD)
@@ -32,3 +32,8 @@ ctx_mgr:
 lane_ctrl:
 	$(VERILATOR) $(VFLAGS) --top-module tb_lane_ctrl --Mdir $(BUILD)/lane_ctrl $(CTRL_FILES) tb_lane_ctrl.sv
 	cd $(ROOT) && $(BUILD)/lane_ctrl/Vtb_lane_ctrl
+
+# The read and write rules never lose a pair, for any input sequence after reset.
+collision:
+	mkdir -p $(BUILD)
+	cd formal && sby -f -d $(BUILD)/collision collision.sby prove
