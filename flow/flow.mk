@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        SYNTH_NETLIST=$(abspath $(NETLIST)) OUTLINE_FILE=$(abspath $(OUTLINE)) \
        DONT_USE_CELLS='$(ORFS_DONT_USE)'
 
-.PHONY: synth floorplan place cts route gds FORCE
+.PHONY: synth floorplan place cts route gds floorplan-check early FORCE
 
 # A stamp holds the sums of a stage's inputs and its settings. It is rewritten
 # only when they change, so make reruns a stage only on a change of content.
@@ -78,7 +78,7 @@ $(ORFS_RESULTS)/3_place.odb: $(STAMPS)/place
 place: $(ORFS_RESULTS)/3_place.odb
 
 # CLOCK TREE, ROUTING, GDS
-$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc flow/config.mk,))
+$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc flow/config.mk flow/post_cts.tcl constraints/bdm_func.sdc,))
 
 $(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
@@ -102,3 +102,10 @@ $(ORFS_RESULTS)/6_final.gds: $(STAMPS)/gds
 	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 
 gds: $(ORFS_RESULTS)/6_final.gds
+
+# CHECKS OF THE PLACED LAYOUT
+floorplan-check: $(ORFS_RESULTS)/3_place.odb
+	DEF=$(FLOW_BUILD)/place/$(DESIGN_TOP).def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+early: $(ORFS_RESULTS)/3_place.odb
+	signoff run signoff/bdm.toml --early $(FLOW_BUILD)/place/$(DESIGN_TOP).def --out $(BUILD)/signoff/early
