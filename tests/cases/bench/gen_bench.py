@@ -1,0 +1,543 @@
+# Generates the top-level bench's stimulus and expected beats from the reference model.
+import argparse
+import math
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.normpath(os.path.join(HERE, "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from bdm_model import channel as channel_model  # noqa: E402
+from bdm_model import stimulus  # noqa: E402
+from bdm_model.le_search import LeSearch  # noqa: E402
+
+BR, EDR2, EDR3, LE1M, LE2M = 0, 1, 2, 3, 4
+MODES = (BR, EDR2, EDR3, LE1M, LE2M)
+MODE_NAMES = {BR: "BR", EDR2: "EDR 2M", EDR3: "EDR 3M", LE1M: "LE 1M", LE2M: "LE 2M"}
+
+MAGIC = 0x42444D31
+DESC_BASE = 32
+DESC_WORDS = 8
+
+ONE_PER_CYCLE = 4                      # quarter cycles between samples
+RATE_8MSPS = 425                       # 106.25 cycles at 850 MHz
+
+FLAG_PAIR = 1
+FLAG_DROP = 2
+FLAG_STALL = 4
+FLAG_LOOSE = 8
+
+DROP_TAG = 15
+ACCESS_ADDRESS = 0x8E89BED6
+SNR_DB = 24.0
+AMPLITUDE = 900.0
+
+
+# COEFFICIENTS
+
+def lowpass(cutoff):
+    """Nine taps of a 17-tap Hamming-windowed sinc, centre tap last, sum 256."""
+    taps = []
+    for i in range(17):
+        n = i - 8
+        value = 2 * cutoff if n == 0 else math.sin(2 * math.pi * cutoff * n) / (math.pi * n)
+        taps.append(value * (0.54 - 0.46 * math.cos(2 * math.pi * i / 16)))
+    scale = 256.0 / sum(taps)
+    half = [int(round(v * scale)) for v in taps[:9]]
+    half[8] = 256 - 2 * sum(half[:8])
+    return [v & 0x3FF for v in half]
+
+
+COEF = [lowpass(0.08), lowpass(0.16)]
+
+
+# SETTINGS
+
+def settings(mode, sync_word=None, max_len=0, pre_thr=None, eop_thr=24, dpsk_thr=64, sync_thr=None):
+    le = mode in (LE1M, LE2M)
+    if sync_thr is None:
+        sync_thr = 30 if le else 58
+    if pre_thr is None:
+        pre_thr = 20
+    if sync_word is None:
+        sync_word = ACCESS_ADDRESS if le else stimulus.make_sync_word(77)
+    return {"mode": mode, "sync_thr": sync_thr, "dpsk_thr": dpsk_thr, "pre_thr": pre_thr, "eop_thr": eop_thr,
+            "max_len": max_len, "sync_word": sync_word, "coef": COEF}
+
+
+# STREAMS
+
+def packet(mode, cfg, seed, payload, offset=30e3, idle_before=96, idle_after=160, **options):
+    word = None if mode in (LE1M, LE2M) else cfg["sync_word"]
+    address = cfg["sync_word"] if mode in (LE1M, LE2M) else ACCESS_ADDRESS
+    return stimulus.generate(mode, payload_symbols=payload, sync_word=word, access_address=address,
+                             carrier_offset=offset, timing_offset=(seed % 7) / 7.0, phase=seed * 0.7,
+                             amplitude=AMPLITUDE, snr_db=SNR_DB, seed=seed, idle_before=idle_before,
+                             idle_after=idle_after, **options)
+
+
+def stream(mode, cfg, seed, payloads, offset=30e3, gap=160, lead=96, **options):
+    """Packets back to back with idle gaps, and the symbols each must deliver."""
+    samples = []
+    delivered = []
+    for number, payload in enumerate(payloads):
+        item = packet(mode, cfg, seed + 11 * number, payload, offset, idle_before=lead if number == 0 else 32,
+                      idle_after=gap, **options)
+        samples += item.samples
+        delivered.append(item.delivered)
+    return samples, delivered
+
+
+def noise(count, seed):
+    return stimulus.noise(count, amplitude=AMPLITUDE, snr_db=SNR_DB, seed=seed)
+
+
+class Detection(LeSearch):
+    """Preamble search that notes the sample index of each detection."""
+
+    seen = []
+
+    def step(self, h, phase, index):
+        result = super().step(h, phase, index)
+        if result and result.get("detect"):
+            Detection.seen.append(index)
+        return result
+
+
+def run_model(cfg, samples):
+    units = channel_model.default_units()
+    units.le_search = Detection
+    Detection.seen = []
+    model = channel_model.Channel(dict(cfg), units)
+    beats = model.run(samples)
+    marks = []
+    for event in model.events:
+        if event["event"] == "dpsk_correlation" and event.get("found"):
+            marks.append(event["sample"] + event["replayed"] - 1)
+    return beats, marks, list(Detection.seen)
+
+
+def delivered_bits(beats):
+    packets = []
+    current = None
+    for beat in beats:
+        if beat["status"] & channel_model.SOP:
+            current = []
+            packets.append(current)
+        if current is None:
+            continue
+        for i in range(beat["count"]):
+            current.append((beat["bits"] >> i) & 1)
+        if beat["status"] & channel_model.EOP:
+            current = None
+    return packets
+
+
+# RUN DATA
+
+class Run:
+    def __init__(self, name):
+        self.name = name
+        self.channels = []
+        self.samples = []
+        self.beats = []
+        self.sample_bases = {}
+        self.results = {}
+
+    def add_samples(self, key, samples):
+        if key not in self.sample_bases:
+            self.sample_bases[key] = (len(self.samples), len(samples))
+            self.samples += samples
+        return self.sample_bases[key]
+
+    def add(self, key, cfg, samples, lane, slot, tag, phase, interval=ONE_PER_CYCLE, delay=0, flags=0,
+            send=0, param=0, want=None):
+        """Places a channel. key names its samples, so a stream placed twice is stored once."""
+        sample_base, sample_count = self.add_samples(key, samples)
+        result_key = (key, tuple(sorted((k, str(v)) for k, v in cfg.items())))
+        if flags & FLAG_DROP:
+            beats, marks = [], []
+        elif result_key in self.results:
+            beats, marks = self.results[result_key][2:4]
+        else:
+            beats, marks, detections = run_model(cfg, samples)
+            base = len(self.beats)
+            self.beats += beats
+            self.results[result_key] = (base, len(beats), beats, marks)
+            check_delivery(self.name, key, cfg, beats, want)
+            describe(self.name, key, cfg, beats, marks, detections)
+        if flags & FLAG_DROP:
+            beat_base, beat_count = 0, 0
+        else:
+            beat_base, beat_count = self.results[result_key][0:2]
+        self.channels.append({
+            "cfg": cfg, "sample_base": sample_base, "sample_count": sample_count, "beat_base": beat_base,
+            "beat_count": beat_count, "marks": marks[:2], "param": param, "lane": lane, "slot": slot,
+            "tag": tag, "phase": phase, "interval": interval, "delay": delay, "flags": flags, "send": send})
+        return len(self.channels) - 1, marks
+
+    def write(self, directory):
+        words = [0] * (DESC_BASE + DESC_WORDS * len(self.channels))
+        words[0] = (MAGIC << 32) | len(self.channels)
+        for index, value in enumerate(COEF[0] + COEF[1]):
+            words[1 + index] = value
+        for number, item in enumerate(self.channels):
+            cfg = item["cfg"]
+            base = DESC_BASE + DESC_WORDS * number
+            words[base] = ((cfg["mode"] << 56) | (cfg["sync_thr"] << 48) | (cfg["dpsk_thr"] << 40)
+                           | (cfg["pre_thr"] << 32) | (cfg["eop_thr"] << 24) | (cfg["max_len"] & 0xFFFF))
+            words[base + 1] = cfg["sync_word"] & (2 ** 64 - 1)
+            words[base + 2] = (item["sample_base"] << 32) | item["sample_count"]
+            words[base + 3] = (item["beat_base"] << 32) | item["beat_count"]
+            marks = item["marks"] + [0xFFFFFFFF] * (2 - len(item["marks"]))
+            words[base + 4] = (marks[1] << 32) | marks[0]
+            words[base + 5] = item["param"]
+            words[base + 6] = ((item["lane"] << 56) | (item["slot"] << 48) | (item["tag"] << 40)
+                               | (item["phase"] << 32) | item["interval"])
+            words[base + 7] = (item["delay"] << 32) | (item["flags"] << 24) | item["send"]
+        note = "// Generated by tests/cases/bench/gen_bench.py from the reference model; do not edit.\n"
+        with open(os.path.join(directory, f"{self.name}_chan.hex"), "w") as out:
+            out.write(note)
+            out.writelines(f"{w:016x}\n" for w in words)
+        with open(os.path.join(directory, f"{self.name}_samples.hex"), "w") as out:
+            out.write(note)
+            out.writelines(f"{((i & 0xFFF) << 12) | (q & 0xFFF):06x}\n" for i, q in self.samples)
+        with open(os.path.join(directory, f"{self.name}_beats.hex"), "w") as out:
+            out.write(note)
+            for beat in self.beats:
+                soft = 0
+                for position, value in enumerate(beat["soft"][:3]):
+                    soft |= (value & 0xFF) << (8 * position)
+                word = (beat["bits"] << 34) | (beat["count"] << 32) | (soft << 8) | beat["status"]
+                out.write(f"{word:010x}\n")
+        print(f"{self.name}: {len(self.channels)} channels, {len(self.samples)} samples, {len(self.beats)} beats")
+
+
+def describe(run, key, cfg, beats, marks, detections):
+    status = 0
+    for beat in beats:
+        status |= beat["status"]
+    packets = sum(1 for beat in beats if beat["status"] & channel_model.SOP)
+    print(f"  {run}/{key}: {MODE_NAMES[cfg['mode']]}, {len(beats)} beats, {packets} packets, status seen "
+          f"{status:08b}, rate switches at {marks}, detections at {detections[:4]}")
+
+
+def check_delivery(run, key, cfg, beats, want):
+    """Holds the model's bits to the bits sent, where the case asks for it."""
+    if want is None:
+        return
+    got = delivered_bits(beats)
+    wanted = [[bit for symbol in packet_symbols for bit in symbol] for packet_symbols in want]
+    if len(got) < len(wanted):
+        raise SystemExit(f"{run}/{key}: {len(got)} packets found, {len(wanted)} sent")
+    for number, bits in enumerate(wanted):
+        if got[number][:len(bits)] != bits:
+            wrong = sum(1 for a, b in zip(got[number], bits) if a != b)
+            raise SystemExit(f"{run}/{key}: packet {number} delivered {wrong} wrong bits of {len(bits)}")
+
+
+# RUNS
+
+def run_workload():
+    run = Run("workload")
+    full = 13000
+    br = settings(BR)
+    le1 = settings(LE1M)
+    le2 = settings(LE2M)
+    samples, want = stream(BR, br, 100, [120] * 8)
+    run.add("br", br, samples[:full], 0, 0, 1, 0)
+    samples, want = stream(LE1M, le1, 200, [200] * 8)
+    run.add("le1", le1, samples[:full], 1, 0, 2, 0)
+    samples, want = stream(LE2M, le2, 300, [400] * 8)
+    run.add("le2", le2, samples[:full], 2, 0, 3, 0)
+
+    edr2 = settings(EDR2)
+    edr3 = settings(EDR3)
+    samples2, want2 = stream(EDR2, edr2, 400, [16], lead=64, gap=112)
+    samples3, want3 = stream(EDR3, edr3, 500, [16], lead=64, gap=112)
+    tag = 4
+    for lane in range(3):
+        for slot, (key, cfg, samples, want) in enumerate((("edr2", edr2, samples2, want2),
+                                                          ("edr3", edr3, samples3, want3))):
+            run.add(key, cfg, samples, lane, 1 + slot, tag, 1, RATE_8MSPS, delay=13 * tag, want=want)
+            tag += 1
+    return run
+
+
+def run_br():
+    run = Run("br")
+    br = settings(BR)
+    short = settings(BR, max_len=40)
+    basic2 = settings(EDR2)
+    basic3 = settings(EDR3)
+    samples, want = stream(BR, br, 1000, [60, 60])
+    run.add("br_two", br, samples, 0, 0, 1, 0, want=want)
+    samples, want = stream(BR, short, 1100, [80])
+    run.add("br_length", short, samples, 1, 0, 2, 0, interval=8)
+    samples, want = stream(EDR2, basic2, 1200, [40], basic_rate_in_edr=True)
+    run.add("basic_rate2", basic2, samples, 2, 0, 3, 0)
+    samples, want = stream(BR, br, 1300, [50], offset=-60e3)
+    run.add("br_low", br, samples, 2, 1, 4, 0, interval=12, want=want)
+
+    samples, want = stream(BR, br, 1400, [70])
+    run.add("br_stall", br, samples, 0, 1, 5, 1)
+    samples, want = stream(EDR3, basic3, 1500, [40], basic_rate_in_edr=True)
+    run.add("basic_rate3", basic3, samples, 1, 1, 6, 1)
+    samples, want = stream(BR, short, 1600, [60], offset=45e3)
+    run.add("br_length2", short, samples, 2, 2, 7, 1)
+    return run
+
+
+def run_edr():
+    run = Run("edr")
+    edr2 = settings(EDR2)
+    edr3 = settings(EDR3)
+    samples, want = stream(EDR2, edr2, 2000, [30])
+    run.add("edr2", edr2, samples, 0, 0, 1, 0, want=want)
+    samples, want = stream(EDR3, edr3, 2100, [30], offset=-40e3)
+    run.add("edr3", edr3, samples, 1, 0, 2, 0, want=want)
+    samples, want = stream(EDR3, edr3, 2200, [20, 20], gap=160)
+    run.add("edr3_two", edr3, samples, 2, 0, 3, 0, want=want)
+    samples, want = stream(EDR2, edr2, 2300, [24], offset=50e3)
+    run.add("edr2_gaps", edr2, samples, 2, 1, 4, 0, interval=8, want=want)
+    return run
+
+
+def aligned_pair(cfg_a, cfg_b, seed):
+    """Two EDR streams whose sync windows close at the same sample index."""
+    samples_a, _ = stream(cfg_a["mode"], cfg_a, seed, [20])
+    samples_b, _ = stream(cfg_b["mode"], cfg_b, seed + 50, [20])
+    for _ in range(6):
+        _, marks_a, _ = run_model(cfg_a, samples_a)
+        _, marks_b, _ = run_model(cfg_b, samples_b)
+        if not marks_a or not marks_b:
+            raise SystemExit("aligned_pair: a packet made no rate switch")
+        if marks_a[0] == marks_b[0]:
+            return samples_a, samples_b
+        if marks_a[0] < marks_b[0]:
+            samples_a = noise(marks_b[0] - marks_a[0], seed + 7) + samples_a
+        else:
+            samples_b = noise(marks_a[0] - marks_b[0], seed + 8) + samples_b
+    raise SystemExit("aligned_pair: the sync windows do not line up")
+
+
+def run_dual_switch():
+    run = Run("dual_switch")
+    edr2 = settings(EDR2)
+    edr3 = settings(EDR3)
+    br = settings(BR)
+    samples_a, samples_b = aligned_pair(edr2, edr3, 3000)
+    busy, _ = stream(BR, br, 3100, [100, 100, 100])
+    busy2, _ = stream(BR, br, 3200, [100, 100, 100], offset=-20e3)
+    for lane in range(3):
+        tag = 1 + 4 * lane
+        run.add("a", edr2, samples_a, lane, 0, tag, 0, flags=FLAG_PAIR)
+        run.add("b", edr3, samples_b, lane, 1, tag + 1, 0, flags=FLAG_PAIR)
+        run.add("busy", br, busy, lane, 2, tag + 2, 0)
+        run.add("busy2", br, busy2, lane, 3, tag + 3, 0)
+    return run
+
+
+def le_case(mode, offset, period, seed, payload):
+    """An LE packet and the preamble threshold that detects it in the given preamble period.
+
+    Periods are counted in microseconds from the first preamble sample (eight samples, one LE 1M symbol
+    or two LE 2M symbols), so the same numbers serve both modes.
+    """
+    for attempt in range(4):
+        for pre_thr in range(4, 120):
+            cfg = settings(mode, pre_thr=pre_thr)
+            item = packet(mode, cfg, seed + attempt, payload, offset)
+            beats, _, detections = run_model(cfg, item.samples)
+            if not detections:
+                break
+            first = detections[0] - item.marks["start_sample"]
+            sent = [bit for symbol in item.delivered for bit in symbol]
+            got = delivered_bits(beats)
+            if first >= 0 and first // 8 == period and got and got[0][:len(sent)] == sent:
+                return cfg, item
+    raise SystemExit(f"no preamble threshold detects {MODE_NAMES[mode]} at {offset} Hz in period {period}")
+
+
+def run_le():
+    run = Run("le")
+    cases = []
+    for mode in (LE1M, LE2M):
+        for offset in (150e3, -150e3):
+            for period in (1, 3):
+                cases.append((mode, offset, period))
+    for number, (mode, offset, period) in enumerate(cases):
+        cfg, item = le_case(mode, offset, period, 4000 + 37 * number, 48)
+        lane = 0 if mode == LE1M else 1
+        slot = number % 4
+        run.add(f"le{number}", cfg, item.samples, lane, slot, 1 + number, 0, param=period, want=[item.delivered])
+        if number in (1, 6):
+            run.add(f"le{number}", cfg, item.samples, 2, 0 if number == 1 else 1, 9 + number // 6, 0,
+                    interval=RATE_8MSPS, param=period)
+    return run
+
+
+def run_four_ctx():
+    run = Run("four_ctx")
+    modes = [(BR, 24), (LE1M, 24), (LE2M, 48), (BR, 16)]
+    tag = 1
+    for lane in range(3):
+        for slot, (mode, payload) in enumerate(modes):
+            cfg = settings(mode, max_len=payload if mode == BR else 0)
+            samples, want = stream(mode, cfg, 5000 + 10 * tag, [payload], offset=(tag - 6) * 8e3, lead=64, gap=96)
+            run.add(f"c{tag}", cfg, samples, lane, slot, tag, 0, interval=RATE_8MSPS, delay=27 * tag)
+            tag += 1
+    return run
+
+
+def run_interleave():
+    run = Run("interleave")
+    br = settings(BR)
+    tag = 1
+    for lane in range(3):
+        for slot in range(4):
+            samples, want = stream(BR, br, 6000 + 10 * slot, [90])
+            run.add(f"s{slot}", br, samples, lane, slot, tag, 0)
+            tag += 1
+    return run
+
+
+def run_backpressure():
+    run = Run("backpressure")
+    br = settings(BR)
+    le1 = settings(LE1M)
+    le2 = settings(LE2M)
+    edr2 = settings(EDR2)
+    edr3 = settings(EDR3)
+    samples, want = stream(BR, br, 7000, [200])
+    run.add("br", br, samples, 0, 0, 1, 0, want=want)
+    samples, want = stream(LE1M, le1, 7100, [200])
+    run.add("le1", le1, samples, 1, 0, 2, 0, want=want)
+    samples, want = stream(EDR3, edr3, 7200, [40])
+    run.add("edr3", edr3, samples, 2, 0, 3, 0, want=want)
+
+    samples, want = stream(EDR2, edr2, 7300, [40])
+    _, marks, _ = run_model(edr2, samples)
+    run.add("edr2_stall", edr2, samples, 0, 1, 4, 1, flags=FLAG_STALL, param=marks[0] - 40, want=want)
+    samples, want = stream(BR, br, 7400, [150])
+    run.add("br2", br, samples, 1, 1, 5, 1)
+
+    samples, want = stream(LE2M, le2, 7500, [300])
+    run.add("le2", le2, samples, 0, 2, 6, 2)
+    samples, want = stream(EDR2, edr2, 7600, [30])
+    run.add("edr2", edr2, samples, 1, 2, 7, 2)
+    samples, want = stream(BR, br, 7700, [150])
+    run.add("br3", br, samples, 2, 2, 8, 2)
+    return run
+
+
+def run_resets():
+    run = Run("resets")
+    br = settings(BR)
+    le1 = settings(LE1M)
+    edr2 = settings(EDR2)
+    cut, _ = stream(BR, br, 8000, [300, 300])
+    fresh, want = stream(BR, br, 8100, [60])
+    cut_le, _ = stream(LE1M, le1, 8200, [400])
+    cut_edr, _ = stream(EDR2, edr2, 8300, [60, 60])
+    fresh_le, want_le = stream(LE1M, le1, 8400, [50])
+    fresh_edr, want_edr = stream(EDR2, edr2, 8500, [20])
+    for lane in range(3):
+        run.add("cut", br, cut[:5000], lane, 0, 1 + lane, 0, flags=FLAG_LOOSE)
+        run.add("fresh", br, fresh, lane, 0, 1 + lane, 1, want=want)
+    run.add("cut_le", le1, cut_le[:4000], 0, 1, 4, 2, flags=FLAG_LOOSE)
+    run.add("cut_edr", edr2, cut_edr[:4000], 1, 1, 5, 2, flags=FLAG_LOOSE)
+    run.add("cut", br, cut[:4000], 2, 1, 6, 2, flags=FLAG_LOOSE)
+    run.add("fresh_le", le1, fresh_le, 0, 2, 7, 3, want=want_le)
+    run.add("fresh_edr", edr2, fresh_edr, 1, 2, 8, 3, want=want_edr)
+    run.add("fresh", br, fresh, 2, 2, 9, 3, want=want)
+    return run
+
+
+def run_ring():
+    run = Run("ring")
+    br = settings(BR)
+    le1 = settings(LE1M)
+    samples, want = stream(BR, br, 9000, [80])
+    run.add("br", br, samples, 0, 0, 3, 0, want=want)
+    run.add("spare", le1, noise(64, 9100), 1, 1, 7, 9)
+    return run
+
+
+def run_mixing():
+    run = Run("mixing")
+    cfgs = {mode: settings(mode) for mode in MODES}
+    streams = {}
+    for mode in MODES:
+        payload = {BR: 24, EDR2: 16, EDR3: 16, LE1M: 32, LE2M: 48}[mode]
+        streams[mode] = stream(mode, cfgs[mode], 10000 + 100 * mode, [payload], offset=35e3 - 20e3 * mode,
+                               lead=64, gap=112)
+
+    def place(mode, lane, slot, tag, phase, interval, delay=0):
+        samples, want = streams[mode]
+        run.add(MODE_NAMES[mode], cfgs[mode], samples, lane, slot, tag, phase, interval, delay=delay, want=want)
+
+    place(BR, 0, 0, 1, 0, RATE_8MSPS)
+    place(EDR2, 1, 0, 2, 0, RATE_8MSPS)
+    place(EDR3, 2, 0, 3, 0, RATE_8MSPS)
+    place(LE1M, 0, 1, 4, 1, RATE_8MSPS)
+    place(LE2M, 1, 1, 5, 1, RATE_8MSPS)
+    drop = noise(400, 10900)
+    run.add("drop", cfgs[BR], drop, 2, 0, DROP_TAG, 1, ONE_PER_CYCLE, flags=FLAG_DROP, send=300)
+
+    place(BR, 0, 0, 1, 2, ONE_PER_CYCLE)
+    place(EDR2, 1, 0, 2, 2, ONE_PER_CYCLE)
+    place(EDR3, 2, 0, 3, 2, ONE_PER_CYCLE)
+    place(LE1M, 0, 1, 4, 3, ONE_PER_CYCLE)
+    place(LE2M, 1, 1, 5, 3, ONE_PER_CYCLE)
+    run.add("drop", cfgs[BR], drop, 2, 0, DROP_TAG, 3, 12, flags=FLAG_DROP, send=20)
+
+    mixed = [[BR, EDR2, LE1M, LE2M], [EDR2, EDR3, BR, LE1M], [EDR3, LE2M, BR, EDR2]]
+    intervals = [ONE_PER_CYCLE, 8, 12, 40]
+    for phase in (4, 5):
+        tag = 1
+        for lane in range(3):
+            for slot, mode in enumerate(mixed[lane]):
+                place(mode, lane, slot, tag, phase, intervals[(slot + lane) % 4], delay=7 * slot)
+                tag += 1
+    run.add("drop", cfgs[BR], drop, 0, 0, DROP_TAG, 4, 16, flags=FLAG_DROP, send=30)
+    run.add("drop", cfgs[BR], drop, 1, 0, DROP_TAG, 4, 8, flags=FLAG_DROP, send=17)
+    return run
+
+
+def run_eop():
+    run = Run("eop")
+    br = settings(BR)
+    le1 = settings(LE1M, max_len=40)
+    edr2 = settings(EDR2)
+    le2 = settings(LE2M)
+    samples, want = stream(BR, br, 11000, [50, 50], gap=96)
+    run.add("br", br, samples, 0, 0, 1, 0, want=want)
+    samples, want = stream(LE1M, le1, 11100, [80, 80], gap=64)
+    run.add("le1", le1, samples, 1, 0, 2, 0)
+    samples, want = stream(EDR2, edr2, 11200, [16, 16], gap=96)
+    run.add("edr2", edr2, samples, 2, 0, 3, 0, want=want)
+    samples, want = stream(LE2M, le2, 11300, [60, 60], gap=64)
+    run.add("le2", le2, samples, 2, 1, 4, 0, interval=8, want=want)
+    return run
+
+
+RUNS = {
+    "workload": run_workload, "br": run_br, "edr": run_edr, "dual_switch": run_dual_switch, "le": run_le,
+    "four_ctx": run_four_ctx, "interleave": run_interleave, "backpressure": run_backpressure,
+    "resets": run_resets, "ring": run_ring, "mixing": run_mixing, "eop": run_eop,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="bench stimulus and expected beats")
+    parser.add_argument("runs", nargs="*", help="runs to generate (default all)")
+    parser.add_argument("--out", default=HERE)
+    args = parser.parse_args()
+    for name in args.runs or RUNS:
+        RUNS[name]().write(args.out)
+
+
+if __name__ == "__main__":
+    main()
