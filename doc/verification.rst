@@ -1,0 +1,240 @@
+Verification
+============
+
+The top-level testbench (``tb/bdm_tb.sv``, top module ``bdm_tb``) checks ``bdm_top`` at its ports against the
+interface specification and the reference model. It is written from those documents alone and never looks
+inside the design. Each run drives the three lanes with channel samples, takes every beat on the ``lc_`` port,
+talks to the configuration ring as its master, and sends Wi-Fi traffic through the block. A run ends with
+``BENCH PASS`` only when every check of the run held and at least the expected number of beats was compared.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - function
+   * - clocks and resets
+     - ``dsp_clk`` at ``+period_ns`` (default 1.176 ns) and ``ring_clk`` at 10 ns with a seed-dependent phase.
+       Both resets are asserted and released between clock edges.
+   * - lane drivers
+     - Each lane has eight stream slots. A slot sends one channel's samples under one tag, one sample every
+       interval, counted in quarter cycles so that 8 Msps is exactly one sample every 106.25 cycles. Due slots
+       are served round robin, so slots at one sample per cycle interleave their tags. Idle gaps can be added
+       at random, and a sample offered is held until it is taken.
+   * - link controller sink
+     - ``lc_ready`` always high, low at random in a given share of cycles, or held low.
+   * - beat checker
+     - Compares every beat taken on ``lc_`` with the model's next beat for its tag: bits, count, all three soft
+       values (unused ones must be zero) and all eight status bits. Order is kept within a tag and free across
+       tags. A beat for a tag with no channel, a beat past the end of the list, and a beat that is still
+       missing when the run's wait runs out are errors.
+   * - ring master
+     - Sends four-byte frames with a one-cycle gap, and checks each returned frame in order: hop count less
+       one, command bits and address unchanged, acknowledge and refused as the case expects, write data
+       unchanged, read data equal to the bench's copy of the register under the register's field mask.
+   * - Wi-Fi source and checker
+     - Random data with valid in three cycles of four, from time zero. The bench keeps its own copy of the two
+       stages: ``wifi_out_valid`` must equal ``wifi_in_valid`` two cycles earlier in every cycle, and
+       ``wifi_out_data`` must equal the data of the last valid input that is at least two cycles old, in
+       every cycle once a valid input has passed.
+   * - reset monitor
+     - Counts the ``dsp_clk`` edges at which ``dsp_rst_n`` was seen low. From the fourth such edge until the
+       third edge after release, ``chan_ready`` and ``lc_valid`` must be low. Neither may be unknown after
+       the first reset has acted.
+   * - watchdog
+     - Every run stops with ``BENCH FAIL`` after ``+watchdog`` cycles (default 2,000,000), and every wait in a
+       run has its own limit.
+
+The bench reads ``+test=NAME``, ``+seed=N`` and ``+period_ns``. It writes no files and uses no DPI.
+
+Stimulus and expected beats
+---------------------------
+
+``tests/cases/bench/gen_bench.py`` builds each run's channels from the model's packet generator and runs each
+channel through the model's channel sequencer, which returns the beats the ``lc_`` port must deliver for that
+channel whatever the timing. It writes three files per run, which the bench loads with ``$readmemh``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - content
+   * - ``NAME_chan.hex``
+     - a header word, the two coefficient sets, and eight 64-bit words per channel: settings, sync word or
+       access address, sample and beat windows, the rate-switch marks, a parameter, and the placement
+       (lane, slot, tag, phase, interval, start delay, flags, samples to send)
+   * - ``NAME_samples.hex``
+     - 24-bit samples, I in the upper 12 bits
+   * - ``NAME_beats.hex``
+     - 37-bit beats: bits, count, soft values, status
+
+A stream placed on several contexts is stored once. Where a case states the bits sent (LE, EDR and most BR
+channels), the generator also holds the model's delivered bits to the bits sent, so a model fault shows before
+the bench runs. The files take about 1.4 MB together. They are regenerated with
+``python3 tests/cases/bench/gen_bench.py`` after any model change.
+
+Every channel starts on a freshly enabled context, because an enable clears the context's record and the model
+starts from the mode's initial state. A run is divided into phases. In each phase the bench stops and
+reconfigures the contexts it reuses, enables them, waits until STATE reads running, starts the streams, waits
+for every sample to be taken and every beat to arrive, and then waits 400 cycles in which no further beat may
+come.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - run
+     - traffic
+     - checks besides the beats
+   * - ``workload``
+     - BR, LE 1M and LE 2M streams of 13,000 samples, one per lane at one sample per cycle with ``lc_ready``
+       high. Then six EDR 2M and 3M contexts, two per lane, at 8 Msps with rate switches
+     - ``lane_samples_per_kcycle``
+   * - ``br``
+     - BR packets ended by power and by maximum length, EDR contexts that receive basic-rate packets, a
+       channel at -60 kHz, rates from one sample per cycle to one per three cycles; a second phase under 50%
+       random stalls
+     - SYNC_LOSS, LENGTH_END and BASIC_RATE beats
+   * - ``edr``
+     - EDR 2M and 3M packets at one sample per cycle, one with two packets back to back, one at one sample per
+       two cycles beside it
+     - every rate switch seen, ``rate_switch_cycles``
+   * - ``dual_switch``
+     - on each lane two EDR contexts whose sync windows close one cycle apart, interleaved with two busy BR
+       contexts, all at one sample per cycle, ``lc_ready`` high
+     - ``dual_switch_cycles``
+   * - ``le``
+     - LE 1M and 2M at +150 and -150 kHz, preamble detection in period 1 and in period 3, four contexts per
+       lane interleaved at one sample per cycle, and two of them again at 8 Msps
+     - every access-address and payload bit (held to the bits sent by the generator)
+   * - ``four_ctx``
+     - four contexts on every lane at 8 Msps (BR, LE 1M, LE 2M, BR)
+     - ``chan_ready`` never falls
+   * - ``interleave``
+     - four BR contexts per lane, tags A, B, C, D at one sample per cycle
+     - ``chan_ready`` high until some context has delivered 220 samples
+   * - ``backpressure``
+     - ``lc_ready`` held low until every busy lane has kept ``chan_ready`` low for 300 cycles, then released.
+       An EDR stream whose stall starts 40 samples before the end of its sync window. A phase under 70% random
+       stalls
+     - the buffers fill
+   * - ``resets``
+     - ``dsp_rst_n`` alone in mid-traffic, with the next samples offered through the reset. ``ring_rst_n``
+       alone in mid-traffic with frames passing. Fresh channels after each
+     - port rule, ``chan_ready`` back within 8 cycles and the first offered sample taken, frames during the
+       ring reset unacknowledged and unperformed, enables cleared and fields kept, DROPS counts the samples of
+       the stopped contexts
+   * - ``ring``
+     - register access, frames for other nodes, writes against running, stopping and starting contexts, a
+       disable in mid-packet and a fresh start of the same channel
+     - refused writes read back unchanged, re-enable refused while STOPPING, coefficients refused while a
+       context runs
+   * - ``mixing``
+     - one channel of each mode alone at 8 Msps, alone at one sample per cycle, with three other contexts at
+       mixed rates, and the same under 60% stalls; unmatched tags on every lane
+     - identical beats in every condition, DROPS exact and saturating at 255
+   * - ``eop``
+     - two packets back to back on one context in BR, LE 1M (maximum length), EDR 2M and LE 2M, streams that
+       end shortly after the last packet
+     - both packets found
+
+The ``ring`` run stops ``dsp_clk`` for a while to hold a context in STOPPING or STARTING, because the ring cannot
+otherwise be held in those states for a whole frame.
+
+Figures
+-------
+
+``FIGURE lane_samples_per_kcycle N`` (run ``workload``). Streams at one sample per cycle start together. After
+2,000 cycles for the pipeline to fill, the bench counts the samples each lane takes over 10,240 cycles, and N is
+the least count over the lanes times 1,000 divided by 10,240, rounded down. The stream lasts beyond the window,
+so a lane that stops taking samples lowers N.
+
+``FIGURE rate_switch_cycles N`` (run ``edr``). For each rate switch, the number of ``dsp_clk`` cycles from the
+edge at which the last sample of the DPSK sync window is taken on ``chan_`` to the edge at which the context's
+first beat with RATE_SWITCH is taken on ``lc_``. The sample index is the model's (the last sample the sync
+correlator reads, 88 samples after the nominal sync start). Later samples follow at the stream's rate and
+``lc_ready`` stays high, so N covers correlation, replay, pipeline latency and the output port. N is the
+longest switch of the run.
+
+``FIGURE dual_switch_cycles N`` (run ``dual_switch``). For each lane, from the earlier of the two sync-window
+ends to the later of the two first RATE_SWITCH beats. N is the longest over the lanes.
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - finding
+     - run
+   * - DR-1
+     - ``mixing``
+   * - DR-2
+     - ``mixing``, every mode
+   * - DR-3
+     - ``four_ctx``
+   * - DR-4
+     - ``mixing`` in LE modes, ``le``
+   * - DR-5
+     - ``backpressure``
+   * - DR-6
+     - ``interleave``
+   * - DR-7
+     - ``workload``
+   * - DR-8
+     - ``dual_switch``
+   * - DR-9
+     - ``le``
+   * - DR-10
+     - ``ring``, ``resets``
+   * - DR-11
+     - ``resets``
+   * - DR-12
+     - ``resets``
+   * - DR-13
+     - ``ring`` (disable in mid-packet, fresh start equals the model) and the four-state simulation
+   * - DR-14
+     - no bench run (lane count)
+   * - R2-1
+     - ``backpressure`` (stall inside an open sync window)
+   * - R2-2
+     - ``edr`` (figure from the buffering of the last sync sample), ``eop`` (stream ends)
+   * - R2-3
+     - ``eop``
+   * - R2-4
+     - ``resets``
+   * - R2-5
+     - ``ring``
+   * - R2-6
+     - ``resets``
+
+Four-state simulation
+---------------------
+
+``tests/fourstate/fourstate_tb.sv`` runs ``bdm_top`` in four states from an unknown start. Every input is
+driven from time zero. After both resets it configures one basic-rate context per lane and sends 600 samples on
+every lane, so that the first switch into each context meets a record that was never written. It fails with
+``$error`` if ``chan_ready``, ``lc_valid`` or ``wifi_out_valid`` is unknown at any ``dsp_clk`` edge from the
+fourth on, or ``ring_out_frame`` at any ``ring_clk`` edge from the fourth on. The simulator command is in
+``tools/``.
+
+What is not checked
+-------------------
+
+- The ring latency. The interface specification gives one ``ring_clk`` cycle per node, but the acknowledge and
+  refused bits travel in byte 1, which leaves the node before byte 3 (the data that decides a CTL write) has
+  arrived. The bench checks frame order and content only.
+- STARTING followed by a clear. The interface table makes the context STOPPED at once, although its stopped
+  bit may still date from before the enable. The bench checks only that the clear is taken and that fields
+  are refused until STATE reads stopped.
+- Context switches per 1,000 samples in ``four_ctx``. Switches are not visible at the ports.
+- Whether a beat offered while ``lc_ready`` is low is held. The specification does not ask for it.
+- The scan ports.
