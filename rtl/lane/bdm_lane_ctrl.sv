@@ -32,6 +32,7 @@ module bdm_lane_ctrl
   input  logic                   seq_window_clear,
   input  logic                   seq_seek,
   input  logic [15:0]            seq_seek_index,
+  input  logic                   seq_atomic,         // the running context must not be left
 
   // PIPELINE
   input  logic                   pipe_idle,
@@ -157,7 +158,7 @@ module bdm_lane_ctrl
   logic leave_reg;
   logic [1:0] leave_ctx;
 
-  assign leave_now = state == S_RUN && !held && (
+  assign leave_now = state == S_RUN && !held && !seq_atomic && (
                        (!protected_run && |urgent_other)
                        || (dry && |candidate)
                        || (run_count == RUN_W'(RUN_LIMIT) && !urgent[unit_ctx] && |candidate));

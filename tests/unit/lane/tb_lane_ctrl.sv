@@ -131,6 +131,7 @@ module tb_lane_ctrl;
     .seq_window_clear(seq_window_clear),
     .seq_seek        (seq_seek),
     .seq_seek_index  (seq_seek_index),
+    .seq_atomic      (1'b0),
     .pipe_idle       (pipe_idle),
     .out_stop        (out_stop),
     .unit_valid      (unit_valid),
