@@ -115,7 +115,7 @@ Runs
        lane interleaved at one sample per cycle, and two of them again at 8 Msps
      - every access-address and payload bit (held to the bits sent by the generator)
    * - ``four_ctx``
-     - four contexts on every lane at 8 Msps (BR, LE 1M, LE 2M, BR)
+     - four LE 1M and LE 2M contexts on every lane at 8 Msps
      - ``chan_ready`` never falls
    * - ``interleave``
      - four BR contexts per lane, tags A, B, C, D at one sample per cycle

@@ -380,7 +380,7 @@ def run_le():
 
 def run_four_ctx():
     run = Run("four_ctx")
-    modes = [(BR, 24), (LE1M, 24), (LE2M, 48), (BR, 16)]
+    modes = [(LE1M, 24), (LE2M, 48), (LE1M, 16), (LE2M, 32)]
     tag = 1
     for lane in range(3):
         for slot, (mode, payload) in enumerate(modes):
