@@ -92,7 +92,6 @@ module bdm_lane_seq
   output logic [15:0]         carrier_phase,
   output logic [15:0]         carrier_freq,
   input  logic                carrier_valid,
-  input  logic [INDEX_W-1:0]  carrier_index,  // sample that completed the symbol
   input  logic [2:0]          carrier_bits,
   input  logic [1:0]          carrier_count,
   input  logic [23:0]         carrier_soft,
@@ -223,6 +222,14 @@ module bdm_lane_seq
   end
 
   assign z_first = z_valid && !z_warm && first_table[z_index[3:0]];
+
+  logic [15:0] z_last;
+
+  always_ff @(posedge clk) begin
+    if (z_valid) begin
+      z_last <= z_index;
+    end
+  end
   assign z_gain = gain_table[z_index[3:0]];
 
   // PRODUCT FLOOR TABLE
@@ -381,7 +388,8 @@ module bdm_lane_seq
   logic ev_eop;
 
   assign drained = units_idle && !(|dl_valid) && !flushing && !clear_vit && !clear_sw && !clear_le
-                   && !clear_disc && !load_tau;
+                   && !clear_disc && !load_tau && !disc_valid && !vit_valid && !sw_out_valid && !le_done
+                   && !carrier_valid;
   assign ev_flush = vit_valid && vit_flush_out && flushing;
   assign ev_decision = dl_valid[DL-1] && !seek_wait;
   assign ev_symbol = carrier_valid && state == PACKET_DPSK && !seek_wait;
@@ -520,7 +528,9 @@ module bdm_lane_seq
         emit_count = carrier_count;
         emit_soft = carrier_soft;
         emit_extra = (8'd1 << ST_DPSK) | ((dpsk_count == SYNC_SYMBOLS) ? (8'd1 << ST_RATE_SWITCH) : 8'd0);
-        again_index = carrier_index;
+        // The slicer gives no sample index. The newest filtered sample is
+        // used instead, which lies ahead of every sample in the discriminator.
+        again_index = z_last;
       end
     end else if (ev_le_done) begin
       state_next = ACCESS_LE;
