@@ -480,10 +480,13 @@ module bdm_lane
   );
 
   // PACKET SEQUENCER
+  // The DPSK correlator is left out of the idle terms: it is busy from its
+  // start until its result, across the seek that feeds it its window, and
+  // the sequencer keeps the lane on the context for that whole time.
   logic units_idle;
 
-  assign units_idle = filter_idle && discrim_idle && viterbi_idle && sync_idle && le_idle && corr_idle
-                      && carrier_idle && !rd_busy;
+  assign units_idle = filter_idle && discrim_idle && viterbi_idle && sync_idle && le_idle && carrier_idle
+                      && !rd_busy;
 
   bdm_lane_seq u_lane_seq (
     .clk              (clk),
@@ -510,7 +513,6 @@ module bdm_lane
     .disc_index       (phase_index),
     .disc_phase       (phase),
     .disc_strobe      (phase_strobe),
-    .disc_idle        (discrim_idle),
     .disc_enable      (route_discrim),
     .f_nco            (f_nco),
     .disc_hold_load   (hold_load),
@@ -557,7 +559,6 @@ module bdm_lane
     .carrier_bits     (symbol_bits),
     .carrier_count    (symbol_count),
     .carrier_soft     (symbol_soft),
-    .carrier_idle     (carrier_idle),
     .units_idle       (units_idle),
     .seq_seek         (seq_seek),
     .seq_seek_index   (seq_seek_index),

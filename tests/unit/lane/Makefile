@@ -8,11 +8,14 @@ BUF_FILES := $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/bdm_sram_256x64.sv $(SRAM_MODELS
              $(ROOT)/rtl/lane/bdm_replay_buf.sv
 CTRL_FILES := $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/bdm_sram_256x64.sv $(ROOT)/rtl/bdm_sram_128x64.sv $(SRAM_MODELS) \
               $(ROOT)/rtl/lane/bdm_replay_buf.sv $(ROOT)/rtl/lane/bdm_lane_ctrl.sv $(ROOT)/rtl/bdm_ctx_mgr.sv
+LANE_FILES := $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/bdm_clock_gate.sv $(ROOT)/models/ICGx1_ASAP7_75t_R.v \
+              $(ROOT)/rtl/bdm_sram_256x64.sv $(ROOT)/rtl/bdm_sram_128x64.sv $(SRAM_MODELS) \
+              $(wildcard $(ROOT)/rtl/lane/*.sv) $(ROOT)/rtl/bdm_ctx_mgr.sv
 CTX_FILES := $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/bdm_sram_128x64.sv $(SRAM_MODELS) $(ROOT)/rtl/bdm_ctx_mgr.sv
 
-.PHONY: all replay_buf collision ctx_mgr lane_ctrl
+.PHONY: all replay_buf collision ctx_mgr lane_ctrl lane
 
-all: replay_buf collision ctx_mgr lane_ctrl
+all: replay_buf collision ctx_mgr lane_ctrl lane
 
 $(BUILD)/agc_vectors.hex: gen_agc_vectors.py $(ROOT)/model/bdm_model/agc.py
 	mkdir -p $(BUILD)
@@ -37,3 +40,10 @@ lane_ctrl:
 collision:
 	mkdir -p $(BUILD)
 	cd formal && sby -f -d $(BUILD)/collision collision.sby prove
+
+$(BUILD)/cases/lane_br_counts.hex: gen_lane_cases.py $(wildcard $(ROOT)/model/bdm_model/*.py)
+	python3 gen_lane_cases.py $(BUILD)/cases
+
+lane: $(BUILD)/cases/lane_br_counts.hex
+	$(VERILATOR) $(VFLAGS) --top-module tb_lane --Mdir $(BUILD)/lane $(LANE_FILES) tb_lane.sv > $(BUILD)/lane.log
+	cd $(ROOT) && $(BUILD)/lane/Vtb_lane
