@@ -248,6 +248,10 @@ The window and the seek follow these rules, which the sequencer must keep:
 - A seek that starts the final replay closes the window in the same cycle, so the base moves to the seek target
   and the replay can pass the old window end.
 
+The sequencer also holds ``seq_atomic`` from the end of the sync window until the correlation result, and the
+controller never leaves the context while it is set. The DPSK correlator is busy from its start until its result,
+across the seek that feeds it its window, so its ``idle`` is not part of ``pipe_idle``.
+
 Record traffic
 ~~~~~~~~~~~~~~
 
@@ -369,10 +373,14 @@ bdm_lane_ctrl
      - in
      - 1, 16
      - replays the running context from the index
+   * - ``seq_atomic``
+     - in
+     - 1
+     - the running context must not be left
    * - ``pipe_idle``
      - in
      - 1
-     - no sample in any pipeline unit
+     - no sample in any pipeline unit, the read pipeline or the sequencer
    * - ``out_stop``
      - in
      - 1
@@ -447,3 +455,40 @@ the collision proof. Each test prints its passed and failed checks and ends with
        record port and back-pressure; the stranded stream end; an urgent window served ahead of a busy context, the
        hold at the window end and the replay; disable and re-enable; an enable that falls and rises during a
        write-back
+   * - ``lane``
+     - the whole lane (buffer, controller, every pipeline unit, sequencer, beat FIFO) with the context manager,
+       fed model-generated packets; every beat against the model's beats for its context, in order
+
+Results of ``make -C tests/unit/lane``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - test
+     - result
+   * - ``replay_buf``
+     - 21 passed, 0 failed. ``chan_ready`` fell at 220 samples with interleaved tags, stream 2,000 samples in 2,000
+       cycles, back-pressure occupancy 224, open window writing stopped at 324
+   * - ``collision``
+     - proof by 12-step induction passed
+   * - ``ctx_mgr``
+     - 5 passed, 0 failed at each of two, three and four lanes; longest wait 1, 2 and 3 cycles
+   * - ``lane_ctrl``
+     - 19 passed, 0 failed
+   * - ``lane``
+     - 4 passed, 2 failed. BR alone at 8 Msps spacing, LE 1M and EDR 2M alone at one sample per cycle, and BR with
+       LE 1M mixed are equal to the model. BR alone at one sample per cycle ends its first packet one beat late
+       with two flushed bits different (``lane_br``), and the EDR context of the three-context case has three
+       header bits flipped right after record loads (``lane_mixed``)
+
+Each check was seen to fail once on a bad input: a changed gain code in the AGC vectors, a window that is never
+opened, the ``chan_ready`` threshold at 222 (``a_protected`` fires), fixed-priority arbitration, a write-back that
+ignores the enable, urgent preemption switched off, a wait bound four times longer, and a changed expected beat.
+With reads allowed in every even cycle the collision proof fails.
+
+The two lane misses are open. In both, the records round-trip exactly (the state read back after each load
+equals the state saved) and every sample leaving the buffer equals the stream, and the model with switches at the
+same samples gives its usual beats. The causes lie between the sequencer and the units, and the cases stay in the
+test until they pass.
+
