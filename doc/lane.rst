@@ -487,8 +487,11 @@ opened, the ``chan_ready`` threshold at 222 (``a_protected`` fires), fixed-prior
 ignores the enable, urgent preemption switched off, a wait bound four times longer, and a changed expected beat.
 With reads allowed in every even cycle the collision proof fails.
 
-The two lane misses are open. In both, the records round-trip exactly (the state read back after each load
-equals the state saved) and every sample leaving the buffer equals the stream, and the model with switches at the
-same samples gives its usual beats. The causes lie between the sequencer and the units, and the cases stay in the
-test until they pass.
+The two lane misses are open, and the cases stay in the test until they pass. A debug run of each checked every
+sample leaving the buffer against the stream and found no difference. In ``lane_br`` no switch happens, and reading
+stopped at the block end that the sequencer's window set, as the packet end by power needs, so the late end comes
+from the order of flush and decisions behind the buffer. In ``lane_mixed`` the records round-trip exactly (the
+units' state after each load equals the state saved), and the model run with switches at the same samples gives
+its usual beats, so some state that decides those bits is neither saved nor refilled by the warm-up. Both point at
+the sequencer and the units rather than the read side, but neither cause is found yet.
 
