@@ -100,7 +100,8 @@ module bdm_lane_ctrl
   logic [3:0]             urgent_prev;
 
   // SCHEDULING TERMS
-  logic [3:0][15:0] pending;
+  // The per-context terms are registered, so a decision acts on counts one
+  // cycle old. That only delays a switch by a cycle.
   logic [3:0]       available;
   logic [3:0]       urgent;
   logic [3:0]       waiting;
@@ -112,15 +113,29 @@ module bdm_lane_ctrl
   logic             dry;
   logic             protected_run;
 
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      logic [15:0] pending;
+      logic [15:0] past_end;
+      pending = write_index[c] - read_index[c];
+      past_end = write_index[c] - window_end[c];
+      if (rst) begin
+        available[c] <= 1'b0;
+        urgent[c] <= 1'b0;
+        waiting[c] <= 1'b0;
+      end else begin
+        available[c] <= ctx_enable[c] && !dropped[c] && pending != 16'd0;
+        urgent[c] <= ctx_enable[c] && !dropped[c] && window_open[c] && !past_end[15];
+        waiting[c] <= ctx_enable[c] && !dropped[c]
+                      && ((window_open[c] && !past_end[15])
+                          || (pending != 16'd0 && (pending >= 16'(WARMUP_SAMPLES)
+                                                   || wait_count[c] == WAIT_W'(WAIT_LIMIT))));
+      end
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic [15:0] past_end;
-      pending[c] = write_index[c] - read_index[c];
-      available[c] = ctx_enable[c] && !dropped[c] && pending[c] != 16'd0;
-      past_end = write_index[c] - window_end[c];
-      urgent[c] = ctx_enable[c] && !dropped[c] && window_open[c] && !past_end[15];
-      waiting[c] = urgent[c] || (available[c] && (pending[c] >= 16'(WARMUP_SAMPLES)
-                                                 || wait_count[c] == WAIT_W'(WAIT_LIMIT)));
       is_unit[c] = unit_valid && unit_ctx == 2'(c);
       candidate[c] = waiting[c] && !is_unit[c];
       urgent_other[c] = urgent[c] && !is_unit[c];
@@ -132,7 +147,7 @@ module bdm_lane_ctrl
       end
     end
     held = window_open[unit_ctx] && read_index[unit_ctx] == window_end[unit_ctx];
-    dry = pending[unit_ctx] == 16'd0;
+    dry = write_index[unit_ctx] == read_index[unit_ctx];
     protected_run = urgent[unit_ctx] || held || after_seek;
   end
 

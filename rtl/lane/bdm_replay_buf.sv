@@ -88,6 +88,7 @@ module bdm_replay_buf
   logic [1:0]  match_ctx;
   logic [23:0] match_data;
   logic [12:0] match_mag;
+  logic [17:0] match_sum;                  // block sum of match_ctx before this sample
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -120,10 +121,23 @@ module bdm_replay_buf
   logic [WORD_SAMPLE_W-1:0] sample_word;
   logic [17:0]              sum_next;
   logic [2:0]               code_next;
+  logic                     block_last;
 
   assign accept = match_valid && ctx_enable[match_ctx];
   assign sample_word = {agc_code[match_ctx], match_data};
-  assign sum_next = agc_sum[match_ctx] + 18'(match_mag);
+  assign sum_next = match_sum + 18'(match_mag);
+  assign block_last = wr_index[match_ctx][4:0] == 5'd31;
+
+  // The block sum is selected here, a cycle ahead, to keep the context
+  // multiplexer off the adder path. A sample of the same context in the pair
+  // stage is forwarded.
+  always_ff @(posedge clk) begin
+    if (accept && match_ctx == hit_ctx) begin
+      match_sum <= block_last ? 18'd0 : sum_next;
+    end else begin
+      match_sum <= agc_sum[hit_ctx];
+    end
+  end
 
   // Largest shift that keeps the block sum below 2**16.
   always_comb begin
@@ -149,7 +163,7 @@ module bdm_replay_buf
         if (wr_index[c] == 16'h7FFF) begin
           lapped[c] <= 1'b1;
         end
-        if (wr_index[c][4:0] == 5'd31) begin
+        if (block_last) begin
           agc_sum[c] <= 18'd0;
           agc_code[c] <= code_next;
         end else begin
