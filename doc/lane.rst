@@ -160,8 +160,8 @@ Switching policy
 
 A context is urgent from the cycle the last sample of its open window is buffered (write index at or past the
 window end) until the window closes. A pending rate switch or LE replay is therefore served as soon as its last sync
-sample arrives, and not when 32 samples have collected. The policy is evaluated in every cycle of a running context
-and registered, so at most one more sample is read after a decision.
+sample arrives, and not when 32 samples have collected. The per-context terms of the policy are registered, and so
+is the decision, so at most two more samples are read after a condition arises.
 
 .. list-table::
    :header-rows: 1
@@ -220,11 +220,11 @@ port adds at most NUM_LANES - 1 cycles per word when the other lanes also switch
      - mean switch cost
      - longest
    * - record port idle, no back-pressure
-     - 65 cycles
+     - 66 cycles
      - 77 cycles
    * - two other lanes requesting the port in 60% of cycles, beat FIFO stopping the lane in 20% of cycles
-     - 134 cycles
-     - 185 cycles
+     - 133 cycles
+     - 168 cycles
 
 The switch cost is counted from the decision to the first regular read of the next context. It is above the plan's
 64 cycles even with the stand-in pipeline, because the drain and the save come before the warm-up. Overlapping them
