@@ -295,8 +295,9 @@ module bdm_cfg_ring
   // SETTLING AFTER RESET
   // A ring reset changes enables and the drop request at once. Decisions that
   // read a returned bit wait two more cycles, so that the bit was sampled after
-  // the dsp side saw the change. This relies on the dsp side answering within
-  // three dsp_clk cycles, well inside one ring_clk cycle.
+  // the dsp side saw the change. This needs the dsp side to answer (three
+  // dsp_clk cycles) within three ring_clk cycles, which holds for any dsp_clk
+  // above 100 MHz.
   logic [1:0] settle_count;
 
   always_ff @(posedge ring_clk) begin

@@ -8,7 +8,8 @@ module cfg_ring_tb;
   logic ring_clk = 0;
   logic dsp_clk = 0;
   always #5 ring_clk = !ring_clk;
-  always #0.588 dsp_clk = !dsp_clk;
+  realtime dsp_half = 0.588;
+  always #(dsp_half) dsp_clk = !dsp_clk;
 
   int passed = 0;
   int failed = 0;
@@ -164,6 +165,28 @@ module cfg_ring_tb;
     end else begin
       answer = returned.pop_front();
     end
+  endtask
+
+  // Frames sent back to back, with the frame strobe high throughout
+  task automatic transact_burst(input frame_t frames [$], output frame_t answers [$]);
+    int waited;
+    foreach (frames[f]) begin
+      for (int i = 0; i < 4; i++) begin
+        @(negedge ring_clk);
+        link_frame[0] = 1'b1;
+        link_data[0] = frames[f][i];
+      end
+    end
+    @(negedge ring_clk);
+    link_frame[0] = 1'b0;
+    waited = 0;
+    while (returned.size() < frames.size() && waited < 100) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    check(returned.size() == frames.size(), "every frame of a burst returned");
+    answers = returned;
+    returned = {};
   endtask
 
   // Access to node n, returning {ack, refused} and the data byte.
@@ -375,6 +398,32 @@ module cfg_ring_tb;
     check(g_node[0].holding[3] == 1'b0, "lane drained before STOPPED");
     g_node[0].long_drain = 0;
 
+    // With a slow dsp_clk the clear reaches the ring before the start report.
+    // The field write behind it must still be refused, because the dsp side
+    // has already seen the enable.
+    begin
+      frame_t burst [$];
+      frame_t answers [$];
+      dsp_half = 25;
+      g_node[0].long_drain = 1;
+      repeat (4) @(posedge ring_clk);
+      burst = {make_frame(0, 1, 0, ctx_address(4, REG_CTL), 8'h03),
+               make_frame(0, 1, 0, ctx_address(4, REG_CTL), 8'h02),
+               make_frame(0, 1, 0, ctx_address(4, REG_TAG), 8'h05),
+               make_frame(0, 0, 1, ctx_address(4, REG_STATE), 8'h00)};
+      transact_burst(burst, answers);
+      check(answers[0][1][5:4] == 2'b10, "enable in a burst accepted");
+      check(answers[1][1][5:4] == 2'b10, "clear in STARTING accepted");
+      check(answers[2][1][5:4] == 2'b11, "field write after a clear in STARTING refused");
+      check(answers[3][3][1] == 1'b1, "enable still driven until the start is reported");
+      expect_write(0, ctx_address(4, REG_TAG), 8'h05, 1, "field write while the clear waits");
+      dsp_half = 0.588;
+      wait_state(0, 4, 2'b01, "stopped after a clear in STARTING on a slow dsp_clk");
+      check(g_node[0].holding[4] == 1'b0, "lane drained before STOPPED");
+      expect_write(0, ctx_address(4, REG_TAG), 8'h05, 0, "field write once stopped");
+      g_node[0].long_drain = 0;
+    end
+
     // DROP COUNTERS
     g_node[2].lane_drops = {8'd4, 8'd3, 8'd200, 8'd17};
     g_node[0].lane_drops = {8'd9, 8'd8, 8'd7};
@@ -419,6 +468,40 @@ module cfg_ring_tb;
     expect_read(1, ctx_address(6, REG_SYNC0 + 5'd7), readback(1, 6, 15), "fields kept through the reset");
     expect_read(1, coef_address(1, 8, 0), 8'(17 * 8 + 1), "coefficients kept through the reset");
     expect_write(1, ctx_address(0, REG_TAG), 8'h0e, 0, "write in the first frame after the reset");
+
+    // A ring reset that lands right after an enable, on a dsp_clk slow enough
+    // that the start report is not back before the reset. The context must
+    // stay STOPPING until the lane has drained.
+    begin
+      dsp_half = 2.5;
+      g_node[1].long_drain = 1;
+      repeat (4) @(posedge ring_clk);
+      for (int i = 0; i < 4; i++) begin
+        @(negedge ring_clk);
+        link_frame[0] = 1'b1;
+        link_data[0] = make_frame(1, 1, 0, ctx_address(6, REG_CTL), 8'h01)[i];
+      end
+      @(negedge ring_clk);
+      link_frame[0] = 1'b0;
+
+      // Node 1 sees the data byte three cycles after node 0. The raw reset
+      // falls one and a half cycles before that edge, so the access is still
+      // taken and rst follows for one cycle.
+      @(negedge ring_clk);
+      ring_rst_n[1] = 0;
+      @(negedge ring_clk);
+      ring_rst_n[1] = 1;
+      wait (returned.size() != 0);
+      answer = returned.pop_front();
+      check(answer[1][5:4] == 2'b10, "enable just before the reset acked");
+      repeat (8) @(posedge ring_clk);
+      expect_read(1, ctx_address(6, REG_STATE), 8'h00, "STOPPING after a reset that followed the enable");
+      expect_write(1, ctx_address(6, REG_TAG), 8'h06, 1, "field write while the lane drains after the reset");
+      dsp_half = 0.588;
+      wait_state(1, 6, 2'b01, "stopped after the drain");
+      check(g_node[1].holding[6] == 1'b0, "lane drained before STOPPED");
+      g_node[1].long_drain = 0;
+    end
 
     // RANDOM TRAFFIC
     // Enables, clears, field and coefficient writes at random on node 2. The
