@@ -520,6 +520,60 @@ module tb_lane_ctrl;
     check(errors == 0 && processed[0] == 200, "rate switch: A finished within the wait bound");
     check(ready_low == 0, "rate switch: chan_ready never fell");
 
+    // Two contexts switch rate together: slots 3 and 2 hold open windows
+    // from 40 to 80, and their last window samples arrive within a few
+    // cycles while A streams. Both are served, one after the other, before
+    // the lane returns to A.
+    reset_all();
+    ctx_enable = 4'b1101;
+    rate[3] = 1000;
+    left[3] = 30;
+    while (!(unit_valid && unit_ctx == 2'd3 && processed[3] == 30)) @(negedge clk);
+    sequencer_pulse(0, 40, 80);
+    rate[2] = 1000;
+    left[2] = 33;
+    while (!(unit_valid && unit_ctx == 2'd2 && processed[2] == 33)) @(negedge clk);
+    sequencer_pulse(0, 40, 80);
+    rate[0] = 1000;
+    left[0] = 200;
+    while (!(unit_valid && unit_ctx == 2'd0)) @(negedge clk);
+    left[3] = 50;
+    left[0] = 100000;
+    repeat (20) @(negedge clk);
+    left[2] = 47;
+    while (!(write_index[2] >= 16'd80 && write_index[3] >= 16'd80)) @(negedge clk);
+    begin
+      int order [3];
+      int served;
+      served = 0;
+      for (int t = 0; t < WAIT_LIMIT + 3000 && served < 3; t++) begin
+        @(negedge clk);
+        if (unit_valid && u_ctrl.state == u_ctrl.S_RUN && int'(unit_ctx) != 0
+            && (served == 0 || int'(unit_ctx) != order[served - 1])) begin
+          order[served] = int'(unit_ctx);
+          served++;
+        end
+        if (served == 2 && unit_valid && u_ctrl.state == u_ctrl.S_RUN && unit_ctx == 2'd0) begin
+          order[served] = 0;
+          served++;
+        end
+        if (unit_valid && unit_ctx >= 2'd2 && window_open[unit_ctx] && read_index[unit_ctx] == 16'd80
+            && pipe_idle && !rd_busy) begin
+          unit_next = 16'd40;
+          warm_seen = 0;
+          sequencer_pulse(2, 40, 0);
+        end
+      end
+      $display("dual switch: %0d served: %0d, %0d, %0d, A had %0d unread", served, order[0], order[1], order[2],
+               16'(write_index[0] - read_index[0]));
+      check(served == 3 && order[0] >= 2 && order[1] >= 2 && order[0] != order[1] && order[2] == 0,
+            "dual switch: both urgent contexts served before the busy one");
+    end
+    left[0] = 0;
+    repeat (WAIT_LIMIT + 1000) @(negedge clk);
+    check(errors == 0 && processed[2] == 120 && processed[3] == 120 && processed[0] == sent[0],
+          "dual switch: every sample once, replays included");
+
     // Disabling the running context stops it at a sample boundary, drops its
     // samples and raises its stopped bit. Enabled again, it starts from the
     // initial state and not from its old record.
