@@ -453,8 +453,8 @@ the collision proof. Each test prints its passed and failed checks and ends with
      - buffer, controller and context manager with a 24-cycle stand-in pipeline whose state travels in the record:
        every sample processed once, in order, after exactly 32 warm-up samples; four 8 Msps contexts with a busy
        record port and back-pressure; the stranded stream end; an urgent window served ahead of a busy context, the
-       hold at the window end and the replay; disable and re-enable; an enable that falls and rises during a
-       write-back
+       hold at the window end and the replay; two windows completing together, both served before a busy
+       context; disable and re-enable; an enable that falls and rises during a write-back
    * - ``lane``
      - the whole lane (buffer, controller, every pipeline unit, sequencer, beat FIFO) with the context manager,
        fed model-generated packets; every beat against the model's beats for its context, in order
@@ -475,7 +475,7 @@ Results of ``make -C tests/unit/lane``:
    * - ``ctx_mgr``
      - 5 passed, 0 failed at each of two, three and four lanes; longest wait 1, 2 and 3 cycles
    * - ``lane_ctrl``
-     - 19 passed, 0 failed
+     - 21 passed, 0 failed. Switch cost as in the table above, stranded end served after 4,172 cycles
    * - ``lane``
      - 4 passed, 2 failed. BR alone at 8 Msps spacing, LE 1M and EDR 2M alone at one sample per cycle, and BR with
        LE 1M mixed are equal to the model. BR alone at one sample per cycle ends its first packet one beat late
@@ -485,7 +485,9 @@ Results of ``make -C tests/unit/lane``:
 Each check was seen to fail once on a bad input: a changed gain code in the AGC vectors, a window that is never
 opened, the ``chan_ready`` threshold at 222 (``a_protected`` fires), fixed-priority arbitration, a write-back that
 ignores the enable, urgent preemption switched off, a wait bound four times longer, and a changed expected beat.
-With reads allowed in every even cycle the collision proof fails.
+With reads allowed in every even cycle the collision proof fails. One check is weak: in the two-window case the
+second urgent context follows the first in round-robin order as well, so a controller that ignored the urgency
+order there would still pass it.
 
 The two lane misses are open, and the cases stay in the test until they pass. A debug run of each checked every
 sample leaving the buffer against the stream and found no difference. In ``lane_br`` no switch happens, and reading
