@@ -85,14 +85,21 @@ module wrappers_tb;
     check(rdata_big == 64'h1234_5678_9abc_def0, "written word reads back");
 
     // OUTPUT HOLDS WHILE DISABLED
+    @(negedge clk);
+    addr = 8'd9;
+    we = 1;
+    wdata = '0;
     repeat (3) @(posedge clk);
     #0.1;
     check(rdata_big == 64'h1234_5678_9abc_def0 && rdata_small == 64'h1234_5678_9abc_def0, "read data held");
+    we = 0;
+    access(0, 8'd9, '0);
+    check(rdata_big == pattern(9) && rdata_small == pattern(9), "no write without chip enable");
 
     // SCAN SHIFT BLOCKS ACCESSES
     scan_en = 1;
     access(1, 8'd6, '1);
-    check(rdata_big == 64'h1234_5678_9abc_def0, "no read during scan shift");
+    check(rdata_big == pattern(9) && rdata_small == pattern(9), "no read during scan shift");
     scan_en = 0;
     access(0, 8'd6, '0);
     check(rdata_big == pattern(6) && rdata_small == pattern(6), "no write during scan shift");
