@@ -125,6 +125,7 @@ module bdm_lane
   bdm_lane_ctrl u_lane_ctrl (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .ctx_enable      (ctx_enable),
     .ctx_stopped     (ctx_stopped),
     .write_index     (write_index),

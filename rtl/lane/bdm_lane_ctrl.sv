@@ -7,6 +7,7 @@ module bdm_lane_ctrl
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   // CONTEXTS
   input  logic [3:0]             ctx_enable,
@@ -214,9 +215,20 @@ module bdm_lane_ctrl
   assign rec_word = want_load ? load_issued : save_issued;
   assign rec_wdata = state_out[64 * save_issued +: 64];
 
-  always_ff @(posedge clk) begin
-    if (rec_rvalid) begin
-      state_in[64 * load_returned +: 64] <= rec_rdata;
+  // One clock gate per record word, so a word's flip-flops clock only when
+  // its read data returns.
+  for (genvar w = 0; w < RECORD_WORDS; w++) begin : g_record_word
+    logic word_clk;
+
+    bdm_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (rec_rvalid && load_returned == 4'(w)),
+      .test_enable(scan_en),
+      .gated_clk  (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      state_in[64 * w +: 64] <= rec_rdata;
     end
   end
 

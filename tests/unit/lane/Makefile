@@ -6,7 +6,8 @@ VFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert
 SRAM_MODELS := $(ROOT)/models/fakeram_256x64.v $(ROOT)/models/fakeram7_128x64.v
 BUF_FILES := $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/bdm_sram_256x64.sv $(SRAM_MODELS) \
              $(ROOT)/rtl/lane/bdm_replay_buf.sv
-CTRL_FILES := $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/bdm_sram_256x64.sv $(ROOT)/rtl/bdm_sram_128x64.sv $(SRAM_MODELS) \
+CTRL_FILES := $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/bdm_clock_gate.sv $(ROOT)/models/ICGx1_ASAP7_75t_R.v \
+              $(ROOT)/rtl/bdm_sram_256x64.sv $(ROOT)/rtl/bdm_sram_128x64.sv $(SRAM_MODELS) \
               $(ROOT)/rtl/lane/bdm_replay_buf.sv $(ROOT)/rtl/lane/bdm_lane_ctrl.sv $(ROOT)/rtl/bdm_ctx_mgr.sv
 LANE_FILES := $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/bdm_clock_gate.sv $(ROOT)/models/ICGx1_ASAP7_75t_R.v \
               $(ROOT)/rtl/bdm_sram_256x64.sv $(ROOT)/rtl/bdm_sram_128x64.sv $(SRAM_MODELS) \

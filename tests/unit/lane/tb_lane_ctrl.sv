@@ -112,6 +112,7 @@ module tb_lane_ctrl;
   bdm_lane_ctrl #(.WAIT_LIMIT(WAIT_LIMIT)) u_ctrl (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (1'b0),
     .ctx_enable      (ctx_enable),
     .ctx_stopped     (ctx_stopped),
     .write_index     (write_index),
