@@ -218,7 +218,8 @@ module bdm_lane_ctrl
   // One clock gate per record word, so a word's flip-flops clock only when
   // its read data returns.
   for (genvar w = 0; w < RECORD_WORDS; w++) begin : g_record_word
-    logic word_clk;
+    logic        word_clk;
+    logic [63:0] word_data;
 
     bdm_clock_gate u_gate (
       .clk        (clk),
@@ -228,8 +229,10 @@ module bdm_lane_ctrl
     );
 
     always_ff @(posedge word_clk) begin
-      state_in[64 * w +: 64] <= rec_rdata;
+      word_data <= rec_rdata;
     end
+
+    assign state_in[64 * w +: 64] = word_data;
   end
 
   // MAIN SEQUENCE
