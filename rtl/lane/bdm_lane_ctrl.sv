@@ -483,9 +483,13 @@ module bdm_lane_ctrl
   end
 
   // CHECKS
+  // A seek is taken only while the context runs or drains for a switch.
   // A seek never targets a sample older than the window start or the oldest
   // unread sample, because only those are protected.
   always_ff @(posedge clk) begin
+    if (!rst && seq_seek) begin
+      a_seek_taken: assert (state == S_RUN || (state == S_DRAIN && reason == WHY_SWITCH));
+    end
     if (!rst && seq_seek && state == S_RUN) begin
       a_seek_protected: assert (
         !(window_open[unit_ctx] ? 16'(seq_seek_index - window_start[unit_ctx]) > 16'(READY_LIMIT)
