@@ -236,7 +236,8 @@ Seeks
 
 A seek replays the running context from an earlier sample. Reading has stopped at the window end, the pipeline
 drains, the read index is set to the seek target, and the 32 samples before the target are read as warm-up. No
-record moves. A seek from a sample still in the pipeline while a switch is draining cancels the switch.
+record moves. A seek from a sample still in the pipeline while a switch is draining cancels the switch. A seek at
+any other time would be lost, and ``a_seek_taken`` checks that none arrives then.
 
 The window and the seek follow these rules, which the sequencer must keep:
 
