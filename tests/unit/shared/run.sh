@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/../../.."
 build=build/shared/unit
 models="models/fakeram_256x64.v models/fakeram7_128x64.v models/ICGx1_ASAP7_75t_R.v"
-tests="${*:-wrappers reset_sync wifi_pipe out_arb cfg_ring}"
+tests="${*:-wrappers reset_sync wifi_pipe out_arb cfg_ring top}"
 status=0
 for test in $tests; do
   case $test in
@@ -14,6 +14,7 @@ for test in $tests; do
     wifi_pipe) rtl="rtl/bdm_wifi_pipe.sv rtl/bdm_reset_sync.sv" ;;
     out_arb) rtl="rtl/bdm_pkg.sv rtl/bdm_reset_sync.sv rtl/bdm_out_arb.sv" ;;
     cfg_ring) rtl="rtl/bdm_pkg.sv rtl/bdm_sync.sv rtl/bdm_reset_sync.sv rtl/bdm_cfg_ring.sv" ;;
+    top) rtl="rtl/bdm_pkg.sv $(ls rtl/*.sv rtl/lane/*.sv | grep -v bdm_pkg.sv) $models" ;;
     *) echo "$test: unknown test"; status=1; continue ;;
   esac
   mkdir -p "$build/$test"
