@@ -1,0 +1,292 @@
+// Carrier and timing loops with the DPSK slicers of one lane.
+module bdm_carrier #(
+  parameter int STATE_W = 188
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+  input  logic                active,             // running context receives DPSK
+  input  logic [2:0]          mode,
+  input  logic                in_valid,
+  input  logic                in_warm,
+  input  logic [15:0]         in_index,
+  input  logic signed [11:0]  in_i,               // filtered sample z
+  input  logic signed [11:0]  in_q,
+  input  logic                state_load,
+  input  logic [STATE_W-1:0]  state_in,
+  input  logic                state_init,
+  input  logic [15:0]         init_phase,         // sync correlator estimates
+  input  logic signed [15:0]  init_freq,
+  output logic [STATE_W-1:0]  state_out,
+  output logic                idle,
+  output logic                out_valid,
+  output logic [2:0]          out_bits,
+  output logic [1:0]          out_count,
+  output logic [23:0]         out_soft
+);
+
+  import bdm_pkg::*;
+
+  localparam int NCO_W = 103;
+  localparam int INTERP_W = 69;
+  localparam int STAGE_CHECK = 7;                 // due check, one stage ahead of the NCO update
+  localparam int STAGE_DEROTATE = 11;
+  localparam int LAST = 12;
+
+  // CLOCK GATE
+  logic                      gclk;
+  logic                      busy;
+  logic                      gate_enable;
+
+  assign gate_enable = active || busy || state_load || state_init || rst;
+
+  bdm_clock_gate u_cg (
+    .clk        (clk),
+    .enable     (gate_enable),
+    .test_enable(scan_en),
+    .gated_clk  (gclk)
+  );
+
+  // INTERPOLATOR AND TIMING LOOP
+  logic                      x_live;
+  logic                      x_strobe;
+  logic                      x_first;
+  logic [7:0]                x_mu;
+  logic [15:0]               x_index;
+  logic signed [11:0]        x_i;
+  logic signed [11:0]        x_q;
+  logic                      interp_busy;
+
+  bdm_interp #(.STATE_W(INTERP_W)) u_interp (
+    .clk       (gclk),
+    .rst       (rst),
+    .in_valid  (in_valid && active),
+    .in_warm   (in_warm),
+    .in_index  (in_index),
+    .in_i      (in_i),
+    .in_q      (in_q),
+    .state_load(state_load),
+    .state_init(state_init),
+    .state_in  (state_in[NCO_W +: INTERP_W]),
+    .state_out (state_out[NCO_W +: INTERP_W]),
+    .x_live    (x_live),
+    .x_strobe  (x_strobe),
+    .x_first   (x_first),
+    .x_mu      (x_mu),
+    .x_index   (x_index),
+    .x_i       (x_i),
+    .x_q       (x_q),
+    .busy      (interp_busy)
+  );
+
+  // ANGLE OF THE INTERPOLATED SAMPLE
+  logic [15:0]               angle;
+
+  bdm_carrier_angle u_angle (
+    .clk  (gclk),
+    .in_i (x_i),
+    .in_q (x_q),
+    .angle(angle)
+  );
+
+  // SAMPLE TAGS
+  logic                      live [4:LAST];
+  logic                      strobe [4:LAST];
+  logic                      first [4:LAST];
+  logic [7:0]                mu [4:LAST];
+  logic [15:0]               index [4:LAST];
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      live[4] <= 1'b0;
+    end else begin
+      live[4] <= x_live;
+    end
+    strobe[4] <= x_strobe;
+    first[4] <= x_first;
+    mu[4] <= x_mu;
+    index[4] <= x_index;
+  end
+
+  for (genvar s = 5; s <= LAST; s++) begin : g_tag
+    always_ff @(posedge gclk) begin
+      if (rst) begin
+        live[s] <= 1'b0;
+      end else begin
+        live[s] <= live[s-1];
+      end
+      strobe[s] <= strobe[s-1];
+      first[s] <= first[s-1];
+      mu[s] <= mu[s-1];
+      index[s] <= index[s-1];
+    end
+  end
+
+  // NCO
+  logic [15:0]               nco_out_phase;
+  logic signed [15:0]        nco_out_freq;
+  logic                      nco_applied;
+  logic                      nco_applied_slot;
+  logic                      nco_next_slot;
+  logic                      correction_write;
+  logic signed [11:0]        correction_phase;
+  logic signed [5:0]         correction_freq;
+
+  bdm_nco #(.STATE_W(NCO_W), .CARRIER_DELAY(CARRIER_DELAY)) u_nco (
+    .clk             (gclk),
+    .rst             (rst),
+    .state_load      (state_load),
+    .state_init      (state_init),
+    .init_phase      (init_phase),
+    .init_freq       (init_freq),
+    .state_in        (state_in[NCO_W-1:0]),
+    .state_out       (state_out[NCO_W-1:0]),
+    .check_live      (live[STAGE_CHECK]),
+    .check_index     (index[STAGE_CHECK]),
+    .step_live       (live[STAGE_CHECK+1]),
+    .out_phase       (nco_out_phase),
+    .out_freq        (nco_out_freq),
+    .applied         (nco_applied),
+    .applied_slot    (nco_applied_slot),
+    .next_slot       (nco_next_slot),
+    .correction_write(correction_write),
+    .correction_index(index[12]),
+    .correction_phase(correction_phase),
+    .correction_freq (correction_freq)
+  );
+
+  // STROBE PHASE
+  // The strobe lies mu / 256 of a sample after the previous sample, so the
+  // NCO phase of the current sample is taken back by (256 - mu) / 256 of the
+  // frequency.
+  logic signed [24:0]        s10_product;
+  logic [15:0]               s10_theta;
+  logic signed [24:0]        s10_round;
+  logic [15:0]               s11_rotation;
+  logic [15:0]               s11_angle;
+
+  assign s10_round = s10_product + 25'sd128;
+
+  always_ff @(posedge gclk) begin
+    s10_product <= $signed({1'b1, mu[9]}) * nco_out_freq;
+    s10_theta <= nco_out_phase;
+    s11_rotation <= s10_theta + 16'(s10_round >>> 8);
+    s11_angle <= angle;
+  end
+
+  // DEROTATOR AND PHASE DETECTOR
+  logic [15:0]               s12_phi;
+  logic signed [13:0]        error;
+
+  always_ff @(posedge gclk) begin
+    s12_phi <= s11_angle - s11_rotation;
+  end
+
+  assign error = 14'($signed(s12_phi[12:0]));
+  assign correction_write = live[12] && strobe[12];
+  assign correction_phase = 12'((error + 14'sd2) >>> 2);
+  assign correction_freq = 6'((error + 14'sd128) >>> 8);
+
+  // DIFFERENTIAL PHASE
+  logic [15:0]               reference;
+  logic                      s13_valid;
+  logic                      s13_8dpsk;
+  logic [15:0]               s13_diff;
+
+  always_ff @(posedge gclk) begin
+    if (state_init) begin
+      reference <= 16'd0;
+    end else if (state_load) begin
+      reference <= state_in[NCO_W+INTERP_W +: 16];
+    end else if (correction_write) begin
+      reference <= s12_phi;
+    end
+  end
+
+  assign state_out[NCO_W+INTERP_W +: 16] = reference;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      s13_valid <= 1'b0;
+    end else begin
+      s13_valid <= correction_write && !first[12];
+    end
+    s13_8dpsk <= mode == MODE_EDR3;
+    s13_diff <= s12_phi - reference;
+  end
+
+  // SLICER
+  logic                      slicer_busy;
+
+  bdm_slicer u_slicer (
+    .clk      (gclk),
+    .rst      (rst),
+    .in_valid (s13_valid),
+    .in_8dpsk (s13_8dpsk),
+    .in_diff  (s13_diff),
+    .out_valid(out_valid),
+    .out_bits (out_bits),
+    .out_count(out_count),
+    .out_soft (out_soft),
+    .busy     (slicer_busy)
+  );
+
+  // ACTIVITY
+  logic                      tags_live;
+
+  always_comb begin
+    tags_live = 1'b0;
+    for (int s = 4; s <= LAST; s++) begin
+      tags_live = tags_live || live[s];
+    end
+  end
+
+  assign busy = interp_busy || tags_live || s13_valid || slicer_busy;
+  assign idle = !busy;
+
+  // CHECKS
+  // Each pending correction remembers the index of its strobe at the
+  // derotator input. It must reach the NCO on the
+  // update that produces the phase of sample index + CARRIER_DELAY. It must
+  // also be ready in time when the context streams one sample per cycle: the
+  // cycles until the slot can be read, the stages from the due check to the
+  // derotator input and the one sample that the check runs ahead add up to at
+  // most CARRIER_DELAY. Entries of a loaded record carry no source and are not
+  // checked.
+  logic [15:0]               cycle;
+  logic [15:0]               derotate_index;
+  logic [15:0]               derotate_cycle;
+  logic [1:0]                source_known;
+  logic [15:0]               source_index [2];
+  logic [15:0]               applied_index;
+
+  always_ff @(posedge gclk) begin
+    cycle <= cycle + 16'd1;
+    applied_index <= index[STAGE_CHECK] + 16'd1;
+    if (live[STAGE_DEROTATE] && strobe[STAGE_DEROTATE]) begin
+      derotate_index <= index[STAGE_DEROTATE];
+      derotate_cycle <= cycle;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (state_init || state_load) begin
+      source_known <= 2'b00;
+    end else if (correction_write) begin
+      source_known[nco_next_slot] <= 1'b1;
+      source_index[nco_next_slot] <= derotate_index;
+    end
+  end
+
+  correction_distance: assert property (@(posedge gclk) disable iff (rst)
+    (nco_applied && source_known[nco_applied_slot])
+      |-> (applied_index - source_index[nco_applied_slot] == 16'(CARRIER_DELAY)));
+
+  loop_cycles: assert property (@(posedge gclk) disable iff (rst)
+    correction_write
+      |-> (cycle - derotate_cycle + 16'(STAGE_DEROTATE - STAGE_CHECK) + 16'd2 <= 16'(CARRIER_DELAY)));
+
+  load_when_idle: assert property (@(posedge gclk) disable iff (rst)
+    (state_load || state_init) |-> idle);
+
+endmodule
