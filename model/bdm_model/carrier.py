@@ -16,7 +16,9 @@ Timing rules, all counted in samples of the context:
   samples later.
 * A carrier correction computed at the strobe of sample k is due at sample
   k + 12: the NCO update that produces the phase of sample k + 12 adds it.
-  Up to two corrections are pending, and both are part of the state.
+  Up to two corrections are pending, and both are part of the state. The
+  corrections take the two slots in turn, so the record does not depend on
+  when a slot was freed.
 
 step(index, z) takes the context sample index and the filtered sample (i, q)
 and returns None, or for each strobe after the first the differential symbol
@@ -127,6 +129,7 @@ class Carrier:
         self.phase = 0
         self.freq = 0
         self.due = [[0, 0, 0, 0] for _ in range(DUE_SLOTS)]  # valid, index, dphase, dfreq
+        self.slot = 0
         self.mu = 0
         self.step_mu = 0
         self.count = SAMPLES_PER_SYMBOL - 2
@@ -150,6 +153,7 @@ class Carrier:
             packer.add(f"due{slot}_index", index, 16)
             packer.add(f"due{slot}_phase", dphase, 12, signed=True)
             packer.add(f"due{slot}_freq", dfreq, 6, signed=True)
+        packer.add("slot", self.slot, 1)
         packer.add("mu", self.mu, 8)
         packer.add("step_mu", self.step_mu, 8, signed=True)
         packer.add("count", self.count, 4)
@@ -168,6 +172,7 @@ class Carrier:
         for slot in range(DUE_SLOTS):
             self.due[slot] = [reader.take(1), reader.take(16), reader.take(12, signed=True),
                               reader.take(6, signed=True)]
+        self.slot = reader.take(1)
         self.mu = reader.take(8)
         self.step_mu = reader.take(8, signed=True)
         self.count = reader.take(4)
@@ -212,8 +217,9 @@ class Carrier:
             rotation = theta + round_shift((mu - 256) * freq, 8)
             phi = wrap(vector_angle(*x) - rotation, PHASE_W)
             error = to_signed(phi, 13)
-            slot = 0 if not self.due[0][0] else 1
+            slot = self.slot
             assert not self.due[slot][0], "third pending correction"
+            self.slot ^= 1
             self.due[slot] = [1, wrap(index + CARRIER_DELAY, 16),
                               round_shift(error, KP_SHIFT), round_shift(error, KI_SHIFT)]
 
