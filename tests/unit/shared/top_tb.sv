@@ -112,6 +112,7 @@ module top_tb;
   // TESTS
   frame_t answer;
   int     dropped;
+  int     dropped_last;
 
   initial begin
     dsp_rst_n = 0;
@@ -141,21 +142,27 @@ module top_tb;
     check(answer[3] == 8'h01, "context 1 stopped");
     check(scan_out == '0, "scan_out low");
 
-    // Samples on lane 1 with no enabled context are dropped and counted.
+    // Samples on lanes 1 and 2 with no enabled context are dropped and counted.
     @(negedge dsp_clk);
     dropped = 0;
+    dropped_last = 0;
     for (int i = 0; i < 40; i++) begin
       chan_valid[1] = 1'b1;
       chan_tag[7:4] = 4'(i);
       chan_data[47:24] = 24'(i * 977);
+      chan_valid[2] = i % 2 == 0;
+      chan_tag[11:8] = 4'(i + 3);
       @(posedge dsp_clk);
       if (chan_ready[1]) dropped++;
+      if (chan_ready[2] && chan_valid[2]) dropped_last++;
       @(negedge dsp_clk);
     end
     chan_valid = '0;
     repeat (10) @(posedge ring_clk);
     transact(0, 12'h210, 8'h00, answer);
     check(answer[3] == 8'(dropped) && dropped > 30, $sformatf("DROPS of lane 1 reads %0d, %0d sent", answer[3], dropped));
+    transact(0, 12'h220, 8'h00, answer);
+    check(answer[3] == 8'(dropped_last) && dropped_last > 15, $sformatf("DROPS of lane 2 reads %0d, %0d sent", answer[3], dropped_last));
     transact(0, 12'h200, 8'h00, answer);
     check(answer[3] == 8'd0, "DROPS of lane 0 untouched");
 
