@@ -6,7 +6,8 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", "..", ".."))
-sys.path.insert(0, os.path.join(ROOT, "model"))
+MODEL = os.environ.get("BDM_MODEL", os.path.join(ROOT, "model"))
+sys.path.insert(0, MODEL)
 
 from bdm_model import channel as channel_model  # noqa: E402
 from bdm_model import stimulus  # noqa: E402
