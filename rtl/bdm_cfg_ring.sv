@@ -221,20 +221,36 @@ module bdm_cfg_ring
   logic [7:0] read_data;
 
   always_comb begin
-    ctx_cfg_t selected;
-    coef_set_t selected_set;
+    ctx_cfg_t          selected;
+    logic              selected_enable;
+    logic              selected_run;
+    logic              selected_stopped;
     logic [COEF_W-1:0] selected_tap;
+    logic [7:0]        selected_drops;
 
     selected = fields[0];
-    for (int c = 0; c < NUM_CTX; c++)
-      if (32'(ctx_select) == c) selected = fields[c];
-    selected_set = coef_reg[coef_set];
-    selected_tap = selected_set[coef_tap];
+    selected_enable = 1'b0;
+    selected_run = 1'b0;
+    selected_stopped = 1'b0;
+    for (int c = 0; c < NUM_CTX; c++) begin
+      if (32'(ctx_select) == c) begin
+        selected = fields[c];
+        selected_enable = ctl_enable[c];
+        selected_run = run_enable[c];
+        selected_stopped = stopped_ring[c];
+      end
+    end
+    selected_tap = '0;
+    for (int tap = 0; tap < COEF_TAPS; tap++)
+      if (32'(coef_tap) == tap) selected_tap = coef_reg[coef_set][tap];
+    selected_drops = drops_snapshot[0];
+    for (int l = 1; l < NUM_LANES; l++)
+      if (32'(lane_select) == l) selected_drops = drops_snapshot[l];
 
     read_data = 8'd0;
     if (ctx_space) begin
       case (ctx_offset)
-        REG_CTL: read_data = {4'd0, selected.mode, ctl_enable[ctx_select]};
+        REG_CTL: read_data = {4'd0, selected.mode, selected_enable};
         REG_TAG: read_data = 8'(selected.tag);
         REG_SYNC_THR: read_data = selected.sync_thr;
         REG_DPSK_THR: read_data = selected.dpsk_thr;
@@ -242,14 +258,14 @@ module bdm_cfg_ring
         REG_EOP_THR: read_data = selected.eop_thr;
         REG_MAXLEN_LO: read_data = selected.max_len[7:0];
         REG_MAXLEN_HI: read_data = selected.max_len[15:8];
-        REG_STATE: read_data = {6'd0, run_enable[ctx_select], stopped_ring[ctx_select]};
+        REG_STATE: read_data = {6'd0, selected_run, selected_stopped};
         default: begin
           if (ctx_offset[4:3] == 2'b01)
             read_data = selected.sync_word[8*ctx_offset[2:0] +: 8];
         end
       endcase
     end else if (lane_space) begin
-      read_data = drops_snapshot[lane_select[1:0]];
+      read_data = selected_drops;
     end else if (coef_space) begin
       if (coef_high)
         read_data = 8'(selected_tap[COEF_W-1:8]);

@@ -49,19 +49,19 @@ module bdm_out_arb
   assign open = !spare_valid && !rst_port && !rst;
 
   always_comb begin
-    grant = '0;
+    int nearest;
+    nearest = NUM_LANES;
     grant_lane = last_lane;
-    for (int step = NUM_LANES; step >= 1; step--) begin
-      int lane;
-      lane = (int'(last_lane) + step) % NUM_LANES;
-      if (lane_valid[lane]) begin
-        grant = '0;
-        grant[lane] = 1'b1;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      int distance;
+      distance = (lane + NUM_LANES - 1 - int'(last_lane)) % NUM_LANES;
+      if (lane_valid[lane] && distance < nearest) begin
+        nearest = distance;
         grant_lane = LANE_W'(lane);
       end
     end
-    if (!open)
-      grant = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      grant[lane] = open && nearest < NUM_LANES && int'(grant_lane) == lane;
   end
 
   assign lane_ready = grant;
