@@ -438,6 +438,16 @@ module cfg_ring_tb;
     repeat (12) @(posedge ring_clk);
     expect_read(2, LANE_BASE + 12'(1 * LANE_BLOCK), 8'd201, "drops after a change");
 
+    // Snapshot age. A count that changed seven ring_clk cycles before the
+    // read's data byte reaches node 0 must be returned.
+    for (int i = 0; i < 20; i++) begin
+      #(real'($urandom % 10000) / 1000.0);
+      g_node[0].lane_drops[0] = 8'(i * 13 + 1);
+      @(negedge ring_clk);
+      repeat (2) @(negedge ring_clk);
+      expect_read(0, LANE_BASE, 8'(i * 13 + 1), "drop count seven cycles after it changed");
+    end
+
     // RING RESET OF ONE NODE WITH FRAMES PASSING
     expect_write(1, ctx_address(0, REG_CTL), 8'h01, 0, "enable on node 1");
     expect_write(1, ctx_address(5, REG_CTL), 8'h01, 0, "enable on node 1");
