@@ -16,9 +16,12 @@ Timing rules, all counted in samples of the context:
   samples later.
 * A carrier correction computed at the strobe of sample k is due at sample
   k + 12: the NCO update that produces the phase of sample k + 12 adds it.
-  Up to two corrections are pending, and both are part of the state. The
-  corrections take the two slots in turn, so the record does not depend on
-  when a slot was freed.
+  A pending correction counts the NCO updates it still has to wait for. Up to
+  two are pending, they take the two slots in turn, and both are part of the
+  state.
+* The first strobe after seed() acquires the carrier phase: its derotated
+  angle becomes the reference (zero), and the difference is added at once to
+  the NCO phase of the following samples.
 
 step(index, z) takes the context sample index and the filtered sample (i, q)
 and returns None, or for each strobe after the first the differential symbol
@@ -35,7 +38,7 @@ MID_COUNT = 4
 CARRIER_DELAY = 12
 KP_SHIFT = 2            # phase correction, error / 4
 KI_SHIFT = 8            # frequency correction, error / 256 per sample
-TED_SHIFT = 14          # Gardner product to timing step in 1/256 sample
+TED_SHIFT = 6           # Gardner product of 9-bit samples to timing step in 1/256 sample
 STEP_LIMIT = 64         # timing step saturation, 1/4 sample
 SOFT_SHIFT = 6          # angular distance to 8-bit soft value
 DUE_SLOTS = 2
@@ -45,8 +48,8 @@ MODE_EDR3 = 2
 
 # atan(2^-i) in 1/65536 cycle
 CORDIC_ATAN = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
-CORDIC_ITERATIONS = 12
-CORDIC_PRESCALE = 3
+CORDIC_ITERATIONS = 8
+CORDIC_PRESCALE = 1
 
 
 def vector_angle(i, q, iterations=CORDIC_ITERATIONS, prescale=CORDIC_PRESCALE):
@@ -111,13 +114,17 @@ def interpolate(previous, current, mu):
     return tuple(p + round_shift(mu * (c - p), 8) for p, c in zip(previous, current))
 
 
+def narrow(x):
+    """A 12-bit sample pair rounded to 9 bits for the timing detector."""
+    return tuple(round_shift(v, 4) for v in x)
+
+
 class Carrier:
     """Interpolator, timing loop, NCO, phase detector, PI filter and slicers.
 
     cfg: mode selects the slicer (1 pi/4-DQPSK, 2 8DPSK). seed(result) starts
-    a packet with the sync correlator's result (phase, freq): the next valid
-    non-warm sample is the first sync symbol's sample ("start"), and phase is
-    the carrier phase of that sample.
+    a packet with the sync correlator's frequency estimate (freq): the next
+    valid non-warm sample is the first sync symbol's sample ("start").
     """
 
     def __init__(self, cfg):
@@ -128,7 +135,7 @@ class Carrier:
     def init_state(self):
         self.phase = 0
         self.freq = 0
-        self.due = [[0, 0, 0, 0] for _ in range(DUE_SLOTS)]  # valid, index, dphase, dfreq
+        self.due = [[0, 0, 0, 0] for _ in range(DUE_SLOTS)]  # valid, updates to wait, dphase, dfreq
         self.slot = 0
         self.mu = 0
         self.step_mu = 0
@@ -141,16 +148,15 @@ class Carrier:
 
     def seed(self, result):
         self.init_state()
-        self.phase = wrap(result["phase"], PHASE_W)
         self.freq = sat(result["freq"], PHASE_W)
 
     def state_bits(self):
         packer = BitPacker()
         packer.add("phase", self.phase, 16)
         packer.add("freq", self.freq, 16, signed=True)
-        for slot, (valid, index, dphase, dfreq) in enumerate(self.due):
+        for slot, (valid, wait, dphase, dfreq) in enumerate(self.due):
             packer.add(f"due{slot}_valid", valid, 1)
-            packer.add(f"due{slot}_index", index, 16)
+            packer.add(f"due{slot}_wait", wait, 4)
             packer.add(f"due{slot}_phase", dphase, 12, signed=True)
             packer.add(f"due{slot}_freq", dfreq, 6, signed=True)
         packer.add("slot", self.slot, 1)
@@ -158,10 +164,10 @@ class Carrier:
         packer.add("step_mu", self.step_mu, 8, signed=True)
         packer.add("count", self.count, 4)
         packer.add("first", self.first, 1)
-        packer.add("strobe_i", self.strobe[0], 12, signed=True)
-        packer.add("strobe_q", self.strobe[1], 12, signed=True)
-        packer.add("mid_i", self.mid[0], 12, signed=True)
-        packer.add("mid_q", self.mid[1], 12, signed=True)
+        packer.add("strobe_i", self.strobe[0], 9, signed=True)
+        packer.add("strobe_q", self.strobe[1], 9, signed=True)
+        packer.add("mid_i", self.mid[0], 9, signed=True)
+        packer.add("mid_q", self.mid[1], 9, signed=True)
         packer.add("reference", self.reference, 16)
         return packer.result()
 
@@ -170,15 +176,15 @@ class Carrier:
         self.phase = reader.take(16)
         self.freq = reader.take(16, signed=True)
         for slot in range(DUE_SLOTS):
-            self.due[slot] = [reader.take(1), reader.take(16), reader.take(12, signed=True),
+            self.due[slot] = [reader.take(1), reader.take(4), reader.take(12, signed=True),
                               reader.take(6, signed=True)]
         self.slot = reader.take(1)
         self.mu = reader.take(8)
         self.step_mu = reader.take(8, signed=True)
         self.count = reader.take(4)
         self.first = reader.take(1)
-        self.strobe = (reader.take(12, signed=True), reader.take(12, signed=True))
-        self.mid = (reader.take(12, signed=True), reader.take(12, signed=True))
+        self.strobe = (reader.take(9, signed=True), reader.take(9, signed=True))
+        self.mid = (reader.take(9, signed=True), reader.take(9, signed=True))
         self.reference = reader.take(16)
 
     # SAMPLES
@@ -197,49 +203,56 @@ class Carrier:
         result = None
 
         if mid:
-            self.mid = interpolate(self.previous, z, self.mu)
+            self.mid = narrow(interpolate(self.previous, z, self.mu))
 
         if strobe:
             mu = wrap(position, 8)
             x = interpolate(self.previous, z, mu)
+            timing = narrow(x)
 
             # timing detector
             step_mu = 0
             if not self.first:
-                ted = sum((c - p) * m for c, p, m in zip(x, self.strobe, self.mid))
+                ted = sum((c - p) * m for c, p, m in zip(timing, self.strobe, self.mid))
                 step_mu = max(-STEP_LIMIT, min(STEP_LIMIT, -round_shift(ted, TED_SHIFT)))
             self.mu = mu
             self.step_mu = step_mu
-            self.strobe = x
+            self.strobe = timing
             self.count = 0
 
             # derotator and phase detector
             rotation = theta + round_shift((mu - 256) * freq, 8)
             phi = wrap(vector_angle(*x) - rotation, PHASE_W)
-            error = to_signed(phi, 13)
-            slot = self.slot
-            assert not self.due[slot][0], "third pending correction"
-            self.slot ^= 1
-            self.due[slot] = [1, wrap(index + CARRIER_DELAY, 16),
-                              round_shift(error, KP_SHIFT), round_shift(error, KI_SHIFT)]
-
-            # slicer
-            if not self.first:
+            if self.first:
+                acquire = phi
+                phi = 0
+            else:
+                error = to_signed(phi, 13)
+                slot = self.slot
+                assert not self.due[slot][0], "third pending correction"
+                self.slot ^= 1
+                self.due[slot] = [1, CARRIER_DELAY - 1, round_shift(error, KP_SHIFT),
+                                  round_shift(error, KI_SHIFT)]
                 result = slice_symbol(self.mode, wrap(phi - self.reference, PHASE_W))
             self.reference = phi
-            self.first = 0
 
         self.previous = z
 
-        # NCO update for sample index + 1
-        next_index = wrap(index + 1, 16)
+        # NCO update for the next sample
         dphase = 0
         dfreq = 0
         for entry in self.due:
-            if entry[0] and entry[1] == next_index:
+            if not entry[0]:
+                continue
+            if entry[1] == 0:
                 dphase += entry[2]
                 dfreq += entry[3]
                 entry[0] = 0
+            else:
+                entry[1] -= 1
         self.phase = wrap(theta + freq + dphase, PHASE_W)
         self.freq = sat(freq + dfreq, PHASE_W)
+        if strobe and self.first:
+            self.phase = wrap(self.phase + acquire, PHASE_W)
+            self.first = 0
         return result

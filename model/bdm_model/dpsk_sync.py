@@ -10,18 +10,18 @@ only sums and differences of its I and Q parts.
 
 The largest correlation, by the magnitude estimate max + min / 2 (first one on
 a tie), gives the timing. Its angle is eight times the carrier frequency per
-sample. The angle of z at the reference symbol of that offset gives the carrier
-phase. A peak below dpsk_thr * 64 means basic rate.
+sample. A peak below dpsk_thr * 8 means basic rate. The carrier phase is
+acquired by the carrier loop on the first sync symbol itself (see carrier.py).
 
 window(s0) gives the first and last sample of the window, s0 - 8 and s0 + 88.
-step(index, hi, hq, z) takes the context sample index, the differential product
-of the sample and the filtered sample (i, q). It returns None until the last
-sample of the window, and then a dict: found, start (the first sync symbol's
-sample, s0 + tau), offset (tau), peak, freq (16-bit signed, 1/65536 cycle per
-sample) and phase (16 bits).
+step(index, hi, hq, z) takes the context sample index and the differential
+product of the sample; z, the filtered sample, is not used. It returns None
+until the last sample of the window, and then a dict: found, start (the first
+sync symbol's sample, s0 + tau), offset (tau), peak and freq (16-bit signed,
+1/65536 cycle per sample).
 
 The correlator keeps nothing across a context switch, so its record is empty.
-The lane must deliver the window s0 - 8 .. s0 + 88 in one run without gaps.
+The lane must deliver the window s0 .. s0 + 88 in one run without gaps.
 """
 
 from .carrier import vector_angle
@@ -31,13 +31,11 @@ SYNC_STEPS = (3, -3, 3, -3, 3, -3, -1, 3, 3, 1)   # phase step of sync symbol m 
 WINDOW = 8                                    # timing offsets -8 .. 8
 SYMBOL = 8
 LAST = SYMBOL * len(SYNC_STEPS) + WINDOW      # 88
-H_SHIFT = 4
-Z_SHIFT = 4
-ACC_W = 17
-THRESHOLD_SHIFT = 6
+H_SHIFT = 7
+ACC_W = 14
+THRESHOLD_SHIFT = 3
 FREQ_SHIFT = 3
-ITERATIONS = 14
-Z_PRESCALE = 8
+ITERATIONS = 12
 
 
 def weighted(h, step):
@@ -70,10 +68,9 @@ class DpskSync:
     def init_state(self):
         self.start_index = 0
         self.accumulators = [[0, 0] for _ in range(2 * WINDOW + 1)]
-        self.reference = [(0, 0)] * (2 * WINDOW + 1)
 
     def window(self, sync_start):
-        return wrap(sync_start - WINDOW, 16), wrap(sync_start + LAST, 16)
+        return wrap(sync_start, 16), wrap(sync_start + LAST, 16)
 
     def start(self, sync_start):
         self.init_state()
@@ -91,9 +88,6 @@ class DpskSync:
     def step(self, index, hi, hq, z):
         h = (hi, hq)
         offset = to_signed(index - self.start_index, 16)
-
-        if -WINDOW <= offset <= WINDOW:
-            self.reference[offset + WINDOW] = tuple(sat(round_shift(v, Z_SHIFT), 8) for v in z)
 
         if 0 <= offset <= LAST:
             for m, step in enumerate(SYNC_STEPS, start=1):
@@ -118,12 +112,10 @@ class DpskSync:
                 best = position
                 peak = size
         angle = vector_angle(*self.accumulators[best], iterations=ITERATIONS, prescale=0)
-        phase = vector_angle(*self.reference[best], iterations=ITERATIONS, prescale=Z_PRESCALE)
         return {
             "found": int(peak >= self.threshold << THRESHOLD_SHIFT),
             "start": wrap(self.start_index + best - WINDOW, 16),
             "offset": best - WINDOW,
             "peak": peak,
             "freq": round_shift(to_signed(angle, 16), FREQ_SHIFT),
-            "phase": phase,
         }
