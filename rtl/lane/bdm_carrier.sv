@@ -1,6 +1,6 @@
 // Carrier and timing loops with the DPSK slicers of one lane.
 module bdm_carrier #(
-  parameter int STATE_W = 188
+  parameter int STATE_W = 152
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -15,8 +15,7 @@ module bdm_carrier #(
   input  logic                state_load,
   input  logic [STATE_W-1:0]  state_in,
   input  logic                state_init,
-  input  logic [15:0]         init_phase,         // sync correlator estimates
-  input  logic signed [15:0]  init_freq,
+  input  logic signed [15:0]  init_freq,          // sync correlator estimate
   output logic [STATE_W-1:0]  state_out,
   output logic                idle,
   output logic                out_valid,
@@ -27,11 +26,11 @@ module bdm_carrier #(
 
   import bdm_pkg::*;
 
-  localparam int NCO_W = 103;
-  localparam int INTERP_W = 69;
+  localparam int NCO_W = 79;
+  localparam int INTERP_W = 57;
   localparam int STAGE_CHECK = 7;                 // due check, one stage ahead of the NCO update
-  localparam int STAGE_DEROTATE = 11;
-  localparam int LAST = 12;
+  localparam int STAGE_DEROTATE = 12;
+  localparam int LAST = 13;
 
   // CLOCK GATE
   logic                      gclk;
@@ -90,10 +89,11 @@ module bdm_carrier #(
   );
 
   // SAMPLE TAGS
+  // The index travels with the samples for the checks alone.
   logic                      live [4:LAST];
   logic                      strobe [4:LAST];
   logic                      first [4:LAST];
-  logic [7:0]                mu [4:LAST];
+  logic [7:0]                mu [4:9];
   logic [15:0]               index [4:LAST];
 
   always_ff @(posedge gclk) begin
@@ -117,8 +117,13 @@ module bdm_carrier #(
       end
       strobe[s] <= strobe[s-1];
       first[s] <= first[s-1];
-      mu[s] <= mu[s-1];
       index[s] <= index[s-1];
+    end
+  end
+
+  for (genvar s = 5; s <= 9; s++) begin : g_mu
+    always_ff @(posedge gclk) begin
+      mu[s] <= mu[s-1];
     end
   end
 
@@ -129,20 +134,21 @@ module bdm_carrier #(
   logic                      nco_applied_slot;
   logic                      nco_next_slot;
   logic                      correction_write;
+  logic [3:0]                correction_wait;
   logic signed [11:0]        correction_phase;
   logic signed [5:0]         correction_freq;
+  logic                      acquire;
+  logic [15:0]               s13_phi;
 
-  bdm_nco #(.STATE_W(NCO_W), .CARRIER_DELAY(CARRIER_DELAY)) u_nco (
+  bdm_nco #(.STATE_W(NCO_W)) u_nco (
     .clk             (gclk),
     .rst             (rst),
     .state_load      (state_load),
     .state_init      (state_init),
-    .init_phase      (init_phase),
     .init_freq       (init_freq),
     .state_in        (state_in[NCO_W-1:0]),
     .state_out       (state_out[NCO_W-1:0]),
     .check_live      (live[STAGE_CHECK]),
-    .check_index     (index[STAGE_CHECK]),
     .step_live       (live[STAGE_CHECK+1]),
     .out_phase       (nco_out_phase),
     .out_freq        (nco_out_freq),
@@ -150,56 +156,85 @@ module bdm_carrier #(
     .applied_slot    (nco_applied_slot),
     .next_slot       (nco_next_slot),
     .correction_write(correction_write),
-    .correction_index(index[12]),
+    .correction_wait (correction_wait),
     .correction_phase(correction_phase),
-    .correction_freq (correction_freq)
+    .correction_freq (correction_freq),
+    .acquire         (acquire),
+    .acquire_phase   (s13_phi)
   );
+
+  // WAIT OF A NEW CORRECTION
+  // The correction of sample k is due at the update after sample k + 11.
+  // Sample k and the samples now between the check stage and the derotator
+  // output have been counted without it, so it waits for fewer updates.
+  logic [2:0]                passed;
+
+  always_comb begin
+    passed = 3'd0;
+    for (int s = STAGE_CHECK; s < LAST; s++) begin
+      passed = passed + 3'(live[s]);
+    end
+  end
+
+  assign correction_wait = 4'(CARRIER_DELAY - 2) - 4'(passed);
 
   // STROBE PHASE
   // The strobe lies mu / 256 of a sample after the previous sample, so the
   // NCO phase of the current sample is taken back by (256 - mu) / 256 of the
-  // frequency.
-  logic signed [24:0]        s10_product;
+  // frequency. The product is split at the frequency's byte boundary.
+  logic signed [16:0]        s10_high;
+  logic signed [16:0]        s10_low;
   logic [15:0]               s10_theta;
-  logic signed [24:0]        s10_round;
-  logic [15:0]               s11_rotation;
-  logic [15:0]               s11_angle;
+  logic signed [24:0]        s11_product;
+  logic [15:0]               s11_theta;
+  logic signed [24:0]        s11_round;
+  logic [15:0]               s12_rotation;
+  logic [15:0]               s12_angle;
 
-  assign s10_round = s10_product + 25'sd128;
+  assign s11_round = s11_product + 25'sd128;
 
   always_ff @(posedge gclk) begin
-    s10_product <= $signed({1'b1, mu[9]}) * nco_out_freq;
+    s10_high <= $signed({1'b1, mu[9]}) * $signed(nco_out_freq[15:8]);
+    s10_low <= $signed({1'b1, mu[9]}) * $signed({1'b0, nco_out_freq[7:0]});
     s10_theta <= nco_out_phase;
-    s11_rotation <= s10_theta + 16'(s10_round >>> 8);
-    s11_angle <= angle;
+    s11_product <= (25'(s10_high) <<< 8) + 25'(s10_low);
+    s11_theta <= s10_theta;
+    s12_rotation <= s11_theta + 16'(s11_round >>> 8);
   end
 
+  assign s12_angle = angle;
+
   // DEROTATOR AND PHASE DETECTOR
-  logic [15:0]               s12_phi;
+  // The first strobe after a seed has no phase error: its angle becomes the
+  // reference and is added to the NCO phase at once, which is in time because
+  // the next strobe reaches the NCO at least seven samples later.
   logic signed [13:0]        error;
 
   always_ff @(posedge gclk) begin
-    s12_phi <= s11_angle - s11_rotation;
+    s13_phi <= s12_angle - s12_rotation;
   end
 
-  assign error = 14'($signed(s12_phi[12:0]));
-  assign correction_write = live[12] && strobe[12];
+  assign error = 14'($signed(s13_phi[12:0]));
+  assign acquire = live[LAST] && strobe[LAST] && first[LAST];
+  assign correction_write = live[LAST] && strobe[LAST] && !first[LAST];
   assign correction_phase = 12'((error + 14'sd2) >>> 2);
   assign correction_freq = 6'((error + 14'sd128) >>> 8);
 
   // DIFFERENTIAL PHASE
   logic [15:0]               reference;
-  logic                      s13_valid;
-  logic                      s13_8dpsk;
-  logic [15:0]               s13_diff;
+  logic                      s14_valid;
+  logic                      s14_8dpsk;
+  logic [15:0]               s14_diff;
 
   always_ff @(posedge gclk) begin
     if (state_init) begin
       reference <= 16'd0;
     end else if (state_load) begin
       reference <= state_in[NCO_W+INTERP_W +: 16];
+    end else if (acquire) begin
+      reference <= 16'd0;
     end else if (correction_write) begin
-      reference <= s12_phi;
+      reference <= s13_phi;
     end
   end
 
@@ -207,12 +242,12 @@ module bdm_carrier #(
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      s13_valid <= 1'b0;
+      s14_valid <= 1'b0;
     end else begin
-      s13_valid <= correction_write && !first[12];
+      s14_valid <= correction_write;
     end
-    s13_8dpsk <= mode == MODE_EDR3;
-    s13_diff <= s12_phi - reference;
+    s14_8dpsk <= mode == MODE_EDR3;
+    s14_diff <= s13_phi - reference;
   end
 
   // SLICER
@@ -221,9 +256,9 @@ module bdm_carrier #(
   bdm_slicer u_slicer (
     .clk      (gclk),
     .rst      (rst),
-    .in_valid (s13_valid),
-    .in_8dpsk (s13_8dpsk),
-    .in_diff  (s13_diff),
+    .in_valid (s14_valid),
+    .in_8dpsk (s14_8dpsk),
+    .in_diff  (s14_diff),
     .out_valid(out_valid),
     .out_bits (out_bits),
     .out_count(out_count),
@@ -241,20 +276,18 @@ module bdm_carrier #(
     end
   end
 
-  assign busy = interp_busy || tags_live || s13_valid || slicer_busy;
+  assign busy = interp_busy || tags_live || s14_valid || slicer_busy;
   assign idle = !busy;
 
   // CHECKS
-  // Each pending correction remembers the index of its strobe at the
-  // derotator input. It must reach the NCO on the
-  // update that produces the phase of sample index + CARRIER_DELAY. It must
-  // also be ready in time when the context streams one sample per cycle: the
-  // cycles until the slot can be read, the stages from the due check to the
-  // derotator input and the one sample that the check runs ahead add up to at
-  // most CARRIER_DELAY. Entries of a loaded record carry no source and are not
-  // checked.
+  // Each pending correction remembers the index of its strobe. It must reach
+  // the NCO on the update that produces the phase of sample index +
+  // CARRIER_DELAY. It must also be ready in time when the context streams one
+  // sample per cycle: the cycles from the derotator input until the slot can
+  // be read, the stages from the due check to the derotator input and the one
+  // sample that the check runs ahead add up to at most CARRIER_DELAY. Entries
+  // of a loaded record carry no source and are not checked.
   logic [15:0]               cycle;
-  logic [15:0]               derotate_index;
   logic [15:0]               derotate_cycle;
   logic [1:0]                source_known;
   logic [15:0]               source_index [2];
@@ -264,7 +297,6 @@ module bdm_carrier #(
     cycle <= cycle + 16'd1;
     applied_index <= index[STAGE_CHECK] + 16'd1;
     if (live[STAGE_DEROTATE] && strobe[STAGE_DEROTATE]) begin
-      derotate_index <= index[STAGE_DEROTATE];
       derotate_cycle <= cycle;
     end
   end
@@ -274,7 +306,7 @@ module bdm_carrier #(
       source_known <= 2'b00;
     end else if (correction_write) begin
       source_known[nco_next_slot] <= 1'b1;
-      source_index[nco_next_slot] <= derotate_index;
+      source_index[nco_next_slot] <= index[LAST];
     end
   end
 
@@ -285,6 +317,10 @@ module bdm_carrier #(
   loop_cycles: assert property (@(posedge gclk) disable iff (rst)
     correction_write
       |-> (cycle - derotate_cycle + 16'(STAGE_DEROTATE - STAGE_CHECK) + 16'd2 <= 16'(CARRIER_DELAY)));
+
+  acquire_before_next_strobe: assert property (@(posedge gclk) disable iff (rst)
+    acquire |-> !(live[8] && strobe[8]) && !(live[9] && strobe[9]) && !(live[10] && strobe[10])
+                && !(live[11] && strobe[11]) && !(live[12] && strobe[12]));
 
   load_when_idle: assert property (@(posedge gclk) disable iff (rst)
     (state_load || state_init) |-> idle);

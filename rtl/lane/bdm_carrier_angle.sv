@@ -3,22 +3,21 @@ module bdm_carrier_angle (
   input  logic               clk,
   input  logic signed [11:0] in_i,
   input  logic signed [11:0] in_q,
-  output logic [15:0]        angle              // seven cycles after the input
+  output logic [15:0]        angle              // nine cycles after the input
 );
 
-  localparam int STAGES = 6;                    // two iterations each
-  localparam int W = 17;
-  localparam int PRESCALE = 3;
+  localparam int ITERATIONS = 8;
+  localparam int W = 15;
+  localparam int PRESCALE = 1;
 
   // atan(2^-n) in 1/65536 cycle
-  localparam logic [15:0] ATAN [2*STAGES] = '{
-    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326,
-    16'd163, 16'd81, 16'd41, 16'd20, 16'd10, 16'd5
+  localparam logic [15:0] ATAN [ITERATIONS] = '{
+    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163, 16'd81
   };
 
-  logic signed [W-1:0] x [STAGES+1];
-  logic signed [W-1:0] y [STAGES+1];
-  logic [15:0]         z [STAGES+1];
+  logic signed [W-1:0] x [ITERATIONS+1];
+  logic signed [W-1:0] y [ITERATIONS+1];
+  logic [15:0]         z [ITERATIONS+1];
 
   // QUADRANT
   logic signed [W-1:0] wide_i;
@@ -44,45 +43,20 @@ module bdm_carrier_angle (
   end
 
   // MICRO-ROTATIONS
-  for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    logic signed [W-1:0] x_half;
-    logic signed [W-1:0] y_half;
-    logic [15:0]         z_half;
-    logic signed [W-1:0] x_next;
-    logic signed [W-1:0] y_next;
-    logic [15:0]         z_next;
-
-    always_comb begin
-      if (y[s] >= 0) begin
-        x_half = x[s] + (y[s] >>> (2 * s));
-        y_half = y[s] - (x[s] >>> (2 * s));
-        z_half = z[s] + ATAN[2 * s];
-      end else begin
-        x_half = x[s] - (y[s] >>> (2 * s));
-        y_half = y[s] + (x[s] >>> (2 * s));
-        z_half = z[s] - ATAN[2 * s];
-      end
-    end
-
-    always_comb begin
-      if (y_half >= 0) begin
-        x_next = x_half + (y_half >>> (2 * s + 1));
-        y_next = y_half - (x_half >>> (2 * s + 1));
-        z_next = z_half + ATAN[2 * s + 1];
-      end else begin
-        x_next = x_half - (y_half >>> (2 * s + 1));
-        y_next = y_half + (x_half >>> (2 * s + 1));
-        z_next = z_half - ATAN[2 * s + 1];
-      end
-    end
-
+  for (genvar n = 0; n < ITERATIONS; n++) begin : g_stage
     always_ff @(posedge clk) begin
-      x[s+1] <= x_next;
-      y[s+1] <= y_next;
-      z[s+1] <= z_next;
+      if (y[n] >= 0) begin
+        x[n+1] <= x[n] + (y[n] >>> n);
+        y[n+1] <= y[n] - (x[n] >>> n);
+        z[n+1] <= z[n] + ATAN[n];
+      end else begin
+        x[n+1] <= x[n] - (y[n] >>> n);
+        y[n+1] <= y[n] + (x[n] >>> n);
+        z[n+1] <= z[n] - ATAN[n];
+      end
     end
   end
 
-  assign angle = z[STAGES];
+  assign angle = z[ITERATIONS];
 
 endmodule

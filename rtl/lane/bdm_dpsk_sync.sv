@@ -11,33 +11,27 @@ module bdm_dpsk_sync (
   input  logic [15:0]        h_index,
   input  logic signed [15:0] h_i,                 // differential product H
   input  logic signed [15:0] h_q,
-  input  logic               z_valid,
-  input  logic               z_warm,
-  input  logic [15:0]        z_index,
-  input  logic signed [11:0] z_i,                 // filtered sample z
-  input  logic signed [11:0] z_q,
   output logic               idle,
   output logic               done,                // results valid until the next start
   output logic               found,
   output logic [15:0]        result_start,
   output logic signed [4:0]  result_offset,
-  output logic [17:0]        result_peak,
-  output logic signed [15:0] result_freq,
-  output logic [15:0]        result_phase
+  output logic [14:0]        result_peak,
+  output logic signed [15:0] result_freq
 );
 
   localparam int WINDOW = 8;
   localparam int LAST = 88;                       // ten symbols plus the window
-  localparam int ACC_W = 17;
-  localparam int CORDIC_W = 18;
-  localparam int ITERATIONS = 14;
+  localparam int ACC_W = 14;
+  localparam int CORDIC_W = 15;
+  localparam int ITERATIONS = 12;
 
   // Phase step of sync symbol m (1 .. 10), in 1/8 cycle, all odd
   localparam logic [2:0] STEP [1:10] = '{3'd3, 3'd5, 3'd3, 3'd5, 3'd3, 3'd5, 3'd7, 3'd3, 3'd3, 3'd1};
 
   localparam logic [15:0] ATAN [ITERATIONS] = '{
-    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163,
-    16'd81, 16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1
+    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326,
+    16'd163, 16'd81, 16'd41, 16'd20, 16'd10, 16'd5
   };
 
   typedef enum logic [2:0] {
@@ -63,11 +57,8 @@ module bdm_dpsk_sync (
   // WINDOW
   logic [15:0]               origin;
   logic [7:0]                limit;
-  logic                      collect;
   logic [15:0]               h_offset;
-  logic [15:0]               z_offset;
   logic                      h_take;
-  logic                      z_take;
 
   always_ff @(posedge gclk) begin
     if (start) begin
@@ -76,43 +67,14 @@ module bdm_dpsk_sync (
     end
   end
 
-  assign collect = (state == COLLECT);
   assign h_offset = h_index - origin;
-  assign z_offset = z_index - origin + 16'(WINDOW);
-  assign h_take = collect && h_valid && !h_warm && (h_offset <= 16'(LAST));
-  assign z_take = collect && z_valid && !z_warm && (z_offset <= 16'(2 * WINDOW));
-
-  // REFERENCE SAMPLES
-  // z of every candidate reference symbol, rounded to 8 bits. The window
-  // arrives in order, so a shift register ends up holding offset -8 in entry 0.
-  logic signed [7:0]         reference_i [2*WINDOW+1];
-  logic signed [7:0]         reference_q [2*WINDOW+1];
-
-  function automatic logic signed [7:0] narrow(input logic signed [11:0] value);
-    logic signed [8:0] rounded;
-    rounded = 9'((13'(value) + 13'sd8) >>> 4);
-    if (rounded > 9'sd127) begin
-      return 8'sd127;
-    end
-    return rounded[7:0];
-  endfunction
-
-  always_ff @(posedge gclk) begin
-    if (z_take) begin
-      for (int k = 0; k < 2 * WINDOW; k++) begin
-        reference_i[k] <= reference_i[k+1];
-        reference_q[k] <= reference_q[k+1];
-      end
-      reference_i[2*WINDOW] <= narrow(z_i);
-      reference_q[2*WINDOW] <= narrow(z_q);
-    end
-  end
+  assign h_take = (state == COLLECT) && h_valid && !h_warm && (h_offset <= 16'(LAST));
 
   // STAGE 1: ROUNDED PRODUCT
   logic                      s1_take;
   logic [6:0]                s1_offset;
-  logic signed [12:0]        s1_h_i;
-  logic signed [12:0]        s1_h_q;
+  logic signed [9:0]         s1_h_i;
+  logic signed [9:0]         s1_h_q;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -121,15 +83,15 @@ module bdm_dpsk_sync (
       s1_take <= h_take;
     end
     s1_offset <= h_offset[6:0];
-    s1_h_i <= 13'((17'(h_i) + 17'sd8) >>> 4);
-    s1_h_q <= 13'((17'(h_q) + 17'sd8) >>> 4);
+    s1_h_i <= 10'((17'(h_i) + 17'sd64) >>> 7);
+    s1_h_q <= 10'((17'(h_q) + 17'sd64) >>> 7);
   end
 
   // STAGE 2: SUM AND DIFFERENCE
   logic                      s2_take;
   logic [6:0]                s2_offset;
-  logic signed [13:0]        s2_total;
-  logic signed [13:0]        s2_difference;
+  logic signed [10:0]        s2_total;
+  logic signed [10:0]        s2_difference;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -138,8 +100,8 @@ module bdm_dpsk_sync (
       s2_take <= s1_take;
     end
     s2_offset <= s1_offset;
-    s2_total <= 14'(s1_h_i) + 14'(s1_h_q);
-    s2_difference <= 14'(s1_h_i) - 14'(s1_h_q);
+    s2_total <= 11'(s1_h_i) + 11'(s1_h_q);
+    s2_difference <= 11'(s1_h_i) - 11'(s1_h_q);
   end
 
   // STAGE 3: ACCUMULATORS
@@ -147,8 +109,8 @@ module bdm_dpsk_sync (
   // Hypotheses tau = 1 .. 8 sit in ring p and tau = -8 .. -1 in ring n, each at
   // position r = tau mod 8, and both rings turn once per sample, so their first
   // entries always belong to the current d. tau = 0 has its own accumulator.
-  function automatic logic [2*ACC_W-1:0] weighted(input logic signed [13:0] total,
-                                                  input logic signed [13:0] difference,
+  function automatic logic [2*ACC_W-1:0] weighted(input logic signed [10:0] total,
+                                                  input logic signed [10:0] difference,
                                                   input logic [2:0] step);
     logic signed [ACC_W-1:0] term_i;
     logic signed [ACC_W-1:0] term_q;
@@ -302,7 +264,7 @@ module bdm_dpsk_sync (
   logic signed [4:0]         s5_offset;
   logic signed [ACC_W-1:0]   s5_i;
   logic signed [ACC_W-1:0]   s5_q;
-  logic [17:0]               s5_magnitude;
+  logic [14:0]               s5_magnitude;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -313,12 +275,12 @@ module bdm_dpsk_sync (
     s5_offset <= s4_offset;
     s5_i <= s4_i;
     s5_q <= s4_q;
-    s5_magnitude <= 18'(s4_large) + 18'((18'(s4_small) + 18'd1) >> 1);
+    s5_magnitude <= 15'(s4_large) + 15'((15'(s4_small) + 15'd1) >> 1);
   end
 
   // PEAK
   // The first hypothesis always loads, later ones only when strictly larger.
-  logic [17:0]               best_magnitude;
+  logic [14:0]               best_magnitude;
   logic signed [4:0]         best_offset;
   logic signed [ACC_W-1:0]   best_i;
   logic signed [ACC_W-1:0]   best_q;
@@ -335,30 +297,18 @@ module bdm_dpsk_sync (
 
   assign last_done = s5_complete && (s5_offset == 5'sd8);
 
-  // ANGLES
-  // One CORDIC, one iteration per cycle: first the angle of the peak, which
-  // is eight times the frequency per sample, then the angle of the reference
-  // sample at the peak's offset.
-  logic                      job;
+  // ANGLE OF THE PEAK
+  // One CORDIC iteration per cycle. The angle is eight times the frequency
+  // per sample.
   logic [3:0]                iteration;
   logic signed [CORDIC_W-1:0] cordic_x;
   logic signed [CORDIC_W-1:0] cordic_y;
   logic [15:0]               cordic_z;
   logic signed [CORDIC_W-1:0] source_i;
   logic signed [CORDIC_W-1:0] source_q;
-  logic [4:0]                pick;
 
-  assign pick = 5'(best_offset + 5'sd8);
-
-  always_comb begin
-    if (job) begin
-      source_i = CORDIC_W'(reference_i[pick]) <<< 8;
-      source_q = CORDIC_W'(reference_q[pick]) <<< 8;
-    end else begin
-      source_i = CORDIC_W'(best_i);
-      source_q = CORDIC_W'(best_q);
-    end
-  end
+  assign source_i = CORDIC_W'(best_i);
+  assign source_q = CORDIC_W'(best_q);
 
   logic signed [CORDIC_W-1:0] shifted_x;
   logic signed [CORDIC_W-1:0] shifted_y;
@@ -415,9 +365,6 @@ module bdm_dpsk_sync (
             state <= FINISH;
           end
         end
-        FINISH: begin
-          state <= job ? IDLE : LOAD;
-        end
         default: begin
           state <= IDLE;
         end
@@ -426,11 +373,6 @@ module bdm_dpsk_sync (
   end
 
   always_ff @(posedge gclk) begin
-    if (state == COLLECT) begin
-      job <= 1'b0;
-    end else if (state == FINISH) begin
-      job <= 1'b1;
-    end
     if (state == ITERATE) begin
       iteration <= iteration + 4'd1;
     end else begin
@@ -447,21 +389,17 @@ module bdm_dpsk_sync (
     if (rst) begin
       done <= 1'b0;
     end else begin
-      done <= (state == FINISH) && job && !start;
+      done <= (state == FINISH) && !start;
     end
   end
 
   always_ff @(posedge gclk) begin
     if (state == FINISH) begin
-      if (job) begin
-        result_phase <= cordic_z;
-        found <= best_magnitude >= {4'd0, limit, 6'd0};
-        result_start <= origin + 16'(best_offset);
-        result_offset <= best_offset;
-        result_peak <= best_magnitude;
-      end else begin
-        result_freq <= freq_round;
-      end
+      found <= best_magnitude >= {4'd0, limit, 3'd0};
+      result_start <= origin + 16'(best_offset);
+      result_offset <= best_offset;
+      result_peak <= best_magnitude;
+      result_freq <= freq_round;
     end
   end
 
@@ -470,26 +408,16 @@ module bdm_dpsk_sync (
   // CHECKS
   // The lane delivers the window without gaps, which the rings rely on.
   logic [15:0]               h_expected;
-  logic [15:0]               z_expected;
 
   always_ff @(posedge gclk) begin
     if (start) begin
       h_expected <= 16'd0;
-      z_expected <= 16'd0;
-    end else begin
-      if (h_take) begin
-        h_expected <= h_offset + 16'd1;
-      end
-      if (z_take) begin
-        z_expected <= z_offset + 16'd1;
-      end
+    end else if (h_take) begin
+      h_expected <= h_offset + 16'd1;
     end
   end
 
   h_in_order: assert property (@(posedge gclk) disable iff (rst)
     h_take |-> h_offset == h_expected);
-
-  z_in_order: assert property (@(posedge gclk) disable iff (rst)
-    z_take |-> z_offset == z_expected);
 
 endmodule

@@ -1,6 +1,6 @@
 // Strobe timing, linear interpolator and Gardner timing loop of the DPSK path.
 module bdm_interp #(
-  parameter int STATE_W = 69
+  parameter int STATE_W = 57
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -23,7 +23,7 @@ module bdm_interp #(
   output logic                      busy
 );
 
-  localparam int TED_SHIFT = 14;
+  localparam int TED_SHIFT = 6;
   localparam logic signed [7:0] STEP_LIMIT = 8'sd64;
 
   // LOOP STATE
@@ -31,10 +31,10 @@ module bdm_interp #(
   logic signed [7:0]        step_mu;
   logic [3:0]               count;
   logic                     first;
-  logic signed [11:0]       strobe_i;
-  logic signed [11:0]       strobe_q;
-  logic signed [11:0]       mid_i;
-  logic signed [11:0]       mid_q;
+  logic signed [8:0]        strobe_i;         // timing detector samples, rounded to 9 bits
+  logic signed [8:0]        strobe_q;
+  logic signed [8:0]        mid_i;
+  logic signed [8:0]        mid_q;
   logic signed [11:0]       previous_i;       // refilled by warm-up, not saved
   logic signed [11:0]       previous_q;
 
@@ -117,6 +117,8 @@ module bdm_interp #(
   end
 
   // STAGE 2: FRACTION PRODUCT
+  // The product is kept as two partial products of the fraction's halves and
+  // summed with the base sample in the next stage.
   logic                     s2_live;
   logic                     s2_strobe;
   logic                     s2_mid;
@@ -125,8 +127,10 @@ module bdm_interp #(
   logic [15:0]              s2_index;
   logic signed [11:0]       s2_base_i;
   logic signed [11:0]       s2_base_q;
-  logic signed [20:0]       s2_product_i;
-  logic signed [20:0]       s2_product_q;
+  logic signed [17:0]       s2_high_i;
+  logic signed [17:0]       s2_high_q;
+  logic signed [17:0]       s2_low_i;
+  logic signed [17:0]       s2_low_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -144,16 +148,18 @@ module bdm_interp #(
     s2_index <= s1_index;
     s2_base_i <= s1_base_i;
     s2_base_q <= s1_base_q;
-    s2_product_i <= $signed({1'b0, s1_mu}) * s1_diff_i;
-    s2_product_q <= $signed({1'b0, s1_mu}) * s1_diff_q;
+    s2_high_i <= $signed({1'b0, s1_mu[7:4]}) * s1_diff_i;
+    s2_high_q <= $signed({1'b0, s1_mu[7:4]}) * s1_diff_q;
+    s2_low_i <= $signed({1'b0, s1_mu[3:0]}) * s1_diff_i;
+    s2_low_q <= $signed({1'b0, s1_mu[3:0]}) * s1_diff_q;
   end
 
   // STAGE 3: INTERPOLATED SAMPLE
   logic signed [20:0]       s2_round_i;
   logic signed [20:0]       s2_round_q;
 
-  assign s2_round_i = s2_product_i + 21'sd128;
-  assign s2_round_q = s2_product_q + 21'sd128;
+  assign s2_round_i = (21'(s2_high_i) <<< 4) + 21'(s2_low_i) + 21'sd128;
+  assign s2_round_q = (21'(s2_high_q) <<< 4) + 21'(s2_low_q) + 21'sd128;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -176,32 +182,41 @@ module bdm_interp #(
   end
 
   // STAGE 4: TIMING DETECTOR DIFFERENCE
+  logic signed [12:0]       x_round_i;
+  logic signed [12:0]       x_round_q;
+  logic signed [8:0]        x_narrow_i;
+  logic signed [8:0]        x_narrow_q;
   logic                     s4_update;
   logic                     s4_first;
-  logic signed [12:0]       s4_delta_i;
-  logic signed [12:0]       s4_delta_q;
-  logic signed [11:0]       s4_mid_i;
-  logic signed [11:0]       s4_mid_q;
+  logic signed [9:0]        s4_delta_i;
+  logic signed [9:0]        s4_delta_q;
+  logic signed [8:0]        s4_mid_i;
+  logic signed [8:0]        s4_mid_q;
+
+  assign x_round_i = 13'(x_i) + 13'sd8;
+  assign x_round_q = 13'(x_q) + 13'sd8;
+  assign x_narrow_i = 9'(x_round_i >>> 4);
+  assign x_narrow_q = 9'(x_round_q >>> 4);
 
   always_ff @(posedge clk) begin
     if (state_init) begin
-      strobe_i <= 12'sd0;
-      strobe_q <= 12'sd0;
-      mid_i <= 12'sd0;
-      mid_q <= 12'sd0;
+      strobe_i <= 9'sd0;
+      strobe_q <= 9'sd0;
+      mid_i <= 9'sd0;
+      mid_q <= 9'sd0;
     end else if (state_load) begin
-      strobe_i <= state_in[32:21];
-      strobe_q <= state_in[44:33];
-      mid_i <= state_in[56:45];
-      mid_q <= state_in[68:57];
+      strobe_i <= state_in[29:21];
+      strobe_q <= state_in[38:30];
+      mid_i <= state_in[47:39];
+      mid_q <= state_in[56:48];
     end else begin
       if (x_live && x_strobe) begin
-        strobe_i <= x_i;
-        strobe_q <= x_q;
+        strobe_i <= x_narrow_i;
+        strobe_q <= x_narrow_q;
       end
       if (x_live && s3_mid) begin
-        mid_i <= x_i;
-        mid_q <= x_q;
+        mid_i <= x_narrow_i;
+        mid_q <= x_narrow_q;
       end
     end
   end
@@ -216,8 +231,8 @@ module bdm_interp #(
 
   always_ff @(posedge clk) begin
     s4_first <= x_first;
-    s4_delta_i <= 13'(x_i) - 13'(strobe_i);
-    s4_delta_q <= 13'(x_q) - 13'(strobe_q);
+    s4_delta_i <= 10'(x_narrow_i) - 10'(strobe_i);
+    s4_delta_q <= 10'(x_narrow_q) - 10'(strobe_q);
     s4_mid_i <= mid_i;
     s4_mid_q <= mid_q;
   end
@@ -225,8 +240,8 @@ module bdm_interp #(
   // STAGE 5: TIMING DETECTOR PRODUCTS
   logic                     s5_update;
   logic                     s5_first;
-  logic signed [24:0]       s5_product_i;
-  logic signed [24:0]       s5_product_q;
+  logic signed [18:0]       s5_product_i;
+  logic signed [18:0]       s5_product_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -246,19 +261,19 @@ module bdm_interp #(
   // The step is written five cycles after its strobe entered. The next strobe
   // comes at least seven samples later and reads it in its event decision, so
   // no bypass is needed. The assertion strobe_spacing checks this.
-  logic signed [25:0]       ted;
-  logic signed [11:0]       ted_round;
+  logic signed [19:0]       ted;
+  logic signed [13:0]       ted_round;
   logic signed [7:0]        step_next;
 
-  assign ted = 26'(s5_product_i) + 26'(s5_product_q) + 26'sd8192;
-  assign ted_round = 12'(ted >>> TED_SHIFT);
+  assign ted = 20'(s5_product_i) + 20'(s5_product_q) + 20'sd32;
+  assign ted_round = 14'(ted >>> TED_SHIFT);
 
   always_comb begin
     if (s5_first) begin
       step_next = 8'sd0;
-    end else if (ted_round > 12'(STEP_LIMIT)) begin
+    end else if (ted_round > 14'(STEP_LIMIT)) begin
       step_next = -STEP_LIMIT;
-    end else if (ted_round < -12'(STEP_LIMIT)) begin
+    end else if (ted_round < -14'(STEP_LIMIT)) begin
       step_next = STEP_LIMIT;
     end else begin
       step_next = -8'(ted_round);

@@ -1,18 +1,15 @@
-// Carrier NCO with the pending loop corrections, each due at a sample index.
+// Carrier NCO with the pending loop corrections, each waiting for a count of samples.
 module bdm_nco #(
-  parameter int STATE_W = 103,
-  parameter int CARRIER_DELAY = 12
+  parameter int STATE_W = 79
 ) (
   input  logic                clk,
   input  logic                rst,
   input  logic                state_load,
   input  logic                state_init,
-  input  logic [15:0]         init_phase,
   input  logic signed [15:0]  init_freq,
   input  logic [STATE_W-1:0]  state_in,
   output logic [STATE_W-1:0]  state_out,
   input  logic                check_live,         // sample one stage ahead of the update
-  input  logic [15:0]         check_index,
   input  logic                step_live,          // the same sample, at the update
   output logic [15:0]         out_phase,          // phase and frequency of that sample
   output logic signed [15:0]  out_freq,
@@ -20,37 +17,39 @@ module bdm_nco #(
   output logic                applied_slot,
   output logic                next_slot,          // slot of the next correction
   input  logic                correction_write,
-  input  logic [15:0]         correction_index,   // sample the correction was measured on
+  input  logic [3:0]          correction_wait,    // updates before the correction applies
   input  logic signed [11:0]  correction_phase,
-  input  logic signed [5:0]   correction_freq
+  input  logic signed [5:0]   correction_freq,
+  input  logic                acquire,            // phase step of the first strobe
+  input  logic [15:0]         acquire_phase
 );
 
   // NCO AND PENDING CORRECTIONS
   logic [15:0]               nco_phase;
   logic signed [15:0]        nco_freq;
   logic [1:0]                due_valid;
-  logic [15:0]               due_index [2];
+  logic [3:0]                due_wait [2];
   logic signed [11:0]        due_phase [2];
   logic signed [5:0]         due_freq [2];
-  logic                      write_slot;         // slot of the next correction
+  logic                      write_slot;
 
   assign state_out = {write_slot,
-                      due_freq[1], due_phase[1], due_index[1], due_valid[1],
-                      due_freq[0], due_phase[0], due_index[0], due_valid[0],
+                      due_freq[1], due_phase[1], due_wait[1], due_valid[1],
+                      due_freq[0], due_phase[0], due_wait[0], due_valid[0],
                       nco_freq, nco_phase};
 
   // DUE CHECK
-  // The index comparison runs one stage ahead, so the update itself is a
-  // single three-input add (path group nco).
-  logic [15:0]               check_next;
+  // Each sample at the check stage counts the pending corrections down, and
+  // one that has no wait left is taken into the update of that sample, one
+  // stage later. The update itself is then a single three-input add (path
+  // group nco).
   logic [1:0]                hit;
   logic [1:0]                step_hit;
   logic signed [11:0]        step_phase;
   logic signed [5:0]         step_freq;
 
-  assign check_next = check_index + 16'd1;
-  assign hit[0] = check_live && due_valid[0] && (due_index[0] == check_next);
-  assign hit[1] = check_live && due_valid[1] && (due_index[1] == check_next);
+  assign hit[0] = check_live && due_valid[0] && (due_wait[0] == 4'd0);
+  assign hit[1] = check_live && due_valid[1] && (due_wait[1] == 4'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -76,6 +75,8 @@ module bdm_nco #(
   // PHASE UPDATE
   logic signed [16:0]        freq_sum;
   logic signed [15:0]        freq_next;
+  logic [15:0]               phase_advance;
+  logic [15:0]               phase_step;
 
   assign freq_sum = 17'(nco_freq) + 17'(step_freq);
 
@@ -89,16 +90,23 @@ module bdm_nco #(
     end
   end
 
+  assign phase_advance = step_live ? nco_freq : 16'd0;
+  assign phase_step = acquire ? acquire_phase : 16'(step_phase);
+
   always_ff @(posedge clk) begin
     if (state_init) begin
-      nco_phase <= init_phase;
+      nco_phase <= 16'd0;
       nco_freq <= init_freq;
     end else if (state_load) begin
       nco_phase <= state_in[15:0];
       nco_freq <= state_in[31:16];
-    end else if (step_live) begin
-      nco_phase <= nco_phase + nco_freq + 16'(step_phase);
-      nco_freq <= freq_next;
+    end else begin
+      if (step_live || acquire) begin
+        nco_phase <= nco_phase + phase_advance + phase_step;
+      end
+      if (step_live) begin
+        nco_freq <= freq_next;
+      end
     end
   end
 
@@ -117,77 +125,51 @@ module bdm_nco #(
   // Corrections take the slots in turn. The slot of the one before last has
   // always been applied by then, because strobes are at least seven samples
   // apart, and the record then does not depend on when a slot was freed.
-  logic [15:0]               write_due;
-
   always_ff @(posedge clk) begin
     if (state_init) begin
       write_slot <= 1'b0;
     end else if (state_load) begin
-      write_slot <= state_in[102];
+      write_slot <= state_in[78];
     end else if (correction_write) begin
       write_slot <= !write_slot;
-    end
-  end
-
-  assign write_due = correction_index + 16'(CARRIER_DELAY);
-
-  always_ff @(posedge clk) begin
-    if (state_init) begin
-      due_valid <= 2'b00;
-    end else if (state_load) begin
-      due_valid[0] <= state_in[32];
-      due_valid[1] <= state_in[67];
-    end else begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (correction_write && (write_slot == slot[0])) begin
-          due_valid[slot] <= 1'b1;
-        end else if (step_live && step_hit[slot]) begin
-          due_valid[slot] <= 1'b0;
-        end
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
       if (state_init) begin
-        due_index[slot] <= 16'd0;
+        due_valid[slot] <= 1'b0;
+        due_wait[slot] <= 4'd0;
         due_phase[slot] <= 12'sd0;
         due_freq[slot] <= 6'sd0;
       end else if (state_load) begin
-        due_index[slot] <= state_in[35*slot+33 +: 16];
-        due_phase[slot] <= state_in[35*slot+49 +: 12];
-        due_freq[slot] <= state_in[35*slot+61 +: 6];
+        due_valid[slot] <= state_in[32+23*slot];
+        due_wait[slot] <= state_in[33+23*slot +: 4];
+        due_phase[slot] <= state_in[37+23*slot +: 12];
+        due_freq[slot] <= state_in[49+23*slot +: 6];
       end else if (correction_write && (write_slot == slot[0])) begin
-        due_index[slot] <= write_due;
+        due_valid[slot] <= 1'b1;
+        due_wait[slot] <= correction_wait;
         due_phase[slot] <= correction_phase;
         due_freq[slot] <= correction_freq;
+      end else if (check_live && due_valid[slot]) begin
+        if (hit[slot]) begin
+          due_valid[slot] <= 1'b0;
+        end else begin
+          due_wait[slot] <= due_wait[slot] - 4'd1;
+        end
       end
     end
   end
 
   // CHECKS
-  // Every valid slot lies at most CARRIER_DELAY samples ahead of the sample
-  // at the update, so a correction that came too late to be applied shows up.
-  logic [15:0]               step_index;
-
-  always_ff @(posedge clk) begin
-    step_index <= check_index;
-  end
-
-  for (genvar slot = 0; slot < 2; slot++) begin : g_check
-    logic [15:0] ahead;
-
-    assign ahead = due_index[slot] - (step_index + 16'd1);
-
-    correction_not_late: assert property (@(posedge clk) disable iff (rst)
-      (step_live && due_valid[slot]) |-> (ahead <= 16'(CARRIER_DELAY)));
-  end
-
   slot_free: assert property (@(posedge clk) disable iff (rst)
     correction_write |-> !due_valid[write_slot]);
 
   single_hit: assert property (@(posedge clk) disable iff (rst)
     !(hit[0] && hit[1]));
+
+  acquire_alone: assert property (@(posedge clk) disable iff (rst)
+    acquire |-> (due_valid == 2'b00) && (step_hit == 2'b00) && !correction_write);
 
 endmodule

@@ -39,10 +39,12 @@ module bdm_slicer (
     return rounded[7:0];
   endfunction
 
-  // STAGE 1: DISTANCES TO THE DECISION BOUNDARIES
+  // STAGE 1: PHASES RELATIVE TO THE BOUNDARIES
+  // The second pi/4-DQPSK bit is the negated distance of diff + 1/4 cycle,
+  // which equals the distance of -diff - 1/4 cycle because the distance is odd.
   logic                     s1_valid;
   logic                     s1_8dpsk;
-  logic signed [15:0]       s1_distance [3];
+  logic [15:0]              s1_phase [3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -55,35 +57,55 @@ module bdm_slicer (
   always_ff @(posedge clk) begin
     s1_8dpsk <= in_8dpsk;
     if (in_8dpsk) begin
-      s1_distance[0] <= triangle(in_diff - 16'd28672);
-      s1_distance[1] <= triangle(in_diff - 16'd12288);
-      s1_distance[2] <= triangle({in_diff[14:0], 1'b0} - 16'd8192);
+      s1_phase[0] <= in_diff - 16'd28672;
+      s1_phase[1] <= in_diff - 16'd12288;
+      s1_phase[2] <= {in_diff[14:0], 1'b0} - 16'd8192;
     end else begin
-      s1_distance[0] <= triangle(-in_diff);
-      s1_distance[1] <= -triangle(in_diff + 16'd16384);
-      s1_distance[2] <= 16'sd0;
+      s1_phase[0] <= -in_diff;
+      s1_phase[1] <= 16'd49152 - in_diff;
+      s1_phase[2] <= 16'd0;
     end
   end
 
-  // STAGE 2: BITS AND SOFT VALUES
+  // STAGE 2: DISTANCES TO THE DECISION BOUNDARIES
+  logic                     s2_valid;
+  logic                     s2_8dpsk;
+  logic signed [15:0]       s2_distance [3];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_8dpsk <= s1_8dpsk;
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      s2_distance[bit_index] <= triangle(s1_phase[bit_index]);
+    end
+  end
+
+  // STAGE 3: BITS AND SOFT VALUES
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= s1_valid;
+      out_valid <= s2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_count <= s1_8dpsk ? 2'd3 : 2'd2;
-    out_bits[0] <= s1_distance[0] > 16'sd0;
-    out_bits[1] <= s1_distance[1] > 16'sd0;
-    out_bits[2] <= s1_distance[2] > 16'sd0;
-    out_soft[7:0] <= soft_value(s1_distance[0], 1'b0);
-    out_soft[15:8] <= soft_value(s1_distance[1], 1'b0);
-    out_soft[23:16] <= soft_value(s1_distance[2], 1'b1);
+    out_count <= s2_8dpsk ? 2'd3 : 2'd2;
+    out_bits[0] <= s2_distance[0] > 16'sd0;
+    out_bits[1] <= s2_distance[1] > 16'sd0;
+    out_bits[2] <= s2_distance[2] > 16'sd0;
+    out_soft[7:0] <= soft_value(s2_distance[0], 1'b0);
+    out_soft[15:8] <= soft_value(s2_distance[1], 1'b0);
+    out_soft[23:16] <= soft_value(s2_distance[2], 1'b1);
   end
 
-  assign busy = s1_valid || out_valid;
+  assign busy = s1_valid || s2_valid || out_valid;
 
 endmodule
