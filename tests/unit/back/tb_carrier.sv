@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module tb_carrier;
 
-  localparam int STATE_W = 188;
+  localparam int STATE_W = 152;
   localparam int LINES = 20000;
 
   localparam logic [3:0] OP_IDLE = 4'd0;
@@ -25,7 +25,6 @@ module tb_carrier;
   logic                state_load;
   logic [STATE_W-1:0]  state_in;
   logic                state_init;
-  logic [15:0]         init_phase;
   logic signed [15:0]  init_freq;
   logic [STATE_W-1:0]  state_out;
   logic                idle;
@@ -48,7 +47,6 @@ module tb_carrier;
     .state_load(state_load),
     .state_in  (state_in),
     .state_init(state_init),
-    .init_phase(init_phase),
     .init_freq (init_freq),
     .state_out (state_out),
     .idle      (idle),
@@ -116,7 +114,6 @@ module tb_carrier;
     state_load = 1'b0;
     state_init = 1'b0;
     state_in = '0;
-    init_phase = '0;
     init_freq = '0;
     symbol_count = 0;
     state_count = 0;
@@ -144,7 +141,6 @@ module tb_carrier;
         OP_INIT: begin
           wait_idle();
           mode = word[34:32];
-          init_phase = word[31:16];
           init_freq = word[15:0];
           state_init = 1'b1;
           @(negedge clk);
@@ -164,7 +160,6 @@ module tb_carrier;
           state_count++;
           saved = state_out;
           repeat (3) @(negedge clk);
-          init_phase = 16'h5a5a;
           init_freq = 16'sh0123;
           state_init = 1'b1;
           @(negedge clk);

@@ -19,19 +19,13 @@ module tb_dpsk_sync;
   logic [15:0]        h_index;
   logic signed [15:0] h_i;
   logic signed [15:0] h_q;
-  logic               z_valid;
-  logic               z_warm;
-  logic [15:0]        z_index;
-  logic signed [11:0] z_i;
-  logic signed [11:0] z_q;
   logic               idle;
   logic               done;
   logic               found;
   logic [15:0]        result_start;
   logic signed [4:0]  result_offset;
-  logic [17:0]        result_peak;
+  logic [14:0]        result_peak;
   logic signed [15:0] result_freq;
-  logic [15:0]        result_phase;
 
   bdm_dpsk_sync dut (
     .clk          (clk),
@@ -45,35 +39,29 @@ module tb_dpsk_sync;
     .h_index      (h_index),
     .h_i          (h_i),
     .h_q          (h_q),
-    .z_valid      (z_valid),
-    .z_warm       (z_warm),
-    .z_index      (z_index),
-    .z_i          (z_i),
-    .z_q          (z_q),
     .idle         (idle),
     .done         (done),
     .found        (found),
     .result_start (result_start),
     .result_offset(result_offset),
     .result_peak  (result_peak),
-    .result_freq  (result_freq),
-    .result_phase (result_phase)
+    .result_freq  (result_freq)
   );
 
   logic [95:0] stimulus [LINES];
-  logic [71:0] results [64];
+  logic [52:0] results [64];
   int          result_count;
   int          passed;
   int          failed;
 
   always @(negedge clk) begin
     if (!rst && done) begin
-      if ({found, result_start, result_offset, result_peak, result_freq, result_phase} === results[result_count]) begin
+      if ({found, result_start, result_offset, result_peak, result_freq} === results[result_count]) begin
         passed++;
       end else begin
         failed++;
-        $display("window %0d: got found %0d start %0d offset %0d peak %0d freq %0d phase %0d, expected %h",
-                 result_count, found, result_start, result_offset, result_peak, result_freq, result_phase,
+        $display("window %0d: got found %0d start %0d offset %0d peak %0d freq %0d, expected %h",
+                 result_count, found, result_start, result_offset, result_peak, result_freq,
                  results[result_count]);
       end
       result_count++;
@@ -100,11 +88,6 @@ module tb_dpsk_sync;
     h_index = '0;
     h_i = '0;
     h_q = '0;
-    z_valid = 1'b0;
-    z_warm = 1'b0;
-    z_index = '0;
-    z_i = '0;
-    z_q = '0;
     result_count = 0;
     passed = 0;
     failed = 0;
@@ -121,7 +104,7 @@ module tb_dpsk_sync;
         start = 1'b0;
       end else if (word[95:92] != OP_IDLE) begin
         break;
-      end else if (word[91:88] == 4'd0) begin
+      end else if (!word[91]) begin
         repeat (int'(word[15:0])) @(negedge clk);
       end else begin
         h_valid = word[91];
@@ -129,14 +112,8 @@ module tb_dpsk_sync;
         h_index = word[87:72];
         h_i = word[71:56];
         h_q = word[55:40];
-        z_valid = word[89];
-        z_warm = word[88];
-        z_index = word[39:24];
-        z_i = word[23:12];
-        z_q = word[11:0];
         @(negedge clk);
         h_valid = 1'b0;
-        z_valid = 1'b0;
       end
     end
 

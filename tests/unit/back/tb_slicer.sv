@@ -3,7 +3,7 @@
 module tb_slicer;
 
   localparam int LINES = 8192;
-  localparam int LATENCY = 2;
+  localparam int LATENCY = 3;
 
   logic clk = 1'b0;
   always #0.5 clk = !clk;
