@@ -156,7 +156,7 @@ Loop delay
      - differential phase, slicer, output
 
 At one sample per cycle, sample k + 12 reaches the derotator 12 cycles after sample k, and sample k + 11 reaches
-the due check 7 cycles after sample k left the derotator input. The correction of sample k is readable 2 cycles
+the due check 6 cycles after sample k was at the derotator input. The correction of sample k is readable 2 cycles
 after its derotator input, so the hardware loop (derotator input, phase detector, filter, slot, due check, NCO
 update, rotation, derotator input) takes 2 + 5 + 1 = 8 cycles, within the 12 that the rule allows. At any slower
 spacing the correction simply waits in its slot. Two assertions check both parts: ``correction_distance``
@@ -316,7 +316,8 @@ We synthesized each unit alone at the slow corner (SS, LVT and SLVT libraries) w
 The ``nco`` group has +154 ps without wires and -24 ps with wires estimated from the area. The wire model of a unit
 synthesized alone is coarse, so these are depth checks only. Layout timing of the lane is not yet run for these
 units. Together the two units take about half of the planned 14,500 cells of a lane, which leaves the front end
-and the lane control little room; the pipelined CORDIC (about 900 cells) is the largest single item.
+and the lane control little room. Synthesized alone in the same way, the interpolator with the timing loop takes
+1,732 cells, the CORDIC 1,050, the NCO 499 and the slicer 384.
 
 Tests
 -----
@@ -345,7 +346,9 @@ from the unit models.
        basic-rate packets, windows across the index wrap, pauses between samples
      - all five results of every window, and the count
 
-Each testbench failed once on a deliberately altered expected value and exited non-zero. The assertions
+The three testbenches also passed once in the team's four-state simulator, where an unknown output fails its
+comparison; that run is not scripted here. Each testbench failed once on a deliberately altered expected value and
+exited non-zero. The assertions
 ``correction_distance``, ``loop_cycles``, ``slot_free``, ``strobe_spacing`` and ``acquire_before_next_strobe``
 were each seen to fail on a copy of the RTL with a fault put in on purpose (corrections waiting one update too
 few, corrections written six cycles late, strobes every five samples), and ``h_in_order`` on a window with one

@@ -294,7 +294,11 @@ module bdm_carrier #(
   logic [15:0]               applied_index;
 
   always_ff @(posedge gclk) begin
-    cycle <= cycle + 16'd1;
+    if (rst) begin
+      cycle <= 16'd0;
+    end else begin
+      cycle <= cycle + 16'd1;
+    end
     applied_index <= index[STAGE_CHECK] + 16'd1;
     if (live[STAGE_DEROTATE] && strobe[STAGE_DEROTATE]) begin
       derotate_cycle <= cycle;
@@ -302,7 +306,7 @@ module bdm_carrier #(
   end
 
   always_ff @(posedge gclk) begin
-    if (state_init || state_load) begin
+    if (rst || state_init || state_load) begin
       source_known <= 2'b00;
     end else if (correction_write) begin
       source_known[nco_next_slot] <= 1'b1;
