@@ -1,5 +1,6 @@
 from types import SimpleNamespace
 
+from .discrim import frequency_at, reached
 from .formats import BitPacker, BitReader, round_shift, sat, sat_unsigned, to_signed, wrap
 
 # MODES
@@ -38,6 +39,9 @@ LE_PREAMBLE = {LE1M: 8, LE2M: 16}
 VITERBI_DELAY = 14              # strobes from a symbol's observation to its decision
 VITERBI_FLUSH = 14
 BASIC_RATE_LEAD = 2             # symbols replayed ahead of a basic-rate payload
+TRACK_DELAY = 4                 # strobe to the first sample that uses the tracker's new frequency
+HOLD_LEAD = 32                  # match strobe to the first block end with the timing held
+END_LEAD = 48                   # decision to the earliest return to the search after a late end
 
 
 def samples_per_symbol(mode):
@@ -131,6 +135,8 @@ class OffsetTracker:
         self.centre = 0
 
     def step(self, phase, h):
+        """Returns the new frequency. The lane uses it from TRACK_DELAY
+        samples after the strobe on."""
         if abs(h[0]) + abs(h[1]) < self.FLOOR:
             return round_shift(self.centre, self.shift)
         value = to_signed(phase, 16)
@@ -160,6 +166,19 @@ class Channel:
     exactly as a context switch does. Samples before the first one of the
     context read as zero with gain code 0. The packet-end power and the AGC
     see every sample once, on its first read.
+
+    Every rule whose decision the lane can only take some samples after the
+    sample it belongs to acts from a fixed later sample index:
+
+    * the offset tracker's new frequency from TRACK_DELAY samples after the
+      strobe,
+    * the timing hold at a sync-word or access-address match from HOLD_LEAD
+      samples after the matching strobe,
+    * the return to the search after a packet end at MAXLEN and after an LE
+      access-address timeout from the first sample of the first power block
+      that starts at least END_LEAD samples after the deciding sample. Until
+      then the context stays in its state, and its decisions, symbols and
+      power blocks are dropped.
     """
 
     def __init__(self, cfg, units=None):
@@ -191,6 +210,11 @@ class Channel:
             unit.init_state()
         self.state = SEARCH_LE if self.le else SEARCH_GFSK
         self.f_nco = 0
+        self.f_next = 0
+        self.f_from = 0
+        self.f_pending = 0
+        self.ending = 0
+        self.resume = 0
         self.anchor = 0
         self.window_last = 0
         self.decisions = 0
@@ -207,7 +231,8 @@ class Channel:
     SEQUENCER_FIELDS = (("state", 3, False), ("f_nco", 16, True), ("anchor", INDEX_W, False),
                         ("window_last", INDEX_W, False), ("decisions", 4, False), ("drop", 2, False),
                         ("delivered", 16, False), ("dpsk_count", 4, False), ("basic", 1, False),
-                        ("flags", 8, False))
+                        ("flags", 8, False), ("f_next", 16, True), ("f_from", INDEX_W, False),
+                        ("f_pending", 1, False), ("ending", 1, False), ("resume", INDEX_W, False))
 
     def state_bits(self):
         packer = BitPacker()
@@ -282,20 +307,29 @@ class Channel:
         else:
             self.gfsk(index, k, z)
 
-        if first and self.power.step(k, z, gain) and self.state in (PACKET_GFSK, HOLD_EDR, PACKET_DPSK):
+        if first and self.power.step(k, z, gain) and self.state in (PACKET_GFSK, HOLD_EDR, PACKET_DPSK) \
+                and not self.ending:
             self.end_packet(SYNC_LOSS, k)
+        if self.ending and wrap(k + 1, INDEX_W) == self.resume:
+            self.search_again(k)
 
     # GFSK PATH
 
     def gfsk(self, index, k, z):
-        out = self.discrim.step(z[0], z[1], k, self.f_nco)
+        if self.f_pending and reached(k, self.f_from):
+            self.f_nco = self.f_next
+            self.f_pending = 0
+        f_nco = frequency_at(k, self.f_nco, self.f_next, self.f_from, self.f_pending)
+        out = self.discrim.step(z[0], z[1], k, f_nco)
         if out["strobe"]:
-            tracked = self.offset.step(out["phase"], out["h"]) if not self.le else self.f_nco
+            if not self.le:
+                self.f_next = self.offset.step(out["phase"], out["h"])
+                self.f_from = wrap(k + TRACK_DELAY, INDEX_W)
+                self.f_pending = 1
             decision = self.viterbi.step(out["corr"])
             self.decisions = min(self.decisions + 1, VITERBI_DELAY + 1)
-            if self.decisions > VITERBI_DELAY:
+            if self.decisions > VITERBI_DELAY and not self.ending:
                 self.gfsk_decision(k, decision)
-            self.f_nco = tracked
         if self.state == HOLD_EDR and k == self.window_last:
             self.rate_switch(index)
 
@@ -312,13 +346,14 @@ class Channel:
             if found:
                 self.start_packet(k)
             elif self.anchor >= LE_PREAMBLE[self.mode] + 32:
-                self.search_again(k)
+                self.end_late(k)
         elif self.state == PACKET_GFSK:
             if self.drop:
                 self.drop -= 1
                 return
             self.emit(bit, 1, [soft], k)
-            if self.state == PACKET_GFSK and self.edr and not self.basic and self.delivered == TRAILER_HEADER_BITS:
+            if self.state == PACKET_GFSK and self.edr and not self.basic and not self.ending \
+                    and self.delivered == TRAILER_HEADER_BITS:
                 self.state = HOLD_EDR
                 _, last = self.dpsk.window(wrap(self.anchor + REFERENCE_DELAY, INDEX_W))
                 self.window_last = wrap(last, INDEX_W)
@@ -329,9 +364,11 @@ class Channel:
         self.drop = 0
         self.basic = 0
         self.flags = SOP
-        self.discrim.hold(1, wrap(k + 1, INDEX_W))
+        self.discrim.hold(1, wrap(k + HOLD_LEAD, INDEX_W))
 
-    def emit(self, bits, count, soft, k, extra=0):
+    def emit(self, bits, count, soft, k, extra=0, settled=False):
+        """settled: the packet end is decided with no later sample read, so
+        the search starts again from the next sample."""
         status = self.flags | extra | (LE if self.le else 0)
         self.flags = 0
         if count:
@@ -339,8 +376,10 @@ class Channel:
             if self.max_len and self.delivered == self.max_len:
                 status |= EOP | LENGTH_END
         self.beats.append({"bits": bits, "count": count, "soft": (list(soft) + [0, 0, 0])[:3], "status": status})
-        if status & EOP:
+        if status & EOP and settled:
             self.search_again(k)
+        elif status & EOP:
+            self.end_late(k)
 
     # END OF PACKET
 
@@ -351,18 +390,28 @@ class Channel:
             remaining = remaining[self.drop:]
             for position, (bit, soft) in enumerate(remaining):
                 last = position == len(remaining) - 1
-                self.emit(bit, 1, [soft], k, (EOP | reason) if last else 0)
+                self.emit(bit, 1, [soft], k, (EOP | reason) if last else 0, settled=True)
                 if self.state != PACKET_GFSK:
                     return
             if remaining:
                 return
-        self.emit(0, 0, [], k, EOP | reason)
+        self.emit(0, 0, [], k, EOP | reason, settled=True)
+
+    def end_late(self, k):
+        """Packet end at MAXLEN or LE access timeout, decided at sample k."""
+        self.ending = 1
+        self.resume = wrap(((k + END_LEAD - 1) | (POWER_BLOCK - 1)) + 1, INDEX_W)
 
     def search_again(self, k):
         self.viterbi.init_state()
         self.sync.init_state()
         self.offset.init_state()
         self.f_nco = 0
+        self.f_next = 0
+        self.f_from = 0
+        self.f_pending = 0
+        self.ending = 0
+        self.resume = 0
         self.decisions = 0
         self.drop = 0
         self.flags = 0
@@ -383,6 +432,7 @@ class Channel:
         tau, frequency = done
         peak = index - (k - tau) % self.sps
         self.f_nco = sat(frequency, 16)
+        self.f_pending = 0
         self.discrim.init_state()
         self.discrim.set_timing(tau)
         self.viterbi.init_state()
@@ -426,6 +476,8 @@ class Channel:
             self.seek(header_end - (BASIC_RATE_LEAD - 1) * self.sps, "basic_rate_replay")
 
     def dpsk_symbol(self, symbol, k):
+        if self.ending:
+            return
         bits, soft = symbol
         extra = DPSK
         if self.dpsk_count <= SYNC_SYMBOLS:

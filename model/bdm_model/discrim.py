@@ -64,6 +64,24 @@ def cordic_angle(hi, hq):
     return wrap(angle, ANGLE_WIDTH)
 
 
+def reached(index, start):
+    """Sample index is at or after start, with 16-bit wrapping indices."""
+    return wrap(index - start, 16) < (1 << 15)
+
+
+def frequency_at(index, f_nco, f_next, f_from, pending):
+    """NCO frequency that the offset removal uses for sample index.
+
+    A new frequency f_next takes effect from sample f_from on. Until then
+    the sample gets f_nco. The lane commits f_next once a sample at or after
+    f_from has left the unit, so the choice never depends on when the new
+    value arrived.
+    """
+    if pending and reached(index, f_from):
+        return f_next
+    return f_nco
+
+
 def phase_of(angle):
     """Round the 18-bit angle to the 16-bit phase (round half up, wrap)."""
     return wrap(round_shift(angle, ANGLE_GUARD), PHASE_WIDTH)
@@ -133,7 +151,7 @@ class Discriminator:
             self.sums[phase] = self.sums[phase] + magnitude
         if index % TIMING_BLOCK != TIMING_BLOCK - 1:
             return
-        if self.pending and wrap(index - self.pending_index, 16) < (1 << 15):
+        if self.pending and reached(index, self.pending_index):
             self.held = self.pending_value
             self.pending = 0
         if self.held:

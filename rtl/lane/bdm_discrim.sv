@@ -18,6 +18,9 @@ module bdm_discrim
   // RUNNING CONTEXT
   input  logic [2:0]          mode,
   input  logic [15:0]         f_nco,              // signed, phase per sample
+  input  logic [15:0]         f_next,             // takes effect from sample f_from on
+  input  logic [INDEX_W-1:0]  f_from,
+  input  logic                f_pending,
   input  logic                hold_load,          // timing held or free from hold_index on
   input  logic                hold_value,
   input  logic [INDEX_W-1:0]  hold_index,
@@ -193,13 +196,17 @@ module bdm_discrim
 
   // PHASE AND OFFSET REMOVAL
   logic [PHASE_W-1:0] phase_rounded;
+  logic [INDEX_W-1:0] from_distance;
+  logic [15:0]        frequency;
   logic [PHASE_W-1:0] symbol_offset;
   logic [PHASE_W-1:0] corr_phase;
   logic [PHASE_W-1:0] corr_value;
   logic [INDEX_W-1:0] corr_index;
 
   assign phase_rounded = angle[17:2] + PHASE_W'(angle[1]);
-  assign symbol_offset = short_symbol ? {f_nco[13:0], 2'b00} : {f_nco[12:0], 3'b000};
+  assign from_distance = angle_index - f_from;
+  assign frequency = (f_pending && !from_distance[INDEX_W-1]) ? f_next : f_nco;
+  assign symbol_offset = short_symbol ? {frequency[13:0], 2'b00} : {frequency[12:0], 3'b000};
 
   always_ff @(posedge clk) begin
     if (restart) begin

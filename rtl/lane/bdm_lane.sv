@@ -38,12 +38,20 @@ module bdm_lane
 );
 
   localparam int RECORD_BITS = RECORD_WORDS * 64;
-  localparam int SEQ_W = 107;                // sequencer 86, power 21
+  localparam int SEQ_W = 157;                // sequencer 136, power 21
   localparam int DISCRIM_W = 116;
+  localparam int TRACK_W = 16;
   localparam int VITERBI_W = 216;
   localparam int SYNC_W = 64;
   localparam int LE_W = 298;
-  localparam int CARRIER_W = 188;
+  localparam int CARRIER_W = 152;
+  localparam int CARRIER_LATENCY = 17;       // bdm_carrier, strobe sample in to slicer symbol out
+
+  // RECORD LAYOUT, low bits of each region
+  localparam int DISCRIM_LOW = SEQ_W;
+  localparam int TRACK_LOW = DISCRIM_LOW + DISCRIM_W;
+  localparam int GFSK_LOW = TRACK_LOW + TRACK_W;   // BR and EDR: detector, then correlator or carrier
+  localparam int LE_LOW = TRACK_LOW;               // LE: preamble search, or detector and correlator
 
   // Packet states that pick the live record region.
   localparam logic [2:0] PACKET_DPSK = 3'd3;
@@ -165,13 +173,22 @@ module bdm_lane
   );
 
   // RUNNING CONTEXT
+  // The configuration of the unit context is registered, so the context
+  // select never reaches the datapath. It is static while the context runs,
+  // and the units take it one cycle after unit_ctx changes, ahead of the
+  // record load.
   ctx_cfg_t cfg;
+  ctx_cfg_t cfg_selected;
   logic     mode_edr;
   logic     mode_le;
 
-  assign cfg = ctx_cfg[unit_ctx];
-  assign mode_edr = cfg.mode == MODE_EDR2 || cfg.mode == MODE_EDR3;
-  assign mode_le = cfg.mode == MODE_LE1M || cfg.mode == MODE_LE2M;
+  assign cfg_selected = ctx_cfg[unit_ctx];
+
+  always_ff @(posedge clk) begin
+    cfg <= cfg_selected;
+    mode_edr <= cfg_selected.mode == MODE_EDR2 || cfg_selected.mode == MODE_EDR3;
+    mode_le <= cfg_selected.mode == MODE_LE1M || cfg_selected.mode == MODE_LE2M;
+  end
 
   // RECORD LOAD
   // The packet state in the loaded record picks the live region. Units of
@@ -211,6 +228,9 @@ module bdm_lane
   logic                route_le;
 
   logic [15:0]         f_nco;
+  logic [15:0]         f_next;
+  logic [INDEX_W-1:0]  f_from;
+  logic                f_pending;
   logic                hold_load;
   logic                hold_value;
   logic [INDEX_W-1:0]  hold_index;
@@ -257,6 +277,7 @@ module bdm_lane
   logic                le_done;
   logic [2:0]          le_done_tau;
   logic [15:0]         le_done_freq;
+  logic [INDEX_W-1:0]  le_done_index;
 
   logic                corr_start;
   logic [15:0]         corr_sync_start;
@@ -265,23 +286,22 @@ module bdm_lane
   logic                corr_found;
   logic [15:0]         corr_result_start;
   logic signed [4:0]   corr_result_offset;
-  logic [17:0]         corr_result_peak;
+  logic [14:0]         corr_result_peak;
   logic signed [15:0]  corr_result_freq;
-  logic [15:0]         corr_result_phase;
 
   logic                carrier_active;
   logic                carrier_seed;
-  logic [15:0]         carrier_init_phase;
   logic signed [15:0]  carrier_init_freq;
   logic [CARRIER_W-1:0] carrier_state_out;
   logic                carrier_idle;
   logic                symbol_valid;
+  logic [INDEX_W-1:0]  symbol_index;
   logic [2:0]          symbol_bits;
   logic [1:0]          symbol_count;
   logic [23:0]         symbol_soft;
 
   logic [SEQ_W-1:0]    seq_state_out;
-  logic [15:0]         track_state_out;
+  logic [TRACK_W-1:0]  track_state_out;
   logic                seq_atomic;
   logic                seq_idle;
   logic                seq_beat_valid;
@@ -335,13 +355,16 @@ module bdm_lane
     .in_q      (z_q),
     .mode      (cfg.mode),
     .f_nco     (f_nco),
+    .f_next    (f_next),
+    .f_from    (f_from),
+    .f_pending (f_pending),
     .hold_load (hold_load),
     .hold_value(hold_value),
     .hold_index(hold_index),
     .tau_load  (tau_load),
     .tau_in    (tau_in),
     .state_load(state_load),
-    .state_in  (state_in[107 +: DISCRIM_W]),
+    .state_in  (state_in[DISCRIM_LOW +: DISCRIM_W]),
     .state_init(init_discrim),
     .state_out (discrim_state_out),
     .idle      (discrim_idle),
@@ -368,7 +391,7 @@ module bdm_lane
     .mode      (cfg.mode),
     .flush     (viterbi_flush),
     .state_load(load_viterbi),
-    .state_in  (state_in[(mode_le ? 223 : 239) +: VITERBI_W]),
+    .state_in  (state_in[(mode_le ? LE_LOW : GFSK_LOW) +: VITERBI_W]),
     .state_init(init_viterbi),
     .state_out (viterbi_state_out),
     .idle      (viterbi_idle),
@@ -391,7 +414,7 @@ module bdm_lane
     .sync_word (cfg.sync_word),
     .sync_thr  (cfg.sync_thr),
     .state_load(load_sync),
-    .state_in  (state_in[(mode_le ? 439 : 455) +: SYNC_W]),
+    .state_in  (state_in[(mode_le ? LE_LOW : GFSK_LOW) + VITERBI_W +: SYNC_W]),
     .state_init(init_sync),
     .state_out (sync_state_out),
     .idle      (sync_idle),
@@ -414,19 +437,13 @@ module bdm_lane
     .h_index      (h_index),
     .h_i          (h_i),
     .h_q          (h_q),
-    .z_valid      (z_valid),
-    .z_warm       (z_warm),
-    .z_index      (z_index),
-    .z_i          (z_i),
-    .z_q          (z_q),
     .idle         (corr_idle),
     .done         (corr_done),
     .found        (corr_found),
     .result_start (corr_result_start),
     .result_offset(corr_result_offset),
     .result_peak  (corr_result_peak),
-    .result_freq  (corr_result_freq),
-    .result_phase (corr_result_phase)
+    .result_freq  (corr_result_freq)
   );
 
   // STAGE 4: CARRIER AND TIMING LOOPS WITH THE SLICERS
@@ -442,9 +459,8 @@ module bdm_lane
     .in_i      (z_i),
     .in_q      (z_q),
     .state_load(load_carrier),
-    .state_in  (state_in[239 +: CARRIER_W]),
+    .state_in  (state_in[GFSK_LOW +: CARRIER_W]),
     .state_init(init_carrier),
-    .init_phase(carrier_init_phase),
     .init_freq (carrier_init_freq),
     .state_out (carrier_state_out),
     .idle      (carrier_idle),
@@ -470,15 +486,28 @@ module bdm_lane
     .mode       (cfg.mode),
     .pre_thr    (cfg.pre_thr),
     .state_load (load_le),
-    .state_in   (state_in[223 +: LE_W]),
+    .state_in   (state_in[LE_LOW +: LE_W]),
     .state_init (init_le),
     .state_out  (le_state_out),
     .idle       (le_idle),
     .detect     (le_detect),
     .done       (le_done),
     .done_tau   (le_done_tau),
-    .done_freq  (le_done_freq)
+    .done_freq  (le_done_freq),
+    .done_index (le_done_index)
   );
+
+  // SLICER SYMBOL INDEX
+  // The carrier is a fixed pipeline on its own gated clock, which runs in
+  // every cycle while a sample is in flight, so the index of a symbol's
+  // strobe sample is the filtered sample index CARRIER_LATENCY cycles back.
+  logic [CARRIER_LATENCY-1:0][INDEX_W-1:0] symbol_line;
+
+  always_ff @(posedge clk) begin
+    symbol_line <= {symbol_line[CARRIER_LATENCY-2:0], z_index};
+  end
+
+  assign symbol_index = symbol_line[CARRIER_LATENCY-1];
 
   // PACKET SEQUENCER
   // The DPSK correlator is left out of the idle terms: it is busy from its
@@ -516,6 +545,9 @@ module bdm_lane
     .disc_strobe      (phase_strobe),
     .disc_enable      (route_discrim),
     .f_nco            (f_nco),
+    .f_next           (f_next),
+    .f_from           (f_from),
+    .f_pending        (f_pending),
     .disc_hold_load   (hold_load),
     .disc_hold_value  (hold_value),
     .disc_hold_index  (hold_index),
@@ -544,6 +576,7 @@ module bdm_lane
     .le_done          (le_done),
     .le_tau           (le_done_tau),
     .le_freq          (le_done_freq),
+    .le_index         (le_done_index),
     .le_idle          (le_idle),
     .dpsk_start       (corr_start),
     .dpsk_sync_start  (corr_sync_start),
@@ -551,12 +584,11 @@ module bdm_lane
     .dpsk_found       (corr_found),
     .dpsk_result_start(corr_result_start),
     .dpsk_freq        (corr_result_freq),
-    .dpsk_phase       (corr_result_phase),
     .carrier_active   (carrier_active),
     .carrier_seed     (carrier_seed),
-    .carrier_phase    (carrier_init_phase),
     .carrier_freq     (carrier_init_freq),
     .carrier_valid    (symbol_valid),
+    .carrier_index    (symbol_index),
     .carrier_bits     (symbol_bits),
     .carrier_count    (symbol_count),
     .carrier_soft     (symbol_soft),
@@ -576,9 +608,9 @@ module bdm_lane
     .beat_status      (seq_beat_status),
     .state_load       (state_load),
     .state_init       (state_init),
-    .state_in         (state_in[106:0]),
+    .state_in         (state_in[SEQ_W-1:0]),
     .state_out        (seq_state_out),
-    .track_in         (state_in[223 +: 16]),
+    .track_in         (state_in[TRACK_LOW +: TRACK_W]),
     .track_out        (track_state_out),
     .idle             (seq_idle)
   );
@@ -595,22 +627,22 @@ module bdm_lane
 
   always_comb begin
     state_out = '0;
-    state_out[106:0] = seq_state_out[106:0];
-    state_out[107 +: DISCRIM_W] = discrim_state_out;
+    state_out[SEQ_W-1:0] = seq_state_out;
+    state_out[DISCRIM_LOW +: DISCRIM_W] = discrim_state_out;
     if (mode_le) begin
       if (save_packet_state == SEARCH_LE) begin
-        state_out[223 +: LE_W] = le_state_out;
+        state_out[LE_LOW +: LE_W] = le_state_out;
       end else begin
-        state_out[223 +: VITERBI_W] = viterbi_state_out;
-        state_out[439 +: SYNC_W] = sync_state_out;
+        state_out[LE_LOW +: VITERBI_W] = viterbi_state_out;
+        state_out[LE_LOW + VITERBI_W +: SYNC_W] = sync_state_out;
       end
     end else begin
-      state_out[223 +: 16] = track_state_out;
+      state_out[TRACK_LOW +: TRACK_W] = track_state_out;
       if (mode_edr && save_packet_state == PACKET_DPSK) begin
-        state_out[239 +: CARRIER_W] = carrier_state_out;
+        state_out[GFSK_LOW +: CARRIER_W] = carrier_state_out;
       end else begin
-        state_out[239 +: VITERBI_W] = viterbi_state_out;
-        state_out[455 +: SYNC_W] = sync_state_out;
+        state_out[GFSK_LOW +: VITERBI_W] = viterbi_state_out;
+        state_out[GFSK_LOW + VITERBI_W +: SYNC_W] = sync_state_out;
       end
     end
   end

@@ -2,10 +2,9 @@
 module bdm_lane_seq
   import bdm_pkg::*;
 #(
-  parameter int STATE_W = 107,              // sequencer fields and power monitor, record bits 106:0
+  parameter int STATE_W = 157,              // sequencer fields and power monitor, record bits 156:0
   parameter int TRACK_W = 16,               // offset tracker centre
-  parameter int SYNC_LATENCY = 4,           // bdm_sync_word, in_valid to out_valid
-  parameter int LE_DONE_LATENCY = 3         // bdm_le_search, phase of the last sample to done
+  parameter int SYNC_LATENCY = 4            // bdm_sync_word, in_valid to out_valid
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -41,6 +40,9 @@ module bdm_lane_seq
   input  logic                disc_strobe,
   output logic                disc_enable,   // non-warm samples enter the discriminator
   output logic [15:0]         f_nco,
+  output logic [15:0]         f_next,        // f_nco from sample f_from on
+  output logic [INDEX_W-1:0]  f_from,
+  output logic                f_pending,
   output logic                disc_hold_load,
   output logic                disc_hold_value,
   output logic [INDEX_W-1:0]  disc_hold_index,
@@ -75,6 +77,7 @@ module bdm_lane_seq
   input  logic                le_done,
   input  logic [2:0]          le_tau,
   input  logic [15:0]         le_freq,
+  input  logic [INDEX_W-1:0]  le_index,
   input  logic                le_idle,
 
   // DPSK SYNC CORRELATOR
@@ -84,14 +87,13 @@ module bdm_lane_seq
   input  logic                dpsk_found,
   input  logic [INDEX_W-1:0]  dpsk_result_start,
   input  logic [15:0]         dpsk_freq,
-  input  logic [15:0]         dpsk_phase,
 
   // CARRIER AND SLICERS
   output logic                carrier_active,
   output logic                carrier_seed,
-  output logic [15:0]         carrier_phase,
   output logic [15:0]         carrier_freq,
   input  logic                carrier_valid,
+  input  logic [INDEX_W-1:0]  carrier_index,
   input  logic [2:0]          carrier_bits,
   input  logic [1:0]          carrier_count,
   input  logic [23:0]         carrier_soft,
@@ -135,12 +137,14 @@ module bdm_lane_seq
   // PACKET GEOMETRY, in samples or decisions
   localparam logic [15:0] HEADER_LEAD = 16'd352;        // (58 - 14) strobes from detection to header end
   localparam logic [15:0] REFERENCE_DELAY = 16'd44;
-  localparam logic [15:0] WINDOW_LEAD = 16'd36;         // REFERENCE_DELAY - 8
   localparam logic [15:0] WINDOW_LAST = 16'd132;        // REFERENCE_DELAY + 88
   localparam logic [15:0] BASIC_LEAD = 16'd8;
   localparam logic [15:0] HEADER_SYMBOLS = 16'd58;
   localparam logic [3:0] VITERBI_DELAY = 4'd14;
   localparam logic [3:0] SYNC_SYMBOLS = 4'd10;
+  localparam logic [15:0] TRACK_DELAY = 16'd4;         // strobe to the first sample with the new frequency
+  localparam logic [15:0] HOLD_LEAD = 16'd32;          // match strobe to the held timing
+  localparam logic [15:0] END_LEAD = 16'd47;           // late end to the search, less one
   localparam int DL = SYNC_LATENCY + 1;
 
   // TRACKER CONSTANTS
@@ -172,6 +176,11 @@ module bdm_lane_seq
   logic [3:0]  dpsk_count;
   logic        basic;
   logic [7:0]  flags;
+  logic [15:0] f_new;                      // f_next, signed
+  logic [15:0] f_new_from;                 // f_from
+  logic        f_new_waiting;              // f_pending
+  logic        ending;                     // packet over, back to the search at resume
+  logic [15:0] resume;
   logic [18:0] block_sum;
   logic [1:0]  low_blocks;
   logic signed [15:0] centre;
@@ -223,13 +232,6 @@ module bdm_lane_seq
 
   assign z_first = z_valid && !z_warm && first_table[z_index[3:0]];
 
-  logic [15:0] z_last;
-
-  always_ff @(posedge clk) begin
-    if (z_valid) begin
-      z_last <= z_index;
-    end
-  end
   assign z_gain = gain_table[z_index[3:0]];
 
   // PRODUCT FLOOR TABLE
@@ -267,7 +269,7 @@ module bdm_lane_seq
   assign block_end = z_index[4:0] == 5'd31;
   assign block_low = level < eop_thr;
   assign low_next = !block_low ? 2'd0 : (low_blocks == 2'd2) ? 2'd2 : low_blocks + 2'd1;
-  assign power_end = z_first && block_end && low_next == 2'd2 && packet_state;
+  assign power_end = z_first && block_end && low_next == 2'd2 && packet_state && !ending;
 
   // OFFSET TRACKER
   logic signed [17:0] track_error;
@@ -281,6 +283,7 @@ module bdm_lane_seq
 
   assign gfsk_live = gfsk_state && !correlating && !seek_wait;
   assign track_take = disc_valid && disc_strobe && vit_enable && !le_mode;
+
   assign track_error = 18'(signed'(disc_phase)) - 18'(centre);
   assign track_term = (track_error > 18'sd0) ? track_error - DEVIATION : track_error + DEVIATION;
   assign track_step = (track_term + 18'sd4) >>> 3;
@@ -290,6 +293,15 @@ module bdm_lane_seq
                        : (track_sum < -CENTRE_LIMIT) ? 16'(-CENTRE_LIMIT)
                        : 16'(track_sum);
   assign track_f = 16'((17'(centre_next) + 17'sd4) >>> 3);
+
+  // The tracker's frequency waits TRACK_DELAY samples, as in the model. It
+  // becomes f_nco once a sample at or after f_from has left the
+  // discriminator, which is where the model takes it over.
+  logic [15:0] commit_distance;
+  logic        f_commit;
+
+  assign commit_distance = disc_index - f_new_from;
+  assign f_commit = disc_valid && gfsk_live && f_new_waiting && !commit_distance[15];
 
   // DECISION DELAY
   // Decisions wait for the sync word correlator, so each is taken with
@@ -307,7 +319,7 @@ module bdm_lane_seq
   assign push = vit_valid && !vit_flush_out && gfsk_live;
   assign decisions_push = (decisions == 4'd15) ? 4'd15 : decisions + 4'd1;
   assign push_above = decisions_push > VITERBI_DELAY;
-  assign push_feed = push && push_above && (state == SEARCH_GFSK || state == ACCESS_LE) && !clear_sw;
+  assign push_feed = push && push_above && (state == SEARCH_GFSK || state == ACCESS_LE) && !clear_sw && !ending;
 
   always_ff @(posedge clk) begin
     dl_fed[0] <= push_feed;
@@ -343,21 +355,11 @@ module bdm_lane_seq
     sw_index <= vit_index;
   end
 
-  // LE DONE INDEX
-  logic [LE_DONE_LATENCY-1:0][INDEX_W-1:0] done_line;
-  logic [15:0] done_index;
+  // LE PEAK
   logic [15:0] peak_index;
   logic [15:0] last_index;
 
-  always_ff @(posedge clk) begin
-    done_line[0] <= disc_index;
-    for (int s = 1; s < LE_DONE_LATENCY; s++) begin
-      done_line[s] <= done_line[s-1];
-    end
-  end
-
-  assign done_index = done_line[LE_DONE_LATENCY-1];
-  assign peak_index = done_index - ((done_index - 16'(le_tau)) & symbol_mask);
+  assign peak_index = le_index - ((le_index - 16'(le_tau)) & symbol_mask);
 
   logic last_known;
 
@@ -386,6 +388,30 @@ module bdm_lane_seq
   logic ev_dpsk;
   logic ev_switch;
   logic ev_eop;
+  logic ev_resume;
+
+  // LAST REGULAR SAMPLE
+  // A late end returns to the search once the sample before resume has
+  // left every unit and reading has stopped at resume.
+  logic [15:0] read_last;
+  logic        read_known;
+  logic        resume_due;
+
+  always_ff @(posedge clk) begin
+    if (z_valid && !z_warm) begin
+      read_last <= z_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || state_init || state_load) begin
+      read_known <= 1'b0;
+    end else if (z_valid && !z_warm) begin
+      read_known <= 1'b1;
+    end
+  end
+
+  assign resume_due = ending && read_known && read_last == resume - 16'd1;
 
   assign drained = units_idle && !(|dl_valid) && !flushing && !clear_vit && !clear_sw && !clear_le
                    && !clear_disc && !load_tau && !disc_valid && !vit_valid && !sw_out_valid && !le_done
@@ -398,6 +424,7 @@ module bdm_lane_seq
   assign ev_switch = switch_pending && drained;
   assign ev_eop = eop_pending && !switch_pending && !correlating
                   && (drained || (!eop_held && !ev_flush && !ev_decision && !ev_symbol));
+  assign ev_resume = resume_due && drained;
 
   // EMIT
   logic        emit;
@@ -410,6 +437,8 @@ module bdm_lane_seq
   logic        emit_end;
   logic        again;                      // return to search
   logic [15:0] again_index;
+  logic        late;                       // packet end decided behind the read side
+  logic [15:0] late_index;
 
   logic        length_end;
 
@@ -428,7 +457,7 @@ module bdm_lane_seq
 
   // NEXT STATE
   logic [2:0]  state_next;
-  logic [15:0] f_next;
+  logic [15:0] f_restart;
   logic [15:0] anchor_next;
   logic [15:0] window_last_next;
   logic [1:0]  drop_next;
@@ -446,7 +475,7 @@ module bdm_lane_seq
 
   always_comb begin
     state_next = state;
-    f_next = f_value;
+    f_restart = f_value;
     anchor_next = anchor;
     window_last_next = window_last;
     drop_next = drop;
@@ -461,6 +490,8 @@ module bdm_lane_seq
     decisions_clear = 1'b0;
     again = 1'b0;
     again_index = 16'd0;
+    late = 1'b0;
+    late_index = 16'd0;
     emit = 1'b0;
     emit_bits = 3'd0;
     emit_count = 2'd0;
@@ -481,7 +512,8 @@ module bdm_lane_seq
         emit_extra = flush_last ? (8'd1 << ST_EOP) | (8'd1 << ST_SYNC_LOSS) : 8'd0;
         again_index = flush_index;
       end
-    end else if (ev_decision) begin
+    end else if (ev_decision && !ending) begin
+      late_index = dl_index[DL-1];
       case (state)
         SEARCH_GFSK: begin
           if (dl_fed[DL-1] && sw_found) begin
@@ -496,8 +528,7 @@ module bdm_lane_seq
             start_packet = 1'b1;
             start_index = dl_index[DL-1];
           end else if (anchor + 16'd1 >= access_limit) begin
-            again = 1'b1;
-            again_index = dl_index[DL-1];
+            late = 1'b1;
           end
         end
         PACKET_GFSK: begin
@@ -508,7 +539,6 @@ module bdm_lane_seq
             emit_bits = {2'b00, dl_bit[DL-1]};
             emit_count = 2'd1;
             emit_soft = {16'd0, dl_soft[DL-1]};
-            again_index = dl_index[DL-1];
             if (!emit_end && edr_mode && !basic && delivered_next == HEADER_SYMBOLS) begin
               state_next = HOLD_EDR;
               window_last_next = anchor + WINDOW_LAST;
@@ -518,7 +548,8 @@ module bdm_lane_seq
         default: begin
         end
       endcase
-    end else if (ev_symbol) begin
+    end else if (ev_symbol && !ending) begin
+      late_index = carrier_index;
       if (dpsk_count <= SYNC_SYMBOLS) begin
         dpsk_count_next = dpsk_count + 4'd1;
       end
@@ -528,13 +559,10 @@ module bdm_lane_seq
         emit_count = carrier_count;
         emit_soft = carrier_soft;
         emit_extra = (8'd1 << ST_DPSK) | ((dpsk_count == SYNC_SYMBOLS) ? (8'd1 << ST_RATE_SWITCH) : 8'd0);
-        // The slicer gives no sample index. The newest filtered sample is
-        // used instead, which lies ahead of every sample in the discriminator.
-        again_index = z_last;
       end
     end else if (ev_le_done) begin
       state_next = ACCESS_LE;
-      f_next = le_freq;
+      f_restart = le_freq;
       anchor_next = 16'd0;
       decisions_clear = 1'b1;
       seek_now = 1'b1;
@@ -555,7 +583,10 @@ module bdm_lane_seq
       end
     end else if (ev_switch) begin
       seek_now = 1'b1;
-      seek_index_now = anchor + WINDOW_LEAD;
+      seek_index_now = anchor + REFERENCE_DELAY;
+    end else if (ev_resume) begin
+      again = 1'b1;
+      again_index = resume - 16'd1;
     end else if (ev_eop) begin
       again_index = eop_index;
       if (state == PACKET_GFSK && skip_sum < 5'd14) begin
@@ -569,8 +600,13 @@ module bdm_lane_seq
     if (emit) begin
       flags_keep = 8'd0;
     end
-    if (emit_end) begin
+    // Flushed beats and status-only beats end the packet with reading
+    // already stopped behind it. A decision or a slicer symbol ends it late.
+    if (emit_end && (ev_flush || ev_eop)) begin
       again = 1'b1;
+    end
+    if (emit_end && (ev_decision || ev_symbol)) begin
+      late = 1'b1;
     end
 
     if (start_packet) begin
@@ -582,7 +618,7 @@ module bdm_lane_seq
 
     if (again) begin
       state_next = le_mode ? SEARCH_LE : SEARCH_GFSK;
-      f_next = 16'd0;
+      f_restart = 16'd0;
       decisions_clear = 1'b1;
       drop_next = 2'd0;
       flags_keep = 8'd0;
@@ -603,6 +639,11 @@ module bdm_lane_seq
       dpsk_count <= 4'd0;
       basic <= 1'b0;
       flags <= 8'd0;
+      f_new <= 16'd0;
+      f_new_from <= 16'd0;
+      f_new_waiting <= 1'b0;
+      ending <= 1'b0;
+      resume <= 16'd0;
     end else if (state_load) begin
       state <= state_in[2:0];
       f_value <= state_in[18:3];
@@ -614,6 +655,11 @@ module bdm_lane_seq
       dpsk_count <= state_in[76:73];
       basic <= state_in[77];
       flags <= state_in[85:78];
+      f_new <= state_in[101:86];
+      f_new_from <= state_in[117:102];
+      f_new_waiting <= state_in[118];
+      ending <= state_in[119];
+      resume <= state_in[135:120];
     end else begin
       state <= state_next;
       anchor <= anchor_next;
@@ -623,9 +669,25 @@ module bdm_lane_seq
       basic <= basic_next;
       flags <= flags_keep;
       if (again || ev_le_done) begin
-        f_value <= f_next;
-      end else if (track_take) begin
-        f_value <= track_f;
+        f_value <= f_restart;
+        f_new_waiting <= 1'b0;
+      end else begin
+        if (f_commit) begin
+          f_value <= f_new;
+        end
+        if (track_take) begin
+          f_new <= track_f;
+          f_new_from <= disc_index + TRACK_DELAY;
+          f_new_waiting <= 1'b1;
+        end else if (f_commit) begin
+          f_new_waiting <= 1'b0;
+        end
+      end
+      if (again) begin
+        ending <= 1'b0;
+      end else if (late) begin
+        ending <= 1'b1;
+        resume <= ((late_index + END_LEAD) | 16'd31) + 16'd1;
       end
       if (decisions_clear) begin
         decisions <= 4'd0;
@@ -646,8 +708,8 @@ module bdm_lane_seq
       block_sum <= 19'd0;
       low_blocks <= 2'd0;
     end else if (state_load) begin
-      block_sum <= state_in[104:86];
-      low_blocks <= state_in[106:105];
+      block_sum <= state_in[154:136];
+      low_blocks <= state_in[156:155];
     end else if (z_first) begin
       block_sum <= block_end ? 19'd0 : sum_now;
       if (block_end) begin
@@ -818,7 +880,7 @@ module bdm_lane_seq
   always_ff @(posedge clk) begin
     if (start_packet || again) begin
       disc_hold_value <= start_packet;
-      disc_hold_index <= (start_packet ? start_index : again_index) + 16'd1;
+      disc_hold_index <= start_packet ? start_index + HOLD_LEAD : again_index + 16'd1;
     end
   end
 
@@ -838,7 +900,6 @@ module bdm_lane_seq
       dpsk_sync_start <= anchor + REFERENCE_DELAY;
     end
     if (ev_dpsk) begin
-      carrier_phase <= dpsk_phase;
       carrier_freq <= dpsk_freq;
     end
   end
@@ -886,16 +947,17 @@ module bdm_lane_seq
 
   assign sync_end = anchor + WINDOW_LAST + 16'd1;
   assign stop_gap = next_stop - sync_end;
-  assign want_sync = edr_mode && !basic && (state == PACKET_GFSK || state == HOLD_EDR);
-  assign want_power = packet_state && low_blocks != 2'd0 && stop_known;
+  assign want_sync = edr_mode && !basic && (state == PACKET_GFSK || state == HOLD_EDR) && !ending;
+  assign want_power = packet_state && low_blocks != 2'd0 && stop_known && !ending;
   assign want_le = state == SEARCH_LE && last_known;
-  assign want_open = want_sync || want_power || want_le;
-  assign want_start = want_sync ? anchor - BASIC_LEAD : want_le ? last_index - 16'd16 : next_stop;
-  assign want_end = want_sync ? ((want_power && stop_gap[15]) ? next_stop : sync_end)
+  assign want_open = want_sync || want_power || want_le || ending;
+  assign want_start = ending ? resume : want_sync ? anchor - BASIC_LEAD : want_le ? last_index - 16'd16 : next_stop;
+  assign want_end = ending ? resume
+                    : want_sync ? ((want_power && stop_gap[15]) ? next_stop : sync_end)
                     : want_le ? last_index + 16'h7FF0 : next_stop;
   assign window_frozen = seek_wait || seek_now || switch_pending || correlating || eop_pending
                          || (flushing && flush_live);
-  assign window_ready = (stop_known || !packet_state) && (last_known || state != SEARCH_LE);
+  assign window_ready = ending || ((stop_known || !packet_state) && (last_known || state != SEARCH_LE));
   assign window_differs = !window_known || want_open != window_open_q
                           || (want_open && (want_start != window_start_q || want_end != window_end_q));
 
@@ -950,6 +1012,9 @@ module bdm_lane_seq
   assign le_enable = state == SEARCH_LE && !clear_le && !seek_wait;
   assign carrier_active = state == PACKET_DPSK;
   assign f_nco = correlating ? 16'd0 : f_value;
+  assign f_next = f_new;
+  assign f_from = f_new_from;
+  assign f_pending = f_new_waiting && !correlating;
 
   // BEATS
   always_ff @(posedge clk) begin
@@ -970,19 +1035,22 @@ module bdm_lane_seq
   end
 
   // CONTEXT STATE OUT
-  assign state_out = {low_blocks, block_sum, flags, basic, dpsk_count, delivered, drop, decisions, window_last,
-                      anchor, f_value, state};
+  assign state_out = {low_blocks, block_sum, resume, ending, f_new_waiting, f_new_from, f_new, flags, basic,
+                      dpsk_count, delivered, drop, decisions, window_last, anchor, f_value, state};
   assign track_out = centre;
   assign idle = !(|dl_valid) && !flushing && !eop_pending && !switch_pending && !clear_disc && !load_tau
                 && !clear_vit && !clear_sw && !clear_le && !beat_valid && !seq_seek && !sw_valid
-                && !disc_clear && !disc_tau_load && !vit_clear && !sw_clear && !le_clear;
+                && !disc_clear && !disc_tau_load && !vit_clear && !sw_clear && !le_clear && !resume_due;
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
       a_beat_room: assert (!beat_valid || beat_ready);
       a_sync_order: assert (!(dl_valid[DL-1] && dl_fed[DL-1]) || (sw_out_valid && sw_out_index == dl_index[DL-1]));
-      a_one_event: assert ($onehot0({ev_flush, ev_decision, ev_symbol, ev_le_done, ev_dpsk, ev_switch, ev_eop}));
+      a_one_event: assert ($onehot0({ev_flush, ev_decision, ev_symbol, ev_le_done, ev_dpsk, ev_switch, ev_eop,
+                                     ev_resume}));
+      // A late end must stop reading before its resume sample.
+      a_late_stop: assert (!(in_valid && !in_warm && ending && in_index == resume));
     end
   end
 

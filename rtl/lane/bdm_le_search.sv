@@ -33,7 +33,8 @@ module bdm_le_search
   output logic               detect,
   output logic               done,
   output logic [2:0]         done_tau,
-  output logic [15:0]        done_freq          // signed, phase per sample
+  output logic [15:0]        done_freq,         // signed, phase per sample
+  output logic [INDEX_W-1:0] done_index         // sample whose phase completed the search
 );
 
   localparam int TAPS = 8;
@@ -248,6 +249,8 @@ module bdm_le_search
 
   // OFFSET SUM
   logic signed [SUM_W-1:0] sum;
+  logic [INDEX_W-1:0]      finish_index;
+  logic [INDEX_W-1:0]      freq_index;
 
   always_ff @(posedge gated_clk) begin
     if (rst || state_init) begin
@@ -256,6 +259,12 @@ module bdm_le_search
       sum <= state_in[276 +: SUM_W];
     end else if (phase_due && (phase_offset >= sum_start) && (phase_offset < window_end)) begin
       sum <= sum + SUM_W'($signed(phase));
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (finish) begin
+      finish_index <= phase_index;
     end
   end
 
@@ -274,6 +283,7 @@ module bdm_le_search
   always_ff @(posedge gated_clk) begin
     if (sum_valid) begin
       product <= PRODUCT_W'(sum) * PRODUCT_W'($signed({1'b0, RECIPROCAL_THREE}));
+      freq_index <= finish_index;
     end
   end
 
@@ -283,6 +293,7 @@ module bdm_le_search
     if (freq_valid) begin
       done_freq <= 16'(rounded);
       done_tau <= tau;
+      done_index <= freq_index;
     end
   end
 

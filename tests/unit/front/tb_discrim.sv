@@ -12,7 +12,7 @@ module tb_discrim;
   always #1 clk = ~clk;
 
   // VECTORS
-  logic [85:0]        stimulus [MAX_WORDS];
+  logic [118:0]       stimulus [MAX_WORDS];
   logic [47:0]        expected_product [MAX_WORDS];
   logic [48:0]        expected_phase [MAX_WORDS];
   logic [STATE_W-1:0] loads [16];
@@ -26,6 +26,9 @@ module tb_discrim;
   logic [11:0]        in_q;
   logic [2:0]         mode;
   logic [15:0]        f_nco;
+  logic [15:0]        f_next;
+  logic [15:0]        f_from;
+  logic               f_pending;
   logic               hold_load;
   logic               hold_value;
   logic [15:0]        hold_index;
@@ -49,7 +52,7 @@ module tb_discrim;
   bdm_discrim dut (
     .clk, .rst, .scan_en(1'b0),
     .in_valid, .in_warm, .in_index, .in_i, .in_q,
-    .mode, .f_nco, .hold_load, .hold_value, .hold_index, .tau_load, .tau_in,
+    .mode, .f_nco, .f_next, .f_from, .f_pending, .hold_load, .hold_value, .hold_index, .tau_load, .tau_in,
     .state_load, .state_in, .state_init, .state_out, .idle,
     .h_valid, .h_index, .h_i, .h_q,
     .out_valid, .out_index, .out_phase, .out_corr, .out_strobe
@@ -89,7 +92,7 @@ module tb_discrim;
   end
 
   // STIMULUS
-  logic [85:0] word;
+  logic [118:0] word;
   int load_count = 0;
   int check_count = 0;
 
@@ -119,6 +122,9 @@ module tb_discrim;
       tau_in = word[82:80];
       state_load = word[83];
       state_init = word[84];
+      f_next = word[101:86];
+      f_from = word[117:102];
+      f_pending = word[118];
       if (word[83]) begin
         load_count++;
         state_in = loads[load_count];

@@ -14,7 +14,7 @@ module tb_le_search;
 
   // VECTORS
   logic [95:0]        stimulus [MAX_WORDS];
-  logic [19:0]        expected [MAX_WORDS];
+  logic [35:0]        expected [MAX_WORDS];
   logic [STATE_W-1:0] loads [16];
   logic [STATE_W-1:0] states [32];
 
@@ -39,13 +39,14 @@ module tb_le_search;
   logic               done;
   logic [2:0]         done_tau;
   logic [15:0]        done_freq;
+  logic [15:0]        done_index;
 
   bdm_le_search dut (
     .clk, .rst, .scan_en(1'b0),
     .in_valid, .in_warm, .in_index, .in_h_i, .in_h_q,
     .phase_valid, .phase_index, .phase,
     .mode, .pre_thr, .state_load, .state_in, .state_init, .state_out, .idle,
-    .detect, .done, .done_tau, .done_freq
+    .detect, .done, .done_tau, .done_freq, .done_index
   );
 
   // PHASE STREAM
@@ -67,12 +68,12 @@ module tb_le_search;
   int passed = 0;
   int failed = 0;
   int received = 0;
-  logic [19:0] got;
+  logic [35:0] got;
 
   always @(posedge clk) begin
     if (!rst && (detect || done)) begin
       received++;
-      got = detect ? 20'd0 : {done_freq, done_tau, 1'b1};
+      got = detect ? 36'd0 : {done_index, done_freq, done_tau, 1'b1};
       if (detect && done) begin
         failed++;
         $display("FAIL detect and done together");

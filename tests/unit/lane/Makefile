@@ -1,5 +1,5 @@
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/lane
+BUILD ?= $(ROOT)/build/lane
 VERILATOR ?= verilator
 VFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert
 
@@ -24,7 +24,7 @@ $(BUILD)/agc_vectors.hex: gen_agc_vectors.py $(ROOT)/model/bdm_model/agc.py
 
 replay_buf: $(BUILD)/agc_vectors.hex
 	$(VERILATOR) $(VFLAGS) --top-module tb_replay_buf --Mdir $(BUILD)/replay_buf $(BUF_FILES) tb_replay_buf.sv
-	cd $(ROOT) && $(BUILD)/replay_buf/Vtb_replay_buf
+	cd $(ROOT) && $(BUILD)/replay_buf/Vtb_replay_buf +agc=$(BUILD)/agc_vectors.hex
 
 ctx_mgr:
 	for lanes in 2 3 4; do \
@@ -47,4 +47,4 @@ $(BUILD)/cases/lane_br_counts.hex: gen_lane_cases.py $(wildcard $(ROOT)/model/bd
 
 lane: $(BUILD)/cases/lane_br_counts.hex
 	$(VERILATOR) $(VFLAGS) --top-module tb_lane --Mdir $(BUILD)/lane $(LANE_FILES) tb_lane.sv > $(BUILD)/lane.log
-	cd $(ROOT) && $(BUILD)/lane/Vtb_lane
+	cd $(ROOT) && $(BUILD)/lane/Vtb_lane +cases=$(BUILD)/cases/

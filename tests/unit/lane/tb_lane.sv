@@ -143,6 +143,28 @@ module tb_lane;
     end
   end
 
+  // SLICER SYMBOL INDEX
+  // The lane takes the index of a slicer symbol from the carrier's fixed
+  // latency. Each symbol is checked against the index that the carrier's own
+  // pipeline carried to its phase detector.
+  logic [15:0] strobe_indices [$];
+  int          index_faults;
+
+  always @(posedge clk) begin
+    if (!rst && dut.u_carrier.correction_write) begin
+      strobe_indices.push_back(dut.u_carrier.index[dut.u_carrier.LAST]);
+    end
+    if (!rst && dut.symbol_valid) begin
+      logic [15:0] carried;
+      carried = (strobe_indices.size() != 0) ? strobe_indices.pop_front() : ~dut.symbol_index;
+      if (carried != dut.symbol_index) begin
+        index_faults++;
+        if (index_faults < 5) $display("%s: slicer symbol index %0d, carrier strobe %0d", name, dut.symbol_index,
+                                       carried);
+      end
+    end
+  end
+
   // RUN ONE CASE
   int passed = 0;
   int failed = 0;
@@ -150,7 +172,7 @@ module tb_lane;
   task automatic run_case(input string case_name, input int stalls);
     string folder;
     int cycles;
-    folder = "build/lane/cases/";
+    if (!$value$plusargs("cases=%s", folder)) folder = "build/lane/cases/";
     name = case_name;
     $readmemh({folder, case_name, "_counts.hex"}, counts);
     contexts = int'(counts[0]);
@@ -194,6 +216,8 @@ module tb_lane;
     sent = 0;
     received = 0;
     mismatches = 0;
+    index_faults = 0;
+    strobe_indices.delete();
     repeat (5) @(negedge clk);
     rst = 1'b0;
     ctx_enable = 4'((1 << contexts) - 1);
@@ -205,7 +229,7 @@ module tb_lane;
     repeat (200) @(negedge clk);
     $display("%s: %0d samples, %0d of %0d beats, %0d mismatches, %0d cycles", case_name, sent, received,
              beat_count, mismatches, cycles);
-    if (sent == sample_count && received == beat_count && mismatches == 0) begin
+    if (sent == sample_count && received == beat_count && mismatches == 0 && index_faults == 0) begin
       passed++;
     end else begin
       failed++;

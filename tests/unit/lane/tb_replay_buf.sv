@@ -270,12 +270,15 @@ module tb_replay_buf;
   endtask
 
   // TESTS
+  string vector_file;
+
   initial begin
     int first_low;
     int low_cycles;
     int mark;
 
-    $readmemh("build/lane/agc_vectors.hex", vectors);
+    if (!$value$plusargs("agc=%s", vector_file)) vector_file = "build/lane/agc_vectors.hex";
+    $readmemh(vector_file, vectors);
     rst = 1'b1;
     rst_port = 1'b1;
 

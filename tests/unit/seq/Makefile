@@ -1,5 +1,5 @@
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/seq
+BUILD ?= $(ROOT)/build/seq
 VERILATOR ?= verilator
 VFLAGS := --binary --timing --timescale 1ns/10ps -j 2 -Wno-fatal -Wno-lint -Wno-style --assert
 SEQ_RTL := $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/bdm_clock_gate.sv $(ROOT)/models/ICGx1_ASAP7_75t_R.v \
@@ -16,7 +16,7 @@ $(BUILD)/beat_vectors.hex: gen_beat_vectors.py $(wildcard $(ROOT)/model/bdm_mode
 out_fmt: $(BUILD)/beat_vectors.hex
 	$(VERILATOR) $(VFLAGS) --top-module tb_out_fmt --Mdir $(BUILD)/out_fmt \
 	  $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/lane/bdm_out_fmt.sv tb_out_fmt.sv
-	cd $(ROOT) && $(BUILD)/out_fmt/Vtb_out_fmt
+	cd $(ROOT) && $(BUILD)/out_fmt/Vtb_out_fmt +beats=$(BUILD)/beat_vectors.hex
 
 # Rewrites tests/cases/unit/seq/ from the channel model.
 vectors:

@@ -63,6 +63,9 @@ module tb_lane_seq;
   logic                disc_strobe;
   logic                disc_enable;
   logic [15:0]         f_nco;
+  logic [15:0]         f_next;
+  logic [15:0]         f_from;
+  logic                f_pending;
   logic                disc_hold_load;
   logic                disc_hold_value;
   logic [15:0]         disc_hold_index;
@@ -91,6 +94,7 @@ module tb_lane_seq;
   logic                le_done;
   logic [2:0]          le_tau;
   logic [15:0]         le_freq;
+  logic [15:0]         le_index;
   logic                le_idle;
   logic                dpsk_start;
   logic [15:0]         dpsk_sync_start;
@@ -98,12 +102,11 @@ module tb_lane_seq;
   logic                dpsk_found;
   logic [15:0]         dpsk_result_start;
   logic [15:0]         dpsk_freq;
-  logic [15:0]         dpsk_phase;
   logic                carrier_active;
   logic                carrier_seed;
-  logic [15:0]         carrier_phase;
   logic [15:0]         carrier_freq;
   logic                carrier_valid;
+  logic [15:0]         carrier_index;
   logic [2:0]          carrier_bits;
   logic [1:0]          carrier_count;
   logic [23:0]         carrier_soft;
@@ -123,8 +126,8 @@ module tb_lane_seq;
   logic [7:0]          beat_status;
   logic                state_load;
   logic                state_init;
-  logic [106:0]        state_in;
-  logic [106:0]        state_out;
+  logic [156:0]        state_in;
+  logic [156:0]        state_out;
   logic [15:0]         track_in;
   logic [15:0]         track_out;
   logic                idle;
@@ -185,6 +188,7 @@ module tb_lane_seq;
   logic [15:0] warm_next;
   int          fnco_check_at;
   logic [15:0] fnco_expect;
+  logic [15:0] fnco_from;
 
   // Filtered sample and gain of every sample index of the case, for reads that the model never made.
   logic [27:0] z_table [65536];
@@ -223,7 +227,7 @@ module tb_lane_seq;
   int          pending_load;
   logic        switch_wanted;
   logic        debug;
-  logic [106:0] saved_state;
+  logic [156:0] saved_state;
   logic [15:0]  saved_track;
 
   function automatic logic [15:0] flags(int n);
@@ -328,6 +332,7 @@ module tb_lane_seq;
         if (n >= 0 && flags(n)[12] && mode <= MODE_EDR3) begin
           fnco_check_at = cycle + 1;
           fnco_expect = reads[n][179:164];
+          fnco_from = disc_index + 16'd4;
         end
       end
       wheel_disc[slot] = -2;
@@ -361,6 +366,7 @@ module tb_lane_seq;
       le_done = 1'b1;
       le_tau = reads[n][154:152];
       le_freq = reads[n][151:136];
+      le_index = index_of(n);
       wheel_le[slot] = -2;
       pending--;
       le_pending--;
@@ -372,6 +378,7 @@ module tb_lane_seq;
       carrier_bits = reads[n][134:132];
       carrier_count = reads[n][129:128];
       carrier_soft = reads[n][127:104];
+      carrier_index = index_of(n);
       wheel_symbol[slot] = -2;
       pending--;
     end
@@ -388,7 +395,6 @@ module tb_lane_seq;
       dpsk_found = flags(done_read)[7];
       dpsk_result_start = reads[done_read][103:88];
       dpsk_freq = reads[done_read][87:72];
-      dpsk_phase = reads[done_read][71:56];
     end
 
     n = wheel_sync[slot];
@@ -448,7 +454,7 @@ module tb_lane_seq;
       expect_request(DPSK_START, dpsk_sync_start, 16'd0, "sync correlator start");
       done_level = 1'b0;
     end
-    if (carrier_seed) expect_request(SEED, carrier_phase, carrier_freq, "carrier seed");
+    if (carrier_seed) expect_request(SEED, carrier_freq, 16'd0, "carrier seed");
     if (vit_flush) begin
       expect_request(FLUSH, 16'd0, 16'd0, "flush");
       check(flush_record < flush_base / 14 + flush_count_case, "flush records left");
@@ -485,7 +491,9 @@ module tb_lane_seq;
       window_open = 1'b0;
     end
     if (fnco_check_at == cycle) begin
-      check(f_nco == fnco_expect, $sformatf("f_nco %0d, model %0d", $signed(f_nco), $signed(fnco_expect)));
+      check(f_pending && f_next == fnco_expect && f_from == fnco_from,
+            $sformatf("new f_nco %0d from sample %0d, model %0d from %0d", $signed(f_next), f_from,
+                      $signed(fnco_expect), fnco_from));
     end
   endtask
 
@@ -590,15 +598,16 @@ module tb_lane_seq;
     le_done = 1'b0;
     le_tau = 3'd0;
     le_freq = 16'd0;
+    le_index = 16'd0;
     dpsk_done = 1'b0;
     dpsk_found = 1'b0;
     dpsk_result_start = 16'd0;
     dpsk_freq = 16'd0;
-    dpsk_phase = 16'd0;
     carrier_valid = 1'b0;
     carrier_bits = 3'd0;
     carrier_count = 2'd0;
     carrier_soft = 24'd0;
+    carrier_index = 16'd0;
     state_load = 1'b0;
     state_init = 1'b0;
   endtask

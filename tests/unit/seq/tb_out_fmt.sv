@@ -98,8 +98,11 @@ module tb_out_fmt;
   end
 
   // STIMULUS
+  string vector_file;
+
   initial begin
-    $readmemh("build/seq/beat_vectors.hex", vectors);
+    if (!$value$plusargs("beats=%s", vector_file)) vector_file = "build/seq/beat_vectors.hex";
+    $readmemh(vector_file, vectors);
     total = int'(vectors[0]);
     if (total == 0 || total > MAX_BEATS) begin
       $fatal(1, "beat vector count %0d", total);
