@@ -34,3 +34,11 @@ proc insts_of_master {pattern} {
   }
   return $found
 }
+
+# Wi-Fi corridor {xmin xmax} in um, 28 um wide at the middle of the die.
+proc wifi_corridor {} {
+  lassign [die_box] die_lx die_ly die_ux die_uy
+  set width 28.0
+  set lx [expr {($die_lx + $die_ux - $width) / 2}]
+  list $lx [expr {$lx + $width}]
+}

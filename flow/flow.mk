@@ -2,15 +2,18 @@
 # only when the content of its inputs or its settings has changed.
 
 FLOW_BUILD := $(BUILD)/flow
-NUM_LANES ?= 3
+NUM_LANES ?= 2
 DESIGN_TOP := bdm_top
 
-RTL_SOURCES = rtl/bdm_pkg.sv $(sort $(filter-out rtl/bdm_pkg.sv,$(wildcard rtl/*.sv rtl/lane/*.sv)))
+# RTL_DIR may name an export of a committed RTL tree (git archive), so that a
+# run repeats while the working tree changes.
+RTL_DIR ?= rtl
+RTL_SOURCES = $(RTL_DIR)/bdm_pkg.sv $(sort $(filter-out $(RTL_DIR)/bdm_pkg.sv,$(wildcard $(RTL_DIR)/*.sv $(RTL_DIR)/lane/*.sv)))
 NETLIST := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 OUTLINE := $(FLOW_BUILD)/outline.mk
 STAMPS := $(FLOW_BUILD)/stamps
-FLOORPLAN_HOOKS = flow/common.tcl flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl
-PLACE_HOOKS = flow/common.tcl flow/scan_stitch.tcl flow/report_paths.tcl
+FLOORPLAN_HOOKS = flow/common.tcl flow/post_floorplan.tcl flow/scan_replace.tcl flow/check_sdc.tcl flow/pins.tcl flow/macros.tcl flow/check_macros.tcl flow/regions.tcl flow/pdn.tcl flow/check_supply.tcl
+PLACE_HOOKS = flow/common.tcl flow/scan_stitch.tcl flow/post_place.tcl flow/check_supply.tcl flow/check_endpoints.tcl flow/report_paths.tcl
 
 ORFS_RESULTS = $(abspath $(FLOW_BUILD)/orfs)/results/asap7/bdm/base
 ORFS_REPORTS = $(abspath $(FLOW_BUILD)/orfs)/reports/asap7/bdm/base
@@ -22,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        SYNTH_NETLIST=$(abspath $(NETLIST)) OUTLINE_FILE=$(abspath $(OUTLINE)) \
        DONT_USE_CELLS='$(ORFS_DONT_USE)'
 
-.PHONY: synth floorplan place cts route gds floorplan-check early FORCE
+.PHONY: synth floorplan place cts route gds floorplan-check wifi-pin-order early equiv flow-ci FORCE
 
 # A stamp holds the sums of a stage's inputs and its settings. It is rewritten
 # only when they change, so make reruns a stage only on a change of content.
@@ -73,7 +76,6 @@ $(ORFS_RESULTS)/3_place.odb: $(STAMPS)/place
 	ODB_FILE=$(ORFS_RESULTS)/3_place.odb DEF_FILE=$(FLOW_BUILD)/place/$(DESIGN_TOP).def \
 	$(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_BUILD)/place/write_def.log 2>&1
 	cp $(ORFS_REPORTS)/3_place_paths.rpt $(FLOW_BUILD)/place/
-	cp $(ORFS_RESULTS)/wifi_pin_order.csv $(FLOW_BUILD)/place/
 
 place: $(ORFS_RESULTS)/3_place.odb
 
@@ -105,7 +107,17 @@ gds: $(ORFS_RESULTS)/6_final.gds
 
 # CHECKS OF THE PLACED LAYOUT
 floorplan-check: $(ORFS_RESULTS)/3_place.odb
-	DEF=$(FLOW_BUILD)/place/$(DESIGN_TOP).def openroad -no_splash -exit scripts/check_floorplan.tcl
+	DEF=$(FLOW_BUILD)/place/$(DESIGN_TOP).def ORDER=flow/wifi_pin_order.csv \
+	openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/place/floorplan_check.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL) |FLOORPLAN CHECK' $(FLOW_BUILD)/place/floorplan_check.log; \
+	grep -q '^FLOORPLAN CHECK PASSED' $(FLOW_BUILD)/place/floorplan_check.log && [ $$status -eq 0 ]
+
+# The pin order for chip integration is regenerated from the placed layout
+# whenever the outline or the pins move, and committed.
+wifi-pin-order: $(ORFS_RESULTS)/3_place.odb
+	DEF=$(FLOW_BUILD)/place/$(DESIGN_TOP).def ORDER=flow/wifi_pin_order.csv \
+	openroad -no_splash -exit flow/wifi_pin_order.tcl > $(FLOW_BUILD)/place/wifi_pin_order.log 2>&1 \
+	|| { tail -5 $(FLOW_BUILD)/place/wifi_pin_order.log; exit 1; }
 
 early: $(ORFS_RESULTS)/3_place.odb
 	signoff run signoff/bdm.toml --early $(FLOW_BUILD)/place/$(DESIGN_TOP).def --out $(BUILD)/signoff/early

@@ -18,30 +18,37 @@ proc slot_x {slot core_lx strip channel ram_width site} {
 }
 
 # REPLAY SRAMS
-# North row: lane 0's pair, then lane 1's first SRAM. South row: lane 2's
-# pair, then lane 1's second. All are mirrored (MY), so pins face east.
-set slots {
-  0 0 {north 0}
-  0 1 {north 1}
-  1 0 {north 2}
-  2 0 {south 0}
-  2 1 {south 1}
-  1 1 {south 2}
+# Lanes are found from the SRAM names. Taken in lane order, the first half of
+# the SRAMs fill the north row from the west and the second half the south
+# row from the east end back, so the lanes of the north half sit north, those
+# of the south half south, and at an odd count the middle lane has one SRAM
+# in each row. All are mirrored (MY), so pins face east.
+set replay {}
+foreach inst [insts_of_master fakeram_256x64] {
+  set lane [lane_of [$inst getName]]
+  if {$lane < 0} {
+    utl::error FLW 803 "replay SRAM [$inst getName] belongs to no lane"
+  }
+  lappend replay [list $lane [$inst getName] $inst]
 }
-set replay [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [insts_of_master fakeram_256x64]]
-foreach {lane pair place} $slots {
-  set ours {}
-  foreach inst $replay {
-    if {[lane_of [$inst getName]] == $lane} { lappend ours $inst }
-  }
-  if {[llength $ours] != 2} {
-    utl::error FLW 801 "lane $lane has [llength $ours] replay SRAMs, not 2"
-  }
-  set inst [lindex $ours $pair]
-  lassign $place row slot
+set replay [lsort -integer -index 0 [lsort -index 1 $replay]]
+set lanes [llength [lsort -unique [lmap entry $replay { lindex $entry 0 }]]]
+if {[llength $replay] != 2 * $lanes} {
+  utl::error FLW 801 "[llength $replay] replay SRAMs for $lanes lanes, not two a lane"
+}
+utl::info FLW 800 "$lanes lanes, [llength $replay] replay SRAMs"
+
+set rams [lmap entry $replay { lindex $entry 2 }]
+set north [lrange $rams 0 [expr {$lanes - 1}]]
+set south [lreverse [lrange $rams $lanes end]]
+foreach row {north south} {
   set y [expr {$row eq "north" ? $core_uy - $ram_height : $core_ly}]
-  place_macro -macro_name [$inst getName] -location [list [slot_x $slot $core_lx $strip $channel $ram_width $site] $y] -orientation MY -exact
-  $inst setPlacementStatus FIRM
+  set slot 0
+  foreach inst [set $row] {
+    place_macro -macro_name [$inst getName] -location [list [slot_x $slot $core_lx $strip $channel $ram_width $site] $y] -orientation MY -exact
+    $inst setPlacementStatus FIRM
+    incr slot
+  }
 }
 
 # CONTEXT SRAM
@@ -58,7 +65,13 @@ place_macro -macro_name [[lindex $context 0] getName] -location [list [slot_x 0 
 # KEEP-OUTS
 # Soft blockages over the pin-side channels keep the global placer from
 # filling them, while repair may still put buffers there.
-foreach inst [concat $replay $context] {
+foreach inst [concat $rams $context] {
   set box [$inst getBBox]
   create_blockage -soft -region [list [um [$box xMax]] [um [$box yMin]] [expr {[um [$box xMax]] + $channel}] [um [$box yMax]]]
 }
+
+# MACRO LEGALITY
+# Stop here on a macro outside the core, off the site and row grid, over the
+# Wi-Fi corridor or over another macro, because every later stage would build
+# on it.
+source [file join [file dirname [info script]] check_macros.tcl]

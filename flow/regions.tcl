@@ -44,9 +44,7 @@ proc claim {insts} {
 # WI-FI CORRIDOR
 # The 193 pins per edge take 193 x 0.144 um. Stage 1 registers lie within
 # 10 um of the south edge and stage 2 within 10 um of the north edge.
-set corridor_width 28.0
-set corridor_lx [expr {($die_lx + $die_ux - $corridor_width) / 2}]
-set corridor_ux [expr {$corridor_lx + $corridor_width}]
+lassign [wifi_corridor] corridor_lx corridor_ux
 set edge_reach 9.5
 set stage1 [leaf_cells [get_fanout -from [get_ports wifi_in_*] -endpoints_only -only_cells]]
 set stage2 [leaf_cells [get_fanin -to [get_ports wifi_out_*] -startpoints_only -only_cells]]
