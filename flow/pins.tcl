@@ -52,8 +52,6 @@ set wifi_pitch 0.144
 set wifi_count 193
 set wifi_lx [expr {($die_lx + $die_ux - ($wifi_count - 1) * $wifi_pitch) / 2}]
 set wifi_lx [expr {0.012 + round(($wifi_lx - 0.012) / 0.048) * 0.048}]
-set order [open $::env(RESULTS_DIR)/wifi_pin_order.csv w]
-puts $order "bit,x_um,south_port,north_port"
 for {set bit 0} {$bit < $wifi_count} {incr bit} {
   set x [expr {$wifi_lx + $bit * $wifi_pitch}]
   if {$bit < 192} {
@@ -65,6 +63,4 @@ for {set bit 0} {$bit < $wifi_count} {incr bit} {
   }
   place_pin -pin_name $south -layer M5 -location [list $x $die_ly] -force_to_die_boundary
   place_pin -pin_name $north -layer M5 -location [list $x $die_uy] -force_to_die_boundary
-  puts $order [format "%d,%.3f,%s,%s" $bit $x $south $north]
 }
-close $order

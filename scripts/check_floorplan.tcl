@@ -1,8 +1,3 @@
-# Holds a placed layout (DEF) and the flow's settings to the floorplan and scan
-# targets of the plan. Run from the project root:
-#   DEF=build/flow/place/bdm_top.def openroad -no_splash -exit scripts/check_floorplan.tcl
-# Prints one line per check and ends with exit 1 if any fails.
-
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
@@ -60,13 +55,14 @@ verdict utilization [expr {$utilization >= 50 && $utilization <= 64}] [format "%
 verdict placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
 # SRAM ROWS
-# Six replay SRAMs, three flush with each of the north and south core edges,
-# west of the Wi-Fi corridor and east of the 8 um input strip; the context
-# SRAM between the rows near the west edge. All mirrored so pins face east.
+# Two replay SRAMs a lane, lanes found by name. Taken in lane order, the first
+# half stand flush with the north core edge and the second half flush with
+# the south edge, all west of the Wi-Fi corridor and east of the 8 um input
+# strip; the context SRAM between the rows near the west edge. All mirrored
+# so pins face east.
 set corridor_lx [expr {($die_lx + $die_ux) / 2 - 14.0}]
 set corridor_ux [expr {($die_lx + $die_ux) / 2 + 14.0}]
-set north 0
-set south 0
+set replay {}
 set context 0
 set misplaced {}
 set sram_boxes {}
@@ -81,20 +77,35 @@ foreach inst [$block getInsts] {
   if {$lx < $core_lx + 8.0 - 0.005} { set where "inside the input strip" }
   if {$ux > $corridor_lx && $lx < $corridor_ux} { set where "in the Wi-Fi corridor" }
   if {$master eq "fakeram_256x64"} {
-    if {[near $uy $core_uy]} {
-      incr north
-    } elseif {[near $ly $core_ly]} {
-      incr south
-    } else {
-      set where "not flush with the north or south edge"
+    if {![regexp {lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+      set where "in no lane"
+      set lane -1
     }
+    lappend replay [list $lane [$inst getName] $ly $uy]
   } elseif {$master eq "fakeram7_128x64"} {
     incr context
     if {$ly < $core_ly + 42.0 || $uy > $core_uy - 42.0 || $lx > $core_lx + 30.0} { set where "not in the middle band at the west edge" }
+  } else {
+    set where "an unknown macro"
   }
   if {$where ne ""} { lappend misplaced "[$inst getName] $where" }
 }
-verdict sram_rows [expr {$north == 3 && $south == 3 && $context == 1}] "north $north, south $south, context $context"
+set replay [lsort -integer -index 0 [lsort -index 1 $replay]]
+set lanes [llength [lsort -unique [lmap entry $replay { lindex $entry 0 }]]]
+set north 0
+set south 0
+set index 0
+foreach entry $replay {
+  lassign $entry lane name ly uy
+  if {$index < $lanes} {
+    if {[near $uy $core_uy]} { incr north } else { lappend misplaced "$name (lane $lane) not flush with the north edge" }
+  } else {
+    if {[near $ly $core_ly]} { incr south } else { lappend misplaced "$name (lane $lane) not flush with the south edge" }
+  }
+  incr index
+}
+verdict sram_rows [expr {$lanes > 0 && [llength $replay] == 2 * $lanes && $north == $lanes && $south == $lanes && $context == 1}] \
+  "$lanes lanes, [llength $replay] replay SRAMs: north $north, south $south; context $context"
 verdict sram_places [expr {[llength $misplaced] == 0}] [expr {[llength $misplaced] ? [join $misplaced "; "] : "all mirrored (pins east), outside the strip and corridor"}]
 
 # KEEP-OUTS
@@ -159,7 +170,8 @@ verdict pin_sides [expr {[llength $wrong] == 0}] [expr {[llength $wrong] ? [join
 
 # WI-FI PIN ORDER
 # Bit i of wifi_out_data at the same x as bit i of wifi_in_data, in bit order
-# at 0.144 um, the valids after bit 191, all inside the corridor.
+# at 0.144 um, the valids after bit 191, all inside the corridor, and every
+# pin where the committed pin order file puts it.
 set order_faults {}
 set previous ""
 for {set bit 0} {$bit < 193} {incr bit} {
@@ -172,12 +184,44 @@ for {set bit 0} {$bit < 193} {incr bit} {
     continue
   }
   set x [lindex $south_place 0]
+  dict set wifi_pins $bit [list $south $north $x [lindex $south_place 1] [lindex $north_place 1] [lindex $south_place 2]]
   if {![near $x [lindex $north_place 0] 0.001]} { lappend order_faults [format "bit %d: x %.3f south, %.3f north" $bit [lindex $south_place 0] [lindex $north_place 0]] }
   if {$previous ne "" && ![near [expr {$x - $previous}] 0.144 0.001]} { lappend order_faults [format "bit %d: pitch %.3f" $bit [expr {$x - $previous}]] }
   if {$x < $corridor_lx || $x > $corridor_ux} { lappend order_faults "bit $bit: outside the corridor" }
   set previous $x
 }
 verdict wifi_order [expr {[llength $order_faults] == 0}] [expr {[llength $order_faults] ? [join [lrange $order_faults 0 4] "; "] : "193 matched pairs at 0.144 um"}]
+
+set order_file $::env(ORDER)
+set file_faults {}
+set rows 0
+if {![file exists $order_file]} {
+  lappend file_faults "$order_file is missing"
+} else {
+  set stream [open $order_file]
+  set text [read $stream]
+  close $stream
+  foreach line [split [string trim $text] \n] {
+    if {[string match "#*" $line] || [string match "bit,*" $line]} continue
+    set fields [split $line ,]
+    if {[llength $fields] != 7 || ![string is integer -strict [lindex $fields 0]]} {
+      lappend file_faults "unparsed line: $line"
+      continue
+    }
+    lassign $fields bit south north x south_y north_y layer
+    incr rows
+    if {![dict exists $wifi_pins $bit]} {
+      lappend file_faults "bit $bit is not in the layout"
+      continue
+    }
+    lassign [dict get $wifi_pins $bit] placed_south placed_north placed_x placed_south_y placed_north_y placed_layer
+    if {$south ne $placed_south || $north ne $placed_north || ![near $x $placed_x 0.001] || ![near $south_y $placed_south_y 0.001] || ![near $north_y $placed_north_y 0.001] || $layer ne $placed_layer} {
+      lappend file_faults [format "bit %s: file %s %s at %s %s, layout %s %s at %.3f %s" $bit $south $north $x $layer $placed_south $placed_north $placed_x $placed_layer]
+    }
+  }
+  if {$rows != 193} { lappend file_faults "$rows rows, not 193" }
+}
+verdict wifi_order_file [expr {[llength $file_faults] == 0}] [expr {[llength $file_faults] ? [join [lrange $file_faults 0 2] "; "] : "$rows rows of $order_file match the layout"}]
 
 # WI-FI STAGES
 # Stage-1 registers within 10 um of the south edge, stage-2 within 10 um of
