@@ -104,7 +104,7 @@ the strobe entered and read by the next strobe's event decision, which comes at 
 Derotator and carrier loop
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The CORDIC gives the angle alpha of x (8 iterations, one per stage, 1 bit of prescale, 15-bit x and y, 16-bit
+The CORDIC gives the angle alpha of x (8 iterations, two per stage, 1 bit of prescale, 15-bit x and y, 16-bit
 angle). The NCO holds phase theta[k] and frequency F[k] (16 bits each) of the next sample. The strobe lies
 (256 - mu) / 256 of a sample before sample k, so the derotated angle is
 
@@ -140,19 +140,19 @@ Loop delay
      - event decision, z[k] - z[k-1]
    * - 1 - 2
      - fraction product (two partial products), interpolated x
-   * - 3 - 11
+   * - 3 - 8
      - CORDIC quadrant and 8 iterations; timing detector in stages 3 to 5
-   * - 7
+   * - 4
      - due check of the pending corrections (``STAGE_CHECK``)
-   * - 8
+   * - 5
      - NCO update of ``nco_phase`` and ``nco_freq`` (path group ``nco``)
-   * - 9 - 11
+   * - 6 - 8
      - (256 - mu) F in two partial products, sum, rotation
-   * - 12
+   * - 9
      - derotator input: phi = alpha - rotation (``STAGE_DEROTATE``)
-   * - 13
+   * - 10
      - phase error, corrections written, phase reference
-   * - 14 - 17
+   * - 11 - 14
      - differential phase, slicer, output
 
 At one sample per cycle, sample k + 12 reaches the derotator 12 cycles after sample k, and sample k + 11 reaches
@@ -189,7 +189,7 @@ of 0 and 1/2 cycle (positive in the upper half cycle), the bits and their distan
 A bit is one when its distance is positive, which is the Gray mapping of the specification's step tables. Its soft
 value is sat8(round_shift(distance, 6)) in 1/65536 cycle, so an undisturbed pi/4-DQPSK symbol gives 127 and an
 8DPSK one gives 64. Unused bits and soft values are zero. The ten symbols of the sync sequence also leave the
-slicer, and the lane drops them. The output comes 17 cycles after the strobe's event sample entered.
+slicer, and the lane drops them. The output comes 14 cycles after the strobe's event sample entered.
 
 Context record
 --------------
@@ -281,8 +281,9 @@ Timing and size
 ---------------
 
 The path group ``nco`` ends at ``u_nco.nco_phase`` of each carrier unit: a three-input add of the phase, the
-frequency (zero on a cycle without a sample) and the due correction or the acquired phase. The due check one
-stage earlier keeps the index comparison out of it. Every other stage holds at most one product or one add of up
+frequency and the due correction or the acquired phase. The due check one stage earlier keeps the count
+comparison out of it, and an acquisition on a cycle without a sample takes a separate two-input sum, so the
+sample enable only selects at the end. Every other stage holds at most one product or one add of up
 to 26 bits, and the long products are split into partial products.
 
 We synthesized each unit alone at the slow corner (SS, LVT and SLVT libraries) with a clock of 1087 ps, which is
@@ -299,12 +300,12 @@ We synthesized each unit alone at the slow corner (SS, LVT and SLVT libraries) w
      - worst slack, no wires
      - worst slack, wires by area
    * - ``bdm_carrier``
-     - 4383
-     - 1086
-     - 645
-     - met, 4 ps spare
-     - +104 ps
-     - -92 ps
+     - 4376
+     - 946
+     - 614
+     - met, 5 ps spare
+     - +106 ps
+     - -47 ps
    * - ``bdm_dpsk_sync``
      - 2981
      - 855
@@ -313,11 +314,11 @@ We synthesized each unit alone at the slow corner (SS, LVT and SLVT libraries) w
      - +128 ps
      - -67 ps
 
-The ``nco`` group has +154 ps without wires and -24 ps with wires estimated from the area. The wire model of a unit
+The ``nco`` group has +162 ps without wires and -22 ps with wires estimated from the area. The wire model of a unit
 synthesized alone is coarse, so these are depth checks only. Layout timing of the lane is not yet run for these
 units. Together the two units take about half of the planned 14,500 cells of a lane, which leaves the front end
 and the lane control little room. Synthesized alone in the same way, the interpolator with the timing loop takes
-1,732 cells, the CORDIC 1,050, the NCO 499 and the slicer 384.
+1,732 cells, the CORDIC 1,007, the NCO 484 and the slicer 384.
 
 Tests
 -----

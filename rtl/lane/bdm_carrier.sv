@@ -28,9 +28,9 @@ module bdm_carrier #(
 
   localparam int NCO_W = 79;
   localparam int INTERP_W = 57;
-  localparam int STAGE_CHECK = 7;                 // due check, one stage ahead of the NCO update
-  localparam int STAGE_DEROTATE = 12;
-  localparam int LAST = 13;
+  localparam int STAGE_CHECK = 4;                 // due check, one stage ahead of the NCO update
+  localparam int STAGE_DEROTATE = 9;
+  localparam int LAST = 10;
 
   // CLOCK GATE
   logic                      gclk;
@@ -93,7 +93,7 @@ module bdm_carrier #(
   logic                      live [4:LAST];
   logic                      strobe [4:LAST];
   logic                      first [4:LAST];
-  logic [7:0]                mu [4:9];
+  logic [7:0]                mu [4:6];
   logic [15:0]               index [4:LAST];
 
   always_ff @(posedge gclk) begin
@@ -121,7 +121,7 @@ module bdm_carrier #(
     end
   end
 
-  for (genvar s = 5; s <= 9; s++) begin : g_mu
+  for (genvar s = 5; s <= 6; s++) begin : g_mu
     always_ff @(posedge gclk) begin
       mu[s] <= mu[s-1];
     end
@@ -138,7 +138,7 @@ module bdm_carrier #(
   logic signed [11:0]        correction_phase;
   logic signed [5:0]         correction_freq;
   logic                      acquire;
-  logic [15:0]               s13_phi;
+  logic [15:0]               s10_phi;
 
   bdm_nco #(.STATE_W(NCO_W)) u_nco (
     .clk             (gclk),
@@ -160,7 +160,7 @@ module bdm_carrier #(
     .correction_phase(correction_phase),
     .correction_freq (correction_freq),
     .acquire         (acquire),
-    .acquire_phase   (s13_phi)
+    .acquire_phase   (s10_phi)
   );
 
   // WAIT OF A NEW CORRECTION
@@ -182,27 +182,26 @@ module bdm_carrier #(
   // The strobe lies mu / 256 of a sample after the previous sample, so the
   // NCO phase of the current sample is taken back by (256 - mu) / 256 of the
   // frequency. The product is split at the frequency's byte boundary.
-  logic signed [16:0]        s10_high;
-  logic signed [16:0]        s10_low;
-  logic [15:0]               s10_theta;
-  logic signed [24:0]        s11_product;
-  logic [15:0]               s11_theta;
-  logic signed [24:0]        s11_round;
-  logic [15:0]               s12_rotation;
-  logic [15:0]               s12_angle;
+  logic signed [16:0]        s7_high;
+  logic signed [16:0]        s7_low;
+  logic [15:0]               s7_theta;
+  logic signed [24:0]        s8_product;
+  logic [15:0]               s8_theta;
+  logic signed [24:0]        s8_round;
+  logic [15:0]               s9_rotation;
+  logic [15:0]               s9_angle;
 
-  assign s11_round = s11_product + 25'sd128;
+  assign s8_round = s8_product + 25'sd128;
 
   always_ff @(posedge gclk) begin
-    s10_high <= $signed({1'b1, mu[9]}) * $signed(nco_out_freq[15:8]);
-    s10_low <= $signed({1'b1, mu[9]}) * $signed({1'b0, nco_out_freq[7:0]});
-    s10_theta <= nco_out_phase;
-    s11_product <= (25'(s10_high) <<< 8) + 25'(s10_low);
-    s11_theta <= s10_theta;
-    s12_rotation <= s11_theta + 16'(s11_round >>> 8);
+    s7_high <= $signed({1'b1, mu[6]}) * $signed(nco_out_freq[15:8]);
+    s7_low <= $signed({1'b1, mu[6]}) * $signed({1'b0, nco_out_freq[7:0]});
+    s7_theta <= nco_out_phase;
+    s8_product <= (25'(s7_high) <<< 8) + 25'(s7_low);
+    s8_theta <= s7_theta;
+    s9_rotation <= s8_theta + 16'(s8_round >>> 8);
+    s9_angle <= angle;
   end
-
-  assign s12_angle = angle;
 
   // DEROTATOR AND PHASE DETECTOR
   // The first strobe after a seed has no phase error: its angle becomes the
@@ -211,10 +210,10 @@ module bdm_carrier #(
   logic signed [13:0]        error;
 
   always_ff @(posedge gclk) begin
-    s13_phi <= s12_angle - s12_rotation;
+    s10_phi <= s9_angle - s9_rotation;
   end
 
-  assign error = 14'($signed(s13_phi[12:0]));
+  assign error = 14'($signed(s10_phi[12:0]));
   assign acquire = live[LAST] && strobe[LAST] && first[LAST];
   assign correction_write = live[LAST] && strobe[LAST] && !first[LAST];
   assign correction_phase = 12'((error + 14'sd2) >>> 2);
@@ -222,9 +221,9 @@ module bdm_carrier #(
 
   // DIFFERENTIAL PHASE
   logic [15:0]               reference;
-  logic                      s14_valid;
-  logic                      s14_8dpsk;
-  logic [15:0]               s14_diff;
+  logic                      s11_valid;
+  logic                      s11_8dpsk;
+  logic [15:0]               s11_diff;
 
   always_ff @(posedge gclk) begin
     if (state_init) begin
@@ -234,7 +233,7 @@ module bdm_carrier #(
     end else if (acquire) begin
       reference <= 16'd0;
     end else if (correction_write) begin
-      reference <= s13_phi;
+      reference <= s10_phi;
     end
   end
 
@@ -242,12 +241,12 @@ module bdm_carrier #(
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      s14_valid <= 1'b0;
+      s11_valid <= 1'b0;
     end else begin
-      s14_valid <= correction_write;
+      s11_valid <= correction_write;
     end
-    s14_8dpsk <= mode == MODE_EDR3;
-    s14_diff <= s13_phi - reference;
+    s11_8dpsk <= mode == MODE_EDR3;
+    s11_diff <= s10_phi - reference;
   end
 
   // SLICER
@@ -256,9 +255,9 @@ module bdm_carrier #(
   bdm_slicer u_slicer (
     .clk      (gclk),
     .rst      (rst),
-    .in_valid (s14_valid),
-    .in_8dpsk (s14_8dpsk),
-    .in_diff  (s14_diff),
+    .in_valid (s11_valid),
+    .in_8dpsk (s11_8dpsk),
+    .in_diff  (s11_diff),
     .out_valid(out_valid),
     .out_bits (out_bits),
     .out_count(out_count),
@@ -276,7 +275,7 @@ module bdm_carrier #(
     end
   end
 
-  assign busy = interp_busy || tags_live || s14_valid || slicer_busy;
+  assign busy = interp_busy || tags_live || s11_valid || slicer_busy;
   assign idle = !busy;
 
   // CHECKS
@@ -323,8 +322,8 @@ module bdm_carrier #(
       |-> (cycle - derotate_cycle + 16'(STAGE_DEROTATE - STAGE_CHECK) + 16'd2 <= 16'(CARRIER_DELAY)));
 
   acquire_before_next_strobe: assert property (@(posedge gclk) disable iff (rst)
-    acquire |-> !(live[8] && strobe[8]) && !(live[9] && strobe[9]) && !(live[10] && strobe[10])
-                && !(live[11] && strobe[11]) && !(live[12] && strobe[12]));
+    acquire |-> !(live[5] && strobe[5]) && !(live[6] && strobe[6]) && !(live[7] && strobe[7])
+                && !(live[8] && strobe[8]) && !(live[9] && strobe[9]));
 
   load_when_idle: assert property (@(posedge gclk) disable iff (rst)
     (state_load || state_init) |-> idle);

@@ -3,10 +3,10 @@ module bdm_carrier_angle (
   input  logic               clk,
   input  logic signed [11:0] in_i,
   input  logic signed [11:0] in_q,
-  output logic [15:0]        angle              // nine cycles after the input
+  output logic [15:0]        angle              // five cycles after the input
 );
 
-  localparam int ITERATIONS = 8;
+  localparam int ITERATIONS = 8;                // two per stage
   localparam int W = 15;
   localparam int PRESCALE = 1;
 
@@ -43,16 +43,32 @@ module bdm_carrier_angle (
   end
 
   // MICRO-ROTATIONS
-  for (genvar n = 0; n < ITERATIONS; n++) begin : g_stage
-    always_ff @(posedge clk) begin
+  for (genvar n = 0; n < ITERATIONS; n += 2) begin : g_stage
+    logic signed [W-1:0] x_half;
+    logic signed [W-1:0] y_half;
+    logic [15:0]         z_half;
+
+    always_comb begin
       if (y[n] >= 0) begin
-        x[n+1] <= x[n] + (y[n] >>> n);
-        y[n+1] <= y[n] - (x[n] >>> n);
-        z[n+1] <= z[n] + ATAN[n];
+        x_half = x[n] + (y[n] >>> n);
+        y_half = y[n] - (x[n] >>> n);
+        z_half = z[n] + ATAN[n];
       end else begin
-        x[n+1] <= x[n] - (y[n] >>> n);
-        y[n+1] <= y[n] + (x[n] >>> n);
-        z[n+1] <= z[n] - ATAN[n];
+        x_half = x[n] - (y[n] >>> n);
+        y_half = y[n] + (x[n] >>> n);
+        z_half = z[n] - ATAN[n];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (y_half >= 0) begin
+        x[n+2] <= x_half + (y_half >>> (n + 1));
+        y[n+2] <= y_half - (x_half >>> (n + 1));
+        z[n+2] <= z_half + ATAN[n+1];
+      end else begin
+        x[n+2] <= x_half - (y_half >>> (n + 1));
+        y[n+2] <= y_half + (x_half >>> (n + 1));
+        z[n+2] <= z_half - ATAN[n+1];
       end
     end
   end

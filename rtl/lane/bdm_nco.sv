@@ -75,7 +75,6 @@ module bdm_nco #(
   // PHASE UPDATE
   logic signed [16:0]        freq_sum;
   logic signed [15:0]        freq_next;
-  logic [15:0]               phase_advance;
   logic [15:0]               phase_step;
 
   assign freq_sum = 17'(nco_freq) + 17'(step_freq);
@@ -90,8 +89,14 @@ module bdm_nco #(
     end
   end
 
-  assign phase_advance = step_live ? nco_freq : 16'd0;
+  // A cycle with an acquisition but no sample takes the second sum, so the
+  // sample enable only selects at the end of the adders.
+  logic [15:0]               phase_stepped;
+  logic [15:0]               phase_acquired;
+
   assign phase_step = acquire ? acquire_phase : 16'(step_phase);
+  assign phase_stepped = nco_phase + nco_freq + phase_step;
+  assign phase_acquired = nco_phase + acquire_phase;
 
   always_ff @(posedge clk) begin
     if (state_init) begin
@@ -101,11 +106,11 @@ module bdm_nco #(
       nco_phase <= state_in[15:0];
       nco_freq <= state_in[31:16];
     end else begin
-      if (step_live || acquire) begin
-        nco_phase <= nco_phase + phase_advance + phase_step;
-      end
       if (step_live) begin
+        nco_phase <= phase_stepped;
         nco_freq <= freq_next;
+      end else if (acquire) begin
+        nco_phase <= phase_acquired;
       end
     end
   end
