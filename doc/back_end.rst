@@ -118,7 +118,7 @@ and F (F saturates at 16 bits).
 
 The loop rule is counted in samples of the context: the correction measured on the strobe of sample k is added by
 the NCO update that produces theta[k + 12]. A pending correction holds the number of updates it still waits for.
-The model creates it with 11 and counts it down on every update. The hardware writes it when its strobe leaves
+The model creates it with 11, and every update either counts it down or, at zero, applies it. The hardware writes it when its strobe leaves
 the derotator and subtracts the samples that have already passed the due check (``correction_wait`` = 10 minus
 those samples). Strobes are at least 7 samples apart, so at most two corrections are pending. They take the two
 slots in turn, so the record does not depend on when a slot was freed.
