@@ -1,8 +1,8 @@
-// Smoke test of the top's wiring: ring access, drop counters, Wi-Fi pipe and port closing across a dsp reset.
+// Test of the top's shared wiring: ring rules against real lanes, drop counters, Wi-Fi pipe and both resets.
 module top_tb;
   import bdm_pkg::*;
 
-  localparam int LANES = 3;
+  localparam int LANES = 3;                 // the top's default
 
   logic dsp_clk = 0;
   logic ring_clk = 0;
@@ -38,15 +38,20 @@ module top_tb;
   logic                  scan_en;
   logic [16:0]           scan_in, scan_out;
 
-  bdm_top #(.NUM_LANES(LANES)) dut (.*);
+  bdm_top dut (.*);
 
   // RING MASTER
   typedef logic [3:0][7:0] frame_t;
 
   task automatic transact(input logic write, input logic [11:0] address, input logic [7:0] data,
                           output frame_t answer);
+    transact_hop(0, write, address, data, answer);
+  endtask
+
+  task automatic transact_hop(input int hop, input logic write, input logic [11:0] address, input logic [7:0] data,
+                              output frame_t answer);
     frame_t frame;
-    frame = {data, address[7:0], {write, !write, 2'b00, address[11:8]}, 8'd0};
+    frame = {data, address[7:0], {write, !write, 2'b00, address[11:8]}, 8'(hop)};
     fork
       begin
         for (int i = 0; i < 4; i++) begin
@@ -68,6 +73,41 @@ module top_tb;
     join
   endtask
 
+  task automatic wait_state(input logic [11:0] address, input logic [7:0] want, input string what);
+    frame_t answer;
+    int tries;
+    tries = 0;
+    do begin
+      transact(0, address, 8'h00, answer);
+      tries++;
+    end while (answer[3] != want && tries < 40);
+    check(answer[3] == want, $sformatf("%s: STATE %h", what, answer[3]));
+  endtask
+
+  // Fields of a context before its first enable
+  task automatic configure(input int c, input logic [7:0] tag);
+    frame_t answer;
+    transact(1, 12'(32 * c + 1), tag, answer);
+    check(answer[1][5:4] == 2'b10, "tag write");
+    for (int offset = 2; offset < 16; offset++) begin
+      transact(1, 12'(32 * c + offset), 8'(offset * 17), answer);
+      check(answer[1][5:4] == 2'b10, "field write");
+    end
+  endtask
+
+  // Samples on one lane with one tag at one per cycle while ready
+  task automatic stream(input int lane, input logic [3:0] tag, input int count);
+    @(negedge dsp_clk);
+    for (int i = 0; i < count; i++) begin
+      chan_valid[lane] = 1'b1;
+      chan_tag[4*lane +: 4] = tag;
+      chan_data[24*lane +: 24] = {12'($urandom), 12'($urandom)};
+      @(posedge dsp_clk);
+      @(negedge dsp_clk);
+    end
+    chan_valid[lane] = 1'b0;
+  endtask
+
   // WI-FI CHECKER
   // Runs through the whole test, dsp resets included.
   logic [191:0] wifi_sent [$];
@@ -85,7 +125,7 @@ module top_tb;
         check(0, "Wi-Fi output differs from the input two cycles earlier");
       else begin
         wifi_checked++;
-        if (dut.dsp_rst) wifi_checked_in_reset++;
+        if (logic_reset[2]) wifi_checked_in_reset++;
       end
     end
     wifi_in_valid <= $urandom % 3 != 0;
@@ -98,11 +138,15 @@ module top_tb;
   end
 
   // PORT RULE
-  // chan_ready and lc_valid are low at every edge where the dsp logic is in reset.
+  // The dsp logic is in reset from the third edge after dsp_rst_n is sampled
+  // low until the third edge after it is sampled high. chan_ready and lc_valid
+  // must be low at every edge in between.
+  logic [2:0] logic_reset = '0;
   int reset_edges;
 
   always @(posedge dsp_clk) begin
-    if (dut.dsp_rst) begin
+    logic_reset <= {logic_reset[1:0], !dsp_rst_n};
+    if (logic_reset[2]) begin
       reset_edges++;
       if (chan_ready != '0) check(0, "chan_ready high while the dsp logic is in reset");
       if (lc_valid) check(0, "lc_valid high while the dsp logic is in reset");
@@ -179,11 +223,95 @@ module top_tb;
     check(answer[3] == 8'h05, "configuration kept through a dsp reset");
     transact(0, 12'h210, 8'h00, answer);
     check(answer[3] == 8'd0, "drop count cleared by the dsp reset");
+
+    // The first edge with chan_ready high after a reset takes a sample.
+    #0.3;
+    dsp_rst_n = 0;
+    repeat (6) @(posedge dsp_clk);
+    @(negedge dsp_clk);
+    dsp_rst_n = 1;
+    chan_valid[0] = 1'b1;
+    chan_tag[3:0] = 4'd9;
+    begin
+      int edges;
+      edges = 0;
+      while (!chan_ready[0] && edges < 20) begin
+        @(posedge dsp_clk);
+        edges++;
+        #0.1;
+      end
+      check(edges == 4, $sformatf("chan_ready opens at the 4th edge after release (%0d)", edges));
+    end
+    @(posedge dsp_clk);
+    #0.1;
+    chan_valid = '0;
+    repeat (10) @(posedge ring_clk);
+    transact(0, 12'h200, 8'h00, answer);
+    check(answer[3] == 8'd1, "sample in the first cycle after the reset taken and counted");
+
+    // RING RULES AGAINST A REAL LANE
+    // Context 2 (lane 0, slot 2) runs on tag 6 while samples arrive.
+    configure(2, 8'h06);
+    transact(1, 12'h040, 8'h07, answer);
+    check(answer[1][5:4] == 2'b10, "enable of context 2 accepted");
+    wait_state(12'h050, 8'h02, "context 2 running");
+    fork
+      stream(0, 4'd6, 3000);
+      begin
+        transact(1, 12'h041, 8'h0a, answer);
+        check(answer[1][5:4] == 2'b11, "field write to a running context refused");
+        transact(1, 12'h300, 8'h11, answer);
+        check(answer[1][5:4] == 2'b11, "coefficient write with a context running refused");
+        transact(1, 12'h040, 8'h05, answer);
+        check(answer[1][5:4] == 2'b11, "enable of a running context refused");
+        transact(0, 12'h041, 8'h00, answer);
+        check(answer[3] == 8'h06, "tag of the running context unchanged");
+      end
+    join
+    repeat (10) @(posedge ring_clk);
+    transact(0, 12'h200, 8'h00, answer);
+    check(answer[3] == 8'd1, "samples of the enabled context were not counted as drops");
+    transact(1, 12'h040, 8'h06, answer);
+    check(answer[1][5:4] == 2'b10, "clear of the running context accepted");
+    wait_state(12'h050, 8'h01, "context 2 stopped");
+    transact(1, 12'h041, 8'h0a, answer);
+    check(answer[1][5:4] == 2'b10, "field write once stopped accepted");
+
+    // A ring reset alone, in mid-traffic. Frames for the next node still pass,
+    // frames for this node get no ack, the enable clears and the fields stay.
+    transact(1, 12'h040, 8'h07, answer);
+    check(answer[1][5:4] == 2'b10, "enable of context 2 accepted");
+    wait_state(12'h050, 8'h02, "context 2 running");
+    fork
+      stream(0, 4'd10, 2000);
+      begin
+        #3.3;
+        ring_rst_n = 0;
+        repeat (3) begin
+          transact_hop(1, 0, 12'h041, 8'h00, answer);
+          check(answer[0] == 8'h00 && answer[1] == 8'h40, "frame for the next node passes a node in reset");
+          transact(1, 12'h041, 8'h0c, answer);
+          check(answer[1][5:4] == 2'b00, "no ack from a node in reset");
+        end
+        ring_rst_n = 1;
+      end
+    join
+    transact(0, 12'h040, 8'h00, answer);
+    check(answer[1][5:4] == 2'b10 && answer[3] == 8'h06, "first frame after the ring reset: enable cleared, mode kept");
+    wait_state(12'h050, 8'h01, "context 2 stopped after the ring reset");
+    transact(0, 12'h041, 8'h00, answer);
+    check(answer[3] == 8'h0a, "tag kept through the ring reset");
+    transact(1, 12'h300, 8'h11, answer);
+    check(answer[1][5:4] == 2'b10, "coefficient write once every context stopped");
     check(wifi_checked > 500 && wifi_checked_in_reset > 15,
           $sformatf("Wi-Fi words checked: %0d, %0d of them in reset", wifi_checked, wifi_checked_in_reset));
 
     $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0) $fatal(1, "top_tb failed");
+    if (failed != 0) begin
+      $display("BENCH FAIL");
+      $fatal(1, "top_tb failed");
+    end
+    $display("BENCH PASS");
     $finish;
   end
 
