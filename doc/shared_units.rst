@@ -407,7 +407,8 @@ Unit tests
 ----------
 
 ``tests/unit/shared/run.sh`` builds each test with Verilator (``--binary --timing``) under ``build/shared/`` and
-prints the pass and fail counts of each. Every test exits nonzero on a mismatch. The figures below come from that
+prints the pass and fail counts of each. Every test exits nonzero on a mismatch. The tests take a time unit of
+1 ns with 1 ps precision, which the script passes to the simulator. The figures below come from that
 script, run on the shared units of this document's commit. The number of checks of the random tests depends on
 the simulator's random sequence.
 
@@ -444,8 +445,10 @@ the simulator's random sequence.
      - 4409 passed, 0 failed
    * - ``top``
      - ring access through ``bdm_top``, drop counts of two lanes, configuration and Wi-Fi traffic through a
-       ``dsp_clk`` reset, ``chan_ready`` and ``lc_valid`` low while the dsp logic is in reset
-     - 12 passed, 0 failed
+       ``dsp_clk`` reset, ``chan_ready`` and ``lc_valid`` low while the dsp logic is in reset, a sample taken at the
+       first edge where ``chan_ready`` opens, the write rules against a real lane, and a ring reset in mid-traffic
+       with frames passing
+     - 51 passed, 0 failed
 
 Each test was seen to fail on a deliberately broken copy of the RTL or models (not kept):
 
@@ -517,8 +520,9 @@ Limits of these tests:
 * The drop count handshake after a ring reset in mid-handshake relies on the same ratio and has no test of its
   own.
 * The same tests were also run in four-state simulation. The five unit tests pass there. The ``top`` test passes
-  its own 12 checks, but the run fails on an assertion inside the lane's NCO that fires before reset has acted.
+  its own 51 checks, but the run fails on an assertion inside the lane's NCO, which fires in the first two
+  ``dsp_clk`` cycles while ``rst`` is still unknown.
 * The pass-through stages, the byte position and the handshake flip-flops on the dsp side have no reset. They
   start unknown and resolve once an idle cycle, a frame or a request has passed.
-* The ``top`` test needs a lane whose files agree with each other. Its result above is from the commit that added
-  its drop count checks.
+* The ``top`` test reads only the ports of ``bdm_top`` and keeps its default ``NUM_LANES``, so it can also run
+  as a bench of the top.
