@@ -18,9 +18,10 @@ help:
 
 # UNIT TESTS
 unit:
-	@set -e; for dir in tests/unit/*/; do \
-	  if [ -f $$dir/Makefile ]; then echo "== $$dir"; $(MAKE) -C $$dir; fi; \
+	@set -e; for dir in front back seq lane; do \
+	  echo "== unit tests: $$dir"; $(MAKE) --no-print-directory -C tests/unit/$$dir; \
 	done
+	@echo "== unit tests: shared"; bash tests/unit/shared/run.sh
 
 model-check:
 	python3 tests/model/check_model.py

@@ -2,7 +2,7 @@ Interface
 =========
 
 The block has two clock domains. Everything but the configuration ring runs on ``dsp_clk`` (850 MHz). The ring
-runs on ``ring_clk`` (100 MHz), which is asynchronous to ``dsp_clk``. ``NUM_LANES`` (L) is 3 in this design and
+runs on ``ring_clk`` (100 MHz), which is asynchronous to ``dsp_clk``. ``NUM_LANES`` (L) is 2 in this design and
 may be set from 2 to 4.
 
 Ports
@@ -188,8 +188,9 @@ A frame is four consecutive bytes with ``ring_in_frame`` high on each.
    * - 3
      - data
 
-Every byte passes through one register stage without reset, so a frame leaves the block one ``ring_clk`` cycle
-after it arrives, also while the block's ring reset is asserted. The block forwards byte 0 as H - 1, modulo 256.
+Every byte passes through three register stages without reset, so a frame leaves the block three ``ring_clk``
+cycles after it arrives, also while the block's ring reset is asserted. Three stages are needed because the
+acknowledge and refused bits travel in byte 1 but depend on the address and data of bytes 2 and 3. The block forwards byte 0 as H - 1, modulo 256.
 A frame that arrives with H = 0 is for this block. Out of ring reset, the block performs the access, sets the
 acknowledge bit and, for a read, replaces byte 3 with the register's value. A refused write sets acknowledge and
 refused and changes nothing. During ring reset the block performs nothing and sets no bit.
@@ -245,7 +246,8 @@ Context c is slot c mod 4 of lane c / 4. Its registers lie at 32c.
      - bit 0 stopped, as returned from ``dsp_clk``; bit 1 enable
 
 Lane l has DROPS at 0x200 + 16l, an 8-bit saturating count of samples whose tag matched no enabled context of the
-lane. A read of DROPS requests a snapshot from ``dsp_clk`` and returns it, so the value is no older than the read.
+lane. The ring side refreshes a snapshot of every lane's count continuously through a request and acknowledge
+handshake, so a read returns a count at most six ``ring_clk`` cycles old.
 Coefficient i (0 to 8, 8 is the centre tap) of set s lies at 0x300 + 32s + 2i (bits 7 to 0) and the next address
 (bits 9 and 8), as 10-bit two's complement with 1.0 = 256. Set 0 serves 1 Msym/s (BR, EDR, LE 1M) and set 1 serves
 LE 2M. Context fields and coefficients have no reset. They keep their values through a ring reset, and a context

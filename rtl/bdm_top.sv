@@ -2,7 +2,7 @@
 module bdm_top
   import bdm_pkg::*;
 #(
-  parameter int NUM_LANES = 3               // 2 to 4
+  parameter int NUM_LANES = 2               // 2 to 4
 ) (
   // CLOCKS AND RESETS
   input  logic                       dsp_clk,
