@@ -2,7 +2,7 @@ Gnatcatcher-BDM plan
 ====================
 
 Gnatcatcher-BDM is the Bluetooth BR/EDR/LE demodulator of the combo chip. The wideband channelizer on the west
-side hands it complex samples of up to twelve channels at 8 Msps each. Three lanes time-share the channels, each
+side hands it complex samples of up to eight channels at 8 Msps each. Two lanes time-share the channels, each
 lane running one channel context at a time from its replay buffer at one sample per cycle. Demodulated symbols,
 with 8-bit soft values and status, leave on the east side for the link controller. A 192-bit Wi-Fi sample bus
 crosses the block from south to north through two register stages. The block is signed off flat on ASAP7 at
@@ -54,17 +54,17 @@ Memories
      - use
    * - replay buffer
      - ``fakeram_256x64``
-     - 2 per lane
+     - 2 per lane, 4 in all
      - 256 samples of history per context, two samples and their gain codes per word
    * - context records
      - ``fakeram7_128x64``
      - 1
-     - ten 64-bit words per context, 120 words for three lanes
+     - ten 64-bit words per context, 80 words for two lanes
 
 Each single-port replay SRAM is busy at most half the time, because writes and reads each need half a word per
 cycle. A one-pair write buffer absorbs collisions. The context SRAM is shared by the lanes through the context
-manager. A switch moves at most 20 words (one record out, one in), which fits the plan of 64 lost lane cycles per
-switch.
+manager. A switch moves 20 words (one record out, one in). The lane notes give the measured switch cost, which is
+above the 64 cycles first planned.
 
 Sizes and budgets
 -----------------
@@ -78,8 +78,16 @@ Intake pause. A lane cannot replay faster than one sample per cycle. A context s
 therefore takes no new samples for about the length of its replay and correlation, about 400 cycles a rate switch.
 At 8 Msps a sample arrives every 106 cycles, so nothing is lost there.
 
-Lane load. Twelve channels at 8 Msps give 96 Msps, against 3 x 850 Msps of lane capacity. Switching costs at most
-64 cycles per switch, and the switch policy keeps it near a tenth of the lane's time.
+Lane load. Eight channels at 8 Msps give 64 Msps, against 2 x 850 Msps of lane capacity. The switch policy leaves
+a context only for one holding 32 samples, or after a bounded wait, which keeps switching near a tenth of the lane's
+time.
+
+Lane count. The first synthesis of the whole block gave about 46,000 cells a lane and about 9,700 shared cells,
+three times the first estimate of 14,500 a lane. The channel filter, the discriminator and the carrier loop are
+half of a lane. With the allowance for scan, tree and repair (about 10% of the synthesized cells and one buffer a
+switching port), two lanes give about 112,000 placed cells, three lanes 163,000 and four 214,000. Two lanes come
+nearest the target of 48,000 placed cells, so ``NUM_LANES`` is 2 and the planned size of the block is corrected to
+about 112,000 placed cells. The counts are in the synthesis record of the runs.
 
 Clocking
 --------
@@ -106,7 +114,8 @@ Floorplan
 ---------
 
 The outline is a rectangle at 1.6 to 1, long side east to west, sized at RTL freeze from 54% utilization of cells
-and macros over the core. The trial uses the plan's estimate:
+and macros over the core. The trial outline is computed by the flow from the synthesized netlist in the same way.
+The first synthesis gives about 18,700 um2 of cells, and the macros add 3,170 um2:
 
 .. list-table::
    :header-rows: 1
@@ -114,29 +123,29 @@ and macros over the core. The trial uses the plan's estimate:
 
    * - item
      - value
-   * - standard cells with scan (estimate)
-     - 7,000 um2
-   * - six replay SRAMs, 16.72 x 42.00 um
-     - 4,213 um2
+   * - standard cells (first synthesis, before scan and repair)
+     - 18,741 um2
+   * - four replay SRAMs, 16.72 x 42.00 um
+     - 2,809 um2
    * - context SRAM, 16.72 x 21.60 um
      - 361 um2
    * - core at 54%
-     - 21,434 um2, 185.2 x 115.7 um
+     - 40,570 um2, about 255 x 159 um
 
-The replay SRAMs stand in two rows in the west half, unrotated and mirrored so that their pins face east. The north
-row holds lane 0's pair and lane 1's first SRAM, flush with the north core edge. The south row holds lane 2's pair
-and lane 1's second, flush with the south edge. With an 8 um strip for the input registers on the west edge and an
-8 um channel east of each SRAM, a row ends 82 um from the west core edge. The two rows take 84 um of the 116 um core
-height, and the context SRAM (21.6 um tall) stands in the band between them near the west edge.
+The replay SRAMs stand in two rows in the west half, unrotated and mirrored so that their pins face east. Lane 0's
+pair is flush with the north core edge and lane 1's pair with the south edge. With an 8 um strip for the input
+registers on the west edge and an 8 um channel east of each SRAM, a row ends 57 um from the west core edge. The two
+rows take 84 um of the core height, and the context SRAM (21.6 um tall) stands in the band between them near the
+west edge.
 
 The Wi-Fi corridor is a band about 28 um wide at the middle of the die. Its 193 pins per edge at three M5 tracks'
 pitch (0.144 um) take 27.8 um. Bit i of ``wifi_out_data`` lies at the same x as bit i of ``wifi_in_data``. The first
 stage sits within 10 um of the south edge and the second within 10 um of the north edge, and the wires between them
 run on M5 and M7. No macro stands in the corridor.
 
-Lane 0 lies in the north third, lane 1 in the middle and lane 2 in the south, each running from west to east. The
-output arbiter and the ``lc_`` registers sit at the middle of the east edge. East and west pins are on M4, north and
-south pins on M5. Signals use M2 to M7.
+Lane 0 lies in the north half and lane 1 in the south half, each running from west to east. The output arbiter and
+the ``lc_`` registers sit at the middle of the east edge. East and west pins are on M4, north and south pins on M5.
+Signals use M2 to M7.
 
 Power grid
 ----------
