@@ -390,6 +390,32 @@ module bdm_discrim
     state_out[113 +: 3] = since;
   end
 
+  // CHECKS
+  // A frequency announced for sample f_from must arrive before that sample
+  // has passed the offset removal, or the choice would depend on timing.
+  logic               corr_seen;
+  logic               announced;
+  logic [INDEX_W-1:0] announced_from;
+  logic [INDEX_W-1:0] lead;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      corr_seen <= 1'b0;
+    end else if (angle_valid) begin
+      corr_seen <= 1'b1;
+    end
+    announced <= f_pending;
+    announced_from <= f_from;
+  end
+
+  assign lead = f_from - corr_index;
+
+  always_ff @(posedge clk) begin
+    if (!restart && corr_seen && f_pending && (!announced || announced_from != f_from)) begin
+      a_frequency_ahead: assert (lead != '0 && !lead[INDEX_W-1]);
+    end
+  end
+
   assign idle = !(product_valid || h_valid || cordic_busy || angle_valid || corr_valid || timing_valid || out_valid);
 
 endmodule

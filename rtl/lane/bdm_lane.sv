@@ -45,7 +45,7 @@ module bdm_lane
   localparam int SYNC_W = 64;
   localparam int LE_W = 298;
   localparam int CARRIER_W = 152;
-  localparam int CARRIER_LATENCY = 17;       // bdm_carrier, strobe sample in to slicer symbol out
+  localparam int CARRIER_LATENCY = 14;       // bdm_carrier, strobe sample in to slicer symbol out
 
   // RECORD LAYOUT, low bits of each region
   localparam int DISCRIM_LOW = SEQ_W;

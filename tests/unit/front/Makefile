@@ -8,7 +8,7 @@ BUILD := $(ROOT)/build/front/unit
 UNITS := filter discrim viterbi sync_word le_search
 
 VERILATOR ?= verilator
-VFLAGS := --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+VFLAGS := --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --assert \
           --default-language 1800-2009
 
 COMMON := $(ROOT)/rtl/bdm_pkg.sv $(ROOT)/rtl/bdm_clock_gate.sv $(ROOT)/models/ICGx1_ASAP7_75t_R.v

@@ -195,7 +195,7 @@ def discrim_vectors(rng):
                 cycle(mode, f, tau=tau)
                 actions.append(("tau", tau))
             if mode in (BR, EDR2) and n >= 400 and not f[3] and n % 8 == 3:
-                f = [f[0], int(rng.integers(-300, 300)), wrap(index + int(rng.integers(-6, 20)), 16), 1]
+                f = [f[0], int(rng.integers(-300, 300)), wrap(index + int(rng.integers(CORDIC_CYCLES + 1, 30)), 16), 1]
                 commit_at = len(stimulus) + int(rng.integers(8, 40))
             for _ in range(gaps(rng, mode == LE1M)):
                 cycle(mode, f)

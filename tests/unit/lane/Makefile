@@ -42,9 +42,9 @@ collision:
 	mkdir -p $(BUILD)
 	cd formal && sby -f -d $(BUILD)/collision collision.sby prove
 
-$(BUILD)/cases/lane_br_counts.hex: gen_lane_cases.py $(wildcard $(ROOT)/model/bdm_model/*.py)
+$(BUILD)/cases/cases.txt: gen_lane_cases.py $(wildcard $(ROOT)/model/bdm_model/*.py)
 	python3 gen_lane_cases.py $(BUILD)/cases
 
-lane: $(BUILD)/cases/lane_br_counts.hex
+lane: $(BUILD)/cases/cases.txt
 	$(VERILATOR) $(VFLAGS) --top-module tb_lane --Mdir $(BUILD)/lane $(LANE_FILES) tb_lane.sv > $(BUILD)/lane.log
 	cd $(ROOT) && $(BUILD)/lane/Vtb_lane +cases=$(BUILD)/cases/

@@ -77,13 +77,14 @@ module tb_lane;
   logic [63:0] cfg_words [4 * 25];
   logic [27:0] samples [MAX_SAMPLES];
   logic [43:0] beats [MAX_BEATS];
-  logic [31:0] counts [4];
+  logic [31:0] counts [6];
   string       name;
   int          contexts;
   int          sample_count;
   int          beat_count;
   int          spacing;
   int          stall_percent;
+  int          stall_interval;
 
   // SOURCE
   int sent;
@@ -117,8 +118,20 @@ module tb_lane;
   int position_of [4][MAX_BEATS];
   int per_slot [4];
 
+  // The output is stalled in stall_percent of the intervals of
+  // stall_interval cycles.
+  int stall_left;
+
   always @(posedge clk) begin
-    beat_ready <= ($urandom % 100) >= stall_percent;
+    if (stall_left <= 1) begin
+      beat_ready <= ($urandom % 100) >= stall_percent;
+      stall_left <= stall_interval;
+    end else begin
+      stall_left <= stall_left - 1;
+    end
+  end
+
+  always @(posedge clk) begin
     if (!rst && beat_valid && beat_ready) begin
       int slot;
       logic [43:0] want;
@@ -169,16 +182,30 @@ module tb_lane;
   int passed = 0;
   int failed = 0;
 
-  task automatic run_case(input string case_name, input int stalls);
-    string folder;
+  // LANE ACTIVITY
+  int switches;
+  int seeks;
+  int ready_low;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (dut.state_load || dut.state_init) switches++;
+      if (dut.seq_seek) seeks++;
+      if (chan_valid && !chan_ready) ready_low++;
+    end
+  end
+
+  task automatic run_case(input string folder, input string case_name);
     int cycles;
-    if (!$value$plusargs("cases=%s", folder)) folder = "build/lane/cases/";
+    int limit;
     name = case_name;
     $readmemh({folder, case_name, "_counts.hex"}, counts);
     contexts = int'(counts[0]);
     sample_count = int'(counts[1]);
     beat_count = int'(counts[2]);
     spacing = int'(counts[3]);
+    stall_percent = int'(counts[4]);
+    stall_interval = int'(counts[5]);
     $readmemh({folder, case_name, "_cfg.hex"}, cfg_words);
     $readmemh({folder, case_name, "_samples.hex"}, samples);
     $readmemh({folder, case_name, "_beats.hex"}, beats);
@@ -195,7 +222,6 @@ module tb_lane;
 
     @(negedge clk);
     rst = 1'b1;
-    stall_percent = stalls;
     ctx_enable = 4'd0;
     for (int c = 0; c < 4; c++) begin
       int base;
@@ -218,17 +244,21 @@ module tb_lane;
     mismatches = 0;
     index_faults = 0;
     strobe_indices.delete();
+    switches = 0;
+    seeks = 0;
+    ready_low = 0;
     repeat (5) @(negedge clk);
     rst = 1'b0;
     ctx_enable = 4'((1 << contexts) - 1);
     cycles = 0;
-    while ((sent < sample_count || received < beat_count) && cycles < 40 * sample_count + 20000) begin
+    limit = (spacing + 40) * sample_count + 50000;
+    while ((sent < sample_count || received < beat_count) && cycles < limit) begin
       @(negedge clk);
       cycles++;
     end
     repeat (200) @(negedge clk);
-    $display("%s: %0d samples, %0d of %0d beats, %0d mismatches, %0d cycles", case_name, sent, received,
-             beat_count, mismatches, cycles);
+    $display("%s: %0d samples, %0d of %0d beats, %0d mismatches, %0d cycles, %0d record loads, %0d seeks, %0d cycles not ready",
+             case_name, sent, received, beat_count, mismatches, cycles, switches, seeks, ready_low);
     if (sent == sample_count && received == beat_count && mismatches == 0 && index_faults == 0) begin
       passed++;
     end else begin
@@ -237,14 +267,21 @@ module tb_lane;
     end
   endtask
 
+  string folder;
+  string line;
+  string case_name;
+  int    list;
+
   initial begin
     rst = 1'b1;
-    run_case("lane_br", 0);
-    run_case("lane_le", 0);
-    run_case("lane_edr", 0);
-    run_case("lane_br_slow", 30);
-    run_case("lane_br_le", 0);
-    run_case("lane_mixed", 20);
+    if (!$value$plusargs("cases=%s", folder)) folder = "build/lane/cases/";
+    list = $fopen({folder, "cases.txt"}, "r");
+    if (list == 0) $fatal(1, "no case list in %s", folder);
+    while ($fgets(line, list) > 0) begin
+      if ($sscanf(line, "%s", case_name) == 1) run_case(folder, case_name);
+    end
+    $fclose(list);
+    if (passed + failed == 0) $fatal(1, "no lane case ran");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "lane tests failed");
     $finish;
