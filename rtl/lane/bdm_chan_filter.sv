@@ -15,9 +15,7 @@ module bdm_chan_filter
   input  logic [GAIN_W-1:0]   in_gain,
 
   // RUNNING CONTEXT
-  input  logic [2:0]          mode,
-  input  coef_set_t           coef_1m,
-  input  coef_set_t           coef_2m,
+  input  coef_set_t           coef,             // set of the running context, registered
   input  logic                state_load,       // no saved state: both clear the delay line
   input  logic                state_init,
   output logic                idle,
@@ -115,11 +113,6 @@ module bdm_chan_filter
       end
     end
   end
-
-  // COEFFICIENT SET
-  coef_set_t coef;
-
-  assign coef = (mode == MODE_LE2M) ? coef_2m : coef_1m;
 
   // PRE-ADDERS, PRODUCTS AND SUMS
   logic signed [PRE_W-1:0]     pre [2][PAIRS+1];

@@ -173,19 +173,22 @@ module bdm_lane
   );
 
   // RUNNING CONTEXT
-  // The configuration of the unit context is registered, so the context
-  // select never reaches the datapath. It is static while the context runs,
-  // and the units take it one cycle after unit_ctx changes, ahead of the
+  // The configuration of the unit context and its coefficient set are
+  // registered, so neither the context select nor the mode reaches the
+  // datapath through a multiplexer. Both are static while the context runs,
+  // and the units take them one cycle after unit_ctx changes, ahead of the
   // record load.
-  ctx_cfg_t cfg;
-  ctx_cfg_t cfg_selected;
-  logic     mode_edr;
-  logic     mode_le;
+  ctx_cfg_t  cfg;
+  ctx_cfg_t  cfg_selected;
+  coef_set_t coef;
+  logic      mode_edr;
+  logic      mode_le;
 
   assign cfg_selected = ctx_cfg[unit_ctx];
 
   always_ff @(posedge clk) begin
     cfg <= cfg_selected;
+    coef <= (cfg_selected.mode == MODE_LE2M) ? coef_2m : coef_1m;
     mode_edr <= cfg_selected.mode == MODE_EDR2 || cfg_selected.mode == MODE_EDR3;
     mode_le <= cfg_selected.mode == MODE_LE1M || cfg_selected.mode == MODE_LE2M;
   end
@@ -328,9 +331,7 @@ module bdm_lane
     .in_i      (smp_data[23:12]),
     .in_q      (smp_data[11:0]),
     .in_gain   (smp_gain),
-    .mode      (cfg.mode),
-    .coef_1m   (coef_1m),
-    .coef_2m   (coef_2m),
+    .coef      (coef),
     .state_load(state_load),
     .state_init(state_init),
     .idle      (filter_idle),

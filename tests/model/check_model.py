@@ -8,7 +8,7 @@ from multiprocessing import Pool
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
 from bdm_model import stimulus  # noqa: E402
-from bdm_model.channel import (BASIC_RATE, DPSK, EOP, LE, RATE_SWITCH, SOP, Channel)  # noqa: E402
+from bdm_model.channel import (BASIC_RATE, DPSK, EOP, LE, LENGTH_END, RATE_SWITCH, SOP, Channel)  # noqa: E402
 
 AMPLITUDE = 1000.0
 MAX_OFFSET = {stimulus.BR: 75e3, stimulus.EDR2: 75e3, stimulus.EDR3: 75e3,
@@ -87,12 +87,14 @@ def run_case(case):
 
 
 def run_switch_case(case):
-    mode, every, seed = case
+    mode, every, seed, max_len = case
     packet = stimulus.generate(mode, payload_symbols=80, carrier_offset=MAX_OFFSET[mode], timing_offset=0.37,
                                phase=1.3, amplitude=AMPLITUDE, seed=seed)
-    plain = Channel(config(mode, packet)).run(packet.samples)
-    switched = Channel(config(mode, packet)).run(packet.samples, switch_every=every)
-    return bool(plain) and plain == switched
+    settings = dict(config(mode, packet), max_len=max_len)
+    plain = Channel(settings).run(packet.samples)
+    switched = Channel(dict(settings)).run(packet.samples, switch_every=every)
+    ended = not max_len or any(beat["status"] & LENGTH_END for beat in plain)
+    return bool(plain) and ended and plain == switched
 
 
 def cases(seeds, payload):
@@ -119,7 +121,10 @@ def main():
     args = parser.parse_args()
 
     table = cases(args.seeds, args.payload)
-    switch_table = [(mode, every, 5) for mode in MAX_OFFSET for every in (7, 37)]
+    # The MAXLEN runs end the packet inside its payload, so the late end and
+    # its return to the search are saved and restored too.
+    switch_table = [(mode, every, 5, max_len) for mode in MAX_OFFSET for every in (7, 37)
+                    for max_len in (0, 60 if mode in (stimulus.LE1M, stimulus.LE2M) else 100)]
     with Pool(min(args.jobs, 2)) as pool:
         results = pool.map(run_case, [case for _, case in table])
         switch_results = pool.map(run_switch_case, switch_table)
@@ -145,11 +150,11 @@ def main():
         ber = errors / bits if bits else float("nan")
         print(f"{name:8} {scenario:18} {offset / 1e3:10.0f} {found:>3}/{count:<3} {errors:7} {bits:7} {ber:9.2e}")
 
-    for (mode, every, seed), same in zip(switch_table, switch_results):
-        print(f"{stimulus.MODE_NAMES[mode]:8} record save and restore every {every:3} reads: "
+    for (mode, every, seed, max_len), same in zip(switch_table, switch_results):
+        print(f"{stimulus.MODE_NAMES[mode]:8} record save and restore every {every:3} reads, MAXLEN {max_len:3}: "
               f"{'same beats' if same else 'DIFFERENT beats'}")
         if not same:
-            failed.append(((stimulus.MODE_NAMES[mode], "switch", every), (mode, every, seed), {
+            failed.append(((stimulus.MODE_NAMES[mode], "switch", every), (mode, every, seed, max_len), {
                 "found": True, "errors": 0, "missing": 0, "faults": ["beats change with context switches"]}))
 
     for key, case, result in failed:

@@ -37,7 +37,7 @@ module tb_chan_filter;
   bdm_chan_filter dut (
     .clk, .rst, .scan_en(1'b0),
     .in_valid, .in_warm, .in_index, .in_i, .in_q, .in_gain,
-    .mode, .coef_1m, .coef_2m, .state_load, .state_init, .idle,
+    .coef(mode == MODE_LE2M ? coef_2m : coef_1m), .state_load, .state_init, .idle,
     .out_valid, .out_warm, .out_index, .out_i, .out_q
   );
 
