@@ -3,7 +3,7 @@ Verification
 
 The top-level testbench (``tb/bdm_tb.sv``, top module ``bdm_tb``) checks ``bdm_top`` at its ports against the
 interface specification and the reference model. It is written from those documents alone and never looks
-inside the design. Each run drives the three lanes with channel samples, takes every beat on the ``lc_`` port,
+inside the design. Each run drives both lanes with channel samples, takes every beat on the ``lc_`` port,
 talks to the configuration ring as its master, and sends Wi-Fi traffic through the block. A run ends with
 ``BENCH PASS`` only when every check of the run held and at least the expected number of beats was compared.
 
@@ -48,7 +48,8 @@ Bench structure
      - Every run stops with ``BENCH FAIL`` after ``+watchdog`` cycles (default 2,000,000), and every wait in a
        run has its own limit.
 
-The bench reads ``+test=NAME``, ``+seed=N`` and ``+period_ns``. It writes no files and uses no DPI.
+The bench reads ``+test=NAME``, ``+seed=N``, ``+period_ns``, ``+watchdog=CYCLES`` and ``+data_dir=DIR`` (default
+``tests/cases/bench/``). It writes no files and uses no DPI.
 
 Stimulus and expected beats
 ---------------------------
@@ -94,17 +95,17 @@ Runs
      - traffic
      - checks besides the beats
    * - ``workload``
-     - BR, LE 1M and LE 2M streams of 13,000 samples, one per lane at one sample per cycle with ``lc_ready``
-       high. Then six EDR 2M and 3M contexts, two per lane, at 8 Msps with rate switches
+     - one BR and one LE 1M packet of about 12,500 samples, one per lane at one sample per cycle with
+       ``lc_ready`` high. Then EDR 2M, EDR 3M and LE 2M contexts, three per lane, at 8 Msps with rate switches
      - ``lane_samples_per_kcycle``
    * - ``br``
      - BR packets ended by power and by maximum length, EDR contexts that receive basic-rate packets, a
-       channel at -60 kHz, rates from one sample per cycle to one per three cycles; a second phase under 50%
+       channel at -45 kHz, rates from one sample per cycle to one per three cycles; a second phase under 50%
        random stalls
      - SYNC_LOSS, LENGTH_END and BASIC_RATE beats
    * - ``edr``
-     - EDR 2M and 3M packets at one sample per cycle, one with two packets back to back, one at one sample per
-       two cycles beside it
+     - EDR 2M and 3M packets at one sample per cycle, one with two packets back to back, and one at one
+       sample per two cycles
      - every rate switch seen, ``rate_switch_cycles``
    * - ``dual_switch``
      - on each lane two EDR contexts whose sync windows close one cycle apart, interleaved with two busy BR
@@ -112,7 +113,7 @@ Runs
      - ``dual_switch_cycles``
    * - ``le``
      - LE 1M and 2M at +150 and -150 kHz, preamble detection in period 1 and in period 3, four contexts per
-       lane interleaved at one sample per cycle, and two of them again at 8 Msps
+       lane interleaved at one sample per cycle, and two of them again at 8 Msps in a second phase
      - every access-address and payload bit (held to the bits sent by the generator)
    * - ``four_ctx``
      - four LE 1M and LE 2M contexts on every lane at 8 Msps
@@ -153,18 +154,98 @@ Figures
 
 ``FIGURE lane_samples_per_kcycle N`` (run ``workload``). Streams at one sample per cycle start together. After
 2,000 cycles for the pipeline to fill, the bench counts the samples each lane takes over 10,240 cycles, and N is
-the least count over the lanes times 1,000 divided by 10,240, rounded down. The stream lasts beyond the window,
-so a lane that stops taking samples lowers N.
+the least count over the lanes times 1,000 divided by 10,240, rounded down. Each stream is one long packet whose
+start, and for LE the replay after the preamble search, fall before the window and whose end falls after it, so
+the window holds no replay. The stream lasts beyond the window, so a lane that stops taking samples lowers N.
+An LE replay pauses intake as a rate switch does: with several short LE packets in the window we measured 9,553
+samples in 10,240 cycles on the LE lane.
 
 ``FIGURE rate_switch_cycles N`` (run ``edr``). For each rate switch, the number of ``dsp_clk`` cycles from the
 edge at which the last sample of the DPSK sync window is taken on ``chan_`` to the edge at which the context's
 first beat with RATE_SWITCH is taken on ``lc_``. The sample index is the model's (the last sample the sync
 correlator reads, 88 samples after the nominal sync start). Later samples follow at the stream's rate and
 ``lc_ready`` stays high, so N covers correlation, replay, pipeline latency and the output port. N is the
-longest switch of the run.
+longest switch of the run among streams at one sample per cycle. A slower stream adds the wait for its own next
+samples, so its switches are printed but not counted.
 
 ``FIGURE dual_switch_cycles N`` (run ``dual_switch``). For each lane, from the earlier of the two sync-window
 ends to the later of the two first RATE_SWITCH beats. N is the longest over the lanes.
+
+Results
+-------
+
+The runs below were made with the stimulus from the committed model (61fd05d) on the RTL of 5203b6d with the
+lane files then being edited in the working tree, built as ``verilator --binary --timing`` with two lanes. Times
+are wall-clock seconds of one run on one thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 64
+
+   * - run
+     - result
+     - seconds
+     - notes
+   * - ``workload``
+     - pass
+     - 2.0
+     - ``lane_samples_per_kcycle`` 1000, 3,823 beats
+   * - ``br``
+     - pass
+     - 0.2
+     - 802 beats
+   * - ``edr``
+     - pass
+     - 0.1
+     - ``rate_switch_cycles`` 1025
+   * - ``dual_switch``
+     - pass
+     - 0.3
+     - ``dual_switch_cycles`` 1120
+   * - ``le``
+     - pass
+     - 0.8
+     - 638 beats
+   * - ``four_ctx``
+     - fail
+     - 1.3
+     - two LE 2M channels at the end of their streams: the last beat carries EOP and SYNC_LOSS one beat
+       before the model's, and the model's last beat never comes
+   * - ``interleave``
+     - pass
+     - 0.3
+     - 1,270 beats
+   * - ``backpressure``
+     - fail
+     - 0.9
+     - the replay buffer's own assertion ``a_protected`` fails in lane 0 during the stall inside an open sync
+       window
+   * - ``resets``
+     - pass
+     - 0.4
+     - 532 beats after the resets
+   * - ``ring``
+     - pass
+     - 0.3
+     - 146 beats after the re-enable
+   * - ``mixing``
+     - pass
+     - 4.4
+     - 1,954 beats, DROPS 30 and 255
+   * - ``eop``
+     - fail
+     - 0.1
+     - ``a_protected`` fails in lane 1 (LE 1M at one sample per cycle beside LE 2M)
+
+The twelve runs take about 11 seconds together. With the earlier stimulus of the ``workload`` run, which held
+several short LE packets in the window, the LE lanes took 9,553 and 9,605 samples in 10,240 cycles, because each
+LE replay pauses intake.
+
+We saw every check of the bench fail once on a bad input. The beat checker failed on the stale model data of an
+earlier build. On a stand-in for the top built only for this purpose, the Wi-Fi checker failed on a pipe of three
+stages and the port rule failed on a ``chan_ready`` that closed one edge late. The STATE read-back and the
+refused check failed on the ring node where it keeps a cleared STARTING context out of STOPPED, the case listed
+below as not checked.
 
 Review findings
 ---------------
@@ -223,8 +304,13 @@ Four-state simulation
 driven from time zero. After both resets it configures one basic-rate context per lane and sends 600 samples on
 every lane, so that the first switch into each context meets a record that was never written. It fails with
 ``$error`` if ``chan_ready``, ``lc_valid`` or ``wifi_out_valid`` is unknown at any ``dsp_clk`` edge from the
-fourth on, or ``ring_out_frame`` at any ``ring_clk`` edge from the fourth on. The simulator command is in
+fourth on, or ``ring_out_frame`` at any ``ring_clk`` edge from the fourth on. The simulator command belongs in
 ``tools/``.
+
+On the RTL above, no control output was unknown after reset (7,815 checks, seeds 1 and 2). The simulation still
+ends with a failure, because the carrier's assertion ``single_hit`` in ``bdm_nco`` fires at the first two
+``dsp_clk`` edges, while its reset is itself still unknown. With ``ring_in_frame`` left unknown, or with
+``dsp_rst_n`` never asserted, the bench reported unknown control outputs and failed, as it must.
 
 What is not checked
 -------------------

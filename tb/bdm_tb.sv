@@ -4,7 +4,7 @@ module bdm_tb;
 
   import bdm_pkg::*;
 
-  localparam int L = 3;                       // lanes of the default build
+  localparam int L = 2;                       // lanes of the default build
   localparam int CONTEXTS = 4 * L;
   localparam int STREAMS = 8;                 // stream slots per lane
   localparam int SAMPLE_DEPTH = 1 << 18;
@@ -139,10 +139,16 @@ module bdm_tb;
   // ERRORS
   int errors = 0;
 
+  // The first errors are printed, and after them the first of each kind.
+  bit error_kinds [string];
+
   function automatic void fail(string text);
+    string kind;
     errors++;
-    if (errors <= 30)
+    kind = text.substr(0, text.len() > 16 ? 15 : text.len() - 1);
+    if (errors <= 20 || (!error_kinds.exists(kind) && error_kinds.size() < 100))
       $display("[%0d] ERROR %s", cycle, text);
+    error_kinds[kind] = 1'b1;
   endfunction
 
   // STIMULUS AND EXPECTED DATA
@@ -1184,8 +1190,11 @@ module bdm_tb;
             if (switches_seen[ch_tag(ch)] <= p)
               fail($sformatf("tag %0d: no rate switch beat for packet %0d", ch_tag(ch), p));
           end
-    for (int t = 0; t < 16; t++)
-      collect_switches(t);
+    // Only streams at one sample per cycle count: a slower stream adds the wait for its next
+    // samples to the switch.
+    for (int ch = 0; ch < channels; ch++)
+      if (ch_phase(ch) == 0 && ch_interval(ch) == ONE_PER_CYCLE)
+        collect_switches(ch_tag(ch));
     if (switches == 0)
       fail("edr: the stimulus holds no rate switch");
     $display("FIGURE rate_switch_cycles %0d", max_switch_cycles);
@@ -1235,7 +1244,8 @@ module bdm_tb;
   // LOW ENERGY
   task automatic run_le();
     check_beats = 1'b1;
-    run_phase(0, 300000, "le");
+    run_phase(0, 300000, "le, one sample per cycle");
+    run_phase(1, 300000, "le, 8 Msps");
   endtask
 
   // FOUR CONTEXTS PER LANE
@@ -1317,8 +1327,10 @@ module bdm_tb;
     begin
       longint start;
       bit stalled;
+      bit released;
       start = cycle;
       stalled = 1'b0;
+      released = 1'b0;
       while (streams_busy() && cycle - start < 200000) begin
         @(posedge dsp_clk);
         if (!stalled)
@@ -1327,7 +1339,8 @@ module bdm_tb;
               if (st_on[l][s] && (ch_flags(st_channel[l][s]) & FLAG_STALL) != 0 &&
                   st_next[l][s] >= ch_param(st_channel[l][s]))
                 stalled = 1'b1;
-        if (stalled && lc_pattern == 0) begin
+        if (stalled && !released) begin
+          released = 1'b1;
           $display("[%0d] stall inside the sync window", cycle);
           lc_pattern = 2;
           wait_all_lanes_full(40000);
@@ -1553,14 +1566,14 @@ module bdm_tb;
   // MIXING
   task automatic run_mixing();
     check_beats = 1'b1;
-    run_phase(0, 600000, "mixing, alone at 8 Msps");
-    run_phase(1, 600000, "mixing, alone at 8 Msps");
-    run_phase(2, 100000, "mixing, alone at one sample per cycle");
-    run_phase(3, 100000, "mixing, alone at one sample per cycle");
-    run_phase(4, 200000, "mixing, with three other contexts");
+    for (int phase = 0; phase < 3; phase++)
+      run_phase(phase, 600000, "mixing, alone at 8 Msps");
+    for (int phase = 3; phase < 6; phase++)
+      run_phase(phase, 100000, "mixing, alone at one sample per cycle");
+    run_phase(6, 200000, "mixing, with three other contexts");
     lc_pattern = 1;
     stall_percent = 60;
-    run_phase(5, 300000, "mixing, under stalls");
+    run_phase(7, 300000, "mixing, under stalls");
     lc_pattern = 0;
     check_drops();
   endtask

@@ -2,7 +2,7 @@
 
 module fourstate_tb;
 
-  localparam int L = 3;
+  localparam int L = 2;
   localparam real DSP_PERIOD = 1.176;
   localparam real RING_PERIOD = 10.0;
 

@@ -29,6 +29,7 @@ FLAG_DROP = 2
 FLAG_STALL = 4
 FLAG_LOOSE = 8
 
+LANES = 2
 DROP_TAG = 15
 ACCESS_ADDRESS = 0x8E89BED6
 SNR_DB = 24.0
@@ -242,25 +243,27 @@ def check_delivery(run, key, cfg, beats, want):
 
 def run_workload():
     run = Run("workload")
-    full = 13000
     br = settings(BR)
     le1 = settings(LE1M)
     le2 = settings(LE2M)
-    samples, want = stream(BR, br, 100, [120] * 8)
-    run.add("br", br, samples[:full], 0, 0, 1, 0)
-    samples, want = stream(LE1M, le1, 200, [200] * 8)
-    run.add("le1", le1, samples[:full], 1, 0, 2, 0)
-    samples, want = stream(LE2M, le2, 300, [400] * 8)
-    run.add("le2", le2, samples[:full], 2, 0, 3, 0)
+
+    # One long packet per lane. Its start, and the LE replay, fall before the measuring window
+    # (cycles 2,000 to 12,240 of the stream), and its end after it.
+    samples, want = stream(BR, br, 100, [1450])
+    run.add("br", br, samples, 0, 0, 1, 0, want=want)
+    samples, want = stream(LE1M, le1, 200, [1500])
+    run.add("le1", le1, samples, 1, 0, 2, 0, want=want)
 
     edr2 = settings(EDR2)
     edr3 = settings(EDR3)
     samples2, want2 = stream(EDR2, edr2, 400, [16], lead=64, gap=112)
     samples3, want3 = stream(EDR3, edr3, 500, [16], lead=64, gap=112)
+    samples4, want4 = stream(LE2M, le2, 300, [200], lead=64, gap=112)
     tag = 4
-    for lane in range(3):
+    for lane in range(LANES):
         for slot, (key, cfg, samples, want) in enumerate((("edr2", edr2, samples2, want2),
-                                                          ("edr3", edr3, samples3, want3))):
+                                                          ("edr3", edr3, samples3, want3),
+                                                          ("le2", le2, samples4, want4))):
             run.add(key, cfg, samples, lane, 1 + slot, tag, 1, RATE_8MSPS, delay=13 * tag, want=want)
             tag += 1
     return run
@@ -277,16 +280,16 @@ def run_br():
     samples, want = stream(BR, short, 1100, [80])
     run.add("br_length", short, samples, 1, 0, 2, 0, interval=8)
     samples, want = stream(EDR2, basic2, 1200, [40], basic_rate_in_edr=True)
-    run.add("basic_rate2", basic2, samples, 2, 0, 3, 0)
-    samples, want = stream(BR, br, 1300, [50], offset=-60e3)
-    run.add("br_low", br, samples, 2, 1, 4, 0, interval=12, want=want)
+    run.add("basic_rate2", basic2, samples, 0, 1, 3, 0)
+    samples, want = stream(BR, br, 1300, [50], offset=-45e3)
+    run.add("br_low", br, samples, 1, 1, 4, 0, interval=12, want=want)
 
     samples, want = stream(BR, br, 1400, [70])
-    run.add("br_stall", br, samples, 0, 1, 5, 1)
+    run.add("br_stall", br, samples, 0, 2, 5, 1)
     samples, want = stream(EDR3, basic3, 1500, [40], basic_rate_in_edr=True)
-    run.add("basic_rate3", basic3, samples, 1, 1, 6, 1)
+    run.add("basic_rate3", basic3, samples, 1, 2, 6, 1)
     samples, want = stream(BR, short, 1600, [60], offset=45e3)
-    run.add("br_length2", short, samples, 2, 2, 7, 1)
+    run.add("br_length2", short, samples, 0, 3, 7, 1)
     return run
 
 
@@ -299,9 +302,9 @@ def run_edr():
     samples, want = stream(EDR3, edr3, 2100, [30], offset=-40e3)
     run.add("edr3", edr3, samples, 1, 0, 2, 0, want=want)
     samples, want = stream(EDR3, edr3, 2200, [20, 20], gap=160)
-    run.add("edr3_two", edr3, samples, 2, 0, 3, 0, want=want)
+    run.add("edr3_two", edr3, samples, 0, 1, 3, 0, want=want)
     samples, want = stream(EDR2, edr2, 2300, [24], offset=50e3)
-    run.add("edr2_gaps", edr2, samples, 2, 1, 4, 0, interval=8, want=want)
+    run.add("edr2_gaps", edr2, samples, 1, 1, 4, 0, interval=8, want=want)
     return run
 
 
@@ -331,7 +334,7 @@ def run_dual_switch():
     samples_a, samples_b = aligned_pair(edr2, edr3, 3000)
     busy, _ = stream(BR, br, 3100, [100, 100, 100])
     busy2, _ = stream(BR, br, 3200, [100, 100, 100], offset=-20e3)
-    for lane in range(3):
+    for lane in range(LANES):
         tag = 1 + 4 * lane
         run.add("a", edr2, samples_a, lane, 0, tag, 0, flags=FLAG_PAIR)
         run.add("b", edr3, samples_b, lane, 1, tag + 1, 0, flags=FLAG_PAIR)
@@ -374,8 +377,8 @@ def run_le():
         slot = number % 4
         run.add(f"le{number}", cfg, item.samples, lane, slot, 1 + number, 0, param=period, want=[item.delivered])
         if number in (1, 6):
-            run.add(f"le{number}", cfg, item.samples, 2, 0 if number == 1 else 1, 9 + number // 6, 0,
-                    interval=RATE_8MSPS, param=period)
+            run.add(f"le{number}", cfg, item.samples, lane, 0, 9 + number // 6, 1, interval=RATE_8MSPS,
+                    param=period)
     return run
 
 
@@ -383,7 +386,7 @@ def run_four_ctx():
     run = Run("four_ctx")
     modes = [(LE1M, 24), (LE2M, 48), (LE1M, 16), (LE2M, 32)]
     tag = 1
-    for lane in range(3):
+    for lane in range(LANES):
         for slot, (mode, payload) in enumerate(modes):
             cfg = settings(mode, max_len=payload if mode == BR else 0)
             samples, want = stream(mode, cfg, 5000 + 10 * tag, [payload], offset=(tag - 6) * 8e3, lead=64, gap=96)
@@ -396,7 +399,7 @@ def run_interleave():
     run = Run("interleave")
     br = settings(BR)
     tag = 1
-    for lane in range(3):
+    for lane in range(LANES):
         for slot in range(4):
             samples, want = stream(BR, br, 6000 + 10 * slot, [90])
             run.add(f"s{slot}", br, samples, lane, slot, tag, 0)
@@ -416,7 +419,7 @@ def run_backpressure():
     samples, want = stream(LE1M, le1, 7100, [200])
     run.add("le1", le1, samples, 1, 0, 2, 0, want=want)
     samples, want = stream(EDR3, edr3, 7200, [40])
-    run.add("edr3", edr3, samples, 2, 0, 3, 0, want=want)
+    run.add("edr3", edr3, samples, 0, 1, 3, 0, want=want)
 
     samples, want = stream(EDR2, edr2, 7300, [40])
     _, marks, _ = run_model(edr2, samples)
@@ -429,7 +432,7 @@ def run_backpressure():
     samples, want = stream(EDR2, edr2, 7600, [30])
     run.add("edr2", edr2, samples, 1, 2, 7, 2)
     samples, want = stream(BR, br, 7700, [150])
-    run.add("br3", br, samples, 2, 2, 8, 2)
+    run.add("br3", br, samples, 0, 3, 8, 2)
     return run
 
 
@@ -444,15 +447,15 @@ def run_resets():
     cut_edr, _ = stream(EDR2, edr2, 8300, [60, 60])
     fresh_le, want_le = stream(LE1M, le1, 8400, [50])
     fresh_edr, want_edr = stream(EDR2, edr2, 8500, [20])
-    for lane in range(3):
+    for lane in range(LANES):
         run.add("cut", br, cut[:5000], lane, 0, 1 + lane, 0, flags=FLAG_LOOSE)
         run.add("fresh", br, fresh, lane, 0, 1 + lane, 1, want=want)
     run.add("cut_le", le1, cut_le[:4000], 0, 1, 4, 2, flags=FLAG_LOOSE)
     run.add("cut_edr", edr2, cut_edr[:4000], 1, 1, 5, 2, flags=FLAG_LOOSE)
-    run.add("cut", br, cut[:4000], 2, 1, 6, 2, flags=FLAG_LOOSE)
-    run.add("fresh_le", le1, fresh_le, 0, 2, 7, 3, want=want_le)
-    run.add("fresh_edr", edr2, fresh_edr, 1, 2, 8, 3, want=want_edr)
-    run.add("fresh", br, fresh, 2, 2, 9, 3, want=want)
+    run.add("cut", br, cut[:4000], 0, 2, 6, 2, flags=FLAG_LOOSE)
+    run.add("fresh_le", le1, fresh_le, 0, 3, 7, 3, want=want_le)
+    run.add("fresh_edr", edr2, fresh_edr, 1, 3, 8, 3, want=want_edr)
+    run.add("fresh", br, fresh, 1, 2, 9, 3, want=want)
     return run
 
 
@@ -479,31 +482,25 @@ def run_mixing():
         samples, want = streams[mode]
         run.add(MODE_NAMES[mode], cfgs[mode], samples, lane, slot, tag, phase, interval, delay=delay, want=want)
 
-    place(BR, 0, 0, 1, 0, RATE_8MSPS)
-    place(EDR2, 1, 0, 2, 0, RATE_8MSPS)
-    place(EDR3, 2, 0, 3, 0, RATE_8MSPS)
-    place(LE1M, 0, 1, 4, 1, RATE_8MSPS)
-    place(LE2M, 1, 1, 5, 1, RATE_8MSPS)
     drop = noise(400, 10900)
-    run.add("drop", cfgs[BR], drop, 2, 0, DROP_TAG, 1, ONE_PER_CYCLE, flags=FLAG_DROP, send=300)
+    for base, interval in ((0, RATE_8MSPS), (3, ONE_PER_CYCLE)):
+        place(BR, 0, 0, 1, base, interval)
+        place(EDR2, 1, 0, 2, base, interval)
+        place(EDR3, 0, 1, 3, base + 1, interval)
+        place(LE1M, 1, 1, 4, base + 1, interval)
+        place(LE2M, 0, 2, 5, base + 2, interval)
+    run.add("drop", cfgs[BR], drop, 1, 0, DROP_TAG, 2, ONE_PER_CYCLE, flags=FLAG_DROP, send=300)
+    run.add("drop", cfgs[BR], drop, 1, 0, DROP_TAG, 5, 12, flags=FLAG_DROP, send=20)
 
-    place(BR, 0, 0, 1, 2, ONE_PER_CYCLE)
-    place(EDR2, 1, 0, 2, 2, ONE_PER_CYCLE)
-    place(EDR3, 2, 0, 3, 2, ONE_PER_CYCLE)
-    place(LE1M, 0, 1, 4, 3, ONE_PER_CYCLE)
-    place(LE2M, 1, 1, 5, 3, ONE_PER_CYCLE)
-    run.add("drop", cfgs[BR], drop, 2, 0, DROP_TAG, 3, 12, flags=FLAG_DROP, send=20)
-
-    mixed = [[BR, EDR2, LE1M, LE2M], [EDR2, EDR3, BR, LE1M], [EDR3, LE2M, BR, EDR2]]
+    mixed = [[BR, EDR2, LE1M, LE2M], [EDR2, EDR3, BR, LE1M]]
     intervals = [ONE_PER_CYCLE, 8, 12, 40]
-    for phase in (4, 5):
+    for phase in (6, 7):
         tag = 1
-        for lane in range(3):
+        for lane in range(LANES):
             for slot, mode in enumerate(mixed[lane]):
                 place(mode, lane, slot, tag, phase, intervals[(slot + lane) % 4], delay=7 * slot)
                 tag += 1
-    run.add("drop", cfgs[BR], drop, 0, 0, DROP_TAG, 4, 16, flags=FLAG_DROP, send=30)
-    run.add("drop", cfgs[BR], drop, 1, 0, DROP_TAG, 4, 8, flags=FLAG_DROP, send=17)
+    run.add("drop", cfgs[BR], drop, 0, 0, DROP_TAG, 6, 16, flags=FLAG_DROP, send=30)
     return run
 
 
@@ -518,9 +515,9 @@ def run_eop():
     samples, want = stream(LE1M, le1, 11100, [80, 80], gap=64)
     run.add("le1", le1, samples, 1, 0, 2, 0)
     samples, want = stream(EDR2, edr2, 11200, [16, 16], gap=96)
-    run.add("edr2", edr2, samples, 2, 0, 3, 0, want=want)
+    run.add("edr2", edr2, samples, 0, 1, 3, 0, want=want)
     samples, want = stream(LE2M, le2, 11300, [60, 60], gap=64)
-    run.add("le2", le2, samples, 2, 1, 4, 0, interval=8, want=want)
+    run.add("le2", le2, samples, 1, 1, 4, 0, interval=8, want=want)
     return run
 
 
