@@ -64,7 +64,7 @@
     "data": [
       "tests/cases/bench"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=br",

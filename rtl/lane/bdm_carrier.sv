@@ -313,19 +313,19 @@ module bdm_carrier #(
     end
   end
 
-  correction_distance: assert property (@(posedge gclk) disable iff (rst)
+  correction_distance: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
     (nco_applied && source_known[nco_applied_slot])
       |-> (applied_index - source_index[nco_applied_slot] == 16'(CARRIER_DELAY)));
 
-  loop_cycles: assert property (@(posedge gclk) disable iff (rst)
+  loop_cycles: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
     correction_write
       |-> (cycle - derotate_cycle + 16'(STAGE_DEROTATE - STAGE_CHECK) + 16'd2 <= 16'(CARRIER_DELAY)));
 
-  acquire_before_next_strobe: assert property (@(posedge gclk) disable iff (rst)
+  acquire_before_next_strobe: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
     acquire |-> !(live[5] && strobe[5]) && !(live[6] && strobe[6]) && !(live[7] && strobe[7])
                 && !(live[8] && strobe[8]) && !(live[9] && strobe[9]));
 
-  load_when_idle: assert property (@(posedge gclk) disable iff (rst)
+  load_when_idle: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
     (state_load || state_init) |-> idle);
 
 endmodule

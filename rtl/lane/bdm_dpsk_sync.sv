@@ -417,7 +417,7 @@ module bdm_dpsk_sync (
     end
   end
 
-  h_in_order: assert property (@(posedge gclk) disable iff (rst)
+  h_in_order: assert property (@(posedge gclk) disable iff (rst !== 1'b0)
     h_take |-> h_offset == h_expected);
 
 endmodule

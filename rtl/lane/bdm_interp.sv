@@ -293,11 +293,11 @@ module bdm_interp #(
   assign busy = s1_live || s2_live || x_live || s4_update || s5_update;
 
   // CHECKS
-  strobe_spacing: assert property (@(posedge clk) disable iff (rst)
+  strobe_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     strobe |-> !(s1_live && s1_strobe) && !(s2_live && s2_strobe) && !(x_live && x_strobe)
                && !s4_update && !s5_update);
 
-  load_when_idle: assert property (@(posedge clk) disable iff (rst)
+  load_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (state_load || state_init) |-> !busy && !in_valid);
 
 endmodule

@@ -168,13 +168,13 @@ module bdm_nco #(
   end
 
   // CHECKS
-  slot_free: assert property (@(posedge clk) disable iff (rst)
+  slot_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     correction_write |-> !due_valid[write_slot]);
 
-  single_hit: assert property (@(posedge clk) disable iff (rst)
+  single_hit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(hit[0] && hit[1]));
 
-  acquire_alone: assert property (@(posedge clk) disable iff (rst)
+  acquire_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     acquire |-> (due_valid == 2'b00) && (step_hit == 2'b00) && !correction_write);
 
 endmodule
