@@ -40,7 +40,7 @@ VITERBI_DELAY = 14              # strobes from a symbol's observation to its dec
 VITERBI_FLUSH = 14
 BASIC_RATE_LEAD = 2             # symbols replayed ahead of a basic-rate payload
 TRACK_DELAY = 4                 # strobe to the first sample that uses the tracker's new frequency
-HOLD_LEAD = 32                  # match strobe to the first block end with the timing held
+HOLD_LEAD = 16                  # match strobe to the first block end with the timing held
 END_LEAD = 48                   # decision to the earliest return to the search after a late end
 
 

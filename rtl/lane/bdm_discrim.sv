@@ -416,6 +416,29 @@ module bdm_discrim
     end
   end
 
+  // A hold request must lie ahead of the sample at the timing stage, so
+  // that no block end it covers has been decided without it.
+  logic               timing_seen;
+  logic [INDEX_W-1:0] timing_last;
+  logic [INDEX_W-1:0] hold_lead;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      timing_seen <= 1'b0;
+    end else if (timing_valid) begin
+      timing_seen <= 1'b1;
+      timing_last <= timing_index;
+    end
+  end
+
+  assign hold_lead = hold_index - (timing_valid ? timing_index : timing_last);
+
+  always_ff @(posedge clk) begin
+    if (!restart && hold_load && (timing_seen || timing_valid)) begin
+      a_hold_ahead: assert (hold_lead != '0 && !hold_lead[INDEX_W-1]);
+    end
+  end
+
   assign idle = !(product_valid || h_valid || cordic_busy || angle_valid || corr_valid || timing_valid || out_valid);
 
 endmodule

@@ -63,6 +63,7 @@ module bdm_lane
   logic [3:0][15:0]      read_index;
   logic [3:0]            window_open;
   logic [3:0][15:0]      window_start;
+  logic [3:0][15:0]      window_end;
   logic                  rd_want;
   logic [1:0]            rd_ctx;
   logic [15:0]           rd_next;
@@ -140,6 +141,7 @@ module bdm_lane
     .read_index      (read_index),
     .window_open     (window_open),
     .window_start    (window_start),
+    .window_end      (window_end),
     .rd_want         (rd_want),
     .rd_ctx          (rd_ctx),
     .rd_next         (rd_next),
@@ -598,6 +600,9 @@ module bdm_lane
     .seq_seek_index   (seq_seek_index),
     .seq_window_set   (seq_window_set),
     .seq_window_start (seq_window_start),
+    .ctl_window_open  (window_open[unit_ctx]),
+    .ctl_window_start (window_start[unit_ctx]),
+    .ctl_window_end   (window_end[unit_ctx]),
     .seq_window_end   (seq_window_end),
     .seq_window_clear (seq_window_clear),
     .seq_atomic       (seq_atomic),

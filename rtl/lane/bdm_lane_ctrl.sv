@@ -18,6 +18,7 @@ module bdm_lane_ctrl
   output logic [3:0][15:0]       read_index,
   output logic [3:0]             window_open,
   output logic [3:0][15:0]       window_start,
+  output logic [3:0][15:0]       window_end,
   output logic                   rd_want,
   output logic [1:0]             rd_ctx,
   output logic [15:0]            rd_next,
@@ -92,7 +93,6 @@ module bdm_lane_ctrl
 
   // PER-CONTEXT STATE
   logic [3:0][15:0]       frontier;        // next sample never read
-  logic [3:0][15:0]       window_end;
   logic [3:0]             record_valid;
   logic [3:0]             enable_prev;
   logic [3:0]             dropped;         // enable fell since the context was last checked

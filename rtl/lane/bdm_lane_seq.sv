@@ -106,6 +106,9 @@ module bdm_lane_seq
   output logic [INDEX_W-1:0]  seq_window_start,
   output logic [INDEX_W-1:0]  seq_window_end,
   output logic                seq_window_clear,
+  input  logic                ctl_window_open,   // the controller's window of the unit context
+  input  logic [INDEX_W-1:0]  ctl_window_start,
+  input  logic [INDEX_W-1:0]  ctl_window_end,
   output logic                seq_atomic,
 
   // OUTPUT BEATS
@@ -143,7 +146,7 @@ module bdm_lane_seq
   localparam logic [3:0] VITERBI_DELAY = 4'd14;
   localparam logic [3:0] SYNC_SYMBOLS = 4'd10;
   localparam logic [15:0] TRACK_DELAY = 16'd4;         // strobe to the first sample with the new frequency
-  localparam logic [15:0] HOLD_LEAD = 16'd32;          // match strobe to the held timing
+  localparam logic [15:0] HOLD_LEAD = 16'd16;          // match strobe to the held timing
   localparam logic [15:0] END_LEAD = 16'd47;           // late end to the search, less one
   localparam int DL = SYNC_LATENCY + 1;
 
@@ -977,6 +980,9 @@ module bdm_lane_seq
 
   // After a record load the lane still holds the window sent before the
   // switch, so nothing is sent until the first new sample gives next_stop.
+  // The copy of the window is taken from the controller at the load, so that
+  // a packet end by power right after the load sees whether reading stops
+  // behind it.
   always_ff @(posedge clk) begin
     if (rst || state_init) begin
       window_known <= 1'b1;
@@ -987,6 +993,9 @@ module bdm_lane_seq
       seq_window_clear <= 1'b0;
     end else if (state_load) begin
       window_known <= 1'b0;
+      window_open_q <= ctl_window_open;
+      window_start_q <= ctl_window_start;
+      window_end_q <= ctl_window_end;
       seq_window_set <= 1'b0;
       seq_window_clear <= 1'b0;
     end else begin

@@ -239,7 +239,7 @@ CASES = [
     (stimulus.LE1M, 60, 120e3, 0.37, 20.0, 14, False, 0, 60),
     (stimulus.LE2M, 60, -120e3, 0.0, 20.0, 15, False, 0, 60),
     (stimulus.EDR2, 60, 20e3, 0.37, 20.0, 16, True, 0, 60),
-    (stimulus.BR, 60, 0.0, 0.0, 20.0, 17, False, 70, 60),
+    (stimulus.BR, 60, 0.0, 0.0, 20.0, 20, False, 70, 60),
     (stimulus.EDR3, 60, 0.0, 0.37, 20.0, 18, False, 120, 60),
     (stimulus.LE1M, 60, 60e3, 0.75, 20.0, 19, False, 30, 60),
 ]

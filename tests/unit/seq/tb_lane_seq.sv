@@ -117,6 +117,9 @@ module tb_lane_seq;
   logic [15:0]         seq_window_start;
   logic [15:0]         seq_window_end;
   logic                seq_window_clear;
+  logic                ctl_window_open;
+  logic [15:0]         ctl_window_start;
+  logic [15:0]         ctl_window_end;
   logic                seq_atomic;
   logic                beat_valid;
   logic                beat_ready;
@@ -175,6 +178,11 @@ module tb_lane_seq;
   logic        window_open;
   logic [15:0] window_start;
   logic [15:0] window_end;
+
+  // The sequencer copies the controller's window of the context at a load.
+  assign ctl_window_open = window_open;
+  assign ctl_window_start = window_start;
+  assign ctl_window_end = window_end;
   int          pending;
   int          vit_pending;
   int          sync_pending;
