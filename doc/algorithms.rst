@@ -35,6 +35,35 @@ output is rounded half up and saturated:
 Sample index k is the context's own 16-bit wrapping count of its samples, 0 for the first sample after enable.
 Every block rule (AGC, timing, packet-end power) is aligned to k, so it does not depend on when the lane reads.
 
+Late decisions
+~~~~~~~~~~~~~~
+
+Some decisions are known only at a decision or slicer symbol, which leaves the lane's pipeline 20 to 40 samples
+after the lane read the sample it belongs to. At one sample per cycle the lane has read on by then, at 8 Msps it has
+not. The model therefore never applies such a decision to the next sample. Each one acts from a fixed later sample
+index that the lane can meet at one sample per cycle, and the lane stops reading where it has to wait:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - decision at sample k
+     - acts from
+     - lane
+   * - offset tracker update at a strobe
+     - k + 4
+     - the discriminator takes the new f_nco with the index it applies from
+   * - sync-word or access-address match
+     - block ends at or after k + 16
+     - timing hold request carries the index
+   * - packet end at MAXLEN, LE access-address timeout
+     - ``((k + 47) | 31) + 1``
+     - reading stops at that sample until the return to the search
+
+Decisions that the lane takes with no later sample read keep the next sample: the packet end by power at a block end
+(the lane stops reading behind every block end that can end the packet), the LE search result (a seek follows) and
+the EDR rate switch (taken at the end of the sync window, where reading stops).
+
 Packet sequencer
 ----------------
 
@@ -54,7 +83,7 @@ the gain code stored beside it) and then to the units that the packet state uses
        the decisions
    * - ``gfsk``
      - all
-     - as ``search`` with the timing held, decisions delivered as GFSK beats
+     - as ``search`` with the timing held (from the match on, see below), decisions delivered as GFSK beats
    * - ``hold``
      - EDR
      - as ``gfsk``, decisions dropped, until the last sample of the sync window
@@ -78,8 +107,8 @@ BR and EDR access code
 
 In ``search`` the discriminator chooses the strobe phase every 64 samples, and the offset tracker sets the NCO
 frequency that the discriminator removes. When the correlator reaches ``SYNC_THR`` matching bits at strobe
-``k_det``, the packet starts: the next decision is the first trailer bit and carries SOP, the timing is held from
-sample ``k_det + 1`` on, and the strobe that observes the last header bit is
+``k_det``, the packet starts: the next decision is the first trailer bit and carries SOP, the timing is held for every
+block end at or after sample ``k_det + 16``, and the strobe that observes the last header bit is
 
 ``k_h = k_det + (58 - 14) * 8``.
 
@@ -88,7 +117,8 @@ The offset tracker keeps one signed 16-bit register c, the offset as a phase cha
 
 ``e = a - c - 8192`` if ``a > c``, else ``e = a - c + 8192``; ``c = clamp(c + round_shift(e, 3), -6144, 6144)``,
 
-and the lane uses ``f_nco = round_shift(c, 3)`` from the next strobe on. 8192 (1/8 cycle) is the mean phase change
+and the lane uses ``f_nco = round_shift(c, 3)`` from sample ``k + 4`` on, k being the strobe. The tracker itself uses
+the new c at once. 8192 (1/8 cycle) is the mean phase change
 of a symbol at modulation index 0.32, and the clamp (94 kHz) keeps noise between packets from leaving c where the
 first symbols of a packet would be decided wrongly. The tracker runs on every GFSK strobe of a BR or EDR context,
 in the packet too, and restarts at zero with every search.
@@ -101,13 +131,15 @@ EDR rate switch
 
 The nominal reference symbol of the sync sequence lies at ``s0 = k_h + 44``: 5 us of guard plus half a symbol, since
 the product ``H[k] = z[k] conj(z[k-8])`` peaks at the centre of a DPSK symbol and at the end of a GFSK symbol. The
-sync window runs from ``s0 - 8`` to ``s0 + 88``. When the lane has read ``s0 + 88`` in ``hold``, the rate switch
+sync window runs from ``s0`` to ``s0 + 88``. When the lane has read ``s0 + 88`` in ``hold``, the rate switch
 runs without a context switch in between, because the correlator keeps no record:
 
-#. Correlation pass: a seek to ``s0 - 8`` with warm-up, then the 97 window samples through the filter and the
-   discriminator product into the sync correlator. No other unit advances.
-#. Peak at or above ``DPSK_THR``: the carrier unit is seeded with the correlator's timing, frequency and phase,
-   and the lane seeks to the reference symbol ``s0 + tau`` and runs from there in ``dpsk``. The carrier delivers one
+#. Correlation pass: a seek to ``s0`` with warm-up, then the 89 window samples through the filter and the
+   discriminator into the sync correlator, with f_nco at 0. The discriminator's timing sums see these samples,
+   nothing else advances.
+#. Peak at or above ``DPSK_THR``: the carrier unit is seeded with the correlator's frequency and acquires its
+   phase on the reference symbol. The lane seeks to the reference symbol ``s0 + tau`` and runs from there in
+   ``dpsk``. The carrier delivers one
    symbol per differential step; the ten sync steps are dropped and the first payload symbol carries RATE_SWITCH.
 #. Peak below: the packet is basic rate. The Viterbi detector restarts, the lane seeks to ``k_h - 8`` (two symbols
    before the first payload bit), drops the two header decisions that come out first, and delivers the rest as
@@ -183,8 +215,9 @@ symbols before the access address. LE 2M uses the same rule and replays ten prea
 
 In ``le_access`` the correlator compares the newest 32 decisions with the access address. A match at or above
 ``SYNC_THR`` (of 32) starts the packet, and the next decision carries SOP. If no match comes within ``P + 32``
-decisions after the restart (P = 8 or 16 preamble symbols), the context returns to ``le_search``. That bound covers a
-peak found in any preamble period.
+decisions after the restart (P = 8 or 16 preamble symbols), the packet search has failed at the decision's strobe k.
+The context returns to ``le_search`` late, from sample ``((k + 47) | 31) + 1``, and decisions up to there are dropped.
+That bound covers a peak found in any preamble period.
 
 Packet end and status
 ~~~~~~~~~~~~~~~~~~~~~
@@ -195,10 +228,17 @@ low when its level is below ``EOP_THR``. The second low block in a row ends a pa
 ``dpsk`` with SYNC_LOSS. The monitor sees each sample once, on its first read, so replays do not count twice.
 
 At SYNC_LOSS a GFSK packet flushes the Viterbi detector, and the last flushed beat carries EOP. A DPSK packet, a
-packet in ``hold`` or a flush with nothing left ends with a status-only beat (count 0). A packet also ends at the
-beat that carries its ``MAXLEN``-th symbol, with EOP and LENGTH_END, and nothing is flushed then. ``MAXLEN = 0``
-sets no limit. After EOP the context returns to its search with the detector, correlator, offset tracker and preamble
-search at their initial state.
+packet in ``hold`` or a flush with nothing left ends with a status-only beat (count 0). After that end the context
+returns to its search from the next sample.
+
+A packet also ends at the beat that carries its ``MAXLEN``-th symbol, with EOP and LENGTH_END, and nothing is
+flushed then. ``MAXLEN = 0`` sets no limit. That beat comes from a decision or a slicer symbol at sample k, so the
+end is late: the context keeps its state and runs its units as before, drops every decision, symbol and low power
+block, and returns to its search from sample ``((k + 47) | 31) + 1``, the first sample of the first power block that
+starts at least 48 samples after k. A flushed beat that reaches MAXLEN ends the packet at once.
+
+The return to the search resets the detector, correlator, offset tracker (and f_nco) and preamble search to their
+initial state, and releases the timing hold from the first sample of the search.
 
 Every beat of an LE packet carries LE. DPSK beats carry DPSK. Beats of one packet after SOP count as its symbols,
 including the trailer and header bits of BR and EDR.
@@ -237,26 +277,26 @@ model.
    * - common
      - sequencer
      - 0
-     - 86
+     - 136
    * - common
      - power monitor
-     - 86
+     - 136
      - 21
    * - common
      - discriminator
-     - 107
+     - 157
      - 116
    * - common
      - offset tracker
-     - 223
+     - 273
      - 16
    * - common
      - Viterbi detector
-     - 239
+     - 289
      - 216
    * - common
      - sync word correlator
-     - 455
+     - 505
      - 64
 
 .. list-table:: EDR 2M and EDR 3M
@@ -270,19 +310,19 @@ model.
    * - common
      - sequencer, power monitor, discriminator, offset tracker
      - 0
-     - 239
+     - 289
    * - gfsk (states ``search``, ``gfsk``, ``hold``)
      - Viterbi detector
-     - 239
+     - 289
      - 216
    * - gfsk
      - sync word correlator
-     - 455
+     - 505
      - 64
    * - dpsk (state ``dpsk``)
      - carrier unit
-     - 239
-     - 188
+     - 289
+     - 152
 
 .. list-table:: LE 1M and LE 2M
    :header-rows: 1
@@ -295,23 +335,23 @@ model.
    * - common
      - sequencer, power monitor, discriminator
      - 0
-     - 223
+     - 273
    * - le_search (state ``le_search``)
      - preamble search
-     - 223
+     - 273
      - 298
    * - gfsk (states ``le_access``, ``gfsk``)
      - Viterbi detector
-     - 223
+     - 273
      - 216
    * - gfsk
      - access-address correlator
-     - 439
+     - 489
      - 64
 
-The records take 519 bits (BR, EDR 2M, EDR 3M) and 521 bits (LE 1M, LE 2M) of the 640. Without the shared regions
-EDR would need 707 bits and LE 819. At four lanes the record shrinks to eight words (512 bits), so 7 to 9 bits of
-each mode must then stay in per-context flip-flops. The sequencer's own 86 bits are:
+The records take 569 bits (BR, EDR 2M, EDR 3M) and 571 bits (LE 1M, LE 2M) of the 640. Without the shared regions
+EDR would need 721 bits and LE 851. At four lanes the record shrinks to eight words (512 bits), so 57 to 59 bits of
+each mode must then stay in per-context flip-flops. The sequencer's own 136 bits are:
 
 .. list-table::
    :header-rows: 1
@@ -350,9 +390,25 @@ each mode must then stay in per-context flip-flops. The sequencer's own 86 bits 
    * - flags
      - 8
      - status bits waiting for the next beat (SOP, BASIC_RATE)
+   * - f_next
+     - 16
+     - tracker frequency waiting for sample f_from, signed
+   * - f_from
+     - 16
+     - first sample that uses f_next
+   * - f_pending
+     - 1
+     - f_next is waiting
+   * - ending
+     - 1
+     - the packet has ended late, decisions and symbols are dropped
+   * - resume
+     - 16
+     - first sample of the search after a late end
 
 The model check saves the record, clears every unit, restores the record and warms up after every 7th and every
-37th read, and requires the same beats as a run without switches in every mode.
+37th read, and requires the same beats as a run without switches in every mode, with and without a MAXLEN end
+inside the payload.
 
 Rate-switch and replay budgets
 ------------------------------
@@ -367,8 +423,8 @@ Counted in sample reads, a rate switch from the read of ``s0 + 88`` until the re
      - reads
      - derivation
    * - correlation pass
-     - 129
-     - 32 warm-up, 97 window samples
+     - 121
+     - 32 warm-up, 89 window samples
    * - DPSK replay
      - 113 to 129
      - 32 warm-up, ``89 - tau`` samples from ``s0 + tau`` to ``s0 + 88``
@@ -379,7 +435,7 @@ Counted in sample reads, a rate switch from the read of ``s0 + 88`` until the re
      - 33 to 40
      - 32 warm-up, 1 to S samples from the peak to the done sample
 
-A DPSK rate switch is therefore at most 258 reads and a basic-rate fallback 302. With the plan's allowance of 100
+A DPSK rate switch is therefore at most 250 reads and a basic-rate fallback 294. With the plan's allowance of 100
 cycles of pipeline latency and 100 of record traffic, the longest rate switch is about 500 cycles against the
 specification's 1,900, and two on one lane about 1,000 against 4,037.
 
@@ -406,9 +462,10 @@ an amplitude and AWGN, and rounds to 12 bits. SNR is Es/N0: the noise power in a
 Measured results
 ----------------
 
-The figures below come from ``python3 tests/model/check_model.py --seeds 8 --payload 300``, run on a clean checkout
-of the commit that added these notes. Each row is 8 packets (9 for the clean zero-offset rows) of 300 payload symbols, with
-timing offsets of 0, 0.37 and 0.75 sample in turn, amplitude 1000 LSB and idle channel before and after. Bits are
+The figures below come from ``python3 tests/model/check_model.py --seeds 8 --payload 300``, run on the model as
+committed with the late decision rules above (tracker frequency from k + 4, timing hold from k + 16, late ends).
+Each row is 8 packets (9 for the clean zero-offset rows) of 300 payload symbols, with timing offsets of 0, 0.37 and
+0.75 sample in turn, amplitude 1000 LSB and idle channel before and after. Bits are
 counted over the trailer, header and payload of packets that were found. The check fails when a clean packet is
 missed, has a bit error or wrong status, or when a record save and restore changes the beats.
 
@@ -436,9 +493,9 @@ counted.
      - 8/8 found, 0 in 2864
    * - BR
      - 14 dB
+     - 7/8 found, 164 in 2506
      - 7/8 found, 3 in 2506
-     - 6/8 found, 6 in 2148
-     - 7/8 found, 184 in 2506
+     - 7/8 found, 9 in 2506
    * - EDR 2M
      - clean
      - 8/8 found, 0 in 5264
@@ -451,9 +508,9 @@ counted.
      - 8/8 found, 0 in 5264
    * - EDR 2M
      - 14 dB
-     - 8/8 found, 9 in 5264
-     - 8/8 found, 2 in 5264
-     - 8/8 found, 4 in 5264
+     - 8/8 found, 6 in 5264
+     - 8/8 found, 3 in 5264
+     - 7/8 found, 36 in 4606
    * - EDR 3M
      - clean
      - 8/8 found, 0 in 7664
@@ -461,14 +518,14 @@ counted.
      - 8/8 found, 0 in 7664
    * - EDR 3M
      - 20 dB
-     - 7/8 found, 2 in 6706
+     - 8/8 found, 3 in 7664
      - 8/8 found, 2 in 7664
      - 8/8 found, 4 in 7664
    * - EDR 3M
      - 14 dB
-     - 6/8 found, 173 in 5748
-     - 8/8 found, 213 in 7664
-     - 8/8 found, 243 in 7664
+     - 6/8 found, 172 in 5748
+     - 8/8 found, 210 in 7664
+     - 8/8 found, 228 in 7664
    * - LE 1M
      - clean
      - 8/8 found, 0 in 2400
@@ -491,9 +548,9 @@ counted.
      - 8/8 found, 0 in 2400
    * - LE 2M
      - 20 dB
-     - 8/8 found, 0 in 2400
-     - 8/8 found, 0 in 2400
-     - 8/8 found, 0 in 2400
+     - 7/8 found, 0 in 2100
+     - 7/8 found, 0 in 2100
+     - 7/8 found, 0 in 2100
    * - LE 2M
      - 14 dB
      - 8/8 found, 0 in 2400
@@ -501,23 +558,23 @@ counted.
      - 8/8 found, 0 in 2400
    * - EDR 2M
      - basic rate
-     - 
+     -
      - 1/1 found, 0 in 358
-     - 
+     -
    * - EDR 2M
      - basic rate 20 dB
-     - 
-     - 
+     -
+     -
      - 1/1 found, 0 in 358
    * - EDR 3M
      - basic rate
-     - 
+     -
      - 1/1 found, 0 in 358
-     - 
+     -
    * - EDR 3M
      - basic rate 20 dB
-     - 
-     - 
+     -
+     -
      - 1/1 found, 0 in 358
 
 Known weaknesses
@@ -527,7 +584,12 @@ Known weaknesses
   repeats or skips a symbol, and a match at the wrong position delivers a packet whose bits are shifted by one (the
   BR row at 14 dB and +75 kHz holds one such packet).
 - A preamble detection on noise just before an LE packet spends the access-address window on noise, and the packet
-  is lost. The check uses ``PRE_THR`` 18 for LE 1M and 24 for LE 2M. LE 1M loses packets at 14 dB.
+  is lost. The check uses ``PRE_THR`` 18 for LE 1M and 24 for LE 2M. LE 1M loses packets at 14 dB. The return to the
+  search after the timeout is late by up to 79 samples, which widens that window: the LE 2M packet of seed 201 at 20
+  dB is lost at every offset, while with a return from the next sample it was found.
+- The timing can still change at a block end in the 16 samples after a sync-word match, because the hold takes
+  effect from k + 16. With the hold from k + 32, one BR packet at 20 dB and +75 kHz (seed 202) slipped by a bit. At
+  k + 16 it decodes without error, but the window is narrower, not closed.
 - The offset tracker was measured only with a constant offset. Frequency drift, sample-clock drift, modulation index
   error and adjacent-channel signals are not in the stimulus.
 - GFSK timing is held for the whole packet, so a long packet with sample-clock drift is not covered.

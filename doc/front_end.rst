@@ -63,7 +63,12 @@ The conjugate product uses the delay S of one symbol (8 samples, 4 in LE 2M):
 
 * H[k] = z[k] conj(z[k-S]), each part sat16(round_shift(., 8)).
 * a[k] is the angle of H[k] as a 16-bit fraction of a cycle.
-* a'[k] = a[k] - S f_nco, wrapped to 16 bits, with ``f_nco`` the signed NCO frequency in phase units per sample.
+* a'[k] = a[k] - S f, wrapped to 16 bits, with f the signed NCO frequency in phase units per sample.
+
+The sequencer gives the frequency as ``f_nco`` and a new value ``f_next`` that applies from sample ``f_from`` on
+while ``f_pending`` is set. The offset removal takes ``f_next`` for a sample at or after ``f_from`` and ``f_nco``
+otherwise, so the result does not depend on when the new value arrives. The assertion ``a_frequency_ahead``
+checks that a new ``f_from`` always lies ahead of the last sample that passed the offset removal.
 
 H is published on the ``h_`` outputs two cycles after the input and is the input of the LE search and of the
 DPSK sync correlator. Its format is two 16-bit two's complement values in units of 2^-8 of a squared sample
@@ -75,7 +80,7 @@ arithmetic, the arctangent constants are round(atan(2^-i) 2^18 / 2 pi), and the 
 rounded half up by two bits. Two iterations share a stage, which is two 21-bit adders in series. The phase
 At eight test angles the model gave the ideal angle within one LSB.
 
-Symbol timing for BR and EDR sums |a'| >> 7 (8 bits) per phase p = k mod 8 over blocks of 64 samples, in 11-bit
+Symbol timing for BR and EDR sums ``|a'| >> 7`` (8 bits) per phase p = k mod 8 over blocks of 64 samples, in 11-bit
 sums. The first sample of each phase in a block restarts its sum. At the last sample of a block (k mod 64 = 63)
 ``tau_next`` takes the phase with the largest sum, the lowest phase on a tie. ``tau`` takes ``tau_next`` just
 after each strobe. A strobe is a sample with (k - tau) mod S = 0 that lies at least S/2 samples after the last
@@ -83,8 +88,9 @@ strobe. These two rules keep a change of phase from adding or dropping a symbol.
 
 The timing is frozen during a packet by ``hold_load`` with ``hold_value`` = 1 and ``hold_index``. The hold acts
 on every block end at or after ``hold_index``, and a later ``hold_load`` with value 0 releases it the same way.
-The index must lie ahead of every sample that has already entered the unit, so that the result does not depend
-on when the pulse arrives. One request can be pending at a time. In the LE modes the sums stop and ``tau_load``
+The index must lie ahead of the sample at the timing stage when the pulse arrives, so that the result does not
+depend on when the pulse arrives, and the assertion ``a_hold_ahead`` checks it. The lane holds the timing from 16
+samples after the matching strobe, which leaves 4 samples of margin at one sample per cycle. One request can be pending at a time. In the LE modes the sums stop and ``tau_load``
 sets both phases from the preamble search.
 
 .. list-table::
@@ -125,7 +131,7 @@ Viterbi detector
 ----------------
 
 The state s = (b[n-1], b[n-2], b[n-3]) holds b[n-1] in bit 2. The branch from s to s' = (b[n], b[n-1], b[n-2])
-has the pattern {s', b[n-3]}. Its metric is |d| >> 4 with d = a' - E[pattern] wrapped to 16 bits, where a
+has the pattern {s', b[n-3]}. Its metric is ``|d| >> 4`` with d = a' - E[pattern] wrapped to 16 bits, where a
 negative d contributes its one's complement, giving 0 to 2047 without a separate saturation. Path metrics are
 14-bit modulo values. The metric spread stays below 3 x 2047 = 6141 < 2^13, so a < b is the sign bit of
 (a - b) mod 2^14. The lower candidate wins, and b[n-3] = 0 on a tie.
@@ -233,12 +239,12 @@ in our own fixed point. For each sample the unit takes H[k] and, 12 cycles later
   sum / (6 S^2).
 
 The unit then stays done until ``state_init``, which is also the return to search. The filter y runs in every
-state. The model keeps the saturations of y and m, but |y| cannot exceed 1024 + 7/8 x 16384 = 15360 from any
+state. The model keeps the saturations of y and m, but ``|y|`` cannot exceed 1024 + 7/8 x 16384 = 15360 from any
 loaded state, so the RTL leaves them out and still matches bit for bit.
 
 We depart from the thesis in three places:
 
-* The threshold works on |y|^2 of a rounded y and not on |y|, to avoid a square root. PRE_THR is a magnitude
+* The threshold works on ``|y|^2`` of a rounded y and not on ``|y|``, to avoid a square root. PRE_THR is a magnitude
   in units of four rounded-y LSBs (1024 H LSBs).
 * The offset estimate averages the CORDIC phase a[k] itself. The thesis averages a first-order estimate from the
   imaginary part of H. The phase is already at hand in the lane, and its mean over an even number of preamble
@@ -254,7 +260,7 @@ We depart from the thesis in three places:
      - latency
    * - ``detect``
      - 5 cycles after the detecting H sample
-   * - ``done`` with ``done_tau`` and ``done_freq``
+   * - ``done`` with ``done_tau``, ``done_freq`` and ``done_index`` (d + 7S - 1)
      - 3 cycles after the phase of sample d + 7S - 1
 
 .. list-table:: LE search state (298 bits, low bit first)
@@ -284,7 +290,9 @@ Unit tests
 bench reads stimulus and expected words from ``tests/cases/unit/front/``, which
 ``tests/unit/front/gen_vectors.py`` writes from the model (``make -C tests/unit/front vectors``). Stimuli come
 from noisy GFSK bursts passed through the models of the earlier units, with random idle cycles between
-samples, warm-up samples, full-scale inputs, state saves and reloads, and every mode. The bench compares every
+samples, warm-up samples, full-scale inputs, state saves and reloads, and every mode. The discriminator bench
+also announces new NCO frequencies for a sample 12 to 29 samples ahead and commits them later, and the model
+takes for each sample the frequency that the inputs select when that sample reaches the offset removal. The bench compares every
 output and every saved state, prints ``N passed, N failed`` and exits non-zero on any mismatch. Inputs are
 driven on the falling edge because the gated clocks inside the units otherwise race with the stimulus in the
 simulator.

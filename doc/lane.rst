@@ -14,6 +14,12 @@ one context at a time through the demodulator pipeline. Three units of ours do t
 ``bdm_lane`` joins these with the pipeline units and the beat FIFO. The arithmetic of the pipeline is in the
 algorithm notes, and the ports of the block are in the interface specification.
 
+The configuration of the running context (mode, thresholds, MAXLEN, sync word, tag) is selected by the controller's
+``unit_ctx`` and registered once in ``bdm_lane`` before it reaches any unit, together with the decoded EDR and LE
+flags and the channel filter's coefficient set for the mode. The fields are static while a context is enabled, and the register takes the new context's fields in the
+cycle after ``unit_ctx`` changes, one cycle ahead of the record load. Before this register the context select ran
+combinationally into the discriminator's products and missed 850 MHz by 133 ps in the first full synthesis.
+
 Replay buffer
 -------------
 
@@ -366,6 +372,10 @@ bdm_lane_ctrl
      - 
      -
      - the read side of the buffer ports above
+   * - ``window_end``
+     - out
+     - 4 x 16
+     - window end per context, copied by the sequencer at a record load
    * - ``seq_window_set``, ``seq_window_start``, ``seq_window_end``, ``seq_window_clear``
      - in
      - 1, 16, 16, 1
@@ -458,7 +468,8 @@ the collision proof. Each test prints its passed and failed checks and ends with
        context; disable and re-enable; an enable that falls and rises during a write-back
    * - ``lane``
      - the whole lane (buffer, controller, every pipeline unit, sequencer, beat FIFO) with the context manager,
-       fed model-generated packets; every beat against the model's beats for its context, in order
+       fed model-generated packets; every beat against the model's beats for its context, in order, and every
+       slicer symbol's sample index against the carrier's own strobe index
 
 Results of ``make -C tests/unit/lane``:
 
@@ -478,10 +489,7 @@ Results of ``make -C tests/unit/lane``:
    * - ``lane_ctrl``
      - 21 passed, 0 failed. Switch cost as in the table above, stranded end served after 4,172 cycles
    * - ``lane``
-     - 4 passed, 2 failed. BR alone at 8 Msps spacing, LE 1M and EDR 2M alone at one sample per cycle, and BR with
-       LE 1M mixed are equal to the model. BR alone at one sample per cycle ends its first packet one beat late
-       with two flushed bits different (``lane_br``), and the EDR context of the three-context case has three
-       header bits flipped right after record loads (``lane_mixed``)
+     - 21 passed, 0 failed (table below)
 
 Each check was seen to fail once on a bad input: a changed gain code in the AGC vectors, a window that is never
 opened, the ``chan_ready`` threshold at 222 (``a_protected`` fires), fixed-priority arbitration, a write-back that
@@ -490,11 +498,100 @@ With reads allowed in every even cycle the collision proof fails. One check is w
 second urgent context follows the first in round-robin order as well, so a controller that ignored the urgency
 order there would still pass it.
 
-The two lane misses are open, and the cases stay in the test until they pass. A debug run of each checked every
-sample leaving the buffer against the stream and found no difference. In ``lane_br`` no switch happens, and reading
-stopped at the block end that the sequencer's window set, as the packet end by power needs, so the late end comes
-from the order of flush and decisions behind the buffer. In ``lane_mixed`` the records round-trip exactly (the
-units' state after each load equals the state saved), and the model run with switches at the same samples gives
-its usual beats, so some state that decides those bits is neither saved nor refilled by the warm-up. Both point at
-the sequencer and the units rather than the read side, but neither cause is found yet.
+Whole-lane cases
+~~~~~~~~~~~~~~~~
 
+``tests/unit/lane/gen_lane_cases.py`` builds each context's stream from the stimulus generator (40 payload
+symbols a packet, 24 dB unless noted, carrier offsets from -30 to +30 kHz) and its expected beats from the channel
+model. The samples of a case's contexts arrive in turn on the lane port, one every spacing cycles, and the output
+port is stalled at random. A case passes when every context's beats equal the model's, in order, with none missing
+or extra. The columns give the lane's activity in the last run.
+
+.. list-table:: ``make -C tests/unit/lane lane``
+   :header-rows: 1
+   :widths: 18 30 10 10 10 8 14
+
+   * - case
+     - contexts
+     - spacing (cycles)
+     - output stalled
+     - record loads
+     - seeks
+     - cycles not ready
+   * - ``br_full``, ``edr2_full``, ``edr3_full``, ``le1m_full``, ``le2m_full``
+     - one context of the mode, two packets
+     - 1
+     - never
+     - 1
+     - 0, 4, 4, 2, 2
+     - 0, 498, 498, 75, 59
+   * - ``br_8msps`` to ``le2m_8msps``
+     - one context of the mode, one packet
+     - 106
+     - never
+     - 1
+     - 0, 2, 2, 1, 1
+     - 0
+   * - ``br_stall`` to ``le2m_stall``
+     - one context of the mode, two packets, each ending at MAXLEN (70, 80, 100, 30, 30 symbols)
+     - 1
+     - 92% of cycles
+     - 1
+     - 0, 4, 4, 2, 2
+     - 326, 907, 1,311, 167, 351
+   * - ``mixed_8msps``
+     - BR, EDR 2M, LE 1M, EDR 3M, each at 8 Msps
+     - 26
+     - never
+     - 176
+     - 6
+     - 0
+   * - ``mixed_full``
+     - the same four contexts
+     - 1
+     - 50% of cycles
+     - 35
+     - 6
+     - 3,495
+   * - ``mixed_ends``
+     - LE 2M; BR and EDR 2M ending at MAXLEN; LE 1M whose first packet carries another access address and times
+       out ahead of two packets
+     - 26
+     - 70% of 400-cycle intervals
+     - 228
+     - 9
+     - 0
+   * - ``mixed_ends_full``
+     - the same four contexts
+     - 1
+     - 92% of cycles
+     - 47
+     - 9
+     - 6,139
+   * - ``br_noisy_full``
+     - BR at 13 dB, three packets
+     - 1
+     - never
+     - 1
+     - 0
+     - 0
+   * - ``mixed_noisy_full``
+     - BR, EDR 2M, LE 1M, LE 2M at 13 dB
+     - 1
+     - 50% of cycles
+     - 44
+     - 4
+     - 3,827
+
+Every case passes. Together they cover each mode alone at one sample per cycle and at 8 Msps, under back-pressure,
+and mixed with other contexts at both rates. The beats of a context therefore do not depend on the spacing of its
+samples, on context switches or on stalls of the output. The noisy cases are there because at 24 dB a late rule moved
+by one sample rarely changes a bit. With the tracker frequency applied from k + 5 in the RTL, ``br_noisy_full`` and
+``mixed_noisy_full`` fail. From k + 3 the frequency cannot reach that sample in time at one sample per cycle, and the
+discriminator's assertion fails. Moving the timing hold to k + 17 or the late end to ``k + 39`` in the RTL changed no
+beat of any case, and the sequencer unit test is the check that finds those.
+
+The two misses of the earlier lane test (BR at one sample per cycle ending one beat late, and three EDR header bits
+after record loads) came from decisions that the model applied to the next sample while the lane had read on: the
+tracker frequency, the timing hold and the return to the search after a late packet end. The model now applies each
+from a fixed later sample, and both cases pass.

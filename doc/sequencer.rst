@@ -55,26 +55,26 @@ Index arithmetic is 16 bits and wraps. k is the sample index of the event, S the
      - action
    * - ``search``
      - match at the decision of strobe k
-     - ``gfsk`` with SOP pending, timing held from k + 1, anchor = k + 352
+     - ``gfsk`` with SOP pending, timing held from k + 16, anchor = k + 352
    * - ``le_search``
      - search done at k with phase tau and offset f
      - ``le_access``, f_nco = f, discriminator cleared and loaded with tau, detector and correlator cleared, seek
        to k - ((k - tau) mod S)
    * - ``le_access``
      - match at the decision of strobe k
-     - ``gfsk`` with SOP pending, timing held from k + 1
+     - ``gfsk`` with SOP pending, timing held from k + 16
    * - ``le_access``
-     - 40 (LE 1M) or 48 (LE 2M) decisions without a match
-     - back to ``le_search``
+     - 40 (LE 1M) or 48 (LE 2M) decisions without a match, the last at strobe k
+     - late end at k
    * - ``gfsk`` (EDR)
      - 58th symbol delivered, not basic rate
      - ``hold``, window_last = anchor + 132
    * - ``hold``
      - window_last processed
-     - correlator start at anchor + 44, seek to anchor + 36 (correlation pass, f_nco forced to 0)
+     - correlator start at anchor + 44, seek to anchor + 44 (correlation pass, f_nco forced to 0)
    * - ``hold``
      - correlation peak at or above DPSK_THR
-     - ``dpsk``, carrier seeded with the correlator's phase and frequency, seek to the first sync symbol
+     - ``dpsk``, carrier seeded with the correlator's frequency, seek to the first sync symbol
    * - ``hold``
      - peak below DPSK_THR
      - ``gfsk`` with BASIC_RATE pending, detector cleared, two decisions dropped, seek to anchor - 8
@@ -82,11 +82,24 @@ Index arithmetic is 16 bits and wraps. k is the sample index of the event, S the
      - second low power block in a row, at block end k
      - packet end with SYNC_LOSS, then back to the search
    * - any packet state
-     - MAXLEN-th symbol delivered
+     - MAXLEN-th symbol delivered by a flushed decision at block end k
      - EOP and LENGTH_END on that beat, then back to the search
+   * - any packet state
+     - MAXLEN-th symbol delivered by a decision or slicer symbol of sample k
+     - EOP and LENGTH_END on that beat, late end at k
+   * - late end at k
+     - sample resume - 1 processed, resume = ((k + 47) | 31) + 1
+     - back to the search
 
-The return to the search clears the detector, the correlator and the offset tracker, sets f_nco to 0, and
-either releases the timing hold from k + 1 (BR, EDR) or clears the LE search.
+The return to the search after sample k clears the detector, the correlator and the offset tracker, sets f_nco to
+0, and either releases the timing hold from k + 1 (BR, EDR) or clears the LE search. During a late end the
+context keeps its state and routing, and the sequencer drops every decision and slicer symbol and ignores the power
+monitor's packet end.
+
+The offset tracker's new frequency, computed at strobe k, is held in ``f_next`` with ``f_from`` = k + 4 and
+``f_pending`` set. The discriminator uses ``f_next`` for every sample at or after ``f_from`` and the old
+``f_nco`` before it. The sequencer makes ``f_next`` its ``f_nco`` when a sample at or after ``f_from`` leaves
+the discriminator.
 
 Ordering
 --------
@@ -94,8 +107,8 @@ Ordering
 Every sample event is taken in the model's order although the units answer at different latencies:
 
 * Decisions are delayed by the sync-word correlator's latency, so each one is taken with its own match result.
-* The rate switch, the packet end by power and the correlation result wait until no sample is in flight
-  (``units_idle``, the sequencer's own decision delay empty, no unit output in the same cycle).
+* The rate switch, the packet end by power, the return after a late end and the correlation result wait until no
+  sample is in flight (``units_idle``, the sequencer's own decision delay empty, no unit output in the same cycle).
 * After a seek, every unit output is ignored until the first warm-up sample of the seek target is read, because
   the lane controller drains the pipeline before it reads that sample.
 
@@ -107,11 +120,14 @@ may return to, and its end stops reading.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 40 30 30
 
    * - condition
      - start
      - end
+   * - late end
+     - resume
+     - resume
    * - EDR, ``gfsk`` or ``hold``, not basic rate
      - anchor - 8
      - anchor + 133
@@ -125,8 +141,8 @@ may return to, and its end stops reading.
      - closed
      -
 
-Next stop is the sample after the next block end, ``((j + 1) | 31) + 1`` for the newest first read j. When both
-EDR rows apply, the earlier end is used. Because of the power row, reading stops behind every block end that can
+Next stop is the sample after the next block end, ``((j + 1) | 31) + 1`` for the newest first read j. The late end
+row applies alone. When both EDR rows apply, the earlier end is used. Because of the power row, reading stops behind every block end that can
 end the packet, so the Viterbi flush and the return to the search see no later sample. The LE row keeps the peak
 and its warm-up protected until the search reports done, and its end is never reached. The window is left as it
 is from a seek until the first warm-up sample of the target, and during the correlation pass. ``seq_atomic`` is
@@ -148,8 +164,8 @@ EOP and SYNC_LOSS. With nothing left, or in ``hold`` and ``dpsk``, the packet en
 Context record
 --------------
 
-``state_in`` and ``state_out`` hold record bits 106 to 0 in every mode. ``track_in`` and ``track_out`` hold the
-offset tracker, record bits 238 to 223 in BR and EDR.
+``state_in`` and ``state_out`` hold record bits 156 to 0 in every mode. ``track_in`` and ``track_out`` hold the
+offset tracker, record bits 288 to 273 in BR and EDR.
 
 .. list-table::
    :header-rows: 1
@@ -188,15 +204,34 @@ offset tracker, record bits 238 to 223 in BR and EDR.
    * - flags
      - 85:78
      - status bits waiting for the next beat
+   * - f_next
+     - 101:86
+     - tracker frequency for samples from f_from on, signed
+   * - f_from
+     - 117:102
+     - first sample that uses f_next
+   * - f_pending
+     - 118
+     - f_next is waiting
+   * - ending
+     - 119
+     - late end in progress
+   * - resume
+     - 135:120
+     - first sample of the search after the late end
    * - block_sum
-     - 104:86
+     - 154:136
      - power sum of the open block
    * - low_blocks
-     - 106:105
+     - 156:155
      - low blocks in a row, saturating at 2
    * - centre
      - track 15:0
      - offset tracker, signed phase per symbol
+
+At a load the sequencer also copies the controller's window of the context (``ctl_window_open``,
+``ctl_window_start``, ``ctl_window_end``), which is the window it sent before the switch. The copy decides whether
+a packet end by power finds reading stopped behind its block end.
 
 Nothing else needs saving, because the lane switches only while ``idle`` is high and ``seq_atomic`` is low: then
 no decision, flush, clear, seek wait or pending packet end is open. After a load, the sequencer sends no window
@@ -215,7 +250,8 @@ every read of the model, what each unit gave for that sample, and the beats and 
 testbench replays those outputs at fixed latencies, answers the sequencer's correlator steps and flushes, emulates
 the read side (frontier, window end, drain before a seek, phantom reads after an LE detection, record save and
 load with warm-up) and compares every beat, seek, timing hold, clear, strobe phase, correlator start, carrier seed,
-flush, correlator step, routing enable and each f_nco update.
+flush, correlator step, routing enable, each new f_nco with the sample it applies from, and the LE search and
+slicer indices that the late rules use.
 
 .. list-table:: ``make -C tests/unit/seq lane_seq``
    :header-rows: 1
@@ -231,7 +267,7 @@ flush, correlator step, routing enable and each f_nco update.
    * - 0
      - BR
      - 0
-     - 129
+     - 128
      - 0
      - 0
      - 0
@@ -255,14 +291,14 @@ flush, correlator step, routing enable and each f_nco update.
      - 68
      - 0
      - 0
-     - 23 and 18
+     - 23 and 15
    * - 4
      - LE 2M
      - 0
      - 73
      - 0
      - 0
-     - 46 and 30
+     - 46 and 28
    * - 5
      - EDR 2M, basic rate
      - 0
@@ -274,49 +310,50 @@ flush, correlator step, routing enable and each f_nco update.
      - BR
      - 70
      - 70
-     - 30
-     - 30
+     - 0
+     - 0
      - 0
    * - 7
      - EDR 3M
      - 120
      - 120
-     - 12
-     - 9
+     - 0
+     - 0
      - 0
    * - 8
      - LE 1M
      - 30
      - 30
-     - 24
-     - 1
-     - 23 and 16
+     - 0
+     - 0
+     - 23 and 17
 
-The totals are 45,461 checks passed and 66 failed without gaps, and 45,467 passed and 40 failed with 432 context
-switches. Every beat matches in all nine cases. The failures are all in cases 6 to 8 and come from the packet end
-at MAXLEN (see below). The run was also made once with one status byte of the expected beats altered, and case 0
-reported the mismatch. The altered file was not kept.
+The run without gaps passed 45,322 checks and the run with gaps passed 45,302 with 434 context switches, none
+failed. The test was seen to fail with each late rule moved by a few samples in the RTL: a tracker frequency
+from k + 5 (the f_nco checks), a timing hold from k + 17 (the hold requests) and a late end from ``k + 39``
+(the hold release and f_nco checks of case 6). Those runs were not kept.
+
+Before the sequencer took its copy of the window from the controller at a load, two of twenty random switch
+patterns (seeds 7 and 18) ended the EDR basic-rate packet of case 5 early: a switch just before a block end left the
+copy closed, so the packet end by power at that block end was taken as if reading had not stopped behind it. With
+the copy taken at the load, 41 more seeds (30 to 70) pass.
 
 Known limits
 ------------
 
-* A packet end at MAXLEN is decided at a decision or slicer symbol, about 30 samples after the lane read the
-  sample. The samples read in between have already passed the discriminator, the LE search and the routing
-  enables in the packet's state, while the model gives them to the search. The return to the search is therefore
-  not exact, as cases 6 to 8 show. The slicer gives no sample index, so the timing hold is released from the newest
-  filtered sample and not from the model's k + 1.
-* The timing hold at a sync-word or access-address match is requested about 10 samples after the strobe. A block
-  end in between can still move ``tau_next``, which the model forbids.
-* The offset tracker updates f_nco one cycle after the discriminator's output, while the discriminator removes
-  the offset two stages before that output. At one sample per cycle a new f_nco reaches the fourth sample after the
-  strobe, not the next one as in the model.
+* The slicer gives no sample index. The lane takes the index of a slicer symbol as the filtered sample index a
+  fixed 14 cycles earlier, which is the carrier's latency today. The lane test checks each symbol's index against
+  the carrier's own strobe index, so a change of that latency fails the test and does not go unseen.
+* The tracker's new frequency reaches the discriminator exactly in time for sample k + 4 at one sample per
+  cycle. The discriminator asserts that a new frequency always arrives before the first sample it applies to.
 * In LE 2M a decision can reach the correlator before the match of the previous decision has come back. The extra
   step only changes the correlator's register, which is cleared before it is used again, but that register is part
   of the saved record in ``gfsk``.
 * A packet end by power is held exactly only when the block before was low while the context was already in a
-  packet state.
+  packet state. A packet that starts with its last block low sets the stop at the next block end when it starts,
+  which the lane may already have read past at one sample per cycle.
 * The LE window keeps 16 samples more than the replay needs, and ``chan_ready`` falls that much earlier during an
   LE search.
-* Unit latencies are assumed: the LE search done comes 3 cycles after the discriminator's output of its sample,
-  the correlator answers 4 cycles after a step, and the filter and discriminator products reach the sequencer less
-  than 16 samples after the read.
+* Unit latencies are assumed by the unit test: the LE search done comes 3 cycles after the discriminator's output
+  of its sample, the correlator answers 4 cycles after a step, and the filter and discriminator products reach the
+  sequencer less than 16 samples after the read. The whole-lane test runs with the real units.
