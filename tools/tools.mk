@@ -19,8 +19,9 @@ LAYOUT_EXE := /usr/local/bin/laypnr
 LAYOUT_RUN = $(LAYOUT_EXE) -threads $(TOOL_THREADS) -exit
 
 # EQUIVALENCE
-EQUIV_REFERENCE = gatesyn ref
-EQUIV_RUN = eqcheck --config
+# Run with EQUIV_DIR, EQUIV_NETLIST, EQUIV_TOP, EQUIV_PARAMS, EQUIV_SOURCES,
+# EQUIV_LIBS and EQUIV_HINTS exported by the caller; the job is equiv.yaml.
+EQUIV_RUN = $(TOOLS_DIR)/equiv.sh
 
 # SIMULATION
 # Four-state simulation; exits 1 on $error or a failed assertion.
