@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        SYNTH_NETLIST=$(abspath $(NETLIST)) OUTLINE_FILE=$(abspath $(OUTLINE)) \
        DONT_USE_CELLS='$(ORFS_DONT_USE)'
 
-.PHONY: synth floorplan place cts route gds floorplan-check wifi-pin-order early equiv flow-ci FORCE
+.PHONY: synth floorplan place cts route gds floorplan-check wifi-pin-order layout-images early equiv flow-ci FORCE
 
 # A stamp holds the sums of a stage's inputs and its settings. It is rewritten
 # only when they change, so make reruns a stage only on a change of content.
@@ -75,6 +75,9 @@ $(ORFS_RESULTS)/3_place.odb: $(STAMPS)/place
 	@mkdir -p $(FLOW_BUILD)/place
 	ODB_FILE=$(ORFS_RESULTS)/3_place.odb DEF_FILE=$(FLOW_BUILD)/place/$(DESIGN_TOP).def \
 	$(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_BUILD)/place/write_def.log 2>&1
+	ODB_FILE=$(ORFS_RESULTS)/3_place.odb NETLIST_FILE=$(FLOW_BUILD)/place/$(DESIGN_TOP).v \
+	EQUIV_NETLIST_FILE=$(FLOW_BUILD)/place/$(DESIGN_TOP)_noscan.v \
+	$(LAYOUT_RUN) flow/write_netlist.tcl > $(FLOW_BUILD)/place/write_netlist.log 2>&1
 	cp $(ORFS_REPORTS)/3_place_paths.rpt $(FLOW_BUILD)/place/
 
 place: $(ORFS_RESULTS)/3_place.odb
@@ -104,6 +107,34 @@ $(ORFS_RESULTS)/6_final.gds: $(STAMPS)/gds
 	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final/$(DESIGN_TOP).gds
 
 gds: $(ORFS_RESULTS)/6_final.gds
+
+# EQUIVALENCE
+# The placed netlist, scan held off, against the RTL it was made from.
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+             $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
+
+equiv: $(ORFS_RESULTS)/3_place.odb
+	EQUIV_DIR=$(FLOW_BUILD)/equiv EQUIV_NETLIST=$(FLOW_BUILD)/place/$(DESIGN_TOP)_noscan.v \
+	EQUIV_TOP=$(DESIGN_TOP) EQUIV_PARAMS="NUM_LANES=$(NUM_LANES)" EQUIV_SOURCES="$(RTL_SOURCES)" \
+	EQUIV_LIBS="$(EQUIV_LIBS)" EQUIV_HINTS=$(FLOW_BUILD)/synth/reports/stages \
+	$(EQUIV_RUN)
+
+# LAYOUT PICTURES
+layout-images: $(ORFS_RESULTS)/3_place.odb
+	@mkdir -p $(FLOW_BUILD)/images
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/place/$(DESIGN_TOP).def RESOLUTION=0.25 \
+	PLACEMENT_IMAGE=$(abspath $(FLOW_BUILD)/images/place.png) CONGESTION_IMAGE=$(abspath $(FLOW_BUILD)/images/rudy.png) \
+	openroad -no_splash -exit flow/layout_image.tcl > $(FLOW_BUILD)/images/image.log 2>&1 \
+	|| { tail -5 $(FLOW_BUILD)/images/image.log; exit 1; }
+	convert $(FLOW_BUILD)/images/place.png -resize 560x -colors 16 $(FLOW_BUILD)/images/place_small.png
+
+# CONTINUOUS INTEGRATION
+# Synthesis, floorplan and placement through detailed placement. The hooks stop
+# the flow on an illegal macro, an unconnected supply, a constraint that
+# matches nothing or an unconstrained endpoint.
+flow-ci: $(ORFS_RESULTS)/3_place.odb
+	@grep -h -E '^(wns|tns) ' $(FLOW_BUILD)/place/3_place_paths.rpt
 
 # CHECKS OF THE PLACED LAYOUT
 floorplan-check: $(ORFS_RESULTS)/3_place.odb

@@ -40,13 +40,38 @@ proc loop_order {flops} {
   lmap entry [concat $upper $lower] { lindex $entry 0 }
 }
 
+# Each scan port gets its own buffer at the core edge beside its pin, since the
+# ports were buffered before the chains existed.
+proc port_buffer {name port} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  lassign [core_box] core_lx core_ly core_ux core_uy
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  set y [expr {min(max($y, $core_ly), $core_uy - 0.27)}]
+  $buffer setLocation [dbu [expr {$core_ux - 1.0}]] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc stitch {chain flops} {
   set block [ord::get_db_block]
-  set net [[$block findBTerm scan_in\[$chain\]] getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block scan_in_$chain]
-    [$block findBTerm scan_in\[$chain\]] connect $net
+  set port [$block findBTerm scan_in\[$chain\]]
+  set old [$port getNet]
+  if {$old ne "NULL"} {
+    if {[llength [$old getITerms]]} {
+      utl::error FLW 832 "scan_in\[$chain\] already drives [llength [$old getITerms]] pins"
+    }
+    $port disconnect
+    odb::dbNet_destroy $old
   }
+  set buffer [port_buffer scan_in_buffer_$chain $port]
+  set port_net [odb::dbNet_create $block scan_in_$chain]
+  $port connect $port_net
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block scan_in_${chain}_buffered]
+  [$buffer findITerm Y] connect $net
   foreach inst $flops {
     [$inst findITerm SI] connect $net
     set net [net_of [$inst findITerm QN] scan_chain${chain}_[$inst getId]]
@@ -56,7 +81,6 @@ proc stitch {chain flops} {
   set port [$block findBTerm scan_out\[$chain\]]
   set old [$port getNet]
   $port disconnect
-  $port connect $net
   if {$old ne "NULL"} {
     foreach iterm [$old getITerms] {
       set inst [$iterm getInst]
@@ -66,6 +90,11 @@ proc stitch {chain flops} {
     }
     if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
   }
+  set buffer [port_buffer scan_out_buffer_$chain $port]
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block scan_out_$chain]
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
   utl::info FLW 830 "scan chain $chain: [llength $flops] flops"
 }
 
