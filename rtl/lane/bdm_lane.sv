@@ -603,6 +603,7 @@ module bdm_lane
     .ctl_window_open  (window_open[unit_ctx]),
     .ctl_window_start (window_start[unit_ctx]),
     .ctl_window_end   (window_end[unit_ctx]),
+    .ctl_read_index   (read_index[unit_ctx]),
     .seq_window_end   (seq_window_end),
     .seq_window_clear (seq_window_clear),
     .seq_atomic       (seq_atomic),

@@ -483,6 +483,22 @@ module bdm_lane_ctrl
   end
 
   // CHECKS
+  // A window never starts before the protected base it replaces, because the
+  // samples behind that base may already be overwritten.
+  logic [15:0] base_now;
+  logic [15:0] start_behind;
+  logic [15:0] base_behind;
+
+  assign start_behind = window_start[unit_ctx] - read_index[unit_ctx];
+  assign base_now = (window_open[unit_ctx] && start_behind[15]) ? window_start[unit_ctx] : read_index[unit_ctx];
+  assign base_behind = seq_window_start - base_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst && seq_window_set && unit_valid && state == S_RUN) begin
+      a_window_forward: assert (!base_behind[15]);
+    end
+  end
+
   // A seek is taken only while the context runs or drains for a switch.
   // A seek never targets a sample older than the window start or the oldest
   // unread sample, because only those are protected.

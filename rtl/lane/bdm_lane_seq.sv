@@ -109,6 +109,7 @@ module bdm_lane_seq
   input  logic                ctl_window_open,   // the controller's window of the unit context
   input  logic [INDEX_W-1:0]  ctl_window_start,
   input  logic [INDEX_W-1:0]  ctl_window_end,
+  input  logic [INDEX_W-1:0]  ctl_read_index,    // oldest unread sample of the unit context
   output logic                seq_atomic,
 
   // OUTPUT BEATS
@@ -953,8 +954,23 @@ module bdm_lane_seq
   assign want_sync = edr_mode && !basic && (state == PACKET_GFSK || state == HOLD_EDR) && !ending;
   assign want_power = packet_state && low_blocks != 2'd0 && stop_known && !ending;
   assign want_le = state == SEARCH_LE && last_known;
+
+  // The LE window trails the newest product by 16 samples. It never starts
+  // before the window it replaces, or before the next sample to read when it
+  // opens, so that it never moves the protected base back over samples that
+  // may already be overwritten. Reading advances at most one sample before
+  // the controller takes the window.
+  logic [15:0] le_floor;
+  logic [15:0] le_trail;
+  logic [15:0] le_lead;
+  logic [15:0] le_start;
+
+  assign le_floor = window_open_q ? window_start_q : ctl_read_index + 16'd1;
+  assign le_trail = last_index - 16'd16;
+  assign le_lead = le_trail - le_floor;
+  assign le_start = le_lead[15] ? le_floor : le_trail;
   assign want_open = want_sync || want_power || want_le || ending;
-  assign want_start = ending ? resume : want_sync ? anchor - BASIC_LEAD : want_le ? last_index - 16'd16 : next_stop;
+  assign want_start = ending ? resume : want_sync ? anchor - BASIC_LEAD : want_le ? le_start : next_stop;
   assign want_end = ending ? resume
                     : want_sync ? ((want_power && stop_gap[15]) ? next_stop : sync_end)
                     : want_le ? last_index + 16'h7FF0 : next_stop;

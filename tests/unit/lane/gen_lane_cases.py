@@ -137,6 +137,11 @@ def main():
     names.append(write_case(folder, "mixed_ends", ends, SPACING_8MSPS // 4, 70, 400))
     names.append(write_case(folder, "mixed_ends_full", ends, 1, 92, 1))
 
+    # LE searches that begin again while the buffer is nearly full, after late
+    # ends, with the other context keeping the lane busy.
+    searches = [context(LE1M, 41, 3, PACKET_ENDS[LE1M], OTHER_ADDRESS), context(LE2M, 43, 3, PACKET_ENDS[LE2M])]
+    names.append(write_case(folder, "le_ends_full", searches, 1, 80, 300))
+
     # At 13 dB some decisions lie close to their thresholds, so a frequency or
     # timing taken from the wrong sample changes bits.
     noisy = [context(BR, 49, 3, 0, ACCESS_ADDRESS, 13.0), context(EDR2, 33, 2, 0, ACCESS_ADDRESS, 13.0),
