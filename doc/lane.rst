@@ -248,7 +248,8 @@ any other time would be lost, and ``a_seek_taken`` checks that none arrives then
 The window and the seek follow these rules, which the sequencer must keep:
 
 - The window is opened while the read index is at or before its start, so that opening it never moves the base
-  back. For an EDR context this means at the access code, with the start at the oldest sample any replay of the
+  back, and an open window's start only moves forward. ``a_window_forward`` checks both at every window the
+  sequencer sends. For an EDR context this means at the access code, with the start at the oldest sample any replay of the
   packet may need and the end one past the last sync window sample.
 - While the window is open, a seek targets a sample at or after the window start. With the window closed, it
   targets a sample at or after the read index. ``a_seek_protected`` checks this.
@@ -489,7 +490,7 @@ Results of ``make -C tests/unit/lane``:
    * - ``lane_ctrl``
      - 21 passed, 0 failed. Switch cost as in the table above, stranded end served after 4,172 cycles
    * - ``lane``
-     - 21 passed, 0 failed (table below)
+     - 22 passed, 0 failed (table below)
 
 Each check was seen to fail once on a bad input: a changed gain code in the AGC vectors, a window that is never
 opened, the ``chan_ready`` threshold at 222 (``a_protected`` fires), fixed-priority arbitration, a write-back that
@@ -582,6 +583,13 @@ or extra. The columns give the lane's activity in the last run.
      - 44
      - 4
      - 3,827
+   * - ``le_ends_full``
+     - LE 1M ending at MAXLEN, its first packet timing out, beside LE 2M ending at MAXLEN, three packets each
+     - 1
+     - 80% of 300-cycle intervals
+     - 15
+     - 6
+     - 6,503
 
 Every case passes. Together they cover each mode alone at one sample per cycle and at 8 Msps, under back-pressure,
 and mixed with other contexts at both rates. The beats of a context therefore do not depend on the spacing of its
@@ -590,6 +598,9 @@ by one sample rarely changes a bit. With the tracker frequency applied from k + 
 ``mixed_noisy_full`` fail. From k + 3 the frequency cannot reach that sample in time at one sample per cycle, and the
 discriminator's assertion fails. Moving the timing hold to k + 17 or the late end to ``k + 39`` in the RTL changed no
 beat of any case, and the sequencer unit test is the check that finds those.
+
+The assertion ``a_window_forward`` was seen to fire in ``le1m_full`` with the earlier LE window rule, whose start
+trailed the newest product without a floor.
 
 The two misses of the earlier lane test (BR at one sample per cycle ending one beat late, and three EDR header bits
 after record loads) came from decisions that the model applied to the next sample while the lane had read on: the

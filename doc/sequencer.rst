@@ -135,7 +135,7 @@ may return to, and its end stops reading.
      - next stop
      - next stop
    * - ``le_search``
-     - newest index - 16
+     - newest index - 16, not before the previous start or the next sample to read
      - newest index + 0x7FF0
    * - otherwise
      - closed
@@ -144,7 +144,11 @@ may return to, and its end stops reading.
 Next stop is the sample after the next block end, ``((j + 1) | 31) + 1`` for the newest first read j. The late end
 row applies alone. When both EDR rows apply, the earlier end is used. Because of the power row, reading stops behind every block end that can
 end the packet, so the Viterbi flush and the return to the search see no later sample. The LE row keeps the peak
-and its warm-up protected until the search reports done, and its end is never reached. The window is left as it
+and its warm-up protected until the search reports done, and its end is never reached. Its start never lies
+before the start of the window it replaces, nor before the next sample to read when the window opens, because the
+samples behind the lane's protected base may already be overwritten. The lane controller asserts this for every
+window (``a_window_forward``). Without the rule a search that began after some samples had been read moved the base
+back by about 36 samples, and the top bench's replay buffer protection assertion fired. The window is left as it
 is from a seek until the first warm-up sample of the target, and during the correlation pass. ``seq_atomic`` is
 high from the last sample of the sync window until the correlation result.
 
