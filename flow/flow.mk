@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        SYNTH_NETLIST=$(abspath $(NETLIST)) OUTLINE_FILE=$(abspath $(OUTLINE)) \
        DONT_USE_CELLS='$(ORFS_DONT_USE)'
 
-.PHONY: synth floorplan place cts route gds floorplan-check wifi-pin-order layout-images early equiv flow-ci FORCE
+.PHONY: synth floorplan place cts groute route gds floorplan-check wifi-pin-order layout-images early equiv flow-ci FORCE
 
 # A stamp holds the sums of a stage's inputs and its settings. It is rewritten
 # only when they change, so make reruns a stage only on a change of content.
@@ -89,6 +89,14 @@ $(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
 
 cts: $(ORFS_RESULTS)/4_cts.odb
+
+# Global routing alone, to judge congestion and timing before detailed routing.
+$(eval $(call content_stamp,groute,$(ORFS_RESULTS)/4_cts.odb flow/config.mk,))
+
+$(ORFS_RESULTS)/5_1_grt.odb: $(STAMPS)/groute
+	$(ORFS) do-5_1_grt
+
+groute: $(ORFS_RESULTS)/5_1_grt.odb
 
 $(eval $(call content_stamp,route,$(ORFS_RESULTS)/4_cts.odb flow/config.mk,))
 
