@@ -16,6 +16,9 @@ export SCAN_EN_FREE = 1
 # LVT comes first, so flops, clock buffers, taps and ties are LVT.
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
@@ -47,5 +50,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS_DSP = 16
 
 # CLOCK TREE
+# Hold is repaired at both corners with 6 ps to spare, because flat timing at
+# the chip level reads hold inside a block a few ps worse.
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 6
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
