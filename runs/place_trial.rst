@@ -3,8 +3,9 @@ Placement trial at two lanes
 
 This is the first placement of the whole ``bdm_top`` netlist with ``NUM_LANES = 2``: four replay SRAMs, the
 context SRAM, the Wi-Fi corridor, pins by edge, the supply grid to M9, scan swap and stitching, and the clock
-gates as synthesized. The flow stops after detailed placement, and timing is read at the slow corner (SS,
-0.63 V, 100 C) with the constraints' 5% derates and 35 ps of setup uncertainty, clocks still ideal.
+gates as synthesized. The landing flow stops after detailed placement, where timing is read at the slow corner
+(SS, 0.63 V, 100 C) with the constraints' 5% derates and 35 ps of setup uncertainty, clocks still ideal. Runs P3
+to P5 went on through the clock tree to global routing.
 
 .. image:: place_trial.png
 
@@ -93,13 +94,13 @@ discriminator products, 2 in the carrier's angle unit and 1 in the interpolator.
 
    Startpoint: g_lane[1].u_lane.u_discrim.u_cordic.x_stage[1][2]$_DFF_P_
    Endpoint: g_lane[1].u_lane.u_discrim.u_cordic.y_stage[2][20]$_DFF_P_
-   ...  45 cells, fanout 1 to 4, largest load 3.3 fF
+   ...  one CORDIC stage of cells, fanout 1 to 4, largest load 3.3 fF
         1159.9   data arrival time
         1116.8   data required time
          -43.1   slack (VIOLATED)
 
 Every failing path is logic depth with short wires. The placement adds almost nothing to them, so they are for the
-RTL, and for the timing repair after the clock tree, which this trial did not run. Both loop groups meet the
+RTL, and for the timing repair after the clock tree (runs P3 to P5). Both loop groups meet the
 specification's 25 ps margin with ideal clocks. The worst path of each failing unit in P2:
 
 .. list-table::
@@ -126,7 +127,7 @@ specification's 25 ps margin with ideal clocks. The worst path of each failing u
      - ``g_lane[1].u_lane.u_carrier.u_interp.s5_product_q[24]``
 
 The third is the running context's configuration multiplexer feeding the discriminator's products, the path that
-synthesis also named as its worst (FLOW-046); registering the selected configuration removes it.
+synthesis also named as its worst; registering the selected configuration removes it.
 
 The crossings from the configuration ring into the lanes (``path delay`` group, bounded to one ``dsp_clk``
 period) have +29.5 ps in P2. In P0 the same bound failed by 16 ps, from ``u_cfg_ring.g_ctx[0].field_reg[117]``
@@ -140,17 +141,70 @@ corner alone (``make cts groute``, 75 s and 25 s). The tree reached the ``dsp_cl
 250.1 ps (13.7 ps of skew) and the ``ring_clk`` registers after 159.0 to 160.9 ps. The repair after the tree took
 the worst setup slack from -54.0 ps to +20.0 ps, and inserted 150 hold buffers.
 
-::
-
-   [INFO GRT-9038] Overflow of the first routes: 3846 tracks on 2613 gcell edges, 941 edges short of tracks.
-   [INFO GRT-9010] 18 gcell edges exceed the adjusted capacity by 18 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (133.4, 93.5) (135.7, 95.8) um: 102% of what detailed routing can fill; 0.0% of the die is above 100%.
+The first routes overflowed 3,846 tracks on 2,613 gcell edges. After the router's extra passes 18 edges were over
+their adjusted capacity by one track each, all with free tracks beside them, and 9 after the repair. The tightest
+area, (133.4, 93.5) to (135.7, 95.8) um, was at 102% of what detailed routing can fill, and no measurable part of the
+die was over 100%. The router's own lines are kept with the tools notes.
 
 After global routing and its repair the flow's report gives a worst setup slack of +12.9 ps, no setup or hold
 violation at SS (hold +16.2 ps, after 1,693 more hold buffers) and 116,018 placed cells, 6.4% of them SLVT. A
 separate timing session on the same database, with the routes rebuilt from the guides, gave +48.2 ps for ``acs`` and
 +134.8 ps for ``nco``. The tightest area is the warm spot of lane 0's Viterbi detector (below), and the usage of
 every layer stays under 31%.
+
+Both corners
+~~~~~~~~~~~~
+
+P3 repaired hold at SS only, while the specification asks for hold at FF too. From P4 on the flow loads the fast
+corner beside the slow one (``CORNERS = slow fast``) and repairs hold at both. P4 kept 10 ps of hold margin and P5
+6 ps, which covers the 4 to 6 ps by which hold inside a block can read worse in flat timing at the chip level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - after global routing
+     - P3, SS only
+     - P4, both, 10 ps
+     - P5, both, 6 ps
+   * - worst setup slack (ps)
+     - +12.9
+     - +13.6
+     - +13.5
+   * - worst hold slack (ps)
+     - +16.2 at SS
+     - +10.0 at FF
+     - +8.0 at FF
+   * - ``acs``, ``nco`` slack (ps)
+     - +48.2, +134.8
+     - +47.4, +53.0
+     - +36.4, +51.9
+   * - ``dsp_clk`` latency, skew (ps)
+     - 236.4 to 250.1, 13.7
+     - 345.9 to 367.4, 21.5
+     - 345.9 to 367.4, 21.5
+   * - hold buffers
+     - 1,843
+     - 7,983
+     - 7,111
+   * - placed cells, SLVT share
+     - 116,018, 6.4%
+     - 122,450, 7.7%
+     - 121,606, 7.7%
+   * - design area, utilization
+     - 21,292 um2, 62%
+     - 21,810 um2, 63%
+     - 21,742 um2, 63%
+
+Of the 7,111 hold buffers of P5, 4,910 lead to a scan input (SI), because each link of a chain runs straight from
+one flip-flop's QN to the next one's SI, which is too fast at FF. The chains are stitched by location before the
+tree exists. The loop slacks (and the worst setup slack) come from a separate timing session on the global-routed
+database with the routes rebuilt from the guides, the other figures from the flow's own reports.
+
+Loading both corners also changed the placement itself. With both corners the timing-driven global placement ended
+at +4.5 ps of worst slack, against -53.7 ps with the slow corner alone, and detailed placement at -2.8 ps of WNS and
+-4.9 ps of TNS, with ``acs`` at +81.6 ps and ``nco`` at +80.7 ps. We have not found the cause, and the failing
+paths of P2 listed above are still the ones that the RTL should shorten.
 
 Congestion
 ~~~~~~~~~~
@@ -168,7 +222,7 @@ Causes and fixes
 ----------------
 
 Scan swap and the path groups. The scan swap replaces each flip-flop by a new instance, and the timer then dropped
-``group_path -name acs`` and ``-name nco`` (STA-3294), whose ``-to`` lists named the old pins. The floorplan's
+``group_path -name acs`` and ``-name nco``, whose ``-to`` lists named the old pins. The floorplan's
 ``write_sdc`` still wrote them by name, so later stages had the groups, but only by that accident. The floorplan
 hook now reads the constraints again after the swap, with object queries that stop the flow when one matches
 nothing, and checks that both groups exist.
@@ -179,7 +233,7 @@ Unconstrained endpoints. The timer's own check listed the two reset synchronizer
 setup slack of each listed endpoint and fails only on those with none, or on an unclocked register.
 
 Scan ports. The chains are stitched after the ports are buffered, so 14 scan outputs of P1 were driven straight
-from the last flip-flop of their chain (292 ps of slew at ``scan_out[2]``, RSZ-9982) and the scan inputs had no
+from the last flip-flop of their chain (292 ps of slew at ``scan_out[2]``) and the scan inputs had no
 buffer. The stitch now puts a ``BUFx2`` at the core edge beside each of the 34 scan ports (P2).
 
 Checks seen to fail
@@ -252,11 +306,11 @@ placement), ``make equiv`` 84 s (EQUIVALENT), ``make early`` 531 s (fails as abo
 Not run or not checked
 ----------------------
 
-- Detailed routing, extraction and every fast-corner figure. The flow times and repairs only the slow corner, so hold
-  at FF, which the specification requires, is not known. Hold repair at the fast corner needs both corners in the
-  flow.
-- The repair after the tree rebuilt 337 cones of logic, and the equivalence check has only been run on the placed
-  netlist, not on that of P3.
+- Detailed routing, extraction, DRC and the sign-off's own timing at either corner.
+- Hold at FF costs about 7,100 buffers, two thirds of them on scan links. Stitching the chains after the tree, or a
+  delay cell in each short link, should take most of them away; neither was tried.
+- The repair after the tree rebuilt logic (337 cones in P3), and the equivalence check has only been run on the
+  placed netlist, not on that of P3 to P5.
 - The output port fence (20 x 30 um) holds 303 cells at 9% use. It is larger than it needs to be.
 - The supply grid still has the previous sparse M7 straps and a strap pitch that no drop analysis has set.
 - Placed cells are 2.4 times the specification's 48,000.

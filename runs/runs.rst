@@ -54,3 +54,21 @@ The record of each run names its causes and fixes.
      - 18 tracks on 18 edges, 9 after repair
      - not run
      - 21,292
+   * - P4 (placement trial)
+     - 3b48405
+     - global route, both corners, hold margin 10 ps
+     - +13.6 (worst slack)
+     - 0
+     - +10.0 at FF
+     - 16 tracks on 16 edges, 15 after repair
+     - not run
+     - 21,810
+   * - P5 (placement trial)
+     - 3b48405
+     - global route, both corners, hold margin 6 ps
+     - +13.5 (worst slack)
+     - 0
+     - +8.0 at FF
+     - 15 tracks on 15 edges, 12 after repair
+     - not run
+     - 21,742
