@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 JOBS ?= 8
 BUILD := build
+FUNCTION_CHECKS ?= lock,design,bench
 
 -include tools/tools.mk
 -include flow/flow.mk
@@ -24,14 +25,18 @@ unit:
 	@echo "== unit tests: shared"; bash tests/unit/shared/run.sh
 
 model-check:
-	python3 tests/model/check_model.py
+	python3 tests/model/check_model.py --seeds 2 --jobs 2
 
 # SIGN-OFF GROUPS
 function:
-	signoff run signoff/bdm.toml --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run signoff/bdm.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(BUILD)/signoff/function
 
-ci: function
-	@echo "landing checks done"
+# LANDING CHECKS
+# The sign-off groups first, then the unit tests and the model, then the flow
+# through placement with the equivalence proof, the early sign-off and the
+# floorplan check of the placed layout.
+ci: function unit model-check flow-ci equiv early floorplan-check
+	@echo "landing checks passed"
 
 clean:
 	rm -rf $(BUILD)/*
