@@ -299,9 +299,10 @@ cannot make.
 Landing checks
 --------------
 
-From an empty build folder, on 8 threads: ``make flow-ci`` 93 s (synthesis, floorplan, placement through detailed
-placement), ``make equiv`` 84 s (EQUIVALENT), ``make early`` 531 s (fails as above), ``make floorplan-check`` 34 s
-(passes). The chain takes 12.4 minutes, most of it the early sign-off's timing audit.
+From an empty build folder, on 8 threads, with the slow corner alone (P2): ``make flow-ci`` 93 s (synthesis,
+floorplan, placement through detailed placement), ``make equiv`` 84 s (EQUIVALENT), ``make early`` 531 s (fails as
+above), ``make floorplan-check`` 34 s (passes), 12.4 minutes in all. With both corners (P5) the same chain took 105 s,
+82 s, 485 s and 43 s, 11.9 minutes, with the same results. Most of it is the early sign-off's timing audit.
 
 Not run or not checked
 ----------------------
