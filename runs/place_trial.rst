@@ -264,6 +264,18 @@ Each check of the flow was run once on a deliberately broken input, which was no
      - the file of P0's outline against P1
      - ``FAIL wifi_order_file bit 0: file ... at 108.876 M5, layout ... at 107.148 M5``
 
+Latest RTL
+~~~~~~~~~~
+
+Run P6 placed the RTL of 6753ae1, the first later commit that elaborates, with both corners. It has 103,788
+synthesized cells and 22,109 registers, and its outline is 238.464 x 149.040 um (core 231.552 x 144.720 um). The
+lane now registers the running configuration. After detailed placement the WNS is -23.8 ps and the TNS -85.0 ps,
+on 5 endpoints, all in the discriminator's CORDIC, the worst from ``g_lane[0].u_lane.u_discrim.u_cordic.y_stage[5][0]``
+to ``g_lane[0].u_lane.u_discrim.u_cordic.angle_stage[6][17]``. ``acs`` has +98.6 ps and ``nco`` +74.6 ps, and
+109,687 cells are placed at 61.0%. The longest path by synthesis' own estimate still runs from the registered
+configuration ``g_lane[1].u_lane.cfg[116]`` into ``g_lane[1].u_lane.u_discrim.product_qq[22]``, 98 ps short of
+the period before layout. The committed Wi-Fi pin order is this run's.
+
 Early sign-off
 --------------
 

@@ -72,3 +72,12 @@ The record of each run names its causes and fixes.
      - 15 tracks on 15 edges, 12 after repair
      - not run
      - 21,742
+   * - P6 (placement trial)
+     - 6753ae1
+     - detailed placement, both corners
+     - -23.8
+     - -85.0
+     - not read
+     - not run
+     - not run
+     - 20,432
