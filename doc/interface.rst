@@ -304,6 +304,44 @@ completes at an edge where the logic behind the port is out of reset.
      - clears the enables, so every lane stops its contexts at the next sample boundary and drops their samples.
        Fields and coefficients are kept. Frames keep passing through. The demodulator keeps running.
 
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - resource
+     - outcome
+   * - replay SRAM port (sample write against read)
+     - Each SRAM is read only in its own slot, one cycle in four. A pair completed while its SRAM is being read
+       waits in a one-pair write buffer and is written in the next free cycle, ahead of newer pairs. A read of a
+       waiting pair takes it from the buffer. No pair is ever lost, and ``chan_ready`` never falls because of a
+       collision.
+   * - replay buffer space
+     - A context's occupancy counts from the older of its oldest unread sample and its open sync or
+       access-address window start. ``chan_ready`` of the lane falls while any of its contexts holds 220 samples
+       or more from that point, so no protected sample is overwritten.
+   * - lane time (contexts of one lane)
+     - An urgent context (a rate switch or LE replay whose window is complete) runs next, the oldest first and, in
+       the same cycle, the lower slot first. Otherwise a running context leaves when it has run dry or after 256
+       samples, for a waiting context (32 unread samples, or unread samples held for 4,096 cycles), chosen round
+       robin after the one running. Two contexts switching rate together therefore both finish before any other
+       context of the lane runs.
+   * - context SRAM port (lanes)
+     - One word per cycle, granted round robin from the lane after the last one granted, so a lane waits at most
+       ``NUM_LANES`` - 1 cycles for each word. The words of one lane are performed in the order granted.
+   * - ``lc_`` port (lanes)
+     - One beat per cycle, granted round robin from the lane after the last one granted. A lane waits for at most
+       ``NUM_LANES`` - 1 grants to the others. Beats are never dropped or repeated.
+   * - context fields and coefficients (ring against ``dsp_clk``)
+     - As in the write table above. A refused write changes nothing, and a read returns the old value.
+   * - resets
+     - Each reset alone leaves the other domain running, as in the reset table above. A frame for this node
+       whose data byte arrives in the cycle before the node's logic resets is treated as in reset.
+
+The lane notes and the shared-unit notes give the mechanisms behind these rules.
+
 Wi-Fi bus
 ---------
 
