@@ -24,5 +24,7 @@ LAYOUT_RUN = $(LAYOUT_EXE) -threads $(TOOL_THREADS) -exit
 EQUIV_RUN = $(TOOLS_DIR)/equiv.sh
 
 # SIMULATION
-# Four-state simulation; exits 1 on $error or a failed assertion.
+# Four-state simulation; exits 1 on $error or a failed assertion. FOURSTATE_RUN
+# takes the file list and the bench's top module as its two arguments.
 SIM_RUN = poppy sim
+FOURSTATE_RUN = $(SIM_RUN) -f $(1) --top $(2) --seed 1
