@@ -8,12 +8,13 @@ FUNCTION_CHECKS ?= lock,design,bench
 -include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: help ci unit model-check function early floorplan-check signoff clean
+.PHONY: help ci unit fourstate model-check function signoff clean
 
 help:
 	@echo "make ci              the landing checks (sign-off lock, design and bench; flow to global placement; equivalence; early sign-off; floorplan check)"
 	@echo "make unit            unit tests of every RTL unit against the model"
 	@echo "make model-check     reference model on generated packets"
+	@echo "make fourstate       four-state simulation: no control output unknown after reset"
 	@echo "make function        sign-off function checks (lock, design, bench)"
 	@echo "make signoff         full rebuild to GDS and the whole sign-off run"
 
@@ -23,6 +24,13 @@ unit:
 	  echo "== unit tests: $$dir"; $(MAKE) --no-print-directory -C tests/unit/$$dir; \
 	done
 	@echo "== unit tests: shared"; bash tests/unit/shared/run.sh
+
+# FOUR-STATE SIMULATION
+fourstate:
+	@mkdir -p $(BUILD)/fourstate
+	@{ echo rtl/bdm_pkg.sv; ls rtl/*.sv rtl/lane/*.sv | grep -v bdm_pkg; ls models/*.v; echo tests/fourstate/fourstate_tb.sv; } > $(BUILD)/fourstate/files.f
+	$(call FOURSTATE_RUN,$(BUILD)/fourstate/files.f,fourstate_tb) > $(BUILD)/fourstate/run.log 2>&1; \
+	status=$$?; tail -5 $(BUILD)/fourstate/run.log; exit $$status
 
 model-check:
 	python3 tests/model/check_model.py --seeds 2 --jobs 2
@@ -35,7 +43,7 @@ function:
 # The sign-off groups first, then the unit tests and the model, then the flow
 # through placement with the equivalence proof, the early sign-off and the
 # floorplan check of the placed layout.
-ci: function unit model-check flow-ci equiv early floorplan-check
+ci: function unit fourstate model-check flow-ci equiv early floorplan-check
 	@echo "landing checks passed"
 
 clean:
