@@ -140,8 +140,13 @@ module bdm_cfg_ring
           REG_MAXLEN_LO: field_reg.max_len[7:0] <= ring_in_data;
           REG_MAXLEN_HI: field_reg.max_len[15:8] <= ring_in_data;
           default: begin
-            if (ctx_offset[4:3] == 2'b01)
-              field_reg.sync_word[8*ctx_offset[2:0] +: 8] <= ring_in_data;
+            // Each byte is written through a constant slice. A slice at a
+            // variable base becomes a shift from a negative offset in the
+            // netlist, which Verilator reads as zero past byte 0.
+            if (ctx_offset[4:3] == 2'b01) begin
+              for (int b = 0; b < 8; b++)
+                if (32'(ctx_offset[2:0]) == b) field_reg.sync_word[8*b +: 8] <= ring_in_data;
+            end
           end
         endcase
       end
@@ -182,10 +187,14 @@ module bdm_cfg_ring
 
   always_ff @(posedge ring_clk) begin
     if (write_enable && coef_space) begin
-      if (coef_high)
-        coef_reg[coef_set][coef_tap][COEF_W-1:8] <= ring_in_data[COEF_W-9:0];
-      else
-        coef_reg[coef_set][coef_tap][7:0] <= ring_in_data;
+      for (int tap = 0; tap < COEF_TAPS; tap++) begin
+        if (32'(coef_tap) == tap) begin
+          if (coef_high)
+            coef_reg[coef_set][tap][COEF_W-1:8] <= ring_in_data[COEF_W-9:0];
+          else
+            coef_reg[coef_set][tap][7:0] <= ring_in_data;
+        end
+      end
     end
   end
 
