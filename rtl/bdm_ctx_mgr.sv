@@ -32,18 +32,43 @@ module bdm_ctx_mgr #(
   logic              grant_any;
 
   always_comb begin
+    int nearest;
+    nearest = NUM_LANES;
     grant_any = 1'b0;
     grant_lane = last_grant;
-    for (int step = 1; step <= NUM_LANES; step++) begin
-      int candidate;
-      candidate = (int'(last_grant) + step) % NUM_LANES;
-      if (!grant_any && rec_req[candidate]) begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      int distance;
+      distance = (lane + NUM_LANES - 1 - int'(last_grant)) % NUM_LANES;
+      if (rec_req[lane] && distance < nearest) begin
+        nearest = distance;
         grant_any = 1'b1;
-        grant_lane = LANE_W'(candidate);
+        grant_lane = LANE_W'(lane);
       end
     end
-    rec_grant = '0;
-    if (grant_any) rec_grant[grant_lane] = 1'b1;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      rec_grant[lane] = grant_any && 32'(grant_lane) == lane;
+  end
+
+  // Fields of the granted request. Constant indexes keep the select inside
+  // the vectors at three lanes, where grant_lane has a spare code.
+  logic        grant_write;
+  logic [1:0]  grant_slot;
+  logic [3:0]  grant_word;
+  logic [63:0] grant_wdata;
+
+  always_comb begin
+    grant_write = rec_write[0];
+    grant_slot = rec_slot[0];
+    grant_word = rec_word[0];
+    grant_wdata = rec_wdata[0];
+    for (int lane = 1; lane < NUM_LANES; lane++) begin
+      if (32'(grant_lane) == lane) begin
+        grant_write = rec_write[lane];
+        grant_slot = rec_slot[lane];
+        grant_word = rec_word[lane];
+        grant_wdata = rec_wdata[lane];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -74,11 +99,11 @@ module bdm_ctx_mgr #(
 
   always_ff @(posedge clk) begin
     if (grant_any) begin
-      access_write <= rec_write[grant_lane];
+      access_write <= grant_write;
       access_lane <= grant_lane;
-      access_ctx <= 6'({grant_lane, rec_slot[grant_lane]});
-      access_word <= rec_word[grant_lane];
-      access_wdata <= rec_wdata[grant_lane];
+      access_ctx <= 6'({grant_lane, grant_slot});
+      access_word <= grant_word;
+      access_wdata <= grant_wdata;
     end
   end
 
@@ -148,18 +173,20 @@ module bdm_ctx_mgr #(
   // and 9 stay here.
   if (FLOP_WORDS > 0) begin : g_flop_words
     logic [CONTEXTS-1:0][FLOP_WORDS-1:0][63:0] flop_words;
+    logic [$clog2(CONTEXTS)-1:0]               flop_ctx;
     logic                                      flop_index;
 
+    assign flop_ctx = access_ctx[$clog2(CONTEXTS)-1:0];
     assign flop_index = access_word[0];
 
     always_ff @(posedge clk) begin
       if (access_valid && access_flop && access_write) begin
-        flop_words[access_ctx][flop_index] <= access_wdata;
+        flop_words[flop_ctx][flop_index] <= access_wdata;
       end
     end
 
     always_ff @(posedge clk) begin
-      flop_rdata_1 <= flop_words[access_ctx][flop_index];
+      flop_rdata_1 <= flop_words[flop_ctx][flop_index];
     end
   end else begin : g_no_flop_words
     assign flop_rdata_1 = 64'd0;
