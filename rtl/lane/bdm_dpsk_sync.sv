@@ -316,6 +316,15 @@ module bdm_dpsk_sync (
   assign shifted_x = cordic_x >>> iteration;
   assign shifted_y = cordic_y >>> iteration;
 
+  // Arctangent of the iteration, zero for the four spare codes
+  logic [15:0]               atan_step;
+
+  always_comb begin
+    atan_step = 16'd0;
+    for (int i = 0; i < ITERATIONS; i++)
+      if (32'(iteration) == i) atan_step = ATAN[i];
+  end
+
   always_ff @(posedge gclk) begin
     if (state == LOAD) begin
       if (source_i >= 0) begin
@@ -335,11 +344,11 @@ module bdm_dpsk_sync (
       if (cordic_y >= 0) begin
         cordic_x <= cordic_x + shifted_y;
         cordic_y <= cordic_y - shifted_x;
-        cordic_z <= cordic_z + ATAN[iteration];
+        cordic_z <= cordic_z + atan_step;
       end else begin
         cordic_x <= cordic_x - shifted_y;
         cordic_y <= cordic_y + shifted_x;
-        cordic_z <= cordic_z - ATAN[iteration];
+        cordic_z <= cordic_z - atan_step;
       end
     end
   end

@@ -122,6 +122,7 @@ module bdm_lane
   logic                   seq_window_clear;
   logic                   seq_seek;
   logic [15:0]            seq_seek_index;
+  logic                   seq_atomic;
   logic                   pipe_idle;
   logic                   out_stop;
   logic                   unit_valid;
@@ -307,7 +308,6 @@ module bdm_lane
 
   logic [SEQ_W-1:0]    seq_state_out;
   logic [TRACK_W-1:0]  track_state_out;
-  logic                seq_atomic;
   logic                seq_idle;
   logic                seq_beat_valid;
   logic                seq_beat_ready;

@@ -213,7 +213,13 @@ module bdm_lane_ctrl
   assign rec_write = !want_load;
   assign rec_slot = want_load ? next_ctx : unit_ctx;
   assign rec_word = want_load ? load_issued : save_issued;
-  assign rec_wdata = state_out[64 * save_issued +: 64];
+
+  // The word select stays inside state_out for every code of save_issued.
+  always_comb begin
+    rec_wdata = state_out[63:0];
+    for (int w = 1; w < RECORD_WORDS; w++)
+      if (32'(save_issued) == w) rec_wdata = state_out[64*w +: 64];
+  end
 
   // One clock gate per record word, so a word's flip-flops clock only when
   // its read data returns.
