@@ -55,3 +55,6 @@ export SCAN_CHAINS_DSP = 16
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 6
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl

@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        SYNTH_NETLIST=$(abspath $(NETLIST)) OUTLINE_FILE=$(abspath $(OUTLINE)) \
        DONT_USE_CELLS='$(ORFS_DONT_USE)'
 
-.PHONY: synth floorplan place cts groute route gds floorplan-check wifi-pin-order layout-images early equiv flow-ci FORCE
+.PHONY: synth floorplan place cts groute route gds floorplan-check wifi-pin-order layout-images route-image stage-report early equiv flow-ci FORCE
 
 # A stamp holds the sums of a stage's inputs and its settings. It is rewritten
 # only when they change, so make reruns a stage only on a change of content.
@@ -83,7 +83,7 @@ $(ORFS_RESULTS)/3_place.odb: $(STAMPS)/place
 place: $(ORFS_RESULTS)/3_place.odb
 
 # CLOCK TREE, ROUTING, GDS
-$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc flow/config.mk flow/post_cts.tcl constraints/bdm_func.sdc,))
+$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc flow/config.mk flow/post_cts.tcl flow/scan_restitch.tcl constraints/bdm_func.sdc,))
 
 $(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
@@ -98,17 +98,18 @@ $(ORFS_RESULTS)/5_1_grt.odb: $(STAMPS)/groute
 
 groute: $(ORFS_RESULTS)/5_1_grt.odb
 
-$(eval $(call content_stamp,route,$(ORFS_RESULTS)/4_cts.odb flow/config.mk,))
+# Detailed routing and filler cells start from the saved global routes.
+$(eval $(call content_stamp,route,$(ORFS_RESULTS)/5_1_grt.odb flow/config.mk,))
 
 $(ORFS_RESULTS)/5_route.odb: $(STAMPS)/route
-	$(ORFS) do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(ORFS_RESULTS)/5_route.odb
 
-$(eval $(call content_stamp,gds,$(ORFS_RESULTS)/5_route.odb flow/config.mk,))
+$(eval $(call content_stamp,gds,$(ORFS_RESULTS)/5_route.odb flow/config.mk flow/pre_final_report.tcl,))
 
 $(ORFS_RESULTS)/6_final.gds: $(STAMPS)/gds
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 	@mkdir -p $(FLOW_BUILD)/final
 	ODB_FILE=$(ORFS_RESULTS)/6_final.odb DEF_FILE=$(FLOW_BUILD)/final/$(DESIGN_TOP).def \
 	$(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_BUILD)/final/write_def.log 2>&1
@@ -137,6 +138,14 @@ layout-images: $(ORFS_RESULTS)/3_place.odb
 	|| { tail -5 $(FLOW_BUILD)/images/image.log; exit 1; }
 	convert $(FLOW_BUILD)/images/place.png -resize 560x -colors 16 $(FLOW_BUILD)/images/place_small.png
 
+route-image: $(ORFS_RESULTS)/6_final.gds
+	@mkdir -p $(FLOW_BUILD)/images
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/final/$(DESIGN_TOP).def RESOLUTION=0.25 \
+	ROUTE_IMAGE=$(abspath $(FLOW_BUILD)/images/route.png) \
+	openroad -no_splash -exit flow/route_image.tcl > $(FLOW_BUILD)/images/route_image.log 2>&1 \
+	|| { tail -5 $(FLOW_BUILD)/images/route_image.log; exit 1; }
+	convert $(FLOW_BUILD)/images/route.png -resize 560x -colors 32 $(FLOW_BUILD)/images/route_small.png
+
 # CONTINUOUS INTEGRATION
 # Synthesis, floorplan and placement through detailed placement. The hooks stop
 # the flow on an illegal macro, an unconnected supply, a constraint that
@@ -160,3 +169,12 @@ wifi-pin-order: $(ORFS_RESULTS)/3_place.odb
 
 early: $(ORFS_RESULTS)/3_place.odb
 	signoff run signoff/bdm.toml --early $(FLOW_BUILD)/place/$(DESIGN_TOP).def --out $(BUILD)/signoff/early
+
+# FIGURES OF A SAVED STAGE
+# make stage-report STAGE=5_1_grt writes $(FLOW_BUILD)/reports/5_1_grt.txt
+STAGE ?= 5_1_grt
+stage-report:
+	@mkdir -p $(FLOW_BUILD)/reports
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) RUN_LOG_NAME_STEM=stage_$(STAGE) \
+	STAGE=$(STAGE) STAGE_REPORT=$(abspath $(FLOW_BUILD)/reports/$(STAGE).txt) > /dev/null
+	@cat $(FLOW_BUILD)/reports/$(STAGE).txt
