@@ -1,9 +1,10 @@
 #!/bin/sh
 # Build and run the unit tests of the shared units with Verilator.
 # Usage: tests/unit/shared/run.sh [test ...]   (default: every test)
+# Output goes under $UNIT_BUILD/shared/unit (default build/).
 set -u
 cd "$(dirname "$0")/../../.."
-build=build/shared/unit
+build=${UNIT_BUILD:-build}/shared/unit
 models="models/fakeram_256x64.v models/fakeram7_128x64.v models/ICGx1_ASAP7_75t_R.v"
 tests="${*:-wrappers reset_sync wifi_pipe out_arb cfg_ring top}"
 status=0

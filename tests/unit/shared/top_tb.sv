@@ -2,7 +2,7 @@
 module top_tb;
   import bdm_pkg::*;
 
-  localparam int LANES = 3;                 // the top's default
+  localparam int LANES = 3;                 // the drop counters need a third lane
 
   logic dsp_clk = 0;
   logic ring_clk = 0;
@@ -38,7 +38,7 @@ module top_tb;
   logic                  scan_en;
   logic [16:0]           scan_in, scan_out;
 
-  bdm_top dut (.*);
+  bdm_top #(.NUM_LANES(LANES)) dut (.*);
 
   // RING MASTER
   typedef logic [3:0][7:0] frame_t;
