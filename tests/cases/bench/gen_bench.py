@@ -272,6 +272,7 @@ def run_workload():
 def run_br():
     run = Run("br")
     br = settings(BR)
+    exact = settings(BR, sync_thr=64)
     short = settings(BR, max_len=40)
     basic2 = settings(EDR2)
     basic3 = settings(EDR3)
@@ -290,6 +291,8 @@ def run_br():
     run.add("basic_rate3", basic3, samples, 1, 2, 6, 1)
     samples, want = stream(BR, short, 1600, [60], offset=45e3)
     run.add("br_length2", short, samples, 0, 3, 7, 1)
+    samples, want = stream(BR, exact, 1700, [50])
+    run.add("br_exact", exact, samples, 1, 3, 8, 0, want=want)
     return run
 
 
