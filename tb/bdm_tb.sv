@@ -542,6 +542,10 @@ module bdm_tb;
   int switches_seen [16];
   longint max_switch_cycles = -1;
   bit check_beats = 1'b0;
+  int tag_lane [16];
+  int order_left = 0;                        // beats still held to round-robin order
+  int order_seen = 0;
+  int order_last_lane = -1;
 
   initial begin
     for (int t = 0; t < 16; t++) begin
@@ -563,6 +567,16 @@ module bdm_tb;
       int t;
       t = int'(lc_tag);
       beats_of_tag[t]++;
+
+      // Both lanes hold queued beats after a long stall, so the round-robin
+      // grant must alternate. The first two beats were popped before the stall.
+      if (order_left > 0) begin
+        if (order_seen >= 2 && tag_lane[t] == order_last_lane)
+          fail($sformatf("lane %0d granted twice in a row while both lanes held beats", tag_lane[t]));
+        order_last_lane = tag_lane[t];
+        order_seen++;
+        order_left--;
+      end
       if (!check_beats) begin
         fail($sformatf("beat of tag %0d while no output is expected", t));
       end else if (!exp_on[t]) begin
@@ -600,6 +614,7 @@ module bdm_tb;
       fail($sformatf("tag %0d reassigned with %0d of %0d beats delivered", tag, exp_next[tag], exp_count[tag]));
     exp_on[tag] = 1'b1;
     exp_loose[tag] = loose;
+    tag_lane[tag] = ch_lane(channel);
     exp_base[tag] = ch_beat_base(channel);
     exp_count[tag] = ch_beats(channel);
     exp_next[tag] = 0;
@@ -1319,6 +1334,8 @@ module bdm_tb;
     place_phase(0);
     wait_all_lanes_full(40000);
     $display("[%0d] buffers full, releasing lc_ready", cycle);
+    order_seen = 0;
+    order_left = 12;
     lc_pattern = 0;
     finish_phase(200000, "backpressure, long stall");
 

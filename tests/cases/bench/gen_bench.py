@@ -273,6 +273,7 @@ def run_br():
     run = Run("br")
     br = settings(BR)
     exact = settings(BR, sync_thr=64)
+    exact_inverse = settings(BR, sync_thr=64, sync_word=exact["sync_word"] ^ ((1 << 64) - 1))
     short = settings(BR, max_len=40)
     basic2 = settings(EDR2)
     basic3 = settings(EDR3)
@@ -282,8 +283,8 @@ def run_br():
     run.add("br_length", short, samples, 1, 0, 2, 0, interval=8)
     samples, want = stream(EDR2, basic2, 1200, [40], basic_rate_in_edr=True)
     run.add("basic_rate2", basic2, samples, 0, 1, 3, 0)
-    samples, want = stream(BR, br, 1300, [50], offset=-45e3)
-    run.add("br_low", br, samples, 1, 1, 4, 0, interval=12, want=want)
+    samples, want = stream(BR, exact_inverse, 1300, [50], offset=-45e3)
+    run.add("br_low", exact_inverse, samples, 1, 1, 4, 0, interval=12, want=want)
 
     samples, want = stream(BR, br, 1400, [70])
     run.add("br_stall", br, samples, 0, 2, 5, 1)
