@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 JOBS ?= 8
 BUILD := build
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 -include tools/tools.mk
 -include flow/flow.mk
