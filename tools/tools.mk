@@ -28,3 +28,5 @@ EQUIV_RUN = $(TOOLS_DIR)/equiv.sh
 # takes the file list and the bench's top module as its two arguments.
 SIM_RUN = poppy sim
 FOURSTATE_RUN = $(SIM_RUN) -f $(1) --top $(2) --seed 1
+# The top-level bench in the same simulator: file list, top module, run name.
+BENCH_SIM_RUN = $(SIM_RUN) -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps +test=$(3)
