@@ -8,13 +8,14 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 -include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: help ci unit fourstate model-check function signoff clean
+.PHONY: help ci unit fourstate bench-sim model-check function signoff clean
 
 help:
 	@echo "make ci              the landing checks (sign-off lock, design and bench; flow to global placement; equivalence; early sign-off; floorplan check)"
 	@echo "make unit            unit tests of every RTL unit against the model"
 	@echo "make model-check     reference model on generated packets"
 	@echo "make fourstate       four-state simulation: no control output unknown after reset"
+	@echo "make bench-sim       the top-level bench's runs in the four-state simulator"
 	@echo "make function        sign-off function checks (lock, design, bench)"
 	@echo "make signoff         full rebuild to GDS and the whole sign-off run"
 
@@ -32,6 +33,18 @@ fourstate:
 	$(call FOURSTATE_RUN,$(BUILD)/fourstate/files.f,fourstate_tb) > $(BUILD)/fourstate/run.log 2>&1; \
 	status=$$?; tail -5 $(BUILD)/fourstate/run.log; exit $$status
 
+# BENCH IN THE FOUR-STATE SIMULATOR
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+bench-sim:
+	@mkdir -p $(BUILD)/bench-sim
+	@{ echo rtl/bdm_pkg.sv; ls rtl/*.sv rtl/lane/*.sv | grep -v bdm_pkg; ls models/*.v; echo tb/bdm_tb.sv; } > $(BUILD)/bench-sim/files.f
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  $(call BENCH_SIM_RUN,$(BUILD)/bench-sim/files.f,bdm_tb,$$run) > $(BUILD)/bench-sim/$$run.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 2 $(BUILD)/bench-sim/$$run.log | grep -c '^BENCH PASS')" = 1 ]; then echo "pass $$run"; \
+	  else echo "FAIL $$run (see $(BUILD)/bench-sim/$$run.log)"; failed=$$((failed + 1)); fi; \
+	done; echo "bench in the four-state simulator: $$failed failed"; [ $$failed -eq 0 ]
+
 model-check:
 	python3 tests/model/check_model.py --seeds 2 --jobs 2
 
@@ -43,7 +56,7 @@ function:
 # The sign-off groups first, then the unit tests and the model, then the flow
 # through placement with the equivalence proof, the early sign-off and the
 # floorplan check of the placed layout.
-ci: function unit fourstate model-check flow-ci equiv early floorplan-check
+ci: function unit fourstate bench-sim model-check flow-ci equiv early floorplan-check
 	@echo "landing checks passed"
 
 clean:
