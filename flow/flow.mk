@@ -13,7 +13,7 @@ NETLIST := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 OUTLINE := $(FLOW_BUILD)/outline.mk
 STAMPS := $(FLOW_BUILD)/stamps
 FLOORPLAN_HOOKS = flow/common.tcl flow/post_floorplan.tcl flow/scan_replace.tcl flow/check_sdc.tcl flow/pins.tcl flow/macros.tcl flow/check_macros.tcl flow/regions.tcl flow/pdn.tcl flow/check_supply.tcl
-PLACE_HOOKS = flow/common.tcl flow/scan_stitch.tcl flow/post_place.tcl flow/check_supply.tcl flow/check_endpoints.tcl flow/report_paths.tcl
+PLACE_HOOKS = flow/common.tcl flow/scan_stitch.tcl flow/pre_detail_place.tcl flow/post_place.tcl flow/check_supply.tcl flow/check_endpoints.tcl flow/report_paths.tcl
 
 ORFS_RESULTS = $(abspath $(FLOW_BUILD)/orfs)/results/asap7/bdm/base
 ORFS_REPORTS = $(abspath $(FLOW_BUILD)/orfs)/reports/asap7/bdm/base
@@ -91,7 +91,7 @@ $(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts
 cts: $(ORFS_RESULTS)/4_cts.odb
 
 # Global routing alone, to judge congestion and timing before detailed routing.
-$(eval $(call content_stamp,groute,$(ORFS_RESULTS)/4_cts.odb flow/config.mk,))
+$(eval $(call content_stamp,groute,$(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/pre_global_route.tcl,))
 
 $(ORFS_RESULTS)/5_1_grt.odb: $(STAMPS)/groute
 	$(ORFS) do-5_1_grt

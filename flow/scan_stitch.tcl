@@ -57,18 +57,17 @@ proc port_buffer {name port} {
 
 proc stitch {chain flops} {
   set block [ord::get_db_block]
+  # The port keeps a net of its own name. A netlist written from the layout
+  # leaves an input port unread when its net is named otherwise.
   set port [$block findBTerm scan_in\[$chain\]]
-  set old [$port getNet]
-  if {$old ne "NULL"} {
-    if {[llength [$old getITerms]]} {
-      utl::error FLW 832 "scan_in\[$chain\] already drives [llength [$old getITerms]] pins"
-    }
-    $port disconnect
-    odb::dbNet_destroy $old
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block [$port getName]]
+    $port connect $port_net
+  } elseif {[llength [$port_net getITerms]]} {
+    utl::error FLW 832 "scan_in\[$chain\] already drives [llength [$port_net getITerms]] pins"
   }
   set buffer [port_buffer scan_in_buffer_$chain $port]
-  set port_net [odb::dbNet_create $block scan_in_$chain]
-  $port connect $port_net
   [$buffer findITerm A] connect $port_net
   set net [odb::dbNet_create $block scan_in_${chain}_buffered]
   [$buffer findITerm Y] connect $net
