@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        SYNTH_NETLIST=$(abspath $(NETLIST)) OUTLINE_FILE=$(abspath $(OUTLINE)) \
        DONT_USE_CELLS='$(ORFS_DONT_USE)'
 
-.PHONY: synth floorplan place cts groute route gds floorplan-check wifi-pin-order layout-images route-image stage-report early equiv flow-ci FORCE
+.PHONY: synth floorplan place cts groute route gds floorplan-check wifi-pin-order layout-images route-image stage-report floorplan-check-final early equiv flow-ci FORCE
 
 # A stamp holds the sums of a stage's inputs and its settings. It is rewritten
 # only when they change, so make reruns a stage only on a change of content.
@@ -159,6 +159,14 @@ floorplan-check: $(ORFS_RESULTS)/3_place.odb
 	openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/place/floorplan_check.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL) |FLOORPLAN CHECK' $(FLOW_BUILD)/place/floorplan_check.log; \
 	grep -q '^FLOORPLAN CHECK PASSED' $(FLOW_BUILD)/place/floorplan_check.log && [ $$status -eq 0 ]
+
+# The same check on the routed layout, whose chains were ordered again after
+# the clock tree.
+floorplan-check-final: $(ORFS_RESULTS)/6_final.gds
+	DEF=$(FLOW_BUILD)/final/$(DESIGN_TOP).def ORDER=flow/wifi_pin_order.csv \
+	openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/final/floorplan_check.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL) |FLOORPLAN CHECK' $(FLOW_BUILD)/final/floorplan_check.log; \
+	grep -q '^FLOORPLAN CHECK PASSED' $(FLOW_BUILD)/final/floorplan_check.log && [ $$status -eq 0 ]
 
 # The pin order for chip integration is regenerated from the placed layout
 # whenever the outline or the pins move, and committed.

@@ -226,10 +226,12 @@ verdict wifi_order_file [expr {[llength $file_faults] == 0}] [expr {[llength $fi
 # WI-FI STAGES
 # Stage-1 registers within 10 um of the south edge, stage-2 within 10 um of
 # the north edge. Stage 1 loads from wifi_in_*, stage 2 drives wifi_out_*.
+# The trace passes up to 16 cells, since hold repair puts buffer chains on
+# the inputs of a routed layout.
 proc registers_behind {bterm direction} {
   set found {}
   set nets [list [$bterm getNet]]
-  for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+  for {set level 0} {$level < 16 && [llength $nets]} {incr level} {
     set next {}
     foreach net $nets {
       if {$net eq "NULL"} continue
@@ -256,17 +258,18 @@ proc registers_behind {bterm direction} {
 set stage_faults {}
 set stage_counts {0 0}
 foreach {prefix direction edge} {wifi_in_ in south wifi_out_ out north} {
-  set count 0
+  set seen {}
   foreach bterm [$block getBTerms] {
     if {![string match $prefix* [$bterm getName]]} continue
     foreach inst [registers_behind $bterm $direction] {
-      incr count
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
       set y [expr {([um [[$inst getBBox] yMin]] + [um [[$inst getBBox] yMax]]) / 2}]
       set reach [expr {$edge eq "south" ? $y - $die_ly : $die_uy - $y}]
       if {$reach > 10.0} { lappend stage_faults "[$inst getName] [format %.1f $reach] um from the $edge edge" }
     }
   }
-  lappend stage_report "$edge $count"
+  lappend stage_report "$edge [dict size $seen]"
 }
 verdict wifi_stages [expr {[llength $stage_faults] == 0 && ![string match "*south 0*" $stage_report] && ![string match "*north 0*" $stage_report]}] \
   [expr {[llength $stage_faults] ? "[llength $stage_faults] far: [join [lrange $stage_faults 0 2] {; }]" : "registers by edge: [join $stage_report {, }]"}]
