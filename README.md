@@ -13,23 +13,24 @@ exactly two cycles. The block is implemented flat on ASAP7 at 850 MHz.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `runs/runs.rst` lists every run with its RTL commit. The
-block is not signed off: no whole sign-off run has passed yet.
+Figures come from the runs named in the last column. "Landing flow at a0c921a" is `make ci` on a clean clone of that
+commit, and `runs/runs.rst` lists the other runs with their RTL commits. The block is not signed off, because no whole
+sign-off run has passed yet.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| dsp_clk at SS, 0.63 V, 100 C | 850 MHz (1,176 ps), 35 ps setup uncertainty, 5% OCV | worst slack +13.5 ps, TNS 0 after the clock tree and global route; -23.8 ps at detailed placement with ideal clocks | P5 (RTL 3b48405), P6 (6753ae1) |
+| dsp_clk at SS, 0.63 V, 100 C | 850 MHz (1,176 ps), 35 ps setup uncertainty, 5% OCV | -34.3 ps worst, -262.3 ps total at detailed placement with ideal clocks (within 3% of the period); +13.5 ps, TNS 0 after the clock tree and global route | landing flow at a0c921a; P5 (3b48405) |
 | hold | 8 ps uncertainty, met at FF and SS | +8.0 ps at FF after global route | P5 |
-| loop paths `acs`, `nco` | at least 25 ps of slack at SS with OCV | +36.4 ps and +51.9 ps after global route | P5 |
+| loop paths `acs`, `nco` | at least 25 ps of slack at SS with OCV | +163.5 ps and +116.5 ps at placement; +36.4 ps and +51.9 ps after global route | landing flow at a0c921a; P5 |
 | carrier loop | at most 12 cycles, correction of sample k first rotates sample k + 12 | 8 cycles; both rules asserted in the RTL on every bench run | bench, every run |
 | lane rate | 1,000 samples per 1,000 cycles | 1,000 | bench `workload` |
 | rate switch | at most 1,900 cycles | 1,025 | bench `edr` |
 | two rate switches together | at most 4,037 cycles | 1,120 | bench `dual_switch` |
-| cells | about 48,000 placed cells | about 110,000 at two lanes (109,687 at detailed placement); the plan is corrected to this size | P6 |
-| outline | 1.6 to 1 from 54% utilization | die 238.464 x 149.040 um, core 231.552 x 144.720 um, 54.5% at the floorplan | P6 |
-| SLVT share | at most 32% of cells | 4.1% | P2 |
-| layers | signals on M1 to M7, M8 and M9 for power | signals M2 to M7, supply pins on M8 and M9 (floorplan check) | P6 |
-| scan | full scan, clock gating throughout | 17 chains (16 on dsp_clk, 1 on ring_clk), every flop but the synchronizers; clock gates at every lane stage | P6 |
+| cells | about 48,000 placed cells | 103,442 synthesized (about 47,800 a lane and 7,600 shared), 109,210 placed; the plan is corrected to this size | landing flow at a0c921a |
+| outline | 1.6 to 1 from 54% utilization | die 238.464 x 149.040 um, core 231.552 x 144.720 um, 54.5% at the floorplan and 61.0% placed | landing flow at a0c921a |
+| SLVT share | at most 32% of cells | 3.4% of placed cells | landing flow at a0c921a |
+| layers | signals on M1 to M7, M8 and M9 for power | signals M2 to M7, supply pins on M8 and M9 (floorplan check) | landing flow at a0c921a |
+| scan | full scan, clock gating throughout | 17 chains (16 on dsp_clk, 1 on ring_clk), 22,067 flops, every flop but the synchronizer stages; clock gates at every lane stage | landing flow at a0c921a |
 | static IR drop | 3% per rail | not run | |
 | sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass (26 of 30 over all modules, 18 of 20 in control logic); the whole run is open | landing checks, see Status |
 
