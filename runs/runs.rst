@@ -2,7 +2,10 @@ Runs
 ====
 
 One row per run that decided something. Timing is setup at the slow corner (SS, 0.63 V, 100 C) with the
-constraints' 5% derates and 35 ps of uncertainty. Area is placed cells, taps and SRAMs, from the floorplan check.
+constraints' 5% derates and 35 ps of uncertainty. Area is placed cells, taps and SRAMs, from the floorplan check,
+up to P2, and the flow's design area after that. From R1 on, timing is read after global routing, overflow counts
+gcell edges over their adjusted capacity before the repair at global route, and DRC is the detailed router's
+violation count. The sign-off figures of the routed layout are in the route trial record.
 The record of each run names its causes and fixes.
 
 .. list-table::
@@ -81,3 +84,48 @@ The record of each run names its causes and fixes.
      - not run
      - not run
      - 20,432
+   * - R1 (route trial)
+     - 1acafd4
+     - global route, chains in the order of the first stitch
+     - +9.8 (worst slack)
+     - 0
+     - +7.7 at FF
+     - 10 tracks on 10 edges
+     - not run
+     - 21,245
+   * - R2 (route trial)
+     - 1acafd4
+     - GDS, chains ordered by clock leaf after the tree; sign-off stopped after 51 minutes
+     - +14.4 (worst slack)
+     - 0
+     - +8.7 at FF
+     - 11 tracks on 11 edges
+     - 0
+     - 20,963
+   * - R3 (route trial)
+     - 8631f5b
+     - global route, 15% reserve on M4 to M7
+     - +33.3 (worst slack)
+     - 0
+     - +8.3 at FF
+     - 2 tracks on 2 edges
+     - not run
+     - 20,961
+   * - R4 (route trial)
+     - 8631f5b
+     - GDS and a whole sign-off run, Viterbi detectors spaced in legalization
+     - +18.6 (worst slack)
+     - 0
+     - +9.2 at FF
+     - 1 track on 1 edge
+     - 0
+     - 20,929
+   * - R5 (route trial)
+     - 8631f5b
+     - global route, Viterbi spacing kept through later legalizations; taken back
+     - not read
+     - not read
+     - not read
+     - 2 tracks on 2 edges
+     - not run
+     - not read
