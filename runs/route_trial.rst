@@ -164,9 +164,16 @@ reported when this record was written:
      - pass
      - ``PASS  structure    6 of 6 items passed``; lvs traced the GDS's metal to the cells' pins (no device
        extraction for ASAP7), equiv compared with ``scan_en`` at 0
-   * - electrical, parasitics, corners, coverage
+   * - electrical, parasitics, corners, coverage, power, bench, routing, exceptions, constrained, clocks
      - pass
-     - ``PASS  electrical   13 of 13 items passed``
+     - ``PASS  routing      5 of 5 items passed``, ``PASS  clocks       16 of 16 items passed``
+   * - ir
+     - pass
+     - ``PASS  ir           2 of 2 items passed``, static, VDD and VSS fed over their 12 pin shapes on M9
+   * - sdc
+     - fail
+     - 8 of 21 items fail, the same ports as in the early sign-off: no locked port entry for the scan ports in
+       ``func``, for the functional ports in ``shift``, or for the drivers of the clock and reset ports
    * - slack
      - pass
      - ``PASS  slack        36 of 36 items passed``
@@ -220,9 +227,12 @@ The entries belong to the sign-off configuration, so the item stands in the open
 The first sign-off run, on R2, was stopped after 51 minutes, when R4 was ready. It had failed structure (see
 above) and crossings, and passed lvs, equiv, bench, electrical, slack, coverage, power and macros.
 
-When this record was written the run had not reported bench, gatesim, rtl, mutants, power, ir, drc, routing,
-clocks, sdc, constrained, exceptions and goals, so its verdict is not known. Those checks are unchecked for R4
-until the run ends.
+The eight sdc items fail on the locked limits, which have no port entry for those ports and modes, and stand in
+the open list beside the early sign-off's rows. The constraints give every port a delay, driver and load in both
+modes, as the placement trial explains.
+
+When this record was written (20:52) the run had not reported gatesim, rtl, mutants, drc and goals, so its
+verdict is not known, and those five checks are unchecked for R4 until the run ends.
 
 Not run or not checked
 ----------------------
@@ -232,5 +242,6 @@ Not run or not checked
   first failed on R4 with ``wifi_stages: registers by edge: south 0, north 193``, because hold buffers on the
   routed Wi-Fi inputs lay beyond its four-cell trace. The trace now passes up to 16 cells and the check passes.
 - Detailed routing started with one gcell edge over its adjusted capacity (see Congestion).
-- The supply grid is still the placement trial's, with no strap pitch derived from a drop analysis.
+- The supply grid is still the placement trial's. Sign-off's static drop passes on it, but no strap pitch was
+  derived from a drop analysis.
 - R3 and R5 were taken to global routing only.
