@@ -129,3 +129,12 @@ The record of each run names its causes and fixes.
      - 2 tracks on 2 edges
      - not run
      - not read
+   * - L1 (landing flow)
+     - a0c921a
+     - detailed placement, as ``make ci`` runs it on a clean clone
+     - -34.3
+     - -262.3
+     - not read
+     - not run
+     - not run
+     - 20,443
