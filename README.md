@@ -67,7 +67,8 @@ Open:
   netlist (103,442) is within the 1.5 times that the size check allows.
 - The whole sign-off run of R4 had not finished gatesim, rtl, mutants, drc and goals when this page was
   written, so the block has no verdict yet. Its crossings check failed because the configuration listed no
-  crossing; the entries are now in `signoff/bdm.toml`.
+  crossing. The entries are now in `signoff/bdm.toml`, and a crossings run on the same layout passes all seven
+  items.
 - The sdc check fails on eight items in both sign-off and the early run: the specification's limits give no port
   budget for the scan ports in func mode, for the functional ports in shift mode, or a driver for the clock and
   reset ports. The constraints set these ports like their neighbours. The items stand in `signoff/pending`.
