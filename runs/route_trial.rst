@@ -245,3 +245,8 @@ Not run or not checked
 - The supply grid is still the placement trial's. Sign-off's static drop passes on it, but no strap pitch was
   derived from a drop analysis.
 - R3 and R5 were taken to global routing only.
+
+The run was stopped at about 20:54, before gatesim, rtl, mutants, drc and goals had reported, so it gave no
+verdict. The crossings entries were then added to the sign-off configuration, and a run of that check alone on
+the same layout (``signoff run signoff/bdm.toml --only crossings -j 2 --out build/signoff/crossings``) passed all
+seven items. The next whole run is the first work of the next pass.

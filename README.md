@@ -65,8 +65,8 @@ Open:
 - The cell target: the design needs about 113,000 placed cells at two lanes against the 48,000 first estimated,
   so the plan is corrected to the measured size. The specification's limits plan 96,000 cells, and the synthesized
   netlist (103,442) is within the 1.5 times that the size check allows.
-- The whole sign-off run of R4 had not finished gatesim, rtl, mutants, drc and goals when this page was
-  written, so the block has no verdict yet. Its crossings check failed because the configuration listed no
+- The whole sign-off run of R4 was stopped before gatesim, rtl, mutants, drc and goals had reported, so the
+  block has no verdict yet. Its crossings check failed because the configuration listed no
   crossing. The entries are now in `signoff/bdm.toml`, and a crossings run on the same layout passes all seven
   items.
 - The sdc check fails on eight items in both sign-off and the early run: the specification's limits give no port
