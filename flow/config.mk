@@ -52,6 +52,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS_DSP = 16
 
 # CLOCK TREE
+# One tree for each clock from its east-edge pin. The SRAM clock pins are sinks
+# of the register tree, each behind a leaf buffer of its own, so an SRAM is
+# clocked with the registers that drive and capture it. LVT buffers, as for the
+# flops: BUFx24 at the root, BUFx12f for the trunk and BUFx8 at the leaves.
+# The skew bound of 30 ps keeps the port budgets, which count from the mean
+# arrival, and the hold repair small. The upper half of the levels gets double
+# spacing, and clock wires stay on M4 and above.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 30 -apply_ndr half -repair_clock_nets
+
 # Hold is repaired at both corners with 6 ps to spare, because flat timing at
 # the chip level reads hold inside a block a few ps worse.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -83,7 +83,7 @@ $(ORFS_RESULTS)/3_place.odb: $(STAMPS)/place
 place: $(ORFS_RESULTS)/3_place.odb
 
 # CLOCK TREE, ROUTING, GDS
-$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc flow/config.mk flow/post_cts.tcl flow/scan_restitch.tcl constraints/bdm_func.sdc,))
+$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl constraints/bdm_func.sdc,))
 
 $(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
