@@ -1,0 +1,39 @@
+# LIBRARIES AND LAYOUT
+# LIB_FILES holds one corner's libraries, or none for the abstract, netlist and
+# parasitics, which need no timing.
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ODB_FILE)
+set block [ord::get_db_block]
+
+# ABSTRACT, NETLIST AND PARASITICS
+if {[info exists ::env(LEF_FILE)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(LEF_FILE)
+
+  # Taps, fill and decaps have no logic.
+  set physical {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} { lappend physical $master }
+  }
+  write_verilog -remove_cells [lsort -unique $physical] $::env(NETLIST_FILE)
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(SPEF_FILE)
+}
+
+# TIMING VIEW
+if {[info exists ::env(LIBERTY_FILE)]} {
+  read_spef $::env(SPEF_FILE)
+
+  # The port budgets count from the mean clock arrival, which the constraints
+  # measure only once the tree is marked as built.
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+  write_timing_model -library_name $::env(LIBRARY_NAME) $::env(LIBERTY_FILE)
+}
