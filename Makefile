@@ -17,7 +17,7 @@ help:
 	@echo "make fourstate       four-state simulation: no control output unknown after reset"
 	@echo "make bench-sim       the top-level bench's runs in the four-state simulator"
 	@echo "make function        sign-off function checks (lock, design, bench)"
-	@echo "make signoff         full rebuild to GDS and the whole sign-off run"
+	@echo "make signoff         the flow to GDS, the whole sign-off run and the project's own checks"
 
 # UNIT TESTS
 unit:
@@ -58,6 +58,26 @@ function:
 # floorplan check of the placed layout.
 ci: function unit fourstate bench-sim model-check flow-ci equiv early floorplan-check
 	@echo "landing checks passed"
+
+# WHOLE SIGN-OFF
+# The flow to the GDS (stages whose inputs are unchanged are kept), the
+# sign-off command on the routed layout, and the project's own checks. Every
+# part runs; the target passes only on SIGNOFF PASS with every own check passed.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS := floorplan-check-final target-check scan-sim fourstate
+
+signoff:
+	$(MAKE) --no-print-directory gds
+	@mkdir -p $(BUILD)/signoff
+	@failed=""; \
+	signoff run signoff/bdm.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bdm > $(BUILD)/signoff/bdm.log 2>&1; \
+	tail -n 1 $(BUILD)/signoff/bdm.log; \
+	tail -n 1 $(BUILD)/signoff/bdm.log | grep -q "^SIGNOFF PASS" || failed="$$failed sign-off"; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1; then echo "pass $$check"; \
+	  else echo "FAIL $$check (see $(BUILD)/signoff/$$check.log)"; failed="$$failed $$check"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; echo "signed off"
 
 clean:
 	rm -rf $(BUILD)/*

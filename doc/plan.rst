@@ -110,12 +110,25 @@ about 1,080 ps of logic and wire, about one 12-bit multiply and one add. The Vit
 phase update are single-cycle recurrences, reported in their own path groups (``acs`` and ``nco``) and held to at
 least 25 ps of slack.
 
+Clock tree. Each clock has one tree from its pin on the east edge, built after placement. ``dsp_clk`` reaches
+20,874 sinks (the lanes' and shared registers, 48 clock gates and the five SRAMs) and ``ring_clk`` 1,240. The
+buffers are LVT, as are the flip-flops: BUFx24 at the root, BUFx12f in the trunk and BUFx8 at the leaves. Clock
+wires run on M4 to M7, the upper half of the levels with double spacing, and the tree is sized with M5's wire
+resistance, a third of the platform's estimate for clock wires. Each SRAM clock pin is a sink of the register tree
+behind a leaf buffer of its own, so an SRAM is clocked with the registers that drive its inputs and capture its
+registered outputs, and no separate macro tree clocks it early. Skew is bounded at 30 ps, because the port budgets
+count from the mean clock arrival at the registers and every picosecond of skew at a port register comes out of
+the budget or the hold margin. The constraints are read again once the tree exists, before timing repair, so the
+port delays count from the real mean arrival. In run R6 the ``dsp_clk`` tree has 276 to 294 ps of insertion and
+17.9 ps of skew, and the ``ring_clk`` tree 164 to 172 ps and 7.5 ps.
+
 Floorplan
 ---------
 
 The outline is a rectangle at 1.6 to 1, long side east to west, sized at RTL freeze from 54% utilization of cells
-and macros over the core. The trial outline is computed by the flow from the synthesized netlist in the same way.
-The first synthesis gives about 18,700 um2 of cells, and the macros add 3,170 um2:
+and macros over the core. The flow computes it from the synthesized netlist (``flow/outline.tcl``), and the
+figures below are those of the frozen RTL. Cell area is the sum of the cells' LEF outlines, before scan, clock
+tree and repair.
 
 .. list-table::
    :header-rows: 1
@@ -123,14 +136,30 @@ The first synthesis gives about 18,700 um2 of cells, and the macros add 3,170 um
 
    * - item
      - value
-   * - standard cells (first synthesis, before scan and repair)
-     - 18,741 um2
+   * - standard cells of the frozen RTL's synthesis (103,442 cells)
+     - 15,088.7 um2
    * - four replay SRAMs, 16.72 x 42.00 um
-     - 2,809 um2
+     - 2,809.0 um2
    * - context SRAM, 16.72 x 21.60 um
-     - 361 um2
-   * - core at 54%
-     - 40,570 um2, about 255 x 159 um
+     - 361.2 um2
+   * - cells and macros
+     - 18,258.8 um2
+   * - core area at 54%
+     - 33,812.6 um2
+   * - core height, sqrt(33,812.6 / 1.6) = 145.37 um, rounded to 67 blocks of 8 rows (2.16 um)
+     - 144.720 um
+   * - core width, 1.6 x 144.720 um, a whole number of sites (0.054 um)
+     - 231.552 um
+   * - core area and utilization as built
+     - 33,510.2 um2, 54.5%
+   * - die margins (north and south, east and west)
+     - 2.160 um, 3.456 um
+   * - die
+     - 238.464 x 149.040 um, 35,540.7 um2, aspect 1.600
+
+The core height is a whole number of 8-row blocks so that SRAMs flush with the north core edge stay on the M4
+tracks, and the margins keep the die at 1.6 to 1 with the core's corner on the row grid. The outline never grows
+after freeze. Scan, the clock tree and repair take the routed layout to 62% (run R4).
 
 The replay SRAMs stand in two rows in the west half, unrotated and mirrored so that their pins face east. Lane 0's
 pair is flush with the north core edge and lane 1's pair with the south edge. With an 8 um strip for the input
@@ -153,3 +182,22 @@ Power grid
 M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that carry the block's supply pins. The strap pitch comes
 from the drop analysis against 3% of the supply on each rail, with 1.1 mW for each replay SRAM and 0.5 mW for the
 context SRAM. These macro powers are estimates, because the macros have no characterized power.
+
+Sign-off
+--------
+
+The block is one flat level, so its own timing is the flat timing, and no partition views enter it. Sign-off is the
+installed sign-off command, run on the routed layout in both modes (``make signoff``), together with our own checks
+of the targets that the command does not measure: utilization, pin sides, macro rows and keep-outs, routing layers,
+the Wi-Fi pin order and stage places (floorplan check), the SLVT share, the slack of the ``acs`` and ``nco`` groups,
+skew and insertion at the port registers, the Wi-Fi latency (target check), the scan shift simulation and the
+four-state simulation.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8631f5b. The files under ``rtl/`` and ``models/`` have not changed since, and the
+outline above follows from that commit's synthesis (103,442 cells, 15,088.7 um2). After freeze an RTL change
+needs a reason from a report, a review finding or a failing test, and the reason is recorded with the change in the
+run records.
+

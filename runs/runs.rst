@@ -129,6 +129,15 @@ The record of each run names its causes and fixes.
      - 2 tracks on 2 edges
      - not run
      - not read
+   * - R6 (clock tree trial)
+     - 8631f5b
+     - GDS, planned clock tree (LVT buffers, 30 ps skew bound, M5 wire estimate)
+     - +53.6 (worst slack)
+     - 0
+     - +9.7 at FF
+     - 6 tracks on 6 edges
+     - 0
+     - 20,922
    * - L1 (landing flow)
      - a0c921a
      - detailed placement, as ``make ci`` runs it on a clean clone
