@@ -6,7 +6,10 @@ BUILD := build
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 -include tools/tools.mk
+-include tools/scan_sim.mk
 -include flow/flow.mk
+-include flow/handoff.mk
+-include scripts/scan.mk
 
 .PHONY: help ci unit fourstate bench-sim model-check function signoff clean
 
@@ -18,6 +21,7 @@ help:
 	@echo "make bench-sim       the top-level bench's runs in the four-state simulator"
 	@echo "make function        sign-off function checks (lock, design, bench)"
 	@echo "make signoff         the flow to GDS, the whole sign-off run and the project's own checks"
+	@echo "make handoff         the views for chip integration from the routed layout, into build/handoff"
 
 # UNIT TESTS
 unit:
