@@ -21,6 +21,7 @@ help:
 	@echo "make bench-sim       the top-level bench's runs in the four-state simulator"
 	@echo "make function        sign-off function checks (lock, design, bench)"
 	@echo "make signoff         the flow to GDS, the whole sign-off run and the project's own checks"
+	@echo "make scan-sim        shift simulation through every scan chain of the routed netlist"
 	@echo "make handoff         the views for chip integration from the routed layout, into build/handoff"
 
 # UNIT TESTS
