@@ -11,7 +11,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 -include flow/handoff.mk
 -include scripts/scan.mk
 
-.PHONY: help ci unit fourstate bench-sim model-check function signoff clean
+.PHONY: help ci unit fourstate bench-sim model-check function signoff scan-sim-placed clean
 
 help:
 	@echo "make ci              the landing checks (sign-off lock, design and bench; flow to global placement; equivalence; early sign-off; floorplan check)"
@@ -59,10 +59,13 @@ function:
 
 # LANDING CHECKS
 # The sign-off groups first, then the unit tests and the model, then the flow
-# through placement with the equivalence proof, the early sign-off and the
-# floorplan check of the placed layout.
-ci: function unit fourstate bench-sim model-check flow-ci equiv early floorplan-check
+# through placement with the equivalence proof, the early sign-off, the
+# floorplan check and the scan shift simulation of the placed layout.
+ci: function unit fourstate bench-sim model-check flow-ci equiv early floorplan-check scan-sim-placed
 	@echo "landing checks passed"
+
+scan-sim-placed: $(ORFS_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_BUILD)/place/$(DESIGN_TOP).v
 
 # WHOLE SIGN-OFF
 # The flow to the GDS (stages whose inputs are unchanged are kept), the
