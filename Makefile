@@ -10,6 +10,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 -include flow/flow.mk
 -include flow/handoff.mk
 -include scripts/scan.mk
+-include scripts/targets.mk
 
 .PHONY: help ci unit fourstate bench-sim model-check function signoff scan-sim-placed clean
 
@@ -21,6 +22,7 @@ help:
 	@echo "make bench-sim       the top-level bench's runs in the four-state simulator"
 	@echo "make function        sign-off function checks (lock, design, bench)"
 	@echo "make signoff         the flow to GDS, the whole sign-off run and the project's own checks"
+	@echo "make target-check    the targets that sign-off does not measure (SLVT share, loop slack, port-register clocks, Wi-Fi latency)"
 	@echo "make scan-sim        shift simulation through every scan chain of the routed netlist"
 	@echo "make handoff         the views for chip integration from the routed layout, into build/handoff"
 
