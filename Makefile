@@ -74,13 +74,16 @@ scan-sim-placed: $(ORFS_RESULTS)/3_place.odb
 # sign-off command on the routed layout, and the project's own checks. Every
 # part runs; the target passes only on SIGNOFF PASS with every own check passed.
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, which
+# later runs are held to; record only a run whose layout is the one handed off.
+SIGNOFF_RECORD ?=
 OWN_CHECKS := floorplan-check-final target-check scan-sim fourstate
 
 signoff:
 	$(MAKE) --no-print-directory gds
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
-	signoff run signoff/bdm.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bdm > $(BUILD)/signoff/bdm.log 2>&1; \
+	signoff run signoff/bdm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/bdm > $(BUILD)/signoff/bdm.log 2>&1; \
 	tail -n 1 $(BUILD)/signoff/bdm.log; \
 	tail -n 1 $(BUILD)/signoff/bdm.log | grep -q "^SIGNOFF PASS" || failed="$$failed sign-off"; \
 	for check in $(OWN_CHECKS); do \

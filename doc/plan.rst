@@ -179,9 +179,27 @@ Signals use M2 to M7.
 Power grid
 ----------
 
-M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that carry the block's supply pins. The strap pitch comes
-from the drop analysis against 3% of the supply on each rail, with 1.1 mW for each replay SRAM and 0.5 mW for the
-context SRAM. These macro powers are estimates, because the macros have no characterized power.
+M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7, M8 and M9 straps at a 20.16 um pitch for each rail,
+whose M8 and M9 straps carry the block's supply pins. M7 is the only way from the horizontal M6 to the
+horizontal M8, so it gets narrow straps under the M9 ones. Signals never use M8 or M9.
+
+The drop budget is 3% of 0.7 V, 21 mV on each rail. Sign-off's workload gives 29.4 mW of cell power at the typical
+corner (run R6), and the SRAMs add 4 x 1.1 + 0.5 = 4.9 mW. These macro powers are estimates, because the macros
+have no characterized power. The block draws about 49 mA, 1.0 W/mm2 over the die.
+
+- Each rail has 12 M9 straps, 1.6 um wide, so each carries about 4.1 mA over the 145 um of the core height, or
+  28 uA/um. At 0.25 ohm/um (0.401 ohm a square) a strap between two feeds 50 um apart drops
+  28 uA/um x 0.25 ohm/um x (50 um)^2 / 8 = 2.2 mV, about 0.3%.
+- Fed along the whole length of every M9 strap, so that only the layers below count, the grid drops 0.88% on VDD
+  and 0.90% on VSS (sign-off, run R6).
+- The chip's bump plan is not known here, so we also feed each rail at an assumed array of 12 bumps, 60.48 um
+  apart east to west and 50 um north to south, in rows at 25, 75 and 125 um, with VDD and VSS bumps on alternate
+  strap pairs. Each bump feeds its strap at three points 6 um apart. The drop is then 1.58% on VDD and 2.79% on VSS.
+  VSS is worse because its westmost bump stands 48 um from the west edge, where the four replay SRAMs draw 4.4 mW.
+
+The 20.16 um pitch therefore meets 3% with about 0.2% to spare on VSS under the assumed bumps. The sign-off
+configuration uses that bump array, so the drop check runs against the stricter feed. A bump plan with a VSS
+bump nearer the west edge lowers the figure, and the chip's own plan must be checked at integration.
 
 Sign-off
 --------

@@ -62,3 +62,21 @@ reason = "the drop counts are held on dsp_clk and taken by the ring only after t
 scheme = "qualified"
 from = ["u_cfg_ring.g_ctx[*].field_reg", "u_cfg_ring.coef_reg"]
 reason = "context fields and coefficients change only while the contexts that read them are stopped, and the lanes use them only under the synchronized enables"
+
+# POWER
+# The chip's bumps are not known here. The drop is judged at an assumed array of
+# 12 bumps a rail, 60.48 um apart east to west and 50 um north to south, each
+# feeding its M9 strap at three points 6 um apart.
+[power]
+sources.VDD = [
+  ["M9", 30.816, 19.0], ["M9", 30.816, 25.0], ["M9", 30.816, 31.0], ["M9", 30.816, 69.0], ["M9", 30.816, 75.0], ["M9", 30.816, 81.0], ["M9", 30.816, 119.0], ["M9", 30.816, 125.0], ["M9", 30.816, 131.0],
+  ["M9", 91.296, 19.0], ["M9", 91.296, 25.0], ["M9", 91.296, 31.0], ["M9", 91.296, 69.0], ["M9", 91.296, 75.0], ["M9", 91.296, 81.0], ["M9", 91.296, 119.0], ["M9", 91.296, 125.0], ["M9", 91.296, 131.0],
+  ["M9", 151.776, 19.0], ["M9", 151.776, 25.0], ["M9", 151.776, 31.0], ["M9", 151.776, 69.0], ["M9", 151.776, 75.0], ["M9", 151.776, 81.0], ["M9", 151.776, 119.0], ["M9", 151.776, 125.0], ["M9", 151.776, 131.0],
+  ["M9", 212.256, 19.0], ["M9", 212.256, 25.0], ["M9", 212.256, 31.0], ["M9", 212.256, 69.0], ["M9", 212.256, 75.0], ["M9", 212.256, 81.0], ["M9", 212.256, 119.0], ["M9", 212.256, 125.0], ["M9", 212.256, 131.0],
+]
+sources.VSS = [
+  ["M9", 47.776, 19.0], ["M9", 47.776, 25.0], ["M9", 47.776, 31.0], ["M9", 47.776, 69.0], ["M9", 47.776, 75.0], ["M9", 47.776, 81.0], ["M9", 47.776, 119.0], ["M9", 47.776, 125.0], ["M9", 47.776, 131.0],
+  ["M9", 108.256, 19.0], ["M9", 108.256, 25.0], ["M9", 108.256, 31.0], ["M9", 108.256, 69.0], ["M9", 108.256, 75.0], ["M9", 108.256, 81.0], ["M9", 108.256, 119.0], ["M9", 108.256, 125.0], ["M9", 108.256, 131.0],
+  ["M9", 168.736, 19.0], ["M9", 168.736, 25.0], ["M9", 168.736, 31.0], ["M9", 168.736, 69.0], ["M9", 168.736, 75.0], ["M9", 168.736, 81.0], ["M9", 168.736, 119.0], ["M9", 168.736, 125.0], ["M9", 168.736, 131.0],
+  ["M9", 229.216, 19.0], ["M9", 229.216, 25.0], ["M9", 229.216, 31.0], ["M9", 229.216, 69.0], ["M9", 229.216, 75.0], ["M9", 229.216, 81.0], ["M9", 229.216, 119.0], ["M9", 229.216, 125.0], ["M9", 229.216, 131.0],
+]
