@@ -131,7 +131,7 @@ The record of each run names its causes and fixes.
      - not read
    * - R6 (clock tree trial)
      - 8631f5b
-     - GDS, planned clock tree (LVT buffers, 30 ps skew bound, M5 wire estimate)
+     - GDS and a whole sign-off run, planned clock tree (LVT buffers, 30 ps skew bound, M5 wire estimate)
      - +53.6 (worst slack)
      - 0
      - +9.7 at FF

@@ -9,33 +9,37 @@ replay, carrier and timing loops with the pi/4-DQPSK and 8DPSK slicers, and the 
 kept in a `fakeram7_128x64` between switches. A 192-bit Wi-Fi sample bus crosses the block from south to north in
 exactly two cycles. The block is implemented flat on ASAP7 at 850 MHz.
 
-![routed layout](runs/route_trial.png)
+![routed layout](runs/layout.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column. R4 is the routed layout of RTL 8631f5b, judged by the whole
-sign-off run recorded in `runs/route_trial.rst` (the RTL has not changed since that commit). "Landing flow" is
-`make ci` on a clean clone of a0c921a. `runs/runs.rst` lists every layout run with its RTL commit. The block is not
-signed off, because no whole sign-off run has passed yet.
+The RTL is frozen at 8631f5b. The figures come from run R6, the routed layout of that RTL with the planned clock
+tree, judged by a whole sign-off run (`runs/signoff.rst`) and by our own target checks, unless the last column
+names another run. `runs/runs.rst` lists every layout run with its RTL commit. The block is one flat level, so its
+own timing is the flat timing. It is not signed off: the whole run passes every check but two, listed under Open.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| dsp_clk setup | 850 MHz (1,176 ps) at SS, 0.63 V, 100 C, 35 ps uncertainty, 5% OCV | +38.8 ps at SS, TNS 0 in every mode and corner (sign-off timing, extracted parasitics) | R4 |
-| hold | 8 ps uncertainty, met at FF and SS | +8.7 ps at FF, +22.9 ps at SS | R4 |
-| scan shift mode | 100 MHz | setup +285.1 ps at SS, hold +8.7 ps at FF | R4 |
-| loop paths `acs`, `nco` | at least 25 ps of slack at SS with OCV | +107.8 ps and +147.1 ps | R4 |
+| dsp_clk setup, func | 850 MHz (1,176 ps) at SS, 0.63 V, 100 C, 35 ps uncertainty, 5% OCV | +71.2 ps at SS, +216.4 at TT, +289.6 at FF, TNS 0 (sign-off timing, extracted parasitics) | R6 |
+| hold, func | 8 ps uncertainty, met at FF and SS | +25.9 ps at SS, +16.2 at TT, +6.4 at FF | R6 |
+| scan shift mode | 100 MHz | setup +312.8 ps at SS, hold +25.9 ps at SS and +6.4 ps at FF | R6 |
+| loop paths `acs`, `nco` | at least 25 ps of slack at SS with OCV | +137.4 ps and +169.9 ps | R6, target check |
 | carrier loop | at most 12 cycles, correction of sample k first rotates sample k + 12 | 8 cycles; both rules asserted in the RTL on every bench run | bench |
 | lane rate | 1,000 samples per 1,000 cycles | 1,000 | bench `workload` |
 | rate switch | at most 1,900 cycles | 1,025 | bench `edr` |
 | two rate switches together | at most 4,037 cycles | 1,120 | bench `dual_switch` |
-| static IR drop | 3% per rail | 0.89% on VDD, 0.99% on VSS, fed at the block's supply pins | R4 |
-| cells | about 48,000 placed cells | 103,442 synthesized (about 47,800 a lane, 7,600 shared), 112,886 placed; the plan is corrected to this size | landing flow, R4 |
-| outline | 1.6 to 1 from 54% utilization | die 238.464 x 149.040 um, core 231.552 x 144.720 um; 54.5% at the floorplan, 62% routed | R4 |
-| SLVT share | at most 32% of cells | 7.4% | R4 |
-| layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 only, supply pins on M8 and M9 | R4 |
-| routing | no violation | 0 router violations, sign-off routing check passes | R4 |
-| scan | full scan, clock gating throughout | 17 chains (16 on dsp_clk, 1 on ring_clk), 22,067 flops, every flop but the synchronizer stages; clock gates at every lane stage | R4 |
-| sign-off | SIGNOFF PASS | open, see Status | R4, landing checks |
+| static IR drop | 3% per rail | 1.58% on VDD, 2.79% on VSS at an assumed bump array; 0.88% and 0.90% fed along every M9 strap | R6 |
+| power | (for the drop analysis) | 34.3 mW at TT with the workload's activity, 4.9 mW of it the SRAM estimates | R6 |
+| cells | about 48,000 placed cells | 103,437 synthesized, 112,470 placed (about 47,800 a lane); the plan is corrected to this size | R6 |
+| outline | 1.6 to 1 from 54% utilization, fixed at RTL freeze | die 238.464 x 149.040 um (35,540.7 um2), core 231.552 x 144.720 um; 54.5% at the floorplan, 62.4% routed | freeze, R6 |
+| SLVT share | at most 32% of cells | 7.9% | R6, target check |
+| port registers | skew within the port budgets | insertion 258 ps at SS and 158 ps at FF (dsp_clk mean), skew at most 8.3 ps within an interface | R6, target check |
+| Wi-Fi bus | two cycles, pin order matched north and south | 193 bits through exactly two registers; pin order file matches the layout | R6, target and floorplan checks |
+| layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 only, supply pins on M8 and M9 | R6 |
+| DRC | no class of error beyond a stock block's | 0 router violations; 0 judged markers, 38,618 in 15 rules that stock blocks also break (72 of 360 windows) | R6 |
+| scan | full scan, clock gating throughout | 17 chains (16 of 1,303 flops on dsp_clk, 1,219 on ring_clk), every chain shifted in simulation; clock gates at every lane stage | R6, scan shift simulation |
+| coverage | 90% of lines and branches | 99.3% of lines, 97.9% of branches, no exclusion | R6 sign-off |
+| sign-off | SIGNOFF PASS | open: sdc (eight items, limits) and the figure record, see Open | R6 |
 
 ## Status
 
@@ -44,44 +48,43 @@ Closed:
 - The specification (plan, interface, algorithm and unit notes) and the plan review table, with every finding tied
   to a bench run.
 - The bit-exact per-channel reference model of all five lane stages, with its packet generator.
-- The RTL of every unit at full size, two lanes (`NUM_LANES` = 2, chosen from the first synthesis).
+- The RTL of every unit at full size, two lanes (`NUM_LANES` = 2, chosen from the first synthesis), frozen at
+  8631f5b. The plan derives the outline from that commit's synthesis.
 - The top-level bench: twelve runs, all passing on the RTL in Verilator and in the four-state simulator. The
   four-state run shows no unknown control output after reset.
-- Constraints for both modes, synthesis, the floorplan, grid, scan swap and stitching, placement, the clock
-  tree, routing at both corners and the GDS, with the equivalence proof of the placed netlist against the RTL.
-- In the whole sign-off run of R4, these checks pass: lock, design, bench, coverage, size, structure, equiv,
-  placement, macros, grid, routing, lvs, corners, parasitics, slack, clocks, electrical, constrained,
-  exceptions, power and ir.
-- Mutants (26 of 30 over all modules, 18 of 20 in control logic) and coverage (99.3% of lines, 97.9% of
-  branches), both in the landing checks.
+- Constraints for both modes, synthesis, the floorplan, the grid, the scan swap and stitching, placement, the
+  planned clock tree, routing at both corners and the GDS, with the equivalence proof of the placed netlist.
+- The whole sign-off run of R6 passes lock, placement, size, grid, structure, design, crossings, lvs, equiv,
+  macros, parasitics, electrical, slack, corners, bench, power, routing, ir, coverage, exceptions, constrained,
+  clocks, gatesim, rtl, drc, mutants and goals.
+- Our own checks pass on R6: floorplan (outline, utilization, pin sides, SRAM rows and orientation, keep-outs,
+  chains, layers, Wi-Fi pin order and stages), targets (SLVT share, loop slack, port-register clocks, Wi-Fi latency),
+  the scan shift simulation and the four-state simulation. Each was seen to fail on a bad input.
+- `make signoff` rebuilds the layout from a clean checkout and runs sign-off and those checks; `make handoff`
+  writes the views for chip integration.
 
 Open:
 
-- Mutant survivors. The checks pass, but six mutants survive and want better tests: a rounding bit of the LE
-  search input and of the interpolator, a start value of the DPSK correlator's sum, the replay buffer's
-  `fetched` flag, the reset value of a context-store read stage, and a bit of the lane controller's turn
-  counter (which only changes scheduling). Soft values saturate at plus or minus 127 on most clean-signal bits,
-  so small datapath changes seldom show at the port.
-- The cell target: the design needs about 113,000 placed cells at two lanes against the 48,000 first estimated,
-  so the plan is corrected to the measured size. The specification's limits plan 96,000 cells, and the synthesized
-  netlist (103,442) is within the 1.5 times that the size check allows.
-- The whole sign-off run of R4 was stopped before gatesim, rtl, mutants, drc and goals had reported, so the
-  block has no verdict yet. Its crossings check failed because the configuration listed no
-  crossing. The entries are now in `signoff/bdm.toml`, and a crossings run on the same layout passes all seven
-  items.
-- The sdc check fails on eight items in both sign-off and the early run: the specification's limits give no port
-  budget for the scan ports in func mode, for the functional ports in shift mode, or a driver for the clock and
+- The sdc check fails on eight items in sign-off and in the early run: the specification's limits give no port
+  budget for the scan ports in func mode or the functional ports in shift mode, and no driver for the clock and
   reset ports. The constraints set these ports like their neighbours. The items stand in `signoff/pending`.
-- The drop figures come from sign-off feeding the grid at every supply pin of the block. The chip's bump
-  positions are not known here, and the strap pitch has not been derived from a drop analysis with them.
-- Detailed routing started with one global-route edge one track over its reserved capacity (none over the
-  tracks that exist), and the router finished without a violation.
-- The scan chains are checked by structure on the routed layout, but not yet shifted in simulation.
-- RTL freeze and the hand-off views (abstract LEF, Liberty, SPEF and the Makefile targets that write them).
+- The record check asks for the run's figures in `runs/signoff.csv`, which a run with `--record` writes. R6 was
+  not run with it.
+- The cell target: the design needs about 112,000 placed cells at two lanes against the 48,000 first estimated,
+  so the plan is corrected to the measured size. The limits plan 96,000 cells, and the synthesized netlist is
+  within the 1.5 times that the size check allows.
+- Six mutants survive: a rounding bit of the LE search input and of the interpolator, a start value of the DPSK
+  correlator's sum, the replay buffer's `fetched` flag, the reset value of a context-store read stage, and a bit of
+  the lane controller's turn counter.
+- The rtl check passes, but 1,172 of its 66,971 compare points rest on 20,000 random cycles rather than a proof.
+- DRC ran on 72 of the die's 360 windows, as sign-off draws them.
+- The drop at the chip's own bumps: we assumed a bump array, and the chip's plan must be checked at integration.
+- The hand-off SDC files source the sign-off command's helper for the port budgets, and the timing views are
+  functional mode only (see `runs/handoff.rst`).
 
 Sign-off is the installed `signoff` command, configured in `signoff/bdm.toml`; open items are listed in
-`signoff/pending`. The tools behind each flow step are described in `tools/README.rst`. The figures above come
-from the runs named in the table, and this page describes the tree at the commit that holds it.
+`signoff/pending`. The tools behind each flow step are described in `tools/README.rst`. This page describes the
+tree at the commit that holds it.
 
 ## Using the repository
 
@@ -90,17 +93,20 @@ from the runs named in the table, and this page describes the tree at the commit
 | `make ci` | the landing checks (this is the test command that CI runs) |
 | `make unit` | unit tests of every RTL unit against the reference model |
 | `make model-check` | the reference model on generated packets of every mode |
-| `make function` | sign-off's lock, design and bench checks |
-| `make synth`, `make place` | synthesis and the layout flow to detailed placement |
+| `make function` | sign-off's lock, design, bench, coverage and mutants checks |
+| `make synth`, `make place`, `make gds` | synthesis, and the layout flow to detailed placement or to the GDS |
 | `make floorplan-check`, `make early` | the floorplan and scan check, and sign-off's early check of the placed layout |
+| `make signoff` | the flow to the GDS, the whole sign-off run and our own checks (about 95 minutes) |
+| `make target-check`, `make scan-sim`, `make floorplan-check-final` | our own checks of the routed layout |
+| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and the Wi-Fi pin order, into `build/handoff` |
 
 The project needs the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Verilator and Python 3.11. `build/`
-holds every result and is never committed.
+`tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys, Verilator and Python 3.11.
+`build/` holds every result and is never committed.
 
 ## Documents
 
-- `doc/plan.rst`: the plan, with lane count, sizes, clocking and floorplan
+- `doc/plan.rst`: the plan, with lane count, sizes, clocking, clock tree, floorplan, power grid and RTL freeze
 - `doc/interface.rst`: ports, beats, the configuration ring, registers and resets
 - `doc/algorithms.rst`, `doc/front_end.rst`, `doc/back_end.rst`, `doc/sequencer.rst`, `doc/lane.rst`,
   `doc/shared_units.rst`: the units and the reference model
