@@ -217,6 +217,7 @@ module bdm_tb;
   localparam int FLAG_DROP = 2;               // no context takes the tag
   localparam int FLAG_STALL = 4;              // lc_ready falls when sample ch_param is taken
   localparam int FLAG_LOOSE = 8;              // beats may end early
+  localparam int FLAG_RUNS = 16;              // beats must come in runs of one switching period
 
   function automatic int ch_lane(int channel);
     return int'(desc(channel, 6)[63:56]);
@@ -543,9 +544,21 @@ module bdm_tb;
   longint max_switch_cycles = -1;
   bit check_beats = 1'b0;
   int tag_lane [16];
+  int tag_mode [16];
   int order_left = 0;                        // beats still held to round-robin order
   int order_seen = 0;
   int order_last_lane = -1;
+
+  // SWITCHING PERIOD
+  // A flagged context never runs dry, and its lane always holds another waiting context, so it leaves
+  // after 256 regular samples, or one or two more read after the decision. Its beats between two beats of
+  // other tags on the lane are one per symbol of those samples.
+  localparam int RUN_SAMPLES = 256;
+  bit runs_flagged [16];
+  int runs_checked [16];
+  int run_tag [L];
+  int run_beats [L];
+  bit run_after_other [L];
 
   initial begin
     for (int t = 0; t < 16; t++) begin
@@ -555,8 +568,38 @@ module bdm_tb;
       exp_next[t] = 0;
       beats_of_tag[t] = 0;
       switches_seen[t] = 0;
+      runs_flagged[t] = 1'b0;
+      runs_checked[t] = 0;
+    end
+    for (int l = 0; l < L; l++) begin
+      run_tag[l] = -1;
+      run_beats[l] = 0;
+      run_after_other[l] = 1'b0;
     end
   end
+
+  function automatic int symbol_samples(int mode);
+    return mode == int'(MODE_LE2M) ? 4 : 8;
+  endfunction
+
+  // Closes the run of the lane's current tag when a beat of another tag arrives.
+  function automatic void track_run(int lane, int tag);
+    int least;
+    if (tag == run_tag[lane]) begin
+      run_beats[lane]++;
+      return;
+    end
+    if (run_tag[lane] >= 0 && run_after_other[lane] && runs_flagged[run_tag[lane]]) begin
+      least = RUN_SAMPLES / symbol_samples(tag_mode[run_tag[lane]]);
+      if (run_beats[lane] < least || run_beats[lane] > least + 1)
+        fail($sformatf("tag %0d ran for %0d beats between other tags on lane %0d, expected %0d or %0d",
+                       run_tag[lane], run_beats[lane], lane, least, least + 1));
+      runs_checked[run_tag[lane]]++;
+    end
+    run_after_other[lane] = run_tag[lane] >= 0;
+    run_tag[lane] = tag;
+    run_beats[lane] = 1;
+  endfunction
 
   function automatic string beat_text(logic [2:0] bits, logic [1:0] count, logic [23:0] soft_value, logic [7:0] status);
     return $sformatf("bits %b count %0d soft %h status %b", bits, count, soft_value, status);
@@ -577,6 +620,8 @@ module bdm_tb;
         order_seen++;
         order_left--;
       end
+      if (exp_on[t])
+        track_run(tag_lane[t], t);
       if (!check_beats) begin
         fail($sformatf("beat of tag %0d while no output is expected", t));
       end else if (!exp_on[t]) begin
@@ -615,6 +660,9 @@ module bdm_tb;
     exp_on[tag] = 1'b1;
     exp_loose[tag] = loose;
     tag_lane[tag] = ch_lane(channel);
+    tag_mode[tag] = ch_mode(channel);
+    runs_flagged[tag] = (ch_flags(channel) & FLAG_RUNS) != 0;
+    runs_checked[tag] = 0;
     exp_base[tag] = ch_beat_base(channel);
     exp_count[tag] = ch_beats(channel);
     exp_next[tag] = 0;
@@ -1192,27 +1240,35 @@ module bdm_tb;
   endtask
 
   // EDR RATE SWITCH
-  task automatic run_edr();
+  task automatic check_switch_beats(int phase, string what);
     int switches;
-    check_beats = 1'b1;
-    run_phase(0, 200000, "edr");
     switches = 0;
     for (int ch = 0; ch < channels; ch++)
-      if (ch_phase(ch) == 0)
+      if (ch_phase(ch) == phase)
         for (int p = 0; p < 2; p++)
           if (ch_mark(ch, p) >= 0) begin
             switches++;
             if (switches_seen[ch_tag(ch)] <= p)
               fail($sformatf("tag %0d: no rate switch beat for packet %0d", ch_tag(ch), p));
           end
+    if (switches == 0)
+      fail($sformatf("%s: the stimulus holds no rate switch", what));
+  endtask
+
+  task automatic run_edr();
+    check_beats = 1'b1;
+    run_phase(0, 200000, "edr");
+    check_switch_beats(0, "edr");
     // Only streams at one sample per cycle count: a slower stream adds the wait for its next
     // samples to the switch.
     for (int ch = 0; ch < channels; ch++)
       if (ch_phase(ch) == 0 && ch_interval(ch) == ONE_PER_CYCLE)
         collect_switches(ch_tag(ch));
-    if (switches == 0)
-      fail("edr: the stimulus holds no rate switch");
     $display("FIGURE rate_switch_cycles %0d", max_switch_cycles);
+
+    // weak packets with a late sync sequence, four contexts per lane
+    run_phase(1, 200000, "edr, weak and late");
+    check_switch_beats(1, "edr, weak and late");
   endtask
 
   // TWO SWITCHES ON ONE LANE
@@ -1261,6 +1317,8 @@ module bdm_tb;
     check_beats = 1'b1;
     run_phase(0, 300000, "le, one sample per cycle");
     run_phase(1, 300000, "le, 8 Msps");
+    run_phase(2, 100000, "le, on the threshold");
+    run_phase(3, 100000, "le, on the threshold");
   endtask
 
   // FOUR CONTEXTS PER LANE
@@ -1274,6 +1332,19 @@ module bdm_tb;
       hold_ready_high[l] = 1'b0;
     wait_beats(40000, "four_ctx");
     repeat (400) @(posedge dsp_clk);
+
+    // a busy context beside one that always waits
+    for (int l = 0; l < L; l++) begin
+      run_tag[l] = -1;
+      run_after_other[l] = 1'b0;
+    end
+    run_phase(1, 100000, "four_ctx, switching period");
+    for (int ch = 0; ch < channels; ch++)
+      if (ch_phase(ch) == 1 && (ch_flags(ch) & FLAG_RUNS) != 0) begin
+        $display("tag %0d: %0d runs between other tags checked", ch_tag(ch), runs_checked[ch_tag(ch)]);
+        if (runs_checked[ch_tag(ch)] < 4)
+          fail($sformatf("tag %0d: only %0d runs between other tags", ch_tag(ch), runs_checked[ch_tag(ch)]));
+      end
   endtask
 
   // INTERLEAVED TAGS
@@ -1370,6 +1441,11 @@ module bdm_tb;
     lc_pattern = 1;
     stall_percent = 70;
     run_phase(2, 300000, "backpressure, random stalls");
+
+    // a port slower than the beats, so reading stops and restarts while samples arrive
+    stall_percent = 92;
+    run_phase(3, 300000, "backpressure, port slower than the beats, lane 0");
+    run_phase(4, 300000, "backpressure, port slower than the beats, lane 1");
     lc_pattern = 0;
   endtask
 

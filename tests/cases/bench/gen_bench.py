@@ -11,7 +11,7 @@ sys.path.insert(0, MODEL)
 
 from bdm_model import channel as channel_model  # noqa: E402
 from bdm_model import stimulus  # noqa: E402
-from bdm_model.le_search import LeSearch  # noqa: E402
+from bdm_model.le_search import SEARCH, LeSearch  # noqa: E402
 
 BR, EDR2, EDR3, LE1M, LE2M = 0, 1, 2, 3, 4
 MODES = (BR, EDR2, EDR3, LE1M, LE2M)
@@ -28,10 +28,12 @@ FLAG_PAIR = 1
 FLAG_DROP = 2
 FLAG_STALL = 4
 FLAG_LOOSE = 8
+FLAG_RUNS = 16
 
 LANES = 2
 DROP_TAG = 15
 ACCESS_ADDRESS = 0x8E89BED6
+TRAILER_HEADER_BEATS = 58              # GFSK beats of a BR or EDR packet before its payload
 SNR_DB = 24.0
 AMPLITUDE = 900.0
 
@@ -70,12 +72,13 @@ def settings(mode, sync_word=None, max_len=0, pre_thr=None, eop_thr=24, dpsk_thr
 
 # STREAMS
 
-def packet(mode, cfg, seed, payload, offset=30e3, idle_before=96, idle_after=160, **options):
+def packet(mode, cfg, seed, payload, offset=30e3, idle_before=96, idle_after=160, amplitude=AMPLITUDE,
+           snr_db=SNR_DB, **options):
     word = None if mode in (LE1M, LE2M) else cfg["sync_word"]
     address = cfg["sync_word"] if mode in (LE1M, LE2M) else ACCESS_ADDRESS
     return stimulus.generate(mode, payload_symbols=payload, sync_word=word, access_address=address,
                              carrier_offset=offset, timing_offset=(seed % 7) / 7.0, phase=seed * 0.7,
-                             amplitude=AMPLITUDE, snr_db=SNR_DB, seed=seed, idle_before=idle_before,
+                             amplitude=amplitude, snr_db=snr_db, seed=seed, idle_before=idle_before,
                              idle_after=idle_after, **options)
 
 
@@ -118,6 +121,26 @@ def run_model(cfg, samples):
         if event["event"] == "dpsk_correlation" and event.get("found"):
             marks.append(event["sample"] + event["replayed"] - 1)
     return beats, marks, list(Detection.seen)
+
+
+class SearchPower(LeSearch):
+    """Preamble search that notes the largest power seen while still searching."""
+
+    largest = 0
+
+    def _filter(self, h):
+        power = super()._filter(h)
+        if self.state == SEARCH:
+            SearchPower.largest = max(SearchPower.largest, power)
+        return power
+
+
+def search_power(cfg, samples):
+    units = channel_model.default_units()
+    units.le_search = SearchPower
+    SearchPower.largest = 0
+    channel_model.Channel(dict(cfg), units).run(samples)
+    return SearchPower.largest
 
 
 def delivered_bits(beats):
@@ -297,6 +320,21 @@ def run_br():
     return run
 
 
+WEAK_AMPLITUDE = 5.0                   # LSB, gain code 7 at the bottom of the AGC range
+LATE_GUARD_US = 5.25                   # longest EDR guard time
+
+
+def late_sync_stream(mode, cfg, seed, payload, offset):
+    """A weak EDR packet with the longest guard time, so the sync sequence lands after the nominal start."""
+    normal = stimulus.EDR_GUARD_US
+    stimulus.EDR_GUARD_US = LATE_GUARD_US
+    try:
+        item = packet(mode, cfg, seed, payload, offset, amplitude=WEAK_AMPLITUDE, snr_db=30.0)
+    finally:
+        stimulus.EDR_GUARD_US = normal
+    return item.samples, [item.delivered]
+
+
 def run_edr():
     run = Run("edr")
     edr2 = settings(EDR2)
@@ -309,6 +347,25 @@ def run_edr():
     run.add("edr3_two", edr3, samples, 0, 1, 3, 0, want=want)
     samples, want = stream(EDR2, edr2, 2300, [24], offset=50e3)
     run.add("edr2_gaps", edr2, samples, 1, 1, 4, 0, interval=8, want=want)
+
+    # Weak packets at +60 and -60 kHz whose sync sequence comes late. The packet-end power level cannot
+    # follow a signal this weak, so the packets end at their length, and the correlator threshold is lowered.
+    payload = 30
+    tag = 1
+    for lane in range(LANES):
+        for slot in range(4):
+            mode = (EDR2, EDR3)[slot % 2]
+            cfg = settings(mode, eop_thr=0, dpsk_thr=16, max_len=TRAILER_HEADER_BEATS + payload + 2)
+            for seed in range(2400 + 10 * tag, 2410 + 10 * tag):
+                samples, want = late_sync_stream(mode, cfg, seed, payload, 60e3 if slot < 2 else -60e3)
+                sent = [bit for symbol in want[0] for bit in symbol]
+                got = delivered_bits(run_model(cfg, samples)[0])
+                if got and got[0][:len(sent)] == sent:
+                    break
+            else:
+                raise SystemExit(f"edr: no weak EDR packet delivered intact for tag {tag}")
+            run.add(f"late{tag}", cfg, samples, lane, slot, tag, 1, want=want)
+            tag += 1
     return run
 
 
@@ -368,6 +425,57 @@ def le_case(mode, offset, period, seed, payload):
     raise SystemExit(f"no preamble threshold detects {MODE_NAMES[mode]} at {offset} Hz in period {period}")
 
 
+def le_edge(mode, seed, payload):
+    """One LE packet at two amplitudes a hair apart, whose preamble power falls just below and just above
+    the detection threshold.
+
+    Over 830 to 1,580 LSB the AGC keeps gain code 0, so the search power grows with the amplitude. The
+    threshold goes between the largest search powers at the two ends, and the amplitude is bisected until
+    the largest power crosses it. Returns (cfg, below, above), or None when the seed gives no crossing or
+    the packet above the threshold is not delivered intact.
+    """
+    offset = (seed % 5 - 2) * 40e3
+
+    def make(amplitude, pre_thr):
+        cfg = settings(mode, pre_thr=pre_thr)
+        return cfg, packet(mode, cfg, seed, payload, offset, amplitude=amplitude)
+
+    def peak(amplitude):
+        cfg, item = make(amplitude, 255)
+        return search_power(cfg, item.samples[:item.marks["start_sample"] + 200])
+
+    low, high = 830.0, 1580.0
+    low_peak, high_peak = peak(low), peak(high)
+    pre_thr = int(math.sqrt((low_peak + high_peak) / 32.0))
+    threshold = 16 * pre_thr * pre_thr
+    if not low_peak < threshold <= high_peak or pre_thr > 255:
+        return None
+    for _ in range(24):
+        middle = (low + high) / 2.0
+        if peak(middle) >= threshold:
+            high = middle
+        else:
+            low = middle
+    cfg, below = make(low, pre_thr)
+    _, above = make(high, pre_thr)
+    beats, _, _ = run_model(cfg, above.samples)
+    sent = [bit for symbol in above.delivered for bit in symbol]
+    got = delivered_bits(beats)
+    if not got or got[0][:len(sent)] != sent:
+        return None
+    return cfg, below, above
+
+
+def le_edges(mode, count, seed):
+    found = []
+    while len(found) < count:
+        edge = le_edge(mode, seed, 32)
+        if edge is not None:
+            found.append(edge)
+        seed += 1
+    return found
+
+
 def run_le():
     run = Run("le")
     cases = []
@@ -383,6 +491,19 @@ def run_le():
         if number in (1, 6):
             run.add(f"le{number}", cfg, item.samples, lane, 0, 9 + number // 6, 1, interval=RATE_8MSPS,
                     param=period)
+
+    # Detection on the threshold: each packet once just below and once just above it.
+    edges = {LE1M: le_edges(LE1M, 4, 12100), LE2M: le_edges(LE2M, 4, 12100)}
+    for phase in (2, 3):
+        tag = 1
+        for lane in range(LANES):
+            for number, mode in enumerate((LE1M, LE2M)):
+                cfg, below, above = edges[mode][2 * (phase - 2) + lane]
+                name = f"edge{mode}_{phase}_{lane}"
+                run.add(f"{name}_below", cfg, below.samples, lane, 2 * number, tag, phase)
+                run.add(f"{name}_above", cfg, above.samples, lane, 2 * number + 1, tag + 1, phase,
+                        want=[above.delivered])
+                tag += 2
     return run
 
 
@@ -396,6 +517,15 @@ def run_four_ctx():
             samples, want = stream(mode, cfg, 5000 + 10 * tag, [payload], offset=(tag - 6) * 8e3, lead=64, gap=96)
             run.add(f"c{tag}", cfg, samples, lane, slot, tag, 0, interval=RATE_8MSPS, delay=27 * tag)
             tag += 1
+
+    # A BR context at one sample per cycle beside a slow one that always waits: the busy one never runs
+    # dry and gives way after 256 samples, so its beats come in runs of 32.
+    br = settings(BR)
+    for lane in range(LANES):
+        busy, _ = stream(BR, br, 5200 + lane, [600], lead=64)
+        slow, _ = stream(BR, br, 5300 + lane, [20], lead=32)
+        run.add(f"busy{lane}", br, busy, lane, 0, 1 + 2 * lane, 1, flags=FLAG_RUNS)
+        run.add(f"slow{lane}", br, slow, lane, 1, 2 + 2 * lane, 1, interval=20)
     return run
 
 
@@ -437,6 +567,26 @@ def run_backpressure():
     run.add("edr2", edr2, samples, 1, 2, 7, 2)
     samples, want = stream(BR, br, 7700, [150])
     run.add("br3", br, samples, 0, 3, 8, 2)
+
+    # EDR at two samples every three cycles, one lane at a time, into a port that is ready in 8% of cycles.
+    # Reading then stops and restarts at the port's pace while samples keep arriving, and the backlog drains
+    # in the gaps. The gaps differ by a sample, so the packets' symbols sit differently on the buffer's
+    # sample pairs.
+    for lane in range(LANES):
+        samples = []
+        want = []
+        for number, gap in enumerate((600, 601, 602)):
+            for seed in range(7800 + 100 * lane + 10 * number, 7810 + 100 * lane + 10 * number):
+                part, sent = stream(EDR2, edr2, seed, [100], gap=gap, lead=96 if number == 0 else 32)
+                bits = [bit for symbol in sent[0] for bit in symbol]
+                got = delivered_bits(run_model(edr2, samples + part)[0])
+                if len(got) > number and got[number][:len(bits)] == bits:
+                    break
+            else:
+                raise SystemExit(f"backpressure: no EDR packet {number} delivered intact on lane {lane}")
+            samples += part
+            want += sent
+        run.add(f"edr2_beats{lane}", edr2, samples, lane, 0, 9 + lane, 3 + lane, interval=6, want=want)
     return run
 
 
