@@ -30,7 +30,8 @@ Bench structure
      - Compares every beat taken on ``lc_`` with the model's next beat for its tag: bits, count, all three soft
        values (unused ones must be zero) and all eight status bits. Order is kept within a tag and free across
        tags. A beat for a tag with no channel, a beat past the end of the list, and a beat that is still
-       missing when the run's wait runs out are errors.
+       missing when the run's wait runs out are errors. For a channel flagged for it, the beats between two
+       beats of other tags on its lane must number one switching period of 256 samples, one per symbol.
    * - ring master
      - Sends four-byte frames with a one-cycle gap, and checks each returned frame in order: hop count less
        one, command bits and address unchanged, acknowledge and refused as the case expects, write data
@@ -75,7 +76,7 @@ channel whatever the timing. It writes three files per run, which the bench load
 
 A stream placed on several contexts is stored once. Where a case states the bits sent (LE, EDR and most BR
 channels), the generator also holds the model's delivered bits to the bits sent, so a model fault shows before
-the bench runs. The files take about 1.4 MB together. They are regenerated with
+the bench runs. The files take about 1.6 MB together. They are regenerated with
 ``python3 tests/cases/bench/gen_bench.py`` after any model change.
 
 Every channel starts on a freshly enabled context, because an enable clears the context's record and the model
@@ -105,26 +106,33 @@ Runs
      - SYNC_LOSS, LENGTH_END and BASIC_RATE beats
    * - ``edr``
      - EDR 2M and 3M packets at one sample per cycle, one with two packets back to back, and one at one
-       sample per two cycles
-     - every rate switch seen, ``rate_switch_cycles``
+       sample per two cycles. Then four weak packets per lane (5 LSB, AGC gain code 7) at +60 and -60 kHz
+       with the longest guard time, 5.25 us, so the sync sequence comes late, ended at MAXLEN, DPSK_THR 16
+     - every rate switch seen, ``rate_switch_cycles`` (first phase)
    * - ``dual_switch``
      - on each lane two EDR contexts whose sync windows close one cycle apart, interleaved with two busy BR
        contexts, all at one sample per cycle, ``lc_ready`` high
      - ``dual_switch_cycles``
    * - ``le``
      - LE 1M and 2M at +150 and -150 kHz, preamble detection in period 1 and in period 3, four contexts per
-       lane interleaved at one sample per cycle, and two of them again at 8 Msps in a second phase
-     - every access-address and payload bit (held to the bits sent by the generator)
+       lane interleaved at one sample per cycle, and two of them again at 8 Msps in a second phase. Two more
+       phases send eight LE packets twice, at amplitudes a hair apart whose largest search power lies just
+       below and just above the preamble threshold
+     - every access-address and payload bit (held to the bits sent by the generator); no packet below the
+       threshold
    * - ``four_ctx``
-     - four LE 1M and LE 2M contexts on every lane at 8 Msps
-     - ``chan_ready`` never falls
+     - four LE 1M and LE 2M contexts on every lane at 8 Msps. Then on every lane a long BR packet at one
+       sample per cycle beside a short one at one sample every five cycles
+     - ``chan_ready`` never falls in the first phase. In the second, the busy context gives way after 256
+       samples: 32 or 33 beats between beats of the slow one, at least four times
    * - ``interleave``
      - four BR contexts per lane, tags A, B, C, D at one sample per cycle
      - ``chan_ready`` high until some context has delivered 220 samples
    * - ``backpressure``
      - ``lc_ready`` held low until every busy lane has kept ``chan_ready`` low for 300 cycles, then released.
        An EDR stream whose stall starts 40 samples before the end of its sync window. A phase under 70% random
-       stalls
+       stalls. Two phases, one lane each, of three EDR 2M packets at two samples every three cycles under 92%
+       random stalls, so reading stops and restarts at the port's pace while samples arrive
      - the buffers fill
    * - ``resets``
      - ``dsp_rst_n`` alone in mid-traffic, with the next samples offered through the reset. ``ring_rst_n``
@@ -321,6 +329,7 @@ What is not checked
 - STARTING followed by a clear. The interface table makes the context STOPPED at once, although its stopped
   bit may still date from before the enable. The bench checks only that the clear is taken and that fields
   are refused until STATE reads stopped.
-- Context switches per 1,000 samples in ``four_ctx``. Switches are not visible at the ports.
+- Context switches per 1,000 samples in ``four_ctx``. Switches are not visible at the ports, except for the
+  256-sample period of a busy context, which shows in the order of its beats.
 - Whether a beat offered while ``lc_ready`` is low is held. The specification does not ask for it.
 - The scan ports.
