@@ -182,72 +182,88 @@ ends to the later of the two first RATE_SWITCH beats. N is the longest over the 
 Results
 -------
 
-The runs below were made with the stimulus from the committed model (61fd05d) on the RTL of 5203b6d with the
-lane files then being edited in the working tree, built as ``verilator --binary --timing`` with two lanes. Times
-are wall-clock seconds of one run on one thread.
+The runs below were made by sign-off's bench check in Verilator on the frozen RTL (8631f5b), with the bench and
+stimulus of 957904e. Times are wall-clock seconds of one run on one thread, and beats are the expected beats that
+the scoreboard saw delivered, summed over the channels. Every run also passes in the four-state simulator
+(``make bench-sim``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 10 64
+   :widths: 18 10 10 14 48
 
    * - run
      - result
      - seconds
-     - notes
+     - beats
+     - figure
    * - ``workload``
      - pass
-     - 2.0
-     - ``lane_samples_per_kcycle`` 1000, 3,823 beats
+     - 2.3
+     - 3,823
+     - ``lane_samples_per_kcycle`` 1000
    * - ``br``
      - pass
-     - 0.2
-     - 802 beats
+     - 0.3
+     - 920
+     - 
    * - ``edr``
      - pass
-     - 0.1
+     - 0.3
+     - 720
      - ``rate_switch_cycles`` 1025
    * - ``dual_switch``
      - pass
      - 0.3
+     - 2,370
      - ``dual_switch_cycles`` 1120
    * - ``le``
      - pass
-     - 0.8
-     - 638 beats
+     - 2.1
+     - 319
+     - 
    * - ``four_ctx``
-     - fail
-     - 1.3
-     - two LE 2M channels at the end of their streams: the last beat carries EOP and SYNC_LOSS one beat
-       before the model's, and the model's last beat never comes
+     - pass
+     - 1.2
+     - 1,692
+     - 
    * - ``interleave``
      - pass
      - 0.3
-     - 1,270 beats
+     - 1,270
+     - 
    * - ``backpressure``
-     - fail
-     - 0.9
-     - the replay buffer's own assertion ``a_protected`` fails in lane 0 during the stall inside an open sync
-       window
+     - pass
+     - 0.5
+     - 2,583
+     - 
    * - ``resets``
      - pass
      - 0.4
-     - 532 beats after the resets
+     - 672
+     - 
    * - ``ring``
      - pass
      - 0.3
-     - 146 beats after the re-enable
+     - 146
+     - 
    * - ``mixing``
      - pass
-     - 4.4
-     - 1,954 beats, DROPS 30 and 255
+     - 3.3
+     - 599
+     - 
    * - ``eop``
-     - fail
-     - 0.1
-     - ``a_protected`` fails in lane 1 (LE 1M at one sample per cycle beside LE 2M)
+     - pass
+     - 0.2
+     - 643
+     - 
 
 The twelve runs take about 11 seconds together. With the earlier stimulus of the ``workload`` run, which held
 several short LE packets in the window, the LE lanes took 9,553 and 9,605 samples in 10,240 cycles, because each
 LE replay pauses intake.
+
+Coverage. Sign-off's coverage check measures 99.3% of the RTL's lines and 97.9% of its branches over the twelve
+runs (whole sign-off run of R6), against 90%. We exclude nothing. The check itself leaves out two points in
+constant functions or in code that constants switch off.
 
 We saw every check of the bench fail once on a bad input. The beat checker failed on the stale model data of an
 earlier build. On a stand-in for the top built only for this purpose, the Wi-Fi checker failed on a pipe of three
