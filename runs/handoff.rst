@@ -148,7 +148,7 @@ Other limits of the views:
 
 - All views are of the functional mode. ``scan_en`` is held at 0, so it has no arc, and no view of the shift
   mode is written.
-- The model writer leaves out exceptions given with ``-to`` or ``-through`` (LPN-0006). These are the
+- The model writer leaves out exceptions given with ``-to`` or ``-through``. These are the
   bounds and hold false paths between ``dsp_clk`` and ``ring_clk``, so the model may be too tight there.
 - The Liberty area is the cells' area (20,720.5 um2), not the outline's (35,540.7 um2).
 - The constraints source ``/opt/signoff/sdc.tcl`` for the port budgets, so whoever reads them needs that file.
