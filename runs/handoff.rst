@@ -155,6 +155,46 @@ Other limits of the views:
 - The SPEF differs from the flow's extraction (``6_final.spef``) in 3,042 of its 4.7 million lines. The
   differences are node numbers on a few nets and a few values in the fourth digit.
 
+Views of the final layout
+-------------------------
+
+``make signoff`` rebuilt R6 from a clean checkout of f6fd377, with the same DEF as R6, and ``make handoff`` then
+wrote the views from that database (3 minutes 38 seconds on 4 threads, every check of the views passed)::
+
+   netlist: 546 ports, 112475 instances, 22067 scan flip-flops
+   parasitics: 285 drivers without parasitics, 0 partly covered, 0 with loads
+   abstract: class BLOCK, 238.464 x 149.04 um, 548 pins
+   pin order: 193 rows, 0 pins away from their place in the abstract
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure (ps)
+     - SS
+     - TT
+     - FF
+   * - ``dsp_clk`` tree, early to late
+     - 225.8 to 262.2
+     - 170.0 to 195.0
+     - 137.8 to 157.4
+   * - ``dsp_clk`` least period
+     - 1112.3
+     - 802.2
+     - 637.7
+   * - ``lc_valid`` clock to output, early and late
+     - 361.5, 383.2
+     - 264.0, 278.1
+     - 207.7, 218.0
+   * - ``chan_data[0]`` setup, hold
+     - -37.0, 112.4
+     - -42.3, 95.0
+     - -45.0, 86.1
+
+With the planned clock tree the router's own session reads +63.8 ps of setup slack at SS, so the least period of
+the SS view is 1112.3 ps, under the 1,176 ps clock, and the finding above no longer shows in the views. The tree is
+about 60 ps shorter than in R4, which moves clock-to-output and the input windows by the same amount.
+
 Not checked
 -----------
 
