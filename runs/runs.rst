@@ -138,6 +138,15 @@ The record of each run names its causes and fixes.
      - 6 tracks on 6 edges
      - 0
      - 20,922
+   * - R6 rebuilt (make signoff)
+     - 8631f5b
+     - GDS from a clean checkout of f6fd377, same DEF as R6; whole sign-off with the record, SIGNOFF OPEN (sdc)
+     - +71.2 (sign-off, SS)
+     - 0
+     - +6.4 at FF (sign-off)
+     - 6 tracks on 6 edges
+     - 0
+     - 20,922
    * - L1 (landing flow)
      - a0c921a
      - detailed placement, as ``make ci`` runs it on a clean clone
