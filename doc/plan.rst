@@ -183,9 +183,10 @@ M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7, M8 and M9 straps at
 whose M8 and M9 straps carry the block's supply pins. M7 is the only way from the horizontal M6 to the
 horizontal M8, so it gets narrow straps under the M9 ones. Signals never use M8 or M9.
 
-The drop budget is 3% of 0.7 V, 21 mV on each rail. Sign-off's workload gives 29.4 mW of cell power at the typical
-corner (run R6), and the SRAMs add 4 x 1.1 + 0.5 = 4.9 mW. These macro powers are estimates, because the macros
-have no characterized power. The block draws about 49 mA, 1.0 W/mm2 over the die.
+The drop budget is 3% of 0.7 V, 21 mV on each rail. With the activity of sign-off's workload, the Liberty views
+give 29.4 mW at the typical corner (run R6), 12.1 mW of it from the SRAM views, and the specification adds
+4 x 1.1 + 0.5 = 4.9 mW for the SRAMs. The SRAM figures are estimates, because the macros have no characterized
+power. The block draws 34.3 mW, about 49 mA, or 1.0 W/mm2 over the die.
 
 - Each rail has 12 M9 straps, 1.6 um wide, so each carries about 4.1 mA over the 145 um of the core height, or
   28 uA/um. At 0.25 ohm/um (0.401 ohm a square) a strap between two feeds 50 um apart drops
