@@ -186,7 +186,9 @@ horizontal M8, so it gets narrow straps under the M9 ones. Signals never use M8 
 The drop budget is 3% of 0.7 V, 21 mV on each rail. With the activity of sign-off's workload, the Liberty views
 give 29.4 mW at the typical corner (run R6), 12.1 mW of it from the SRAM views, and the specification adds
 4 x 1.1 + 0.5 = 4.9 mW for the SRAMs. The SRAM figures are estimates, because the macros have no characterized
-power. The block draws 34.3 mW, about 49 mA, or 1.0 W/mm2 over the die.
+power. The sign-off command adds the specified figures to the 2.4 mW that each SRAM view already gives, so each
+SRAM counts 3.5 mW (256x64) or 2.9 mW (128x64) and the analysis is pessimistic by 12.1 mW. The block draws
+34.3 mW in it, about 49 mA, or 1.0 W/mm2 over the die.
 
 - Each rail has 12 M9 straps, 1.6 um wide, so each carries about 4.1 mA over the 145 um of the core height, or
   28 uA/um. At 0.25 ohm/um (0.401 ohm a square) a strap between two feeds 50 um apart drops
