@@ -38,7 +38,7 @@ items where the specification's limits give no port entry (see Open).
 | port registers | skew within the port budgets | dsp_clk insertion 254 to 264 ps at SS and 154 to 162 ps at FF, skew at most 8.3 ps within an interface; sign-off's port skew 5.5 ps | R6, target check |
 | Wi-Fi bus | two cycles, pin order matched north and south | 193 bits through exactly two registers; pin order file matches the layout | R6, target and floorplan checks |
 | layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 only, supply pins on M8 and M9 | R6 |
-| DRC | no class of error beyond a stock block's | 0 router violations; 0 judged markers, 38,618 in 15 rules that stock blocks also break (72 of 360 windows) | R6 |
+| DRC | no class of error beyond a stock block's | 0 router violations; 0 judged markers, 38,618 in 15 rules that stock blocks also break; four draws of 72 of the 360 windows pass | R6 |
 | scan | full scan, clock gating throughout | 17 chains (16 of 1,303 flops on dsp_clk, 1,219 on ring_clk), every chain shifted in simulation; clock gates at every lane stage | R6, scan shift simulation |
 | coverage | 90% of lines and branches | 99.3% of lines, 97.9% of branches, no exclusion | R6 sign-off |
 | mutants | survivors get better tests | 30 of 30 killed, 19 of 20 in control logic; the one left changes no output | R6, sign-off with the bench of 957904e |
@@ -78,7 +78,8 @@ Open:
 - One mutant survives, the reset value of a context-store read stage. By reasoning in the function checks record it
   changes no output, but sign-off's proof of that does not finish in its time.
 - The rtl check passes, but 1,172 of its 66,971 compare points rest on 20,000 random cycles rather than a proof.
-- DRC ran on 72 of the die's 360 windows, as sign-off draws them.
+- DRC checks a fifth of the die's windows a run (72 of 360). Four draws passed (the run's own and seeds 2 to 4), so
+  at most 288 windows have been checked.
 - The drop at the chip's own bumps: we assumed a bump array, and the chip's plan must be checked at integration.
 - The hand-off SDC files source the sign-off command's helper for the port budgets, and the timing views are
   functional mode only (see `runs/handoff.rst`).
