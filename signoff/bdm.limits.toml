@@ -34,7 +34,7 @@ uncertainty_ns = [0.008, 0.035]
 # PORTS
 [[timing.port]]
 name = "chan_*"                # channelizer, west edge
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.530]
 output_ns = [0.0, 0.530]
 driver = "BUFx2_ASAP7_75t_L"
@@ -42,7 +42,7 @@ load_ff = 4
 
 [[timing.port]]
 name = "lc_*"                  # link controller, east edge
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 driver = "BUFx2_ASAP7_75t_L"
@@ -50,28 +50,28 @@ load_ff = 4
 
 [[timing.port]]
 name = "wifi_in_*"             # Wi-Fi bus from the front end, south edge
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.640]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "wifi_out_*"            # Wi-Fi bus to the baseband, north edge
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.590]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "ring_in_*"             # register ring, east edge
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "ring_out_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
@@ -83,6 +83,26 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+[[timing.port]]
+name = "scan_*"                # scan access in functional mode, held like the link controller
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"                     # clocks and resets
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# OUTLINE
+# Fixed at RTL freeze: 238.464 x 149.040 um at 1.6 to 1 from 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 35540.7
 
 # THROUGHPUT
 [[goal]]
