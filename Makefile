@@ -11,6 +11,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 -include flow/handoff.mk
 -include scripts/scan.mk
 -include scripts/targets.mk
+-include scripts/ir_bumps.mk
 
 .PHONY: help ci unit fourstate bench-sim model-check function signoff scan-sim-placed clean
 
@@ -71,25 +72,31 @@ scan-sim-placed: $(ORFS_RESULTS)/3_place.odb
 
 # WHOLE SIGN-OFF
 # The flow to the GDS (stages whose inputs are unchanged are kept), the
-# sign-off command on the routed layout, and the project's own checks. Every
-# part runs; the target passes only on SIGNOFF PASS with every own check passed.
+# sign-off command on the routed layout with the drop at the shifted bumps
+# beside it, and the project's own checks. Every part runs; the target passes
+# only on SIGNOFF PASS with every own check and bump position passed.
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, which
 # later runs are held to; record only a run whose layout is the one handed off.
+# SIGNOFF_RELEASE=--release applies the release bars.
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 OWN_CHECKS := floorplan-check-final target-check scan-sim fourstate
 
 signoff:
 	$(MAKE) --no-print-directory gds
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
-	signoff run signoff/bdm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/bdm > $(BUILD)/signoff/bdm.log 2>&1; \
+	$(MAKE) --no-print-directory ir-bumps > $(BUILD)/signoff/ir-bumps.log 2>&1 & bumps=$$!; \
+	signoff run signoff/bdm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/bdm > $(BUILD)/signoff/bdm.log 2>&1; \
 	tail -n 1 $(BUILD)/signoff/bdm.log; \
 	tail -n 1 $(BUILD)/signoff/bdm.log | grep -q "^SIGNOFF PASS" || failed="$$failed sign-off"; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1; then echo "pass $$check"; \
 	  else echo "FAIL $$check (see $(BUILD)/signoff/$$check.log)"; failed="$$failed $$check"; fi; \
 	done; \
+	if wait $$bumps; then echo "pass ir-bumps"; grep -E '^(ew|ns)' $(BUILD)/signoff/ir-bumps.log; \
+	else echo "FAIL ir-bumps (see $(BUILD)/signoff/ir-bumps.log)"; failed="$$failed ir-bumps"; fi; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; echo "signed off"
 
 clean:
