@@ -78,7 +78,8 @@ scan-sim-placed: $(ORFS_RESULTS)/3_place.odb
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, which
 # later runs are held to; record only a run whose layout is the one handed off.
-# SIGNOFF_RELEASE=--release applies the release bars.
+# SIGNOFF_RELEASE=--release applies the release bars, which hold the run to
+# the recorded figures, so it never goes with --record.
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 OWN_CHECKS := floorplan-check-final target-check scan-sim fourstate
