@@ -11,6 +11,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 -include flow/handoff.mk
 -include scripts/scan.mk
 -include scripts/targets.mk
+-include scripts/integration.mk
 
 .PHONY: help ci unit fourstate bench-sim model-check function signoff scan-sim-placed clean
 
@@ -25,6 +26,7 @@ help:
 	@echo "make target-check    the targets that sign-off does not measure (SLVT share, loop slack, port-register clocks, Wi-Fi latency)"
 	@echo "make scan-sim        shift simulation through every scan chain of the routed netlist"
 	@echo "make handoff         the views for chip integration from the routed layout, into build/handoff"
+	@echo "make integration-figures  pin places, supply straps and clock insertion at SS, TT and FF, for the integration notes"
 
 # UNIT TESTS
 unit:
