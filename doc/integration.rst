@@ -1,0 +1,570 @@
+Integration notes
+=================
+
+``bdm_top`` is the Gnatcatcher-BDM demodulator, the Bluetooth BR/EDR/LE demodulator of the combo chip. It takes
+channel samples from the channelizer on its west edge and hands demodulated symbols to the link controller on its
+east edge. The 192-bit Wi-Fi receive bus enters on the south edge from the front end and leaves on the north edge
+for the Wi-Fi baseband, exactly two ``dsp_clk`` cycles later. The chip takes the block as a flat ASAP7 hard block
+with a die of 238.464 x 149.040 um (core 231.552 x 144.720 um) and two asynchronous clocks, ``dsp_clk`` at
+850 MHz and ``ring_clk`` at 100 MHz.
+
+The layout of record is run R6 (RTL 8631f5b, flow of f6fd377). Its whole sign-off run ended SIGNOFF OPEN, because
+the sdc check failed on port items for which the limits of that time gave no entry. The limits now follow the
+corrected specification, and the README gives the current status. Every figure below names its run:
+
+- R6: the whole sign-off run of R6, or one of our own checks of that layout (floorplan check, target check, scan
+  shift simulation, views check).
+- R6, integration figures: ``make integration-figures TARGET_DEF=<R6 DEF>`` at commit 0ae83f0. It reads the pins
+  and supply straps of the DEF and times the layout with the functional constraints at SS, TT and FF. Its
+  parasitics come from our own extraction (``scripts/extract_parasitics.tcl``), whose output is identical to
+  sign-off's, so its mean clock arrivals equal sign-off's to 0.1 ps.
+
+Pins
+----
+
+Signal pins lie on M4 on the east and west edges and on M5 on the north and south edges. Each pin is one track
+wide (0.024 um) and reaches 0.084 um into the block from the die edge. Places are pin centres in um from the
+die's lower left corner (R6, integration figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 45 7 20 13
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - extent (um)
+     - pitch (um)
+   * - west
+     - M4
+     - lane 0: ``chan_valid[0]``, ``chan_ready[0]``, ``chan_tag[3:0]``, ``chan_data[23:0]``
+     - 30
+     - y 109.020 to 114.588
+     - 0.192
+   * - west
+     - M4
+     - lane 1: ``chan_valid[1]``, ``chan_ready[1]``, ``chan_tag[7:4]``, ``chan_data[47:24]``
+     - 30
+     - y 34.476 to 40.044
+     - 0.192
+   * - east
+     - M4
+     - ``ring_clk`` (y 90.684), ``ring_rst_n`` (y 90.876) and 18 ``ring_`` ports
+     - 20
+     - y 90.684 to 94.332
+     - 0.192
+   * - east
+     - M4
+     - 43 ``lc_`` ports with ``dsp_clk`` (y 74.508) and ``dsp_rst_n`` (y 74.700) among them
+     - 45
+     - y 70.284 to 78.732
+     - 0.192
+   * - east
+     - M4
+     - ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - 35
+     - y 53.244 to 59.772
+     - 0.192
+   * - south
+     - M5
+     - ``wifi_in_data[191:0]``, ``wifi_in_valid``
+     - 193
+     - x 105.420 to 133.068
+     - 0.144
+   * - north
+     - M5
+     - ``wifi_out_data[191:0]``, ``wifi_out_valid``
+     - 193
+     - x 105.420 to 133.068
+     - 0.144
+
+That makes 546 signal pins. With ``VDD`` and ``VSS`` the abstract has 548. Within each column the ports run from
+south to north in this order, every bus from its highest bit:
+
+- a lane's channelizer column: ``chan_valid``, ``chan_ready``, ``chan_tag``, ``chan_data``, so ``chan_data[0]``
+  is the northmost pin of lane 0
+- the link column: ``lc_valid``, ``lc_ready``, ``lc_tag``, ``lc_bits``, ``lc_count``, ``lc_soft[23:13]``,
+  ``dsp_clk``, ``dsp_rst_n``, ``lc_soft[12:0]``, ``lc_status``
+- the ring column: ``ring_clk``, ``ring_rst_n``, ``ring_in_frame``, ``ring_in_data``, ``ring_out_frame``,
+  ``ring_out_data``
+- the scan column: ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` for k from 0 to 16
+
+``flow/pins.tcl`` places the pins, and the abstract gives every exact place.
+
+Wi-Fi pin order
+~~~~~~~~~~~~~~~
+
+Bit i of ``wifi_out_data`` lies at the same x as bit i of ``wifi_in_data``, so the bus runs straight through the
+block. The bits go from west to east in order at 0.144 um, three M5 tracks. Bit 0 is at x = 105.420 um, bit 191
+at 132.924 um and the two valids at 133.068 um. The front end and the Wi-Fi baseband should place their ports in
+the same order, so that the chip's wires to the corridor stay straight.
+
+``wifi_pin_order.csv`` gives, for each bit, the south and north port, their common x, the y of both pins and the
+layer. ``flow/wifi_pin_order.tcl`` writes it from the placed layout. On R6 the floorplan check found 193 matched
+pairs at 0.144 um and all 193 rows of the file in agreement with the layout, and the views check found no pin of
+the abstract away from its place in the file.
+
+Supply
+------
+
+The supply pins are the block's M8 and M9 straps. Each rail has 12 vertical straps on M9 across the core's height
+and 7 horizontal straps on M8 across its width. Every strap is 1.6 um wide, the pitch is 20.16 um on both layers,
+and each VDD strap lies 3.2 um east (M9) or north (M8) of a VSS strap (R6, integration figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 35 35
+
+   * - layer
+     - net
+     - straps
+     - centres (um)
+     - length (um)
+   * - M9
+     - VSS
+     - 12
+     - x 7.456 to 229.216
+     - y 2.151 to 146.889
+   * - M9
+     - VDD
+     - 12
+     - x 10.656 to 232.416
+     - y 2.151 to 146.889
+   * - M8
+     - VSS
+     - 7
+     - y 6.160 to 127.120
+     - x 3.456 to 235.008
+   * - M8
+     - VDD
+     - 7
+     - y 9.360 to 130.320
+     - x 3.456 to 235.008
+
+On both layers the straps alternate VSS, VDD, VSS and so on, starting with VSS at the west edge (M9) and at the
+south edge (M8). Below them lie the block's own M7 straps under the M9 ones, M5 and M6 straps at 5.4 um and the
+M1 and M2 rails. None of these is a pin.
+
+Drop budget
+~~~~~~~~~~~
+
+The specification allows a static drop of 3% on each rail, 21 mV of 0.7 V. In a hierarchy that limit is shared
+out between the levels, because their drops add. The chip's bumps and grid use part of it before the supply
+reaches our straps, and the block uses the rest. The block's own share depends on how the chip feeds its M9
+straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - feed of the M9 straps
+     - VDD
+     - VSS
+     - run
+   * - every M9 strap held at the supply along its length, the least the block can drop
+     - 0.88%
+     - 0.90%
+     - R6
+   * - the assumed bump array below, with ideal bumps
+     - 1.58% (11.1 mV)
+     - 2.79% (19.5 mV)
+     - R6
+   * - left for the chip's bumps, package and grid with the assumed array (3% less the row above)
+     - 1.42%
+     - 0.21%
+     - from R6
+
+The chip must hold the sum of its own drop to our M9 straps and the block's drop for that feed within 3% on each
+rail. Our figures cover only the two feeds above, so the chip's bump plan must be analysed together with our grid
+at integration. With the assumed array the worst points are a replay SRAM of lane 0 in the north-west for VDD,
+at (19.862, 126.048), and a clock leaf buffer in the north-west corner for VSS, at (6.858, 145.260). VSS is the
+worse rail because its westmost bump stands 48 um from the west edge, where the four replay SRAMs draw 4.4 mW.
+A bump plan with a VSS bump nearer the west edge lowers it. Both analyses rest on the SRAM power estimates (see
+Estimates).
+
+Assumed bump array
+~~~~~~~~~~~~~~~~~~
+
+The chip's bump plan was not known, so sign-off judges the drop at an assumed array of 12 bumps a rail, 60.48 um
+apart east to west and 50 um north to south. Each bump sits on an M9 strap of its rail and feeds it at three
+points 6 um apart (y - 6, y and y + 6 um). VDD and VSS bumps stand on alternate strap pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - rail
+     - bump x, on the M9 strap of that rail (um)
+     - bump rows y (um)
+   * - VDD
+     - 30.816, 91.296, 151.776, 212.256
+     - 25, 75, 125
+   * - VSS
+     - 47.776, 108.256, 168.736, 229.216
+     - 25, 75, 125
+
+Drop at shifted bumps
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures of the drop with the bumps shifted from the assumed array are in ``runs/ir_bumps.rst``.
+
+Clocks
+------
+
+The block's clock pins are ``dsp_clk`` and ``ring_clk`` on the east edge. Each clock has one tree of LVT buffers
+from its pin. The five SRAM clock pins are sinks of the ``dsp_clk`` register tree, each behind a leaf buffer of
+its own. The table gives the insertion delay of each clock at the registers (20,869 on ``dsp_clk``, 1,240 on
+``ring_clk``, clock gates left out) and at the SRAM clock pins. Insertion is the arrival of the rising edge at the
+clock pin, midway between its early and late derated values, counted from the clock port driven by
+``BUFx2_ASAP7_75t_L`` as the constraints set it. That is the measure that sign-off uses, and the means equal
+sign-off's clock arrival figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 32 12 32
+
+   * - clock
+     - corner
+     - registers, min / mean / max (ps)
+     - skew (ps)
+     - SRAM clock pins, min / mean / max (ps)
+   * - ``dsp_clk``
+     - SS
+     - 250.7 / 259.6 / 271.1
+     - 20.4
+     - 253.7 / 255.7 / 257.3
+   * - ``dsp_clk``
+     - TT
+     - 188.0 / 193.8 / 202.0
+     - 14.0
+     - 191.6 / 192.9 / 194.6
+   * - ``dsp_clk``
+     - FF
+     - 151.2 / 156.8 / 163.2
+     - 12.0
+     - 155.7 / 157.2 / 159.7
+   * - ``ring_clk``
+     - SS
+     - 147.6 / 151.3 / 155.6
+     - 7.9
+     -
+   * - ``ring_clk``
+     - TT
+     - 112.8 / 116.3 / 120.4
+     - 7.6
+     -
+   * - ``ring_clk``
+     - FF
+     - 93.0 / 96.3 / 100.5
+     - 7.5
+     -
+
+R6, integration figures. The SRAM columns are estimates, since the SRAM pin loads come from typical-only views.
+
+The derated arrivals spread wider than the midway values. From the earliest early arrival to the latest late
+arrival at the registers, ``dsp_clk`` spans 230.0 to 294.4 ps at SS, 172.6 to 218.4 ps at TT and 139.4 to
+176.1 ps at FF, and ``ring_clk`` 136.1 to 169.3 ps, 104.4 to 130.4 ps and 86.2 to 108.3 ps (R6, integration
+figures).
+
+The driver at the clock pin moves these figures. With an ideal edge at the pin, that is the constraints without
+their ``set_driving_cell`` line as the timing views are written, the mean ``dsp_clk`` insertion is 246.0, 184.4
+and 150.0 ps at SS, TT and FF, and that of ``ring_clk`` 138.3, 107.2 and 89.8 ps. These come from the same script
+run by hand on R6 with that copy of the constraints
+(``scripts/report_clock_insertion.tcl`` with ``SDC`` set to ``constraints/bdm_func.sdc`` less its
+``set_driving_cell`` line, at each corner).
+The top's own driver and slew at the pin put the insertion between the two sets.
+
+Two other sets of figures for the same tree appear elsewhere. The plan quotes the tree builder's log (276 to 294 ps on
+``dsp_clk``, with parasitics from the global routes), and the timing views carry the model writer's own minimum
+and maximum clock tree path (225.8 to 262.2 ps for ``dsp_clk`` at SS, R6 views). We have not reconciled them with
+the table above, which is the timer's on the routed parasitics and the one that sign-off counts the budgets from.
+
+Balancing at the top
+~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers (next section). The top must
+therefore clock its own registers that talk to our ports at that mean. The top's latency to such a register
+should equal its latency to our clock pin plus our mean insertion, 259.6 ps at SS, 193.8 ps at TT and 156.8 ps
+at FF for ``dsp_clk``. Our insertion scales with the corner in its own way, and the top's tree need not follow it,
+so the balance has to be checked at each corner.
+
+A top register that is off the mean by d ps moves the budget by d:
+
+- An input launched from a register clocked d ps late loses d ps of setup budget. Launched d ps early, it needs
+  d ps more delay on the top's side for hold, because the minimum input delay is 0.
+- An output captured by a register clocked d ps early loses d ps of setup budget. Captured d ps late, it needs
+  d ps more delay on the top's side for hold, because the minimum output delay is 0.
+
+The registers behind our ports sit close to the mean. Sign-off holds each of them within 5% of the period of the
+mean (58.8 ps on ``dsp_clk``, 500 ps on ``ring_clk``), and on R6 the largest distance is 5.5 ps at SS. Our target
+check gives them by interface at SS and FF (R6, TT was not run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 32 32
+
+   * - interface
+     - flops
+     - SS, range and mean (ps)
+     - FF, range and mean (ps)
+   * - ``chan_``
+     - 60
+     - 255.2 to 262.4, 259.0
+     - 154.6 to 161.8, 159.4
+   * - ``lc_``
+     - 84
+     - 254.1 to 257.7, 255.6
+     - 154.3 to 158.7, 155.8
+   * - ``wifi_in_`` (stage 1)
+     - 193
+     - 255.2 to 263.5, 258.7
+     - 155.5 to 161.0, 158.5
+   * - ``wifi_out_`` (stage 2)
+     - 193
+     - 255.5 to 259.5, 257.6
+     - 156.3 to 159.6, 158.1
+   * - ``ring_`` on ``ring_clk``
+     - 1,240
+     - 147.6 to 155.6, 151.3
+     - 93.0 to 100.5, 96.3
+
+Port budgets
+------------
+
+These are the specification's external delays. Each is the share of the cycle that lies outside the block, the
+maximum delay of the port's constraint. Every minimum delay is 0. Every input, the clock and reset ports
+included, is driven by ``BUFx2_ASAP7_75t_L``, and every output drives 4 fF. Both clocks carry 35 ps of setup and
+8 ps of hold uncertainty, with 5% on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 14 15 15
+
+   * - ports
+     - edge
+     - clock
+     - func (ps)
+     - shift (ps)
+   * - ``chan_valid``, ``chan_data`` and ``chan_tag`` in, ``chan_ready`` out
+     - west
+     - ``dsp_clk``
+     - 530
+     - 530
+   * - ``lc_ready`` in, the other ``lc_`` ports out
+     - east
+     - ``dsp_clk``
+     - 470
+     - 470
+   * - ``wifi_in_data``, ``wifi_in_valid`` in
+     - south
+     - ``dsp_clk``
+     - 640
+     - 640
+   * - ``wifi_out_data``, ``wifi_out_valid`` out
+     - north
+     - ``dsp_clk``
+     - 590
+     - 590
+   * - ``ring_in_data`` and ``ring_in_frame`` in, ``ring_out_data`` and ``ring_out_frame`` out
+     - east
+     - ``ring_clk``
+     - 4,000
+     - 4,000
+   * - ``scan_en`` and ``scan_in[15:0]`` in, ``scan_out[15:0]`` out
+     - east
+     - ``dsp_clk``
+     - 470
+     - 4,000
+   * - ``scan_in[16]`` in, ``scan_out[16]`` out
+     - east
+     - ``ring_clk``
+     - 470 (constraints: 4,000)
+     - 4,000
+
+In the functional mode ``dsp_clk`` runs at 1,176 ps and ``ring_clk`` at 10 ns. In the shift mode both run at
+10 ns and the functional ports keep their functional budgets. The scan ports carry data only in the shift mode.
+In the functional mode the specification holds them to the link controller's 470 ps, so that no endpoint is left
+unconstrained. Our constraints give chain 16 the ring's 4 ns of ``ring_clk`` there, which leaves the top more
+time than the specification asks.
+
+The resets are asynchronous inputs. The wire from ``dsp_rst_n`` to its synchronizer is bounded to one period of
+``dsp_clk`` (1,176 ps in the functional mode, 10 ns in the shift mode) and that from ``ring_rst_n`` to 10 ns,
+without clock latency and with no hold check.
+
+Sign-off counts each budget from the mean clock arrival at the registers of the port's clock, clock gates and
+SRAMs left out. An input budget is the time from that mean edge to the data at our pin, and an output budget the
+time from the data at our pin to the next such edge. The hand-off SDC of each mode gives the delays as numbers;
+see ``runs/handoff.rst`` for what they count from.
+
+On R6 the worst output setup slack at SS is +339.8 ps (``chan_ready[1]``), and the worst setup and hold slacks of
+the functional mode are +71.2 ps at SS and +6.4 ps at FF, both inside the block.
+
+Resets
+------
+
+Each clock domain has its own reset, active low, and a reset of one domain alone leaves the other running. Each
+reset port feeds a two-flop synchronizer of plain flip-flops, and a third flip-flop gives the domain's logic
+reset. Assertion and release therefore both take effect at edges of the domain's clock, and the RTL has no
+asynchronous reset, because the kit's scan flip-flops have no reset pin. A raw reset must cover one rising edge
+of its clock to take effect.
+
+The port registers of a domain load 0 one edge before the rest of the domain resets and open only after that
+logic has left reset, so no transfer completes at an edge where the logic behind the port is in reset. The edges
+below count from a raw assertion between edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - reset
+     - clears
+     - keeps
+   * - ``dsp_rst_n``
+     - ``chan_ready`` and ``lc_valid`` fall at the 3rd edge. The lanes, buffer pointers, FIFOs, AGC state, output
+       arbiter, record manager and record valid flags reset at the 4th. Buffered samples and pending beats are
+       lost.
+     - the ring, the context fields and coefficients, the Wi-Fi pipe
+   * - ``ring_rst_n``
+     - No ring access is taken from the 3rd edge, and every context enable is cleared at the 4th. The lanes then
+       stop those contexts at the next sample boundary and drop their samples.
+     - the context fields and coefficients, the ring's pass-through. The demodulator keeps running.
+
+The release mirrors the assertion. A port register first loads a nonzero value at the 4th edge after the raw
+release, so ``chan_ready`` and ``lc_valid`` stay low from the 3rd edge after assertion to the 4th edge after
+release. The first sample offered once ``chan_ready`` is high is taken.
+
+The ring's pass-through has no reset. During a ring reset ``ring_out_data`` and ``ring_out_frame`` still follow
+``ring_in_data`` and ``ring_in_frame`` three ``ring_clk`` cycles later, with the hop count decremented, so the
+outgoing frame strobe is not held low. A frame for this node leaves unacknowledged and changes nothing, and the
+ring master must send it again after the reset.
+
+The Wi-Fi pipe has no reset either, and neither reset touches it. Its valid registers load every cycle, so
+``wifi_out_valid`` is known two ``dsp_clk`` cycles after ``wifi_in_valid`` is, and the top should drive
+``wifi_in_valid`` from power-up. Context fields and coefficients have no reset and must be written before a
+context is enabled.
+
+Scan
+----
+
+The block has 17 scan chains, each on one clock, stitched by location after the first global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - chains
+     - clock
+     - flops per chain
+     - ports
+   * - 0 to 15
+     - ``dsp_clk``
+     - 1,303
+     - ``scan_in[k]``, ``scan_out[k]``
+   * - 16
+     - ``ring_clk``
+     - 1,219
+     - ``scan_in[16]``, ``scan_out[16]``
+
+That is 22,067 scan flip-flops. The 42 synchronizer stages and the five SRAMs are off the chains. The scan shift
+simulation of the routed R6 netlist, without delays, shifted every chain at 100 MHz and found each marker after
+exactly the chain's length. The scan flip-flop (``SDFH``) has only a QN output, and every chain's links hold an
+even number of inverters, so every chain inverts. ``scan_out[k]`` gives the complement of the bit shifted into
+``scan_in[k]`` 1,303 cycles earlier (1,219 for chain 16).
+
+``scan_en`` is the shift enable of every flip-flop and the test enable of every clock gate, and it holds every
+SRAM chip enable off. To shift, the tester:
+
+- sets ``scan_en`` high and runs both clocks at 100 MHz. The two clocks need no relation to each other, since no
+  chain crosses a domain.
+- drives ``scan_in[k]`` and samples ``scan_out[k]`` within the shift-mode budgets above, counted from the clock of
+  chain k (``ring_clk`` for chain 16).
+
+In functional operation ``scan_en`` must stay low. The functional timing and the timing views take it as 0, and
+the views have no arc for it. The shift mode on R6 has +312.8 ps of setup slack at SS and +25.9 ps and +6.4 ps of
+hold slack at SS and FF. ``scan_en`` is constant in both modes, so its own transitions are not timed, and capture
+and fault coverage have not been simulated.
+
+Routing over the block
+----------------------
+
+Inside the block, signals use M2 to M7 and clock wires M4 to M7. M8 and M9 carry only the supply straps. On R6 no
+net is routed above M7, and M1, M8 and M9 carry no signal wire.
+
+The abstract has one obstruction over the whole outline on every layer from M1 to M9 (and on the Vt layers). A
+top can therefore route nothing over the block, signal or supply, and reaches it only at the pins on its edges.
+The Wi-Fi bus crosses inside the block, so the top needs no channel for it. The supply pins lie under that
+obstruction on M8 and M9, and how a top grid joins them has not been tried.
+
+Views
+-----
+
+``make handoff`` writes the views from one routed database, with a manifest of their SHA-256 sums, and reads each
+one back in OpenROAD. The R6 views were written from the database that ``make signoff`` rebuilt from a clean
+checkout of f6fd377, and every check of the views passed. These are smoke checks, not sign-off checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - view
+     - made by
+     - checked
+     - leaves out
+   * - GDS, ``bdm_top.gds``
+     - a copy of the flow's merged GDS, the file that sign-off reads
+     - sign-off's drc and lvs (R6), and one top cell (``bdm_top``) read in KLayout
+     - the SRAMs' layout. The five SRAM cells are empty, because the kit has no SRAM layout (R6 views, read in
+       KLayout)
+   * - abstract, ``bdm_top.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - size and 548 pins against the routed DEF, pin order
+     - everything inside, under one obstruction on M1 to M9
+   * - netlist, ``bdm_top.v``
+     - the database, with the scan chains
+     - read with the SS libraries and the SPEF: 546 ports, 112,475 instances, 22,067 scan flip-flops
+     - taps, fillers, decaps and supply connections, so it is no netlist for LVS. It was not simulated or proved
+       equal to the RTL
+   * - parasitics, ``bdm_top.spef``
+     - extraction of the database with the platform's rules, one file for every corner
+     - every driver with a load annotated
+     - the via resistance that sign-off's extraction sets. With it left out, the mean ``dsp_clk`` insertion at SS
+       reads 256.3 ps against 259.6 ps (R6, the clock insertion script by hand on this SPEF)
+   * - timing, ``bdm_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``write_timing_model``, one session a corner, from the functional constraints without their driving cell
+     - read back, with the clock tree and clock-to-output falling from SS to TT to FF
+     - the shift mode, ``-to`` and ``-through`` exceptions (the bounds between the clocks) and the outline's area.
+       They are built on the SPEF above
+   * - constraints, ``bdm_func.sdc``, ``bdm_shift.sdc``
+     - the constraints of each mode
+     - read by sign-off in both modes (R6)
+     - see ``runs/handoff.rst``
+   * - pin order, ``wifi_pin_order.csv``
+     - ``flow/wifi_pin_order.tcl`` from the placed layout, copied
+     - floorplan check and views check (R6)
+     -
+
+Estimates
+---------
+
+The kit's SRAMs have typical-only views and no characterized power. Every figure that rests on them is an
+estimate:
+
+- SRAM timing. The constraints derate the SRAM arcs by 10% each way at every corner. Every path into or out of an
+  SRAM is an estimate, among them the worst hold path at FF (+6.4 ps, context manager write data into the context
+  SRAM, R6).
+- SRAM clock pins. Their insertion in the clock table rests on the pin loads of the typical-only views.
+- SRAM power. The specification gives 1.1 mW for each 256x64 and 0.5 mW for the 128x64. Sign-off adds these to
+  the 2.4 mW that each SRAM view gives, so the power (34.3 mW at TT with the workload's activity, R6) and both
+  drop analyses are estimates, pessimistic by 12.1 mW.
+
+Not checked
+-----------
+
+- The drop with the chip's own bumps and grid, and the joining of a top grid to our supply pins.
+- The views at a chip top, and the timing views against flat timing of the block.
+- The balance of a top clock tree against our insertion. The port-register insertion at TT was not measured by
+  interface.
+- The clock figures with an ideal edge at the pin and on the hand-off SPEF came from the script run by hand, not
+  from the make target.
+- Scan capture, the transitions of ``scan_en`` and fault coverage.

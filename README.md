@@ -110,6 +110,8 @@ The project needs the sign-off command `signoff`, the synthesis, layout, simulat
 
 - `doc/plan.rst`: the plan, with lane count, sizes, clocking, clock tree, floorplan, power grid and RTL freeze
 - `doc/interface.rst`: ports, beats, the configuration ring, registers and resets
+- `doc/integration.rst`: integration notes for the chip team: pins, supply straps and drop budget, clock insertion,
+  port budgets, resets, scan, routing over the block and the hand-off views
 - `doc/algorithms.rst`, `doc/front_end.rst`, `doc/back_end.rst`, `doc/sequencer.rst`, `doc/lane.rst`,
   `doc/shared_units.rst`: the units and the reference model
 - `doc/verification.rst`: the testbench and its runs
