@@ -38,9 +38,12 @@ gatesyn ref --top "$EQUIV_TOP" "${parameters[@]}" "${libraries[@]}" \
   || { tail -20 "$work/ref.log"; exit 1; }
 
 # PROOF
-# Only exit 0 is a pass: 1 is a difference and 2 no answer.
+# The job takes its thread count from EQUIV_THREADS (8 when unset). Only exit 0
+# is a pass: 1 is a difference and 2 no answer.
+sed "s/^threads: .*/threads: ${EQUIV_THREADS:-8}/" "$tools/equiv.yaml" > "$work/in/job.yaml"
+grep -qx "threads: ${EQUIV_THREADS:-8}" "$work/in/job.yaml" || { echo "equiv.yaml has no threads line"; exit 1; }
 cd "$work"
 status=0
-eqcheck --config "$tools/equiv.yaml" > "$work/eqcheck.out" 2>&1 || status=$?
+eqcheck --config in/job.yaml > "$work/eqcheck.out" 2>&1 || status=$?
 tail -15 "$work/eqcheck.out"
 exit $status

@@ -21,12 +21,14 @@ LAYOUT_RUN = $(LAYOUT_EXE) -threads $(TOOL_THREADS) -exit
 # EQUIVALENCE
 # Run with EQUIV_DIR, EQUIV_NETLIST, EQUIV_TOP, EQUIV_PARAMS, EQUIV_SOURCES,
 # EQUIV_LIBS and EQUIV_HINTS exported by the caller; the job is equiv.yaml.
-EQUIV_RUN = $(TOOLS_DIR)/equiv.sh
+EQUIV_RUN = EQUIV_THREADS=$(TOOL_THREADS) $(TOOLS_DIR)/equiv.sh
 
 # SIMULATION
 # Four-state simulation; exits 1 on $error or a failed assertion. FOURSTATE_RUN
 # takes the file list and the bench's top module as its two arguments.
+SIM_THREADS ?= 2
 SIM_RUN = poppy sim
-FOURSTATE_RUN = $(SIM_RUN) -f $(1) --top $(2) --seed 1
+FOURSTATE_RUN = $(SIM_RUN) -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 # The top-level bench in the same simulator: file list, top module, run name.
-BENCH_SIM_RUN = $(SIM_RUN) -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps +test=$(3)
+BENCH_SIM_RUN = $(SIM_RUN) -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps \
+                --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +test=$(3)
