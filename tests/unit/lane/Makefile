@@ -27,6 +27,7 @@ replay_buf: $(BUILD)/agc_vectors.hex
 	cd $(ROOT) && $(BUILD)/replay_buf/Vtb_replay_buf +agc=$(BUILD)/agc_vectors.hex
 
 ctx_mgr:
+	mkdir -p $(BUILD)
 	for lanes in 2 3 4; do \
 	  $(VERILATOR) $(VFLAGS) --top-module tb_ctx_mgr -GNUM_LANES=$$lanes --Mdir $(BUILD)/ctx_mgr_$$lanes \
 	    $(CTX_FILES) tb_ctx_mgr.sv > $(BUILD)/ctx_mgr_$$lanes.log && \
@@ -34,6 +35,7 @@ ctx_mgr:
 	done
 
 lane_ctrl:
+	mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --top-module tb_lane_ctrl --Mdir $(BUILD)/lane_ctrl $(CTRL_FILES) tb_lane_ctrl.sv
 	cd $(ROOT) && $(BUILD)/lane_ctrl/Vtb_lane_ctrl
 

@@ -25,6 +25,7 @@ vectors:
 # Back-to-back reads, then random gaps with context switches. Both runs
 # always go, and the target fails if either does.
 lane_seq:
+	mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --top-module tb_lane_seq --Mdir $(BUILD)/lane_seq $(SEQ_RTL) tb_lane_seq.sv
 	cd $(ROOT) && status=0; \
 	  $(BUILD)/lane_seq/Vtb_lane_seq +gap=0 || status=1; \
