@@ -175,8 +175,11 @@ wifi-pin-order: $(ORFS_RESULTS)/3_place.odb
 	openroad -no_splash -exit flow/wifi_pin_order.tcl > $(FLOW_BUILD)/place/wifi_pin_order.log 2>&1 \
 	|| { tail -5 $(FLOW_BUILD)/place/wifi_pin_order.log; exit 1; }
 
+# Six timing sessions (two modes at three corners), each on one core.
+EARLY_JOBS ?= 6
+
 early: $(ORFS_RESULTS)/3_place.odb
-	signoff run signoff/bdm.toml --early $(FLOW_BUILD)/place/$(DESIGN_TOP).def --out $(BUILD)/signoff/early
+	signoff run signoff/bdm.toml --early $(FLOW_BUILD)/place/$(DESIGN_TOP).def -j $(EARLY_JOBS) --out $(BUILD)/signoff/early
 
 # FIGURES OF A SAVED STAGE
 # make stage-report STAGE=5_1_grt writes $(FLOW_BUILD)/reports/5_1_grt.txt
