@@ -15,23 +15,43 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: help ci unit fourstate bench-sim model-check function signoff scan-sim-placed clean
 
 help:
-	@echo "make ci              the landing checks (sign-off lock, design and bench; flow to global placement; equivalence; early sign-off; floorplan check)"
-	@echo "make unit            unit tests of every RTL unit against the model"
+	@echo "make ci              the landing checks, three streams side by side with their logs in build/ci:"
+	@echo "                       flow-ci, then early, equiv, floorplan-check and scan-sim-placed on its layout;"
+	@echo "                       function; unit, bench-sim, fourstate and model-check"
+	@echo "make flow-ci         synthesis, floorplan and placement, stopped by the flow's own checks"
+	@echo "make early           sign-off's early check of the placed layout (constraints and taps)"
+	@echo "make equiv           equivalence of the placed netlist with the RTL"
+	@echo "make floorplan-check the placed layout and the flow's settings against the floorplan and scan targets"
+	@echo "make scan-sim-placed shift simulation through every scan chain of the placed netlist"
+	@echo "make function        sign-off function checks (lock, design, bench, coverage, mutants)"
+	@echo "make unit            unit tests of every RTL unit against the model (make -j N unit: N at once)"
 	@echo "make model-check     reference model on generated packets"
 	@echo "make fourstate       four-state simulation: no control output unknown after reset"
 	@echo "make bench-sim       the top-level bench's runs in the four-state simulator"
-	@echo "make function        sign-off function checks (lock, design, bench)"
 	@echo "make signoff         the flow to GDS, the whole sign-off run and the project's own checks"
 	@echo "make target-check    the targets that sign-off does not measure (SLVT share, loop slack, port-register clocks, Wi-Fi latency)"
 	@echo "make scan-sim        shift simulation through every scan chain of the routed netlist"
 	@echo "make handoff         the views for chip integration from the routed layout, into build/handoff"
+	@echo "Threads, default for a 15-core machine that runs make ci alone: JOBS=8 (function), EARLY_JOBS=6,"
+	@echo "  UNIT_JOBS=4, SIM_THREADS=2, TOOL_THREADS=8 (synthesis, layout, equivalence)"
 
 # UNIT TESTS
-unit:
-	@set -e; for dir in front back seq lane; do \
-	  echo "== unit tests: $$dir"; $(MAKE) --no-print-directory -C tests/unit/$$dir; \
-	done
-	@echo "== unit tests: shared"; bash tests/unit/shared/run.sh
+# Every folder and every shared test is a target of its own, so that make -j
+# builds them side by side. The longest come first, to end close together.
+UNIT_FOLDERS := lane front back seq
+UNIT_SHARED := cfg_ring top out_arb wrappers reset_sync wifi_pipe
+UNIT_ORDER := shared-cfg_ring lane shared-top front back seq shared-out_arb shared-wrappers shared-reset_sync shared-wifi_pipe
+UNIT_JOBS ?= 4
+
+.PHONY: $(addprefix unit-,$(UNIT_ORDER))
+
+unit: $(addprefix unit-,$(UNIT_ORDER))
+
+$(addprefix unit-,$(UNIT_FOLDERS)): unit-%:
+	@echo "== unit tests: $*"; $(MAKE) --no-print-directory -C tests/unit/$*
+
+$(addprefix unit-shared-,$(UNIT_SHARED)): unit-shared-%:
+	@echo "== unit tests: shared $*"; bash tests/unit/shared/run.sh $*
 
 # FOUR-STATE SIMULATION
 fourstate:
@@ -60,11 +80,15 @@ function:
 	signoff run signoff/bdm.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(BUILD)/signoff/function
 
 # LANDING CHECKS
-# The sign-off groups first, then the unit tests and the model, then the flow
-# through placement with the equivalence proof, the early sign-off, the
-# floorplan check and the scan shift simulation of the placed layout.
-ci: function unit fourstate bench-sim model-check flow-ci equiv early floorplan-check scan-sim-placed
-	@echo "landing checks passed"
+# Three streams run side by side (scripts/ci.sh), every check with its own log
+# in build/ci:
+# - the flow through placement, then the early sign-off beside the equivalence
+#   proof, the floorplan check and the scan shift simulation of that layout
+# - the sign-off function checks
+# - the unit tests, the bench and four-state simulations and the model
+# Every check runs, and make ci fails if any of them fails.
+ci:
+	@MAKE="$(MAKE)" PLACED=$(ORFS_RESULTS)/3_place.odb UNIT_JOBS=$(UNIT_JOBS) bash scripts/ci.sh
 
 scan-sim-placed: $(ORFS_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_BUILD)/place/$(DESIGN_TOP).v

@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# make ci runs this from the project's root, with MAKE, PLACED (the placed
+# database) and UNIT_JOBS set. Thread counts of the tools come through make.
+set -u
+
+log_dir=build/ci
+checks="flow-ci early equiv floorplan-check scan-sim-placed function unit bench-sim fourstate model-check"
+
+[ -x /usr/bin/time ] || { echo "make ci needs /usr/bin/time (Debian package time)"; exit 1; }
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+: > "$log_dir/results"
+
+# ONE CHECK
+# Each check writes its own log, which is printed whole when the check ends, so
+# that the logs of checks running side by side never mix.
+check() {
+  local name=$1 status seconds kilobytes verdict
+  shift
+  /usr/bin/time -f '%e %M' -o "$log_dir/$name.time" \
+    $MAKE --no-print-directory "$@" "$name" > "$log_dir/$name.log" 2>&1
+  status=$?
+  read -r seconds kilobytes < <(tail -n 1 "$log_dir/$name.time" 2> /dev/null)
+  seconds=${seconds:--}
+  kilobytes=${kilobytes:-0}
+  if [ $status -eq 0 ]; then verdict=pass; else verdict=FAIL; fi
+  {
+    flock 9
+    echo "== $name: $verdict in $seconds s, largest process $((kilobytes / 1024)) MB, log $log_dir/$name.log"
+    cat "$log_dir/$name.log"
+    echo
+    printf '%-16s %-8s %8s %10s\n' "$name" "$verdict" "$seconds" "$((kilobytes / 1024))" >> "$log_dir/results"
+  } 9> "$log_dir/print.lock"
+  return $status
+}
+
+not_run() {
+  {
+    flock 9
+    echo "== $1: FAIL, not run because $2 failed"
+    printf '%-16s %-8s %8s %10s\n' "$1" "not run" "-" "-" >> "$log_dir/results"
+  } 9> "$log_dir/print.lock"
+}
+
+# STREAMS
+# The layout stream is the longest: the flow to placement, then the early
+# sign-off beside the other checks of the placed layout. They read the layout
+# that flow-ci made, and -o keeps their make calls from judging its stages
+# again, which separate make calls running at once would race on.
+layout() {
+  if check flow-ci; then
+    check early -o "$PLACED" &
+    { check equiv -o "$PLACED"; check floorplan-check -o "$PLACED"; check scan-sim-placed -o "$PLACED"; } &
+    wait
+  else
+    for name in early equiv floorplan-check scan-sim-placed; do not_run $name flow-ci; done
+  fi
+}
+
+simulation() {
+  check unit -j "$UNIT_JOBS" --output-sync=recurse --keep-going
+  check bench-sim
+  check fourstate
+  check model-check
+}
+
+start=$(date +%s)
+layout &
+check function &
+simulation &
+wait
+
+# SUMMARY
+# A check that left no result line counts as failed.
+passed=0
+failed=0
+for name in $checks; do
+  if grep -q "^$name  *pass " "$log_dir/results"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+done
+echo "== landing checks in $(( $(date +%s) - start )) s"
+printf '%-16s %-8s %8s %10s\n' check result seconds "largest MB"
+cat "$log_dir/results"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
