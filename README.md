@@ -92,19 +92,29 @@ tree at the commit that holds it.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks (this is the test command that CI runs) |
-| `make unit` | unit tests of every RTL unit against the reference model |
-| `make model-check` | the reference model on generated packets of every mode |
+| `make ci` | the landing checks that CI runs (`.ci/run`), in three streams side by side with every log in `build/ci`: 17 minutes in run C3 at 12 threads beside a sign-off run, against 37 one after another (`runs/landing_checks.rst`) |
+| `make flow-ci` | synthesis, floorplan and placement, which the flow's own checks stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
+| `make early`, `make equiv` | sign-off's early check of the placed layout, and the equivalence proof of its netlist |
+| `make floorplan-check`, `make scan-sim-placed` | the floorplan and scan check, and the scan shift simulation of the placed layout |
 | `make function` | sign-off's lock, design, bench, coverage and mutants checks |
+| `make unit` | unit tests of every RTL unit against the reference model (`make -j N unit` runs N at once) |
+| `make fourstate`, `make bench-sim` | the four-state simulation after reset, and the bench's runs in the four-state simulator |
+| `make model-check` | the reference model on generated packets of every mode |
 | `make synth`, `make place`, `make gds` | synthesis, and the layout flow to detailed placement or to the GDS |
-| `make floorplan-check`, `make early` | the floorplan and scan check, and sign-off's early check of the placed layout |
 | `make signoff` | the flow to the GDS, the whole sign-off run and our own checks (about two hours) |
 | `make target-check`, `make scan-sim`, `make floorplan-check-final` | our own checks of the routed layout |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and the Wi-Fi pin order, into `build/handoff` |
 
 The project needs the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys, Verilator and Python 3.11.
-`build/` holds every result and is never committed.
+`tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys, Verilator, SymbiYosys and
+Python 3.11 with numpy. `.ci/run` installs numpy 2.4.6 with pip, and `make` and `time` from Debian where they are
+missing. `build/` holds every result and is never committed.
+
+The thread counts suit a 15-core machine that runs `make ci` alone: `JOBS=8` for the function checks,
+`EARLY_JOBS=6` for the early check, `UNIT_JOBS=4` unit builds at once, `SIM_THREADS=2` for the simulations and
+`TOOL_THREADS=8` for synthesis, layout and equivalence. Any of them can be set on the command line or in the
+environment, for example `make ci JOBS=4 EARLY_JOBS=4 UNIT_JOBS=2 SIM_THREADS=1 TOOL_THREADS=4` on a shared
+machine (run C3).
 
 ## Documents
 
