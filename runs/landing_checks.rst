@@ -32,8 +32,8 @@ other work went on beside them (load average 12 to 20), so every time is longer 
      - the defaults then: ``JOBS=8``, ``TOOL_THREADS=8``, simulator threads not set, early sign-off cores not set
    * - C2
      - 7fa2e5a
-     - ``git clone /work/wt-ci /var/cache/bdm-wt-ci/fresh``, then ``env -i PATH="$PATH" HOME=$(mktemp -d)
-       CI=true ... bash .ci/run`` in the clone
+     - a clone of the branch into a new folder, then ``env -i PATH="$PATH" HOME=$(mktemp -d) CI=true ...
+       bash .ci/run`` in the clone
      - ``TOOL_THREADS=4 JOBS=4 EARLY_JOBS=4 UNIT_JOBS=2 SIM_THREADS=1``, at most 12 threads set at once
    * - C3
      - 420969a
@@ -117,7 +117,7 @@ whole). C1 took 37 minutes 4 seconds in all.
 C1's peak is the largest sum over the check's processes, sampled every 2 s. C3's column is the largest single
 process, which the summary of ``make ci`` prints for every check. The summed memory of C3 peaked at 9,760 MB, 386 s
 into the run, while ``early`` and ``equiv`` ran beside ``function`` and the unit tests. Its running threads had a median of 7 and reached 11 or fewer in 90% of the
-samples. 17 of 503 samples showed more than 12, up to 18, when short helper processes started.
+samples. 17 of 503 samples showed more than 12, up to 18, when short-lived processes started.
 
 The longest path is ``flow-ci`` followed by ``early``: 1,035 s of C3's 1,035 s. On a machine of its own at the
 default settings, that path took 186 s and 566 s in C1, so we expect ``make ci`` to take about 13 minutes there,
@@ -133,6 +133,9 @@ Findings
   layout that ``flow-ci`` made.
 - The lane and sequencer unit tests wrote into their build folder before making it, which only worked because
   another bench of the folder ran first. They now make it themselves.
+- With a stand-in for make that fails the checks it is told to, ``scripts/ci.sh`` exited 1 and listed them as
+  failed. When the stand-in failed ``flow-ci``, the four checks of the placed layout were listed as not run, and
+  five of ten failed.
 - The simulator took all cores when no thread count was given. At 2 threads the bench runs took 20 s against 36 s.
 - The mutant draw in the fresh clones (C2, C3) differs from that of the worktree (C1) in one mutant. The clones
   draw ``bdm_interp`` line 197 (bit 1 of ``x_q`` stuck at 1), which survives as in run F3, so the mutants check
@@ -146,7 +149,8 @@ Installation
 from Debian when either is missing, and installs numpy 2.4.6 with pip for the ``python3`` on ``PATH``. The model,
 the unit test generators and the model check import numpy and otherwise only the standard library. The machine's
 image ships both Debian packages, so C2 and C3 installed nothing from Debian, and pip found numpy 2.4.6 already
-installed. Neither run used a file from the home folder.
+installed. Both runs started with an empty home folder, in which only Yosys's command history and a rustup
+setting file (from pip's query of the Rust compiler's version) appeared.
 
 Not checked
 -----------
