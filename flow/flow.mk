@@ -18,7 +18,8 @@ PLACE_HOOKS = flow/common.tcl flow/scan_stitch.tcl flow/pre_detail_place.tcl flo
 ORFS_RESULTS = $(abspath $(FLOW_BUILD)/orfs)/results/asap7/bdm/base
 ORFS_REPORTS = $(abspath $(FLOW_BUILD)/orfs)/reports/asap7/bdm/base
 ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own make must run its steps in order, also under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) \
        WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) \
        OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS) \
