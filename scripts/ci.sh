@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# make ci runs this from the project's root, with MAKE, PLACED (the placed
-# database) and UNIT_JOBS set. Thread counts of the tools come through make.
 set -u
+
+# SET BY MAKE CI
+: "${MAKE:?}" "${PLACED:?}" "${UNIT_JOBS:?}"
 
 log_dir=build/ci
 checks="flow-ci early equiv floorplan-check scan-sim-placed function unit bench-sim fourstate model-check"
