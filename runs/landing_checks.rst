@@ -39,9 +39,14 @@ other work went on beside them (load average 12 to 20), so every time is longer 
      - 420969a
      - as C2, with the summed memory and the running threads of the whole run sampled every 2 s
      - as C2
+   * - C4
+     - 85f7b16
+     - as C3
+     - as C2
 
-C2 and C3 passed all ten checks, C2 in 19 minutes 43 seconds and C3 in 17 minutes 19 seconds (``.ci/run`` as a
-whole). C1 took 37 minutes 4 seconds in all.
+C2, C3 and C4 passed all ten checks, in 19 minutes 43 seconds, 17 minutes 19 seconds and 19 minutes 14 seconds
+(``.ci/run`` as a whole), with a load average between 9 and 21 from the other work. C1 took 37 minutes 4 seconds
+in all.
 
 .. list-table::
    :header-rows: 1
@@ -116,8 +121,9 @@ whole). C1 took 37 minutes 4 seconds in all.
 
 C1's peak is the largest sum over the check's processes, sampled every 2 s. C3's column is the largest single
 process, which the summary of ``make ci`` prints for every check. The summed memory of C3 peaked at 9,760 MB, 386 s
-into the run, while ``early`` and ``equiv`` ran beside ``function`` and the unit tests. Its running threads had a median of 7 and reached 11 or fewer in 90% of the
-samples. 17 of 503 samples showed more than 12, up to 18, when short-lived processes started.
+into the run, while ``early`` and ``equiv`` ran beside ``function`` and the unit tests (C4: 9,521 MB). The
+running threads had a median of 7 in both runs and were 11 or fewer in 90% of the samples. 17 of 503 samples in
+C3 and 21 of 556 in C4 showed more than 12, up to 18 and 26, each in a single sample.
 
 The longest path is ``flow-ci`` followed by ``early``: 1,035 s of C3's 1,035 s. On a machine of its own at the
 default settings, that path took 186 s and 566 s in C1, so we expect ``make ci`` to take about 13 minutes there,
