@@ -15,8 +15,8 @@ Every check writes its own log to ``build/ci`` and prints it whole when it ends,
 Runs
 ----
 
-All three runs started from an empty build folder, on the 15-core, 48 GB machine while a whole sign-off run and
-other work went on beside them (load average 12 to 20), so every time is longer than on a machine of its own.
+All four runs started from an empty build folder, on the 15-core, 48 GB machine while a whole sign-off run and
+other work went on beside them (load average 9 to 21), so every time is longer than on a machine of its own.
 
 .. list-table::
    :header-rows: 1
@@ -143,9 +143,9 @@ Findings
   failed. When the stand-in failed ``flow-ci``, the four checks of the placed layout were listed as not run, and
   five of ten failed.
 - The simulator took all cores when no thread count was given. At 2 threads the bench runs took 20 s against 36 s.
-- The mutant draw in the fresh clones (C2, C3) differs from that of the worktree (C1) in one mutant. The clones
+- The mutant draw in the fresh clones (C2 to C4) differs from that of the worktree (C1) in one mutant. The clones
   draw ``bdm_interp`` line 197 (bit 1 of ``x_q`` stuck at 1), which survives as in run F3, so the mutants check
-  passed with 29 of 30 over all modules (C1: 30 of 30) and 19 of 20 in control logic in all three runs. The bar is
+  passed with 29 of 30 over all modules (C1: 30 of 30) and 19 of 20 in control logic in all four runs. The bar is
   85%.
 
 Installation
@@ -154,8 +154,8 @@ Installation
 ``.ci/run`` sets ``FLOW_HOME`` and ``PDK_ROOT`` where the environment lacks them, installs ``make`` and ``time``
 from Debian when either is missing, and installs numpy 2.4.6 with pip for the ``python3`` on ``PATH``. The model,
 the unit test generators and the model check import numpy and otherwise only the standard library. The machine's
-image ships both Debian packages, so C2 and C3 installed nothing from Debian, and pip found numpy 2.4.6 already
-installed. Both runs started with an empty home folder, in which only Yosys's command history and a rustup
+image ships both Debian packages, so C2 to C4 installed nothing from Debian, and pip found numpy 2.4.6 already
+installed. The runs started with an empty home folder, in which only Yosys's command history and a rustup
 setting file (from pip's query of the Rust compiler's version) appeared.
 
 Not checked
