@@ -143,10 +143,11 @@ Findings
   failed. When the stand-in failed ``flow-ci``, the four checks of the placed layout were listed as not run, and
   five of ten failed.
 - The simulator took all cores when no thread count was given. At 2 threads the bench runs took 20 s against 36 s.
-- The mutant draw in the fresh clones (C2 to C4) differs from that of the worktree (C1) in one mutant. The clones
-  draw ``bdm_interp`` line 197 (bit 1 of ``x_q`` stuck at 1), which survives as in run F3, so the mutants check
-  passed with 29 of 30 over all modules (C1: 30 of 30) and 19 of 20 in control logic in all four runs. The bar is
-  85%.
+- The mutant draw is not the same in every run of the same tree. C2 and C3 drew ``bdm_interp`` line 197 (bit 1 of
+  ``x_q`` stuck at 1) where C1 and C4 drew line 213 (``x_live`` inverted). Line 197 survives as in run F3, so the
+  mutants check passed with 29 of 30 over all modules in C2 and C3 and 30 of 30 in C1 and C4, and with 19 of 20 in
+  control logic in all four. The bar is 85%. C2 to C4 ran in the same folder with the same settings, and we did not
+  find the cause.
 
 Installation
 ------------
