@@ -18,7 +18,8 @@ PLACE_HOOKS = flow/common.tcl flow/scan_stitch.tcl flow/pre_detail_place.tcl flo
 ORFS_RESULTS = $(abspath $(FLOW_BUILD)/orfs)/results/asap7/bdm/base
 ORFS_REPORTS = $(abspath $(FLOW_BUILD)/orfs)/reports/asap7/bdm/base
 ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own make must run its steps in order, also under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) \
        WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) \
        OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS) \
@@ -175,8 +176,11 @@ wifi-pin-order: $(ORFS_RESULTS)/3_place.odb
 	openroad -no_splash -exit flow/wifi_pin_order.tcl > $(FLOW_BUILD)/place/wifi_pin_order.log 2>&1 \
 	|| { tail -5 $(FLOW_BUILD)/place/wifi_pin_order.log; exit 1; }
 
+# Six timing sessions (two modes at three corners), each on one core.
+EARLY_JOBS ?= 6
+
 early: $(ORFS_RESULTS)/3_place.odb
-	signoff run signoff/bdm.toml --early $(FLOW_BUILD)/place/$(DESIGN_TOP).def --out $(BUILD)/signoff/early
+	signoff run signoff/bdm.toml --early $(FLOW_BUILD)/place/$(DESIGN_TOP).def -j $(EARLY_JOBS) --out $(BUILD)/signoff/early
 
 # FIGURES OF A SAVED STAGE
 # make stage-report STAGE=5_1_grt writes $(FLOW_BUILD)/reports/5_1_grt.txt
