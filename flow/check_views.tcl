@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] liberty_arcs.tcl]
+
 set failures 0
 proc check {pass text} {
   if {$pass} {
@@ -6,22 +8,6 @@ proc check {pass text} {
     puts "FAIL $text"
     incr ::failures
   }
-}
-
-# First value of the first table in a pin's timing group. The group must hold
-# every string of want and none of avoid.
-proc arc_value {text pin want avoid} {
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start < 0} { error "no pin $pin in the Liberty view" }
-  set end [string first "pin(" $text [expr {$start + 1}]]
-  if {$end < 0} { set end [string length $text] }
-  foreach group [lrange [split [string map {"timing() \{" \x01} [string range $text $start $end]] \x01] 1 end] {
-    set match 1
-    foreach words $want { if {[string first $words $group] < 0} { set match 0 } }
-    foreach words $avoid { if {[string first $words $group] >= 0} { set match 0 } }
-    if {$match && [regexp {values\(\"(-?[0-9.]+)} $group -> value]} { return $value }
-  }
-  error "no timing group of $pin with {$want} and without {$avoid}"
 }
 
 # NETLIST AND PARASITICS
@@ -119,39 +105,81 @@ close $order
 puts "pin order: $rows rows, [llength $misplaced] pins away from their place in the abstract [lrange $misplaced 0 3]"
 check [expr {$rows > 0 && [llength $misplaced] == 0}] "every pin of the order file stands at its place in the abstract"
 
+# CONSTRAINTS
+# Each hand-off SDC must read without any file or helper outside the views.
+foreach path $::env(SDC_FILES) {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set foreign {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*#} $line]} continue
+    if {[regexp {(^|[;\[]\s*)source\s|/opt/signoff|at_mean_arrival|mean_clock_arrival|clock_arrival|clock_tree_built|-reference_pin|::env\(} $line]} {
+      lappend foreign [string trim $line]
+    }
+  }
+  puts "constraints: [file tail $path], [regexp -all -line {^\s*set_(input|output)_delay\s} $text] port delays, [llength $foreign] lines that need a file or helper [lrange $foreign 0 1]"
+  check [expr {[llength $foreign] == 0}] "[file tail $path] stands alone"
+}
+
 # TIMING VIEWS
-# Corners run from slow to fast, so every delay of the clock tree and every
-# clock-to-output time must fall from one view to the next.
+# Corners of a mode run from slow to fast, so every delay of the clock tree
+# and every clock-to-output time must fall from one view to the next.
+set outline [expr {$def_width * $def_height}]
 set previous {}
-foreach corner $::env(CORNERS) path $::env(LIBERTY_FILES) {
+foreach {mode corner path} $::env(VIEWS) {
   read_liberty $path
   set view [open $path]
   set text [read $view]
   close $view
   if {![regexp {library \(([^)]+)\)} $text -> library]} { error "$path names no library" }
-  check [expr {[llength [get_lib_cells -quiet $library/bdm_top]] == 1}] "$corner view: the library $library holds the cell bdm_top"
+  check [expr {[llength [get_lib_cells -quiet $library/bdm_top]] == 1}] "$mode $corner view: the library $library holds the cell bdm_top"
   if {![regexp {nom_voltage : ([0-9.]+)} $text -> voltage]
       || ![regexp {nom_temperature : (-?[0-9.]+)} $text -> temperature]} { error "$path has no operating point" }
+  if {![regexp {cell \("?bdm_top"?\) \{\s*area : ([0-9.]+);} $text -> area]} { error "$path gives bdm_top no area" }
+  check [expr {abs($area - $outline) < 0.01}] "$mode $corner view: the area of bdm_top is the outline's, [format %.3f $area] against [format %.3f $outline] um2"
 
   set clock {{related_pin : "dsp_clk"}}
-  set figures($corner) [list \
+  set figures($mode,$corner) [list \
     [arc_value $text dsp_clk {{timing_type : min_clock_tree_path}} {}] \
     [arc_value $text dsp_clk {{timing_type : max_clock_tree_path}} {}] \
     [arc_value $text dsp_clk [concat $clock {{timing_type : minimum_period}}] {}] \
     [arc_value $text lc_valid [concat $clock {{timing_type : rising_edge} sdf_cond}] {}] \
     [arc_value $text lc_valid [concat $clock {{timing_type : rising_edge}}] {sdf_cond}] \
+    [arc_value $text {scan_out[0]} [concat $clock {{timing_type : rising_edge} sdf_cond}] {}] \
+    [arc_value $text {scan_out[0]} [concat $clock {{timing_type : rising_edge}}] {sdf_cond}] \
     [arc_value $text {chan_data[0]} [concat $clock {{timing_type : setup_rising}}] {}] \
-    [arc_value $text {chan_data[0]} [concat $clock {{timing_type : hold_rising}}] {}]]
-  lassign $figures($corner) tree_early tree_late period output_early output_late setup hold
-  puts [format "%s view (%s V, %s C): dsp_clk tree %.1f to %.1f ps, least period %.1f ps, lc_valid clock to output %.1f (early) %.1f (late) ps, chan_data\[0\] setup %.1f hold %.1f ps" \
-    $corner $voltage $temperature $tree_early $tree_late $period $output_early $output_late $setup $hold]
+    [arc_value $text {chan_data[0]} [concat $clock {{timing_type : hold_rising}}] {}] \
+    [arc_value $text {scan_in[0]} [concat $clock {{timing_type : setup_rising}}] {}] \
+    [arc_value $text {scan_in[0]} [concat $clock {{timing_type : hold_rising}}] {}]]
+  lassign $figures($mode,$corner) tree_early tree_late period output_early output_late scan_early scan_late setup hold scan_setup scan_hold
+  puts [format "%s %s view (%s V, %s C): dsp_clk tree %.1f to %.1f ps, least period %.1f ps, clock to output %.1f to %.1f (lc_valid) %.1f to %.1f (scan_out\[0\]) ps, setup and hold %.1f %.1f (chan_data\[0\]) %.1f %.1f (scan_in\[0\]) ps" \
+    $mode $corner $voltage $temperature $tree_early $tree_late $period $output_early $output_late $scan_early $scan_late $setup $hold $scan_setup $scan_hold]
 
-  if {$previous ne ""} {
-    lassign $figures($previous) slow_tree_early slow_tree_late - slow_output_early slow_output_late
-    check [expr {$tree_early < $slow_tree_early && $tree_late < $slow_tree_late}] "$corner view: the clock tree is faster than at $previous"
-    check [expr {$output_early < $slow_output_early && $output_late < $slow_output_late}] "$corner view: clock to output is faster than at $previous"
+  # The flat timing check covers the functional views only, so a view of
+  # another mode must give the same figures as the functional one. The least
+  # period follows the internal paths that the mode enables, so it gets the
+  # wider bound of the flat check.
+  if {$mode ne "func"} {
+    if {![info exists figures(func,$corner)]} { error "no functional view at $corner to hold the $mode view to" }
+    set apart {}
+    foreach name {{tree early} {tree late} period {lc_valid early} {lc_valid late} {scan_out[0] early} {scan_out[0] late}
+                  {chan_data[0] setup} {chan_data[0] hold} {scan_in[0] setup} {scan_in[0] hold}} \
+            value $figures($mode,$corner) functional $figures(func,$corner) {
+      set bound [expr {$name eq "period" ? $::env(PERIOD_TOLERANCE) : $::env(TOLERANCE)}]
+      if {abs($value - $functional) > $bound} { lappend apart "$name [format %.2f $value] against [format %.2f $functional]" }
+    }
+    check [expr {[llength $apart] == 0}] "$mode $corner view: every figure within $::env(TOLERANCE) ps of the functional view, the least period within $::env(PERIOD_TOLERANCE) ps [lrange $apart 0 2]"
   }
-  set previous $corner
+
+  if {[lindex $previous 0] eq $mode} {
+    set slow [lindex $previous 1]
+    lassign $figures($mode,$slow) slow_tree_early slow_tree_late - slow_output_early slow_output_late slow_scan_early slow_scan_late
+    check [expr {$tree_early < $slow_tree_early && $tree_late < $slow_tree_late}] "$mode $corner view: the clock tree is faster than at $slow"
+    check [expr {$output_early < $slow_output_early && $output_late < $slow_output_late
+                 && $scan_early < $slow_scan_early && $scan_late < $slow_scan_late}] "$mode $corner view: clock to output is faster than at $slow"
+  }
+  set previous [list $mode $corner]
 }
 
 if {$failures} {

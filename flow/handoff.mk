@@ -6,15 +6,36 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_ODB ?= $(ORFS_RESULTS)/6_final.odb
 HANDOFF_RUN ?=
 HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_DEF = $(basename $(HANDOFF_ODB)).def
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
-HANDOFF_CORNERS := ss tt ff
+
+# Modes and corners of the constraints and timing views. The functional views
+# keep their first names, bdm_top_ss.lib and so on.
+HANDOFF_CASES := func_ss func_tt func_ff shift_ss shift_ff
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+handoff_lib_name = bdm_top_$(patsubst func_%,%,$(1)).lib
+handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+# Read-back of the SDC against the project's constraints, in ps. Each port
+# delay is written to 0.001 ps.
+HANDOFF_SDC_TOLERANCE := 0.01
+# Views against flat timing, in ps: tables, and least periods (see
+# flow/check_view_timing.tcl).
+HANDOFF_VIEW_TOLERANCE := 1.0
+HANDOFF_PERIOD_TOLERANCE := 20
+HANDOFF_PROBES := chan_data[0]:dsp_clk lc_valid:dsp_clk scan_in[0]:dsp_clk scan_out[0]:dsp_clk \
+                  ring_in_frame:ring_clk ring_out_frame:ring_clk
 
 HANDOFF_LAYOUT_VIEWS = $(HANDOFF_DIR)/bdm_top.lef $(HANDOFF_DIR)/bdm_top.v $(HANDOFF_DIR)/bdm_top.spef
-HANDOFF_TIMING_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/bdm_top_$(corner).lib)
-HANDOFF_VIEWS_SDC = $(HANDOFF_WORK)/bdm_func_views.sdc
+HANDOFF_SDCS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/bdm_$(case).sdc)
+HANDOFF_TIMING_VIEWS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/$(call handoff_lib_name,$(case)))
+HANDOFF_CHECKS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/readback_$(case).log) \
+                 $(foreach case,$(HANDOFF_FLAT_CASES),$(HANDOFF_WORK)/view_timing_$(case).log) $(HANDOFF_WORK)/check.log
 HANDOFF_FILES = bdm_top.gds bdm_top.lef bdm_top.v bdm_top.spef $(notdir $(HANDOFF_TIMING_VIEWS)) \
-                bdm_func.sdc bdm_shift.sdc wifi_pin_order.csv
-HANDOFF_SOURCES = flow/handoff.mk flow/write_views.tcl flow/check_views.tcl \
+                $(notdir $(HANDOFF_SDCS)) wifi_pin_order.csv
+HANDOFF_SOURCES = flow/handoff.mk flow/write_views.tcl flow/handoff_sdc.tcl flow/check_handoff_sdc.tcl \
+                  flow/check_view_timing.tcl flow/check_views.tcl flow/liberty_arcs.tcl \
                   constraints/bdm_func.sdc constraints/bdm_shift.sdc flow/wifi_pin_order.csv
 
 # One corner's cell libraries, LVT first for its time unit, then the SRAMs.
@@ -22,7 +43,12 @@ HANDOFF_LIB_GROUPS := AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_n
                       SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
 handoff_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,$(HANDOFF_LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(1),$(group)))) \
                $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
-handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+HANDOFF_LEFS = TECH_LEF=$(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+               CELL_LEFS="$(foreach vt,L SL R,$(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(HANDOFF_PLATFORM)/lef/fakeram_256x64.lef $(HANDOFF_PLATFORM)/lef/fakeram7_128x64.lef"
+
+# $(1) log, $(2) line that ends a passing check
+handoff_verdict = status=$$?; grep -E '^(PASS|FAIL) |^[a-z][a-z -]*: |^(figure|read-back) | view \(|CHECK (PASSED|FAILED)' $(1).new; \
+                  grep -q '^$(2)' $(1).new && [ $$status -eq 0 ] && mv $(1).new $(1)
 
 .PHONY: handoff
 
@@ -43,33 +69,76 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_ODB) flow/write_views.tcl
 	$(LAYOUT_RUN) flow/write_views.tcl > $(HANDOFF_WORK)/layout.log 2>&1 \
 	|| { rm -f $(HANDOFF_LAYOUT_VIEWS); tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
 
-# TIMING VIEWS
-# The model writer counts the ports' driving cell into every arc, the clock
-# port's too, which made a top read hold about 25 ps better than flat timing.
-# The views are therefore written from a copy of the constraints without it,
-# and the top gives the ports its own drivers.
-$(HANDOFF_VIEWS_SDC): constraints/bdm_func.sdc
+# CONSTRAINTS
+# The project's SDC sources the sign-off command's helper, which measures the
+# tree to place the port budgets. OpenROAD applies it to the routed layout at
+# one corner, and the hand-off SDC takes the same budgets as plain numbers.
+# The session also records every port's slack for the read-back.
+$(HANDOFF_DIR)/bdm_%.sdc: $(HANDOFF_ODB) $(HANDOFF_DIR)/bdm_top.spef constraints/bdm_func.sdc constraints/bdm_shift.sdc flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
-	@! grep -n set_driving_cell $@ || { rm -f $@; exit 1; }
+	$(HANDOFF_LEFS) LIB_FILES="$(call handoff_libs,$(call handoff_upper,$(call handoff_corner,$*)))" \
+	DEF_FILE=$(HANDOFF_DEF) SPEF_FILE=$(HANDOFF_DIR)/bdm_top.spef \
+	PROJECT_SDC=constraints/bdm_$(call handoff_mode,$*).sdc MODE=$(call handoff_mode,$*) CORNER=$(call handoff_upper,$(call handoff_corner,$*)) \
+	RUN="$(or $(HANDOFF_RUN),an unnamed run)" SLACK_FILE=$(HANDOFF_WORK)/project_$*.slacks HANDOFF_SDC=$@ \
+	openroad -no_splash -threads $(TOOL_THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	|| { rm -f $@; grep -v STA-1212 $(HANDOFF_WORK)/sdc_$*.log | tail -20; exit 1; }
+	@grep -E '^(reference|worst slack)' $(HANDOFF_WORK)/sdc_$*.log
+
+# A fresh session reads the hand-off SDC, as a top would, and every port's
+# setup and hold slack must equal the project's.
+$(HANDOFF_WORK)/readback_%.log: $(HANDOFF_DIR)/bdm_%.sdc flow/check_handoff_sdc.tcl
+	$(HANDOFF_LEFS) LIB_FILES="$(call handoff_libs,$(call handoff_upper,$(call handoff_corner,$*)))" \
+	DEF_FILE=$(HANDOFF_DEF) SPEF_FILE=$(HANDOFF_DIR)/bdm_top.spef \
+	MODE=$(call handoff_mode,$*) CORNER=$(call handoff_upper,$(call handoff_corner,$*)) \
+	HANDOFF_SDC=$< SLACK_FILE=$(HANDOFF_WORK)/project_$*.slacks TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
+	openroad -no_splash -threads $(TOOL_THREADS) -exit flow/check_handoff_sdc.tcl > $@.new 2>&1; \
+	$(call handoff_verdict,$@,READ-BACK CHECK PASSED)
+
+# TIMING VIEWS
+# The views carry neither the block's OCV derates nor its clock uncertainty,
+# so that a top applies its own once, and no driving cell, which the model
+# writer would count into every arc, the clock port's too. The SRAMs' 10% stays,
+# because it stands for their typical-only model, which a top cannot reach.
+$(HANDOFF_WORK)/views_%.sdc: $(HANDOFF_DIR)/bdm_%.sdc
+	grep -v -E '^\s*(set_driving_cell|set_clock_uncertainty)\s|^\s*set_timing_derate\s+-(early|late)\s+[0-9.]+\s+-(cell|net)_delay\s*$$' $< > $@
 
 # One session a corner, one after another. With several corners loaded, the
 # fast view took the slow clock-to-output, which hides hold misses at the top.
-$(HANDOFF_DIR)/bdm_top_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/bdm_top.spef $(HANDOFF_VIEWS_SDC) flow/write_views.tcl
-	ODB_FILE=$(HANDOFF_ODB) LIB_FILES="$(call handoff_libs,$(call handoff_upper,$*))" \
-	SPEF_FILE=$(HANDOFF_DIR)/bdm_top.spef SDC_FILE=$(HANDOFF_VIEWS_SDC) \
-	LIBRARY_NAME=bdm_top_$* LIBERTY_FILE=$@ \
-	$(LAYOUT_RUN) flow/write_views.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
-	|| { rm -f $@; tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
+# $(1) mode and corner (func_ss), $(2) the view written before it
+define handoff_view_rule
+$(HANDOFF_DIR)/$(call handoff_lib_name,$(1)): $(HANDOFF_ODB) $(HANDOFF_DIR)/bdm_top.spef flow/write_views.tcl \
+    $(HANDOFF_WORK)/views_$(1).sdc | $(2)
+	ODB_FILE=$(HANDOFF_ODB) LIB_FILES="$(call handoff_libs,$(call handoff_upper,$(call handoff_corner,$(1))))" \
+	SPEF_FILE=$(HANDOFF_DIR)/bdm_top.spef SDC_FILE=$(HANDOFF_WORK)/views_$(1).sdc \
+	LIBRARY_NAME=$(basename $(call handoff_lib_name,$(1))) LIBERTY_FILE=$$@ \
+	$$(LAYOUT_RUN) flow/write_views.tcl > $(HANDOFF_WORK)/timing_$(1).log 2>&1 \
+	|| { rm -f $$@; tail -20 $(HANDOFF_WORK)/timing_$(1).log; exit 1; }
+endef
+$(eval $(call handoff_view_rule,func_ss,))
+$(eval $(call handoff_view_rule,func_tt,$(HANDOFF_DIR)/bdm_top_ss.lib))
+$(eval $(call handoff_view_rule,func_ff,$(HANDOFF_DIR)/bdm_top_tt.lib))
+$(eval $(call handoff_view_rule,shift_ss,$(HANDOFF_DIR)/bdm_top_ff.lib))
+$(eval $(call handoff_view_rule,shift_ff,$(HANDOFF_DIR)/bdm_top_shift_ss.lib))
 
-$(HANDOFF_DIR)/bdm_top_tt.lib: | $(HANDOFF_DIR)/bdm_top_ss.lib
-$(HANDOFF_DIR)/bdm_top_ff.lib: | $(HANDOFF_DIR)/bdm_top_tt.lib
+# Each functional view is held to flat timing of the netlist and SPEF under
+# its own SDC, in OpenROAD. A view whose arcs counted the derates or the
+# uncertainty in some places and not in others fails there. OpenROAD passes
+# no rising edge through a clock gate whose scan enable is held high, so in
+# the shift mode it leaves the gated registers and the dsp_clk chains
+# untimed. The shift views are held to the functional ones instead, in
+# flow/check_views.tcl.
+HANDOFF_FLAT_CASES := func_ss func_tt func_ff
 
-# CONSTRAINTS AND PIN ORDER
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+$(HANDOFF_WORK)/view_timing_%.log: $(HANDOFF_WORK)/views_%.sdc $(HANDOFF_DIR)/bdm_top_ss.lib $(HANDOFF_DIR)/bdm_top_tt.lib \
+                                   $(HANDOFF_DIR)/bdm_top_ff.lib $(HANDOFF_DIR)/bdm_top.v flow/check_view_timing.tcl flow/liberty_arcs.tcl
+	$(HANDOFF_LEFS) LIB_FILES="$(call handoff_libs,$(call handoff_upper,$(call handoff_corner,$*)))" \
+	NETLIST_FILE=$(HANDOFF_DIR)/bdm_top.v SPEF_FILE=$(HANDOFF_DIR)/bdm_top.spef \
+	VIEWS_SDC=$< LIBERTY_FILE=$(HANDOFF_DIR)/$(call handoff_lib_name,$*) \
+	PROBES="$(HANDOFF_PROBES)" TOLERANCE=$(HANDOFF_VIEW_TOLERANCE) PERIOD_TOLERANCE=$(HANDOFF_PERIOD_TOLERANCE) \
+	openroad -no_splash -threads $(TOOL_THREADS) -exit flow/check_view_timing.tcl > $@.new 2>&1; \
+	$(call handoff_verdict,$@,VIEW TIMING CHECK PASSED)
 
+# PIN ORDER
 $(HANDOFF_DIR)/wifi_pin_order.csv: flow/wifi_pin_order.csv
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
@@ -77,37 +146,34 @@ $(HANDOFF_DIR)/wifi_pin_order.csv: flow/wifi_pin_order.csv
 # CHECKS
 # Each view is read back by the open tools and held to the routed layout's
 # DEF, the pin order file and the order of the corners.
-$(HANDOFF_WORK)/check.log: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/check_views.tcl
-	TECH_LEF=$(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	CELL_LEFS="$(foreach vt,L SL R,$(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(HANDOFF_PLATFORM)/lef/fakeram_256x64.lef $(HANDOFF_PLATFORM)/lef/fakeram7_128x64.lef" \
-	LIB_FILES="$(call handoff_libs,SS)" DEF_FILE=$(basename $(HANDOFF_ODB)).def \
+$(HANDOFF_WORK)/check.log: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/check_views.tcl flow/liberty_arcs.tcl
+	$(HANDOFF_LEFS) LIB_FILES="$(call handoff_libs,SS)" DEF_FILE=$(HANDOFF_DEF) \
 	NETLIST_FILE=$(HANDOFF_DIR)/bdm_top.v SPEF_FILE=$(HANDOFF_DIR)/bdm_top.spef LEF_FILE=$(HANDOFF_DIR)/bdm_top.lef \
-	ORDER_FILE=$(HANDOFF_DIR)/wifi_pin_order.csv \
-	CORNERS="$(call handoff_upper,$(HANDOFF_CORNERS))" LIBERTY_FILES="$(HANDOFF_TIMING_VIEWS)" \
+	ORDER_FILE=$(HANDOFF_DIR)/wifi_pin_order.csv SDC_FILES="$(HANDOFF_SDCS)" \
+	TOLERANCE=$(HANDOFF_VIEW_TOLERANCE) PERIOD_TOLERANCE=$(HANDOFF_PERIOD_TOLERANCE) \
+	VIEWS="$(foreach case,$(HANDOFF_CASES),$(call handoff_mode,$(case)) $(call handoff_upper,$(call handoff_corner,$(case))) $(HANDOFF_DIR)/$(call handoff_lib_name,$(case)))" \
 	openroad -no_splash -threads $(TOOL_THREADS) -exit flow/check_views.tcl > $@.new 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL) |^(netlist|parasitics|abstract|routed layout|pin order):| view \(|VIEWS CHECK' $@.new; \
-	grep -q '^VIEWS CHECK PASSED' $@.new && [ $$status -eq 0 ] && mv $@.new $@
+	$(call handoff_verdict,$@,VIEWS CHECK PASSED)
 
 # MANIFEST
 # $(1) file, $(2) what it was made from
-handoff_entry = printf '%s  %11s  %-18s  %s\n' $$(sha256sum $(HANDOFF_DIR)/$(1) | cut -c1-64) $$(stat -c %s $(HANDOFF_DIR)/$(1)) $(1) '$(2)'
+handoff_entry = printf '%s  %11s  %-22s  %s\n' $$(sha256sum $(HANDOFF_DIR)/$(1) | cut -c1-64) $$(stat -c %s $(HANDOFF_DIR)/$(1)) $(1) '$(2)'
 
-$(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_WORK)/check.log
+$(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_CHECKS)
 	@{ echo "Gnatcatcher-BDM hand-off views, written by make handoff (flow/handoff.mk) on $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  echo "commit    $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain -- $(HANDOFF_SOURCES))" || echo ' with uncommitted changes to the hand-off sources')"; \
 	  echo "run       $(or $(HANDOFF_RUN),not named)"; \
 	  echo "database  $(HANDOFF_ODB)"; \
 	  echo "          sha256 $$(sha256sum $(HANDOFF_ODB) | cut -c1-64)"; \
-	  echo "checks    passed (work/check.log)"; \
+	  echo "checks    passed (work/check.log, work/readback_*.log, work/view_timing_*.log)"; \
 	  echo; \
-	  printf '%-64s  %11s  %-18s  %s\n' sha256 bytes file 'made from'; \
+	  printf '%-64s  %11s  %-22s  %s\n' sha256 bytes file 'made from'; \
 	  $(call handoff_entry,bdm_top.gds,GDS of the flow beside the database); \
 	  $(call handoff_entry,bdm_top.lef,abstract of the database); \
 	  $(call handoff_entry,bdm_top.v,netlist of the database with scan and without taps or fill); \
 	  $(call handoff_entry,bdm_top.spef,extraction of the database for every corner); \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_entry,bdm_top_$(corner).lib,timing model at $(call handoff_upper,$(corner)) from bdm_func.sdc without set_driving_cell);) \
-	  $(call handoff_entry,bdm_func.sdc,constraints/bdm_func.sdc); \
-	  $(call handoff_entry,bdm_shift.sdc,constraints/bdm_shift.sdc); \
+	  $(foreach case,$(HANDOFF_CASES),$(call handoff_entry,$(call handoff_lib_name,$(case)),timing model of $(call handoff_mode,$(case)) mode at $(call handoff_upper,$(call handoff_corner,$(case))) from bdm_$(case).sdc without driving cell or OCV derates or uncertainty);) \
+	  $(foreach case,$(HANDOFF_CASES),$(call handoff_entry,bdm_$(case).sdc,constraints/bdm_$(call handoff_mode,$(case)).sdc with the budgets as delays at $(call handoff_upper,$(call handoff_corner,$(case))));) \
 	  $(call handoff_entry,wifi_pin_order.csv,flow/wifi_pin_order.csv); \
 	} > $@.new && mv $@.new $@
 	@cat $@

@@ -26,14 +26,25 @@ if {[info exists ::env(LEF_FILE)]} {
 # TIMING VIEW
 if {[info exists ::env(LIBERTY_FILE)]} {
   read_spef $::env(SPEF_FILE)
-
-  # The port budgets count from the mean clock arrival, which the constraints
-  # measure only once the tree is marked as built.
-  set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 
   write_timing_model -library_name $::env(LIBRARY_NAME) $::env(LIBERTY_FILE)
+
+  # The model writer gives the area of the cells. A top places the block by
+  # its outline, so the view takes the die box instead.
+  set die [$block getDieArea]
+  set units [$block getDbUnitsPerMicron]
+  set outline [format %.4f [expr {double([$die dx]) * [$die dy] / $units / $units}]]
+  set stream [open $::env(LIBERTY_FILE)]
+  set text [read $stream]
+  close $stream
+  if {![regsub {(cell \("?bdm_top"?\) \{\s*area : )[0-9.]+;} $text "\\1$outline;" text]} {
+    error "no area of bdm_top in $::env(LIBERTY_FILE)"
+  }
+  set stream [open $::env(LIBERTY_FILE) w]
+  puts -nonewline $stream $text
+  close $stream
+  puts "area of bdm_top: $outline um2 (die box)"
 }
