@@ -1,27 +1,31 @@
-Hand-off views of R4
-====================
+Hand-off views
+==============
 
-Chip integration receives ``bdm_top`` as a hard block: its GDS, an abstract LEF, Liberty timing views at SS, TT
-and FF, the final netlist with scan, parasitics, the constraints of both modes and the pin order of the Wi-Fi
-bus. ``make handoff`` writes all of them from one routed database into ``HANDOFF_DIR`` (default
-``build/handoff``), with a manifest of their SHA-256 sums. The router reads the database and writes the views,
-and OpenROAD then reads each view back.
+Chip integration receives ``bdm_top`` as a hard block: its GDS, an abstract LEF, the final netlist with scan,
+parasitics, Liberty timing views of the functional mode at SS, TT and FF and of the shift mode at SS and FF,
+stand-alone constraints for each of those modes and corners, and the pin order of the Wi-Fi bus. ``make handoff``
+writes all of them from one routed database into ``HANDOFF_DIR`` (default ``build/handoff``), checks them and ends
+with a manifest of their SHA-256 sums. The router reads the database and writes the abstract, netlist, parasitics
+and Liberty views. OpenROAD writes the constraints and reads every view back.
 
-The first build took the routed database of run R4 (RTL at 8631f5b), read in place from ``build/p3``:
+The views of record come from the routed database of run R6, read in place from the clean rebuild of f6fd377, at
+commit d153baa:
 
 ::
 
-   make handoff BUILD=build/p3 HANDOFF_DIR=build/handoff HANDOFF_RUN=R4
+   make -j2 handoff HANDOFF_ODB=/var/cache/bdm-final/flow/orfs/results/asap7/bdm/base/6_final.odb \
+        HANDOFF_DIR=build/handoff HANDOFF_RUN=R6 TOOL_THREADS=4
 
-It ran at commit c258630, with 8 threads, while a sign-off run shared the machine. The whole target took 79 s.
-No session went above 1.4 GB. Two builds from the same database gave the same files, byte for byte.
+The whole target took 28 minutes from an empty folder, with two sessions of 4 threads at a time while the closing
+sign-off run shared the machine. Each OpenROAD session took 1 to 6 minutes and at most 2.1 GB. A second build from
+the same database gave the same files, byte for byte.
 
 Views
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 24 76
 
    * - file
      - contents and source
@@ -35,172 +39,352 @@ Views
      - Netlist of the database with the scan chains. Taps, fillers and decaps are left out, and it has no
        supply connections.
    * - ``bdm_top.spef``
-     - Extraction of the database with the platform's rules. Those rules hold a single model, so the RC is the
-       same at all three corners. One file therefore serves SS, TT and FF, and no copies under corner names are made.
-   * - ``bdm_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - ``write_timing_model``, one router session for each corner, run one after another. Each session loads
-       only its corner's LVT, SLVT and RVT libraries and the two SRAM views, the database and the SPEF. The
-       constraints are ``bdm_func.sdc`` without its ``set_driving_cell`` line, filtered at build time.
-   * - ``bdm_func.sdc``, ``bdm_shift.sdc``
-     - Copies of the constraints of both modes.
+     - Extraction of the database with the platform's rules. Those rules hold a single model, so one file serves
+       SS, TT and FF.
+   * - ``bdm_func_ss.sdc``, ``_tt``, ``_ff``, ``bdm_shift_ss.sdc``, ``_ff``
+     - Constraints of one mode at one corner, derived at build time from ``constraints/bdm_func.sdc`` and
+       ``constraints/bdm_shift.sdc``, with the port budgets written as delays (see Constraints).
+   * - ``bdm_top_ss.lib``, ``_tt``, ``_ff``
+     - ``write_timing_model`` of the functional mode, one router session for each corner, run one after another.
+       Each session loads only its corner's LVT, SLVT and RVT libraries and the two SRAM views, the database, the
+       SPEF and the hand-off SDC of that mode and corner without ``set_driving_cell``, the 5% derates and the
+       clock uncertainty (see Timing views).
+   * - ``bdm_top_shift_ss.lib``, ``_shift_ff.lib``
+     - The same for the shift mode, from ``bdm_shift_ss.sdc`` and ``bdm_shift_ff.sdc``.
    * - ``wifi_pin_order.csv``
      - Copy of the committed pin order of the Wi-Fi bus.
    * - ``MANIFEST``
      - Commit, run, the database's path and sum, and each file with its sum, size and source.
 
-Two parts of the build go against the stock flow, for reasons met before on ASAP7:
+Constraints
+-----------
 
-- With several corners loaded in one session, the fast view took the slow clock-to-output, which hides hold
-  misses at the top. Each corner therefore gets a separate session.
-- The model writer counts the ports' driving cell into every arc, the clock port's too. A top read with such a
-  view saw hold about 25 ps better than flat timing did. The views are therefore written without it, and the
-  top gives the ports its own drivers.
+The project's SDC files source the sign-off command's helper, whose ``at_mean_arrival`` gives each port delay a
+``-reference_pin``: the register nearest the mean ``dsp_clk`` or ``ring_clk`` arrival of the built tree. A top
+cannot read that, so the hand-off SDC writes each budget as a plain number counted from the clock's edge at the
+block's clock pin. The number takes in the clock's arrival at that reference register, at the corner and with the
+block's own derates:
 
-Checks of the views
--------------------
+- ``set_input_delay -max`` is the budget plus the late arrival, and ``-min`` is the budget plus the early arrival.
+- ``set_output_delay -max`` is the budget less the late arrival, and ``-min`` is the budget less the early arrival.
 
-The same target runs ``flow/check_views.tcl`` in OpenROAD. These are smoke checks of the views. They are not
-sign-off checks. The script reads the netlist with the SS libraries and the SPEF on top of it, then the abstract,
-the pin order and the three Liberty views. It ends with ``VIEWS CHECK PASSED`` only if all its checks pass.
+This is what OpenSTA does with a reference pin, which takes the late arrival for max paths and the early one for
+min paths. ``flow/handoff_sdc.tcl`` runs in OpenROAD on the DEF of the database with the hand-off SPEF and the
+corner's libraries. It applies the project's SDC with ``::clock_tree_built`` set and propagated clocks, writes every
+port's worst setup and hold slack, finds the reference pins in the constraints as applied (``write_sdc``), and
+then copies the project's file line by line. The ``source`` line and the ``at_mean_arrival`` lines are dropped, each
+budget becomes a number to 0.001 ps, ``set_propagated_clock [all_clocks]`` follows the clocks, and the
+functional file's ``SCAN_EN_FREE`` block keeps its default, ``set_case_analysis 0``. Everything else
+(clocks, uncertainty, derates, case analysis, driving cell, load, exceptions, path groups) is the project's text. Each
+file's header names its mode, corner, run and the arrivals it folded in.
 
-::
-
-   netlist: 546 ports, 112891 instances, 22067 scan flip-flops
-   parasitics: 255 drivers without parasitics, 0 partly covered, 0 with loads
-   abstract: class BLOCK, 238.464 x 149.04 um, 548 pins
-   routed layout: 238.464 x 149.04 um, 548 pins
-   pin order: 193 rows, 0 pins away from their place in the abstract
-
-The 255 drivers without parasitics all drive nets with no load, which have no wire: 209 carry outputs and 6 sum
-outputs of adder cells, and 40 unused SRAM read bits (``rd_out[54]`` to ``rd_out[63]`` of each replay SRAM).
-
-The Liberty figures are the first entry of each table, at 0 ps of input slew and the least load (0.398 fF).
-The clock tree is the ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``dsp_clk``. The least period is its
-``minimum_period``. Clock-to-output is taken on ``lc_valid`` and setup and hold on ``chan_data[0]``.
+The arrivals move by more than 100 ps between SS and FF, so there is one file for each mode and corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 16 42 21 21
 
-   * - figure (ps)
-     - SS (0.63 V, 100 C)
-     - TT (0.70 V, 25 C)
-     - FF (0.77 V, 0 C)
+   * - mode, corner
+     - ``dsp_clk`` reference register
+     - ``dsp_clk`` late, early (ps)
+     - ``ring_clk`` late, early (ps)
+   * - func, SS
+     - ``u_carrier.u_angle.z[2][8]`` (lane 0)
+     - 278.724, 233.837
+     - 162.680, 136.537
+   * - func, TT
+     - ``u_lane_ctrl.wait_count[50]`` (lane 0)
+     - 205.810, 176.223
+     - 124.001, 105.235
+   * - func, FF
+     - ``u_out_fmt.store[16][37]`` (lane 1)
+     - 166.189, 142.421
+     - 102.064, 87.409
+   * - shift, SS
+     - ``u_out_fmt.store[8][26]`` (lane 0)
+     - 274.457, 232.235
+     - 162.680, 136.537
+   * - shift, FF
+     - ``u_replay_buf.take_index[9]`` (lane 1)
+     - 166.317, 143.076
+     - 102.064, 87.409
+
+At SS the ``chan_`` inputs therefore read ``-max 808.724`` and ``-min 233.837``, and the ``lc_`` outputs
+``-max 191.276`` and ``-min -233.837``. The midpoint of the late and early arrival lies within 0.01 ps of the mean
+that the helper reports (256.28 ps for ``dsp_clk`` at SS).
+
+In the shift mode OpenROAD passes no rising edge through a clock gate whose scan enable is held high, so the
+registers behind the gates are not clocked there, and the helper takes its mean over the others. Its shift-mode
+reference for ``dsp_clk`` sits 2.9 ps before the functional one at SS (midpoint 253.35 against 256.28 ps) and
+0.4 ps after it at FF. Sign-off, with its own extraction, named the same reference register in both modes
+(``u_slicer.s1_phase[1][0]`` at SS, ``u_out_fmt.store[10][29]`` at FF). The shift files follow OpenROAD's reading
+of the project's constraints, so their ``dsp_clk`` budgets may stand up to 2.9 ps away from sign-off's. We did not
+measure the arrival at sign-off's reference registers in our sessions.
+
+Read-back
+^^^^^^^^^
+
+``flow/check_handoff_sdc.tcl`` starts a fresh OpenROAD session for each file, with the same DEF, SPEF and libraries
+and no setting of its own. It first fails any line outside a comment that sources a file or names
+``/opt/signoff``, a helper (``at_mean_arrival``, ``mean_clock_arrival``), ``::clock_tree_built``, ``-reference_pin``
+or an environment variable. It then reads the file as a top would and compares every port's worst setup and hold
+slack with the project's session. Both sessions must list the same ports, a port unconstrained in one must be
+unconstrained in the other, and every slack must agree within 0.01 ps, or ``make handoff`` stops. The summary
+below leaves out the clock ports and ``scan_en``, which the constraints hold constant. The pin slack of
+``scan_en`` in the functional mode, -748.7 ps on both sides, belongs to no timed path, since the session's worst
+setup slack is +63.8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 14 14 16 14
+
+   * - mode, corner
+     - worst port
+     - project (ps)
+     - hand-off (ps)
+     - slacks compared
+     - largest difference (ps)
+   * - func, SS
+     - setup ``wifi_in_valid``, hold ``scan_in[3]``
+     - +78.087, +44.072
+     - +78.087, +44.072
+     - 1,090
+     - 0.0005
+   * - func, TT
+     - setup ``wifi_in_valid``, hold ``scan_in[3]``
+     - +214.356, +26.256
+     - +214.356, +26.256
+     - 1,090
+     - 0.0010
+   * - func, FF
+     - setup ``wifi_in_valid``, hold ``scan_in[3]``
+     - +287.874, +15.835
+     - +287.874, +15.836
+     - 1,090
+     - 0.0006
+   * - shift, SS
+     - setup ``ring_in_frame``, hold ``scan_in[4]``
+     - +4,693.792, +59.182
+     - +4,693.792, +59.182
+     - 1,062
+     - 0.0020
+   * - shift, FF
+     - setup ``ring_in_frame``, hold ``lc_ready``
+     - +5,355.165, +20.607
+     - +5,355.166, +20.608
+     - 1,062
+     - 0.0005
+
+All 548 ports are compared in every file. The shift mode has 28 fewer timed slacks. OpenROAD leaves 7 ``scan_in``
+and 7 ``scan_out`` ports of the ``dsp_clk`` chains unconstrained there (``scan_in[0..3]``, ``[13..15]``,
+``scan_out[0..2]``, ``[12..15]``), because their first or last register sits behind a clock gate, in the project's
+session and in the hand-off one alike. The read-back therefore does not cover the shift timing of those chains.
+
+Timing views
+------------
+
+Every arc of the views now treats the block's margins the same way: no arc carries the 5% OCV derates or the
+clock uncertainty, and no port has a driving cell. The views are written from the hand-off SDC of their mode and
+corner with ``set_driving_cell``, the four global ``set_timing_derate`` lines and ``set_clock_uncertainty``
+filtered out at build time. The top applies its own OCV and its own uncertainty once. The 10% derates on the two
+SRAM models stay, because they stand for the typical-only SRAM views, which a top cannot reach inside the block. They
+touch only the least period, since every SRAM output is registered and no port path passes an SRAM.
+
+Before this change the setup and hold arcs carried the derates, the clock-to-output arcs did not, and the least
+period carried both. The SS view of R6 in each form:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - SS view of R6 (ps, um2)
+     - derates in the constraints
+     - without derates and uncertainty
    * - ``dsp_clk`` tree, early to late
-     - 276.9 to 324.1
-     - 197.8 to 233.1
-     - 152.4 to 182.1
+     - 225.8 to 262.2
+     - 225.8 to 262.2
    * - ``dsp_clk`` least period
-     - 1177.6
-     - 844.4
-     - 673.0
+     - 1112.3
+     - 1013.3
    * - ``lc_valid`` clock to output, early and late
-     - 422.3, 446.3
-     - 298.6, 314.6
-     - 227.2, 238.6
-   * - ``chan_data[0]`` setup
-     - -69.7
-     - -60.4
-     - -53.5
-   * - ``chan_data[0]`` hold
-     - 157.9
-     - 121.7
-     - 100.9
+     - 361.5, 383.2
+     - 361.5, 383.2
+   * - ``chan_data[0]`` setup, hold
+     - -37.0, 112.4
+     - -56.4, 92.8
+   * - area of ``bdm_top``
+     - 20,713.9 (cells)
+     - 35,540.7 (outline)
 
-The script requires the tree and both clock-to-output times to fall from SS to TT and from TT to FF, and they do.
-Setup and hold shrink the same way, but the script does not require it, since an input's setup and hold are
-differences of two delays and need not follow the corner. The GDS was read once outside the target, in KLayout.
-It has one top cell, ``bdm_top``, with the box (0, 0) to (238.464, 149.04).
+What the block's own margins were worth at SS, from these views and from flat timing of the same netlist: the
+derates add 19.4 ps to the setup and 19.6 ps to the hold of ``chan_data[0]``, move the clock-to-output of
+``lc_valid`` by +19.1 ps (late) and -18.1 ps (early), and add 63.9 ps to the least period, and the uncertainty adds
+35 ps to every setup check and 8 ps to every hold check. A 5% cell-delay derate at the top reproduces the
+derated clock-to-output within 0.5 ps (383.2 x 1.05 = 402.4 against 402.0, 361.5 x 0.95 = 343.5 against 343.5). The
+setup and hold arcs are checks, which a cell-delay derate does not scale, so a top that wants the block's own
+OCV inside its input checks must add it as margin.
 
-The script was seen to fail on bad inputs, each run with the good views apart from the named file:
+The Liberty ``area`` of ``bdm_top`` is the die box of the database, 238.464 x 149.040 um = 35,540.675 um2, written
+over the model writer's cell area in ``flow/write_views.tcl``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - bad input
-     - result
-   * - abstract without the pin ``wifi_in_data[5]``
-     - FAIL on the pin count (547 against 548) and on the pin order, exit 1
-   * - SS view renamed as the FF view, as a multi-corner session gave
-     - FAIL on the tree and on clock-to-output at FF, exit 1
-   * - TT view cut off halfway
-     - ``read_liberty`` stops with STA-1866, exit 1
-
-Findings
---------
-
-The router's timer reads this layout more slowly than OpenSTA does. The SS session reported a worst setup slack of
--1.6 ps (``g_lane[1].u_lane.u_discrim.u_cordic.angle_stage[1][16]``). In a one-off session, OpenROAD 26Q2 read
-+29.4 ps from the same netlist, SPEF and ``bdm_func.sdc``, and +52.9 ps on that path, whose data arrive 38.8 ps earlier there.
-Sign-off read +38.8 ps on R4. The SS view inherits this, so its least period for ``dsp_clk`` is 1177.6 ps, the
-period less the session's slack, and 1.6 ps over 1176. A top that checks ``minimum_period`` will flag it. The
-cause was not looked into.
-
-The setup and hold arcs carry the derates of the constraints, and the clock-to-output arcs do not. In one trial
-session at SS, the views were written again without the clock uncertainty and then without the derates as well.
-Without the derates, the setup of ``chan_data[0]`` went from -69.7 to -93.1 ps and its hold from 157.9 to
-134.2 ps, while clock-to-output stayed at 422.3 and 446.3 ps. The uncertainty is in no arc. The least period
-carries both, and it fell from 1177.6 to 1142.6 ps without the uncertainty and to 1089.3 ps without the derates.
-A top that derates the block's cell, or adds its uncertainty to the least period, counts them twice.
-
-Other limits of the views:
-
-- All views are of the functional mode. ``scan_en`` is held at 0, so it has no arc, and no view of the shift
-  mode is written.
-- The model writer leaves out exceptions given with ``-to`` or ``-through``. These are the
-  bounds and hold false paths between ``dsp_clk`` and ``ring_clk``, so the model may be too tight there.
-- The Liberty area is the cells' area (20,720.5 um2), not the outline's (35,540.7 um2).
-- The constraints source ``/opt/signoff/sdc.tcl`` for the port budgets, so whoever reads them needs that file.
-- The SPEF differs from the flow's extraction (``6_final.spef``) in 3,042 of its 4.7 million lines. The
-  differences are node numbers on a few nets and a few values in the fourth digit.
-
-Views of the final layout
--------------------------
-
-``make signoff`` rebuilt R6 from a clean checkout of f6fd377, with the same DEF as R6, and ``make handoff`` then
-wrote the views from that database (3 minutes 38 seconds on 4 threads, every check of the views passed)::
-
-   netlist: 546 ports, 112475 instances, 22067 scan flip-flops
-   parasitics: 285 drivers without parasitics, 0 partly covered, 0 with loads
-   abstract: class BLOCK, 238.464 x 149.04 um, 548 pins
-   pin order: 193 rows, 0 pins away from their place in the abstract
+Figures of the views, taken as the first entry of each table (0 ps of input slew, the least load):
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 14 14 14 12 12
 
    * - figure (ps)
-     - SS
-     - TT
-     - FF
+     - func SS
+     - func TT
+     - func FF
+     - shift SS
+     - shift FF
    * - ``dsp_clk`` tree, early to late
      - 225.8 to 262.2
      - 170.0 to 195.0
      - 137.8 to 157.4
+     - 225.8 to 262.2
+     - 137.8 to 157.4
    * - ``dsp_clk`` least period
-     - 1112.3
-     - 802.2
-     - 637.7
-   * - ``lc_valid`` clock to output, early and late
+     - 1013.3
+     - 721.8
+     - 566.7
+     - 1013.3
+     - 564.5
+   * - ``lc_valid`` clock to output
      - 361.5, 383.2
      - 264.0, 278.1
      - 207.7, 218.0
+     - 361.5, 383.2
+     - 207.7, 218.0
+   * - ``scan_out[0]`` clock to output
+     - 459.8, 492.4
+     - 328.8, 350.0
+     - 254.1, 269.8
+     - 459.8, 492.4
+     - 254.1, 269.8
    * - ``chan_data[0]`` setup, hold
-     - -37.0, 112.4
-     - -42.3, 95.0
-     - -45.0, 86.1
+     - -56.4, 92.8
+     - -56.5, 80.6
+     - -56.2, 74.7
+     - -56.4, 92.8
+     - -56.2, 74.7
+   * - ``scan_in[0]`` setup, hold
+     - -76.7, 113.3
+     - -71.5, 95.0
+     - -65.6, 83.6
+     - -76.7, 113.3
+     - -65.6, 83.6
 
-With the planned clock tree the router's own session reads +63.8 ps of setup slack at SS, so the least period of
-the SS view is 1112.3 ps, under the 1,176 ps clock, and the finding above no longer shows in the views. The tree is
-about 60 ps shorter than in R4, which moves clock-to-output and the input windows by the same amount.
+The shift views equal the functional ones but for the falling ``max_clock_tree_path`` table (0.4 ps) and the least
+period at FF (2.2 ps). Beside the scan-input checks that depend on the scan enable, the scan flip-flops have an
+unconditional one, and the model writer times ``scan_in`` and ``scan_out`` through it in both modes. ``scan_en``
+has no arc in either. We hand the shift views over anyway, so that a top's shift-mode analysis loads a library of
+its own mode.
+
+Checks of the views
+-------------------
+
+``make handoff`` runs three kinds of check, all in OpenROAD. Each prints PASS or FAIL lines and stops the target
+unless it ends with its own PASSED line.
+
+- ``flow/check_handoff_sdc.tcl``, the read-back above, for all five SDC files.
+- ``flow/check_view_timing.tcl`` holds each functional view to flat timing of the hand-off netlist and SPEF under
+  the view's own constraints, with zero external delay, zero load and ideal slew at six probed ports. It compares
+  the earliest and latest register of the ``dsp_clk`` and ``ring_clk`` trees, each clock's least period against
+  its worst register-to-register setup slack, setup and hold of ``chan_data[0]``, ``scan_in[0]`` and
+  ``ring_in_frame``, and early and late clock-to-output of ``lc_valid``, ``scan_out[0]`` and ``ring_out_frame``.
+  A view whose arcs counted the derates or the uncertainty in some places and not in others fails here. The bound
+  is 1 ps, and 20 ps for the least periods: the router's timer gives the AO32 cells on the ring's longest register
+  path 4 to 5.4 ps more each than OpenROAD does, so the ``ring_clk`` least period reads 14.8 ps higher in the SS view
+  (1326.0 against 1311.2 ps). The derates moved the least period at SS by 64 ps. All other figures agreed within
+  0.7 ps at SS, TT and FF.
+- ``flow/check_views.tcl``, as before, for the netlist, the parasitic coverage, the abstract and the pin order,
+  and now also every SDC file's text, the ``area`` of every view, the corner order within each mode (tree and
+  clock-to-output of ``lc_valid`` and ``scan_out[0]`` falling from SS to FF), and each shift view against the
+  functional view of its corner (1 ps, least period 20 ps). The shift views are not held to flat timing, because
+  OpenROAD leaves the gated registers unclocked in that mode (see Constraints).
+
+::
+
+   read-back func SS: 548 ports, 1090 slacks timed, largest difference 0.0005 ps
+   figure dsp_clk least period                   view   1013.33  flat   1013.21  difference   0.11 ps
+   figure lc_valid clock to output, late         view    383.21  flat    382.84  difference   0.37 ps
+   PASS 18 figures of bdm_top_ss.lib equal flat timing within 1.0 ps, least periods within 20 ps
+   PASS func SS view: the area of bdm_top is the outline's, 35540.675 against 35540.675 um2
+   PASS shift FF view: every figure within 1.0 ps of the functional view, the least period within 20 ps
+
+Each check was run once by hand on a bad input, with the good views of this build apart from the named file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - bad input
+     - result
+   * - read-back of ``bdm_func_ss.sdc`` with ``source /opt/signoff/sdc.tcl`` added
+     - FAIL on the stand-alone text (line 13), while every slack still agreed, exit 1
+   * - read-back of ``bdm_func_ss.sdc`` with the ``lc_ready`` ``-max`` raised by 20 ps (768.724)
+     - FAIL, ``lc_ready setup 215.638 against 195.638``, largest difference 20.0004 ps, exit 1
+   * - views check with the same sourcing ``bdm_func_ss.sdc``
+     - FAIL ``bdm_func_ss_source.sdc stands alone``, exit 1
+   * - views check with the SS view as first written for R6
+     - FAIL on the area (20,713.874 against 35,540.675 um2) and on the shift SS view against it (least period,
+       setup and hold of ``chan_data[0]``), exit 1
+   * - flat check of an SS view written with the derates and the uncertainty left in its constraints
+     - FAIL on the constraints' text and on 16 of 18 figures: trees by 6 to 13 ps, clock-to-output by 20 to 59 ps,
+       setup by 35 ps, hold by 8 ps. Only the least periods agreed (1112.25 against 1112.21 ps for ``dsp_clk``),
+       exit 1
+
+Exceptions the views leave out
+------------------------------
+
+The model writer leaves out every exception with ``-to`` or ``-through``. In our constraints these are the four
+crossing lines between ``dsp_clk`` and ``ring_clk``: a 1,176 ps bound with ``-ignore_clock_latency`` each way and a
+hold false path each way. An SS view written without those four lines was identical to the hand-off view, byte for
+byte, although the router's session then read -631.9 ps of setup on the crossings. No arc of the views crosses
+between the two clocks: every port relates to one clock, and the crossings are inside the block, signed off there.
+The exceptions with ``-from`` a port alone stay in the views: ``dsp_rst_n`` and ``ring_rst_n`` have a setup arc
+from their bound and no hold arc.
+
+What the top must apply:
+
+- With the Liberty views, the two clock pins must be driven by clocks that the top treats as asynchronous to each
+  other, for any path of its own that runs from a port on one clock to a port on the other. The views give no
+  figure for the crossings inside the block, so their bound is not checked at the top.
+- With the netlist, the SPEF and the hand-off SDC (flat timing of the block inside the top), the top keeps the four
+  crossing lines for the block's registers: ``set_max_delay -ignore_clock_latency`` of 1,176 ps and
+  ``set_false_path -hold`` in each direction. A ``set_clock_groups -asynchronous`` between the two clocks would
+  remove that bound, so it must not cover the block's registers.
+- The reset ports ``dsp_rst_n`` and ``ring_rst_n`` keep their bound of one period of their clock, with no hold
+  check. The views carry it as a setup arc.
+
+Earlier builds
+--------------
+
+The first build took R4 at commit c258630, and the first build of R6 followed in ``make signoff`` at f6fd377.
+Both wrote functional views only, copied the project's SDC files unchanged, and gave the cells' area. In R4 the
+router's timer read the layout more slowly than OpenSTA did (-1.6 ps of setup in its session against +29.4 ps in
+OpenROAD), so its SS least period was 1177.6 ps. With the planned clock tree of R6 its session read +63.8 ps, and
+the SS least period fell to 1112.3 ps. The timer difference still shows on the ring's longest path (14.8 ps
+above).
+
+The parasitics check finds 285 drivers without parasitics in R6, none of them with a load. In R4 the 255 such
+drivers were open adder outputs and the unused SRAM read bits (``rd_out[54]`` to ``rd_out[63]`` of each replay
+SRAM). In R4 the hand-off SPEF differed from the flow's own extraction in 3,042 of its 4.7 million lines, in node
+numbers on a few nets and in a few values in the fourth digit.
 
 Not checked
 -----------
 
+- The shift timing of the ``dsp_clk`` scan chains through OpenROAD, which leaves 14 of their ports unconstrained in
+  that mode, and the shift views against flat timing for the same reason.
+- The hand-off budgets against sign-off's own reference registers and extraction. They are checked against
+  OpenROAD's reading of the project's constraints with the hand-off SPEF.
+- The views at a real top, and whether a top's OCV and uncertainty applied to them give the block's sign-off
+  figures. Only the arithmetic above on clock-to-output was done.
 - Whether a top's grid can join the supply pins, which lie under the abstract's obstruction on M8 and M9.
 - The abstract against the GDS, and the netlist against the GDS (the netlist has no supplies and no physical
   cells, so it is not a netlist for LVS).
-- The timing views against flat timing of the block, and their use at a top.
 - The Liberty views in synthesis or in any reader other than OpenROAD.
 - The netlist in simulation, and equivalence of the hand-off netlist with the RTL.

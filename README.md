@@ -64,7 +64,10 @@ Closed:
   chains, layers, Wi-Fi pin order and stages), targets (SLVT share, loop slack, port-register clocks, Wi-Fi latency),
   the scan shift simulation of all 17 chains and the four-state simulation. Each was seen to fail on a bad input.
 - `make signoff` rebuilt the layout from a clean checkout in 119 minutes, ran sign-off and those checks, and
-  `make handoff` wrote the views for chip integration from it (`runs/handoff.rst`).
+  `make handoff` wrote the views for chip integration from it (`runs/handoff.rst`). The hand-off SDC of each mode
+  and corner stands alone and gives every port the slack of the project's constraints within 0.002 ps in
+  OpenROAD. The Liberty views carry neither OCV derates nor clock uncertainty, give the outline's area and cover
+  the shift mode too.
 - The four mutants that changed the ports are caught by new bench phases.
 
 Open:
@@ -81,8 +84,9 @@ Open:
 - DRC checks a fifth of the die's windows a run (72 of 360). Four draws passed (the run's own and seeds 2 to 4), so
   at most 288 windows have been checked.
 - The drop at the chip's own bumps: we assumed a bump array, and the chip's plan must be checked at integration.
-- The hand-off SDC files source the sign-off command's helper for the port budgets, and the timing views are
-  functional mode only (see `runs/handoff.rst`).
+- The hand-off views in the shift mode: OpenROAD leaves the registers behind clock gates unclocked there, so the
+  shift timing of 14 scan ports and the shift views against flat timing are unchecked, and the shift SDC's
+  `dsp_clk` budgets may stand up to 2.9 ps away from sign-off's (see `runs/handoff.rst`).
 
 Sign-off is the installed `signoff` command, configured in `signoff/bdm.toml`; open items are listed in
 `signoff/pending`. The tools behind each flow step are described in `tools/README.rst`. This page describes the
@@ -100,7 +104,7 @@ tree at the commit that holds it.
 | `make floorplan-check`, `make early` | the floorplan and scan check, and sign-off's early check of the placed layout |
 | `make signoff` | the flow to the GDS, the whole sign-off run and our own checks (about two hours) |
 | `make target-check`, `make scan-sim`, `make floorplan-check-final` | our own checks of the routed layout |
-| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and the Wi-Fi pin order, into `build/handoff` |
+| `make handoff` | GDS, abstract LEF, netlist, SPEF, Liberty and stand-alone SDC of the functional mode at SS, TT and FF and of the shift mode at SS and FF, and the Wi-Fi pin order, checked, into `build/handoff` |
 
 The project needs the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys, Verilator and Python 3.11.
