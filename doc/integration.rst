@@ -421,8 +421,17 @@ without clock latency and with no hold check.
 
 Sign-off counts each budget from the mean clock arrival at the registers of the port's clock, clock gates and
 SRAMs left out. An input budget is the time from that mean edge to the data at our pin, and an output budget the
-time from the data at our pin to the next such edge. The hand-off SDC of each mode gives the delays as numbers;
-see ``runs/handoff.rst`` for what they count from.
+time from the data at our pin to the next such edge.
+
+The hand-off SDCs (one for each mode and corner, ``bdm_func_ss.sdc`` and so on) read without any other file and
+give these budgets as plain delays, counted from the clock edge at the block's clock pin. Each delay takes in the
+block's own clock arrival at the reference register at that corner: an input's ``-max`` is the budget plus the
+late arrival and its ``-min`` the budget plus the early arrival, and an output's ``-max`` and ``-min`` are the
+budget less the late and the early arrival. At func SS the ``dsp_clk`` arrivals are 278.7 ps late and 233.8 ps
+early, so the ``chan_`` inputs read ``-max 808.724``. The arrivals move by more than 100 ps from SS to FF, so a
+top must use the file of the corner it analyses. Read back into the routed database, every port's worst setup
+and hold slack under these files equals that under the project's constraints within 0.002 ps at SS, TT and FF
+(R6 views, ``runs/handoff.rst``).
 
 On R6 the worst output setup slack at SS is +339.8 ps (``chan_ready[1]``), and the worst setup and hold slacks of
 the functional mode are +71.2 ps at SS and +6.4 ps at FF, both inside the block.
@@ -527,8 +536,8 @@ Views
 -----
 
 ``make handoff`` writes the views from one routed database, with a manifest of their SHA-256 sums, and reads each
-one back in OpenROAD. The R6 views were written from the database that ``make signoff`` rebuilt from a clean
-checkout of f6fd377, and every check of the views passed. These are smoke checks, not sign-off checks.
+one back in OpenROAD. The views of record were written from the R6 database (``runs/handoff.rst``), and every check
+of the views passed. These are our own checks of the views, not sign-off checks.
 
 .. list-table::
    :header-rows: 1
@@ -540,9 +549,8 @@ checkout of f6fd377, and every check of the views passed. These are smoke checks
      - leaves out
    * - GDS, ``bdm_top.gds``
      - a copy of the flow's merged GDS, the file that sign-off reads
-     - sign-off's drc and lvs (R6), and one top cell (``bdm_top``) read in KLayout
-     - the SRAMs' layout. The five SRAM cells are empty, because the kit has no SRAM layout (R6 views, read in
-       KLayout)
+     - sign-off's drc and lvs, and one top cell (``bdm_top``) read in KLayout
+     - the SRAMs' layout. The five SRAM cells are empty, because the kit has no SRAM layout
    * - abstract, ``bdm_top.lef``
      - ``write_abstract_lef -bloat_occupied_layers``
      - size and 548 pins against the routed DEF, pin order
@@ -557,19 +565,38 @@ checkout of f6fd377, and every check of the views passed. These are smoke checks
      - every driver with a load annotated
      - the via resistance that sign-off's extraction sets. With it left out, the mean ``dsp_clk`` insertion at SS
        reads 256.3 ps against 259.6 ps (R6, the clock insertion script by hand on this SPEF)
-   * - timing, ``bdm_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - ``write_timing_model``, one session a corner, from the functional constraints without their driving cell
-     - read back, with the clock tree and clock-to-output falling from SS to TT to FF
-     - the shift mode, ``-to`` and ``-through`` exceptions (the bounds between the clocks) and the outline's area.
-       They are built on the SPEF above
-   * - constraints, ``bdm_func.sdc``, ``bdm_shift.sdc``
-     - the constraints of each mode
-     - read by sign-off in both modes (R6)
-     - see ``runs/handoff.rst``
+   * - timing, ``bdm_top_ss.lib``, ``_tt.lib``, ``_ff.lib`` (func), ``bdm_top_shift_ss.lib``, ``_shift_ff.lib``
+     - ``write_timing_model``, one session a mode and corner, from the hand-off SDC without driving cell, derates
+       and uncertainty. The cell area is the outline's, 35,540.7 um2
+     - read back, held to flat timing of the block at each functional corner, tree and clock-to-output falling
+       from SS to FF
+     - the crossings between the clocks (see below), OCV and uncertainty (see below). The shift views could not
+       be held to flat timing (see ``runs/handoff.rst``)
+   * - constraints, ``bdm_func_ss.sdc``, ``_tt``, ``_ff``, ``bdm_shift_ss.sdc``, ``_ff``
+     - the project's constraints with the port budgets written as delays from the clock pin at that corner
+     - no ``source`` line and no sign-off helper; every port's slack read back equal to the project's
+     - 14 scan ports of the ``dsp_clk`` chains are untimed in OpenROAD's shift session, so their read-back is not
+       covered
    * - pin order, ``wifi_pin_order.csv``
      - ``flow/wifi_pin_order.tcl`` from the placed layout, copied
      - floorplan check and views check (R6)
      -
+
+Derates and uncertainty. The Liberty views carry neither the block's 5% OCV derates nor its clock uncertainty,
+in any arc, so the top applies its own OCV and its own uncertainty once. A 5% cell-delay derate on the block
+reproduces the block's derated clock-to-output within 0.5 ps. The setup and hold arcs are checks, which a
+cell-delay derate does not scale, so a top that wants the block's internal OCV there adds it as margin: at SS it
+is 19.4 ps on setup and 19.6 ps on hold for ``chan_data[0]`` (R6 views). The 10% derate on the typical-only SRAM
+models stays inside the views and affects only the least period. The hand-off SDCs keep the project's derates and
+uncertainty, because they describe the block's own sign-off.
+
+Exceptions. The views hold no path between ``dsp_clk`` and ``ring_clk``: every port relates to one clock, and the
+crossings inside the block are signed off there. With the views, the top treats the two clocks as asynchronous
+for its own paths between the block's ports. When it times the block flat (netlist, SPEF and hand-off SDC), the
+top keeps the block's crossing constraints for the block's registers, ``set_max_delay -ignore_clock_latency
+1176`` with ``set_false_path -hold`` in each direction, and must not cover the block's registers with
+``set_clock_groups -asynchronous``, which would remove that bound. The reset ports keep a bound of one period of
+their clock with no hold check, which the views carry as a setup arc.
 
 Estimates
 ---------
@@ -589,7 +616,7 @@ Not checked
 -----------
 
 - The drop with the chip's own bumps and grid, and the joining of a top grid to our supply pins.
-- The views at a chip top, and the timing views against flat timing of the block.
+- The views at a chip top.
 - The balance of a top clock tree against our insertion. The port-register insertion at TT was not measured by
   interface.
 - The clock figures with an ideal edge at the pin and on the hand-off SPEF came from the script run by hand, not
