@@ -8,12 +8,12 @@ for the Wi-Fi baseband, exactly two ``dsp_clk`` cycles later. The chip takes the
 with a die of 238.464 x 149.040 um (core 231.552 x 144.720 um) and two asynchronous clocks, ``dsp_clk`` at
 850 MHz and ``ring_clk`` at 100 MHz.
 
-The layout of record is run R6 (RTL 8631f5b, flow of f6fd377). Its whole sign-off run ended SIGNOFF OPEN, because
-the sdc check failed on port items for which the limits of that time gave no entry. The limits now follow the
-corrected specification, and the README gives the current status. Every figure below names its run:
+The layout of record is run R6 (RTL 8631f5b). The closing run rebuilt it with the same DEF from a clean checkout
+of cee54e8 and signed it off (SIGNOFF PASS, ``runs/closure.rst``), so the figures of R6 and of the closing run
+are figures of the same layout. Every figure below names its run:
 
-- R6: the whole sign-off run of R6, or one of our own checks of that layout (floorplan check, target check, scan
-  shift simulation, views check).
+- R6: the whole sign-off runs of R6 and of the closing run, or one of our own checks of that layout (floorplan
+  check, target check, scan shift simulation, views check).
 - R6, integration figures: ``make integration-figures TARGET_DEF=<R6 DEF>`` at commit 0ae83f0. It reads the pins
   and supply straps of the DEF and times the layout with the functional constraints at SS, TT and FF. Its
   parasitics come from our own extraction (``scripts/extract_parasitics.tcl``), whose output is identical to

@@ -11,38 +11,44 @@ exactly two cycles. The block is implemented flat on ASAP7 at 850 MHz.
 
 ![routed layout](runs/layout.png)
 
+## Sign-off
+
+The block is signed off. The closing run, `make signoff SIGNOFF_RECORD=--record` on a clean checkout of cee54e8,
+rebuilt the routed layout of the frozen RTL (8631f5b) with the same DEF as run R6 and ended `SIGNOFF PASS bdm: 28
+passed`, with our own checks and the drop at shifted bumps passing in the same call (`runs/closure.rst`).
+The views for chip integration are built by `make handoff` and described with their limits
+in `runs/handoff.rst`, and the integration notes are in `doc/integration.rst`.
+
 ## Targets and results
 
-The RTL is frozen at 8631f5b. The figures come from run R6, the routed layout of that RTL with the planned clock
-tree, which `make signoff` rebuilt with the same DEF from a clean checkout of f6fd377 and judged by a whole sign-off
-run (`runs/signoff.rst`, figures recorded in `runs/signoff.csv`) and by our own checks, unless the last column names
-another run. `runs/runs.rst` lists every layout run with its RTL commit. The block is one flat level, so its own
-timing is the flat timing. It is not signed off: the verdict is SIGNOFF OPEN, because the sdc check fails on eight
-items where the specification's limits give no port entry (see Open).
+The figures come from the closing run, the whole sign-off run and our own checks of the layout of R6, unless the
+last column names another run. `runs/runs.rst` lists every layout run with its RTL commit. The block is one flat
+level, so its own timing is the flat timing.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| dsp_clk setup, func | 850 MHz (1,176 ps) at SS, 0.63 V, 100 C, 35 ps uncertainty, 5% OCV | +71.2 ps at SS, +216.4 at TT, +289.6 at FF, TNS 0 (sign-off timing, extracted parasitics) | R6 |
-| hold, func | 8 ps uncertainty, met at FF and SS | +25.9 ps at SS, +16.2 at TT, +6.4 at FF | R6 |
-| scan shift mode | 100 MHz | setup +312.8 ps at SS, hold +25.9 ps at SS and +6.4 ps at FF | R6 |
-| loop paths `acs`, `nco` | at least 25 ps of slack at SS with OCV | +137.4 ps and +169.9 ps | R6, target check |
+| dsp_clk setup, func | 850 MHz (1,176 ps) at SS, 0.63 V, 100 C, 35 ps uncertainty, 5% OCV | +71.2 ps at SS, +216.4 at TT, +289.6 at FF, TNS 0 (sign-off timing, extracted parasitics) | closing |
+| hold, func | 8 ps uncertainty, met at FF and SS | +25.9 ps at SS, +16.2 at TT, +6.4 at FF | closing |
+| scan shift mode | 100 MHz | setup +312.8 ps at SS, +600.2 at TT, +759.0 at FF; hold +25.9, +16.2, +6.4 | closing |
+| port budgets | 530, 470, 640, 590 ps and 4 ns, in both modes | every port held to them in both modes (sign-off's sdc check, 21 of 21 items); port-register skew 5.5 ps | closing |
+| loop paths `acs`, `nco` | at least 25 ps of slack at SS with OCV | +137.4 ps and +169.9 ps | closing, target check |
 | carrier loop | at most 12 cycles, correction of sample k first rotates sample k + 12 | 8 cycles; both rules asserted in the RTL on every bench run | bench |
-| lane rate | 1,000 samples per 1,000 cycles | 1,000 | bench `workload` |
-| rate switch | at most 1,900 cycles | 1,025 | bench `edr` |
-| two rate switches together | at most 4,037 cycles | 1,120 | bench `dual_switch` |
-| static IR drop | 3% per rail | 1.58% on VDD, 2.79% on VSS at an assumed bump array (sign-off's check); 0.88% and 0.90% fed along every M9 strap | R6 |
-| power | (for the drop analysis) | 34.3 mW at TT with the workload's activity, 4.9 mW of it the SRAM estimates | R6 |
-| cells | about 48,000 placed cells | 103,437 synthesized, 112,470 placed (about 47,800 a lane); the plan is corrected to this size | R6 |
-| outline | 1.6 to 1 from 54% utilization, fixed at RTL freeze | die 238.464 x 149.040 um (35,540.7 um2), core 231.552 x 144.720 um; 54.5% at the floorplan, 62.4% routed | freeze, R6 |
-| SLVT share | at most 32% of cells | 7.9% | R6, target check |
-| port registers | skew within the port budgets | dsp_clk insertion 254 to 264 ps at SS and 154 to 162 ps at FF, skew at most 8.3 ps within an interface; sign-off's port skew 5.5 ps | R6, target check |
-| Wi-Fi bus | two cycles, pin order matched north and south | 193 bits through exactly two registers; pin order file matches the layout | R6, target and floorplan checks |
-| layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 only, supply pins on M8 and M9 | R6 |
-| DRC | no class of error beyond a stock block's | 0 router violations; 0 judged markers, 38,618 in 15 rules that stock blocks also break; four draws of 72 of the 360 windows pass | R6 |
-| scan | full scan, clock gating throughout | 17 chains (16 of 1,303 flops on dsp_clk, 1,219 on ring_clk), every chain shifted in simulation; clock gates at every lane stage | R6, scan shift simulation |
-| coverage | 90% of lines and branches | 99.3% of lines, 97.9% of branches, no exclusion | R6 sign-off |
-| mutants | survivors get better tests | 30 of 30 killed, 19 of 20 in control logic; the one left changes no output | R6, sign-off with the bench of 957904e |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, sdc open (eight items, limits) | R6 rebuilt by `make signoff` |
+| lane rate | 1,000 samples per 1,000 cycles | 1,000 | closing, bench `workload` |
+| rate switch | at most 1,900 cycles | 1,025 | closing, bench `edr` |
+| two rate switches together | at most 4,037 cycles | 1,120 | closing, bench `dual_switch` |
+| static IR drop | 3% per rail | 1.58% on VDD, 2.79% on VSS at an assumed bump array; at most 2.20% and 2.72% with the array moved by half its pitch either way; 0.88% and 0.90% fed along every M9 strap (R6) | closing, `make ir-bumps` |
+| power | (for the drop analysis) | 34.3 mW at TT with the workload's activity, 4.9 mW of it the SRAM estimates | closing |
+| cells | about 48,000 placed cells | 103,437 synthesized, 112,470 placed (about 47,800 a lane); the plan is corrected to this size | closing |
+| outline | 1.6 to 1 from 54% utilization, fixed at RTL freeze | die 238.464 x 149.040 um (35,540.7 um2, the goal's bound), core 231.552 x 144.720 um; 54.5% at the floorplan, 62.4% routed | freeze, closing |
+| SLVT share | at most 32% of cells | 7.9% (8,922 of 112,470) | closing, target check |
+| port registers | skew within the port budgets | dsp_clk insertion 254.1 to 263.5 ps at SS and 154.3 to 161.8 ps at FF, skew at most 8.3 ps within an interface; sign-off's port skew 5.5 ps | closing, target check |
+| Wi-Fi bus | two cycles, pin order matched north and south | 193 bits through exactly two registers; pin order file matches the layout | closing, target and floorplan checks |
+| layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 only, supply pins on M8 and M9 | closing |
+| DRC | no class of error beyond a stock block's | 0 router violations; 0 judged markers, 38,618 in 15 rules that stock blocks also break; six draws of 72 of the 360 windows pass, about 74% of the windows expected covered | closing, DRC draws |
+| scan | full scan, clock gating throughout | 17 chains (16 of 1,303 flops on dsp_clk, 1,219 on ring_clk), every chain shifted in simulation; clock gates at every lane stage | closing, scan shift simulation |
+| coverage | 90% of lines and branches | 99.27% of lines, 97.90% of branches, no exclusion | closing |
+| mutants | survivors get better tests | 30 of 30 killed, 19 of 20 in control logic; the one left changes no output | closing |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | closing |
 
 ## Status
 
@@ -57,38 +63,34 @@ Closed:
   four-state run shows no unknown control output after reset.
 - Constraints for both modes, synthesis, the floorplan, the grid, the scan swap and stitching, placement, the
   planned clock tree, routing at both corners and the GDS, with the equivalence proof of the placed netlist.
-- The whole sign-off run of R6 passes lock, placement, size, grid, structure, design, crossings, lvs, equiv,
-  macros, parasitics, electrical, slack, corners, bench, power, routing, ir, coverage, exceptions, constrained,
-  clocks, gatesim, rtl, drc, mutants and goals, and its figures are recorded.
-- Our own checks pass on R6: floorplan (outline, utilization, pin sides, SRAM rows and orientation, keep-outs,
-  chains, layers, Wi-Fi pin order and stages), targets (SLVT share, loop slack, port-register clocks, Wi-Fi latency),
-  the scan shift simulation of all 17 chains and the four-state simulation. Each was seen to fail on a bad input.
-- `make signoff` rebuilt the layout from a clean checkout in 119 minutes, ran sign-off and those checks, and
-  `make handoff` wrote the views for chip integration from it (`runs/handoff.rst`). The hand-off SDC of each mode
-  and corner stands alone and gives every port the slack of the project's constraints within 0.002 ps in
-  OpenROAD. The Liberty views carry neither OCV derates nor clock uncertainty, give the outline's area and cover
-  the shift mode too.
-- The four mutants that changed the ports are caught by new bench phases.
+- Sign-off: SIGNOFF PASS at `bdm` in the closing run, with every own check passing in the same `make signoff`
+  call (floorplan, targets, scan shift of all 17 chains, four-state) and the drop judged at the assumed bumps
+  and at three shifted positions (`runs/closure.rst`, `runs/ir_bumps.rst`). `signoff/pending` is empty.
+- The hand-off views (`runs/handoff.rst`): the hand-off SDC of each mode and corner stands alone and gives every
+  port the slack of the project's constraints within 0.002 ps in OpenROAD; the Liberty views carry neither OCV
+  derates nor clock uncertainty, give the outline's area and cover the shift mode too.
+- The landing checks run in three streams side by side, 17 to 20 minutes (`runs/landing_checks.rst`).
 
 Open:
 
-- The sdc check fails on eight items in sign-off and in the early run: the specification's limits give no port
-  budget for the scan ports in func mode or the functional ports in shift mode, and no driver for the clock and
-  reset ports. The constraints set these ports like their neighbours. The items stand in `signoff/pending`.
 - The cell target: the design needs about 112,000 placed cells at two lanes against the 48,000 first estimated,
   so the plan is corrected to the measured size. The limits plan 96,000 cells, and the synthesized netlist is
   within the 1.5 times that the size check allows.
-- One mutant survives, the reset value of a context-store read stage. By reasoning in the function checks record it
-  changes no output, but sign-off's proof of that does not finish in its time.
+- One control mutant survives, the reset value of a context-store read stage, and the interpolator's rounding-bit
+  mutant survives in the draws that pick it. By reasoning in the function checks record neither changes an output,
+  but sign-off's proof of the first does not finish in its time.
 - The rtl check passes, but 1,172 of its 66,971 compare points rest on 20,000 random cycles rather than a proof.
-- DRC checks a fifth of the die's windows a run (72 of 360). Four draws passed (the run's own and seeds 2 to 4), so
-  at most 288 windows have been checked.
-- The drop at the chip's own bumps: we assumed a bump array, and the chip's plan must be checked at integration.
+- DRC checks 72 of the die's 360 windows a run, and the report does not say which. Six draws passed on this
+  layout; at random they are expected to have covered about 266 windows, and the rest have not been checked.
+- The drop at the chip's own bumps: we assumed a bump array and judged it moved both ways, and the chip's plan
+  must be checked at integration.
 - The hand-off views in the shift mode: OpenROAD leaves the registers behind clock gates unclocked there, so the
   shift timing of 14 scan ports and the shift views against flat timing are unchecked, and the shift SDC's
   `dsp_clk` budgets may stand up to 2.9 ps away from sign-off's (see `runs/handoff.rst`).
+- The worst hold path at FF (+6.4 ps, into the context SRAM) and every path through the SRAMs rest on their
+  typical-only views, and the power and drop on the specification's SRAM estimates.
 
-Sign-off is the installed `signoff` command, configured in `signoff/bdm.toml`; open items are listed in
+Sign-off is the installed `signoff` command, configured in `signoff/bdm.toml`; open items would be listed in
 `signoff/pending`. The tools behind each flow step are described in `tools/README.rst`. This page describes the
 tree at the commit that holds it.
 
@@ -105,7 +107,8 @@ tree at the commit that holds it.
 | `make fourstate`, `make bench-sim` | the four-state simulation after reset, and the bench's runs in the four-state simulator |
 | `make model-check` | the reference model on generated packets of every mode |
 | `make synth`, `make place`, `make gds` | synthesis, and the layout flow to detailed placement or to the GDS |
-| `make signoff` | the flow to the GDS, the whole sign-off run and our own checks (about two hours) |
+| `make signoff` | the flow to the GDS, the whole sign-off run with the drop at shifted bumps beside it, and our own checks (about two hours); `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=--release` applies the release bars |
+| `make ir-bumps` | sign-off's drop check with the assumed bump array moved by half its pitch east to west and north to south |
 | `make target-check`, `make scan-sim`, `make floorplan-check-final` | our own checks of the routed layout |
 | `make handoff` | GDS, abstract LEF, netlist, SPEF, Liberty and stand-alone SDC of the functional mode at SS, TT and FF and of the shift mode at SS and FF, and the Wi-Fi pin order, checked, into `build/handoff` |
 
