@@ -48,6 +48,10 @@ C2, C3 and C4 passed all ten checks, in 19 minutes 43 seconds, 17 minutes 19 sec
 (``.ci/run`` as a whole), with a load average between 9 and 21 from the other work. C1 took 37 minutes 4 seconds
 in all.
 
+C5 repeated C2's command on a fresh clone of 2eec53a, the tree with the hand-off and drop-analysis changes, with no
+copy of the locked files beside it (sign-off's lock check is then not applicable). It passed all ten checks in
+18 minutes 34 seconds, beside a whole sign-off run and two DRC draws (load average 18 to 30).
+
 .. list-table::
    :header-rows: 1
    :widths: 22 13 15 13 15 22
