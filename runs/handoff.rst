@@ -359,6 +359,25 @@ What the top must apply:
 - The reset ports ``dsp_rst_n`` and ``ring_rst_n`` keep their bound of one period of their clock, with no hold
   check. The views carry it as a setup arc.
 
+Views of the release layout
+---------------------------
+
+The release run rebuilt the layout from a clean checkout of 140af62 with the same DEF as R6. ``make handoff`` then
+wrote the views from that run's database, at commit 9ee2a72, in 26 minutes 35 seconds on 4 threads beside the
+release sign-off run:
+
+::
+
+   make -j2 handoff HANDOFF_ODB=<release checkout>/build/flow/orfs/results/asap7/bdm/base/6_final.odb \
+        HANDOFF_DIR=build/handoff HANDOFF_RUN=release TOOL_THREADS=4
+
+Every check passed: the read-back of all five hand-off SDCs (each stands alone, every port within 0.01 ps of the
+project's slack), the three functional views against flat timing (18 figures within 1.0 ps each), and the views
+check (abstract, pin order, parasitics, areas of 35,540.675 um2, corner order, shift views within 1.0 ps of the
+functional ones). The abstract, netlist, SPEF and the five Liberty views are byte for byte those of the R6 build
+above. The SDCs differ only in the header line that names the run, and the GDS only in the dates that the flow
+writes into it.
+
 Earlier builds
 --------------
 
