@@ -30,7 +30,22 @@ Verdict
 The whole log is in ``closure_excerpt.txt``. The record check wrote the 16 main figures to ``signoff.csv``, and
 they came out equal to those of R6, so the file did not change. The project's own checks in the same call:
 
-OWN_CHECKS_RESULTS
+::
+
+   SIGNOFF PASS bdm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   pass floorplan-check-final
+   pass target-check
+   pass scan-sim
+   pass fourstate
+   pass ir-bumps
+   signed off
+
+The second call took 142 minutes. In it the floorplan check of the routed layout passed every item (17 chains of
+22,067 flops, signals on M2 to M7 and the supply pins on M8 and M9 among them). The target check gave 7.9% SLVT
+cells (8,922 of 112,470), +137.4 ps of slack in the ``acs`` group and +169.9 ps in ``nco`` at SS, port registers
+within 8.3 ps of each other in every interface at SS and 7.5 ps at FF, and 193 Wi-Fi bits through exactly two
+registers. The scan shift simulation passed all 17 chains, and the four-state simulation made 7,815 checks with no
+unknown control output after reset.
 
 Before and after
 ----------------
@@ -119,12 +134,14 @@ DRC windows
 -----------
 
 Each run checks the deck on 72 of the die's 360 windows, drawn by its seed. The report names neither the windows
-nor their places, only their count, so the union of the draws cannot be worked out from it. Six draws have now
-passed on this layout with 0 judged markers: the closing run's own, and ``--seed`` 2, 3 and 4 (R6) and 5 and 6
-(this layout, ``signoff run signoff/bdm.toml --only drc --seed N``, 47 and 50 minutes beside other runs, with
-39,993 and 38,108 markers of stock-block rules). If each draw picks its 72 windows at random, one window escapes
-all six with a chance of (288/360)^6 = 26%, so the six draws are expected to have covered about 266 of the 360
-windows (74%). The other windows may hold a violation that no run has seen.
+nor their places, only their count, so the union of the draws cannot be worked out from it. Twelve draws have
+passed on this layout with 0 judged markers: the closing run's own (the release run drew the same, with the same
+38,618 markers), ``--seed`` 2, 3 and 4 on R6, and ``--seed`` 5 to 12 on the closing layout (``signoff run
+signoff/bdm.toml --only drc --seed N``, 35 to 50 minutes each beside other runs). Their counts of markers in the
+rules that stock blocks break too differ from draw to draw (37,370 to 40,557), so every draw checked a different
+set of windows. If each draw picks its 72 windows at random, one window escapes all twelve with a chance of
+(288/360)^12 = 6.9%, so the draws are expected to have covered about 335 of the 360 windows (93%). The other
+windows, about 25, may hold a violation that no run has seen.
 
 Items kept open
 ---------------
@@ -132,7 +149,8 @@ Items kept open
 - One control mutant survives, the reset value of ``read_2`` in the context manager (``rtl/bdm_ctx_mgr.sv``
   line 138). By the reasoning in the function checks record it changes no output, and sign-off's proof of that
   does not finish in its time. The interpolator's rounding-bit mutant (``rtl/lane/bdm_interp.sv`` line 197) is
-  drawn in some runs only. This run did not draw it, and in two landing runs (``landing_checks.rst``) it survived.
+  drawn in some runs only. This run did not draw it. The release run (``release.rst``) and two landing runs
+  (``landing_checks.rst``) drew it, and it survived.
   It changes no output for any of the 4,096 values of ``x_q``, because bit 1 never carries into the bits that are
   kept.
 - The rtl check passes, but 1,172 of its 66,971 compare points rest on 20,000 random cycles rather than a proof.

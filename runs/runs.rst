@@ -157,6 +157,16 @@ The record of each run names its causes and fixes.
      - 6 tracks on 6 edges
      - 0
      - 20,922
+   * - release (make signoff)
+     - 8631f5b
+     - GDS from a clean checkout of 140af62, same DEF as R6; whole sign-off under the release bars with the
+       record held, SIGNOFF PASS (``release.rst``)
+     - +71.2 (sign-off, SS)
+     - 0
+     - +6.4 at FF (sign-off)
+     - 6 tracks on 6 edges
+     - 0
+     - 20,922
    * - L1 (landing flow)
      - a0c921a
      - detailed placement, as ``make ci`` runs it on a clean clone

@@ -11,13 +11,16 @@ exactly two cycles. The block is implemented flat on ASAP7 at 850 MHz.
 
 ![routed layout](runs/layout.png)
 
-## Sign-off
+## Release 1.0
 
-The block is signed off. The closing run, `make signoff SIGNOFF_RECORD=--record` on a clean checkout of cee54e8,
-rebuilt the routed layout of the frozen RTL (8631f5b) with the same DEF as run R6 and ended `SIGNOFF PASS bdm: 28
-passed`, with our own checks and the drop at shifted bumps passing in the same call (`runs/closure.rst`).
-The views for chip integration are built by `make handoff` and described with their limits
-in `runs/handoff.rst`, and the integration notes are in `doc/integration.rst`.
+The block is signed off, and this is release 1.0. The closing run, `make signoff SIGNOFF_RECORD=--record` on a
+clean checkout of cee54e8, rebuilt the routed layout of the frozen RTL (8631f5b) with the same DEF as run R6 and
+ended `SIGNOFF PASS bdm: 28 passed`, with our own checks and the drop at shifted bumps passing in the same call
+(`runs/closure.rst`). The release run, `make signoff SIGNOFF_RELEASE=--release` on a clean checkout of 140af62,
+rebuilt the same DEF and ended `SIGNOFF PASS bdm: 29 passed` under the release bars, with every recorded figure
+reproduced and our own checks and the shifted-bump drop passing in the same call (`runs/release.rst`). Later commits change only the hand-off scripts, records and
+documents. The views for chip integration were built by `make handoff` from the release run's database and pass
+their checks (`runs/handoff.rst`), and the integration notes are in `doc/integration.rst`.
 
 ## Targets and results
 
@@ -44,10 +47,10 @@ level, so its own timing is the flat timing.
 | port registers | skew within the port budgets | dsp_clk insertion 254.1 to 263.5 ps at SS and 154.3 to 161.8 ps at FF, skew at most 8.3 ps within an interface; sign-off's port skew 5.5 ps | closing, target check |
 | Wi-Fi bus | two cycles, pin order matched north and south | 193 bits through exactly two registers; pin order file matches the layout | closing, target and floorplan checks |
 | layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 only, supply pins on M8 and M9 | closing |
-| DRC | no class of error beyond a stock block's | 0 router violations; 0 judged markers, 38,618 in 15 rules that stock blocks also break; six draws of 72 of the 360 windows pass, about 74% of the windows expected covered | closing, DRC draws |
+| DRC | no class of error beyond a stock block's | 0 router violations; 0 judged markers, 38,618 in 15 rules that stock blocks also break; twelve draws of 72 of the 360 windows pass, about 93% of the windows expected covered | closing, DRC draws |
 | scan | full scan, clock gating throughout | 17 chains (16 of 1,303 flops on dsp_clk, 1,219 on ring_clk), every chain shifted in simulation; clock gates at every lane stage | closing, scan shift simulation |
 | coverage | 90% of lines and branches | 99.27% of lines, 97.90% of branches, no exclusion | closing |
-| mutants | survivors get better tests | 30 of 30 killed, 19 of 20 in control logic; the one left changes no output | closing |
+| mutants | survivors get better tests | 30 of 30 killed, 19 of 20 in control logic (29 of 30 in the release run's draw); the survivors change no output | closing, release |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | closing |
 
 ## Status
@@ -80,8 +83,8 @@ Open:
   mutant survives in the draws that pick it. By reasoning in the function checks record neither changes an output,
   but sign-off's proof of the first does not finish in its time.
 - The rtl check passes, but 1,172 of its 66,971 compare points rest on 20,000 random cycles rather than a proof.
-- DRC checks 72 of the die's 360 windows a run, and the report does not say which. Six draws passed on this
-  layout; at random they are expected to have covered about 266 windows, and the rest have not been checked.
+- DRC checks 72 of the die's 360 windows a run, and the report does not say which. Twelve draws passed on this
+  layout; at random they are expected to have covered about 335 windows, and the rest have not been checked.
 - The drop at the chip's own bumps: we assumed a bump array and judged it moved both ways, and the chip's plan
   must be checked at integration.
 - The hand-off views in the shift mode: OpenROAD leaves the registers behind clock gates unclocked there, so the
