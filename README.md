@@ -18,14 +18,14 @@ clean checkout of cee54e8, rebuilt the routed layout of the frozen RTL (8631f5b)
 ended `SIGNOFF PASS bdm: 28 passed`, with our own checks and the drop at shifted bumps passing in the same call
 (`runs/closure.rst`). The release run, `make signoff SIGNOFF_RELEASE=--release` on a clean checkout of 140af62,
 rebuilt the same DEF and ended `SIGNOFF PASS bdm: 29 passed` under the release bars, with every recorded figure
-reproduced and our own checks and the shifted-bump drop passing in the same call (`runs/release.rst`). Later commits change only the hand-off scripts, records and
-documents. The views for chip integration were built by `make handoff` from the release run's database and pass
+reproduced and our own checks and the shifted-bump drop passing in the same call (`runs/release.rst`). Later
+commits change only the hand-off scripts, records and documents. The views for chip integration were built by `make handoff` from the release run's database and pass
 their checks (`runs/handoff.rst`), and the integration notes are in `doc/integration.rst`.
 
 ## Targets and results
 
-The figures come from the closing run, the whole sign-off run and our own checks of the layout of R6, unless the
-last column names another run. `runs/runs.rst` lists every layout run with its RTL commit. The block is one flat
+The figures come from the closing run (cee54e8), the whole sign-off run and our own checks of the layout of R6,
+unless the last column names another run. The release run (140af62) reproduced every one of them. `runs/runs.rst` lists every layout run with its RTL commit. The block is one flat
 level, so its own timing is the flat timing.
 
 | target | specification | measured | run |
@@ -51,7 +51,7 @@ level, so its own timing is the flat timing.
 | scan | full scan, clock gating throughout | 17 chains (16 of 1,303 flops on dsp_clk, 1,219 on ring_clk), every chain shifted in simulation; clock gates at every lane stage | closing, scan shift simulation |
 | coverage | 90% of lines and branches | 99.27% of lines, 97.90% of branches, no exclusion | closing |
 | mutants | survivors get better tests | 30 of 30 killed, 19 of 20 in control logic (29 of 30 in the release run's draw); the survivors change no output | closing, release |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | closing |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; 29 under the release bars, the record included | closing, release |
 
 ## Status
 
