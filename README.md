@@ -25,7 +25,8 @@ their checks (`runs/handoff.rst`), and the integration notes are in `doc/integra
 ## Targets and results
 
 The figures come from the closing run (cee54e8), the whole sign-off run and our own checks of the layout of R6,
-unless the last column names another run. The release run (140af62) reproduced every one of them. `runs/runs.rst` lists every layout run with its RTL commit. The block is one flat
+unless the last column names another run. The release run (140af62) gave the same figures, apart from its
+mutant draw. `runs/runs.rst` lists every layout run with its RTL commit. The block is one flat
 level, so its own timing is the flat timing.
 
 | target | specification | measured | run |
