@@ -8,6 +8,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 -include tools/tools.mk
 -include tools/scan_sim.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include flow/handoff.mk
 -include scripts/scan.mk
 -include scripts/targets.mk

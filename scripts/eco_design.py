@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+"""Write the design description of a patched copy of the tree.
+
+The copy keeps the tree's layout below its own folder, so every source, bench
+and data path of its design.json is moved below that folder, and each bench
+run is pointed at the copy's stimulus. The flow entries stay as they are,
+because the layout is not rebuilt from the copy.
+"""
+import argparse
+import json
+import os
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--copy", required=True, help="folder of the patched copy, from the project's root")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(os.path.join(args.copy, "design.json")) as handle:
+        design = json.load(handle)
+
+    def moved(path):
+        full = os.path.join(args.copy, path)
+        if not os.path.exists(full):
+            raise SystemExit(f"eco_design: {full} named in the copy's design.json does not exist")
+        return full
+
+    design["files"] = [moved(path) for path in design["files"]]
+    design["inc"] = [moved(path) for path in design["inc"]]
+    bench = design["bench"]
+    bench["files"] = [moved(path) for path in bench["files"]]
+    bench["inc"] = [moved(path) for path in bench["inc"]]
+    bench["data"] = [moved(path) for path in bench["data"]]
+    data_dir = os.path.join(args.copy, "tests/cases/bench") + "/"
+    bench["plusargs"] = [f"{run} +data_dir={data_dir}" for run in bench["plusargs"]]
+    design["model"] = moved(design["model"])
+
+    with open(args.out + ".new", "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+    os.replace(args.out + ".new", args.out)
+
+
+if __name__ == "__main__":
+    main()
