@@ -58,11 +58,16 @@ $(addprefix unit-shared-,$(UNIT_SHARED)): unit-shared-%:
 	@echo "== unit tests: shared $*"; bash tests/unit/shared/run.sh $*
 
 # FOUR-STATE SIMULATION
+# FOURSTATE_ROOT may name a patched copy of the sources (make eco-fourstate).
+FOURSTATE_ROOT ?= .
+FOURSTATE_DIR ?= $(BUILD)/fourstate
+
 fourstate:
-	@mkdir -p $(BUILD)/fourstate
-	@{ echo rtl/bdm_pkg.sv; ls rtl/*.sv rtl/lane/*.sv | grep -v bdm_pkg; ls models/*.v; echo tests/fourstate/fourstate_tb.sv; } > $(BUILD)/fourstate/files.f
-	$(call FOURSTATE_RUN,$(BUILD)/fourstate/files.f,fourstate_tb) > $(BUILD)/fourstate/run.log 2>&1; \
-	status=$$?; tail -5 $(BUILD)/fourstate/run.log; exit $$status
+	@mkdir -p $(FOURSTATE_DIR)
+	@{ echo $(FOURSTATE_ROOT)/rtl/bdm_pkg.sv; ls $(FOURSTATE_ROOT)/rtl/*.sv $(FOURSTATE_ROOT)/rtl/lane/*.sv | grep -v bdm_pkg; ls models/*.v; \
+	   echo $(FOURSTATE_ROOT)/tests/fourstate/fourstate_tb.sv; } > $(FOURSTATE_DIR)/files.f
+	$(call FOURSTATE_RUN,$(FOURSTATE_DIR)/files.f,fourstate_tb) > $(FOURSTATE_DIR)/run.log 2>&1; \
+	status=$$?; tail -5 $(FOURSTATE_DIR)/run.log; exit $$status
 
 # BENCH IN THE FOUR-STATE SIMULATOR
 BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
@@ -98,10 +103,14 @@ scan-sim-placed: $(ORFS_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_BUILD)/place/$(DESIGN_TOP).v
 
 # WHOLE SIGN-OFF
-# The flow to the GDS (stages whose inputs are unchanged are kept), the
-# sign-off command on the routed layout with the drop at the shifted bumps
-# beside it, and the project's own checks. Every part runs; the target passes
-# only on SIGNOFF PASS with every own check and bump position passed.
+# make signoff judges the shipped layout: the frozen tree's flow rebuilds
+# release 1.0's routed database (its DEF must equal the released one), the ECO
+# is applied to it, and the sign-off command judges the ECO layout under
+# signoff/bdm_eco1.toml with the drop at the shifted bumps beside it and the
+# project's own checks of that layout. make signoff-1.0 judges the rebuilt
+# release 1.0 layout under signoff/bdm.toml in the same way. Every part runs;
+# a target passes only on SIGNOFF PASS with every own check and bump position
+# passed.
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, which
 # later runs are held to; record only a run whose layout is the one handed off.
@@ -110,22 +119,39 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 OWN_CHECKS := floorplan-check-final target-check scan-sim fourstate
+ECO_OWN_CHECKS := eco-floorplan-check eco-target-check eco-scan-sim eco-fourstate
 
-signoff:
-	$(MAKE) --no-print-directory gds
+# $(1) configuration, $(2) output folder below build/signoff, $(3) own checks,
+# $(4) target of the drop at shifted bumps
+define whole_signoff
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
-	$(MAKE) --no-print-directory ir-bumps > $(BUILD)/signoff/ir-bumps.log 2>&1 & bumps=$$!; \
-	signoff run signoff/bdm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/bdm > $(BUILD)/signoff/bdm.log 2>&1; \
-	tail -n 1 $(BUILD)/signoff/bdm.log; \
-	tail -n 1 $(BUILD)/signoff/bdm.log | grep -q "^SIGNOFF PASS" || failed="$$failed sign-off"; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1; then echo "pass $$check"; \
-	  else echo "FAIL $$check (see $(BUILD)/signoff/$$check.log)"; failed="$$failed $$check"; fi; \
+	$(MAKE) --no-print-directory $(4) > $(BUILD)/signoff/$(4).log 2>&1 & bumps=$$$$!; \
+	signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/$(2) > $(BUILD)/signoff/$(2).log 2>&1; \
+	tail -n 1 $(BUILD)/signoff/$(2).log; \
+	tail -n 1 $(BUILD)/signoff/$(2).log | grep -q "^SIGNOFF PASS" || failed="$$$$failed sign-off"; \
+	for check in $(3); do \
+	  if $(MAKE) --no-print-directory $$$$check > $(BUILD)/signoff/$$$$check.log 2>&1; then echo "pass $$$$check"; \
+	  else echo "FAIL $$$$check (see $(BUILD)/signoff/$$$$check.log)"; failed="$$$$failed $$$$check"; fi; \
 	done; \
-	if wait $$bumps; then echo "pass ir-bumps"; grep -E '^(ew|ns)' $(BUILD)/signoff/ir-bumps.log; \
-	else echo "FAIL ir-bumps (see $(BUILD)/signoff/ir-bumps.log)"; failed="$$failed ir-bumps"; fi; \
-	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; echo "signed off"
+	if wait $$$$bumps; then echo "pass $(4)"; grep -E '^(ew|ns)' $(BUILD)/signoff/$(4).log; \
+	else echo "FAIL $(4) (see $(BUILD)/signoff/$(4).log)"; failed="$$$$failed $(4)"; fi; \
+	if [ -n "$$$$failed" ]; then echo "not signed off:$$$$failed"; exit 1; fi; echo "signed off"
+endef
+
+.PHONY: signoff-1.0 release-1.0-layout
+
+# The frozen tree must rebuild release 1.0's routed layout byte for byte.
+release-1.0-layout:
+	$(MAKE) --no-print-directory gds
+	@sha256sum -c eco/release_1.0_def.sha256 || { echo "the rebuilt layout is not release 1.0's"; exit 1; }
+
+signoff: release-1.0-layout
+	$(MAKE) --no-print-directory eco
+	$(call whole_signoff,signoff/bdm_eco1.toml,bdm_eco1,$(ECO_OWN_CHECKS),eco-ir-bumps)
+
+signoff-1.0: release-1.0-layout
+	$(call whole_signoff,signoff/bdm.toml,bdm,$(OWN_CHECKS),ir-bumps)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -4,8 +4,10 @@
 # to south (50 / 2 um). Moved east to west, each bump lies midway between two
 # straps of its net, so it is judged once feeding the strap to its west and
 # once the strap to its east. Each position is a configuration of its own,
-# written from signoff/bdm.toml with only the power sources changed.
-IR_BUMPS_DIR := $(BUILD)/ir-bumps
+# written from the sign-off configuration with only the power sources changed.
+IR_BUMPS_DIR ?= $(BUILD)/ir-bumps
+IR_BUMPS_CONFIG ?= signoff/bdm.toml
+IR_BUMPS_NAME ?= bdm_bumps
 IR_BUMPS_DEF ?= $(FLOW_BUILD)/final/$(DESIGN_TOP).def
 IR_BUMPS_JOBS ?= 4
 IR_BUMP_POSITIONS := ew_west ew_east ns
@@ -16,9 +18,9 @@ ir_bump_args_ns := --shift-y 25
 .PHONY: ir-bumps
 .PRECIOUS: $(IR_BUMPS_DIR)/%.toml
 
-$(IR_BUMPS_DIR)/%.toml: signoff/bdm.toml scripts/bump_configs.py $(IR_BUMPS_DEF)
+$(IR_BUMPS_DIR)/%.toml: $(IR_BUMPS_CONFIG) scripts/bump_configs.py $(IR_BUMPS_DEF)
 	@mkdir -p $(IR_BUMPS_DIR)
-	python3 scripts/bump_configs.py --def $(IR_BUMPS_DEF) --name bdm_bumps_$* --out $@ $(ir_bump_args_$*)
+	python3 scripts/bump_configs.py --config $(IR_BUMPS_CONFIG) --def $(IR_BUMPS_DEF) --name $(IR_BUMPS_NAME)_$* --out $@ $(ir_bump_args_$*)
 
 $(IR_BUMPS_DIR)/%.log: $(IR_BUMPS_DIR)/%.toml
 	signoff run $< --only ir -j $(IR_BUMPS_JOBS) --out $(IR_BUMPS_DIR)/$* > $@.new 2>&1; \

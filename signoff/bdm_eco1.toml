@@ -14,6 +14,30 @@ start = "build/flow/final/bdm_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "a functional ECO on the release 1.0 layout: new gates go into free sites, and no start cell, pin or clock buffer moves"
 
+# ECO TARGETS
+# Three gates for each of the six soft values, joined to the value's eight
+# register inputs and to three new nets (doc/eco_soft_range.rst).
+[[goal]]
+figure = "cells_added"
+min = 18
+max = 18
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 66
+
 # MODES
 [[mode]]
 name = "func"
