@@ -89,7 +89,8 @@ output port.
      - out
      - 24
      - dsp
-     - soft value of bit i in bits 8i+7 to 8i, two's complement, positive for 1
+     - soft value of bit i in bits 8i+7 to 8i, two's complement, positive for 1, from -127 to +127 in every mode
+       (DPSK values from release 1.1; release 1.0 gave -128 for a strong DPSK zero)
    * - ``lc_status``
      - out
      - 8
