@@ -9,7 +9,7 @@ ECO_TREE := rtl model tb tests design.json
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_TREE_FILES = $(shell find $(filter-out design.json,$(ECO_TREE)) -type f -not -name '*.pyc' | sort) design.json
 
-.PHONY: eco-src eco-unit
+.PHONY: eco-src eco-function
 
 # PATCHED COPY
 # Copied afresh and patched in order whenever a source or a patch changes.
@@ -27,15 +27,26 @@ $(ECO_BUILD)/design.json: $(STAMPS)/eco_src
 
 eco-src: $(ECO_BUILD)/design.json
 
+# Sign-off's function checks of the shipped function: the patched copy's
+# design, bench, coverage and mutants, and the lock.
+eco-function: $(ECO_BUILD)/design.json
+	signoff run signoff/bdm_eco1.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(BUILD)/signoff/eco-function
+
 # SYNTHESIS OF THE PATCHED COPY
 # The same script and settings as the frozen tree. Its netlist is what the
 # equivalence check holds the ECO layout to.
 ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN_TOP).v
 ECO_RTL_SOURCES = $(ECO_SRC)/rtl/bdm_pkg.sv $(sort $(filter-out $(ECO_SRC)/rtl/bdm_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv $(ECO_SRC)/rtl/lane/*.sv)))
 
-$(eval $(call content_stamp,eco_synth,$(ECO_BUILD)/design.json constraints/bdm_func.sdc $(SYNTH_SCRIPT),NUM_LANES=$(NUM_LANES)))
+# The stamp sums the copy's RTL once the copy is made, so a change of the
+# model or bench patches alone does not synthesize again.
+$(STAMPS)/eco_synth: $(ECO_BUILD)/design.json FORCE
+	@mkdir -p $(STAMPS)
+	@{ cd $(ECO_SRC) && sha256sum rtl/*.sv rtl/lane/*.sv; } > $@.new
+	@{ sha256sum constraints/bdm_func.sdc $(SYNTH_SCRIPT); echo 'NUM_LANES=$(NUM_LANES)'; } >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco_synth: inputs changed"; fi
 
-$(ECO_NETLIST): $(STAMPS)/eco_synth
+$(ECO_NETLIST): $(STAMPS)/eco_synth $(ECO_BUILD)/design.json
 	@mkdir -p $(dir $@)
 	SYNTH_TOP=$(DESIGN_TOP) SYNTH_PARAMS="NUM_LANES=$(NUM_LANES)" SYNTH_SOURCES="$(ECO_RTL_SOURCES)" \
 	SYNTH_SDC=constraints/bdm_func.sdc SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ECO_BUILD)/synth/reports \
@@ -71,6 +82,10 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final/$(DESIGN_TOP).gds
 
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_NETLIST)
+
+# The hand-off views of release 1.1 come from the ECO database.
+HANDOFF_ODB ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_RELEASE ?= 1.1
 
 .PHONY: eco eco-synth
 

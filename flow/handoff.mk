@@ -1,10 +1,12 @@
 # Views for chip integration, written from a routed database into HANDOFF_DIR.
-# HANDOFF_RUN names the run that made the database (R4, say) in the manifest.
+# HANDOFF_RUN names the run that made the database (R4, say) in the manifest,
+# and HANDOFF_RELEASE the release that the views belong to.
 # This file uses the paths of flow/flow.mk, so it is read after it.
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_ODB ?= $(ORFS_RESULTS)/6_final.odb
 HANDOFF_RUN ?=
+HANDOFF_RELEASE ?= 1.0
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_DEF = $(basename $(HANDOFF_ODB)).def
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -162,6 +164,7 @@ handoff_entry = printf '%s  %11s  %-22s  %s\n' $$(sha256sum $(HANDOFF_DIR)/$(1) 
 $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_CHECKS)
 	@{ echo "Gnatcatcher-BDM hand-off views, written by make handoff (flow/handoff.mk) on $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  echo "commit    $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain -- $(HANDOFF_SOURCES))" || echo ' with uncommitted changes to the hand-off sources')"; \
+	  echo "release   $(HANDOFF_RELEASE)"; \
 	  echo "run       $(or $(HANDOFF_RUN),not named)"; \
 	  echo "database  $(HANDOFF_ODB)"; \
 	  echo "          sha256 $$(sha256sum $(HANDOFF_ODB) | cut -c1-64)"; \
