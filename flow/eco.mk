@@ -9,7 +9,7 @@ ECO_TREE := rtl model tb tests design.json
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_TREE_FILES = $(shell find $(filter-out design.json,$(ECO_TREE)) -type f -not -name '*.pyc' | sort) design.json
 
-.PHONY: eco-src eco-function
+.PHONY: eco-src eco-function eco-slicer-mutants
 
 # PATCHED COPY
 # Copied afresh and patched in order whenever a source or a patch changes.
@@ -31,6 +31,13 @@ eco-src: $(ECO_BUILD)/design.json
 # design, bench, coverage and mutants, and the lock.
 eco-function: $(ECO_BUILD)/design.json
 	signoff run signoff/bdm_eco1.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(BUILD)/signoff/eco-function
+
+# Mutant test of the new saturation, from the copy. Two unit tests run at once,
+# with two threads each.
+ECO_SLICER_JOBS ?= 2
+
+eco-slicer-mutants: $(ECO_BUILD)/design.json
+	python3 $(ECO_SRC)/tests/eco/slicer_mutants.py --jobs $(ECO_SLICER_JOBS) --work $(ECO_BUILD)/slicer_mutants
 
 # SYNTHESIS OF THE PATCHED COPY
 # The same script and settings as the frozen tree. Its netlist is what the
