@@ -18,9 +18,10 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: help ci unit fourstate bench-sim model-check function signoff scan-sim-placed clean
 
 help:
-	@echo "make ci              the landing checks, three streams side by side with their logs in build/ci:"
+	@echo "make ci              the landing checks, eco-src and then four streams side by side, logs in build/ci:"
 	@echo "                       flow-ci, then early, equiv, floorplan-check and scan-sim-placed on its layout;"
-	@echo "                       function; unit, bench-sim, fourstate and model-check"
+	@echo "                       function; eco-function; unit, bench-sim, fourstate, model-check and"
+	@echo "                       eco-slicer-mutants"
 	@echo "make flow-ci         synthesis, floorplan and placement, stopped by the flow's own checks"
 	@echo "make early           sign-off's early check of the placed layout (constraints and taps)"
 	@echo "make equiv           equivalence of the placed netlist with the RTL"
@@ -89,15 +90,18 @@ function:
 	signoff run signoff/bdm.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(BUILD)/signoff/function
 
 # LANDING CHECKS
-# Three streams run side by side (scripts/ci.sh), every check with its own log
-# in build/ci:
+# The ECO's patched copy is made first, then four streams run side by side
+# (scripts/ci.sh), every check with its own log in build/ci:
 # - the flow through placement, then the early sign-off beside the equivalence
 #   proof, the floorplan check and the scan shift simulation of that layout
 # - the sign-off function checks
-# - the unit tests, the bench and four-state simulations and the model
+# - the sign-off function checks of the patched copy
+# - the unit tests, the bench and four-state simulations and the model, then
+#   the mutant test of the patched slicer
 # Every check runs, and make ci fails if any of them fails.
 ci:
-	@MAKE="$(MAKE)" PLACED=$(ORFS_RESULTS)/3_place.odb UNIT_JOBS=$(UNIT_JOBS) bash scripts/ci.sh
+	@MAKE="$(MAKE)" PLACED=$(ORFS_RESULTS)/3_place.odb ECO_DESIGN=$(ECO_BUILD)/design.json UNIT_JOBS=$(UNIT_JOBS) \
+	  bash scripts/ci.sh
 
 scan-sim-placed: $(ORFS_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_BUILD)/place/$(DESIGN_TOP).v

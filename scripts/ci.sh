@@ -2,10 +2,11 @@
 set -u
 
 # SET BY MAKE CI
-: "${MAKE:?}" "${PLACED:?}" "${UNIT_JOBS:?}"
+: "${MAKE:?}" "${PLACED:?}" "${ECO_DESIGN:?}" "${UNIT_JOBS:?}"
 
 log_dir=build/ci
-checks="flow-ci early equiv floorplan-check scan-sim-placed function unit bench-sim fourstate model-check"
+checks="flow-ci early equiv floorplan-check scan-sim-placed function eco-src eco-function eco-slicer-mutants
+        unit bench-sim fourstate model-check"
 
 [ -x /usr/bin/time ] || { echo "make ci needs /usr/bin/time (Debian package time)"; exit 1; }
 rm -rf "$log_dir"
@@ -30,7 +31,7 @@ check() {
     echo "== $name: $verdict in $seconds s, largest process $((kilobytes / 1024)) MB, log $log_dir/$name.log"
     cat "$log_dir/$name.log"
     echo
-    printf '%-16s %-8s %8s %10s\n' "$name" "$verdict" "$seconds" "$((kilobytes / 1024))" >> "$log_dir/results"
+    printf '%-20s %-8s %8s %10s\n' "$name" "$verdict" "$seconds" "$((kilobytes / 1024))" >> "$log_dir/results"
   } 9> "$log_dir/print.lock"
   return $status
 }
@@ -39,7 +40,7 @@ not_run() {
   {
     flock 9
     echo "== $1: FAIL, not run because $2 failed"
-    printf '%-16s %-8s %8s %10s\n' "$1" "not run" "-" "-" >> "$log_dir/results"
+    printf '%-20s %-8s %8s %10s\n' "$1" "not run" "-" "-" >> "$log_dir/results"
   } 9> "$log_dir/print.lock"
 }
 
@@ -58,16 +59,27 @@ layout() {
   fi
 }
 
+# The patched copy's two checks read the copy that eco-src made, for the same
+# reason. The mutant test of the slicer follows the simulations, which leave
+# the most time before the layout stream ends.
+eco_function() {
+  if [ "$eco_copy" = made ]; then check eco-function -o "$ECO_DESIGN"; else not_run eco-function eco-src; fi
+}
+
 simulation() {
   check unit -j "$UNIT_JOBS" --output-sync=recurse --keep-going
   check bench-sim
   check fourstate
   check model-check
+  if [ "$eco_copy" = made ]; then check eco-slicer-mutants -o "$ECO_DESIGN"; else not_run eco-slicer-mutants eco-src; fi
 }
 
 start=$(date +%s)
+eco_copy=missing
+check eco-src && eco_copy=made
 layout &
 check function &
+eco_function &
 simulation &
 wait
 
@@ -79,7 +91,7 @@ for name in $checks; do
   if grep -q "^$name  *pass " "$log_dir/results"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 done
 echo "== landing checks in $(( $(date +%s) - start )) s"
-printf '%-16s %-8s %8s %10s\n' check result seconds "largest MB"
+printf '%-20s %-8s %8s %10s\n' check result seconds "largest MB"
 cat "$log_dir/results"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
