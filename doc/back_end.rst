@@ -341,7 +341,8 @@ from the unit models.
        trips per packet with a 32-sample warm-up
      - every symbol (456) and every saved record (24) against the model, and the counts
    * - ``tb_slicer``
-     - 2,796 phases per mode, among them every value within 40 of each decision boundary
+     - 2,796 phases per mode, among them every value within 40 of each decision boundary (release 1.1: all
+       65,536 phases in both modes, then 1,500 random phases)
      - bits, count and soft values
    * - ``tb_dpsk_sync``
      - 16 windows: EDR 2M and 3M at 12 to 30 dB with every timing offset, thresholds one above the peak, two

@@ -336,6 +336,27 @@ ends with a failure, because the carrier's assertion ``single_hit`` in ``bdm_nco
 ``dsp_clk`` edges, while its reset is itself still unknown. With ``ring_in_frame`` left unknown, or with
 ``dsp_rst_n`` never asserted, the bench reported unknown control outputs and failed, as it must.
 
+Release 1.1 bench
+-----------------
+
+Release 1.1 (ECO 1, ``eco_soft_range.rst``) keeps this bench and changes it through ``eco/2_bench.patch``, which
+``make eco-src`` applies to a copy of the tree together with the model and RTL patches:
+
+- Every stimulus and expected-beat file is generated again from the patched model.
+- The beat checker fails any beat whose soft values hold -128 (8'h80) in any of the three positions, in every
+  run, and the ``edr`` run prints how many soft values of each DPSK bit were -127 and +127.
+- The ``edr`` run has a third phase of directed packets on both lanes. A pi/4-DQPSK packet of 64 symbols on whole
+  steps and an 8DPSK packet of 128 symbols, whose half steps are tuned with the model, put -127 and +127 on both
+  pi/4-DQPSK soft positions and on all three 8DPSK positions. The generator stops if any position lacks
+  either value. The bench keeps its twelve runs.
+- The slicer unit test compares all 65,536 differential phases in both modes, then 1,500 random phases.
+- ``tests/eco/slicer_mutants.py`` runs that unit test on every one-bit mutant of the soft-value saturation
+  (the compare constants and saturated values of both bounds, and each compare's result inverted and stuck).
+  A mutant that it does not kill must be proved equivalent.
+
+On the frozen RTL with the model and bench patches, seven of the twelve runs fail with soft values of -128 where
+the model gives -127. With the RTL patch as well every run passes (``runs/eco1.rst``).
+
 What is not checked
 -------------------
 
