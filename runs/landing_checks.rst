@@ -12,11 +12,17 @@ the scan shift simulation wait for the placed layout, so ``scripts/ci.sh`` now r
 Every check writes its own log to ``build/ci`` and prints it whole when it ends, followed by a summary of all ten.
 ``make ci`` fails when any check fails, and a check whose layout was not made counts as failed.
 
+From run C6, ``make ci`` also judges the function of release 1.1. It first makes the patched copy of ECO 1
+(``eco-src``), then runs ``eco-function`` (sign-off's function checks of the copy under its own configuration) as a
+fourth stream, and ``eco-slicer-mutants`` (the copy's mutant test of the new saturation, two unit tests at once)
+after ``model-check``. The summary then counts 13 checks, and neither check of the copy runs when the copy fails.
+
 Runs
 ----
 
-All four runs started from an empty build folder, on the 15-core, 48 GB machine while a whole sign-off run and
-other work went on beside them (load average 9 to 21), so every time is longer than on a machine of its own.
+Every run started from an empty build folder, on the 15-core, 48 GB machine while a whole sign-off run and
+other work went on beside it (load average 9 to 21 in C1 to C4), so every time is longer than on a machine of its
+own.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +49,15 @@ other work went on beside them (load average 9 to 21), so every time is longer t
      - 85f7b16
      - as C3
      - as C2
+   * - C6
+     - 203557c
+     - as C5, with ``build`` a link to a new folder in ``/var/cache``, under ``/usr/bin/time -v``, and with the load
+       average, the memory available, the summed memory and the running threads sampled every 2 s
+     - as C2; ``eco-slicer-mutants`` at its own 2 unit tests of 2 threads
+   * - C7
+     - 203557c
+     - as C6
+     - as C6, with ``EARLY_JOBS=6``
 
 C2, C3 and C4 passed all ten checks, in 19 minutes 43 seconds, 17 minutes 19 seconds and 19 minutes 14 seconds
 (``.ci/run`` as a whole), with a load average between 9 and 21 from the other work. C1 took 37 minutes 4 seconds
@@ -133,6 +148,167 @@ The longest path is ``flow-ci`` followed by ``early``: 1,035 s of C3's 1,035 s. 
 default settings, that path took 186 s and 566 s in C1, so we expect ``make ci`` to take about 13 minutes there,
 with ``function`` (562 s in C1) ending before it. This was not measured.
 
+Release 1.1 checks
+------------------
+
+C6 and C7 ran ``.ci/run`` on a fresh clone of 203557c with an empty home folder, each started only while at least
+14 GB of memory was available and set to be the first process that the kernel ends on a lack of memory. Both
+passed all 13 checks and missed the 20 minutes. ``.ci/run`` took 22 minutes 36 seconds in C6 and 22 minutes
+31 seconds in C7, of which ``make ci`` counted 1,349 s in both. A whole sign-off run of the ECO layout, its drop
+runs at shifted bumps and DRC draws ran beside them. The load average, which counts the run's own threads too,
+was 11.5 and 12.5 when they started, and rose to 29.6 in C6 and 30.7 in C7, with a median of 25 in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 9 8 8 9 8 8 22
+
+   * - check
+     - C6 (s)
+     - C6 largest process (MB)
+     - C6 load
+     - C7 (s)
+     - C7 largest process (MB)
+     - C7 load
+     - C3 (s)
+     - note
+   * - ``eco-src``
+     - 1
+     - 13
+     - 11.6
+     - 1
+     - 13
+     - 12.5
+     -
+     - new in C6
+   * - ``flow-ci``
+     - 239
+     - 1,563
+     - 18.2
+     - 258
+     - 1,565
+     - 20.2
+     - 253
+     -
+   * - ``early``
+     - 1,109
+     - 1,442
+     - 26.2
+     - 1,089
+     - 1,441
+     - 27.6
+     - 782
+     - six timing sessions, then two audits
+   * - ``equiv``
+     - 158
+     - 2,883
+     - 27.0
+     - 198
+     - 2,987
+     - 28.4
+     - 170
+     -
+   * - ``floorplan-check``
+     - 80
+     - 440
+     - 28.1
+     - 109
+     - 440
+     - 29.0
+     - 58
+     -
+   * - ``scan-sim-placed``
+     - 336
+     - 1,649
+     - 28.6
+     - 312
+     - 1,625
+     - 28.8
+     - 150
+     -
+   * - ``function``
+     - 1,113
+     - 1,594
+     - 26.2
+     - 1,230
+     - 1,600
+     - 26.5
+     - 839
+     -
+   * - ``eco-function``
+     - 1,115
+     - 1,612
+     - 26.2
+     - 1,259
+     - 1,618
+     - 26.1
+     -
+     - new in C6; mutants take nearly all of it
+   * - ``unit``
+     - 473
+     - 402
+     - 24.0
+     - 537
+     - 403
+     - 25.5
+     - 450
+     -
+   * - ``bench-sim``
+     - 40
+     - 172
+     - 26.3
+     - 47
+     - 155
+     - 28.8
+     - 25
+     -
+   * - ``fourstate``
+     - 2
+     - 102
+     - 26.3
+     - 2
+     - 104
+     - 28.4
+     - 1
+     -
+   * - ``model-check``
+     - 23
+     - 33
+     - 27.0
+     - 28
+     - 33
+     - 28.4
+     - 17
+     -
+   * - ``eco-slicer-mutants``
+     - 572
+     - 291
+     - 27.9
+     - 652
+     - 290
+     - 25.8
+     -
+     - new in C6; 54 mutants and the unmutated slicer
+
+The load column is the median load average over the check's own time. The layout stream is still the longest
+path, ``flow-ci`` and then ``early``: 1,348 s in C6 against 1,035 s in C3. The early check's folder shows where the
+time went:
+
+- In C6 its six timing sessions ran four and then two at a time (360 s and 313 s), and its two audits took 412 s
+  after them.
+- With ``EARLY_JOBS=6`` in C7 the six sessions ran together in 431 s, but the audits then ran beside the function
+  checks and took 626 s, so ``early`` gained only 20 s.
+
+The other streams slowed as much. The function checks took 1,113 and 1,115 s in C6 and 1,230 and 1,259 s in C7,
+against 839 s in C3, and in C7 all four streams ended between 1,234 s and 1,352 s. Moving checks between the
+streams cannot bring the run under 20 minutes at this load.
+
+The run is limited by the processor time that it gets. ``.ci/run`` used 8,697 core seconds in C6 and 9,402 in C7,
+on average 6.4 and 7.0 cores, while its own running threads had a median of 14 and 15 (90% of the samples at 18
+and 19 or fewer). Twenty minutes needs 7.3 to 7.8 cores throughout, which the machine did not give beside the
+other work. The summed memory peaked at 12,837 MB 297 s into C6 and at 13,215 MB 369 s into C7, while ``early``,
+``equiv``, both function checks and the unit tests ran at once. The memory available to the whole machine fell to
+1.2 GB during C6.
+
 Findings
 --------
 
@@ -152,6 +328,22 @@ Findings
   mutants check passed with 29 of 30 over all modules in C2 and C3 and 30 of 30 in C1 and C4, and with 19 of 20 in
   control logic in all four. The bar is 85%. C2 to C4 ran in the same folder with the same settings, and we did not
   find the cause.
+- Two make calls that each make the ECO's patched copy at once remove and patch it over each other. One such pair
+  applied the model patch twice and left a reject file in the copy, and a later ``make eco-src`` did not notice,
+  because the copy's stamp sums only the sources and patches. ``scripts/ci.sh`` therefore makes the copy once,
+  before the streams start, and calls both checks of the copy with ``-o`` on its ``design.json``.
+- With the stand-in for make, failing ``eco-src`` listed ``eco-function`` and ``eco-slicer-mutants`` as not run
+  (10 of 13 passed), failing both of them gave 11 of 13, and failing ``flow-ci`` gave 8 of 13.
+- ``eco-slicer-mutants`` fails on the release 1.0 slicer. With the model and bench patches alone it ended
+  ``SLICER MUTANTS FAIL: the unmutated slicer does not pass its unit test`` and make exited 2.
+- The slicer test killed 53 of its 54 mutants in C6 and C7 and proved the upper compare's bit 0 mutant
+  equivalent. Before the test proved equivalent mutants (at 120d128), the same target failed with that mutant
+  surviving.
+- The mutant draw differed again. ``bdm_interp`` line 197 survived in the frozen tree's draw in C6 and in the
+  copy's draw in C7, which passed with 29 of 30, and the other two draws gave 30 of 30. The control logic gave 19 of
+  20 in all four, the survivor being the reset value of the context-store read stage.
+- The clones have no locked files beside them, so sign-off's lock check was not applicable in C6 and C7, as in C5.
+  In a checkout with the locked files beside it, the copy's lock check passed.
 
 Installation
 ------------
@@ -159,7 +351,7 @@ Installation
 ``.ci/run`` sets ``FLOW_HOME`` and ``PDK_ROOT`` where the environment lacks them, installs ``make`` and ``time``
 from Debian when either is missing, and installs numpy 2.4.6 with pip for the ``python3`` on ``PATH``. The model,
 the unit test generators and the model check import numpy and otherwise only the standard library. The machine's
-image ships both Debian packages, so C2 to C4 installed nothing from Debian, and pip found numpy 2.4.6 already
+image ships both Debian packages, so C2 to C4, C6 and C7 installed nothing from Debian, and pip found numpy 2.4.6 already
 installed. The runs started with an empty home folder, in which only Yosys's command history and a rustup
 setting file (from pip's query of the Rust compiler's version) appeared.
 
@@ -169,3 +361,6 @@ Not checked
 - ``make ci`` at its default settings (``JOBS=8``, ``EARLY_JOBS=6``, ``UNIT_JOBS=4``, ``SIM_THREADS=2``,
   ``TOOL_THREADS=8``) on a machine of its own.
 - ``.ci/run`` on a new machine, where pip and apt would have to fetch their packages.
+- The 13 checks in four streams on a machine of its own. They need about 9,000 core seconds, ten minutes of all 15
+  cores, and the layout stream alone took 12.5 minutes in C1, so we expect them to end within 20 minutes there.
+  This was not measured.

@@ -102,7 +102,7 @@ tree at the commit that holds it.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks that CI runs (`.ci/run`), with every log in `build/ci`: the patched copy of ECO 1, then four streams side by side (the layout and its checks, the function checks, those of the patched copy, and the unit tests and simulations followed by the slicer's mutant test). Without the ECO checks, three streams took 17 to 20 minutes in runs C2 to C4 at 12 threads beside a sign-off run, against 37 one after another in C1 (`runs/landing_checks.rst`) |
+| `make ci` | the landing checks that CI runs (`.ci/run`), with every log in `build/ci`: the patched copy of ECO 1, then four streams side by side (the layout and its checks, the function checks, those of the patched copy, and the unit tests and simulations followed by the slicer's mutant test). Runs C6 and C7 took 22.5 minutes beside a sign-off run and DRC draws (load average about 25), over the 20 minutes aimed at, where the three streams before them took 17 to 20 minutes in C2 to C5 (`runs/landing_checks.rst`) |
 | `make flow-ci` | synthesis, floorplan and placement, which the flow's own checks stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
 | `make early`, `make equiv` | sign-off's early check of the placed layout, and the equivalence proof of its netlist |
 | `make floorplan-check`, `make scan-sim-placed` | the floorplan and scan check, and the scan shift simulation of the placed layout |
