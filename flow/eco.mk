@@ -15,14 +15,19 @@ ECO_TREE_FILES = $(shell find $(filter-out design.json,$(ECO_TREE)) -type f -not
 # Copied afresh and patched in order whenever a source or a patch changes.
 $(eval $(call content_stamp,eco_src,$(ECO_TREE_FILES) $(ECO_PATCHES) scripts/eco_design.py,$(ECO_PATCHES)))
 
+# The copy is made and patched in a folder of its own and then moved into
+# place, so that a failed patch or a second make call never leaves a
+# half-patched copy behind.
 $(ECO_BUILD)/design.json: $(STAMPS)/eco_src
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_TREE) $(ECO_SRC)/
-	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	@for patch in $(ECO_PATCHES); do \
-	  echo "apply $$patch"; patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
-	done
+	@mkdir -p $(ECO_BUILD)
+	@work=$$(mktemp -d $(ECO_BUILD)/src.XXXXXX) && \
+	cp -r $(ECO_TREE) $$work/ && \
+	find $$work -name __pycache__ -prune -exec rm -rf {} + && \
+	for patch in $(ECO_PATCHES); do \
+	  echo "apply $$patch"; patch -d $$work -p1 --no-backup-if-mismatch -s < $$patch || { rm -rf $$work; exit 1; }; \
+	done && \
+	if [ -n "$$(find $$work -name '*.rej' -o -name '*.orig')" ]; then echo "a patch left rejects in $$work"; exit 1; fi && \
+	rm -rf $(ECO_SRC) && mv $$work $(ECO_SRC)
 	python3 scripts/eco_design.py --copy $(ECO_SRC) --out $@
 
 eco-src: $(ECO_BUILD)/design.json
