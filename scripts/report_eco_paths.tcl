@@ -33,8 +33,13 @@ set ends [get_pins {*u_slicer.out_soft?0?$_DFF_P_/D *u_slicer.out_soft?8?$_DFF_P
 if {[llength $ends] != 6} {
   error "found [llength $ends] bit-0 register inputs, not 6"
 }
+# In the shift mode scan_en selects the scan input, so D is not timed there.
 foreach {kind delay} {setup max hold min} {
   set path [lindex [find_timing_paths -to $ends -path_delay $delay -sort_by_slack] 0]
+  if {$path eq ""} {
+    puts [format "bit0_%s %s: no timed path" $kind $corner]
+    continue
+  }
   puts [format "bit0_%s %s %.1f ps, %s to %s" $kind $corner [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
@@ -49,7 +54,8 @@ if {[llength [get_cells -quiet eco1_*]] > 0} {
   foreach {kind delay} {setup max hold min} {
     set path [lindex [find_timing_paths -through $outputs -path_delay $delay -sort_by_slack] 0]
     if {$path eq ""} {
-      error "no $kind path through the ECO gates"
+      puts [format "eco_%s %s: no timed path" $kind $corner]
+      continue
     }
     puts [format "eco_%s %s %.1f ps, %s to %s" $kind $corner [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
