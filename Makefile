@@ -130,17 +130,17 @@ ECO_OWN_CHECKS := eco-floorplan-check eco-target-check eco-scan-sim eco-fourstat
 define whole_signoff
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
-	$(MAKE) --no-print-directory $(4) > $(BUILD)/signoff/$(4).log 2>&1 & bumps=$$$$!; \
+	$(MAKE) --no-print-directory $(4) > $(BUILD)/signoff/$(4).log 2>&1 & bumps=$$!; \
 	signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/$(2) > $(BUILD)/signoff/$(2).log 2>&1; \
 	tail -n 1 $(BUILD)/signoff/$(2).log; \
-	tail -n 1 $(BUILD)/signoff/$(2).log | grep -q "^SIGNOFF PASS" || failed="$$$$failed sign-off"; \
+	tail -n 1 $(BUILD)/signoff/$(2).log | grep -q "^SIGNOFF PASS" || failed="$$failed sign-off"; \
 	for check in $(3); do \
-	  if $(MAKE) --no-print-directory $$$$check > $(BUILD)/signoff/$$$$check.log 2>&1; then echo "pass $$$$check"; \
-	  else echo "FAIL $$$$check (see $(BUILD)/signoff/$$$$check.log)"; failed="$$$$failed $$$$check"; fi; \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1; then echo "pass $$check"; \
+	  else echo "FAIL $$check (see $(BUILD)/signoff/$$check.log)"; failed="$$failed $$check"; fi; \
 	done; \
-	if wait $$$$bumps; then echo "pass $(4)"; grep -E '^(ew|ns)' $(BUILD)/signoff/$(4).log; \
-	else echo "FAIL $(4) (see $(BUILD)/signoff/$(4).log)"; failed="$$$$failed $(4)"; fi; \
-	if [ -n "$$$$failed" ]; then echo "not signed off:$$$$failed"; exit 1; fi; echo "signed off"
+	if wait $$bumps; then echo "pass $(4)"; grep -E '^(ew|ns)' $(BUILD)/signoff/$(4).log; \
+	else echo "FAIL $(4) (see $(BUILD)/signoff/$(4).log)"; failed="$$failed $(4)"; fi; \
+	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; echo "signed off"
 endef
 
 .PHONY: signoff-1.0 release-1.0-layout

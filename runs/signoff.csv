@@ -15,3 +15,19 @@ bdm,setup_slack_ns,0.071181
 bdm,synth_cells,103437
 bdm,timed_endpoints,89323
 bdm,wire_length_um,646659
+bdm_eco1,bench_dual_switch_cycles,1120
+bdm_eco1,bench_lane_samples_per_kcycle,1000
+bdm_eco1,bench_rate_switch_cycles,1025
+bdm_eco1,cell_area_um2,17621.3
+bdm_eco1,core_area_um2,33510.2
+bdm_eco1,die_area_um2,35540.7
+bdm_eco1,excepted_endpoints,2064
+bdm_eco1,exceptions,18
+bdm_eco1,hold_slack_ns,0.006376
+bdm_eco1,max_delays_ns,11.176
+bdm_eco1,period_ns,1.176
+bdm_eco1,power_mw,34.3061
+bdm_eco1,setup_slack_ns,0.071181
+bdm_eco1,synth_cells,103619
+bdm_eco1,timed_endpoints,89323
+bdm_eco1,wire_length_um,646713
