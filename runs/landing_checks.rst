@@ -58,6 +58,10 @@ own.
      - 203557c
      - as C6
      - as C6, with ``EARLY_JOBS=6``
+   * - C8
+     - d8a2ff2
+     - as C6, without the sampling; the tree adds only the atomic ECO copy and documents to 203557c
+     - the defaults of ``.ci/run`` (``TOOL_THREADS=8 JOBS=8 EARLY_JOBS=6 UNIT_JOBS=4 SIM_THREADS=2``)
 
 C2, C3 and C4 passed all ten checks, in 19 minutes 43 seconds, 17 minutes 19 seconds and 19 minutes 14 seconds
 (``.ci/run`` as a whole), with a load average between 9 and 21 from the other work. C1 took 37 minutes 4 seconds
@@ -308,6 +312,76 @@ and 19 or fewer). Twenty minutes needs 7.3 to 7.8 cores throughout, which the ma
 other work. The summed memory peaked at 12,837 MB 297 s into C6 and at 13,215 MB 369 s into C7, while ``early``,
 ``equiv``, both function checks and the unit tests ran at once. The memory available to the whole machine fell to
 1.2 GB during C6.
+
+C8 ran ``.ci/run`` with its default thread counts on a fresh clone of d8a2ff2, with an empty home folder, while
+the last hour of the ECO layout's sign-off run (its DRC and mutants checks) and three DRC draws of four threads
+each shared the machine. The load average rose from 13 to 40. It passed all 13 checks in 18 minutes 5 seconds,
+of which ``make ci`` counted 1,081 s, and used 8,815 s of user time (8.4 cores on average). The layout stream
+ended last: ``flow-ci`` 236 s, then ``early`` 844 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 44
+
+   * - check
+     - C8 (s)
+     - largest process (MB)
+     - stream
+   * - ``eco-src``
+     - 1
+     - 13
+     - alone, first
+   * - ``flow-ci``
+     - 236
+     - 1,581
+     - layout
+   * - ``early``
+     - 844
+     - 1,442
+     - layout, after ``flow-ci``
+   * - ``equiv``
+     - 181
+     - 3,261
+     - layout, after ``flow-ci``
+   * - ``floorplan-check``
+     - 121
+     - 440
+     - layout, after ``equiv``
+   * - ``scan-sim-placed``
+     - 284
+     - 1,711
+     - layout, after ``floorplan-check``
+   * - ``function``
+     - 791
+     - 1,599
+     - function
+   * - ``eco-function``
+     - 819
+     - 1,617
+     - patched copy
+   * - ``unit``
+     - 246
+     - 403
+     - simulation
+   * - ``bench-sim``
+     - 28
+     - 210
+     - simulation
+   * - ``fourstate``
+     - 2
+     - 139
+     - simulation
+   * - ``model-check``
+     - 35
+     - 33
+     - simulation
+   * - ``eco-slicer-mutants``
+     - 580
+     - 291
+     - simulation, last
+
+C8 is the landing run of record for release 1.1: the checks that CI runs end within the 20 minutes at the
+defaults, with other work beside them. A run on an idle machine has not been measured.
 
 Findings
 --------
