@@ -8,9 +8,15 @@ for the Wi-Fi baseband, exactly two ``dsp_clk`` cycles later. The chip takes the
 with a die of 238.464 x 149.040 um (core 231.552 x 144.720 um) and two asynchronous clocks, ``dsp_clk`` at
 850 MHz and ``ring_clk`` at 100 MHz.
 
-The layout of record is run R6 (RTL 8631f5b). The closing run rebuilt it with the same DEF from a clean checkout
-of cee54e8 and signed it off (SIGNOFF PASS, ``runs/closure.rst``), so the figures of R6 and of the closing run
-are figures of the same layout. Every figure below names its run:
+Release 1.1 is the layout of record. It is release 1.0's layout, run R6 (RTL 8631f5b), with ECO 1, which adds
+three gates at the bit-0 register of each of the six DPSK soft values and changes nothing else
+(``doc/eco_soft_range.rst``, ``runs/eco1.rst``). Its pins, pin order, outline, supply straps, clock tree and the
+place of every release 1.0 cell are those of R6, and its timing, drop and clock figures equal R6's within 0.4 ps
+and 0.01%, so the R6 figures below hold for release 1.1. From release 1.1 every soft value on ``lc_soft`` lies in
+-127 to +127 in every mode, where release 1.0 gave -128 for a strong DPSK zero. The views for release 1.1 come
+from the ECO database. The closing run rebuilt R6 with the same DEF from a clean checkout of cee54e8 and signed it
+off (SIGNOFF PASS, ``runs/closure.rst``), so the figures of R6 and of the closing run are figures of the same
+layout. Every figure below names its run:
 
 - R6: the whole sign-off runs of R6 and of the closing run, or one of our own checks of that layout (floorplan
   check, target check, scan shift simulation, views check).
@@ -536,8 +542,9 @@ Views
 -----
 
 ``make handoff`` writes the views from one routed database, with a manifest of their SHA-256 sums, and reads each
-one back in OpenROAD. The views of record were written from the R6 database (``runs/handoff.rst``), and every check
-of the views passed. These are our own checks of the views, not sign-off checks.
+one back in OpenROAD. It writes release 1.1's views from the ECO database, and its manifest names the release.
+Release 1.0's views were written from the R6 database (``runs/handoff.rst``), and every check of the views passed.
+These are our own checks of the views, not sign-off checks.
 
 .. list-table::
    :header-rows: 1

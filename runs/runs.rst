@@ -167,6 +167,24 @@ The record of each run names its causes and fixes.
      - 6 tracks on 6 edges
      - 0
      - 20,922
+   * - E1 (ECO stage, make eco)
+     - 8631f5b with ``eco/3_rtl.patch``
+     - release 1.0's routed database with 18 new gates and 66 nets routed again, DEF and GDS (``eco1.rst``)
+     - +63.8 (the router's own timing, as before the ECO)
+     - 0
+     - +7.2 at FF (the router's own timing)
+     - not run
+     - 0
+     - 20,926
+   * - ECO closing (make signoff)
+     - 8631f5b with ``eco/3_rtl.patch``
+     - E1 at 120d128; whole sign-off of the ECO layout with the record, SIGNOFF PASS (``eco1.rst``)
+     - +71.2 (sign-off, SS)
+     - 0
+     - +6.4 at FF (sign-off)
+     - not run
+     - 0
+     - 20,926
    * - L1 (landing flow)
      - a0c921a
      - detailed placement, as ``make ci`` runs it on a clean clone
