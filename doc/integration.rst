@@ -543,7 +543,8 @@ Views
 
 ``make handoff`` writes the views from one routed database, with a manifest of their SHA-256 sums, and reads each
 one back in OpenROAD. It writes release 1.1's views from the ECO database, and its manifest names the release.
-Release 1.0's views were written from the R6 database (``runs/handoff.rst``), and every check of the views passed.
+Release 1.1's views were written from the ECO database of the release 1.1 run and release 1.0's from the R6
+database (``runs/handoff.rst``), and every check of the views passed for both.
 These are our own checks of the views, not sign-off checks.
 
 .. list-table::
@@ -564,7 +565,7 @@ These are our own checks of the views, not sign-off checks.
      - everything inside, under one obstruction on M1 to M9
    * - netlist, ``bdm_top.v``
      - the database, with the scan chains
-     - read with the SS libraries and the SPEF: 546 ports, 112,475 instances, 22,067 scan flip-flops
+     - read with the SS libraries and the SPEF: 546 ports, 112,493 instances in release 1.1 (112,475 in 1.0), 22,067 scan flip-flops
      - taps, fillers, decaps and supply connections, so it is no netlist for LVS. It was not simulated or proved
        equal to the RTL
    * - parasitics, ``bdm_top.spef``

@@ -8,8 +8,9 @@ writes all of them from one routed database into ``HANDOFF_DIR`` (default ``buil
 with a manifest of their SHA-256 sums. The router reads the database and writes the abstract, netlist, parasitics
 and Liberty views. OpenROAD writes the constraints and reads every view back.
 
-The views of record come from the routed database of run R6, read in place from the clean rebuild of f6fd377, at
-commit d153baa:
+The views of record are release 1.1's, written from the ECO database (see Views of release 1.1). The sections up to
+there describe release 1.0's views, which came from the routed database of run R6, read in place from the clean
+rebuild of f6fd377, at commit d153baa:
 
 ::
 
@@ -377,6 +378,38 @@ check (abstract, pin order, parasitics, areas of 35,540.675 um2, corner order, s
 functional ones). The abstract, netlist, SPEF and the five Liberty views are byte for byte those of the R6 build
 above. The SDCs differ only in the header line that names the run, and the GDS only in the dates that the flow
 writes into it.
+
+Views of release 1.1
+--------------------
+
+Release 1.1's views come from the ECO database of the release 1.1 run, a clean checkout of e2ded25 whose ECO DEF
+equals that of run E1 byte for byte (``runs/eco1.rst``). ``make handoff`` wrote them at commit e2ded25 in
+17 minutes, with two sessions of 4 threads beside the release sign-off run and two DRC draws:
+
+::
+
+   make -j2 handoff HANDOFF_ODB=<release checkout>/build/flow/orfs/results/asap7/bdm/eco1/6_final.odb \
+        HANDOFF_DIR=build/handoff-1.1 HANDOFF_RUN=E1 TOOL_THREADS=4
+
+The manifest names release 1.1, run E1 and the database's sum (94542b96...). Every check passed: the read-back of
+all five hand-off SDCs, the three functional views against flat timing (18 figures each within 1.0 ps, least
+periods within 20 ps), and the views check (30 PASS lines). The netlist has 112,493 instances, the 18 ECO gates
+more than release 1.0's 112,475, and the same 22,067 scan flip-flops. The ECO gates sit between lane registers,
+so no port arc moved: the SS figures quoted above for R6 came out the same.
+
+::
+
+   read-back func SS: 548 ports, 1090 slacks timed, largest difference 0.0005 ps
+   read-back shift SS: 548 ports, 1062 slacks timed, largest difference 0.0020 ps
+   figure dsp_clk least period                   view   1013.33  flat   1013.21  difference   0.11 ps
+   figure lc_valid clock to output, late         view    383.21  flat    382.84  difference   0.37 ps
+   figure dsp_clk least period                   view    566.73  flat    564.39  difference   2.34 ps   (FF)
+   netlist: 546 ports, 112493 instances, 22067 scan flip-flops
+   VIEWS CHECK PASSED
+
+The release 1.0 views were not written again on this machine, so the two releases' files were not compared
+byte for byte. The shift-mode gap below stays in release 1.1: its shift sessions still hold the clock gates' test
+enable at 1.
 
 Earlier builds
 --------------
