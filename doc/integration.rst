@@ -576,15 +576,15 @@ These are our own checks of the views, not sign-off checks.
    * - timing, ``bdm_top_ss.lib``, ``_tt.lib``, ``_ff.lib`` (func), ``bdm_top_shift_ss.lib``, ``_shift_ff.lib``
      - ``write_timing_model``, one session a mode and corner, from the hand-off SDC without driving cell, derates
        and uncertainty. The cell area is the outline's, 35,540.7 um2
-     - read back, held to flat timing of the block at each functional corner, tree and clock-to-output falling
+     - read back, held to flat timing of the block in each mode and corner, tree and clock-to-output falling
        from SS to FF
-     - the crossings between the clocks (see below), OCV and uncertainty (see below). The shift views could not
-       be held to flat timing (see ``runs/handoff.rst``)
+     - the crossings between the clocks (see below), OCV and uncertainty (see below). Release 1.0's shift views
+       could not be held to flat timing (see ``runs/handoff.rst``)
    * - constraints, ``bdm_func_ss.sdc``, ``_tt``, ``_ff``, ``bdm_shift_ss.sdc``, ``_ff``
      - the project's constraints with the port budgets written as delays from the clock pin at that corner
      - no ``source`` line and no sign-off helper; every port's slack read back equal to the project's
-     - 14 scan ports of the ``dsp_clk`` chains are untimed in OpenROAD's shift session, so their read-back is not
-       covered
+     - in the shift mode ``scan_en`` is held at its loads, with the clock gates' test enable free, so that
+       OpenROAD clocks the registers behind the gates. In release 1.0's shift files 14 scan ports were untimed
    * - pin order, ``wifi_pin_order.csv``
      - ``flow/wifi_pin_order.tcl`` from the placed layout, copied
      - floorplan check and views check (R6)

@@ -156,10 +156,10 @@ foreach {mode corner path} $::env(VIEWS) {
   puts [format "%s %s view (%s V, %s C): dsp_clk tree %.1f to %.1f ps, least period %.1f ps, clock to output %.1f to %.1f (lc_valid) %.1f to %.1f (scan_out\[0\]) ps, setup and hold %.1f %.1f (chan_data\[0\]) %.1f %.1f (scan_in\[0\]) ps" \
     $mode $corner $voltage $temperature $tree_early $tree_late $period $output_early $output_late $scan_early $scan_late $setup $hold $scan_setup $scan_hold]
 
-  # The flat timing check covers the functional views only, so a view of
-  # another mode must give the same figures as the functional one. The least
-  # period follows the internal paths that the mode enables, so it gets the
-  # wider bound of the flat check.
+  # The compared ports' arcs do not depend on the mode, so a view of another
+  # mode must give the same figures as the functional one. The least period
+  # follows the internal paths that the mode enables, so it gets the wider
+  # bound of the flat check.
   if {$mode ne "func"} {
     if {![info exists figures(func,$corner)]} { error "no functional view at $corner to hold the $mode view to" }
     set apart {}

@@ -122,14 +122,10 @@ $(eval $(call handoff_view_rule,func_ff,$(HANDOFF_DIR)/bdm_top_tt.lib))
 $(eval $(call handoff_view_rule,shift_ss,$(HANDOFF_DIR)/bdm_top_ff.lib))
 $(eval $(call handoff_view_rule,shift_ff,$(HANDOFF_DIR)/bdm_top_shift_ss.lib))
 
-# Each functional view is held to flat timing of the netlist and SPEF under
-# its own SDC, in OpenROAD. A view whose arcs counted the derates or the
-# uncertainty in some places and not in others fails there. OpenROAD passes
-# no rising edge through a clock gate whose scan enable is held high, so in
-# the shift mode it leaves the gated registers and the dsp_clk chains
-# untimed. The shift views are held to the functional ones instead, in
-# flow/check_views.tcl.
-HANDOFF_FLAT_CASES := func_ss func_tt func_ff
+# Each view is held to flat timing of the netlist and SPEF under its own SDC,
+# in OpenROAD. A view whose arcs counted the derates or the uncertainty in
+# some places and not in others fails there.
+HANDOFF_FLAT_CASES := $(HANDOFF_CASES)
 
 $(HANDOFF_WORK)/view_timing_%.log: $(HANDOFF_WORK)/views_%.sdc $(HANDOFF_DIR)/bdm_top_ss.lib $(HANDOFF_DIR)/bdm_top_tt.lib \
                                    $(HANDOFF_DIR)/bdm_top_ff.lib $(HANDOFF_DIR)/bdm_top.v flow/check_view_timing.tcl flow/liberty_arcs.tcl

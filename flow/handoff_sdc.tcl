@@ -10,10 +10,84 @@ read_def $::env(DEF_FILE)
 read_spef $::env(SPEF_FILE)
 
 # PROJECT CONSTRAINTS
+set stream [open $::env(PROJECT_SDC)]
+set source [split [read $stream] \n]
+close $stream
+
+# SCAN ENABLE AT ITS LOADS
+# OpenROAD passes no rising edge through a clock gate whose test enable is
+# held at 1, which leaves the registers behind it unclocked. Where the
+# project's file holds scan_en at 1 at the port, the session holds each load
+# of the scan_en network at the value that the port gives it instead, and
+# leaves the clock gates' test enable free.
+set held_port {^\s*set_case_analysis\s+1\s+\[get_ports\s+scan_en\]\s*$}
+set held_lines [lsearch -all -regexp $source $held_port]
+if {[llength $held_lines] > 1} { error "scan_en is held more than once in $::env(PROJECT_SDC)" }
+if {[llength $held_lines] == 1} {
+  set held_index [lindex $held_lines 0]
+  set port_value 1
+
+  # Through buffers and inverters to every other pin.
+  set scan_flop_pins {}
+  set gate_pins {}
+  set logic_pins {0 {} 1 {}}
+  set front [list [get_nets scan_en] $port_value]
+  while {[llength $front]} {
+    set next {}
+    foreach {net value} $front {
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_lib_cells -of_objects $cell]
+        if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+          set out_value [expr {[get_property $master is_inverter] ? 1 - $value : $value}]
+          foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+            lappend next [get_nets -of_objects $out] $out_value
+          }
+        } elseif {[string match ICG* [get_property $cell ref_name]]} {
+          lappend gate_pins [get_full_name $pin]
+        } elseif {[string match SDFH* [get_property $cell ref_name]] && [get_property $pin lib_pin_name] eq "SE"} {
+          if {$value != 1} { error "[get_full_name $pin] would see scan_en at $value" }
+          lappend scan_flop_pins [get_full_name $pin]
+        } else {
+          dict lappend logic_pins $value [get_full_name $pin]
+        }
+      }
+    }
+    set front $next
+  }
+
+  # The scan flip-flops' enables by query, checked against the walk.
+  set flop_query {get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"}
+  set queried {}
+  foreach pin [eval $flop_query] {
+    lappend queried [get_full_name $pin]
+  }
+  if {[lsort $queried] ne [lsort $scan_flop_pins]} {
+    error "the query finds [llength $queried] scan flip-flop enables, the scan_en network reaches [llength $scan_flop_pins]"
+  }
+  puts "scan_en loads: [llength $scan_flop_pins] scan flip-flop enables, [llength [dict get $logic_pins 0]] logic pins at 0,\
+    [llength [dict get $logic_pins 1]] at 1, [llength $gate_pins] clock gate test enables left free"
+
+  set replacement [list \
+    "# Held at its loads rather than at the port, so that the clock gates' test" \
+    "# enable stays free and OpenROAD clocks the registers behind them." \
+    "set_case_analysis $port_value \[$flop_query\]"]
+  foreach value {0 1} {
+    if {[llength [dict get $logic_pins $value]]} {
+      lappend replacement "set_case_analysis $value \[get_pins {[lsort [dict get $logic_pins $value]]}\]"
+    }
+  }
+  set source [concat [lrange $source 0 [expr {$held_index - 1}]] $replacement [lrange $source [expr {$held_index + 1}] end]]
+}
+
 # With the tree marked as built, the port budgets take a register near the
 # mean clock arrival as their reference pin.
+set session_sdc $::env(SLACK_FILE).project.sdc
+set stream [open $session_sdc w]
+puts $stream [join $source \n]
+close $stream
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_SDC)
+read_sdc $session_sdc
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -59,12 +133,8 @@ dict for {clock pins} $references {
 }
 
 # HAND-OFF CONSTRAINTS
-# The project's file, line by line, with each budget turned into a delay from
-# the clock's edge at the block pin.
-set stream [open $::env(PROJECT_SDC)]
-set source [split [read $stream] \n]
-close $stream
-
+# The project's file as this session read it, line by line, with each budget
+# turned into a delay from the clock's edge at the block pin.
 set outside {}
 set text {}
 set held 0

@@ -114,13 +114,28 @@ At SS the ``chan_`` inputs therefore read ``-max 808.724`` and ``-min 233.837``,
 ``-max 191.276`` and ``-min -233.837``. The midpoint of the late and early arrival lies within 0.01 ps of the mean
 that the helper reports (256.28 ps for ``dsp_clk`` at SS).
 
-In the shift mode OpenROAD passes no rising edge through a clock gate whose scan enable is held high, so the
-registers behind the gates are not clocked there, and the helper takes its mean over the others. Its shift-mode
-reference for ``dsp_clk`` sits 2.9 ps before the functional one at SS (midpoint 253.35 against 256.28 ps) and
-0.4 ps after it at FF. Sign-off, with its own extraction, named the same reference register in both modes
-(``u_slicer.s1_phase[1][0]`` at SS, ``u_out_fmt.store[10][29]`` at FF). The shift files follow OpenROAD's reading
-of the project's constraints, so their ``dsp_clk`` budgets may stand up to 2.9 ps away from sign-off's. We did not
-measure the arrival at sign-off's reference registers in our sessions.
+Scan enable in the shift mode
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The shift mode's file holds ``scan_en`` at 1 at its port. OpenROAD passes no rising edge through a clock gate
+whose test enable is held at 1 (its unconditional CLK to GCLK arc is disabled by the constant), so in the views of
+release 1.0 the registers behind the 48 clock gates were not clocked in the shift mode. The helper then took its
+mean over the other registers, and the shift-mode reference for ``dsp_clk`` sat 2.9 ps before the functional one at
+SS (midpoint 253.35 against 256.28 ps), with 7 ``scan_in`` and 7 ``scan_out`` ports of the ``dsp_clk`` chains
+unconstrained (see Read-back).
+
+From release 1.1, ``flow/handoff_sdc.tcl`` reads the shift mode's file with that one line replaced. It follows the
+``scan_en`` network from the port through buffers and inverters and holds each load at the value that the port gives
+it: the 22,067 scan flip-flops' ``SE`` at 1, by a query on the ``SDFH`` cells that must find exactly the enables the
+network reaches, and the 9 SRAM enable gate inputs behind inverters at 0, by name. The 48 clock gates' test enables
+stay free. The hand-off shift SDC carries the same lines, so a top reads the same case analysis. On the layout of
+release 1.1 the shift-mode reference for ``dsp_clk`` at SS is then the functional one (``u_carrier.u_angle.z[2][8]``,
+278.724 and 233.837 ps), every scan port is timed, and the shift views carry setup and hold arcs of ``scan_en`` at
+the clock gates. At FF the shift reference still sits 0.4 ps after the functional one (``u_replay_buf.take_index[9]``
+at 166.317 ps against ``u_wifi_pipe.stage2_data[32]`` at 165.961 ps), as it did before; we did not find that cause.
+Sign-off, with its own extraction, named the same reference register in both modes (``u_slicer.s1_phase[1][0]`` at
+SS, ``u_out_fmt.store[10][29]`` at FF, R6). We did not measure the arrival at sign-off's reference registers in our
+sessions.
 
 Read-back
 ^^^^^^^^^
@@ -176,10 +191,11 @@ setup slack is +63.8 ps.
      - 1,062
      - 0.0005
 
-All 548 ports are compared in every file. The shift mode has 28 fewer timed slacks. OpenROAD leaves 7 ``scan_in``
-and 7 ``scan_out`` ports of the ``dsp_clk`` chains unconstrained there (``scan_in[0..3]``, ``[13..15]``,
-``scan_out[0..2]``, ``[12..15]``), because their first or last register sits behind a clock gate, in the project's
-session and in the hand-off one alike. The read-back therefore does not cover the shift timing of those chains.
+All 548 ports are compared in every file. In the R6 build above the shift mode has 28 fewer timed slacks. OpenROAD
+left 7 ``scan_in`` and 7 ``scan_out`` ports of the ``dsp_clk`` chains unconstrained there (``scan_in[0..3]``,
+``[13..15]``, ``scan_out[0..2]``, ``[12..15]``), because their first or last register sits behind a clock gate, in
+the project's session and in the hand-off one alike. With ``scan_en`` held at its loads (release 1.1), the shift
+files time all 1,090 slacks, as the functional ones do.
 
 Timing views
 ------------
@@ -303,8 +319,9 @@ unless it ends with its own PASSED line.
 - ``flow/check_views.tcl``, as before, for the netlist, the parasitic coverage, the abstract and the pin order,
   and now also every SDC file's text, the ``area`` of every view, the corner order within each mode (tree and
   clock-to-output of ``lc_valid`` and ``scan_out[0]`` falling from SS to FF), and each shift view against the
-  functional view of its corner (1 ps, least period 20 ps). The shift views are not held to flat timing, because
-  OpenROAD leaves the gated registers unclocked in that mode (see Constraints).
+  functional view of its corner (1 ps, least period 20 ps). From release 1.1 the flat check covers the shift views
+  too. Release 1.0's shift views were not held to flat timing, because OpenROAD left the gated registers unclocked
+  in that mode (see Constraints).
 
 ::
 
@@ -332,6 +349,10 @@ Each check was run once by hand on a bad input, with the good views of this buil
    * - views check with the SS view as first written for R6
      - FAIL on the area (20,713.874 against 35,540.675 um2) and on the shift SS view against it (least period,
        setup and hold of ``chan_data[0]``), exit 1
+   * - shift SDC session with the scan flip-flop query narrowed to ``SDFHx1`` cells
+     - stopped, ``the query finds 22008 scan flip-flop enables, the scan_en network reaches 22067``, exit 1
+   * - shift SDC session run on the functional file, whose ``scan_en`` is held at 0, in a first version of the script
+     - stopped, ``u_cfg_ring.g_ctx[0].field_reg[26]$_DFFE_PP_/SE would see scan_en at 0``, exit 1
    * - flat check of an SS view written with the derates and the uncertainty left in its constraints
      - FAIL on the constraints' text and on 16 of 18 figures: trees by 6 to 13 ps, clock-to-output by 20 to 59 ps,
        setup by 35 ps, hold by 8 ps. Only the least periods agreed (1112.25 against 1112.21 ps for ``dsp_clk``),
@@ -383,7 +404,7 @@ Views of release 1.1
 --------------------
 
 Release 1.1's views come from the ECO database of the release 1.1 run, a clean checkout of e2ded25 whose ECO DEF
-equals that of run E1 byte for byte (``runs/eco1.rst``). ``make handoff`` wrote them at commit e2ded25 in
+equals that of run E1 byte for byte (``runs/eco1.rst``). ``make handoff`` first wrote them at commit e2ded25 in
 17 minutes, with two sessions of 4 threads beside the release sign-off run and two DRC draws:
 
 ::
@@ -393,14 +414,22 @@ equals that of run E1 byte for byte (``runs/eco1.rst``). ``make handoff`` wrote 
 
 The manifest names release 1.1, run E1 and the database's sum (94542b96...). Every check passed: the read-back of
 all five hand-off SDCs, the three functional views against flat timing (18 figures each within 1.0 ps, least
-periods within 20 ps), and the views check (30 PASS lines). The netlist has 112,493 instances, the 18 ECO gates
+periods within 20 ps), and the views check (30 PASS lines). That build still held ``scan_en`` at the port in the
+shift mode, so its shift files left 14 scan ports untimed (1,062 slacks).
+
+The views of record were then written again with ``scan_en`` held at its loads (see Scan enable in the shift mode),
+by the same command at the commit that brought that change. The functional SDCs and views came out byte for byte
+as before. The shift SDCs and views changed: both shift read-backs now time 1,090 slacks (largest difference
+0.0010 ps), both shift views pass the flat check with 18 figures within 1.0 ps, and they still agree with the
+functional views within 1.0 ps. The netlist has 112,493 instances, the 18 ECO gates
 more than release 1.0's 112,475, and the same 22,067 scan flip-flops. The ECO gates sit between lane registers,
 so no port arc moved: the SS figures quoted above for R6 came out the same.
 
 ::
 
    read-back func SS: 548 ports, 1090 slacks timed, largest difference 0.0005 ps
-   read-back shift SS: 548 ports, 1062 slacks timed, largest difference 0.0020 ps
+   read-back shift SS: 548 ports, 1090 slacks timed, largest difference 0.0010 ps
+   PASS 18 figures of bdm_top_shift_ss.lib equal flat timing within 1.0 ps, least periods within 20 ps
    figure dsp_clk least period                   view   1013.33  flat   1013.21  difference   0.11 ps
    figure lc_valid clock to output, late         view    383.21  flat    382.84  difference   0.37 ps
    figure dsp_clk least period                   view    566.73  flat    564.39  difference   2.34 ps   (FF)
@@ -408,8 +437,7 @@ so no port arc moved: the SS figures quoted above for R6 came out the same.
    VIEWS CHECK PASSED
 
 The release 1.0 views were not written again on this machine, so the two releases' files were not compared
-byte for byte. The shift-mode gap below stays in release 1.1: its shift sessions still hold the clock gates' test
-enable at 1.
+byte for byte.
 
 Earlier builds
 --------------
@@ -429,8 +457,10 @@ numbers on a few nets and in a few values in the fourth digit.
 Not checked
 -----------
 
-- The shift timing of the ``dsp_clk`` scan chains through OpenROAD, which leaves 14 of their ports unconstrained in
-  that mode, and the shift views against flat timing for the same reason.
+- In release 1.0's views, the shift timing of the ``dsp_clk`` scan chains through OpenROAD, which left 14 of their
+  ports unconstrained in that mode, and the shift views against flat timing for the same reason. Release 1.1's
+  views cover both.
+- The cause of the 0.4 ps between the shift and functional references at FF.
 - The hand-off budgets against sign-off's own reference registers and extraction. They are checked against
   OpenROAD's reading of the project's constraints with the hand-off SPEF.
 - The views at a real top, and whether a top's OCV and uncertainty applied to them give the block's sign-off

@@ -91,7 +91,9 @@ Closed:
   `signoff/pending` is empty.
 - The hand-off views (`runs/handoff.rst`): the hand-off SDC of each mode and corner stands alone and gives every
   port the slack of the project's constraints within 0.002 ps in OpenROAD; the Liberty views carry neither OCV
-  derates nor clock uncertainty, give the outline's area and cover the shift mode too.
+  derates nor clock uncertainty, give the outline's area, and in both modes equal flat timing within 1 ps. From
+  release 1.1 the shift sessions hold `scan_en` at its loads rather than at the port, so the registers behind the
+  clock gates are clocked and every scan port is timed.
 - The landing checks, which judge the function of release 1.1 too, run in four streams side by side: 18 minutes
   5 seconds in run C8 at the default threads beside other work (`runs/landing_checks.rst`).
 
@@ -109,9 +111,8 @@ Open:
   and the coverage expected of them are in `runs/eco1.rst`; some windows have not been checked.
 - The drop at the chip's own bumps: we assumed a bump array and judged it moved both ways, and the chip's plan
   must be checked at integration.
-- The hand-off views in the shift mode: OpenROAD leaves the registers behind clock gates unclocked there, so the
-  shift timing of 14 scan ports and the shift views against flat timing are unchecked, and the shift SDC's
-  `dsp_clk` budgets may stand up to 2.9 ps away from sign-off's (see `runs/handoff.rst`).
+- The hand-off budgets against sign-off's own reference registers: OpenROAD's shift-mode reference at FF sits
+  0.4 ps after its functional one, for a cause not found (`runs/handoff.rst`).
 - The worst hold path at FF (+6.4 ps, into the context SRAM) and every path through the SRAMs rest on their
   typical-only views, and the power and drop on the specification's SRAM estimates.
 
