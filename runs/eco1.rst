@@ -224,11 +224,44 @@ layout:
   east to west and each bump on the strap to its west, 1.63% and 1.83% on the strap to its east, and 2.20% and
   2.72% moved north to south (VDD and VSS), equal to release 1.0's.
 
+Release 1.1 run
+---------------
+
+``make signoff SIGNOFF_RELEASE=--release`` on a clean checkout of e2ded25, with an empty build folder, took
+86 minutes from the first synthesis to the last own check (``release11_excerpt.txt``). The frozen tree rebuilt
+release 1.0's routed DEF, and its checksum matched the released one. The ECO stage then gave a DEF with the SHA-256
+sum that E1's DEF had (90a7b1b1...). The sign-off run of the ECO layout under the release bars ended::
+
+   PASS  frozen       6 of 6 items passed, 385 s
+   PASS  equiv        6 of 6 items passed, 491 s
+   PASS  slack        36 of 36 items passed, 1300 s
+   PASS  bench        16 of 16 items passed, 1838 s
+   PASS  drc          3 of 3 items passed, 4037 s
+   PASS  mutants      2 of 2 items passed, 4317 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bdm_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every recorded figure came out equal to the ECO closing run's, so the record check passed on all 18 items, and
+the goals gave the same frozen figures (18 cells added, 0 removed, resized or moved, 66 nets rerouted). Every
+worst slack per mode and corner equals the closing run's in the table below. The rtl check named 1,182 of its
+66,971 compare points as resting on random cycles, as in the closing run. The mutant draw again caught 30 of 30
+over all modules and 19 of 20 in control logic, with the same survivor. Our own checks and the drop at the shifted
+bumps passed in the same call:
+
+- floorplan check, every item; target check, 7.9% SLVT (8,922 of 112,488 cells), +137.4 ps in ``acs`` and +169.9
+  ps in ``nco``, port registers within 8.3 ps at SS; scan shift of all 17 chains; four-state run, 7,815 checks
+  with no unknown control output after reset.
+- drop at the shifted bumps, VDD and VSS: 1.37% and 1.83% (east to west, straps to the west), 1.63% and 1.83%
+  (straps to the east), 2.20% and 2.72% (north to south). The sign-off run's own drop at the assumed array was
+  1.58% and 2.79%.
+
 Timing before and after
 -----------------------
 
 Worst slack from sign-off's timing (extracted parasitics, 5% OCV, 35 and 8 ps of uncertainty), release 1.0 from
-its release run and release 1.1 from the ECO closing run:
+its release run and release 1.1 from the ECO closing run. The release 1.1 run gave the same figures for release
+1.1:
 
 .. list-table::
    :header-rows: 1

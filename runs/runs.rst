@@ -185,6 +185,16 @@ The record of each run names its causes and fixes.
      - not run
      - 0
      - 20,926
+   * - release 1.1 (make signoff)
+     - 8631f5b with ``eco/3_rtl.patch``
+     - GDS from a clean checkout of e2ded25, release 1.0's DEF rebuilt byte for byte and the ECO DEF with E1's sum; whole sign-off
+       of the ECO layout under the release bars with the record held, SIGNOFF PASS (``eco1.rst``)
+     - +71.2 (sign-off, SS)
+     - 0
+     - +6.4 at FF (sign-off)
+     - not run
+     - 0
+     - 20,926
    * - L1 (landing flow)
      - a0c921a
      - detailed placement, as ``make ci`` runs it on a clean clone

@@ -28,16 +28,19 @@ synthesized netlist and holds it to release 1.0's layout in its `[frozen]` table
 
 The ECO closing run, `make signoff SIGNOFF_RECORD=--record` at 120d128 on the layout of run E1, ended
 `SIGNOFF PASS bdm_eco1: 29 passed` and recorded its figures, all within 2% of release 1.0's. Our own checks of
-the ECO layout and the drop at the shifted bumps passed on the same layout (`runs/eco1.rst`). The release run,
-`make signoff SIGNOFF_RELEASE=--release` on a clean checkout of 93ec471, starts from an empty build folder
-(`runs/eco1.rst` gives its result). The views for chip integration come from the ECO database by `make handoff`
+the ECO layout and the drop at the shifted bumps passed on the same layout (`runs/eco1.rst`). The release 1.1
+run, `make signoff SIGNOFF_RELEASE=--release` on a clean checkout of e2ded25 with an empty build folder, rebuilt
+release 1.0's DEF and the ECO layout, ended `SIGNOFF PASS bdm_eco1: 30 passed` with the record held on all 18
+figures, and passed every own check and every shifted bump position, in 86 minutes (`runs/eco1.rst`,
+`runs/release11_excerpt.txt`). The views for chip integration come from the ECO database by `make handoff`
 (`runs/handoff.rst`), and the integration notes are in `doc/integration.rst`. `make signoff-1.0` still judges
 the rebuilt release 1.0 layout under `signoff/bdm.toml`.
 
 ## Targets and results
 
 The figures come from the ECO closing run (120d128), the whole sign-off run of the ECO layout under
-`signoff/bdm_eco1.toml`, and our own checks of that layout, unless the last column names another run. Release
+`signoff/bdm_eco1.toml`, and our own checks of that layout, unless the last column names another run. The release
+1.1 run (e2ded25) gave every one of them again. Release
 1.0's figures are in `runs/closure.rst`; only those named below moved. `runs/runs.rst` lists every layout run
 with its RTL commit. The block is one flat level, so its own timing is the flat timing.
 
@@ -85,7 +88,8 @@ Closed:
   planned clock tree, routing at both corners and the GDS, with the equivalence proof of the placed netlist.
 - ECO 1 on the routed release 1.0 database, as a scripted stage with its own sign-off configuration, frozen table
   and targets (`doc/eco_soft_range.rst`, `runs/eco1.rst`).
-- Sign-off: SIGNOFF PASS at `bdm_eco1` in the ECO closing run, with every own check of the ECO layout passing
+- Sign-off: SIGNOFF PASS at `bdm_eco1` in the ECO closing run and in the release 1.1 run under the release bars
+  from a clean checkout, each with every own check of the ECO layout passing
   (floorplan, targets, scan shift of all 17 chains, four-state) and the drop judged at the assumed bumps and at
   three shifted positions. Release 1.0 signed off at `bdm` (`runs/closure.rst`, `runs/release.rst`).
   `signoff/pending` is empty.
@@ -99,14 +103,14 @@ Closed:
 
 Open:
 
-- The release 1.1 run under the release bars, on a clean checkout of 93ec471 (`runs/eco1.rst`).
 - The cell target: the design needs about 112,000 placed cells at two lanes against the 48,000 first estimated,
   so the plan is corrected to the measured size. The limits plan 96,000 cells, and the synthesized netlist is
   within the 1.5 times that the size check allows.
 - One control mutant survives, the reset value of a context-store read stage, and the interpolator's rounding-bit
   mutant survives in the draws that pick it. By reasoning in the function checks record neither changes an output,
   but sign-off's proof of the first does not finish in its time.
-- The rtl check passes, but 1,172 of its 66,971 compare points rest on 20,000 random cycles rather than a proof.
+- The rtl check passes, but 1,182 of its 66,971 compare points (1,172 in release 1.0) rest on 20,000 random cycles
+  rather than a proof.
 - DRC checks 72 of the die's 360 windows a run, and the report does not say which. The draws on the ECO layout
   and the coverage expected of them are in `runs/eco1.rst`; some windows have not been checked.
 - The drop at the chip's own bumps: we assumed a bump array and judged it moved both ways, and the chip's plan
