@@ -418,8 +418,9 @@ periods within 20 ps), and the views check (30 PASS lines). That build still hel
 shift mode, so its shift files left 14 scan ports untimed (1,062 slacks).
 
 The views of record were then written again with ``scan_en`` held at its loads (see Scan enable in the shift mode),
-by the same command at the commit that brought that change. The functional SDCs and views came out byte for byte
-as before. The shift SDCs and views changed: both shift read-backs now time 1,090 slacks (largest difference
+by the same command with ``TOOL_THREADS=2``, in 22 minutes beside four DRC draws. The manifest names commit
+8fd982f, whose hand-off sources are those of c141b20, which brought the change. The abstract, netlist, SPEF, GDS,
+the functional SDCs and the functional views came out byte for byte as before. The shift SDCs and views changed: both shift read-backs now time 1,090 slacks (largest difference
 0.0010 ps), both shift views pass the flat check with 18 figures within 1.0 ps, and they still agree with the
 functional views within 1.0 ps. The netlist has 112,493 instances, the 18 ECO gates
 more than release 1.0's 112,475, and the same 22,067 scan flip-flops. The ECO gates sit between lane registers,
