@@ -345,25 +345,137 @@ DRC draws
 ---------
 
 Each run checks the deck on 72 of the die's 360 windows, drawn by its seed, and the report names only their
-count. The ECO closing run's own draw found 0 judged markers and 38,620 markers in 15 rules that stock blocks
-break too, against 38,618 for the same draw on release 1.0, so that draw holds a window that the ECO changed.
+count. The ECO closing run's own draw (the default seed) found 0 judged markers and 38,620 markers in 15 rules that
+stock blocks break too, against 38,618 for the same draw on release 1.0, so that draw holds a window that the ECO
+changed. The release 1.1 run drew the default seed again, with the same count.
 
-Further draws on the ECO layout (``signoff run signoff/bdm_eco1.toml --only drc --seed N``, three at a time beside
-other runs):
+We drew 20 more seeds on the ECO layout, each with
+``signoff run signoff/bdm_eco1.toml --only drc --seed N -j 3 --out build/signoff/drc-seedN``. Seeds 13 and 14 ran
+on E1's layout, three at a time beside other runs. The others ran three and four at a time beside the release 1.1
+run and the hand-off build, on the ECO layout that the release 1.1 run rebuilt (its DEF equal to E1's). Seeds 15
+and 16 had passed once on E1's layout, but their reports were lost before their counts were written down, so they
+were drawn again. Every draw passed with 0 judged markers:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 34 30
+   :widths: 26 12 24 18 20
 
    * - seed
-     - result
-     - markers in stock-block rules
+     - judged markers
+     - stock-block markers, rules
+     - same seed on release 1.0
      - time
+   * - default (ECO closing and release 1.1 runs)
+     - 0
+     - 38,620 in 15
+     - 38,618
+     - in the whole run
+   * - 2
+     - 0
+     - 39,203 in 14
+     - 39,203
+     - 22 minutes
+   * - 3
+     - 0
+     - 38,670 in 14
+     - 38,670
+     - 21 minutes
+   * - 4
+     - 0
+     - 37,370 in 14
+     - 37,370
+     - 21 minutes
+   * - 5
+     - 0
+     - 39,993 in 14
+     - 39,993
+     - 22 minutes
+   * - 6
+     - 0
+     - 38,108 in 15
+     - 38,108
+     - 22 minutes
+   * - 7
+     - 0
+     - 39,417 in 14
+     - 39,417
+     - 23 minutes
+   * - 8
+     - 0
+     - 37,995 in 14
+     - 37,995
+     - 21 minutes
+   * - 9
+     - 0
+     - 39,458 in 14
+     - 39,458
+     - 22 minutes
+   * - 10
+     - 0
+     - 40,302 in 14
+     - 40,302
+     - 21 minutes
+   * - 11
+     - 0
+     - 38,374 in 14
+     - 38,374
+     - 21 minutes
+   * - 12
+     - 0
+     - 40,557 in 14
+     - 40,557
+     - 22 minutes
    * - 13
-     - pass, 0 judged
+     - 0
      - 38,247
+     - not drawn
      - 71 minutes
    * - 14
-     - pass, 0 judged
+     - 0
      - 39,011
+     - not drawn
      - 61 minutes
+   * - 15
+     - 0
+     - 39,393 in 14
+     - not drawn
+     - 23 minutes
+   * - 16
+     - 0
+     - 39,365 in 14
+     - not drawn
+     - 23 minutes
+   * - 17
+     - 0
+     - 39,107 in 14
+     - not drawn
+     - 23 minutes
+   * - 18
+     - 0
+     - 40,423 in 15
+     - not drawn
+     - 23 minutes
+   * - 19
+     - 0
+     - 40,878 in 14
+     - not drawn
+     - 23 minutes
+   * - 20
+     - 0
+     - 38,682 in 14
+     - not drawn
+     - 21 minutes
+   * - 21
+     - 0
+     - 38,677 in 14
+     - not drawn
+     - 22 minutes
+
+
+Seeds 2 to 12 repeat release 1.0's draws, and every one of them gave exactly release 1.0's count, so a seed draws
+the same windows on both layouts, and none of those eleven draws changed a count where the ECO touched the layout.
+
+With 21 draws on the ECO layout (the default seed and seeds 2 to 21), each window escapes every draw with
+probability (1 - 72/360)^21 = 0.8^21 = 0.92%, so about 3.3 of the 360 windows are expected to be unchecked, under
+the 1% asked for. Release 1.0's 12 draws left an expected 0.8^12 = 6.9% (about 25 windows). These are
+expectations: the report does not name its windows, so which windows no draw checked is not known.

@@ -195,6 +195,15 @@ The record of each run names its causes and fixes.
      - not run
      - 0
      - 20,926
+   * - DRC draws (signoff run --only drc)
+     - 8631f5b with ``eco/3_rtl.patch``
+     - the ECO layout's GDS, seeds 2 to 21, 72 of 360 windows each; every draw passed (``eco1.rst``)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 judged in each draw
+     - 20,926
    * - L1 (landing flow)
      - a0c921a
      - detailed placement, as ``make ci`` runs it on a clean clone
