@@ -62,6 +62,11 @@ own.
      - d8a2ff2
      - as C6, without the sampling; the tree adds only the atomic ECO copy and documents to 203557c
      - the defaults of ``.ci/run`` (``TOOL_THREADS=8 JOBS=8 EARLY_JOBS=6 UNIT_JOBS=4 SIM_THREADS=2``)
+   * - C9
+     - 32d54f5
+     - a fresh clone, then ``HOME=<new empty folder> bash .ci/run`` in it; the tree adds the shift-mode hand-off
+       change and documents to d8a2ff2
+     - as C8
 
 C2, C3 and C4 passed all ten checks, in 19 minutes 43 seconds, 17 minutes 19 seconds and 19 minutes 14 seconds
 (``.ci/run`` as a whole), with a load average between 9 and 21 from the other work. C1 took 37 minutes 4 seconds
@@ -380,8 +385,28 @@ ended last: ``flow-ci`` 236 s, then ``early`` 844 s.
      - 291
      - simulation, last
 
-C8 is the landing run of record for release 1.1: the checks that CI runs end within the 20 minutes at the
-defaults, with other work beside them. A run on an idle machine has not been measured.
+C9 ran on a fresh clone of 32d54f5 with an empty home folder, on a machine with one DRC draw of 3 threads for its
+first two minutes and nothing else beside it. It passed all 13 checks in 9 minutes 29 seconds (``make ci`` counted
+566 s). The function checks set the time: ``function`` 490 s and ``eco-function`` 496 s, beside ``early`` 450 s
+after ``flow-ci`` 115 s.
+
+::
+
+   == landing checks in 566 s
+   check                result    seconds largest MB
+   eco-src              pass         0.56         13
+   flow-ci              pass       115.45       1577
+   unit                 pass       131.82        402
+   equiv                pass       106.76       3324
+   scan-sim-placed      pass       154.30       1647
+   function             pass       490.39       1600
+   eco-slicer-mutants   pass       333.07        291
+   eco-function         pass       496.04       1605
+   early                pass       449.89       1442
+   13 passed, 0 failed
+
+C8 and C9 are the landing runs of record for release 1.1: the checks that CI runs end within the 20 minutes at the
+defaults, in 18 minutes 5 seconds with other work beside them and in 9 minutes 29 seconds without.
 
 Findings
 --------

@@ -98,8 +98,9 @@ Closed:
   derates nor clock uncertainty, give the outline's area, and in both modes equal flat timing within 1 ps. From
   release 1.1 the shift sessions hold `scan_en` at its loads rather than at the port, so the registers behind the
   clock gates are clocked and every scan port is timed.
-- The landing checks, which judge the function of release 1.1 too, run in four streams side by side: 18 minutes
-  5 seconds in run C8 at the default threads beside other work (`runs/landing_checks.rst`).
+- The landing checks, which judge the function of release 1.1 too, run in four streams side by side: 9 minutes
+  29 seconds in run C9 (32d54f5, a fresh clone with an empty home folder) on an otherwise idle machine, and
+  18 minutes 5 seconds in run C8 beside other work (`runs/landing_checks.rst`).
 
 Open:
 
@@ -129,7 +130,7 @@ step are described in `tools/README.rst`. This page describes the tree at the co
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks that CI runs (`.ci/run`), with every log in `build/ci`: the patched copy of ECO 1, then four streams side by side (the layout and its checks, the function checks, those of the patched copy, and the unit tests and simulations followed by the slicer's mutant test). 18 minutes 5 seconds in run C8 at the default threads beside a sign-off run and DRC draws; C6 and C7, at reduced thread counts, took 22.5 minutes (`runs/landing_checks.rst`) |
+| `make ci` | the landing checks that CI runs (`.ci/run`), with every log in `build/ci`: the patched copy of ECO 1, then four streams side by side (the layout and its checks, the function checks, those of the patched copy, and the unit tests and simulations followed by the slicer's mutant test). 9 minutes 29 seconds in run C9 on an otherwise idle machine and 18 minutes 5 seconds in run C8 beside a sign-off run and DRC draws; C6 and C7, at reduced thread counts, took 22.5 minutes (`runs/landing_checks.rst`) |
 | `make flow-ci` | synthesis, floorplan and placement, which the flow's own checks stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
 | `make early`, `make equiv` | sign-off's early check of the placed layout, and the equivalence proof of its netlist |
 | `make floorplan-check`, `make scan-sim-placed` | the floorplan and scan check, and the scan shift simulation of the placed layout |
