@@ -349,12 +349,13 @@ count. The ECO closing run's own draw (the default seed) found 0 judged markers 
 stock blocks break too, against 38,618 for the same draw on release 1.0, so that draw holds a window that the ECO
 changed. The release 1.1 run drew the default seed again, with the same count.
 
-We drew 20 more seeds on the ECO layout, each with
+We drew 24 more seeds on the ECO layout, each with
 ``signoff run signoff/bdm_eco1.toml --only drc --seed N -j 3 --out build/signoff/drc-seedN``. Seeds 13 and 14 ran
 on E1's layout, three at a time beside other runs. The others ran three and four at a time beside the release 1.1
 run and the hand-off build, on the ECO layout that the release 1.1 run rebuilt (its DEF equal to E1's). Seeds 15
 and 16 had passed once on E1's layout, but their reports were lost before their counts were written down, so they
-were drawn again. Every draw passed with 0 judged markers:
+were drawn again. Seeds 22 to 25 ran four at a time once the 21 draws asked for were done. Every draw passed with
+0 judged markers:
 
 .. list-table::
    :header-rows: 1
@@ -429,12 +430,12 @@ were drawn again. Every draw passed with 0 judged markers:
      - 0
      - 38,247
      - not drawn
-     - 71 minutes
+     - 71 minutes (first session)
    * - 14
      - 0
      - 39,011
      - not drawn
-     - 61 minutes
+     - 61 minutes (first session)
    * - 15
      - 0
      - 39,393 in 14
@@ -470,12 +471,33 @@ were drawn again. Every draw passed with 0 judged markers:
      - 38,677 in 14
      - not drawn
      - 22 minutes
+   * - 22
+     - 0
+     - 39,113 in 14
+     - not drawn
+     - 23 minutes
+   * - 23
+     - 0
+     - 36,941 in 15
+     - not drawn
+     - 22 minutes
+   * - 24
+     - 0
+     - 38,985 in 14
+     - not drawn
+     - 22 minutes
+   * - 25
+     - 0
+     - 39,981 in 14
+     - not drawn
+     - 23 minutes
 
+Seeds 2 to 12 repeat release 1.0's draws, and every one of them gave exactly release 1.0's count. That indicates
+that a seed draws the same windows on both layouts, and that none of those eleven draws changed a count where the
+ECO touched the layout.
 
-Seeds 2 to 12 repeat release 1.0's draws, and every one of them gave exactly release 1.0's count, so a seed draws
-the same windows on both layouts, and none of those eleven draws changed a count where the ECO touched the layout.
-
-With 21 draws on the ECO layout (the default seed and seeds 2 to 21), each window escapes every draw with
-probability (1 - 72/360)^21 = 0.8^21 = 0.92%, so about 3.3 of the 360 windows are expected to be unchecked, under
-the 1% asked for. Release 1.0's 12 draws left an expected 0.8^12 = 6.9% (about 25 windows). These are
-expectations: the report does not name its windows, so which windows no draw checked is not known.
+With 25 draws on the ECO layout (the default seed and seeds 2 to 25), each window escapes every draw with
+probability (1 - 72/360)^25 = 0.8^25 = 0.38%, so about 1.4 of the 360 windows are expected to be unchecked. After
+the first 21 draws the figure was 0.92% (about 3.3 windows), under the 1% asked for. Release 1.0's 12 draws left
+an expected 0.8^12 = 6.9% (about 25 windows). These are expectations: the report does not name its windows, so
+which windows no draw checked is not known.

@@ -197,7 +197,7 @@ The record of each run names its causes and fixes.
      - 20,926
    * - DRC draws (signoff run --only drc)
      - 8631f5b with ``eco/3_rtl.patch``
-     - the ECO layout's GDS, seeds 2 to 21, 72 of 360 windows each; every draw passed (``eco1.rst``)
+     - the ECO layout's GDS, seeds 2 to 25, 72 of 360 windows each; every draw passed (``eco1.rst``)
      - not read
      - not read
      - not read

@@ -65,7 +65,7 @@ with its RTL commit. The block is one flat level, so its own timing is the flat 
 | port registers | skew within the port budgets | dsp_clk insertion 254.1 to 263.5 ps at SS and 154.3 to 161.8 ps at FF, skew at most 8.3 ps within an interface; sign-off's port skew 5.5 ps | ECO closing, target check |
 | Wi-Fi bus | two cycles, pin order matched north and south | 193 bits through exactly two registers; pin order file matches the layout | ECO closing, target and floorplan checks |
 | layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 only, supply pins on M8 and M9 | ECO closing |
-| DRC | no class of error beyond a stock block's | 0 router violations; 0 judged markers in each of 21 draws of 72 of the 360 windows (the default seed and seeds 2 to 21), 37,370 to 40,878 markers in the 14 or 15 rules that stock blocks also break (38,620 in the default draw); an expected 0.92% of the windows unchecked | ECO closing, DRC draws (`runs/eco1.rst`) |
+| DRC | no class of error beyond a stock block's | 0 router violations; 0 judged markers in each of 25 draws of 72 of the 360 windows (the default seed and seeds 2 to 25), 36,941 to 40,878 markers in the 14 or 15 rules that stock blocks also break (38,620 in the default draw); an expected 0.38% of the windows unchecked | ECO closing, DRC draws (`runs/eco1.rst`) |
 | scan | full scan, clock gating throughout | 17 chains (16 of 1,303 flops on dsp_clk, 1,219 on ring_clk), every chain shifted in simulation; clock gates at every lane stage | ECO closing, scan shift simulation |
 | coverage | 90% of lines and branches | 99.27% of lines, 97.90% of branches, no exclusion | ECO closing |
 | mutants | survivors get better tests | 30 of 30 killed, 19 of 20 in control logic; the survivor changes no output | ECO closing |
@@ -112,8 +112,8 @@ Open:
   but sign-off's proof of the first does not finish in its time.
 - The rtl check passes, but 1,182 of its 66,971 compare points (1,172 in release 1.0) rest on 20,000 random cycles
   rather than a proof.
-- DRC checks 72 of the die's 360 windows a run, and the report does not say which. The 21 draws on the ECO layout
-  leave an expected 0.92% of the windows (about 3 of 360) unchecked, and which ones is not known
+- DRC checks 72 of the die's 360 windows a run, and the report does not say which. The 25 draws on the ECO layout
+  leave an expected 0.38% of the windows (about 1.4 of 360) unchecked, and which ones is not known
   (`runs/eco1.rst`).
 - The drop at the chip's own bumps: we assumed a bump array and judged it moved both ways, and the chip's plan
   must be checked at integration.
