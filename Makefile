@@ -9,6 +9,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 -include tools/scan_sim.mk
 -include flow/flow.mk
 -include flow/eco.mk
+-include flow/grade900.mk
 -include flow/handoff.mk
 -include scripts/scan.mk
 -include scripts/targets.mk
@@ -32,7 +33,9 @@ help:
 	@echo "make model-check     reference model on generated packets"
 	@echo "make fourstate       four-state simulation: no control output unknown after reset"
 	@echo "make bench-sim       the top-level bench's runs in the four-state simulator"
-	@echo "make signoff         the flow to GDS, the whole sign-off run and the project's own checks"
+	@echo "make signoff         every grade: the flow to GDS, the whole sign-off run and the project's own checks"
+	@echo "make signoff-1.1, signoff-900, signoff-1.0  one grade or release alone"
+	@echo "make g900-place, g900-gds, g900-early, g900-equiv  the 900 MHz grade's flow targets (any flow target with g900-)"
 	@echo "make target-check    the targets that sign-off does not measure (SLVT share, loop slack, port-register clocks, Wi-Fi latency)"
 	@echo "make scan-sim        shift simulation through every scan chain of the routed netlist"
 	@echo "make handoff         the views for chip integration from the routed layout, into build/handoff"
@@ -107,14 +110,16 @@ scan-sim-placed: $(ORFS_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_BUILD)/place/$(DESIGN_TOP).v
 
 # WHOLE SIGN-OFF
-# make signoff judges the shipped layout: the frozen tree's flow rebuilds
-# release 1.0's routed database (its DEF must equal the released one), the ECO
-# is applied to it, and the sign-off command judges the ECO layout under
-# signoff/bdm_eco1.toml with the drop at the shifted bumps beside it and the
-# project's own checks of that layout. make signoff-1.0 judges the rebuilt
-# release 1.0 layout under signoff/bdm.toml in the same way. Every part runs;
-# a target passes only on SIGNOFF PASS with every own check and bump position
-# passed.
+# make signoff judges every released grade. For release 1.1 (make
+# signoff-1.1) the frozen tree's flow rebuilds release 1.0's routed database
+# (its DEF must equal the released one), the ECO is applied to it, and the
+# sign-off command judges the ECO layout under signoff/bdm_eco1.toml with the
+# drop at the shifted bumps beside it and the project's own checks of that
+# layout. The 900 MHz grade (make signoff-900) is laid out from the patched
+# copy and judged under signoff/bdm_900.toml in the same way. make signoff-1.0
+# judges the rebuilt release 1.0 layout under signoff/bdm.toml. Every part
+# runs; a target passes only on SIGNOFF PASS with every own check and bump
+# position passed.
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, which
 # later runs are held to; record only a run whose layout is the one handed off.
@@ -143,16 +148,32 @@ define whole_signoff
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; echo "signed off"
 endef
 
-.PHONY: signoff-1.0 release-1.0-layout
+G900_OWN_CHECKS := g900-floorplan-check-final g900-target-check g900-scan-sim eco-fourstate
+
+.PHONY: signoff-1.0 signoff-1.1 signoff-900 release-1.0-layout
 
 # The frozen tree must rebuild release 1.0's routed layout byte for byte.
 release-1.0-layout:
 	$(MAKE) --no-print-directory gds
 	@sha256sum -c eco/release_1.0_def.sha256 || { echo "the rebuilt layout is not release 1.0's"; exit 1; }
 
-signoff: release-1.0-layout
+# Each whole run takes about 30 GB, so the grades are judged one after the
+# other. Both run, and make signoff fails if either fails.
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-1.1 || failed="$$failed 1.1"; \
+	$(MAKE) --no-print-directory signoff-900 || failed="$$failed 900"; \
+	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; echo "every grade signed off"
+
+signoff-1.1: release-1.0-layout
 	$(MAKE) --no-print-directory eco
 	$(call whole_signoff,signoff/bdm_eco1.toml,bdm_eco1,$(ECO_OWN_CHECKS),eco-ir-bumps)
+
+# The grade's frozen check compares it with release 1.1's layout, so that
+# layout is rebuilt first.
+signoff-900: release-1.0-layout
+	$(MAKE) --no-print-directory eco g900-gds
+	$(call whole_signoff,signoff/bdm_900.toml,bdm_900,$(G900_OWN_CHECKS),g900-ir-bumps)
 
 signoff-1.0: release-1.0-layout
 	$(call whole_signoff,signoff/bdm.toml,bdm,$(OWN_CHECKS),ir-bumps)

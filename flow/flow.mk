@@ -10,9 +10,15 @@ DESIGN_TOP := bdm_top
 RTL_DIR ?= rtl
 RTL_SOURCES = $(RTL_DIR)/bdm_pkg.sv $(sort $(filter-out $(RTL_DIR)/bdm_pkg.sv,$(wildcard $(RTL_DIR)/*.sv $(RTL_DIR)/lane/*.sv)))
 NETLIST := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
-OUTLINE := $(FLOW_BUILD)/outline.mk
+
+# A grade may give its own constraints, settings, grid and outline.
+FUNC_SDC ?= constraints/bdm_func.sdc
+FLOW_CONFIG ?= flow/config.mk
+PDN_SCRIPT ?= flow/pdn.tcl
+DERIVED_OUTLINE := $(FLOW_BUILD)/outline.mk
+OUTLINE ?= $(DERIVED_OUTLINE)
 STAMPS := $(FLOW_BUILD)/stamps
-FLOORPLAN_HOOKS = flow/common.tcl flow/post_floorplan.tcl flow/scan_replace.tcl flow/check_sdc.tcl flow/pins.tcl flow/macros.tcl flow/check_macros.tcl flow/regions.tcl flow/pdn.tcl flow/check_supply.tcl
+FLOORPLAN_HOOKS = flow/common.tcl flow/post_floorplan.tcl flow/scan_replace.tcl flow/check_sdc.tcl flow/pins.tcl flow/macros.tcl flow/check_macros.tcl flow/regions.tcl $(PDN_SCRIPT) flow/check_supply.tcl
 PLACE_HOOKS = flow/common.tcl flow/scan_stitch.tcl flow/pre_detail_place.tcl flow/post_place.tcl flow/check_supply.tcl flow/check_endpoints.tcl flow/report_paths.tcl
 
 ORFS_RESULTS = $(abspath $(FLOW_BUILD)/orfs)/results/asap7/bdm/base
@@ -20,7 +26,7 @@ ORFS_REPORTS = $(abspath $(FLOW_BUILD)/orfs)/reports/asap7/bdm/base
 ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*
 # The flow's own make must run its steps in order, also under make -j.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(abspath flow/config.mk) \
+       DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
        WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) \
        OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS) \
        SYNTH_NETLIST=$(abspath $(NETLIST)) OUTLINE_FILE=$(abspath $(OUTLINE)) \
@@ -39,37 +45,40 @@ $(STAMPS)/$(1): $(2) FORCE
 endef
 
 # SYNTHESIS
-$(eval $(call content_stamp,synth,$(RTL_SOURCES) constraints/bdm_func.sdc $(SYNTH_SCRIPT),NUM_LANES=$(NUM_LANES)))
+$(eval $(call content_stamp,synth,$(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT),NUM_LANES=$(NUM_LANES)))
 
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(dir $@)
 	SYNTH_TOP=$(DESIGN_TOP) SYNTH_PARAMS="NUM_LANES=$(NUM_LANES)" SYNTH_SOURCES="$(RTL_SOURCES)" \
-	SYNTH_SDC=constraints/bdm_func.sdc SYNTH_NETLIST=$@ SYNTH_REPORTS=$(FLOW_BUILD)/synth/reports \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(FLOW_BUILD)/synth/reports \
 	$(SYNTH_RUN) > $(FLOW_BUILD)/synth/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/synth/synth.log; exit 1; }
 
 synth: $(NETLIST)
 
 # OUTLINE
+# Derived from the synthesized area unless a grade gives its outline.
+ifeq ($(OUTLINE),$(DERIVED_OUTLINE))
 $(eval $(call content_stamp,outline,$(NETLIST) flow/outline.tcl,))
 
 $(OUTLINE): $(STAMPS)/outline
 	NETLIST=$(NETLIST) DESIGN_NAME=$(DESIGN_TOP) OUTLINE=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	$(LAYOUT_RUN) flow/outline.tcl > $(FLOW_BUILD)/outline.log 2>&1 || { tail -20 $(FLOW_BUILD)/outline.log; exit 1; }
 	@tail -1 $@
+endif
 
 # FLOORPLAN
-$(eval $(call content_stamp,floorplan,$(NETLIST) $(OUTLINE) constraints/bdm_func.sdc flow/config.mk $(FLOORPLAN_HOOKS),$(ORFS_DONT_USE)))
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(OUTLINE) $(FUNC_SDC) $(FLOW_CONFIG) $(FLOORPLAN_HOOKS),$(ORFS_DONT_USE)))
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	@mkdir -p $(ORFS_RESULTS)
 	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
-	cp constraints/bdm_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
 # PLACEMENT
-$(eval $(call content_stamp,place,$(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc flow/config.mk $(PLACE_HOOKS),))
+$(eval $(call content_stamp,place,$(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) $(PLACE_HOOKS),))
 
 $(ORFS_RESULTS)/3_place.odb: $(STAMPS)/place
 	$(ORFS) do-place
@@ -84,7 +93,7 @@ $(ORFS_RESULTS)/3_place.odb: $(STAMPS)/place
 place: $(ORFS_RESULTS)/3_place.odb
 
 # CLOCK TREE, ROUTING, GDS
-$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl constraints/bdm_func.sdc,))
+$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(FLOW_CONFIG) flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl $(FUNC_SDC),))
 
 $(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
@@ -92,7 +101,7 @@ $(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts
 cts: $(ORFS_RESULTS)/4_cts.odb
 
 # Global routing alone, to judge congestion and timing before detailed routing.
-$(eval $(call content_stamp,groute,$(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/pre_global_route.tcl,))
+$(eval $(call content_stamp,groute,$(ORFS_RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/pre_global_route.tcl,))
 
 $(ORFS_RESULTS)/5_1_grt.odb: $(STAMPS)/groute
 	$(ORFS) do-5_1_grt
@@ -100,14 +109,14 @@ $(ORFS_RESULTS)/5_1_grt.odb: $(STAMPS)/groute
 groute: $(ORFS_RESULTS)/5_1_grt.odb
 
 # Detailed routing and filler cells start from the saved global routes.
-$(eval $(call content_stamp,route,$(ORFS_RESULTS)/5_1_grt.odb flow/config.mk,))
+$(eval $(call content_stamp,route,$(ORFS_RESULTS)/5_1_grt.odb $(FLOW_CONFIG),))
 
 $(ORFS_RESULTS)/5_route.odb: $(STAMPS)/route
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(ORFS_RESULTS)/5_route.odb
 
-$(eval $(call content_stamp,gds,$(ORFS_RESULTS)/5_route.odb flow/config.mk flow/pre_final_report.tcl,))
+$(eval $(call content_stamp,gds,$(ORFS_RESULTS)/5_route.odb $(FLOW_CONFIG) flow/pre_final_report.tcl,))
 
 $(ORFS_RESULTS)/6_final.gds: $(STAMPS)/gds
 	$(ORFS) do-finish do-gds
@@ -179,8 +188,11 @@ wifi-pin-order: $(ORFS_RESULTS)/3_place.odb
 # Six timing sessions (two modes at three corners), each on one core.
 EARLY_JOBS ?= 6
 
+EARLY_CONFIG ?= signoff/bdm.toml
+EARLY_OUT ?= $(BUILD)/signoff/early
+
 early: $(ORFS_RESULTS)/3_place.odb
-	signoff run signoff/bdm.toml --early $(FLOW_BUILD)/place/$(DESIGN_TOP).def -j $(EARLY_JOBS) --out $(BUILD)/signoff/early
+	signoff run $(EARLY_CONFIG) --early $(FLOW_BUILD)/place/$(DESIGN_TOP).def -j $(EARLY_JOBS) --out $(EARLY_OUT)
 
 # FIGURES OF A SAVED STAGE
 # make stage-report STAGE=5_1_grt writes $(FLOW_BUILD)/reports/5_1_grt.txt

@@ -4,7 +4,8 @@
 The copy keeps the tree's layout below its own folder, so every source, bench
 and data path of its design.json is moved below that folder, and each bench
 run is pointed at the copy's stimulus. The flow entries stay as they are,
-because the layout is not rebuilt from the copy.
+because the ECO layout is not rebuilt from the copy. A speed grade, which is
+laid out again from the copy, gives its own dsp_clk period and constraints.
 """
 import argparse
 import json
@@ -15,6 +16,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--copy", required=True, help="folder of the patched copy, from the project's root")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--dsp-period-ns", type=float, help="a speed grade's dsp_clk period")
+    parser.add_argument("--flow-sdc", help="a speed grade's functional constraints")
     args = parser.parse_args()
 
     with open(os.path.join(args.copy, "design.json")) as handle:
@@ -35,6 +38,17 @@ def main():
     data_dir = os.path.join(args.copy, "tests/cases/bench") + "/"
     bench["plusargs"] = [f"{run} +data_dir={data_dir}" for run in bench["plusargs"]]
     design["model"] = moved(design["model"])
+
+    # A speed grade clocks the same function faster, and the bench takes the
+    # first clock's period from here.
+    if args.dsp_period_ns is not None:
+        clock = design["clocks"][0]
+        if clock["port"] != "dsp_clk":
+            raise SystemExit(f"eco_design: the first clock is {clock['port']}, not dsp_clk")
+        clock["period_ns"] = args.dsp_period_ns
+        clock["target_ns"] = args.dsp_period_ns
+    if args.flow_sdc is not None:
+        design["flow"]["sdc"] = [args.flow_sdc]
 
     with open(args.out + ".new", "w") as handle:
         json.dump(design, handle, indent=2)

@@ -1,0 +1,44 @@
+# THE 900 MHZ GRADE
+# Release 1.1's function (the patched copy of ECO 1) laid out again at
+# 1.111 ns in release 1.1's outline, with the grade's own constraints and
+# grid, in a build folder of its own. Every flow target of the frozen tree
+# has a grade twin: make g900-place, g900-gds, g900-early, g900-equiv and so on.
+G900_BUILD := $(BUILD)/g900
+G900_DESIGN := $(G900_BUILD)/design.json
+G900_SETTINGS := FLOW_BUILD=$(G900_BUILD) RTL_DIR=$(ECO_SRC)/rtl \
+                 FUNC_SDC=constraints/bdm_func_900.sdc FLOW_CONFIG=flow/config_900.mk \
+                 OUTLINE=flow/outline_900.mk PDN_SCRIPT=flow/pdn_900.tcl \
+                 EARLY_CONFIG=signoff/bdm_900.toml EARLY_OUT=$(BUILD)/signoff/g900-early
+G900_RESULTS = $(abspath $(G900_BUILD)/orfs)/results/asap7/bdm/base
+G900_DEF := $(G900_BUILD)/final/$(DESIGN_TOP).def
+G900_NETLIST := $(G900_BUILD)/synth/$(DESIGN_TOP).v
+
+# The grade's design description: the patched copy's, with the grade's
+# clock and constraints.
+$(G900_DESIGN): $(ECO_BUILD)/design.json scripts/eco_design.py
+	@mkdir -p $(G900_BUILD)
+	python3 scripts/eco_design.py --copy $(ECO_SRC) --out $@ --dsp-period-ns 1.111 --flow-sdc constraints/bdm_func_900.sdc
+
+.PHONY: g900-design
+
+g900-design: $(G900_DESIGN)
+
+g900-%: $(G900_DESIGN)
+	$(MAKE) --no-print-directory $(G900_SETTINGS) $*
+
+# OWN CHECKS OF THE GRADE'S LAYOUT
+# The same checks as for release 1.1, at the grade's period, on the grade's
+# DEF and netlists. The function is release 1.1's, so the four-state run is
+# that of the patched sources.
+.PHONY: g900-target-check g900-scan-sim g900-ir-bumps
+
+g900-target-check: g900-gds
+	$(MAKE) --no-print-directory target-check TARGET_DIR=$(G900_BUILD)/targets TARGET_DEF=$(G900_DEF) \
+	  TARGET_NETLIST=$(G900_NETLIST) TARGET_SDC=constraints/bdm_func_900.sdc
+
+g900-scan-sim: g900-gds
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(G900_RESULTS)/6_final.v
+
+g900-ir-bumps: g900-gds
+	$(MAKE) --no-print-directory ir-bumps IR_BUMPS_DEF=$(G900_DEF) IR_BUMPS_CONFIG=signoff/bdm_900.toml \
+	  IR_BUMPS_NAME=bdm_900_bumps IR_BUMPS_DIR=$(G900_BUILD)/ir-bumps
