@@ -17,14 +17,19 @@ G900_NETLIST := $(G900_BUILD)/synth/$(DESIGN_TOP).v
 # clock and constraints.
 $(G900_DESIGN): $(ECO_BUILD)/design.json scripts/eco_design.py
 	@mkdir -p $(G900_BUILD)
-	python3 scripts/eco_design.py --copy $(ECO_SRC) --out $@ --dsp-period-ns 1.111 --flow-sdc constraints/bdm_func_900.sdc
+	python3 scripts/eco_design.py --copy $(ECO_SRC) --out $@ --dsp-period-ns 1.111 --flow-sdc constraints/bdm_func_900.sdc \
+	  --flow-config flow/config_900.mk
 
 .PHONY: g900-design
 
 g900-design: $(G900_DESIGN)
 
+# G900_HOLD_PLACED=1 keeps the stages up to placement as they are, for checks
+# that run side by side on one placed layout (-o is not passed to a sub-make).
+G900_HOLD = $(if $(G900_HOLD_PLACED),-o $(G900_RESULTS)/3_place.odb)
+
 g900-%: $(G900_DESIGN)
-	$(MAKE) --no-print-directory $(G900_SETTINGS) $*
+	$(MAKE) --no-print-directory $(G900_SETTINGS) $(G900_HOLD) $*
 
 # OWN CHECKS OF THE GRADE'S LAYOUT
 # The same checks as for release 1.1, at the grade's period, on the grade's

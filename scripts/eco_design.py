@@ -18,6 +18,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--dsp-period-ns", type=float, help="a speed grade's dsp_clk period")
     parser.add_argument("--flow-sdc", help="a speed grade's functional constraints")
+    parser.add_argument("--flow-config", help="a speed grade's flow settings")
     args = parser.parse_args()
 
     with open(os.path.join(args.copy, "design.json")) as handle:
@@ -49,6 +50,8 @@ def main():
         clock["target_ns"] = args.dsp_period_ns
     if args.flow_sdc is not None:
         design["flow"]["sdc"] = [args.flow_sdc]
+    if args.flow_config is not None:
+        design["flow"]["config"] = args.flow_config
 
     with open(args.out + ".new", "w") as handle:
         json.dump(design, handle, indent=2)
