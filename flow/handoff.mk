@@ -1,7 +1,8 @@
 # Views for chip integration, written from a routed database into HANDOFF_DIR.
 # HANDOFF_RUN names the run that made the database (R4, say) in the manifest,
 # and HANDOFF_RELEASE the release that the views belong to.
-# This file uses the paths of flow/flow.mk, so it is read after it.
+# This file uses the paths of flow/flow.mk, flow/eco.mk and flow/grade900.mk,
+# so it is read after them.
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_ODB ?= $(ORFS_RESULTS)/6_final.odb
@@ -10,6 +11,16 @@ HANDOFF_RELEASE ?= 1.0
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_DEF = $(basename $(HANDOFF_ODB)).def
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# The project's constraints of each mode are constraints/bdm_MODE.sdc, or
+# bdm_MODE_900.sdc for the 900 MHz grade.
+HANDOFF_SDC_SUFFIX ?=
+handoff_project_sdc = constraints/bdm_$(1)$(HANDOFF_SDC_SUFFIX).sdc
+HANDOFF_PROJECT_SDCS = $(call handoff_project_sdc,func) $(call handoff_project_sdc,shift)
+
+# An abstract that this one must equal, below the writer's stamp, for a grade
+# that drops into the same die plan.
+HANDOFF_REFERENCE_LEF ?=
 
 # Modes and corners of the constraints and timing views. The functional views
 # keep their first names, bdm_top_ss.lib and so on.
@@ -33,12 +44,13 @@ HANDOFF_LAYOUT_VIEWS = $(HANDOFF_DIR)/bdm_top.lef $(HANDOFF_DIR)/bdm_top.v $(HAN
 HANDOFF_SDCS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/bdm_$(case).sdc)
 HANDOFF_TIMING_VIEWS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/$(call handoff_lib_name,$(case)))
 HANDOFF_CHECKS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/readback_$(case).log) \
-                 $(foreach case,$(HANDOFF_FLAT_CASES),$(HANDOFF_WORK)/view_timing_$(case).log) $(HANDOFF_WORK)/check.log
+                 $(foreach case,$(HANDOFF_FLAT_CASES),$(HANDOFF_WORK)/view_timing_$(case).log) $(HANDOFF_WORK)/check.log \
+                 $(if $(HANDOFF_REFERENCE_LEF),$(HANDOFF_WORK)/abstract.log)
 HANDOFF_FILES = bdm_top.gds bdm_top.lef bdm_top.v bdm_top.spef $(notdir $(HANDOFF_TIMING_VIEWS)) \
                 $(notdir $(HANDOFF_SDCS)) wifi_pin_order.csv
 HANDOFF_SOURCES = flow/handoff.mk flow/write_views.tcl flow/handoff_sdc.tcl flow/check_handoff_sdc.tcl \
                   flow/check_view_timing.tcl flow/check_views.tcl flow/liberty_arcs.tcl \
-                  constraints/bdm_func.sdc constraints/bdm_shift.sdc flow/wifi_pin_order.csv
+                  $(HANDOFF_PROJECT_SDCS) flow/wifi_pin_order.csv $(if $(HANDOFF_REFERENCE_LEF),flow/check_abstract.tcl)
 
 # One corner's cell libraries, LVT first for its time unit, then the SRAMs.
 HANDOFF_LIB_GROUPS := AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
@@ -51,10 +63,27 @@ HANDOFF_LEFS = TECH_LEF=$(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 # $(1) log, $(2) line that ends a passing check
 handoff_verdict = status=$$?; grep -E '^(PASS|FAIL) |^[a-z][a-z -]*: |^(figure|read-back) | view \(|CHECK (PASSED|FAILED)' $(1).new; \
                   grep -q '^$(2)' $(1).new && [ $$status -eq 0 ] && mv $(1).new $(1)
+handoff_comma := ,
 
-.PHONY: handoff
+# RELEASES
+# make handoff writes release 1.1's views from the ECO database and the 900 MHz
+# grade's (release 1.2) from the grade's routed database, each with its own
+# constraints. handoff-views writes one set, from the variables above. The
+# grade's abstract is held to release 1.1's, so it waits for that abstract.
+HANDOFF_900_DIR ?= $(BUILD)/handoff-900
+HANDOFF_900_ODB ?= $(G900_RESULTS)/6_final.odb
+HANDOFF_900_RUN ?=
+HANDOFF_900 = HANDOFF_DIR=$(HANDOFF_900_DIR) HANDOFF_ODB=$(HANDOFF_900_ODB) HANDOFF_RUN='$(HANDOFF_900_RUN)' \
+              HANDOFF_RELEASE=1.2 HANDOFF_SDC_SUFFIX=_900 HANDOFF_REFERENCE_LEF=$(HANDOFF_DIR)/bdm_top.lef
 
-handoff: $(HANDOFF_DIR)/MANIFEST
+.PHONY: handoff handoff-views handoff-900
+
+handoff: handoff-views handoff-900
+
+handoff-views: $(HANDOFF_DIR)/MANIFEST
+
+handoff-900: $(HANDOFF_DIR)/bdm_top.lef
+	$(MAKE) --no-print-directory handoff-views $(HANDOFF_900)
 
 # GDS
 # The flow's own GDS of the same run, as sign-off reads it.
@@ -76,11 +105,11 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_ODB) flow/write_views.tcl
 # tree to place the port budgets. OpenROAD applies it to the routed layout at
 # one corner, and the hand-off SDC takes the same budgets as plain numbers.
 # The session also records every port's slack for the read-back.
-$(HANDOFF_DIR)/bdm_%.sdc: $(HANDOFF_ODB) $(HANDOFF_DIR)/bdm_top.spef constraints/bdm_func.sdc constraints/bdm_shift.sdc flow/handoff_sdc.tcl
+$(HANDOFF_DIR)/bdm_%.sdc: $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_DIR)/bdm_top.spef $(HANDOFF_PROJECT_SDCS) flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_LEFS) LIB_FILES="$(call handoff_libs,$(call handoff_upper,$(call handoff_corner,$*)))" \
 	DEF_FILE=$(HANDOFF_DEF) SPEF_FILE=$(HANDOFF_DIR)/bdm_top.spef \
-	PROJECT_SDC=constraints/bdm_$(call handoff_mode,$*).sdc MODE=$(call handoff_mode,$*) CORNER=$(call handoff_upper,$(call handoff_corner,$*)) \
+	PROJECT_SDC=$(call handoff_project_sdc,$(call handoff_mode,$*)) MODE=$(call handoff_mode,$*) CORNER=$(call handoff_upper,$(call handoff_corner,$*)) \
 	RUN="$(or $(HANDOFF_RUN),an unnamed run)" SLACK_FILE=$(HANDOFF_WORK)/project_$*.slacks HANDOFF_SDC=$@ \
 	openroad -no_splash -threads $(TOOL_THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	|| { rm -f $@; grep -v STA-1212 $(HANDOFF_WORK)/sdc_$*.log | tail -20; exit 1; }
@@ -153,18 +182,39 @@ $(HANDOFF_WORK)/check.log: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/ch
 	openroad -no_splash -threads $(TOOL_THREADS) -exit flow/check_views.tcl > $@.new 2>&1; \
 	$(call handoff_verdict,$@,VIEWS CHECK PASSED)
 
+# The grade must drop into release 1.1's place in the die plan, so its
+# abstract must equal release 1.1's line for line. Only the writer's stamp
+# above the first statement is left out.
+$(HANDOFF_WORK)/abstract.log: $(HANDOFF_DIR)/bdm_top.lef $(HANDOFF_REFERENCE_LEF) flow/check_abstract.tcl
+	REFERENCE_LEF=$(HANDOFF_REFERENCE_LEF) LEF_FILE=$< tclsh flow/check_abstract.tcl > $@.new 2>&1; \
+	$(call handoff_verdict,$@,ABSTRACT CHECK PASSED)
+
 # MANIFEST
 # $(1) file, $(2) what it was made from
 handoff_entry = printf '%s  %11s  %-22s  %s\n' $$(sha256sum $(HANDOFF_DIR)/$(1) | cut -c1-64) $$(stat -c %s $(HANDOFF_DIR)/$(1)) $(1) '$(2)'
 
+# A database replaced by a newer run while the views were written would leave
+# views of two layouts. The manifest is then refused, and every view older
+# than the database's files is removed, so that the next call writes it again.
+# The GDS is not a prerequisite of its copy, because that would bring in the
+# flow's own rules for it.
 $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_CHECKS)
+	@stale=0; for file in $(filter-out wifi_pin_order.csv,$(HANDOFF_FILES)); do \
+	  for database in $(HANDOFF_ODB) $(HANDOFF_DEF) $(basename $(HANDOFF_ODB)).gds; do \
+	    if [ $$database -nt $(HANDOFF_DIR)/$$file ]; then echo "$$database is newer than $$file, which is removed"; \
+	      rm -f $(HANDOFF_DIR)/$$file; stale=1; break; fi; \
+	  done; \
+	done; \
+	if [ $$stale -eq 1 ]; then echo "the database changed while the views were written, make handoff again"; exit 1; fi
 	@{ echo "Gnatcatcher-BDM hand-off views, written by make handoff (flow/handoff.mk) on $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  echo "commit    $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain -- $(HANDOFF_SOURCES))" || echo ' with uncommitted changes to the hand-off sources')"; \
 	  echo "release   $(HANDOFF_RELEASE)"; \
 	  echo "run       $(or $(HANDOFF_RUN),not named)"; \
 	  echo "database  $(HANDOFF_ODB)"; \
 	  echo "          sha256 $$(sha256sum $(HANDOFF_ODB) | cut -c1-64)"; \
-	  echo "checks    passed (work/check.log, work/readback_*.log, work/view_timing_*.log)"; \
+	  echo "checks    passed (work/check.log, work/readback_*.log, work/view_timing_*.log$(if $(HANDOFF_REFERENCE_LEF),$(handoff_comma) work/abstract.log))"; \
+	  $(if $(HANDOFF_REFERENCE_LEF),echo "abstract  equal to $(HANDOFF_REFERENCE_LEF) below the writer's stamp"; \
+	  echo "          sha256 $$(sha256sum $(HANDOFF_REFERENCE_LEF) | cut -c1-64)";) \
 	  echo; \
 	  printf '%-64s  %11s  %-22s  %s\n' sha256 bytes file 'made from'; \
 	  $(call handoff_entry,bdm_top.gds,GDS of the flow beside the database); \
@@ -172,7 +222,7 @@ $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF
 	  $(call handoff_entry,bdm_top.v,netlist of the database with scan and without taps or fill); \
 	  $(call handoff_entry,bdm_top.spef,extraction of the database for every corner); \
 	  $(foreach case,$(HANDOFF_CASES),$(call handoff_entry,$(call handoff_lib_name,$(case)),timing model of $(call handoff_mode,$(case)) mode at $(call handoff_upper,$(call handoff_corner,$(case))) from bdm_$(case).sdc without driving cell or OCV derates or uncertainty);) \
-	  $(foreach case,$(HANDOFF_CASES),$(call handoff_entry,bdm_$(case).sdc,constraints/bdm_$(call handoff_mode,$(case)).sdc with the budgets as delays at $(call handoff_upper,$(call handoff_corner,$(case))));) \
+	  $(foreach case,$(HANDOFF_CASES),$(call handoff_entry,bdm_$(case).sdc,$(call handoff_project_sdc,$(call handoff_mode,$(case))) with the budgets as delays at $(call handoff_upper,$(call handoff_corner,$(case))));) \
 	  $(call handoff_entry,wifi_pin_order.csv,flow/wifi_pin_order.csv); \
 	} > $@.new && mv $@.new $@
 	@cat $@
