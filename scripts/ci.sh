@@ -6,7 +6,7 @@ set -u
 
 log_dir=build/ci
 checks="flow-ci early equiv floorplan-check scan-sim-placed function eco-src eco-function eco-slicer-mutants
-        unit bench-sim fourstate model-check"
+        unit bench-sim fourstate model-check g900-flow-ci g900-early g900-equiv g900-floorplan-check"
 
 [ -x /usr/bin/time ] || { echo "make ci needs /usr/bin/time (Debian package time)"; exit 1; }
 rm -rf "$log_dir"
@@ -59,6 +59,22 @@ layout() {
   fi
 }
 
+# The 900 MHz grade is laid out from the patched copy that eco-src made, to
+# placement, and its early sign-off runs beside the equivalence proof and the
+# floorplan check of that layout. G900_HOLD_PLACED keeps their make calls from
+# judging its stages again.
+layout_900() {
+  if [ "$eco_copy" != made ]; then
+    for name in g900-flow-ci g900-early g900-equiv g900-floorplan-check; do not_run $name eco-src; done
+  elif check g900-flow-ci -o "$ECO_DESIGN"; then
+    check g900-early -o "$ECO_DESIGN" G900_HOLD_PLACED=1 &
+    { check g900-equiv -o "$ECO_DESIGN" G900_HOLD_PLACED=1; check g900-floorplan-check -o "$ECO_DESIGN" G900_HOLD_PLACED=1; } &
+    wait
+  else
+    for name in g900-early g900-equiv g900-floorplan-check; do not_run $name g900-flow-ci; done
+  fi
+}
+
 # The patched copy's two checks read the copy that eco-src made, for the same
 # reason. The mutant test of the slicer follows the simulations, which leave
 # the most time before the layout stream ends.
@@ -78,6 +94,7 @@ start=$(date +%s)
 eco_copy=missing
 check eco-src && eco_copy=made
 layout &
+layout_900 &
 check function &
 eco_function &
 simulation &
