@@ -6,6 +6,10 @@ TARGET_NETLIST ?= $(BUILD)/flow/synth/bdm_top.v
 TARGET_SPEF ?= $(TARGET_DIR)/bdm_top.spef
 TARGET_SDC ?= constraints/bdm_func.sdc
 TARGET_THREADS ?= 8
+# Mean port-register insertion of another layout to hold this one to, and a
+# table to write this layout's means into (a release's reference).
+TARGET_INSERTION_REFERENCE ?=
+TARGET_INSERTION_WRITE ?=
 
 .PHONY: target-check FORCE
 
@@ -26,7 +30,7 @@ $(TARGET_DIR)/bdm_top.spef: $(TARGET_DIR)/def.stamp
 # own closing line and a zero exit.
 define target_run
 $(2) openroad -no_splash -threads $(TARGET_THREADS) -exit $(3) > $(TARGET_DIR)/$(1).log 2>&1; \
-status=$$?; grep -E '^(PASS|FAIL) |^TARGET CHECK|port flops at' $(TARGET_DIR)/$(1).log; \
+status=$$?; grep -E '^(PASS|FAIL) |^TARGET CHECK|port flops at|reference at' $(TARGET_DIR)/$(1).log; \
 [ $$status -eq 0 ] && grep -qx 'TARGET CHECK PASSED' $(TARGET_DIR)/$(1).log
 endef
 
@@ -41,6 +45,6 @@ target-check: $(TARGET_SPEF)
 	{ $(call target_run,wifi_netlist,DESIGN=$(TARGET_NETLIST),scripts/check_wifi_latency.tcl); } || failed=$$((failed + 1)); \
 	for corner in SS FF; do \
 	  echo "== loop paths and port clocks at $$corner: $(TARGET_SPEF)"; \
-	  { $(call target_run,timing_$$corner,CORNER=$$corner DEF=$(TARGET_DEF) SPEF=$(TARGET_SPEF) SDC=$(TARGET_SDC),scripts/check_timing_targets.tcl); } || failed=$$((failed + 1)); \
+	  { $(call target_run,timing_$$corner,CORNER=$$corner DEF=$(TARGET_DEF) SPEF=$(TARGET_SPEF) SDC=$(TARGET_SDC) INSERTION_REFERENCE=$(TARGET_INSERTION_REFERENCE) INSERTION_REFERENCE_OUT=$(TARGET_INSERTION_WRITE),scripts/check_timing_targets.tcl); } || failed=$$((failed + 1)); \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "target checks passed"; else echo "target checks failed: $$failed of 5 runs"; exit 1; fi
