@@ -34,16 +34,31 @@ g900-%: $(G900_DESIGN)
 # OWN CHECKS OF THE GRADE'S LAYOUT
 # The same checks as for release 1.1, at the grade's period, on the grade's
 # DEF and netlists. The function is release 1.1's, so the four-state run is
-# that of the patched sources.
-.PHONY: g900-target-check g900-scan-sim g900-ir-bumps
+# that of the patched sources. The chip's clock tree and grid are planned
+# around release 1.1, so the mean port-register insertion is held within
+# 10 ps of release 1.1's, and the drop at the assumed bumps and at every
+# shifted position may not rise above release 1.1's on either rail. Both
+# references were written from release 1.1's layout and reports by the
+# scripts that read them.
+G900_INSERTION_REFERENCE := scripts/insertion_release11.csv
+G900_DROP_REFERENCE := scripts/drop_release11.csv
+
+.PHONY: g900-target-check g900-scan-sim g900-ir-bumps g900-drop-check
 
 g900-target-check: g900-gds
 	$(MAKE) --no-print-directory target-check TARGET_DIR=$(G900_BUILD)/targets TARGET_DEF=$(G900_DEF) \
-	  TARGET_NETLIST=$(G900_NETLIST) TARGET_SDC=constraints/bdm_func_900.sdc
+	  TARGET_NETLIST=$(G900_NETLIST) TARGET_SDC=constraints/bdm_func_900.sdc \
+	  TARGET_INSERTION_REFERENCE=$(G900_INSERTION_REFERENCE)
 
 g900-scan-sim: g900-gds
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(G900_RESULTS)/6_final.v
 
 g900-ir-bumps: g900-gds
 	$(MAKE) --no-print-directory ir-bumps IR_BUMPS_DEF=$(G900_DEF) IR_BUMPS_CONFIG=signoff/bdm_900.toml \
-	  IR_BUMPS_NAME=bdm_900_bumps IR_BUMPS_DIR=$(G900_BUILD)/ir-bumps
+	  IR_BUMPS_NAME=bdm_900_bumps IR_BUMPS_DIR=$(G900_BUILD)/ir-bumps IR_BUMPS_REFERENCE=$(G900_DROP_REFERENCE)
+
+# The drop at the assumed bumps, from the whole sign-off run's report, which
+# must have judged the grade's DEF as it is now.
+g900-drop-check:
+	python3 scripts/compare_drop.py --reference $(G900_DROP_REFERENCE) --def $(G900_DEF) \
+	  assumed=$(BUILD)/signoff/bdm_900/report.json

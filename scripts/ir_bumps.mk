@@ -10,6 +10,10 @@ IR_BUMPS_CONFIG ?= signoff/bdm.toml
 IR_BUMPS_NAME ?= bdm_bumps
 IR_BUMPS_DEF ?= $(FLOW_BUILD)/final/$(DESIGN_TOP).def
 IR_BUMPS_JOBS ?= 4
+# IR_BUMPS_REFERENCE names a table of another layout's drop at these
+# positions (scripts/compare_drop.py), which no position may exceed on
+# either rail once all three have run.
+IR_BUMPS_REFERENCE ?=
 IR_BUMP_POSITIONS := ew_west ew_east ns
 ir_bump_args_ew_west := --shift-x 30.24 --tie west
 ir_bump_args_ew_east := --shift-x 30.24 --tie east
@@ -33,3 +37,5 @@ ir-bumps:
 	@for position in $(IR_BUMP_POSITIONS); do \
 	  python3 -c "import json,sys; c=json.load(open(sys.argv[1]))['checks']['ir']; [print(sys.argv[2], i['name'], i['status'], i['text']) for i in c['items']]" $(IR_BUMPS_DIR)/$$position/report.json $$position; \
 	done
+	$(if $(IR_BUMPS_REFERENCE),python3 scripts/compare_drop.py --reference $(IR_BUMPS_REFERENCE) --def $(IR_BUMPS_DEF) \
+	  $(foreach position,$(IR_BUMP_POSITIONS),$(position)=$(IR_BUMPS_DIR)/$(position)/report.json))
