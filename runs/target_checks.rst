@@ -38,7 +38,12 @@ Checks
      - at least 25 ps, the specification's loop margin
    * - port clocks
      - insertion delay and skew of the flip-flops at the far end of every port path, per interface, at SS and FF
-     - skew at most 50 ps within an interface
+     - skew within a ``dsp_clk`` interface at most a tenth of the tightest share, from the constraints as read
+       (47.7 ps at 1,176 ps, 41.5 ps at 1,111 ps), and within the ring at most 50 ps
+   * - port insertion
+     - mean insertion delay of each ``dsp_clk`` interface and of all ``dsp_clk`` port flops, at SS and FF, against
+       a reference table, when one is given (the 900 MHz grade against release 1.1)
+     - within 10 ps of the reference either way
    * - Wi-Fi latency
      - for each of the 193 bits, the stage-1 and stage-2 registers and the output port, by logic function, on the
        routed DEF and on a netlist
@@ -58,9 +63,62 @@ decode reaches from ``ring_in_data``. Insertion delay is the arrival of the risi
 midway between the early and late derated values, from the clock port behind the constraints' driving cell.
 
 Skew bound. The port budgets count from the mean clock arrival at the registers, so a port register clocked d ps
-off that mean loses d ps of its setup budget, or needs d ps more input delay for hold. We allow 50 ps within one
-interface, a tenth of the tightest share left inside the block (Wi-Fi input: 1,176 - 640 - 35 = 501 ps). Hold does
-not scale with the period, so the ring keeps the same bound.
+off that mean loses d ps of its setup budget, or needs d ps more input delay for hold. Within one ``dsp_clk``
+interface we allow a tenth of the tightest share left inside the block. The share is the ``dsp_clk`` period less
+the largest port budget on that clock (640 ps, the Wi-Fi input) and the setup uncertainty, divided by the late
+derate, because the logic and wire behind the port are timed 5% slow. All four figures are read from the
+constraints as the timer applied them, so the bound follows the grade's period without an edit:
+
+- 1,176 ps: (1,176 - 640 - 35) / 1.05 = 477.1 ps, bound 47.7 ps
+- 1,111 ps: (1,111 - 640 - 35) / 1.05 = 415.2 ps, bound 41.5 ps
+
+Each port clock item prints this derivation. The first bound, 50 ps, left out the derate. The ring keeps a fixed
+50 ps, because its 10 ns period leaves a share of several nanoseconds and skew there matters for hold, which does
+not scale with the period. A constraint file from which any of the four figures cannot be read fails the item
+``skew_bound``, and every ``dsp_clk`` port clock item then fails for want of a bound.
+
+Insertion reference. The chip's clock tree is balanced to release 1.1's mean ``dsp_clk`` arrival at the port
+registers, so a layout that replaces release 1.1 must keep that mean. ``TARGET_INSERTION_REFERENCE`` names a table
+of mean insertion per corner, clock and interface, and each timing session then holds every ``dsp_clk`` interface
+and the clock's mean over all its port flops within 10 ps of the table, one item each (``insertion_chan_SS`` and
+so on, ``insertion_all_SS`` for the whole clock). A missing row, a missing interface or an unparsed line fails.
+The ring's rows are written for information and not judged. ``make g900-target-check`` passes
+``scripts/insertion_release11.csv``, which the same script wrote in its reference mode
+(``TARGET_INSERTION_WRITE``) on release 1.1's layout, as its first line records:
+
+::
+
+   make target-check TARGET_DIR=build/targets-release11 TARGET_DEF=build/eco1/final/bdm_top.def \
+     TARGET_NETLIST=build/eco1/synth/bdm_top.v TARGET_SDC=constraints/bdm_func.sdc TARGET_THREADS=4 \
+     TARGET_INSERTION_WRITE=scripts/insertion_release11.csv
+
+That run took 8 minutes and passed every item with the derived bound. A session writes its corner's rows only
+when all its own items pass, and keeps the other corner's rows only when they came from the same DEF and
+constraints.
+
+.. list-table:: Mean ``dsp_clk`` insertion of release 1.1's port flops (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - corner
+     - ``chan_``, 60
+     - ``lc_``, 84
+     - ``wifi_in_``, 193
+     - ``wifi_out_``, 193
+   * - SS (all 530: 257.83)
+     - 259.01
+     - 255.62
+     - 258.69
+     - 257.56
+   * - FF (all 530: 158.04)
+     - 159.45
+     - 155.83
+     - 158.54
+     - 158.06
+
+These are the target check's own means, midway between the early and late arrival. Sign-off's clock arrival
+figures of the same layout (259.6 ps at SS and 156.8 ps at FF) are taken another way and are judged by sign-off's
+goals, not here.
 
 Wi-Fi latency. The data registers load only while valid is set, so a load-enable mux (an AO32 with its inverters)
 stands before every stage register. The check therefore asks more than buffers alone: the register's input must
@@ -116,6 +174,96 @@ planned clock tree, 112,470 cells) when these checks were written. Every item pa
 +137.4 ps, ``nco`` +169.9 ps, the largest interface skew 8.3 ps at SS and 7.5 ps at FF, and ``dsp_clk`` port flops at
 a mean of 257.8 ps at SS and 158.0 ps at FF. The Wi-Fi check read the synthesized netlist there.
 
+Drop against release 1.1
+------------------------
+
+The chip's own grid gets what the block leaves of its supply budget, so the 900 MHz grade may not raise the static
+drop above release 1.1's on either rail, at the assumed bump array or at any of the three shifted positions of
+``make ir-bumps``. Sign-off judges the 3% limit. ``scripts/compare_drop.py`` reads the ``drop/VDD`` and
+``drop/VSS`` items of the ir check from each report named on its command line (``position=report.json``) and holds
+each figure, as the report prints it to 0.0001%, to the reference table. It prints one ``PASS`` or ``FAIL`` line a
+position and rail, closes with ``DROP CHECK PASSED`` or ``DROP CHECK FAILED``, and exits non-zero on any rise, a
+missing report, item or reference row, or an item or line it cannot parse. With ``--def`` every report must have
+judged that DEF with its present checksum, so a report of an older layout fails.
+
+- ``make g900-ir-bumps`` runs the three shifted positions side by side and then compares all three.
+- ``make g900-drop-check`` compares the assumed array, read from the whole sign-off run's report of the grade.
+
+The reference, ``scripts/drop_release11.csv``, was written by the same script with ``--write`` from release 1.1's
+reports (the whole sign-off run of the release and its three shifted positions, all on the DEF with sha256
+90a7b1b1...). Its first line gives the command.
+
+.. list-table:: Release 1.1's static drop (%)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - rail
+     - assumed array
+     - ``ew_west``, ``ew_east``
+     - ``ns``
+   * - VDD
+     - 1.5846
+     - 1.3656, 1.6271
+     - 2.1976
+   * - VSS
+     - 2.7884
+     - 1.8259, 1.8301
+     - 2.7239
+
+Run on release 1.1's own reports, the comparison passes all eight items with no change. It was run directly and
+through the ``ir-bumps`` recipe with ``IR_BUMPS_REFERENCE`` set and ``MAKE=true``, so that the recipe read the
+release's reports without running the positions again. The grade's reports do not exist yet, so neither target has judged
+the grade.
+
+900 MHz grade, first routed layout
+----------------------------------
+
+We ran the grade's target check with the release 1.1 reference on a copy of the grade's first routed DEF
+(sha256 f92eb394...) and its synthesized netlist, at 2 threads, with ``make target-check``, the grade's
+constraints and ``TARGET_INSERTION_REFERENCE`` as ``g900-target-check`` passes them (9 minutes 43 seconds). SLVT
+8.4% (9,608 of 115,044 cells), ``acs`` +58.2 ps, ``nco`` +42.4 ps, both Wi-Fi latency runs and every skew item
+passed, the largest skew 6.6 ps at SS against the bound of 41.5 ps. The insertion items failed at both corners, so
+the run ended ``target checks failed: 2 of 5 runs``:
+
+.. list-table:: Mean ``dsp_clk`` insertion of the grade's first layout against release 1.1 (ps)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - interface
+     - SS
+     - difference
+     - FF
+     - difference
+   * - ``chan_``
+     - 275.2
+     - +16.2
+     - 175.1
+     - +15.6
+   * - ``lc_``
+     - 272.7
+     - +17.1
+     - 172.4
+     - +16.6
+   * - ``wifi_in_``
+     - 276.5
+     - +17.8
+     - 173.5
+     - +15.0
+   * - ``wifi_out_``
+     - 274.4
+     - +16.9
+     - 171.9
+     - +13.9
+   * - all 530 flops
+     - 275.0
+     - +17.2
+     - 172.9
+     - +14.9
+
+The grade's tree arrives about 15 ps to 18 ps later than release 1.1's at every port interface, over the 10 ps
+that the chip's clock balance allows. The figures are those of one layout and will change with the grade's later
+runs.
+
 Failing runs on bad inputs
 --------------------------
 
@@ -155,11 +303,48 @@ figure. The cell has another footprint, so the wires no longer met its pin, the 
 section, and the timer stopped on ``STA-1670 ... syntax error``. Both timing sessions then ended without a closing
 line and make failed two of five runs, as a check that can't run must.
 
+The derived bound and the two comparisons were made to fail on release 1.1's layout and reports. The timing
+session ran at SS alone, with the inputs in ``build/targets-release11/bad``, none of them committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - bad input
+     - result
+   * - the functional constraints with the Wi-Fi input budget at 1,100 ps in place of 640 ps
+     - ``FAIL  port_clock_chan_SS  ... skew 7.3 ps (at most 3.9 = (1176 - 1100 - 35) / 1.05 / 10)``, and the same
+       for ``wifi_in_`` (8.3 ps) and ``wifi_out_`` (3.9 ps, over the bound before rounding); ``lc_`` passes at
+       3.6 ps and the ring at 50 ps
+   * - release 1.1's insertion reference with the SS rows of ``chan_``, ``wifi_out_`` and the whole clock moved
+       20 ps later, that of ``lc_`` 20 ps earlier and that of ``wifi_in_`` deleted
+     - ``FAIL  insertion_chan_SS  dsp_clk mean 259.0 ps over 60 flops, reference 279.0 ps over 60, difference
+       -20.0 ps (at most 10 either way)``, the same for ``lc_`` (+20.0), ``wifi_out_`` and ``all``, and ``FAIL
+       insertion_wifi_in_SS  no SS row for dsp_clk wifi_in``; the session ends ``TARGET CHECK FAILED: 8``
+   * - release 1.1's drop reference with ``ns`` VSS lowered from 2.7239% to 2.7000%
+     - ``FAIL  drop_ns_VSS  2.7239 % against 2.7000 % in the reference, +0.0239 (no rise allowed)``, exit 1, and
+       ``make ir-bumps`` with that reference fails on the comparison line
+   * - ``make g900-drop-check`` before the grade's whole sign-off run
+     - ``FAIL  drop_assumed  build/signoff/bdm_900/report.json: [Errno 2] No such file or directory`` and a
+       ``FAIL`` for each rail's missing item
+   * - the ``ns`` report with the VSS item's text changed to ``2.7239 mV drop``
+     - ``FAIL  drop_ns  ...: unparsed item drop/VSS: 2.7239 mV drop`` and ``FAIL  drop_ns_VSS  no item drop/VSS``
+   * - a reference line with a unit after the figure (``ew_east,VDD,1.6271 %``)
+     - ``FAIL  drop_reference  ...: line 8 unparsed``, and both ``ew_east`` rails fail for want of a row
+   * - the ``ns`` report held to release 1.0's DEF with ``--def``
+     - ``FAIL  drop_ns_def  ... judged build/eco1/final/bdm_top.def 90a7b1b1d997..., not
+       build/flow/final/bdm_top.def as it is now``
+
 Not checked
 -----------
 
-- The insertion delay has no bound of its own. The chip top's balance to the figures above is left to
-  integration.
+- Release 1.1 and release 1.0 have no insertion reference, so their insertion delay has no bound of its own. The
+  chip top's balance to their figures is left to integration. Only the 900 MHz grade is held to release 1.1's.
+- The ring's insertion rows are written to the reference but not judged.
+- The ``skew_bound`` item, which fails when a figure of the share cannot be read from the constraints, has not been
+  seen to fail on a bad input. Only the bound's value was tested, with the Wi-Fi budget raised.
+- The drop comparison has read only release 1.1's reports. The grade's drop is judged once its whole sign-off run
+  and its shifted positions have run.
 - Hold on the port paths and the deviation of each register from the mean are the sign-off command's and are not
   judged here. The TT corner was not run.
 - The Wi-Fi check does not judge the hold behaviour of the stage registers while valid is low, only the load with
