@@ -152,3 +152,66 @@ Second review
      - The pass-through stage forwards every frame during reset. Only the node's own access and acknowledge are
        blocked.
      - Bench run ``resets``.
+
+Speed grade review
+------------------
+
+The plan of the 900 MHz grade was reviewed once, by reading only, with the requirements, the plan's section on
+the grade, the grade's draft limits and release 1.1's records in hand. The review hunted faults in the budgets, at
+mode changes and in ordinary operation, and recomputed the setup, loop-margin, port-share, SLVT, power and hold
+figures. Every finding below held for the grade's plan as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - SG-1
+     - serious
+     - The chip balances its tree to release 1.1's mean ``dsp_clk`` insertion at the port registers (259.6 ps at
+       SS, 156.8 ps at FF). A new tree from the same RTL moved that mean by 56 ps at SS and 19 ps at FF between
+       runs R4 and R6. A 19 ps move at FF against the worst port hold slack of +15.8 ps breaks hold at the top,
+       and the arrivals in the hand-off SDCs move with it.
+     - The grade keeps the tree's structure and settings, the pins and the outline, and holds the mean within
+       10 ps of release 1.1's at SS and FF. If it misses, the integration notes withdraw the drop-in claim for
+       clock balance and give the grade's figures.
+     - Sign-off goals on ``clock_arrival_dsp_clk_func_SS_ns`` and ``clock_arrival_dsp_clk_func_FF_ns`` in
+       ``signoff/bdm_900.toml``, and the grade's target check with the insertion of each interface beside
+       release 1.1's.
+   * - SG-2
+     - serious
+     - Release 1.1 leaves the chip 0.21% of the supply on VSS at the assumed bumps. At 900 MHz the same grid
+       drops about 2.93% on VSS, which still meets 3% but leaves the chip 0.07%.
+     - The specification's 3% stays the limit. The grade's drop at the assumed array and at each shifted position
+       must be no higher than release 1.1's on either rail. The grid below M8 is designed again from the drop
+       map, and the M8 and M9 supply pins stay.
+     - The grade's sign-off drop check, and the drop at the shifted bumps (``ew_west``, ``ew_east``, ``ns``),
+       each beside release 1.1's figures.
+   * - SG-3
+     - serious
+     - An outline derived again from the grade's synthesis at 54%: 0.7% more cell area rounds up to one more
+       block of rows, a die of 241.92 x 151.20 um (36,578 um2), which fails the area goal and moves every pin.
+     - The grade's flow takes release 1.1's die and core as given. The grade's limits fix the die's width and
+       height as well as its area.
+     - The outline given in ``flow/outline_900.mk``, sign-off goals on ``die_width_um``, ``die_height_um`` and
+       ``die_area_um2``, and the frozen check of pins and outline against release 1.1's DEF.
+   * - SG-4
+     - minor
+     - The constraints bound the ``dsp_rst_n`` wire and both directions of the ring crossing at 1,176 ps, as one
+       ``dsp_clk`` period. At 1,111 ps a 1,150 ps wire would pass while its written reason is false.
+     - Every bound derived from the period is 1,111 ps in the grade's constraints of both modes and in the
+       integration notes.
+     - The grade's SDCs with 1,111 ps bounds, under sign-off's sdc and exceptions checks, and the hand-off SDC
+       read-back.
+   * - SG-5
+     - minor
+     - The grade's port shares left out the 5% late derate (546 and 436 ps instead of 520 and 415 ps), the
+       50 ps port skew bound was a tenth of the 850 MHz share, and the 65 ps fall was stated for every slack
+       where it holds only for functional ``dsp_clk`` setup.
+     - The shares are restated with the derate and the statement narrowed (Speed grade at 900 MHz, section Port
+       shares). The skew bound is derived again from the period, 41.5 ps.
+     - The target check of the grade, with its skew bound derived from the period of the constraints it reads.

@@ -12,6 +12,8 @@ The ports, registers and the rules where requests meet are in the interface spec
 of every stage is in the algorithm notes and the reference model, which is the definition of every output value.
 The lane's memories and scheduling are in the lane notes.
 
+Speed grade. Release 1.2, the 900 MHz grade of the same block, is planned in the note Speed grade at 900 MHz.
+
 Lane
 ----
 
