@@ -15,6 +15,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 -include scripts/targets.mk
 -include scripts/ir_bumps.mk
 -include scripts/integration.mk
+-include scripts/slack_classes.mk
 
 .PHONY: help ci unit fourstate bench-sim model-check function signoff scan-sim-placed clean
 
@@ -143,12 +144,12 @@ define whole_signoff
 	  if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1; then echo "pass $$check"; \
 	  else echo "FAIL $$check (see $(BUILD)/signoff/$$check.log)"; failed="$$failed $$check"; fi; \
 	done; \
-	if wait $$bumps; then echo "pass $(4)"; grep -E '^(ew|ns)' $(BUILD)/signoff/$(4).log; \
-	else echo "FAIL $(4) (see $(BUILD)/signoff/$(4).log)"; failed="$$failed $(4)"; fi; \
+	if wait $$bumps; then echo "pass $(4)"; grep -E '^(ew|ns)|^(PASS|FAIL) +drop_|^DROP CHECK' $(BUILD)/signoff/$(4).log; \
+	else echo "FAIL $(4) (see $(BUILD)/signoff/$(4).log)"; grep -E '^(PASS|FAIL) +drop_|^DROP CHECK' $(BUILD)/signoff/$(4).log; failed="$$failed $(4)"; fi; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; echo "signed off"
 endef
 
-G900_OWN_CHECKS := g900-floorplan-check-final g900-target-check g900-scan-sim eco-fourstate
+G900_OWN_CHECKS := g900-floorplan-check-final g900-target-check g900-scan-sim eco-fourstate g900-drop-check
 
 .PHONY: signoff-1.0 signoff-1.1 signoff-900 release-1.0-layout
 
