@@ -16,6 +16,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 -include scripts/ir_bumps.mk
 -include scripts/integration.mk
 -include scripts/slack_classes.mk
+-include scripts/drop_map.mk
 
 .PHONY: help ci unit fourstate bench-sim model-check function signoff scan-sim-placed clean
 

@@ -8,16 +8,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, straps on M5 and M6 as in the platform, and a mesh on
-# M7 to M9 whose M8 and M9 straps carry the block's supply pins. M7 is the
-# only way from the horizontal M6 to the horizontal M8, so it gets sparse
-# straps under the M9 ones.
+# Rails on M1 and M2, straps on M5 and M6, and a mesh on M7 to M9 whose M8
+# and M9 straps carry the block's supply pins, as in release 1.1.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 20.16 -offset 4.0
+# The drop map puts the worst drop at the die's edges, far from a bump, and
+# most of the part below M8 on M6 and M7. M6 therefore takes the widest width
+# of its width table and M7 a strap between each two M9 ones.
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 10.08 -offset 4.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.16 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.16 -offset 4.0
 
