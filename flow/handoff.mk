@@ -156,8 +156,10 @@ $(eval $(call handoff_view_rule,shift_ff,$(HANDOFF_DIR)/bdm_top_shift_ss.lib))
 # some places and not in others fails there.
 HANDOFF_FLAT_CASES := $(HANDOFF_CASES)
 
-$(HANDOFF_WORK)/view_timing_%.log: $(HANDOFF_WORK)/views_%.sdc $(HANDOFF_DIR)/bdm_top_ss.lib $(HANDOFF_DIR)/bdm_top_tt.lib \
-                                   $(HANDOFF_DIR)/bdm_top_ff.lib $(HANDOFF_DIR)/bdm_top.v flow/check_view_timing.tcl flow/liberty_arcs.tcl
+# Every view is a prerequisite, the shift views too. With only the functional
+# ones, make -j started a shift check before its view was written.
+$(HANDOFF_WORK)/view_timing_%.log: $(HANDOFF_WORK)/views_%.sdc $(HANDOFF_TIMING_VIEWS) $(HANDOFF_DIR)/bdm_top.v \
+                                   flow/check_view_timing.tcl flow/liberty_arcs.tcl
 	$(HANDOFF_LEFS) LIB_FILES="$(call handoff_libs,$(call handoff_upper,$(call handoff_corner,$*)))" \
 	NETLIST_FILE=$(HANDOFF_DIR)/bdm_top.v SPEF_FILE=$(HANDOFF_DIR)/bdm_top.spef \
 	VIEWS_SDC=$< LIBERTY_FILE=$(HANDOFF_DIR)/$(call handoff_lib_name,$*) \
