@@ -6,8 +6,9 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/bdm_func_900.sdc
 export PDN_TCL = $(FLOW_DIR)/pdn_900.tcl
 
 # CLOCK TREE
-# Release 1.1's tree, with sink clusters at most 30 um across. Left free, the
-# grade's placement gave wider leaf clusters, 778 leaves against 820, a ninth
-# level and port-register clocks 17 ps later at SS than release 1.1's, which
-# the chip's tree is balanced to.
-export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 30 -apply_ndr half -repair_clock_nets -sink_clustering_max_diameter 30
+# Release 1.1's tree, with BUFx16f beside BUFx12f and BUFx8. The tree builder
+# took 7 to 10 levels on the grade's placements with BUFx12f at most, and each
+# level moved the port-register clocks by about 15 ps against release 1.1's,
+# to which the chip's tree is balanced. The stronger buffer gave 7 or 8 levels
+# and release 1.1's latency within about 5 ps on both placements tried.
+export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 30 -apply_ndr half -repair_clock_nets
