@@ -172,3 +172,55 @@ G2: the new grid
 
 G2 took the new grid and the 30 um cluster bound. Global routing ended with 16 tracks of overflow on 15 edges in
 its last pass. Its tree had 10 levels (above), so it was not routed.
+
+G3: the new grid and BUFx16f in the tree
+----------------------------------------
+
+G3 is G2's floorplan and placement (the same DEF) with the tree setting above, routed to GDS. After global routing::
+
+   stage 5_1_grt, parasitics from global routes
+   setup slow worst 11.8 tns 0.0
+   hold slow worst 20.5 tns 0.0
+   hold fast worst 8.9 tns 0.0
+   group acs slack 80.2
+   group nco slack 44.4
+   placed cells 114373, SLVT 9675 (8.5%)
+
+Global routing ended with 13 tracks of overflow on 13 edges (release 1.1: 6 on 6), from 3,361 on its first routes,
+and detailed routing with 0 violations. The router's worst setup slack after routing was +13.0 ps, and the design
+area 20,934 um2 (62%).
+
+The target check with release 1.1's reference (``make g900-target-check``) passed every item: SLVT 8.5%, ``acs``
++91.1 ps, ``nco`` +58.6 ps, port-register skew at most 12.1 ps against the derived 41.5 ps, and a mean
+``dsp_clk`` insertion 4.2 ps later than release 1.1's at SS and 6.5 ps later at FF (every interface within 8.9 ps).
+
+Sign-off's placement, grid, frozen and drop checks on G3 (``signoff run signoff/bdm_900.toml --only
+ir,frozen,placement,grid``) all passed. The frozen check found release 1.1's ports, pins, pin order and outline
+unchanged, and the drop at the assumed bumps, at 35.9 mW, fell below release 1.1's on both rails::
+
+   drop/VDD pass 1.3543 % (at most 3), 9.48 mV at clkbuf_leaf_45_dsp_clk (34.128, 146.61)
+   drop/VSS pass 2.3253 % (at most 3), 16.3 mV at clkbuf_leaf_43_dsp_clk (6.588, 140.4)
+
+.. list-table:: G3 against release 1.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - G1
+     - G3
+   * - router's worst setup after routing (ps)
+     - +53.6 at 1,176 ps
+     - +12.4
+     - +13.0
+   * - mean port-register insertion against release 1.1's, SS / FF (ps)
+     - 0 / 0
+     - +17.2 / +14.9
+     - +4.2 / +6.5
+   * - drop at the assumed bumps, VDD / VSS (%)
+     - 1.58 / 2.79
+     - not run (map: 1.66 / 2.92)
+     - 1.35 / 2.33
+   * - overflow after global routing (tracks)
+     - 6
+     - 5
+     - 13

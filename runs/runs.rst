@@ -213,3 +213,30 @@ The record of each run names its causes and fixes.
      - not run
      - not run
      - 20,443
+   * - G1 (900 MHz grade)
+     - 8631f5b with ``eco/3_rtl.patch``
+     - GDS at 1,111 ps with release 1.1's grid and tree settings; sign-off's timing checks (``grade900.rst``)
+     - +20.0 (sign-off, SS)
+     - 0
+     - +8.0 at FF (sign-off)
+     - 5 tracks on 5 edges
+     - 0
+     - 21,021
+   * - G2 (900 MHz grade)
+     - 8631f5b with ``eco/3_rtl.patch``
+     - global route, new grid below M8, 30 um sink clusters; tree of 10 levels, not routed
+     - not read
+     - not read
+     - not read
+     - 16 tracks on 15 edges
+     - not run
+     - not read
+   * - G3 (900 MHz grade)
+     - 8631f5b with ``eco/3_rtl.patch``
+     - GDS, new grid, BUFx16f in the tree; target check and sign-off's drop, frozen, grid and placement checks
+     - +13.0 (the router's own)
+     - 0
+     - +8.9 at FF (global route)
+     - 13 tracks on 13 edges
+     - 0
+     - 20,934
