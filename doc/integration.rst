@@ -543,6 +543,7 @@ Views
 
 ``make handoff`` writes the views from one routed database, with a manifest of their SHA-256 sums, and reads each
 one back in OpenROAD. It writes release 1.1's views from the ECO database, and its manifest names the release.
+It then writes the 900 MHz grade's views into a folder of their own (see 900 MHz grade).
 Release 1.1's views were written from the ECO database of the release 1.1 run and release 1.0's from the R6
 database (``runs/handoff.rst``), and every check of the views passed for both.
 These are our own checks of the views, not sign-off checks.
@@ -605,6 +606,85 @@ top keeps the block's crossing constraints for the block's registers, ``set_max_
 1176`` with ``set_false_path -hold`` in each direction, and must not cover the block's registers with
 ``set_clock_groups -asynchronous``, which would remove that bound. The reset ports keep a bound of one period of
 their clock with no hold check, which the views carry as a setup arc.
+
+900 MHz grade
+-------------
+
+Release 1.2 is a speed grade of the same block. It has release 1.1's function and is laid out again from the
+same patched sources with ``dsp_clk`` at 1,111 ps (900 MHz), in release 1.1's outline and with release 1.1's pins.
+The chip can take either release in the same place of its die plan without changing its abstract of the block.
+
+The grade differs from release 1.1 in these points:
+
+- ``dsp_clk`` has a period of 1,111 ps in the functional mode. ``ring_clk`` and both clocks of the shift mode stay
+  at 10 ns.
+- Every bound derived from the functional ``dsp_clk`` period is 1,111 ps: the wire from ``dsp_rst_n`` to its
+  synchronizer in the functional mode (10 ns in the shift mode, as before) and both directions of the ring
+  crossing in both modes. A top that times the grade flat keeps the crossing lines as
+  ``set_max_delay -ignore_clock_latency 1111`` with ``set_false_path -hold`` in each direction.
+- The placement, clock tree, routing and the grid below M8 are the grade's own. Its GDS, netlist, SPEF, Liberty
+  views and hand-off SDCs are therefore new files, and the hand-off SDCs fold in the grade's own clock arrivals
+  at each corner.
+- The port budgets keep their values in ps, so the share left inside the block shrinks with the period. With the
+  5% late derate the block has (1111 - 530 - 35) / 1.05 = 520 ps behind the ``chan_`` inputs and 415 ps behind
+  the Wi-Fi inputs, and about 577 ps and 463 ps less its clock-to-output ahead of the ``lc_`` and Wi-Fi outputs.
+- The timing margins, the power and the static drop are the grade's own. The grade's drop must be no higher than
+  release 1.1's on either rail at the assumed bump array and at every shifted position, so that the share left
+  to the chip (see Drop budget) does not shrink.
+
+.. note::
+
+   Figures to be completed from the grade's sign-off run record: setup and hold slack in each mode at SS, TT
+   and FF, power at TT, the drop on each rail at the assumed and the shifted bump positions, and the mean
+   ``dsp_clk`` insertion at the port registers at SS and FF. None of them is given here yet.
+
+These stay as in release 1.1:
+
+- the outline, 238.464 x 149.040 um with the core of 231.552 x 144.720 um. The grade's flow takes it as given and
+  does not derive it again from the grade's synthesis.
+- every signal pin with its layer (M4 on the east and west edges, M5 on the north and south edges) and its place,
+  and with them the Wi-Fi pin order and ``wifi_pin_order.csv``
+- the M8 and M9 straps that form the supply pins
+- the abstract LEF, which ``make handoff`` holds to release 1.1's line for line
+- the port budgets in ps, the driving cell and the load (see Port budgets)
+- scan: the same ports, the same number of chains and the same shift procedure. Which flip-flops each chain holds
+  follows the grade's placement.
+- resets: the same behaviour and edge counts (see Resets)
+- the clock insertion target. The grade keeps its mean ``dsp_clk`` insertion at the port registers within 10 ps
+  of release 1.1's 259.6 ps at SS and 156.8 ps at FF, so a top tree balanced for release 1.1 stays balanced. If
+  the grade misses that window, these notes will withdraw the drop-in claim for clock balance and give the
+  grade's figures.
+
+Views of each release
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes both sets of views. Both folders use the same file names, and each manifest names its
+release and the sum of its database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 38 30
+
+   * - release
+     - ``dsp_clk``
+     - database
+     - folder
+   * - 1.1
+     - 1,176 ps
+     - ECO 1 on release 1.0's routed layout
+     - ``build/handoff``
+   * - 1.2, 900 MHz grade
+     - 1,111 ps
+     - the grade's routed layout
+     - ``build/handoff-900``
+
+The grade's views can be taken only from a ``make handoff`` whose checks all passed on the grade's final
+database, which the grade's manifest then records. The abstract equals release 1.1's below the writer's stamp on
+its first line, and the grade's hand-off fails on any other difference. The pin order file is the same file in
+both folders. Every other view belongs to its own release, and a top must take the netlist, SPEF, Liberty views
+and SDCs of one folder together. The grade's hand-off SDCs are derived from the grade's own constraints, so the
+functional files give 1111 for the ``dsp_clk`` period, the ``dsp_rst_n`` bound and both crossing bounds, and the
+shift files give it for both crossing bounds.
 
 Estimates
 ---------

@@ -3,10 +3,13 @@ Hand-off views
 
 Chip integration receives ``bdm_top`` as a hard block: its GDS, an abstract LEF, the final netlist with scan,
 parasitics, Liberty timing views of the functional mode at SS, TT and FF and of the shift mode at SS and FF,
-stand-alone constraints for each of those modes and corners, and the pin order of the Wi-Fi bus. ``make handoff``
-writes all of them from one routed database into ``HANDOFF_DIR`` (default ``build/handoff``), checks them and ends
-with a manifest of their SHA-256 sums. The router reads the database and writes the abstract, netlist, parasitics
-and Liberty views. OpenROAD writes the constraints and reads every view back.
+stand-alone constraints for each of those modes and corners, and the pin order of the Wi-Fi bus. ``make
+handoff-views`` writes all of them from one routed database into ``HANDOFF_DIR`` (default ``build/handoff``),
+checks them and ends with a manifest of their SHA-256 sums. The router reads the database and writes the abstract,
+netlist, parasitics and Liberty views. OpenROAD writes the constraints and reads every view back. ``make handoff``
+writes two such sets, release 1.1's into ``build/handoff`` and the 900 MHz grade's into ``build/handoff-900``
+(see Views of the 900 MHz grade). The commands quoted below for earlier builds ran ``make handoff`` when it wrote
+one set, which ``make handoff-views`` does now.
 
 The views of record are release 1.1's, written from the ECO database (see Views of release 1.1). The sections up to
 there describe release 1.0's views, which came from the routed database of run R6, read in place from the clean
@@ -439,6 +442,200 @@ so no port arc moved: the SS figures quoted above for R6 came out the same.
 
 The release 1.0 views were not written again on this machine, so the two releases' files were not compared
 byte for byte.
+
+Views of the 900 MHz grade
+--------------------------
+
+The grade's views (release 1.2) come from the same rules and scripts as release 1.1's, with the grade's routed
+database and the grade's constraints, ``constraints/bdm_func_900.sdc`` and ``constraints/bdm_shift_900.sdc``.
+``make handoff`` writes release 1.1's set and calls make a second time with the grade's settings
+(``HANDOFF_SDC_SUFFIX=_900``, ``HANDOFF_DIR=build/handoff-900``, ``HANDOFF_RELEASE=1.2`` and the grade's
+database), which ``make handoff-900`` does alone. The grade's set has one check more, its abstract against
+release 1.1's.
+
+We wrote both sets at 377f0aa with
+
+::
+
+   make -j2 handoff TOOL_THREADS=2 HANDOFF_RUN=E1
+
+Two sessions of 2 threads ran at a time, so that both sets were written within 4 threads. The grade's run has no
+name yet, so its SDC headers say "an unnamed run".
+
+The first call, at 41773b7, stopped after 39 minutes in the flat check of the shift FF view of both sets:
+``couldn't open "build/handoff/bdm_top_shift_ff.lib"``. The flat checks had only the functional views as
+prerequisites, so under ``make -j`` a shift check could start before its view was written. From 377f0aa every
+flat check waits for all five views. The commands that write the views did not change. The second call, 21
+minutes, finished release 1.1's set with every check passed and its manifest. It stopped on the grade's flat
+checks (see Misses of the grade), and a third call, ``make -k -j2 handoff-900 TOOL_THREADS=2``, ran the grade's
+remaining checks in 5 minutes.
+
+The grade's database was replaced by a newer routed run between the two calls, so the second call wrote the
+grade's whole set again from the newer one. By their times and clock figures the two databases are G1 and G3 of
+the grade's layout record. Its first set (database ``cd30926a...``) had passed the abstract check
+and all five read-backs before it was stopped. The figures below are those of the newer database:
+
+::
+
+   database  build/g900/orfs/results/asap7/bdm/base/6_final.odb
+             sha256 fb4018b738ae136a387237a67086b5221a921525b987404ae7d078ea54a9ca04
+
+Results
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - release 1.1 (E1)
+     - grade (release 1.2)
+   * - SDC read-back, all five files
+     - PASS, 548 ports and 1,090 slacks each, largest difference 0.0010 ps
+     - PASS, 548 ports and 1,090 slacks each, largest difference 0.0020 ps
+   * - worst port slack in the read-back, func SS setup and FF hold
+     - +78.087 ps (``wifi_in_valid``), +16.065 ps (``scan_in[3]``)
+     - +32.240 ps (``wifi_in_valid``), +13.085 ps (``scan_in[16]``)
+   * - views against flat timing
+     - PASS for all five views, 18 figures each within 1.0 ps, least periods within 14.80 ps (``ring_clk``, SS)
+     - FAIL for func SS and func TT on the ``dsp_clk`` least period (27.07 and 21.87 ps apart). PASS for func
+       FF (18.10 ps), shift SS (5.46 ps) and shift FF (1.08 ps). Every other figure within 0.77 ps
+   * - views check
+     - PASS, 30 PASS lines, 112,493 instances, 22,067 scan flip-flops
+     - FAIL, 29 PASS lines and one FAIL: the shift SS view's least period, 1006.89 against 1028.51 ps in the
+       functional view. 114,378 instances, 22,067 scan flip-flops, 548 pins, pin order in place
+   * - abstract against release 1.1's
+     - (the reference)
+     - PASS, 0 of 4,468 lines differ, on both grade databases
+   * - manifest
+     - release 1.1, run E1, commit 377f0aa, database ``94542b96...``
+     - not written, because checks failed
+
+Every functional hand-off SDC of the grade gives 1111 for the ``dsp_clk`` period, the ``dsp_rst_n`` bound and both
+crossing bounds, and the shift files give it for both crossing bounds (10 ns for the clocks and the reset wire):
+
+::
+
+   bdm_func_ss.sdc:17:create_clock -name dsp_clk -period 1111 [get_ports dsp_clk]
+   bdm_func_ss.sdc:88:set_max_delay -ignore_clock_latency -from [get_ports dsp_rst_n] 1111
+   bdm_func_ss.sdc:101:set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks dsp_clk] 1111
+   bdm_func_ss.sdc:105:set_max_delay -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks ring_clk] 1111
+
+Drop-in abstract
+^^^^^^^^^^^^^^^^
+
+``flow/check_abstract.tcl`` compares the grade's ``bdm_top.lef`` with release 1.1's line for line and fails on any
+difference. It lists the first ten differing lines with the pin or obstruction they belong to. It leaves out only
+the comment lines ahead of the first LEF statement. The writer puts one line there, a stamp with its own name,
+version and source build, which changes with the writer alone and says nothing about the block. Everything from
+``VERSION`` on is compared, the ``BUSBITCHARS``, ``DIVIDERCHAR`` and ``UNITS`` lines included, because a top reads
+the pin names and places through them.
+
+The check was run by hand on bad inputs, with release 1.1's abstract as the reference:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - input
+     - result
+   * - release 1.1's abstract with ``wifi_in_data[17]`` moved east by one pin pitch (0.144 um)
+     - FAIL, ``differs: in PIN wifi_in_data[17], line 2002 of the reference '        RECT  107.856 0 107.88
+       0.084 ;', line 2002 of this abstract '        RECT  108 0 108.024 0.084 ;'``, ``lines: 1 of 4468
+       differ``, exit 1. Through make, the rule of ``work/abstract.log`` with that file stopped with Error 1.
+   * - release 1.1's abstract with only the stamp line replaced
+     - PASS, 0 of 4,468 lines differ
+   * - a missing abstract
+     - stopped with ``couldn't open``, exit 1, no PASSED line
+
+The manifest is refused when a file of the database is newer than a view, and those views are removed so that the
+next call writes them again. This age check was run once on a copy of release 1.1's set with a stand-in database
+whose three files were touched after the views (make with ``-o`` on the database, so that no view was written
+again). It named all 14 views as older than the database, removed them, printed ``the database changed while the
+views were written, make handoff again`` and stopped with Error 1, without a manifest.
+
+Clock arrival of the grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The hand-off sessions place the port budgets at the register that the sign-off helper picks near the mean
+``dsp_clk`` arrival, so its arrival, midway between early and late, follows the grade's clock tree (hand-off
+SPEF, OpenROAD, functional mode):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - database
+     - SS (ps)
+     - FF (ps)
+     - against release 1.1 (ps)
+   * - release 1.1 (E1)
+     - 256.28
+     - 154.31
+     -
+   * - grade, first routed database (``cd30926a...``)
+     - 272.06
+     - 167.76
+     - +15.8, +13.5
+   * - grade, newer database (``fb4018b7...``)
+     - 261.69
+     - 160.23
+     - +5.4, +5.9
+
+For release 1.1 this midpoint lies within 0.01 ps of the helper's mean (see Constraints). The grade must keep its
+mean port-register insertion within 10 ps of release 1.1's, and the first database would have missed that by
+this reading. The grade's target check found the same on G1 (17.2 ps later at SS, 14.9 ps at FF) and passed G3
+(4.2 ps and 6.5 ps). These are readings of the hand-off sessions, not sign-off figures, and the grade's sign-off run
+must decide the target.
+
+Misses of the grade
+^^^^^^^^^^^^^^^^^^^
+
+The grade's hand-off fails, and ``make handoff`` stops without the grade's manifest. The functional views give a
+``dsp_clk`` least period well above OpenROAD's flat figure of the same netlist, while the shift views agree with
+it:
+
+::
+
+   figure dsp_clk least period                   view   1028.51  flat   1001.44  difference  27.07 ps   (func SS)
+   figure dsp_clk least period                   view   1006.89  flat   1001.44  difference   5.46 ps   (shift SS)
+   FAIL 18 figures of bdm_top_ss.lib equal flat timing within 1.0 ps, least periods within 20 ps {dsp_clk least period}
+   FAIL shift SS view: every figure within 1.0 ps of the functional view, the least period within 20 ps {period 1006.89 against 1028.51}
+
+The router's own functional session reads +82.5 ps of setup slack at SS (1111 - 82.5 = 1028.5 ps), so the model
+writer takes the router's worst register path, 27 ps longer than OpenROAD's. The flat figure is the same in both
+modes, so the router times a longer ``dsp_clk`` path in the functional session than in the shift one. On release
+1.1 the same difference is 0.11 ps at SS, and on the grade's first database it was 12.49 ps. We did not find the
+path or the cause in the time of this run. The 20 ps bound stays as it is. These views are not handed off, and
+the check must pass on the grade's final database.
+
+Release 1.1 in this run
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1's abstract, netlist, SPEF and GDS were written at 19:32 by a first call with the rules of e24a1da,
+which was stopped after them and then replaced by the calls above. Those rules and the rules of 377f0aa give the
+same commands for release 1.1: ``make -n`` into an empty folder differs only in the manifest's new check of the
+database's age. The database is E1's (``94542b96...``). The SS and FF references, every read-back figure quoted in
+Views of release 1.1, the 30 views-check PASS lines, the 112,493 instances and the least periods above came out as
+recorded there. The views of record were written on another machine, so the files were not compared byte for
+byte with them.
+
+One figure moved. The shift FF reference is now the functional one (``u_wifi_pipe.stage2_data[32]``, 165.961 and
+142.650 ps) where the views of record named ``u_replay_buf.take_index[9]`` at 166.317 ps, so
+``bdm_shift_ff.sdc`` and its view differ from those of record. The hand-off sources have not changed since
+c141b20, so the cause lies outside the repository, and we did not find it.
+
+Not checked for the grade
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The grade's sign-off: its timing, power, drop and clock arrival figures. The hand-off uses none of them.
+- The grade's GDS and its layout below M8 against release 1.1's. The abstract check covers what the abstract
+  holds: the outline, the signal pins, the M8 and M9 supply straps and the obstructions.
+- The grade's first database beyond its read-backs, its abstract check and four flat checks (func SS, TT and FF
+  and shift SS, passed with the ``dsp_clk`` least periods 12.49, 14.70, 15.77 and 0.51 ps apart), since its set
+  was replaced before the other checks ran on it.
+- The grade's manifest and its commit line, which no passing run has written yet.
+- Everything listed under Not checked below holds for the grade too.
 
 Earlier builds
 --------------
