@@ -48,7 +48,7 @@ HANDOFF_CHECKS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/readback_$(case
                  $(if $(HANDOFF_REFERENCE_LEF),$(HANDOFF_WORK)/abstract.log)
 HANDOFF_FILES = bdm_top.gds bdm_top.lef bdm_top.v bdm_top.spef $(notdir $(HANDOFF_TIMING_VIEWS)) \
                 $(notdir $(HANDOFF_SDCS)) wifi_pin_order.csv
-HANDOFF_SOURCES = flow/handoff.mk flow/write_views.tcl flow/handoff_sdc.tcl flow/check_handoff_sdc.tcl \
+HANDOFF_SOURCES = flow/handoff.mk flow/write_views.tcl flow/write_timing_view.tcl flow/handoff_sdc.tcl flow/check_handoff_sdc.tcl \
                   flow/check_view_timing.tcl flow/check_views.tcl flow/liberty_arcs.tcl \
                   $(HANDOFF_PROJECT_SDCS) flow/wifi_pin_order.csv $(if $(HANDOFF_REFERENCE_LEF),flow/check_abstract.tcl)
 
@@ -73,8 +73,10 @@ handoff_comma := ,
 HANDOFF_900_DIR ?= $(BUILD)/handoff-900
 HANDOFF_900_ODB ?= $(G900_RESULTS)/6_final.odb
 HANDOFF_900_RUN ?=
+HANDOFF_900_VIEW_WRITER ?= router
 HANDOFF_900 = HANDOFF_DIR=$(HANDOFF_900_DIR) HANDOFF_ODB=$(HANDOFF_900_ODB) HANDOFF_RUN='$(HANDOFF_900_RUN)' \
-              HANDOFF_RELEASE=1.2 HANDOFF_SDC_SUFFIX=_900 HANDOFF_REFERENCE_LEF=$(HANDOFF_DIR)/bdm_top.lef
+              HANDOFF_RELEASE=1.2 HANDOFF_SDC_SUFFIX=_900 HANDOFF_REFERENCE_LEF=$(HANDOFF_DIR)/bdm_top.lef \
+              HANDOFF_VIEW_WRITER=$(HANDOFF_900_VIEW_WRITER)
 
 .PHONY: handoff handoff-views handoff-900
 
@@ -133,10 +135,24 @@ $(HANDOFF_WORK)/readback_%.log: $(HANDOFF_DIR)/bdm_%.sdc flow/check_handoff_sdc.
 $(HANDOFF_WORK)/views_%.sdc: $(HANDOFF_DIR)/bdm_%.sdc
 	grep -v -E '^\s*(set_driving_cell|set_clock_uncertainty)\s|^\s*set_timing_derate\s+-(early|late)\s+[0-9.]+\s+-(cell|net)_delay\s*$$' $< > $@
 
+# HANDOFF_VIEW_WRITER names the tool that writes the views, router or openroad.
+# The router's timer adds a multi-input switching delay of 5 to 12 ps to some
+# arcs of cells such as MAJx2 and FAx1, which OpenROAD, the timer of sign-off
+# and of the flat check, does not. On the grade's layout this puts the router's
+# functional dsp_clk least period 22 to 27 ps above flat timing. OpenROAD's
+# model writer has no such term, but it writes no least period, no pulse width
+# and no early clock-to-output arcs, so its views fail the flat check as well.
+# Both releases therefore keep the router's views, and openroad stays a choice
+# for the grade (HANDOFF_900_VIEW_WRITER) to repeat that comparison.
+HANDOFF_VIEW_WRITER ?= router
+ifeq ($(filter router openroad,$(HANDOFF_VIEW_WRITER)),)
+$(error HANDOFF_VIEW_WRITER must be router or openroad, not '$(HANDOFF_VIEW_WRITER)')
+endif
+
 # One session a corner, one after another. With several corners loaded, the
 # fast view took the slow clock-to-output, which hides hold misses at the top.
 # $(1) mode and corner (func_ss), $(2) the view written before it
-define handoff_view_rule
+define handoff_view_rule_router
 $(HANDOFF_DIR)/$(call handoff_lib_name,$(1)): $(HANDOFF_ODB) $(HANDOFF_DIR)/bdm_top.spef flow/write_views.tcl \
     $(HANDOFF_WORK)/views_$(1).sdc | $(2)
 	ODB_FILE=$(HANDOFF_ODB) LIB_FILES="$(call handoff_libs,$(call handoff_upper,$(call handoff_corner,$(1))))" \
@@ -145,6 +161,20 @@ $(HANDOFF_DIR)/$(call handoff_lib_name,$(1)): $(HANDOFF_ODB) $(HANDOFF_DIR)/bdm_
 	$$(LAYOUT_RUN) flow/write_views.tcl > $(HANDOFF_WORK)/timing_$(1).log 2>&1 \
 	|| { rm -f $$@; tail -20 $(HANDOFF_WORK)/timing_$(1).log; exit 1; }
 endef
+
+# The same view from the DEF of the database in OpenROAD, the timer of the
+# flat check and of sign-off.
+define handoff_view_rule_openroad
+$(HANDOFF_DIR)/$(call handoff_lib_name,$(1)): $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_DIR)/bdm_top.spef flow/write_timing_view.tcl \
+    $(HANDOFF_WORK)/views_$(1).sdc | $(2)
+	$(HANDOFF_LEFS) LIB_FILES="$(call handoff_libs,$(call handoff_upper,$(call handoff_corner,$(1))))" \
+	DEF_FILE=$(HANDOFF_DEF) SPEF_FILE=$(HANDOFF_DIR)/bdm_top.spef SDC_FILE=$(HANDOFF_WORK)/views_$(1).sdc \
+	LIBRARY_NAME=$(basename $(call handoff_lib_name,$(1))) LIBERTY_FILE=$$@ \
+	openroad -no_splash -threads $(TOOL_THREADS) -exit flow/write_timing_view.tcl > $(HANDOFF_WORK)/timing_$(1).log 2>&1 \
+	|| { rm -f $$@; grep -v STA-1212 $(HANDOFF_WORK)/timing_$(1).log | tail -20; exit 1; }
+endef
+
+handoff_view_rule = $(call handoff_view_rule_$(HANDOFF_VIEW_WRITER),$(1),$(2))
 $(eval $(call handoff_view_rule,func_ss,))
 $(eval $(call handoff_view_rule,func_tt,$(HANDOFF_DIR)/bdm_top_ss.lib))
 $(eval $(call handoff_view_rule,func_ff,$(HANDOFF_DIR)/bdm_top_tt.lib))
@@ -214,6 +244,7 @@ $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF
 	  echo "run       $(or $(HANDOFF_RUN),not named)"; \
 	  echo "database  $(HANDOFF_ODB)"; \
 	  echo "          sha256 $$(sha256sum $(HANDOFF_ODB) | cut -c1-64)"; \
+	  echo "timing    views written by $(if $(filter openroad,$(HANDOFF_VIEW_WRITER)),OpenROAD from the DEF,the router from the database)"; \
 	  echo "checks    passed (work/check.log, work/readback_*.log, work/view_timing_*.log$(if $(HANDOFF_REFERENCE_LEF),$(handoff_comma) work/abstract.log))"; \
 	  $(if $(HANDOFF_REFERENCE_LEF),echo "abstract  equal to $(HANDOFF_REFERENCE_LEF) below the writer's stamp"; \
 	  echo "          sha256 $$(sha256sum $(HANDOFF_REFERENCE_LEF) | cut -c1-64)";) \
