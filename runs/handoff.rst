@@ -605,9 +605,97 @@ it:
 The router's own functional session reads +82.5 ps of setup slack at SS (1111 - 82.5 = 1028.5 ps), so the model
 writer takes the router's worst register path, 27 ps longer than OpenROAD's. The flat figure is the same in both
 modes, so the router times a longer ``dsp_clk`` path in the functional session than in the shift one. On release
-1.1 the same difference is 0.11 ps at SS, and on the grade's first database it was 12.49 ps. We did not find the
-path or the cause in the time of this run. The 20 ps bound stays as it is. These views are not handed off, and
-the check must pass on the grade's final database.
+1.1 the same difference is 0.11 ps at SS, and on the grade's first database it was 12.49 ps. The 20 ps bound stays
+as it is. These views are not handed off, and the check must pass on the grade's final database.
+
+Cause of the least-period miss
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We timed the router's worst functional register path at SS in both tools, with the grade's database (G3), the
+hand-off SPEF and ``views_func_ss.sdc``. The path runs from ``g_lane[1].u_lane.u_discrim.u_cordic.y_stage[0][0]`` to
+``angle_stage[1][17]`` of the same unit. The clock paths, the first flop and most data arcs agree within 1.5 ps,
+but seven arcs of OR2x2, MAJx2, FAx1 (``CON``) and OA332x1 cells take 5.0 to 11.9 ps more in the router, 53.8 ps in
+all:
+
+::
+
+   slack 82.5 ps     data arrival 1264.5 ps   (router)
+   slack 136.4 ps    data arrival 1210.7 ps   (OpenROAD)
+
+``report_dcalc`` on two of those arcs shows why. For ``_6161_`` (OR2x2, A fall to Y fall) both tools read 47.1 ps
+of input slew, 1.23 fF of effective load and 26.01 ps from the table, and for ``_6239_`` (MAJx2, A fall to Y fall)
+14.9 against 14.3 ps, 1.59 against 1.60 fF and 25.69 against 25.54 ps. The router then adds a multi-input
+switching term of 5.37 ps and 7.52 ps to these delays (and 0.65 ps to the slew of ``_6161_``, which is the slew
+difference at ``_6239_``). OpenROAD adds none. The router's own report lines stand in the tools notes, under
+Hand-off timing views. OpenROAD is the timer of sign-off and of the flat check, so the router's least period is the
+one that is off. The clock tree and port figures of the same views stay within 0.77 ps of flat timing.
+
+OpenROAD's model writer
+^^^^^^^^^^^^^^^^^^^^^^^
+
+We then wrote the grade's five timing views with OpenROAD's ``write_timing_model`` in place of the router's, one
+session a mode and corner from the grade's DEF with the kit's LEFs, the hand-off SPEF and the views SDCs, with the
+same die-box area (``flow/write_timing_view.tcl``, ``make -k -j2 handoff-900 TOOL_THREADS=2
+HANDOFF_900_VIEW_WRITER=openroad`` at 2338ef3). Each session took about 2 minutes. The views do not serve:
+
+- They hold no ``minimum_period`` and no ``min_pulse_width`` arc, and one ``rising_edge`` group for each output.
+  The early clock-to-output groups, which the router writes beside the late ones with an ``sdf_cond``, are
+  missing, so a top could not check hold at the block's outputs. The SS view has 825 timing groups against
+  the router's 1,092.
+- All five flat checks stopped with ``no timing group of dsp_clk with {{related_pin : "dsp_clk"} {timing_type :
+  minimum_period}}``, after the two ``dsp_clk`` tree figures, which equal flat timing within 0.005 ps (229.29 and
+  276.03 ps at SS).
+- The views check stopped on the SS view with ``has no operating point``. OpenROAD writes ``nom_voltage`` and
+  ``nom_temperature`` with the values aligned in a column, and the check's pattern expects a single space before
+  the colon. This is a limit of the check on another writer's layout, not a missing value. We left the check as
+  it is, because the views failed the flat check in any case.
+- OpenROAD writes the cell area without its closing semicolon. ``flow/write_timing_view.tcl`` writes the line
+  again with one. Its first run did not match that line and stopped with ``no area of bdm_top``, as intended.
+
+We removed those views and wrote the router's again with the commands of record (HANDOFF_900_VIEW_WRITER
+defaults to ``router``). Release 1.1's view commands are unchanged: ``make -n`` into an empty folder, before and
+after the change, differs only in the manifest's commit line, which now lists ``flow/write_timing_view.tcl``, and
+a new manifest line that names the view writer.
+
+The router's five views came out byte for byte as those of the call at 377f0aa, and every check gave the same
+figures. The SDCs, read-backs and abstract check were not run again, since their inputs had not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - check of the grade
+     - router's views, 377f0aa
+     - OpenROAD's views, 2338ef3
+     - router's views, 2338ef3
+   * - flat check, func SS
+     - FAIL, least period 27.07 ps apart
+     - FAIL, no least period in the view
+     - FAIL, 27.07 ps apart
+   * - flat check, func TT
+     - FAIL, 21.87 ps apart
+     - FAIL, no least period
+     - FAIL, 21.87 ps apart
+   * - flat check, func FF
+     - PASS, 18.10 ps apart
+     - FAIL, no least period
+     - PASS, 18.10 ps apart
+   * - flat check, shift SS and FF
+     - PASS, 5.46 and 1.08 ps apart
+     - FAIL, no least period
+     - PASS, 5.46 and 1.08 ps apart
+   * - views check
+     - FAIL, shift SS least period 1006.89 against 1028.51 ps
+     - FAIL, stopped on the operating point
+     - FAIL, 1006.89 against 1028.51 ps, 29 PASS lines
+   * - read-backs, abstract
+     - PASS
+     - not run again
+     - not run again
+
+The grade's hand-off therefore still fails, and no manifest is written. The router's help names no setting that
+leaves the switching term out, and OpenROAD's writer lacks the arcs, so neither tool gives a view that passes as
+the checks stand.
 
 Release 1.1 in this run
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -635,6 +723,11 @@ Not checked for the grade
   and shift SS, passed with the ``dsp_clk`` least periods 12.49, 14.70, 15.77 and 0.51 ps apart), since its set
   was replaced before the other checks ran on it.
 - The grade's manifest and its commit line, which no passing run has written yet.
+- Why the router's least period in the shift SS session (5.46 ps above flat timing) is closer to flat timing than
+  in the functional one (27.07 ps). The flat figure is the same in both modes. We did not trace the shift session's
+  worst path.
+- How far the switching term reaches beyond the one path that was traced. Only that path and two of its arcs
+  were compared in both tools.
 - Everything listed under Not checked below holds for the grade too.
 
 Earlier builds
