@@ -635,8 +635,10 @@ OpenROAD's model writer
 
 We then wrote the grade's five timing views with OpenROAD's ``write_timing_model`` in place of the router's, one
 session a mode and corner from the grade's DEF with the kit's LEFs, the hand-off SPEF and the views SDCs, with the
-same die-box area (``flow/write_timing_view.tcl``, ``make -k -j2 handoff-900 TOOL_THREADS=2
-HANDOFF_900_VIEW_WRITER=openroad`` at 2338ef3). Each session took about 2 minutes. The views do not serve:
+same die-box area (``flow/write_timing_view.tcl``). The call was ``make -k -j2 handoff-900 TOOL_THREADS=2`` with
+the rules of 2338ef3 shortly before their commit, when the grade's writer was still fixed to ``openroad``. At
+2338ef3, ``HANDOFF_900_VIEW_WRITER=openroad`` gives the same session commands. Each session took about 2 minutes.
+The views do not serve:
 
 - They hold no ``minimum_period`` and no ``min_pulse_width`` arc, and one ``rising_edge`` group for each output.
   The early clock-to-output groups, which the router writes beside the late ones with an ``sdf_cond``, are
@@ -666,7 +668,7 @@ figures. The SDCs, read-backs and abstract check were not run again, since their
 
    * - check of the grade
      - router's views, 377f0aa
-     - OpenROAD's views, 2338ef3
+     - OpenROAD's views, rules of 2338ef3
      - router's views, 2338ef3
    * - flat check, func SS
      - FAIL, least period 27.07 ps apart
