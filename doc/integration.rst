@@ -632,11 +632,46 @@ The grade differs from release 1.1 in these points:
   release 1.1's on either rail at the assumed bump array and at every shifted position, so that the share left
   to the chip (see Drop budget) does not shrink.
 
-.. note::
+The grade's figures come from its closing run (layout G3, ``runs/grade900.rst``), beside release 1.1's:
 
-   Figures to be completed from the grade's sign-off run record: setup and hold slack in each mode at SS, TT
-   and FF, power at TT, the drop on each rail at the assumed and the shifted bump positions, and the mean
-   ``dsp_clk`` insertion at the port registers at SS and FF. None of them is given here yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - functional setup slack at SS, TT, FF (ps)
+     - +71.2, +216.8, +289.6
+     - +24.7, +162.6, +231.9
+   * - hold slack at SS, TT, FF, both modes (ps)
+     - +25.9, +16.2, +6.4
+     - +18.0, +12.6, +9.0
+   * - shift setup slack at SS, TT, FF (ps)
+     - +312.8, +600.2, +759.0
+     - +306.3, +562.1, +701.1
+   * - power at TT with the workload's activity (mW)
+     - 34.3
+     - 35.9
+   * - drop at the assumed bumps, VDD and VSS (%)
+     - 1.58, 2.79
+     - 1.35, 2.33
+   * - drop with the bumps moved east to west, west straps (%)
+     - 1.37, 1.83
+     - 1.23, 1.64
+   * - drop with the bumps moved east to west, east straps (%)
+     - 1.63, 1.83
+     - 1.43, 1.55
+   * - drop with the bumps moved north to south (%)
+     - 2.20, 2.72
+     - 2.00, 2.26
+   * - mean ``dsp_clk`` arrival at the port registers, SS and FF (ps)
+     - 259.6, 156.8
+     - 263.5, 162.0
+
+The grade leaves the chip more of the drop budget than release 1.1 on both rails at every bump position. Its
+port-register clocks arrive 3.9 ps later at SS and 5.2 ps later at FF, inside the 10 ps window, so a top tree
+balanced for release 1.1 stays balanced. The worst port hold slack then shrinks by at most that much at the top.
 
 These stay as in release 1.1:
 
@@ -685,6 +720,13 @@ both folders. Every other view belongs to its own release, and a top must take t
 and SDCs of one folder together. The grade's hand-off SDCs are derived from the grade's own constraints, so the
 functional files give 1111 for the ``dsp_clk`` period, the ``dsp_rst_n`` bound and both crossing bounds, and the
 shift files give it for both crossing bounds.
+
+The grade's hand-off does not pass yet, so it has no manifest. Its SDCs read back within 0.002 ps and its abstract
+equals release 1.1's, but the least ``dsp_clk`` period of its functional views lies 27.1 ps (SS) and 21.9 ps (TT)
+above flat timing in OpenROAD, against the 20 ps that the check allows, and the shift SS view's least period lies
+21.6 ps below the functional one. The router's timer adds a delay for inputs that switch together on the grade's
+worst CORDIC path, which OpenROAD does not (``runs/handoff.rst``). The views are therefore pessimistic on that
+figure alone, and every port figure equals flat timing within 1 ps.
 
 Estimates
 ---------

@@ -156,7 +156,9 @@ asks of the loop groups. The slack comes from these places, in this order:
 The ports class (``chan_`` inputs into the replay buffer's input registers) and the Viterbi survivors have more
 than 75 ps, so no action is planned beyond the flow's own.
 
-Figures from the grade's runs follow in the run records.
+The grade's closing run (layout G3, ``runs/grade900.rst``) ended with +24.7 ps of setup slack at SS, ``acs`` at
++91.1 ps and ``nco`` at +58.6 ps, with 8.5% of the cells SLVT. Synthesis at the new period and the flow's own
+repair were enough, so no setup margin was given to repair.
 
 Port shares
 -----------
@@ -254,7 +256,12 @@ west half are where the drop map decides. The M8 and M9 straps stay as in releas
 20.16 um pitch, 12 M9 and 7 M8 straps a rail), because they are the block's supply pins. The bump array stays as
 assumed, and both power and drop rest on the specification's SRAM estimates.
 
-Figures from the grade's runs follow in the run records.
+The drop map (``make drop-map``) put most of the drop below M8 on M6 and M7, so the grade's grid widens the M6
+straps from 0.288 to 0.544 um and adds an M7 strap between each two M9 straps (10.08 um pitch). The closing run
+measured 1.35% on VDD and 2.33% on VSS at the assumed bumps, at 35.9 mW, and every shifted position came out below
+release 1.1's on both rails (``runs/grade900.rst``). The new straps take 205 more M6 tracks and 230 more M7 tracks,
+and the deck's via rules that stock blocks also break (``V5.M6.AUX.2``, ``V6.M7.AUX.2``, ``V7.M8.AUX.2``) mark
+about three times as many vias as in release 1.1. Those rules are not judged.
 
 Clock tree
 ----------
@@ -268,8 +275,8 @@ port hold slack of +15.8 ps.
 We keep what sets the insertion:
 
 - the same tree structure and settings: one tree a clock from the east-edge pin, LVT buffers with BUFx24 at the
-  root, BUFx12f in the trunk and BUFx8 at the leaves, the 30 ps skew bound, double spacing on the upper levels,
-  clock wires on M4 and above, and each SRAM clock pin behind a leaf buffer of its own
+  root and BUFx12f and BUFx8 below it (BUFx16f too, see below), the 30 ps skew bound, double spacing on the upper
+  levels, clock wires on M4 and above, and each SRAM clock pin behind a leaf buffer of its own
 - the same clock pins and outline, so the root sits where it did and the tree spans the same die
 - the same sinks, since the function and the scan swap are unchanged
 
@@ -279,7 +286,11 @@ The placement of the sinks moves, so the mean can still move. It is judged by si
 interface's port registers at SS and FF beside release 1.1's. If the grade misses the window, the integration
 notes withdraw the drop-in claim for clock balance and give the grade's figures.
 
-Figures from the grade's runs follow in the run records.
+On the grade's placements the tree builder took 7 to 10 levels with release 1.1's settings, and each level moved
+the insertion by about 15 ps: the first layout came out 17 ps late at SS. With BUFx16f allowed beside BUFx12f and
+BUFx8 the tree keeps 8 levels, and the closing run's mean arrival at the port registers came within +3.9 ps at SS
+and +5.2 ps at FF of release 1.1's by sign-off's figures (``runs/grade900.rst``). The clock tree trials are listed
+there.
 
 Drop-in abstract
 ----------------
