@@ -224,3 +224,85 @@ unchanged, and the drop at the assumed bumps, at 35.9 mW, fell below release 1.1
      - 6
      - 5
      - 13
+
+Closing run
+-----------
+
+``make signoff-900 SIGNOFF_RECORD=--record`` at e1d72b1 judged G3 as built (the flow was up to date) in 61
+minutes, with the drop at the shifted bumps beside it and two DRC draws for part of the time. It ended
+``SIGNOFF PASS bdm_900: 29 passed`` and wrote the grade's 16 figures to ``runs/signoff.csv``; every own check
+passed (``runs/g900_closing_excerpt.txt``)::
+
+   PASS  slack        36 of 36 items passed, 1035 s
+   PASS  clocks       16 of 16 items passed, 1688 s
+   PASS  frozen       4 of 4 items passed, 380 s
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF PASS bdm_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   pass g900-floorplan-check-final
+   pass g900-target-check
+   pass g900-scan-sim
+   pass eco-fourstate
+   pass g900-drop-check
+   pass g900-ir-bumps
+
+.. list-table:: Closing run of the grade against release 1.1's ECO closing run
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2 (G3)
+   * - setup slack, func, SS / TT / FF (ps)
+     - +71.2 / +216.8 / +289.6
+     - +24.7 / +162.6 / +231.9
+   * - hold slack, SS / TT / FF (ps)
+     - +25.9 / +16.2 / +6.4
+     - +18.0 / +12.6 / +9.0
+   * - setup slack, shift, SS / TT / FF (ps)
+     - +312.8 / +600.2 / +759.0
+     - +306.3 / +562.1 / +701.1
+   * - ``acs`` / ``nco`` at SS (ps, target check)
+     - +137.4 / +169.9
+     - +91.1 / +58.6
+   * - mean ``dsp_clk`` port-register arrival, SS / FF (ps, sign-off)
+     - 259.6 / 156.8
+     - 263.5 / 162.0
+   * - port skew (ps, sign-off)
+     - 5.5
+     - 9.8
+   * - power at TT (mW)
+     - 34.3
+     - 35.9
+   * - drop at the assumed bumps, VDD / VSS (%)
+     - 1.58 / 2.79
+     - 1.35 / 2.33
+   * - drop, ew_west / ew_east / ns, VDD (%)
+     - 1.37 / 1.63 / 2.20
+     - 1.23 / 1.43 / 2.00
+   * - drop, ew_west / ew_east / ns, VSS (%)
+     - 1.83 / 1.83 / 2.72
+     - 1.64 / 1.55 / 2.26
+   * - cells synthesized / placed
+     - 103,619 / 112,488
+     - 105,627 / 114,373
+   * - SLVT share
+     - 7.9%
+     - 8.5%
+   * - wire length (um), of it on M5 / M6 / M7
+     - 646,713; 84,302 / 64,297 / 23,491
+     - 651,118; 93,402 / 71,526 / 31,676
+   * - bench dual switch (cycles)
+     - 1,120
+     - 1,134
+
+The bench runs at the first clock's period, so the dual-switch figure moved with the clock from 1,120 to 1,134
+cycles, within its 4,037. The worst setup paths at SS start in the discriminator: lane 1's
+``u_discrim.sums[1][5]`` to ``u_discrim.tau_next[0]`` (+24.7 ps), then ``u_discrim.out_phase[0]`` into the
+sequencer's ``f_new`` in both lanes (+26.0 to +26.9 ps), one of the classes the plan note named
+(``doc/speed_grade.rst``). The rtl check passed with 1,187 of its 66,971 compare points resting on
+20,000 random cycles rather than a proof (1,182 in release 1.1), and the mutant draw caught 30 of 30 and 19 of 20
+in control logic, with release 1.1's survivor (the reset value of a context-store read stage).
+
+The default DRC draw found 0 judged markers and 59,881 markers in 15 rules that stock blocks break too, against
+38,620 in release 1.1's. The rise lies in the via rules ``V6.M7.AUX.2`` (12,013 against 3,651), ``V5.M6.AUX.2``
+(11,833 against 3,788) and ``V7.M8.AUX.2`` (9,434 against 5,346), which the denser M7 and wider M6 straps give more
+vias to mark. Those rules are not judged.
