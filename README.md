@@ -7,130 +7,140 @@ context at a time from its replay buffer (two `fakeram_256x64` per lane) at one 
 filter with AGC, a GFSK discriminator and 8-state Viterbi detector, an EDR DPSK sync correlator with the rate-switch
 replay, carrier and timing loops with the pi/4-DQPSK and 8DPSK slicers, and the LE preamble search. Context state is
 kept in a `fakeram7_128x64` between switches. A 192-bit Wi-Fi sample bus crosses the block from south to north in
-exactly two cycles. The block is implemented flat on ASAP7 at 850 MHz.
+exactly two cycles. The block is implemented flat on ASAP7 at 850 MHz (release 1.1) and again at 900 MHz as a speed
+grade for the same place in the die plan (release 1.2).
 
-![routed layout](runs/layout.png)
+![routed layout of the 900 MHz grade](runs/layout_900.png)
 
-## Release 1.1
+## Releases
 
-This is release 1.1. It has the function of release 1.0 with one change: every DPSK soft value now saturates at
--127 and +127, as the GFSK soft values do, so every soft value on `lc_soft` lies in -127 to +127 in every mode.
-Release 1.0 gave -128 for a strong DPSK zero, which a soft-decision decoder takes as more certain than a strong
-one and which has no negation in 8 bits. Hard bits, counts, status, beat order and latency are unchanged.
+Release 1.2 is a 900 MHz speed grade of release 1.1, for the same place in the chip's die plan. It has release
+1.1's function and the same outline, pins, pin layers, Wi-Fi pin order, M8 and M9 supply pins and abstract. Only
+the layout inside is new: the patched copy of release 1.1's sources is synthesized and laid out again with
+`dsp_clk` at 1,111 ps (`doc/speed_grade.rst`, `runs/grade900.rst`). The outline is taken as given from
+`flow/outline_900.mk`, the grid below M8 is designed again from a drop map (M6 straps twice as wide, M7 straps
+twice as dense), and the clock tree may use BUFx16f, which keeps the port-register clocks within 10 ps of
+release 1.1's, to which the chip's tree is balanced. `signoff/bdm_900.toml` judges the grade under its own locked
+limits, holds its ports, pins, pin order and outline to release 1.1's DEF in a `[frozen]` table, and bounds its
+mean `dsp_clk` arrival at the port registers by release 1.1's within 10 ps.
 
-The change is an ECO on release 1.0's routed database (`doc/eco_soft_range.rst`, `runs/eco1.rst`). The frozen
-RTL (8631f5b), model, bench and flow stay as they were, and `make signoff` first rebuilds release 1.0's routed
-layout from them and checks its DEF against the released one. The model, bench and RTL changes are the patches
-in `eco/`, applied to a copy of the tree, and `flow/eco_soft_range.tcl` adds three gates at the bit-0 register of
-each of the six DPSK soft values in free sites, with no other cell moved, and routes the 66 nets it touches.
-`signoff/bdm_eco1.toml` judges the ECO layout with the same limits, proves it equal to the patched copy's
-synthesized netlist and holds it to release 1.0's layout in its `[frozen]` table.
+The grade's closing run, `make signoff-900 SIGNOFF_RECORD=--record` at e1d72b1 on layout G3, ended
+`SIGNOFF PASS bdm_900: 29 passed`, recorded its figures and passed every own check of the layout and the drop at
+the shifted bumps, each below release 1.1's on both rails (`runs/grade900.rst`, `runs/g900_closing_excerpt.txt`).
+Its release run, `make signoff-900 SIGNOFF_RELEASE=--release` on a clean checkout, had not ended when this page
+was written, so release 1.2 rests on the closing run alone.
 
-The ECO closing run, `make signoff SIGNOFF_RECORD=--record` at 120d128 on the layout of run E1, ended
-`SIGNOFF PASS bdm_eco1: 29 passed` and recorded its figures, all within 2% of release 1.0's. Our own checks of
-the ECO layout and the drop at the shifted bumps passed on the same layout (`runs/eco1.rst`). The release 1.1
-run, `make signoff SIGNOFF_RELEASE=--release` on a clean checkout of e2ded25 with an empty build folder, rebuilt
-release 1.0's DEF and the ECO layout, ended `SIGNOFF PASS bdm_eco1: 30 passed` with the record held on all 18
-figures, and passed every own check and every shifted bump position, in 86 minutes (`runs/eco1.rst`,
-`runs/release11_excerpt.txt`). The views for chip integration come from the ECO database by `make handoff`
-(`runs/handoff.rst`), and the integration notes are in `doc/integration.rst`. `make signoff-1.0` still judges
-the rebuilt release 1.0 layout under `signoff/bdm.toml`.
+Release 1.1 (850 MHz) saturates every DPSK soft value at -127 and +127, so every soft value on `lc_soft` lies in
+-127 to +127 in every mode. It is an ECO on release 1.0's routed database (`doc/eco_soft_range.rst`,
+`runs/eco1.rst`): the frozen RTL (8631f5b), model, bench and flow stay as they were, the model, bench and RTL
+changes are the patches in `eco/`, applied to a copy of the tree, and `flow/eco_soft_range.tcl` adds three gates
+at each of the six DPSK soft values' bit-0 registers. Its closing run (120d128) and release run (e2ded25, clean
+checkout, 86 minutes) ended `SIGNOFF PASS bdm_eco1` with every own check passing. `make signoff-1.1` judges it
+again, and `make signoff-1.0` judges the rebuilt release 1.0 layout under `signoff/bdm.toml`.
 
 ## Targets and results
 
-The figures come from the ECO closing run (120d128), the whole sign-off run of the ECO layout under
-`signoff/bdm_eco1.toml`, and our own checks of that layout, unless the last column names another run. The release
-1.1 run (e2ded25) gave every one of them again. Release
-1.0's figures are in `runs/closure.rst`; only those named below moved. `runs/runs.rst` lists every layout run
-with its RTL commit. The block is one flat level, so its own timing is the flat timing.
+Release 1.1's figures come from its ECO closing run (120d128) under `signoff/bdm_eco1.toml`, and release 1.2's
+from the grade's closing run (e1d72b1, layout G3) under `signoff/bdm_900.toml`, each with our own checks of the
+same layout, unless a cell names another run. Release 1.0's figures are in `runs/closure.rst`. `runs/runs.rst`
+lists every layout run. The block is one flat level, so its own timing is the flat timing.
 
-| target | specification | measured | run |
+| target | specification | release 1.1, 850 MHz | release 1.2, 900 MHz |
 | --- | --- | --- | --- |
-| dsp_clk setup, func | 850 MHz (1,176 ps) at SS, 0.63 V, 100 C, 35 ps uncertainty, 5% OCV | +71.2 ps at SS, +216.8 at TT (+216.4 in release 1.0), +289.6 at FF, TNS 0 (sign-off timing, extracted parasitics) | ECO closing |
-| hold, func | 8 ps uncertainty, met at FF and SS | +25.9 ps at SS, +16.2 at TT, +6.4 at FF | ECO closing |
-| scan shift mode | 100 MHz | setup +312.8 ps at SS, +600.2 at TT, +759.0 at FF; hold +25.9, +16.2, +6.4 | ECO closing |
-| soft values | -127 to +127 on every position in every mode (release 1.1) | no -128 on any beat of any bench run; the directed packets put -127 and +127 on all five DPSK positions; 53 of the 54 saturation mutants killed by the exhaustive slicer test, the other proved equivalent | ECO closing, `eco-slicer-mutants` |
-| ECO gates | three a soft value, no cell moved (ECO note) | 18 added, 0 removed, resized or moved, 66 nets rerouted; worst setup through them +407.3 ps at SS, worst hold +49.1 ps at FF | E1, ECO closing |
-| port budgets | 530, 470, 640, 590 ps and 4 ns, in both modes | every port held to them in both modes (sign-off's sdc check, 21 of 21 items); port-register skew 5.5 ps | ECO closing |
-| loop paths `acs`, `nco` | at least 25 ps of slack at SS with OCV | +137.4 ps and +169.9 ps | ECO closing, target check |
-| carrier loop | at most 12 cycles, correction of sample k first rotates sample k + 12 | 8 cycles; both rules asserted in the RTL on every bench run | bench |
-| lane rate | 1,000 samples per 1,000 cycles | 1,000 | ECO closing, bench `workload` |
-| rate switch | at most 1,900 cycles | 1,025 | ECO closing, bench `edr` |
-| two rate switches together | at most 4,037 cycles | 1,120 | ECO closing, bench `dual_switch` |
-| static IR drop | 3% per rail | 1.58% on VDD, 2.79% on VSS at an assumed bump array; at most 2.20% and 2.72% with the array moved by half its pitch either way | ECO closing, `make eco-ir-bumps` |
-| power | (for the drop analysis) | 34.3 mW at TT with the workload's activity, 4.9 mW of it the SRAM estimates | ECO closing |
-| cells | about 48,000 placed cells | 103,619 synthesized (patched copy), 112,488 placed (about 47,800 a lane); the plan is corrected to this size | ECO closing |
-| outline | 1.6 to 1 from 54% utilization, fixed at RTL freeze | die 238.464 x 149.040 um (35,540.7 um2, the goal's bound), core 231.552 x 144.720 um; 54.5% at the floorplan, 62.4% routed | freeze, ECO closing |
-| SLVT share | at most 32% of cells | 7.9% (8,922 of 112,488) | ECO closing, target check |
-| port registers | skew within the port budgets | dsp_clk insertion 254.1 to 263.5 ps at SS and 154.3 to 161.8 ps at FF, skew at most 8.3 ps within an interface; sign-off's port skew 5.5 ps | ECO closing, target check |
-| Wi-Fi bus | two cycles, pin order matched north and south | 193 bits through exactly two registers; pin order file matches the layout | ECO closing, target and floorplan checks |
-| layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 only, supply pins on M8 and M9 | ECO closing |
-| DRC | no class of error beyond a stock block's | 0 router violations; 0 judged markers in each of 25 draws of 72 of the 360 windows (the default seed and seeds 2 to 25), 36,941 to 40,878 markers in the 14 or 15 rules that stock blocks also break (38,620 in the default draw); an expected 0.38% of the windows unchecked | ECO closing, DRC draws (`runs/eco1.rst`) |
-| scan | full scan, clock gating throughout | 17 chains (16 of 1,303 flops on dsp_clk, 1,219 on ring_clk), every chain shifted in simulation; clock gates at every lane stage | ECO closing, scan shift simulation |
-| coverage | 90% of lines and branches | 99.27% of lines, 97.90% of branches, no exclusion | ECO closing |
-| mutants | survivors get better tests | 30 of 30 killed, 19 of 20 in control logic; the survivor changes no output | ECO closing |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, the frozen check and the goals on its figures among them | ECO closing |
+| dsp_clk setup, func | 850 MHz (1,176 ps), grade 900 MHz (1,111 ps), at SS, 0.63 V, 100 C, 35 ps uncertainty, 5% OCV | +71.2 ps at SS, +216.8 at TT, +289.6 at FF, TNS 0 (sign-off timing, extracted parasitics) | +24.7 ps at SS, +162.6 at TT, +231.9 at FF, TNS 0 |
+| hold, func | 8 ps uncertainty, met at FF and SS | +25.9 ps at SS, +16.2 at TT, +6.4 at FF | +18.0 ps at SS, +12.6 at TT, +9.0 at FF |
+| scan shift mode | 100 MHz | setup +312.8 ps at SS, +600.2 at TT, +759.0 at FF; hold as in func | setup +306.3 ps at SS, +562.1 at TT, +701.1 at FF; hold as in func |
+| soft values | -127 to +127 on every position in every mode | no -128 on any beat of any bench run; 53 of the 54 saturation mutants killed by the exhaustive slicer test, the other proved equivalent (`eco-slicer-mutants`) | the same function and bench (bench 16 of 16) |
+| port budgets | 530, 470, 640, 590 ps and 4 ns, in both modes | every port held to them (sign-off's sdc check, 21 of 21 items); port-register skew 5.5 ps | the same budgets in ps (sdc 21 of 21); port-register skew 9.8 ps, at most 12.1 ps in an interface against 41.5 ps derived from the period |
+| period-derived bounds | one `dsp_clk` period for the reset wire and the ring crossing | 1,176 ps | 1,111 ps in the grade's SDCs and hand-off SDCs |
+| loop paths `acs`, `nco` | at least 25 ps of slack at SS with OCV | +137.4 ps and +169.9 ps (target check) | +91.1 ps and +58.6 ps (target check) |
+| carrier loop | at most 12 cycles, correction of sample k first rotates sample k + 12 | 8 cycles; both rules asserted in the RTL on every bench run | the same RTL |
+| lane rate | 1,000 samples per 1,000 cycles | 1,000 (bench `workload`) | 1,000 |
+| rate switch | at most 1,900 cycles | 1,025 (bench `edr`) | 1,025 |
+| two rate switches together | at most 4,037 cycles | 1,120 (bench `dual_switch`) | 1,134 (the bench at the grade's clock) |
+| clock balance | release 1.2: mean dsp_clk port-register arrival within 10 ps of release 1.1's | 259.6 ps at SS, 156.8 ps at FF (sign-off) | 263.5 ps at SS (+3.9), 162.0 ps at FF (+5.2) by sign-off's goals; +4.2 and +6.5 ps by the target check, every interface within 8.9 ps |
+| static IR drop | 3% per rail; release 1.2 no higher than release 1.1 on either rail at any bump position | 1.58% VDD, 2.79% VSS at the assumed bumps; shifted: 1.37/1.83, 1.63/1.83, 2.20/2.72% | 1.35% VDD, 2.33% VSS at the assumed bumps; shifted: 1.23/1.64, 1.43/1.55, 2.00/2.26% (drop checks against release 1.1's, all passed) |
+| power | (for the drop analysis) | 34.3 mW at TT with the workload's activity | 35.9 mW |
+| cells | about 48,000 placed cells | 103,619 synthesized, 112,488 placed; the plan is corrected to this size | 105,627 synthesized, 114,373 placed |
+| outline | 1.6 to 1 from 54% utilization, fixed at RTL freeze; release 1.2 keeps release 1.1's | die 238.464 x 149.040 um (35,540.7 um2), core 231.552 x 144.720 um, 62.4% routed | the same die and core (goals on width, height and area; frozen check of ports, pins, pin order and outline), 62.5% routed |
+| SLVT share | at most 32% of cells | 7.9% (8,922 of 112,488) | 8.5% (9,675 of 114,373) |
+| Wi-Fi bus | two cycles, pin order matched north and south | 193 bits through exactly two registers; pin order file matches the layout | the same, on the grade's DEF and netlist |
+| layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 only, supply pins on M8 and M9 | the same |
+| DRC | no class of error beyond a stock block's | 0 router violations; 0 judged markers in 25 draws of 72 of the 360 windows, an expected 0.38% unchecked (`runs/eco1.rst`) | 0 router violations; 0 judged markers in the closing run's draw and in the draws with seeds 2 to 7, 72 of the 360 windows each, about 60,000 markers in the rules that stock blocks also break; an expected 21% of the windows unchecked so far (`runs/grade900.rst`) |
+| scan | full scan, clock gating throughout | 17 chains, every chain shifted in simulation | 17 chains, every chain shifted in simulation |
+| coverage | 90% of lines and branches | 99.27% of lines, 97.90% of branches | 99.27%, 97.90% |
+| mutants | survivors get better tests | 30 of 30, 19 of 20 in control logic; the survivor changes no output | 30 of 30, 19 of 20 (the same survivor) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS bdm_eco1 (29 checks) | SIGNOFF PASS bdm_900 (29 checks, goals 12 of 12, frozen 4 of 4) |
 
 ## Status
 
 Closed:
 
-- The specification (plan, interface, algorithm and unit notes) and the plan review table, with every finding tied
-  to a bench run. From release 1.1 the interface gives `lc_soft` the range -127 to +127 in every mode.
+- The specification (plan, interface, algorithm and unit notes), the plan review table with every finding tied to
+  a test or run, and the plan note of the 900 MHz grade with its review findings SG-1 to SG-5 (`doc/speed_grade.rst`,
+  `doc/design_review.rst`). From release 1.1 the interface gives `lc_soft` the range -127 to +127 in every mode.
 - The bit-exact per-channel reference model of all five lane stages, with its packet generator.
-- The RTL of every unit at full size, two lanes (`NUM_LANES` = 2, chosen from the first synthesis), frozen at
-  8631f5b. The plan derives the outline from that commit's synthesis. Release 1.1's only change is the patch
-  `eco/3_rtl.patch`.
-- The top-level bench: twelve runs, all passing on the RTL in Verilator and in the four-state simulator. The
-  four-state run shows no unknown control output after reset. Release 1.1's bench (`eco/2_bench.patch`) adds a
-  range check of every soft value on every beat and directed DPSK packets that saturate every soft position.
+- The RTL of every unit at full size, two lanes (`NUM_LANES` = 2), frozen at 8631f5b. Release 1.1's and 1.2's only
+  change is the patch `eco/3_rtl.patch`.
+- The top-level bench: twelve runs, all passing on the RTL in Verilator and in the four-state simulator, and from
+  release 1.1 a range check of every soft value and directed DPSK packets that saturate every soft position.
 - Constraints for both modes, synthesis, the floorplan, the grid, the scan swap and stitching, placement, the
-  planned clock tree, routing at both corners and the GDS, with the equivalence proof of the placed netlist.
-- ECO 1 on the routed release 1.0 database, as a scripted stage with its own sign-off configuration, frozen table
-  and targets (`doc/eco_soft_range.rst`, `runs/eco1.rst`).
-- Sign-off: SIGNOFF PASS at `bdm_eco1` in the ECO closing run and in the release 1.1 run under the release bars
-  from a clean checkout, each with every own check of the ECO layout passing
-  (floorplan, targets, scan shift of all 17 chains, four-state) and the drop judged at the assumed bumps and at
-  three shifted positions. Release 1.0 signed off at `bdm` (`runs/closure.rst`, `runs/release.rst`).
+  planned clock tree, routing at both corners and the GDS, with the equivalence proof of the placed netlist, for
+  the frozen tree and for the 900 MHz grade (`constraints/*_900.sdc`, `flow/config_900.mk`, `flow/pdn_900.tcl`,
+  `flow/outline_900.mk`, `flow/grade900.mk`).
+- ECO 1 on the routed release 1.0 database (`doc/eco_soft_range.rst`, `runs/eco1.rst`).
+- Sign-off of release 1.1: SIGNOFF PASS at `bdm_eco1` in its closing run and its release run, each with every own
+  check passing. Release 1.0 signed off at `bdm` (`runs/closure.rst`, `runs/release.rst`).
+- Sign-off of the 900 MHz grade: SIGNOFF PASS at `bdm_900` in its closing run, with every own check of its layout
+  passing (floorplan, targets with release 1.1's clock reference, scan shift of all 17 chains, four-state) and its
+  drop below release 1.1's on both rails at the assumed and at three shifted bump positions. The release run under the release bars is not recorded yet.
   `signoff/pending` is empty.
-- The hand-off views (`runs/handoff.rst`): the hand-off SDC of each mode and corner stands alone and gives every
-  port the slack of the project's constraints within 0.002 ps in OpenROAD; the Liberty views carry neither OCV
-  derates nor clock uncertainty, give the outline's area, and in both modes equal flat timing within 1 ps. From
-  release 1.1 the shift sessions hold `scan_en` at its loads rather than at the port, so the registers behind the
-  clock gates are clocked and every scan port is timed.
-- The landing checks, which judge the function of release 1.1 too, run in four streams side by side: 9 minutes
-  29 seconds in run C9 (32d54f5, a fresh clone with an empty home folder) on an otherwise idle machine, and
-  18 minutes 5 seconds in run C8 beside other work (`runs/landing_checks.rst`).
+- Release 1.1's hand-off views (`runs/handoff.rst`): every SDC reads back within 0.002 ps of the project's
+  constraints in OpenROAD, and the Liberty views carry neither OCV derates nor clock uncertainty, give the
+  outline's area, and equal flat timing within 1 ps.
+- The landing checks, which judge the function of release 1.1 too and now lay out the 900 MHz grade to placement
+  with its early sign-off and equivalence proof: release 1.1's four streams took 9 minutes 29 seconds on an otherwise idle machine (C9); with the grade's stream the checks are not yet timed on a fresh clone (`runs/landing_checks.rst`).
 
 Open:
 
+- The 900 MHz grade's hand-off views fail our own check against flat timing: the least `dsp_clk` period of the
+  functional views lies 27.1 ps (SS) and 21.9 ps (TT) above OpenROAD's flat timing, against 20 ps allowed, and the
+  shift SS view's least period 21.6 ps below the functional one. The router's timer adds a delay for inputs that
+  switch together on the grade's worst CORDIC path, and OpenROAD's own model writer gives no least period at all,
+  so neither tool writes a view that passes. The grade's SDCs read back within 0.002 ps, its abstract equals
+  release 1.1's, and its views are pessimistic on that figure alone, but no grade manifest is written
+  (`runs/handoff.rst`).
+- DRC checks 72 of the die's 360 windows a run, and the report does not say which. On the grade's layout seven draws (the default seed and seeds 2 to 7) passed, which leaves an expected
+  21% of the windows unchecked, above the 1% aimed at. Release 1.1's 25 draws leave 0.38% (`runs/eco1.rst`).
 - The cell target: the design needs about 112,000 placed cells at two lanes against the 48,000 first estimated,
   so the plan is corrected to the measured size. The limits plan 96,000 cells, and the synthesized netlist is
   within the 1.5 times that the size check allows.
-- One control mutant survives, the reset value of a context-store read stage, and the interpolator's rounding-bit
-  mutant survives in the draws that pick it. By reasoning in the function checks record neither changes an output,
-  but sign-off's proof of the first does not finish in its time.
-- The rtl check passes, but 1,182 of its 66,971 compare points (1,172 in release 1.0) rest on 20,000 random cycles
-  rather than a proof.
-- DRC checks 72 of the die's 360 windows a run, and the report does not say which. The 25 draws on the ECO layout
-  leave an expected 0.38% of the windows (about 1.4 of 360) unchecked, and which ones is not known
-  (`runs/eco1.rst`).
+- One control mutant survives in both releases, the reset value of a context-store read stage, and the
+  interpolator's rounding-bit mutant survives in the draws that pick it. By reasoning in the function checks
+  record neither changes an output, but sign-off's proof of the first does not finish in its time.
+- The rtl check passes, but 1,182 (release 1.1) and 1,187 (release 1.2) of its 66,971 compare points rest on
+  20,000 random cycles rather than a proof.
+- `make signoff`, which judges release 1.1 and the grade one after the other, has not been run whole since the
+  grade was added. Each part has: `make signoff-1.1` as release 1.1's release run (86 minutes from an empty build
+  folder, `runs/eco1.rst`) and `make signoff-900` as the grade's closing and release runs (61 minutes with the layouts built; its time from an empty build folder is not measured yet).
 - The drop at the chip's own bumps: we assumed a bump array and judged it moved both ways, and the chip's plan
   must be checked at integration.
 - The hand-off budgets against sign-off's own reference registers: OpenROAD's shift-mode reference at FF sits
-  0.4 ps after its functional one, for a cause not found (`runs/handoff.rst`).
-- The worst hold path at FF (+6.4 ps, into the context SRAM) and every path through the SRAMs rest on their
-  typical-only views, and the power and drop on the specification's SRAM estimates.
+  0.4 ps after its functional one in release 1.1, for a cause not found (`runs/handoff.rst`).
+- The worst hold paths at FF and every path through the SRAMs rest on their typical-only views, and the power and
+  drop on the specification's SRAM estimates. The grade's grid and its unjudged via markers (about 60,000 against
+  39,000) were judged by sign-off's deck in sampled windows only.
 
-Sign-off is the installed `signoff` command, configured in `signoff/bdm_eco1.toml` for release 1.1 and in
-`signoff/bdm.toml` for release 1.0; open items would be listed in `signoff/pending`. The tools behind each flow
-step are described in `tools/README.rst`. This page describes the tree at the commit that holds it.
+Sign-off is the installed `signoff` command, configured in `signoff/bdm_900.toml` for release 1.2, in
+`signoff/bdm_eco1.toml` for release 1.1 and in `signoff/bdm.toml` for release 1.0; open items would be listed in
+`signoff/pending`. The tools behind each flow step are described in `tools/README.rst`. This page describes the
+tree at the commit that holds it.
 
 ## Using the repository
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks that CI runs (`.ci/run`), with every log in `build/ci`: the patched copy of ECO 1, then four streams side by side (the layout and its checks, the function checks, those of the patched copy, and the unit tests and simulations followed by the slicer's mutant test). 9 minutes 29 seconds in run C9 on an otherwise idle machine and 18 minutes 5 seconds in run C8 beside a sign-off run and DRC draws; C6 and C7, at reduced thread counts, took 22.5 minutes (`runs/landing_checks.rst`) |
+| `make ci` | the landing checks that CI runs (`.ci/run`), with every log in `build/ci`: the patched copy of ECO 1, then five streams side by side (the layout and its checks, the 900 MHz grade to placement with its early sign-off, equivalence proof and floorplan check, the function checks, those of the patched copy, and the unit tests and simulations followed by the slicer's mutant test). Release 1.1's four streams took 9 minutes 29 seconds on an otherwise idle machine (C9, `runs/landing_checks.rst`); the five streams are not yet timed |
 | `make flow-ci` | synthesis, floorplan and placement, which the flow's own checks stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
 | `make early`, `make equiv` | sign-off's early check of the placed layout, and the equivalence proof of its netlist |
 | `make floorplan-check`, `make scan-sim-placed` | the floorplan and scan check, and the scan shift simulation of the placed layout |
@@ -139,13 +149,17 @@ step are described in `tools/README.rst`. This page describes the tree at the co
 | `make fourstate`, `make bench-sim` | the four-state simulation after reset, and the bench's runs in the four-state simulator |
 | `make model-check` | the reference model on generated packets of every mode |
 | `make synth`, `make place`, `make gds` | synthesis, and the layout flow to detailed placement or to the GDS |
-| `make signoff` | release 1.1: the flow to release 1.0's GDS (its DEF checked against the released one), the ECO, the whole sign-off run of the ECO layout under `signoff/bdm_eco1.toml` with the drop at shifted bumps beside it, and our own checks of that layout (about two and a half hours); `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=--release` applies the release bars |
+| `make signoff` | every grade, one after the other: `make signoff-1.1`, then `make signoff-900`; it fails if either fails |
+| `make signoff-1.1` | release 1.1: the flow to release 1.0's GDS (its DEF checked against the released one), the ECO, the whole sign-off run of the ECO layout under `signoff/bdm_eco1.toml` with the drop at shifted bumps beside it, and our own checks of that layout; 86 minutes from an empty build folder in release 1.1's release run. `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=--release` applies the release bars |
+| `make signoff-900` | release 1.2: release 1.1's layout (the frozen check's start), the grade's flow to GDS, the whole sign-off run under `signoff/bdm_900.toml` with the drop at shifted bumps and its comparison with release 1.1's beside it, and our own checks of the grade's layout; 61 minutes with the layouts built (closing run), its time from an empty build folder not yet measured |
 | `make signoff-1.0` | the same for the rebuilt release 1.0 layout under `signoff/bdm.toml` |
 | `make eco-src`, `make eco-synth`, `make eco` | the patched copy of the sources in `build/eco1/src`, its synthesis, and the ECO stage with its fill, final report, DEF and GDS |
 | `make eco-function`, `make eco-slicer-mutants` | sign-off's function checks of the patched copy, and the mutant test of the new saturation |
 | `make ir-bumps`, `make eco-ir-bumps` | sign-off's drop check with the assumed bump array moved by half its pitch east to west and north to south, on the release 1.0 or the ECO layout |
 | `make target-check`, `make scan-sim`, `make floorplan-check-final` | our own checks of the release 1.0 layout; `eco-target-check`, `eco-scan-sim`, `eco-floorplan-check` and `eco-fourstate` check the ECO layout and the patched sources |
-| `make handoff` | GDS, abstract LEF, netlist, SPEF, Liberty and stand-alone SDC of the functional mode at SS, TT and FF and of the shift mode at SS and FF, and the Wi-Fi pin order, checked, into `build/handoff`; from the ECO database for release 1.1 |
+| `make handoff` | GDS, abstract LEF, netlist, SPEF, Liberty and stand-alone SDC of the functional mode at SS, TT and FF and of the shift mode at SS and FF, and the Wi-Fi pin order, checked: release 1.1's from the ECO database into `build/handoff`, and the 900 MHz grade's into `build/handoff-900` with its abstract held to release 1.1's (the grade's views fail the flat check, see Open) |
+| `make g900-synth`, `g900-place`, `g900-gds`, `g900-early`, `g900-equiv`, `g900-floorplan-check` | the 900 MHz grade's flow and checks in `build/g900`: any flow target of the frozen tree with `g900-` before it; `g900-target-check`, `g900-scan-sim`, `g900-ir-bumps` and `g900-drop-check` are its own checks |
+| `make drop-map`, `make slack-classes` | the drop map of a candidate grid at the assumed and shifted bumps, and the setup endpoints under 100 ps by path class, which planned the grade |
 
 The project needs the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys, Verilator, SymbiYosys and
@@ -168,5 +182,9 @@ machine (run C3).
   `doc/shared_units.rst`: the units and the reference model
 - `doc/verification.rst`: the testbench and its runs
 - `doc/eco_soft_range.rst`: ECO 1, the symmetric DPSK soft values of release 1.1, with its netlist change and targets
+- `doc/speed_grade.rst`: the 900 MHz grade (release 1.2): slack classes, port shares, power and drop, clock tree, drop-in
+  abstract and the bounds derived from the period
 - `doc/design_review.rst`: the plan review findings and the runs that cover them
-- `runs/`: the run table and records
+- `runs/`: the run table and records, among them `runs/grade900.rst` for the grade's layouts and closing run; the
+  routed pictures `runs/layout_900.png` and `runs/layout.png` (release 1.1) are written by `make g900-route-image`
+  and `make route-image`
