@@ -172,9 +172,11 @@ signoff-1.1: release-1.0-layout
 	$(call whole_signoff,signoff/bdm_eco1.toml,bdm_eco1,$(ECO_OWN_CHECKS),eco-ir-bumps)
 
 # The grade's frozen check compares it with release 1.1's layout, so that
-# layout is rebuilt first.
+# layout is rebuilt first. The grade's own flow must rebuild release 1.2's
+# routed layout byte for byte.
 signoff-900: release-1.0-layout
 	$(MAKE) --no-print-directory eco g900-gds
+	@sha256sum -c flow/release_1.2_def.sha256 || { echo "the rebuilt layout is not release 1.2's"; exit 1; }
 	$(call whole_signoff,signoff/bdm_900.toml,bdm_900,$(G900_OWN_CHECKS),g900-ir-bumps)
 
 signoff-1.0: release-1.0-layout
