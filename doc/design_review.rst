@@ -156,10 +156,9 @@ Second review
 Speed grade review
 ------------------
 
-The plan of the 900 MHz grade was reviewed once, by reading only, with the requirements, the plan's section on
-the grade, the grade's draft limits and release 1.1's records in hand. The review hunted faults in the budgets, at
-mode changes and in ordinary operation, and recomputed the setup, loop-margin, port-share, SLVT, power and hold
-figures. Every finding below held for the grade's plan as it then stood.
+The plan of the 900 MHz grade was reviewed in the same way before its layout work. Every finding below held for
+the grade's plan as it then stood, and the last column names the check or run of the grade that covers it
+(``runs/grade900.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +175,8 @@ figures. Every finding below held for the grade's plan as it then stood.
        SS, 156.8 ps at FF). A new tree from the same RTL moved that mean by 56 ps at SS and 19 ps at FF between
        runs R4 and R6. A 19 ps move at FF against the worst port hold slack of +15.8 ps breaks hold at the top,
        and the arrivals in the hand-off SDCs move with it.
-     - The grade keeps the tree's structure and settings, the pins and the outline, and holds the mean within
-       10 ps of release 1.1's at SS and FF. If it misses, the integration notes withdraw the drop-in claim for
+     - The grade keeps the tree's structure, the pins and the outline, and holds the mean within 10 ps of
+       release 1.1's at SS and FF (BUFx16f was added to the tree's cells to get there). If it misses, the integration notes withdraw the drop-in claim for
        clock balance and give the grade's figures.
      - Sign-off goals on ``clock_arrival_dsp_clk_func_SS_ns`` and ``clock_arrival_dsp_clk_func_FF_ns`` in
        ``signoff/bdm_900.toml``, and the grade's target check with the insertion of each interface beside
