@@ -306,3 +306,26 @@ The default DRC draw found 0 judged markers and 59,881 markers in 15 rules that 
 38,620 in release 1.1's. The rise lies in the via rules ``V6.M7.AUX.2`` (12,013 against 3,651), ``V5.M6.AUX.2``
 (11,833 against 3,788) and ``V7.M8.AUX.2`` (9,434 against 5,346), which the denser M7 and wider M6 straps give more
 vias to mark. Those rules are not judged.
+
+Release run
+-----------
+
+``make signoff-900 SIGNOFF_RELEASE=--release`` on a clean checkout of 703d1c3 with an empty build folder rebuilt
+release 1.0's DEF (its released sum), release 1.1's ECO DEF (E1's sum, 90a7b1b1...) and the grade's DEF, which
+equals the closing run's byte for byte (887b8905...; the check of that sum joined ``make signoff-900`` in ed2d0f3,
+after this run). The whole call took 56 minutes 3 seconds beside two DRC draws, and ended
+``SIGNOFF PASS bdm_900: 30 passed`` under the release bars, with the record held on all 18 items, and with every
+own check of the layout and every shifted bump position passing (``runs/release12_excerpt.txt``)::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bdm_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   pass g900-floorplan-check-final
+   pass g900-target-check
+   pass g900-scan-sim
+   pass eco-fourstate
+   pass g900-drop-check
+   pass g900-ir-bumps
+   signed off
+
+Every figure of the closing run came out again. No violation was left after routing in either run, so the grade
+needed no ECO stage.

@@ -240,3 +240,22 @@ The record of each run names its causes and fixes.
      - 13 tracks on 13 edges
      - 0
      - 20,934
+   * - G3 closing (make signoff-900)
+     - 8631f5b with ``eco/3_rtl.patch``
+     - G3 at e1d72b1; whole sign-off of the grade with the record, SIGNOFF PASS (``grade900.rst``)
+     - +24.7 (sign-off, SS)
+     - 0
+     - +9.0 at FF (sign-off)
+     - 13 tracks on 13 edges
+     - 0
+     - 20,934
+   * - release 1.2 (make signoff-900)
+     - 8631f5b with ``eco/3_rtl.patch``
+     - GDS from a clean checkout of 703d1c3, G3's DEF rebuilt byte for byte; whole sign-off under the release
+       bars with the record held, SIGNOFF PASS (``grade900.rst``)
+     - +24.7 (sign-off, SS)
+     - 0
+     - +9.0 at FF (sign-off)
+     - 13 tracks on 13 edges
+     - 0
+     - 20,934
