@@ -27,8 +27,9 @@ mean `dsp_clk` arrival at the port registers by release 1.1's within 10 ps.
 The grade's closing run, `make signoff-900 SIGNOFF_RECORD=--record` at e1d72b1 on layout G3, ended
 `SIGNOFF PASS bdm_900: 29 passed`, recorded its figures and passed every own check of the layout and the drop at
 the shifted bumps, each below release 1.1's on both rails (`runs/grade900.rst`, `runs/g900_closing_excerpt.txt`).
-Its release run, `make signoff-900 SIGNOFF_RELEASE=--release` on a clean checkout, had not ended when this page
-was written, so release 1.2 rests on the closing run alone.
+Its release run, `make signoff-900 SIGNOFF_RELEASE=--release` on a clean checkout of 703d1c3 with an empty build
+folder, rebuilt the grade's DEF byte for byte and ended `SIGNOFF PASS bdm_900: 30 passed` with the record held
+on all 18 items and every own check passing, in 56 minutes (`runs/release12_excerpt.txt`). This is release 1.2.
 
 Release 1.1 (850 MHz) saturates every DPSK soft value at -127 and +127, so every soft value on `lc_soft` lies in
 -127 to +127 in every mode. It is an ECO on release 1.0's routed database (`doc/eco_soft_range.rst`,
@@ -93,7 +94,8 @@ Closed:
   check passing. Release 1.0 signed off at `bdm` (`runs/closure.rst`, `runs/release.rst`).
 - Sign-off of the 900 MHz grade: SIGNOFF PASS at `bdm_900` in its closing run, with every own check of its layout
   passing (floorplan, targets with release 1.1's clock reference, scan shift of all 17 chains, four-state) and its
-  drop below release 1.1's on both rails at the assumed and at three shifted bump positions. The release run under the release bars is not recorded yet.
+  drop below release 1.1's on both rails at the assumed and at three shifted bump positions, and again in its
+  release run under the release bars from a clean checkout.
   `signoff/pending` is empty.
 - Release 1.1's hand-off views (`runs/handoff.rst`): every SDC reads back within 0.002 ps of the project's
   constraints in OpenROAD, and the Liberty views carry neither OCV derates nor clock uncertainty, give the
@@ -122,7 +124,8 @@ Open:
   20,000 random cycles rather than a proof.
 - `make signoff`, which judges release 1.1 and the grade one after the other, has not been run whole since the
   grade was added. Each part has: `make signoff-1.1` as release 1.1's release run (86 minutes from an empty build
-  folder, `runs/eco1.rst`) and `make signoff-900` as the grade's closing and release runs (61 minutes with the layouts built; its time from an empty build folder is not measured yet).
+  folder, `runs/eco1.rst`) and `make signoff-900` as the grade's release run (56 minutes from an empty build folder
+  beside two DRC draws). Their sum, about two and a half hours, is an estimate, not a measured run.
 - The drop at the chip's own bumps: we assumed a bump array and judged it moved both ways, and the chip's plan
   must be checked at integration.
 - The hand-off budgets against sign-off's own reference registers: OpenROAD's shift-mode reference at FF sits
@@ -149,9 +152,9 @@ tree at the commit that holds it.
 | `make fourstate`, `make bench-sim` | the four-state simulation after reset, and the bench's runs in the four-state simulator |
 | `make model-check` | the reference model on generated packets of every mode |
 | `make synth`, `make place`, `make gds` | synthesis, and the layout flow to detailed placement or to the GDS |
-| `make signoff` | every grade, one after the other: `make signoff-1.1`, then `make signoff-900`; it fails if either fails |
+| `make signoff` | every grade, one after the other: `make signoff-1.1`, then `make signoff-900`; it fails if either fails. Not yet run whole; its parts took 86 and 56 minutes from an empty build folder |
 | `make signoff-1.1` | release 1.1: the flow to release 1.0's GDS (its DEF checked against the released one), the ECO, the whole sign-off run of the ECO layout under `signoff/bdm_eco1.toml` with the drop at shifted bumps beside it, and our own checks of that layout; 86 minutes from an empty build folder in release 1.1's release run. `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=--release` applies the release bars |
-| `make signoff-900` | release 1.2: release 1.1's layout (the frozen check's start), the grade's flow to GDS, the whole sign-off run under `signoff/bdm_900.toml` with the drop at shifted bumps and its comparison with release 1.1's beside it, and our own checks of the grade's layout; 61 minutes with the layouts built (closing run), its time from an empty build folder not yet measured |
+| `make signoff-900` | release 1.2: release 1.1's layout (the frozen check's start), the grade's flow to GDS, the whole sign-off run under `signoff/bdm_900.toml` with the drop at shifted bumps and its comparison with release 1.1's beside it, and our own checks of the grade's layout; 61 minutes with the layouts built (closing run) and 56 minutes from an empty build folder (release run) |
 | `make signoff-1.0` | the same for the rebuilt release 1.0 layout under `signoff/bdm.toml` |
 | `make eco-src`, `make eco-synth`, `make eco` | the patched copy of the sources in `build/eco1/src`, its synthesis, and the ECO stage with its fill, final report, DEF and GDS |
 | `make eco-function`, `make eco-slicer-mutants` | sign-off's function checks of the patched copy, and the mutant test of the new saturation |
