@@ -67,6 +67,11 @@ own.
      - a fresh clone, then ``HOME=<new empty folder> bash .ci/run`` in it; the tree adds the shift-mode hand-off
        change and documents to d8a2ff2
      - as C8
+   * - C10
+     - a65772e
+     - a fresh clone, then ``env -i PATH="$PATH" HOME=<new empty folder> CI=true bash .ci/run`` in it, on an
+       otherwise idle machine; the tree adds the 900 MHz grade's stream
+     - as C8
 
 C2, C3 and C4 passed all ten checks, in 19 minutes 43 seconds, 17 minutes 19 seconds and 19 minutes 14 seconds
 (``.ci/run`` as a whole), with a load average between 9 and 21 from the other work. C1 took 37 minutes 4 seconds
@@ -443,6 +448,24 @@ Findings
   20 in all four, the survivor being the reset value of the context-store read stage.
 - The clones have no locked files beside them, so sign-off's lock check was not applicable in C6 and C7, as in C5.
   In a checkout with the locked files beside it, the copy's lock check passed.
+
+900 MHz grade's stream (C10)
+----------------------------
+
+From a65772e ``make ci`` also lays out the 900 MHz grade to placement from the patched copy (``g900-flow-ci``),
+then runs its early sign-off under ``signoff/bdm_900.toml`` (``g900-early``) beside the equivalence proof of its
+placed netlist (``g900-equiv``) and its floorplan check (``g900-floorplan-check``), as a fifth stream. The
+summary then counts 17 checks. C10 passed all 17 in 6 minutes 54 seconds (``make ci`` counted 412 s) on a fresh
+clone with an empty home folder and nothing else running, within the 20 minutes; the function checks and the two
+early sign-off runs set the time::
+
+   == landing checks in 412 s
+   g900-flow-ci         pass        73.13       1621
+   g900-equiv           pass       109.30       3237
+   g900-floorplan-check pass        30.68        446
+   function             pass       406.29       1599
+   g900-early           pass       339.18       1454
+   17 passed, 0 failed
 
 Installation
 ------------
