@@ -480,9 +480,6 @@ setting file (from pip's query of the Rust compiler's version) appeared.
 Not checked
 -----------
 
-- ``make ci`` at its default settings (``JOBS=8``, ``EARLY_JOBS=6``, ``UNIT_JOBS=4``, ``SIM_THREADS=2``,
-  ``TOOL_THREADS=8``) on a machine of its own.
 - ``.ci/run`` on a new machine, where pip and apt would have to fetch their packages.
-- The 13 checks in four streams on a machine of its own. They need about 9,000 core seconds, ten minutes of all 15
-  cores, and the layout stream alone took 12.5 minutes in C1, so we expect them to end within 20 minutes there.
-  This was not measured.
+- The landing checks on a new machine of this kind with nothing cached. C9 and C10 ran at the defaults on a machine
+  of their own, but with the tools' and the kit's files already read once.
