@@ -30,6 +30,9 @@ the shifted bumps, each below release 1.1's on both rails (`runs/grade900.rst`, 
 Its release run, `make signoff-900 SIGNOFF_RELEASE=--release` on a clean checkout of 703d1c3 with an empty build
 folder, rebuilt the grade's DEF byte for byte and ended `SIGNOFF PASS bdm_900: 30 passed` with the record held
 on all 18 items and every own check passing, in 56 minutes (`runs/release12_excerpt.txt`). This is release 1.2.
+`make handoff` writes both releases' views for chip integration (`runs/handoff.rst`): release 1.1's pass every
+check, and the grade's fail our check of the least period against flat timing (see Open). The integration notes
+(`doc/integration.rst`) say what differs between the grades.
 
 Release 1.1 (850 MHz) saturates every DPSK soft value at -127 and +127, so every soft value on `lc_soft` lies in
 -127 to +127 in every mode. It is an ECO on release 1.0's routed database (`doc/eco_soft_range.rst`,
