@@ -329,3 +329,16 @@ own check of the layout and every shifted bump position passing (``runs/release1
 
 Every figure of the closing run came out again. No violation was left after routing in either run, so the grade
 needed no ECO stage.
+
+DRC draws
+---------
+
+Each run of the deck checks 72 of the die's 360 windows, drawn by its seed, and the report names only their
+count. Beside the closing run's own draw (the default seed), the grade's GDS was drawn again with seeds 2 to 25
+(``signoff run signoff/bdm_900.toml --only drc --seed N -j 2 --out build/signoff/g900-drc-seedN``), two to six
+at a time, about 21 minutes each. Every draw passed with 0 judged markers, and 57,693 to 62,830 markers in the 13
+to 15 rules that stock blocks break too (59,881 in the default draw). Seeds 14 and 15 were stopped once to leave the
+machine idle for the landing checks and drawn again in full.
+
+With 25 draws of 72 windows at random, a window is left unchecked with a chance of 0.8^25, so an expected 0.38% of
+the windows (about 1.4 of 360) have not been checked, below the 1% aimed at. Which windows those are is not known.

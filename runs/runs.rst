@@ -259,3 +259,12 @@ The record of each run names its causes and fixes.
      - 13 tracks on 13 edges
      - 0
      - 20,934
+   * - DRC draws of G3 (signoff run --only drc)
+     - 8631f5b with ``eco/3_rtl.patch``
+     - the grade's GDS, seeds 2 to 25, 72 of 360 windows each; every draw passed (``grade900.rst``)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 judged in each draw
+     - 20,934

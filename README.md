@@ -70,7 +70,7 @@ lists every layout run. The block is one flat level, so its own timing is the fl
 | SLVT share | at most 32% of cells | 7.9% (8,922 of 112,488) | 8.5% (9,675 of 114,373) |
 | Wi-Fi bus | two cycles, pin order matched north and south | 193 bits through exactly two registers; pin order file matches the layout | the same, on the grade's DEF and netlist |
 | layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 only, supply pins on M8 and M9 | the same |
-| DRC | no class of error beyond a stock block's | 0 router violations; 0 judged markers in 25 draws of 72 of the 360 windows, an expected 0.38% unchecked (`runs/eco1.rst`) | 0 router violations; 0 judged markers in the closing run's draw and in the draws with seeds 2 to 7, 72 of the 360 windows each, about 60,000 markers in the rules that stock blocks also break; an expected 21% of the windows unchecked so far (`runs/grade900.rst`) |
+| DRC | no class of error beyond a stock block's | 0 router violations; 0 judged markers in 25 draws of 72 of the 360 windows, an expected 0.38% unchecked (`runs/eco1.rst`) | 0 router violations; 0 judged markers in each of 25 draws of 72 of the 360 windows (the default seed and seeds 2 to 25), 57,693 to 62,830 markers in the 13 to 15 rules that stock blocks also break (59,881 in the default draw); an expected 0.38% of the windows unchecked (`runs/grade900.rst`) |
 | scan | full scan, clock gating throughout | 17 chains, every chain shifted in simulation | 17 chains, every chain shifted in simulation |
 | coverage | 90% of lines and branches | 99.27% of lines, 97.90% of branches | 99.27%, 97.90% |
 | mutants | survivors get better tests | 30 of 30, 19 of 20 in control logic; the survivor changes no output | 30 of 30, 19 of 20 (the same survivor) |
@@ -116,8 +116,9 @@ Open:
   so neither tool writes a view that passes. The grade's SDCs read back within 0.002 ps, its abstract equals
   release 1.1's, and its views are pessimistic on that figure alone, but no grade manifest is written
   (`runs/handoff.rst`).
-- DRC checks 72 of the die's 360 windows a run, and the report does not say which. On the grade's layout seven draws (the default seed and seeds 2 to 7) passed, which leaves an expected
-  21% of the windows unchecked, above the 1% aimed at. Release 1.1's 25 draws leave 0.38% (`runs/eco1.rst`).
+- DRC checks 72 of the die's 360 windows a run, and the report does not say which. The 25 draws on each
+  release's layout leave an expected 0.38% of the windows (about 1.4 of 360) unchecked, and which ones is not
+  known (`runs/eco1.rst`, `runs/grade900.rst`).
 - The cell target: the design needs about 112,000 placed cells at two lanes against the 48,000 first estimated,
   so the plan is corrected to the measured size. The limits plan 96,000 cells, and the synthesized netlist is
   within the 1.5 times that the size check allows.
