@@ -342,3 +342,24 @@ machine idle for the landing checks and drawn again in full.
 
 With 25 draws of 72 windows at random, a window is left unchecked with a chance of 0.8^25, so an expected 0.38% of
 the windows (about 1.4 of 360) have not been checked, below the 1% aimed at. Which windows those are is not known.
+
+Release 1.1 judged again
+------------------------
+
+The grade changed scripts that release 1.1 shares: the flow's make include takes a grade's settings, and the
+target check derives its skew bound from the period (47.7 ps at 1,176 ps, against the fixed 50 ps before). In the
+same clean checkout of 703d1c3, right after the release run above, ``make signoff-1.1 SIGNOFF_RELEASE=--release``
+rebuilt nothing (release 1.0's DEF checked against its released sum) and judged release 1.1 again under its own
+release bars in 48 minutes 28 seconds::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bdm_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   pass eco-floorplan-check
+   pass eco-target-check
+   pass eco-scan-sim
+   pass eco-fourstate
+   pass eco-ir-bumps
+   signed off
+
+The two parts of ``make signoff`` therefore ran one after the other in one checkout, in 56 and 48 minutes.
+``make signoff`` itself runs them in the other order, as one call, and that call was not made.

@@ -94,7 +94,7 @@ Closed:
   `flow/outline_900.mk`, `flow/grade900.mk`).
 - ECO 1 on the routed release 1.0 database (`doc/eco_soft_range.rst`, `runs/eco1.rst`).
 - Sign-off of release 1.1: SIGNOFF PASS at `bdm_eco1` in its closing run and its release run, each with every own
-  check passing. Release 1.0 signed off at `bdm` (`runs/closure.rst`, `runs/release.rst`).
+  check passing, and again under the release bars with the grade's shared scripts (703d1c3, `runs/grade900.rst`). Release 1.0 signed off at `bdm` (`runs/closure.rst`, `runs/release.rst`).
 - Sign-off of the 900 MHz grade: SIGNOFF PASS at `bdm_900` in its closing run, with every own check of its layout
   passing (floorplan, targets with release 1.1's clock reference, scan shift of all 17 chains, four-state) and its
   drop below release 1.1's on both rails at the assumed and at three shifted bump positions, and again in its
@@ -127,10 +127,11 @@ Open:
   record neither changes an output, but sign-off's proof of the first does not finish in its time.
 - The rtl check passes, but 1,182 (release 1.1) and 1,187 (release 1.2) of its 66,971 compare points rest on
   20,000 random cycles rather than a proof.
-- `make signoff`, which judges release 1.1 and the grade one after the other, has not been run whole since the
-  grade was added. Each part has: `make signoff-1.1` as release 1.1's release run (86 minutes from an empty build
-  folder, `runs/eco1.rst`) and `make signoff-900` as the grade's release run (56 minutes from an empty build folder
-  beside two DRC draws). Their sum, about two and a half hours, is an estimate, not a measured run.
+- `make signoff`, which judges release 1.1 and the grade one after the other, has not been run as one call. Its
+  two parts ran one after the other in one clean checkout of 703d1c3: `make signoff-900` under the release bars
+  from an empty build folder in 56 minutes, then `make signoff-1.1` under the release bars with the shared layouts
+  built in 48 minutes, both SIGNOFF PASS with every own check passing (`runs/grade900.rst`). Release 1.1's own
+  release run took 86 minutes from an empty build folder (`runs/eco1.rst`).
 - The drop at the chip's own bumps: we assumed a bump array and judged it moved both ways, and the chip's plan
   must be checked at integration.
 - The hand-off budgets against sign-off's own reference registers: OpenROAD's shift-mode reference at FF sits
@@ -157,7 +158,7 @@ tree at the commit that holds it.
 | `make fourstate`, `make bench-sim` | the four-state simulation after reset, and the bench's runs in the four-state simulator |
 | `make model-check` | the reference model on generated packets of every mode |
 | `make synth`, `make place`, `make gds` | synthesis, and the layout flow to detailed placement or to the GDS |
-| `make signoff` | every grade, one after the other: `make signoff-1.1`, then `make signoff-900`; it fails if either fails. Not yet run whole; its parts took 86 and 56 minutes from an empty build folder |
+| `make signoff` | every grade, one after the other: `make signoff-1.1`, then `make signoff-900`; it fails if either fails. Not run as one call; its parts took 56 minutes (the grade, from an empty build folder) and 48 minutes (release 1.1, layouts built) in one checkout |
 | `make signoff-1.1` | release 1.1: the flow to release 1.0's GDS (its DEF checked against the released one), the ECO, the whole sign-off run of the ECO layout under `signoff/bdm_eco1.toml` with the drop at shifted bumps beside it, and our own checks of that layout; 86 minutes from an empty build folder in release 1.1's release run. `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=--release` applies the release bars |
 | `make signoff-900` | release 1.2: release 1.1's layout (the frozen check's start), the grade's flow to GDS, the whole sign-off run under `signoff/bdm_900.toml` with the drop at shifted bumps and its comparison with release 1.1's beside it, and our own checks of the grade's layout; 61 minutes with the layouts built (closing run) and 56 minutes from an empty build folder (release run) |
 | `make signoff-1.0` | the same for the rebuilt release 1.0 layout under `signoff/bdm.toml` |
