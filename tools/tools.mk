@@ -17,6 +17,8 @@ SYNTH_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SYNTH_THREADS=$(TOOL_THREA
 # layouts pass to the open tools as DEF.
 LAYOUT_EXE := /usr/local/bin/laypnr
 LAYOUT_RUN = $(LAYOUT_EXE) -threads $(TOOL_THREADS) -exit
+# Sourced by the sessions that write the hand-off timing views.
+LAYOUT_VIEW_SETTINGS := $(TOOLS_DIR)/view_settings.tcl
 
 # EQUIVALENCE
 # Run with EQUIV_DIR, EQUIV_NETLIST, EQUIV_TOP, EQUIV_PARAMS, EQUIV_SOURCES,
