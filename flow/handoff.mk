@@ -48,7 +48,7 @@ HANDOFF_CHECKS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/readback_$(case
                  $(if $(HANDOFF_REFERENCE_LEF),$(HANDOFF_WORK)/abstract.log)
 HANDOFF_FILES = bdm_top.gds bdm_top.lef bdm_top.v bdm_top.spef $(notdir $(HANDOFF_TIMING_VIEWS)) \
                 $(notdir $(HANDOFF_SDCS)) wifi_pin_order.csv
-HANDOFF_SOURCES = flow/handoff.mk flow/write_views.tcl flow/write_timing_view.tcl flow/handoff_sdc.tcl flow/check_handoff_sdc.tcl \
+HANDOFF_SOURCES = flow/handoff.mk flow/write_views.tcl $(LAYOUT_VIEW_SETTINGS) flow/write_timing_view.tcl flow/handoff_sdc.tcl flow/check_handoff_sdc.tcl \
                   flow/check_view_timing.tcl flow/check_views.tcl flow/liberty_arcs.tcl \
                   $(HANDOFF_PROJECT_SDCS) flow/wifi_pin_order.csv $(if $(HANDOFF_REFERENCE_LEF),flow/check_abstract.tcl)
 
@@ -154,9 +154,9 @@ endif
 # $(1) mode and corner (func_ss), $(2) the view written before it
 define handoff_view_rule_router
 $(HANDOFF_DIR)/$(call handoff_lib_name,$(1)): $(HANDOFF_ODB) $(HANDOFF_DIR)/bdm_top.spef flow/write_views.tcl \
-    $(HANDOFF_WORK)/views_$(1).sdc | $(2)
+    $(LAYOUT_VIEW_SETTINGS) $(HANDOFF_WORK)/views_$(1).sdc | $(2)
 	ODB_FILE=$(HANDOFF_ODB) LIB_FILES="$(call handoff_libs,$(call handoff_upper,$(call handoff_corner,$(1))))" \
-	SPEF_FILE=$(HANDOFF_DIR)/bdm_top.spef SDC_FILE=$(HANDOFF_WORK)/views_$(1).sdc \
+	SPEF_FILE=$(HANDOFF_DIR)/bdm_top.spef SDC_FILE=$(HANDOFF_WORK)/views_$(1).sdc VIEW_SETTINGS=$(LAYOUT_VIEW_SETTINGS) \
 	LIBRARY_NAME=$(basename $(call handoff_lib_name,$(1))) LIBERTY_FILE=$$@ \
 	$$(LAYOUT_RUN) flow/write_views.tcl > $(HANDOFF_WORK)/timing_$(1).log 2>&1 \
 	|| { rm -f $$@; tail -20 $(HANDOFF_WORK)/timing_$(1).log; exit 1; }

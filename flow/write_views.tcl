@@ -27,6 +27,9 @@ if {[info exists ::env(LEF_FILE)]} {
 if {[info exists ::env(LIBERTY_FILE)]} {
   read_spef $::env(SPEF_FILE)
   read_sdc $::env(SDC_FILE)
+  if {[info exists ::env(VIEW_SETTINGS)] && $::env(VIEW_SETTINGS) ne ""} {
+    source $::env(VIEW_SETTINGS)
+  }
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 
