@@ -136,14 +136,13 @@ $(HANDOFF_WORK)/views_%.sdc: $(HANDOFF_DIR)/bdm_%.sdc
 	grep -v -E '^\s*(set_driving_cell|set_clock_uncertainty)\s|^\s*set_timing_derate\s+-(early|late)\s+[0-9.]+\s+-(cell|net)_delay\s*$$' $< > $@
 
 # HANDOFF_VIEW_WRITER names the tool that writes the views, router or openroad.
-# The router's timer adds a multi-input switching delay of 5 to 12 ps to some
-# arcs of cells such as MAJx2 and FAx1, which OpenROAD, the timer of sign-off
-# and of the flat check, does not. On the grade's layout this puts the router's
-# functional dsp_clk least period 22 to 27 ps above flat timing. OpenROAD's
-# model writer has no such term, but it writes no least period, no pulse width
-# and no early clock-to-output arcs, so its views fail the flat check as well.
-# Both releases therefore keep the router's views, and openroad stays a choice
-# for the grade (HANDOFF_900_VIEW_WRITER) to repeat that comparison.
+# The router's sessions source LAYOUT_VIEW_SETTINGS, which leaves out the
+# router's multi-input switching delay. Sign-off's timer has no such delay,
+# and with it the grade's functional dsp_clk least period lay 22 to 27 ps above
+# flat timing. OpenROAD's model writer writes no least period, no pulse width
+# and no early clock-to-output arcs, so its views fail the flat check. openroad
+# stays a choice for the grade (HANDOFF_900_VIEW_WRITER) to repeat that
+# comparison.
 HANDOFF_VIEW_WRITER ?= router
 ifeq ($(filter router openroad,$(HANDOFF_VIEW_WRITER)),)
 $(error HANDOFF_VIEW_WRITER must be router or openroad, not '$(HANDOFF_VIEW_WRITER)')
@@ -244,7 +243,7 @@ $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF
 	  echo "run       $(or $(HANDOFF_RUN),not named)"; \
 	  echo "database  $(HANDOFF_ODB)"; \
 	  echo "          sha256 $$(sha256sum $(HANDOFF_ODB) | cut -c1-64)"; \
-	  echo "timing    views written by $(if $(filter openroad,$(HANDOFF_VIEW_WRITER)),OpenROAD from the DEF,the router from the database)"; \
+	  echo "timing    views written by $(if $(filter openroad,$(HANDOFF_VIEW_WRITER)),OpenROAD from the DEF,the router from the database with $(LAYOUT_VIEW_SETTINGS))"; \
 	  echo "checks    passed (work/check.log, work/readback_*.log, work/view_timing_*.log$(if $(HANDOFF_REFERENCE_LEF),$(handoff_comma) work/abstract.log))"; \
 	  $(if $(HANDOFF_REFERENCE_LEF),echo "abstract  equal to $(HANDOFF_REFERENCE_LEF) below the writer's stamp"; \
 	  echo "          sha256 $$(sha256sum $(HANDOFF_REFERENCE_LEF) | cut -c1-64)";) \
