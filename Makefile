@@ -11,7 +11,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 -include flow/eco.mk
 -include flow/grade900.mk
 -include flow/handoff.mk
--include tools/joint_inputs.mk
+-include tools/switching_delay.mk
 -include scripts/scan.mk
 -include scripts/targets.mk
 -include scripts/ir_bumps.mk
