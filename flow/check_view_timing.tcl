@@ -61,9 +61,9 @@ report_worst_slack -max -digits 3
 set stream [open $::env(LIBERTY_FILE)]
 set text [read $stream]
 close $stream
-# The router's timer reads the ring's longest register path up to 15 ps
-# longer than OpenROAD does, so the least periods get a wider bound. The OCV
-# derates moved the least period at SS by 64 ps.
+# The least periods get a wider bound. Before the view sessions left out the
+# router's multi-input switching delay, its least periods lay up to 27 ps
+# above OpenROAD's. The OCV derates moved the least period at SS by 64 ps.
 set tolerance $::env(TOLERANCE)
 set period_tolerance $::env(PERIOD_TOLERANCE)
 set figures 0

@@ -44,12 +44,13 @@ HANDOFF_LAYOUT_VIEWS = $(HANDOFF_DIR)/bdm_top.lef $(HANDOFF_DIR)/bdm_top.v $(HAN
 HANDOFF_SDCS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/bdm_$(case).sdc)
 HANDOFF_TIMING_VIEWS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/$(call handoff_lib_name,$(case)))
 HANDOFF_CHECKS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/readback_$(case).log) \
-                 $(foreach case,$(HANDOFF_FLAT_CASES),$(HANDOFF_WORK)/view_timing_$(case).log) $(HANDOFF_WORK)/check.log \
+                 $(foreach case,$(HANDOFF_FLAT_CASES),$(HANDOFF_WORK)/view_timing_$(case).log $(HANDOFF_WORK)/view_ports_$(case).log) \
+                 $(HANDOFF_WORK)/check.log \
                  $(if $(HANDOFF_REFERENCE_LEF),$(HANDOFF_WORK)/abstract.log)
 HANDOFF_FILES = bdm_top.gds bdm_top.lef bdm_top.v bdm_top.spef $(notdir $(HANDOFF_TIMING_VIEWS)) \
                 $(notdir $(HANDOFF_SDCS)) wifi_pin_order.csv
 HANDOFF_SOURCES = flow/handoff.mk flow/write_views.tcl $(LAYOUT_VIEW_SETTINGS) flow/write_timing_view.tcl flow/handoff_sdc.tcl flow/check_handoff_sdc.tcl \
-                  flow/check_view_timing.tcl flow/check_views.tcl flow/liberty_arcs.tcl \
+                  flow/check_view_timing.tcl flow/check_view_ports.tcl flow/check_views.tcl flow/liberty_arcs.tcl \
                   $(HANDOFF_PROJECT_SDCS) flow/wifi_pin_order.csv $(if $(HANDOFF_REFERENCE_LEF),flow/check_abstract.tcl)
 
 # One corner's cell libraries, LVT first for its time unit, then the SRAMs.
@@ -61,7 +62,7 @@ HANDOFF_LEFS = TECH_LEF=$(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                CELL_LEFS="$(foreach vt,L SL R,$(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(HANDOFF_PLATFORM)/lef/fakeram_256x64.lef $(HANDOFF_PLATFORM)/lef/fakeram7_128x64.lef"
 
 # $(1) log, $(2) line that ends a passing check
-handoff_verdict = status=$$?; grep -E '^(PASS|FAIL) |^[a-z][a-z -]*: |^(figure|read-back) | view \(|CHECK (PASSED|FAILED)' $(1).new; \
+handoff_verdict = status=$$?; grep -E '^(PASS|FAIL|apart|compared) |^[a-z][a-z -]*: |^(figure|read-back) | view \(|CHECK (PASSED|FAILED)' $(1).new; \
                   grep -q '^$(2)' $(1).new && [ $$status -eq 0 ] && mv $(1).new $(1)
 handoff_comma := ,
 
@@ -196,6 +197,18 @@ $(HANDOFF_WORK)/view_timing_%.log: $(HANDOFF_WORK)/views_%.sdc $(HANDOFF_TIMING_
 	openroad -no_splash -threads $(TOOL_THREADS) -exit flow/check_view_timing.tcl > $@.new 2>&1; \
 	$(call handoff_verdict,$@,VIEW TIMING CHECK PASSED)
 
+# Beside it, every port's setup, hold and clock to output of both data edges
+# at the first entry of its tables, all ports at once. The reset ports are
+# left out, because their bound ignores the clock latency that the view's
+# setup arc counts.
+$(HANDOFF_WORK)/view_ports_%.log: $(HANDOFF_WORK)/views_%.sdc $(HANDOFF_TIMING_VIEWS) $(HANDOFF_DIR)/bdm_top.v \
+                                  flow/check_view_ports.tcl flow/liberty_arcs.tcl
+	$(HANDOFF_LEFS) LIB_FILES="$(call handoff_libs,$(call handoff_upper,$(call handoff_corner,$*)))" \
+	NETLIST_FILE=$(HANDOFF_DIR)/bdm_top.v SPEF_FILE=$(HANDOFF_DIR)/bdm_top.spef \
+	VIEWS_SDC=$< LIBERTY_FILE=$(HANDOFF_DIR)/$(call handoff_lib_name,$*) TOLERANCE=$(HANDOFF_VIEW_TOLERANCE) \
+	openroad -no_splash -threads $(TOOL_THREADS) -exit flow/check_view_ports.tcl > $@.new 2>&1; \
+	$(call handoff_verdict,$@,VIEW PORTS CHECK PASSED)
+
 # PIN ORDER
 $(HANDOFF_DIR)/wifi_pin_order.csv: flow/wifi_pin_order.csv
 	@mkdir -p $(HANDOFF_DIR)
@@ -244,7 +257,7 @@ $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF
 	  echo "database  $(HANDOFF_ODB)"; \
 	  echo "          sha256 $$(sha256sum $(HANDOFF_ODB) | cut -c1-64)"; \
 	  echo "timing    views written by $(if $(filter openroad,$(HANDOFF_VIEW_WRITER)),OpenROAD from the DEF,the router from the database with $(LAYOUT_VIEW_SETTINGS))"; \
-	  echo "checks    passed (work/check.log, work/readback_*.log, work/view_timing_*.log$(if $(HANDOFF_REFERENCE_LEF),$(handoff_comma) work/abstract.log))"; \
+	  echo "checks    passed (work/check.log, work/readback_*.log, work/view_timing_*.log, work/view_ports_*.log$(if $(HANDOFF_REFERENCE_LEF),$(handoff_comma) work/abstract.log))"; \
 	  $(if $(HANDOFF_REFERENCE_LEF),echo "abstract  equal to $(HANDOFF_REFERENCE_LEF) below the writer's stamp"; \
 	  echo "          sha256 $$(sha256sum $(HANDOFF_REFERENCE_LEF) | cut -c1-64)";) \
 	  echo; \
