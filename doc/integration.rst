@@ -548,6 +548,12 @@ Release 1.1's views were written from the ECO database of the release 1.1 run an
 database (``runs/handoff.rst``), and every check of the views passed for both.
 These are our own checks of the views, not sign-off checks.
 
+Release 1.2.1 wrote the Liberty views of both releases again with the router's multi-input switching delay left
+out, which sign-off's timer does not count. Every other view is unchanged. In release 1.1's views the
+``ring_clk`` least period fell by 14.7 ps, and 18 setup or hold tables of ``ring_in_data``, ``chan_valid`` and
+``wifi_in_valid`` moved by 5.5 to 15.6 ps, each to within 1 ps of flat timing in OpenROAD. A top that compares
+release 1.1's views with those it had before will see these changes.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 30 26 26
@@ -576,9 +582,10 @@ These are our own checks of the views, not sign-off checks.
        reads 256.3 ps against 259.6 ps (R6, the clock insertion script by hand on this SPEF)
    * - timing, ``bdm_top_ss.lib``, ``_tt.lib``, ``_ff.lib`` (func), ``bdm_top_shift_ss.lib``, ``_shift_ff.lib``
      - ``write_timing_model``, one session a mode and corner, from the hand-off SDC without driving cell, derates
-       and uncertainty. The cell area is the outline's, 35,540.7 um2
-     - read back, held to flat timing of the block in each mode and corner, tree and clock-to-output falling
-       from SS to FF
+       and uncertainty, with the router's multi-input switching delay left out as in sign-off's timer. The cell
+       area is the outline's, 35,540.7 um2
+     - read back, held to flat timing of the block in each mode and corner (trees, least periods, and every
+       port's tables of both data edges at their first entry), tree and clock-to-output falling from SS to FF
      - the crossings between the clocks (see below), OCV and uncertainty (see below). Release 1.0's shift views
        could not be held to flat timing (see ``runs/handoff.rst``)
    * - constraints, ``bdm_func_ss.sdc``, ``_tt``, ``_ff``, ``bdm_shift_ss.sdc``, ``_ff``
@@ -721,12 +728,19 @@ and SDCs of one folder together. The grade's hand-off SDCs are derived from the 
 functional files give 1111 for the ``dsp_clk`` period, the ``dsp_rst_n`` bound and both crossing bounds, and the
 shift files give it for both crossing bounds.
 
-The grade's hand-off does not pass yet, so it has no manifest. Its SDCs read back within 0.002 ps and its abstract
-equals release 1.1's, but the least ``dsp_clk`` period of its functional views lies 27.1 ps (SS) and 21.9 ps (TT)
-above flat timing in OpenROAD, against the 20 ps that the check allows, and the shift SS view's least period lies
-21.6 ps below the functional one. The router's timer adds a delay for inputs that switch together on the grade's
-worst CORDIC path, which OpenROAD does not (``runs/handoff.rst``). The views are therefore pessimistic on that
-figure alone, and every port figure equals flat timing within 1 ps.
+From release 1.2.1 the grade's hand-off passes every check and writes its manifest. Its least ``dsp_clk`` period
+equals flat timing within 0.06 ps at SS, and every port table within 0.86 ps at its first entry
+(``runs/handoff.rst``). In release 1.2 its functional views had carried the router's multi-input switching delay
+and lay 27.1 ps (SS) above flat timing on that period, so release 1.2 had no checked views of the grade.
+
+Multi-input switching. The views, like sign-off, leave out the delay that some timers add where two inputs of a
+gate switch together. The router's timer counts it in the functional mode, where ``scan_en`` is held at 0. With it
+the grade's worst setup slack at SS, with the block's derates and uncertainty, is -6.0 ps on lane 1's CORDIC path
+(``u_discrim.u_cordic.angle_stage[1][17]``), against +24.7 ps at sign-off and +14.2 ps in the router's timer
+without the delay. The flow's own final report read +13.0 ps, because the flow leaves ``scan_en`` free. Release
+1.1 reads +63.8 ps in the router's timer either way. A top whose own timer counts multi-input switching and times
+the grade flat will see that path fail by about 6 ps at SS. The grade is signed off without that delay, as release
+1.1 is.
 
 Estimates
 ---------

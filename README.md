@@ -30,9 +30,17 @@ the shifted bumps, each below release 1.1's on both rails (`runs/grade900.rst`, 
 Its release run, `make signoff-900 SIGNOFF_RELEASE=--release` on a clean checkout of 703d1c3 with an empty build
 folder, rebuilt the grade's DEF byte for byte and ended `SIGNOFF PASS bdm_900: 30 passed` with the record held
 on all 18 items and every own check passing, in 56 minutes (`runs/release12_excerpt.txt`). This is release 1.2.
-`make handoff` writes both releases' views for chip integration (`runs/handoff.rst`): release 1.1's pass every
-check, and the grade's fail our check of the least period against flat timing (see Open). The integration notes
-(`doc/integration.rst`) say what differs between the grades.
+The integration notes (`doc/integration.rst`) say what differs between the grades.
+
+Release 1.2.1 changes only the hand-off timing views. The router's timer, which writes them, adds a multi-input
+switching delay where the functional mode holds `scan_en` at 0, and sign-off's timer adds none. With it the
+grade's functional views lay 27.1 ps above flat timing on the least `dsp_clk` period, so release 1.2 had no
+checked views of the grade. The view sessions now leave that delay out (`tools/README.rst`), and `make handoff`
+writes both releases' views with every check passing and a manifest for each: the least periods equal flat timing
+within 0.21 ps, and every port's tables of both data edges within 0.86 ps at their first entry, a check added
+beside the flat one (`runs/handoff.rst`). The layouts, netlists, SPEF, GDS, abstracts and SDCs are unchanged.
+Release 1.1's Liberty views moved by up to 15.6 ps on 18 port tables and 14.7 ps on the `ring_clk` least period,
+each to within 1 ps of flat timing.
 
 Release 1.1 (850 MHz) saturates every DPSK soft value at -127 and +127, so every soft value on `lc_soft` lies in
 -127 to +127 in every mode. It is an ECO on release 1.0's routed database (`doc/eco_soft_range.rst`,
@@ -100,22 +108,20 @@ Closed:
   drop below release 1.1's on both rails at the assumed and at three shifted bump positions, and again in its
   release run under the release bars from a clean checkout.
   `signoff/pending` is empty.
-- Release 1.1's hand-off views (`runs/handoff.rst`): every SDC reads back within 0.002 ps of the project's
-  constraints in OpenROAD, and the Liberty views carry neither OCV derates nor clock uncertainty, give the
-  outline's area, and equal flat timing within 1 ps.
+- The hand-off views of both releases (`runs/handoff.rst`): every SDC reads back within 0.002 ps of the project's
+  constraints in OpenROAD, the grade's abstract equals release 1.1's, and the Liberty views carry neither OCV
+  derates nor clock uncertainty nor the router's multi-input switching delay, give the outline's area, and equal
+  flat timing within 1 ps on 2,164 port tables and within 0.21 ps on the least periods (release 1.2.1).
 - The landing checks, which judge the function of release 1.1 too and now lay out the 900 MHz grade to placement
   with its early sign-off and equivalence proof: 17 checks in five streams passed in 6 minutes 54 seconds in run C10 (a65772e, a fresh clone with an empty home
   folder, nothing else running; `runs/landing_checks.rst`).
 
 Open:
 
-- The 900 MHz grade's hand-off views fail our own check against flat timing: the least `dsp_clk` period of the
-  functional views lies 27.1 ps (SS) and 21.9 ps (TT) above OpenROAD's flat timing, against 20 ps allowed, and the
-  shift SS view's least period 21.6 ps below the functional one. The router's timer adds a delay for inputs that
-  switch together on the grade's worst CORDIC path, and OpenROAD's own model writer gives no least period at all,
-  so neither tool writes a view that passes. The grade's SDCs read back within 0.002 ps, its abstract equals
-  release 1.1's, and its views are pessimistic on that figure alone, but no grade manifest is written
-  (`runs/handoff.rst`).
+- Multi-input switching: the router's timer, which counts it in the functional mode, reads the grade's worst
+  setup slack at SS as -6.0 ps on lane 1's CORDIC path (+14.2 ps without it, +24.7 ps at sign-off, which does
+  not count it; `make handoff-switching-delay`). The grade is signed off, and its views written, without that
+  delay. A top whose timer counts it will see that path fail by about 6 ps (`doc/integration.rst`).
 - DRC checks 72 of the die's 360 windows a run, and the report does not say which. The 25 draws on each
   release's layout leave an expected 0.38% of the windows (about 1.4 of 360) unchecked, and which ones is not
   known (`runs/eco1.rst`, `runs/grade900.rst`).
@@ -166,7 +172,8 @@ tree at the commit that holds it.
 | `make eco-function`, `make eco-slicer-mutants` | sign-off's function checks of the patched copy, and the mutant test of the new saturation |
 | `make ir-bumps`, `make eco-ir-bumps` | sign-off's drop check with the assumed bump array moved by half its pitch east to west and north to south, on the release 1.0 or the ECO layout |
 | `make target-check`, `make scan-sim`, `make floorplan-check-final` | our own checks of the release 1.0 layout; `eco-target-check`, `eco-scan-sim`, `eco-floorplan-check` and `eco-fourstate` check the ECO layout and the patched sources |
-| `make handoff` | GDS, abstract LEF, netlist, SPEF, Liberty and stand-alone SDC of the functional mode at SS, TT and FF and of the shift mode at SS and FF, and the Wi-Fi pin order, checked: release 1.1's from the ECO database into `build/handoff`, and the 900 MHz grade's into `build/handoff-900` with its abstract held to release 1.1's (the grade's views fail the flat check, see Open) |
+| `make handoff` | GDS, abstract LEF, netlist, SPEF, Liberty and stand-alone SDC of the functional mode at SS, TT and FF and of the shift mode at SS and FF, and the Wi-Fi pin order, checked: release 1.1's from the ECO database into `build/handoff`, and the 900 MHz grade's into `build/handoff-900` with its abstract held to release 1.1's |
+| `make handoff-switching-delay` | the worst setup slack of one hand-off set at SS in the router's timer, with and without its multi-input switching delay, with `scan_en` held at 0 and free (`HANDOFF_DIR` and the other variables of `make handoff-views` choose the set) |
 | `make g900-synth`, `g900-place`, `g900-gds`, `g900-early`, `g900-equiv`, `g900-floorplan-check` | the 900 MHz grade's flow and checks in `build/g900`: any flow target of the frozen tree with `g900-` before it; `g900-target-check`, `g900-scan-sim`, `g900-ir-bumps` and `g900-drop-check` are its own checks |
 | `make drop-map`, `make slack-classes` | the drop map of a candidate grid at the assumed and shifted bumps, and the setup endpoints under 100 ps by path class, which planned the grade |
 
