@@ -42,6 +42,7 @@ help:
 	@echo "make target-check    the targets that sign-off does not measure (SLVT share, loop slack, port-register clocks, Wi-Fi latency)"
 	@echo "make scan-sim        shift simulation through every scan chain of the routed netlist"
 	@echo "make handoff         the views for chip integration: release 1.1 into build/handoff, the 900 MHz grade into build/handoff-900"
+	@echo "make handoff-switching-delay  one hand-off set's setup at SS in the router's timer, with and without its switching delay"
 	@echo "make integration-figures  pin places, supply straps and clock insertion at SS, TT and FF, for the integration notes"
 	@echo "Threads, default for a 15-core machine that runs make ci alone: JOBS=8 (function), EARLY_JOBS=6,"
 	@echo "  UNIT_JOBS=4, SIM_THREADS=2, TOOL_THREADS=8 (synthesis, layout, equivalence)"
