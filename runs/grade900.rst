@@ -330,6 +330,41 @@ own check of the layout and every shifted bump position passing (``runs/release1
 Every figure of the closing run came out again. No violation was left after routing in either run, so the grade
 needed no ECO stage.
 
+Release 1.2.1 run
+-----------------
+
+Release 1.2.1 changes only the sessions that write the hand-off Liberty views (``runs/handoff.rst``), so its
+release run is ``make signoff`` as one call, which judges release 1.1 and then the grade. It ran under the release
+bars on a clean checkout of c456356 with an empty build folder and the locked files beside it, on 8 threads for
+the flow and 4 sign-off jobs. Hand-off trial sessions (at most four of 2 or 3 threads) ran beside it during its
+first 20 minutes, and nothing else after that. It exited 0 after 6,132 seconds (1 hour 42 minutes 12 seconds),
+against 1 hour 55 minutes 56 seconds on an idle machine at 0180689 (``runs/release121_excerpt.txt``)::
+
+   build/flow/final/bdm_top.def: OK
+   SIGNOFF PASS bdm_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   pass eco-floorplan-check
+   pass eco-target-check
+   pass eco-scan-sim
+   pass eco-fourstate
+   pass eco-ir-bumps
+   build/g900/final/bdm_top.def: OK
+   SIGNOFF PASS bdm_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   pass g900-floorplan-check-final
+   pass g900-target-check
+   pass g900-scan-sim
+   pass eco-fourstate
+   pass g900-drop-check
+   pass g900-ir-bumps
+   DROP CHECK PASSED
+   every grade signed off
+
+Release 1.0's DEF and the grade's DEF matched their committed sums, and the ECO DEF, which make does not check by
+sum, read 90a7b1b1... by hand, E1's sum. Both sign-off runs held the record on 18 of 18 items. Every figure that
+the README gives for both grades came out again: setup +71.2 and +24.7 ps at SS, hold +6.4 and +9.0 ps at FF,
+power 34.3 and 35.9 mW, the drop at every bump position to 0.0001%, the bench's 1,000, 1,025 and 1,120 or 1,134
+cycles, and 103,619 and 105,627 synthesized cells. The release 1.1 part took 51 minutes and the grade's part 51
+minutes, with the shared release 1.0 layout built once at the start.
+
 DRC draws
 ---------
 

@@ -259,6 +259,17 @@ The record of each run names its causes and fixes.
      - 13 tracks on 13 edges
      - 0
      - 20,934
+   * - release 1.2.1 (make signoff)
+     - 8631f5b with ``eco/3_rtl.patch``
+     - GDS of release 1.1 and of the grade from a clean checkout of c456356, both DEFs byte for byte; whole
+       sign-off of both under the release bars with the record held, SIGNOFF PASS at ``bdm_eco1`` and
+       ``bdm_900`` in one call of 1 h 42 min (``grade900.rst``)
+     - +71.2 and +24.7 (sign-off, SS)
+     - 0
+     - +6.4 and +9.0 at FF (sign-off)
+     - as E1 and G3
+     - 0
+     - as E1 and G3
    * - DRC draws of G3 (signoff run --only drc)
      - 8631f5b with ``eco/3_rtl.patch``
      - the grade's GDS, seeds 2 to 25, 72 of 360 windows each; every draw passed (``grade900.rst``)
