@@ -361,8 +361,9 @@ against 1 hour 55 minutes 56 seconds on an idle machine at 0180689 (``runs/relea
 Release 1.0's DEF and the grade's DEF matched their committed sums, and the ECO DEF, which make does not check by
 sum, read 90a7b1b1... by hand, E1's sum. Both sign-off runs held the record on 18 of 18 items. Every figure that
 the README gives for both grades came out again: setup +71.2 and +24.7 ps at SS, hold +6.4 and +9.0 ps at FF,
-power 34.3 and 35.9 mW, the drop at every bump position to 0.0001%, the bench's 1,000, 1,025 and 1,120 or 1,134
-cycles, and 103,619 and 105,627 synthesized cells. The release 1.1 part took 51 minutes and the grade's part 51
+power 34.3 and 35.9 mW, the worst drop at the assumed bumps (2.79% and 2.33%), the drop at the three shifted
+positions equal to the closing runs' to the fourth decimal, the bench's 1,000, 1,025 and 1,120 or 1,134 cycles,
+and 103,619 and 105,627 synthesized cells. The release 1.1 part took 51 minutes and the grade's part 51
 minutes, with the shared release 1.0 layout built once at the start.
 
 DRC draws

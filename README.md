@@ -8,7 +8,7 @@ filter with AGC, a GFSK discriminator and 8-state Viterbi detector, an EDR DPSK 
 replay, carrier and timing loops with the pi/4-DQPSK and 8DPSK slicers, and the LE preamble search. Context state is
 kept in a `fakeram7_128x64` between switches. A 192-bit Wi-Fi sample bus crosses the block from south to north in
 exactly two cycles. The block is implemented flat on ASAP7 at 850 MHz (release 1.1) and again at 900 MHz as a speed
-grade for the same place in the die plan (release 1.2).
+grade for the same place in the die plan (release 1.2). Release 1.2.1 brings checked hand-off views of both.
 
 ![routed layout of the 900 MHz grade](runs/layout_900.png)
 
@@ -40,7 +40,11 @@ writes both releases' views with every check passing and a manifest for each: th
 within 0.21 ps, and every port's tables of both data edges within 0.86 ps at their first entry, a check added
 beside the flat one (`runs/handoff.rst`). The layouts, netlists, SPEF, GDS, abstracts and SDCs are unchanged.
 Release 1.1's Liberty views moved by up to 15.6 ps on 18 port tables and 14.7 ps on the `ring_clk` least period,
-each to within 1 ps of flat timing.
+each to within 1 ps of flat timing. Its release run, `make signoff SIGNOFF_RELEASE=--release` as one call on a
+clean checkout of c456356 with an empty build folder, rebuilt both layouts byte for byte and ended
+`SIGNOFF PASS bdm_eco1: 30 passed` and `SIGNOFF PASS bdm_900: 30 passed`, each with the record held on 18 of 18
+items and every own check and bump position passing, in 1 hour 42 minutes (`runs/grade900.rst`,
+`runs/release121_excerpt.txt`). This is release 1.2.1.
 
 Release 1.1 (850 MHz) saturates every DPSK soft value at -127 and +127, so every soft value on `lc_soft` lies in
 -127 to +127 in every mode. It is an ECO on release 1.0's routed database (`doc/eco_soft_range.rst`,
@@ -54,7 +58,8 @@ again, and `make signoff-1.0` judges the rebuilt release 1.0 layout under `signo
 
 Release 1.1's figures come from its ECO closing run (120d128) under `signoff/bdm_eco1.toml`, and release 1.2's
 from the grade's closing run (e1d72b1, layout G3) under `signoff/bdm_900.toml`, each with our own checks of the
-same layout, unless a cell names another run. Release 1.0's figures are in `runs/closure.rst`. `runs/runs.rst`
+same layout, unless a cell names another run. The release 1.2.1 run (c456356, `make signoff` as one call) gave
+every sign-off figure of both columns again. Release 1.0's figures are in `runs/closure.rst`. `runs/runs.rst`
 lists every layout run. The block is one flat level, so its own timing is the flat timing.
 
 | target | specification | release 1.1, 850 MHz | release 1.2, 900 MHz |
@@ -82,7 +87,8 @@ lists every layout run. The block is one flat level, so its own timing is the fl
 | scan | full scan, clock gating throughout | 17 chains, every chain shifted in simulation | 17 chains, every chain shifted in simulation |
 | coverage | 90% of lines and branches | 99.27% of lines, 97.90% of branches | 99.27%, 97.90% |
 | mutants | survivors get better tests | 30 of 30, 19 of 20 in control logic; the survivor changes no output | 30 of 30, 19 of 20 (the same survivor) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS bdm_eco1 (29 checks) | SIGNOFF PASS bdm_900 (29 checks, goals 12 of 12, frozen 4 of 4) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS bdm_eco1 (29 checks); again in the release 1.2.1 run (30 checks, record 18 of 18) | SIGNOFF PASS bdm_900 (29 checks, goals 12 of 12, frozen 4 of 4); again in the release 1.2.1 run (30 checks, record 18 of 18) |
+| hand-off | GDS, abstract LEF, netlist, constraints and the Wi-Fi pin order | every view written from the signed-off database and checked, manifest written (release 1.2.1 run, `runs/handoff121_excerpt.txt`) | the same, with the abstract equal to release 1.1's line for line |
 
 ## Status
 
@@ -108,6 +114,9 @@ Closed:
   drop below release 1.1's on both rails at the assumed and at three shifted bump positions, and again in its
   release run under the release bars from a clean checkout.
   `signoff/pending` is empty.
+- `make signoff` as one call, both grades under the release bars from a clean checkout with an empty build folder:
+  SIGNOFF PASS at `bdm_eco1` and `bdm_900` with every own check passing in 1 hour 42 minutes (release 1.2.1,
+  c456356).
 - The hand-off views of both releases (`runs/handoff.rst`): every SDC reads back within 0.002 ps of the project's
   constraints in OpenROAD, the grade's abstract equals release 1.1's, and the Liberty views carry neither OCV
   derates nor clock uncertainty nor the router's multi-input switching delay, give the outline's area, and equal
@@ -133,11 +142,6 @@ Open:
   record neither changes an output, but sign-off's proof of the first does not finish in its time.
 - The rtl check passes, but 1,182 (release 1.1) and 1,187 (release 1.2) of its 66,971 compare points rest on
   20,000 random cycles rather than a proof.
-- `make signoff`, which judges release 1.1 and the grade one after the other, has not been run as one call. Its
-  two parts ran one after the other in one clean checkout of 703d1c3: `make signoff-900` under the release bars
-  from an empty build folder in 56 minutes, then `make signoff-1.1` under the release bars with the shared layouts
-  built in 48 minutes, both SIGNOFF PASS with every own check passing (`runs/grade900.rst`). Release 1.1's own
-  release run took 86 minutes from an empty build folder (`runs/eco1.rst`).
 - The drop at the chip's own bumps: we assumed a bump array and judged it moved both ways, and the chip's plan
   must be checked at integration.
 - The hand-off budgets against sign-off's own reference registers: OpenROAD's shift-mode reference at FF sits
@@ -164,7 +168,7 @@ tree at the commit that holds it.
 | `make fourstate`, `make bench-sim` | the four-state simulation after reset, and the bench's runs in the four-state simulator |
 | `make model-check` | the reference model on generated packets of every mode |
 | `make synth`, `make place`, `make gds` | synthesis, and the layout flow to detailed placement or to the GDS |
-| `make signoff` | every grade, one after the other: `make signoff-1.1`, then `make signoff-900`; it fails if either fails. Not run as one call; its parts took 56 minutes (the grade, from an empty build folder) and 48 minutes (release 1.1, layouts built) in one checkout |
+| `make signoff` | every grade, one after the other: `make signoff-1.1`, then `make signoff-900`; it fails if either fails. 1 hour 42 minutes from an empty build folder in the release 1.2.1 run (c456356) |
 | `make signoff-1.1` | release 1.1: the flow to release 1.0's GDS (its DEF checked against the released one), the ECO, the whole sign-off run of the ECO layout under `signoff/bdm_eco1.toml` with the drop at shifted bumps beside it, and our own checks of that layout; 86 minutes from an empty build folder in release 1.1's release run. `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, `SIGNOFF_RELEASE=--release` applies the release bars |
 | `make signoff-900` | release 1.2: release 1.1's layout (the frozen check's start), the grade's flow to GDS, the whole sign-off run under `signoff/bdm_900.toml` with the drop at shifted bumps and its comparison with release 1.1's beside it, and our own checks of the grade's layout; 61 minutes with the layouts built (closing run) and 56 minutes from an empty build folder (release run) |
 | `make signoff-1.0` | the same for the rebuilt release 1.0 layout under `signoff/bdm.toml` |
