@@ -72,6 +72,10 @@ own.
      - a fresh clone, then ``env -i PATH="$PATH" HOME=<new empty folder> CI=true bash .ci/run`` in it, on an
        otherwise idle machine; the tree adds the 900 MHz grade's stream
      - as C8
+   * - C11
+     - 9d9d11b
+     - as C10; the tree adds release 1.2.1's hand-off view settings and checks, which ``make ci`` does not run
+     - as C8
 
 C2, C3 and C4 passed all ten checks, in 19 minutes 43 seconds, 17 minutes 19 seconds and 19 minutes 14 seconds
 (``.ci/run`` as a whole), with a load average between 9 and 21 from the other work. C1 took 37 minutes 4 seconds
@@ -465,6 +469,15 @@ early sign-off runs set the time::
    g900-floorplan-check pass        30.68        446
    function             pass       406.29       1599
    g900-early           pass       339.18       1454
+   17 passed, 0 failed
+
+C11 passed all 17 in 6 minutes 29 seconds (``make ci`` counted 388 s) on a fresh clone of the release 1.2.1 tree
+with an empty home folder and nothing else running::
+
+   == landing checks in 388 s
+   function             pass       371.17       1599
+   early                pass       318.07       1442
+   g900-early           pass       315.29       1454
    17 passed, 0 failed
 
 Installation

@@ -40,11 +40,14 @@ writes both releases' views with every check passing and a manifest for each: th
 within 0.21 ps, and every port's tables of both data edges within 0.86 ps at their first entry, a check added
 beside the flat one (`runs/handoff.rst`). The layouts, netlists, SPEF, GDS, abstracts and SDCs are unchanged.
 Release 1.1's Liberty views moved by up to 15.6 ps on 18 port tables and 14.7 ps on the `ring_clk` least period,
-each to within 1 ps of flat timing. Its release run, `make signoff SIGNOFF_RELEASE=--release` as one call on a
-clean checkout of c456356 with an empty build folder, rebuilt both layouts byte for byte and ended
-`SIGNOFF PASS bdm_eco1: 30 passed` and `SIGNOFF PASS bdm_900: 30 passed`, each with the record held on 18 of 18
-items and every own check and bump position passing, in 1 hour 42 minutes (`runs/grade900.rst`,
-`runs/release121_excerpt.txt`). This is release 1.2.1.
+each to within 1 ps of flat timing.
+
+The release 1.2.1 run, `make signoff SIGNOFF_RELEASE=--release` as one call on a clean checkout of c456356 with an
+empty build folder, rebuilt both layouts byte for byte and ended `SIGNOFF PASS bdm_eco1: 30 passed` and
+`SIGNOFF PASS bdm_900: 30 passed`, each with the record held on 18 of 18 items and every own check and bump
+position passing, in 1 hour 42 minutes (`runs/grade900.rst`, `runs/release121_excerpt.txt`). `make handoff` in
+the same checkout then wrote both sets of views from those databases with every check passing
+(`runs/handoff121_excerpt.txt`). This is release 1.2.1.
 
 Release 1.1 (850 MHz) saturates every DPSK soft value at -127 and +127, so every soft value on `lc_soft` lies in
 -127 to +127 in every mode. It is an ECO on release 1.0's routed database (`doc/eco_soft_range.rst`,
