@@ -125,7 +125,7 @@ Closed:
   derates nor clock uncertainty nor the router's multi-input switching delay, give the outline's area, and equal
   flat timing within 1 ps on 2,164 port tables and within 0.21 ps on the least periods (release 1.2.1).
 - The landing checks, which judge the function of release 1.1 too and now lay out the 900 MHz grade to placement
-  with its early sign-off and equivalence proof: 17 checks in five streams passed in 6 minutes 54 seconds in run C10 (a65772e, a fresh clone with an empty home
+  with its early sign-off and equivalence proof: 17 checks in five streams passed in 6 minutes 29 seconds in run C11 (9d9d11b, a fresh clone with an empty home
   folder, nothing else running; `runs/landing_checks.rst`).
 
 Open:
@@ -162,7 +162,7 @@ tree at the commit that holds it.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks that CI runs (`.ci/run`), with every log in `build/ci`: the patched copy of ECO 1, then five streams side by side (the layout and its checks, the 900 MHz grade to placement with its early sign-off, equivalence proof and floorplan check, the function checks, those of the patched copy, and the unit tests and simulations followed by the slicer's mutant test). 6 minutes 54 seconds in run C10 on a fresh clone on an otherwise idle machine (`runs/landing_checks.rst`) |
+| `make ci` | the landing checks that CI runs (`.ci/run`), with every log in `build/ci`: the patched copy of ECO 1, then five streams side by side (the layout and its checks, the 900 MHz grade to placement with its early sign-off, equivalence proof and floorplan check, the function checks, those of the patched copy, and the unit tests and simulations followed by the slicer's mutant test). 6 minutes 29 seconds in run C11 on a fresh clone on an otherwise idle machine (`runs/landing_checks.rst`) |
 | `make flow-ci` | synthesis, floorplan and placement, which the flow's own checks stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
 | `make early`, `make equiv` | sign-off's early check of the placed layout, and the equivalence proof of its netlist |
 | `make floorplan-check`, `make scan-sim-placed` | the floorplan and scan check, and the scan shift simulation of the placed layout |
