@@ -19,6 +19,8 @@ LAYOUT_EXE := /usr/local/bin/laypnr
 LAYOUT_RUN = $(LAYOUT_EXE) -threads $(TOOL_THREADS) -exit
 # Sourced by the sessions that write the hand-off timing views.
 LAYOUT_VIEW_SETTINGS := $(TOOLS_DIR)/view_settings.tcl
+# Defines count_switching_delay, for the timing ECO of the 900 MHz grade.
+LAYOUT_TIMER_SETTINGS := $(TOOLS_DIR)/timer_settings.tcl
 
 # EQUIVALENCE
 # Run with EQUIV_DIR, EQUIV_NETLIST, EQUIV_TOP, EQUIV_PARAMS, EQUIV_SOURCES,
