@@ -10,6 +10,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 -include flow/flow.mk
 -include flow/eco.mk
 -include flow/grade900.mk
+-include flow/grade900_eco.mk
 -include flow/handoff.mk
 -include tools/switching_delay.mk
 -include scripts/scan.mk
@@ -37,7 +38,7 @@ help:
 	@echo "make fourstate       four-state simulation: no control output unknown after reset"
 	@echo "make bench-sim       the top-level bench's runs in the four-state simulator"
 	@echo "make signoff         every grade: the flow to GDS, the whole sign-off run and the project's own checks"
-	@echo "make signoff-1.1, signoff-900, signoff-1.0  one grade or release alone"
+	@echo "make signoff-1.1, signoff-900, signoff-1.2, signoff-1.0  one grade or release alone"
 	@echo "make g900-place, g900-gds, g900-early, g900-equiv  the 900 MHz grade's flow targets (any flow target with g900-)"
 	@echo "make target-check    the targets that sign-off does not measure (SLVT share, loop slack, port-register clocks, Wi-Fi latency)"
 	@echo "make scan-sim        shift simulation through every scan chain of the routed netlist"
@@ -120,8 +121,10 @@ scan-sim-placed: $(ORFS_RESULTS)/3_place.odb
 # sign-off command judges the ECO layout under signoff/bdm_eco1.toml with the
 # drop at the shifted bumps beside it and the project's own checks of that
 # layout. The 900 MHz grade (make signoff-900) is laid out from the patched
-# copy and judged under signoff/bdm_900.toml in the same way. make signoff-1.0
-# judges the rebuilt release 1.0 layout under signoff/bdm.toml. Every part
+# copy, its timing ECO is applied to that routed database, and the ECO layout
+# is judged under signoff/bdm_900_eco1.toml in the same way. make signoff-1.2
+# judges the grade's layout before the ECO under signoff/bdm_900.toml, and
+# make signoff-1.0 the rebuilt release 1.0 layout under signoff/bdm.toml. Every part
 # runs; a target passes only on SIGNOFF PASS with every own check and bump
 # position passed.
 SIGNOFF_JOBS ?= 4
@@ -153,8 +156,9 @@ define whole_signoff
 endef
 
 G900_OWN_CHECKS := g900-floorplan-check-final g900-target-check g900-scan-sim eco-fourstate g900-drop-check
+G900_ECO_OWN_CHECKS := g900-eco-floorplan-check g900-eco-target-check g900-eco-scan-sim eco-fourstate g900-eco-drop-check
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-900 release-1.0-layout
+.PHONY: signoff-1.0 signoff-1.1 signoff-900 signoff-1.2 release-1.0-layout release-1.2-layout
 
 # The frozen tree must rebuild release 1.0's routed layout byte for byte.
 release-1.0-layout:
@@ -173,12 +177,19 @@ signoff-1.1: release-1.0-layout
 	$(MAKE) --no-print-directory eco
 	$(call whole_signoff,signoff/bdm_eco1.toml,bdm_eco1,$(ECO_OWN_CHECKS),eco-ir-bumps)
 
-# The grade's frozen check compares it with release 1.1's layout, so that
-# layout is rebuilt first. The grade's own flow must rebuild release 1.2's
-# routed layout byte for byte.
-signoff-900: release-1.0-layout
+# The grade's own flow must rebuild release 1.2's routed layout byte for byte.
+# Its frozen check compares it with release 1.1's layout, so that layout is
+# rebuilt first.
+release-1.2-layout: release-1.0-layout
 	$(MAKE) --no-print-directory eco g900-gds
 	@sha256sum -c flow/release_1.2_def.sha256 || { echo "the rebuilt layout is not release 1.2's"; exit 1; }
+
+# The grade's timing ECO starts from release 1.2's layout and is held to it.
+signoff-900: release-1.2-layout
+	$(MAKE) --no-print-directory g900-eco
+	$(call whole_signoff,signoff/bdm_900_eco1.toml,bdm_900_eco1,$(G900_ECO_OWN_CHECKS),g900-eco-ir-bumps)
+
+signoff-1.2: release-1.2-layout
 	$(call whole_signoff,signoff/bdm_900.toml,bdm_900,$(G900_OWN_CHECKS),g900-ir-bumps)
 
 signoff-1.0: release-1.0-layout
