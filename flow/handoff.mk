@@ -46,7 +46,8 @@ HANDOFF_TIMING_VIEWS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_DIR)/$(call han
 HANDOFF_CHECKS = $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/readback_$(case).log) \
                  $(foreach case,$(HANDOFF_FLAT_CASES),$(HANDOFF_WORK)/view_timing_$(case).log $(HANDOFF_WORK)/view_ports_$(case).log) \
                  $(HANDOFF_WORK)/check.log \
-                 $(if $(HANDOFF_REFERENCE_LEF),$(HANDOFF_WORK)/abstract.log)
+                 $(if $(HANDOFF_REFERENCE_LEF),$(HANDOFF_WORK)/abstract.log) \
+                 $(if $(HANDOFF_SWITCHING_CHECK),$(HANDOFF_WORK)/switching_delay.txt)
 HANDOFF_FILES = bdm_top.gds bdm_top.lef bdm_top.v bdm_top.spef $(notdir $(HANDOFF_TIMING_VIEWS)) \
                 $(notdir $(HANDOFF_SDCS)) wifi_pin_order.csv
 HANDOFF_SOURCES = flow/handoff.mk flow/write_views.tcl $(LAYOUT_VIEW_SETTINGS) flow/write_timing_view.tcl flow/handoff_sdc.tcl flow/check_handoff_sdc.tcl \
@@ -68,16 +69,24 @@ handoff_comma := ,
 
 # RELEASES
 # make handoff writes release 1.1's views from the ECO database and the 900 MHz
-# grade's (release 1.2) from the grade's routed database, each with its own
-# constraints. handoff-views writes one set, from the variables above. The
-# grade's abstract is held to release 1.1's, so it waits for that abstract.
+# grade's (release 1.2.2) from the routed database of the grade's timing ECO,
+# each with its own constraints. handoff-views writes one set, from the
+# variables above. The grade's abstract is held to release 1.1's, so it waits
+# for that abstract. The grade's set is also timed with the router's
+# multi-input switching delay (make handoff-switching-delay), whose worst
+# slacks may not be negative. Release 1.2's set, from the grade's database
+# before the ECO (HANDOFF_900_ODB=$(G900_RESULTS)/6_final.odb and
+# HANDOFF_900_RELEASE=1.2), fails that check at -6.00 ps, and is written as
+# before with HANDOFF_900_SWITCHING_CHECK empty.
 HANDOFF_900_DIR ?= $(BUILD)/handoff-900
-HANDOFF_900_ODB ?= $(G900_RESULTS)/6_final.odb
+HANDOFF_900_ODB ?= $(G900_ECO_RESULTS)/6_final.odb
 HANDOFF_900_RUN ?=
+HANDOFF_900_RELEASE ?= 1.2.2
 HANDOFF_900_VIEW_WRITER ?= router
+HANDOFF_900_SWITCHING_CHECK ?= 1
 HANDOFF_900 = HANDOFF_DIR=$(HANDOFF_900_DIR) HANDOFF_ODB=$(HANDOFF_900_ODB) HANDOFF_RUN='$(HANDOFF_900_RUN)' \
-              HANDOFF_RELEASE=1.2 HANDOFF_SDC_SUFFIX=_900 HANDOFF_REFERENCE_LEF=$(HANDOFF_DIR)/bdm_top.lef \
-              HANDOFF_VIEW_WRITER=$(HANDOFF_900_VIEW_WRITER)
+              HANDOFF_RELEASE=$(HANDOFF_900_RELEASE) HANDOFF_SDC_SUFFIX=_900 HANDOFF_REFERENCE_LEF=$(HANDOFF_DIR)/bdm_top.lef \
+              HANDOFF_VIEW_WRITER=$(HANDOFF_900_VIEW_WRITER) HANDOFF_SWITCHING_CHECK=$(HANDOFF_900_SWITCHING_CHECK)
 
 .PHONY: handoff handoff-views handoff-900
 
@@ -257,7 +266,7 @@ $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF
 	  echo "database  $(HANDOFF_ODB)"; \
 	  echo "          sha256 $$(sha256sum $(HANDOFF_ODB) | cut -c1-64)"; \
 	  echo "timing    views written by $(if $(filter openroad,$(HANDOFF_VIEW_WRITER)),OpenROAD from the DEF,the router from the database with $(LAYOUT_VIEW_SETTINGS))"; \
-	  echo "checks    passed (work/check.log, work/readback_*.log, work/view_timing_*.log, work/view_ports_*.log$(if $(HANDOFF_REFERENCE_LEF),$(handoff_comma) work/abstract.log))"; \
+	  echo "checks    passed (work/check.log, work/readback_*.log, work/view_timing_*.log, work/view_ports_*.log$(if $(HANDOFF_REFERENCE_LEF),$(handoff_comma) work/abstract.log)$(if $(HANDOFF_SWITCHING_CHECK),$(handoff_comma) work/switching_delay.txt))"; \
 	  $(if $(HANDOFF_REFERENCE_LEF),echo "abstract  equal to $(HANDOFF_REFERENCE_LEF) below the writer's stamp"; \
 	  echo "          sha256 $$(sha256sum $(HANDOFF_REFERENCE_LEF) | cut -c1-64)";) \
 	  echo; \
