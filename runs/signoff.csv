@@ -31,6 +31,22 @@ bdm_900,setup_slack_ns,0.02465
 bdm_900,synth_cells,105627
 bdm_900,timed_endpoints,89323
 bdm_900,wire_length_um,651118
+bdm_900_eco1,bench_dual_switch_cycles,1134
+bdm_900_eco1,bench_lane_samples_per_kcycle,1000
+bdm_900_eco1,bench_rate_switch_cycles,1025
+bdm_900_eco1,cell_area_um2,17629.9
+bdm_900_eco1,core_area_um2,33510.2
+bdm_900_eco1,die_area_um2,35540.7
+bdm_900_eco1,excepted_endpoints,2064
+bdm_900_eco1,exceptions,18
+bdm_900_eco1,hold_slack_ns,0.008996
+bdm_900_eco1,max_delays_ns,11.111
+bdm_900_eco1,period_ns,1.111
+bdm_900_eco1,power_mw,35.9075
+bdm_900_eco1,setup_slack_ns,0.02465
+bdm_900_eco1,synth_cells,105627
+bdm_900_eco1,timed_endpoints,89323
+bdm_900_eco1,wire_length_um,651118
 bdm_eco1,bench_dual_switch_cycles,1120
 bdm_eco1,bench_lane_samples_per_kcycle,1000
 bdm_eco1,bench_rate_switch_cycles,1025
