@@ -160,6 +160,13 @@ The grade's closing run (layout G3, ``runs/grade900.rst``) ended with +24.7 ps o
 +91.1 ps and ``nco`` at +58.6 ps, with 8.5% of the cells SLVT. Synthesis at the new period and the flow's own
 repair were enough, so no setup margin was given to repair.
 
+The router's timer adds a multi-input switching delay where the inputs of a gate carry one signal, and it finds
+such inputs only with ``scan_en`` held at 0, as the functional mode holds it. The flow leaves ``scan_en`` free, so
+repair did not see that G3 reads -6.0 ps in that timer on the CORDIC paths whose first gates take
+``x_stage[0][0]`` and ``y_stage[0][0]``. Release 1.2.2 closes it with a timing ECO on G3 that swaps seven LVT and
+RVT cells of those paths to SLVT in place (``runs/grade900_eco.rst``). The swaps need no new placement or
+routing, and the sign-off figures of G3 stay as they were.
+
 Port shares
 -----------
 

@@ -270,6 +270,16 @@ The record of each run names its causes and fixes.
      - as E1 and G3
      - 0
      - as E1 and G3
+   * - grade ECO 1 closing (make signoff-900)
+     - 8631f5b with ``eco/3_rtl.patch``
+     - G3's DEF rebuilt at 7c25532, seven cells swapped to SLVT in place; whole sign-off under
+       ``bdm_900_eco1.toml`` with the record, SIGNOFF PASS (``grade900_eco.rst``)
+     - +24.7 (sign-off, SS); +10.29 in the router with the switching delay and ``scan_en`` held
+     - 0
+     - +9.0 at FF (sign-off)
+     - as G3
+     - 0
+     - 20,934
    * - DRC draws of G3 (signoff run --only drc)
      - 8631f5b with ``eco/3_rtl.patch``
      - the grade's GDS, seeds 2 to 25, 72 of 360 windows each; every draw passed (``grade900.rst``)
