@@ -620,6 +620,9 @@ their clock with no hold check, which the views carry as a setup arc.
 Release 1.2 is a speed grade of the same block. It has release 1.1's function and is laid out again from the
 same patched sources with ``dsp_clk`` at 1,111 ps (900 MHz), in release 1.1's outline and with release 1.1's pins.
 The chip can take either release in the same place of its die plan without changing its abstract of the block.
+Release 1.2.2 is release 1.2's layout with seven logic cells of the lane CORDICs swapped to SLVT in place by a
+timing ECO (``runs/grade900_eco.rst``). No cell moved and no wire changed, so every figure below is release 1.2's
+unless it says otherwise.
 
 The grade differs from release 1.1 in these points:
 
@@ -639,7 +642,8 @@ The grade differs from release 1.1 in these points:
   release 1.1's on either rail at the assumed bump array and at every shifted position, so that the share left
   to the chip (see Drop budget) does not shrink.
 
-The grade's figures come from its closing run (layout G3, ``runs/grade900.rst``), beside release 1.1's:
+The grade's figures come from the closing run of its timing ECO (``runs/grade900_eco.rst``), which gave those
+of release 1.2's closing run (layout G3, ``runs/grade900.rst``) again, beside release 1.1's:
 
 .. list-table::
    :header-rows: 1
@@ -647,7 +651,7 @@ The grade's figures come from its closing run (layout G3, ``runs/grade900.rst``)
 
    * - figure
      - release 1.1
-     - release 1.2
+     - release 1.2.2
    * - functional setup slack at SS, TT, FF (ps)
      - +71.2, +216.8, +289.6
      - +24.7, +162.6, +231.9
@@ -715,9 +719,9 @@ release and the sum of its database.
      - 1,176 ps
      - ECO 1 on release 1.0's routed layout
      - ``build/handoff``
-   * - 1.2, 900 MHz grade
+   * - 1.2.2, 900 MHz grade
      - 1,111 ps
-     - the grade's routed layout
+     - timing ECO 1 on the grade's routed layout
      - ``build/handoff-900``
 
 The grade's views can be taken only from a ``make handoff`` whose checks all passed on the grade's final
@@ -735,12 +739,41 @@ and lay 27.1 ps (SS) above flat timing on that period, so release 1.2 had no che
 
 Multi-input switching. The views, like sign-off, leave out the delay that some timers add where two inputs of a
 gate switch together. The router's timer counts it in the functional mode, where ``scan_en`` is held at 0. With it
-the grade's worst setup slack at SS, with the block's derates and uncertainty, is -6.0 ps on lane 1's CORDIC path
-(``u_discrim.u_cordic.angle_stage[1][17]``), against +24.7 ps at sign-off and +14.2 ps in the router's timer
-without the delay. The flow's own final report read +13.0 ps, because the flow leaves ``scan_en`` free. Release
-1.1 reads +63.8 ps in the router's timer either way. A top whose own timer counts multi-input switching and times
-the grade flat will see that path fail by about 6 ps at SS. The grade is signed off without that delay, as release
-1.1 is.
+release 1.2 read -6.0 ps of setup at SS on lane 1's CORDIC path (``u_discrim.u_cordic.angle_stage[1][17]``).
+Release 1.2.2 meets the clock in that timer too. The grade's set of views is released only when the router's
+worst slacks of these cases are at least 0 (``make handoff-switching-delay``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - router's timer, hand-off constraints (ps)
+     - release 1.1
+     - release 1.2
+     - release 1.2.2
+   * - setup at SS, ``scan_en`` held at 0, delay counted
+     - +63.8
+     - -6.00
+     - +10.29
+   * - setup at SS, ``scan_en`` held at 0, no delay
+     - +63.8
+     - +14.19
+     - +14.19
+   * - setup at SS, ``scan_en`` free, delay counted
+     - +63.8
+     - +12.99
+     - +12.99
+   * - setup at SS, ``scan_en`` free, no delay
+     - +63.8
+     - +14.19
+     - +14.19
+   * - hold at FF, ``scan_en`` held at 0, delay counted
+     - not run
+     - +6.75
+     - +6.75
+
+Sign-off, whose timer does not count the delay, reads the grade at +24.7 ps of setup at SS in both releases. The
+release 1.2.2 figures come from the hand-off of the release 1.2.2 run, and release 1.1's from release 1.2.1's.
 
 Estimates
 ---------

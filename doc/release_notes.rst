@@ -1,0 +1,84 @@
+Release notes
+=============
+
+Each release of the block, what it changed and the runs that signed it off. The figures of each run are in its
+record under ``runs/``, and ``runs/runs.rst`` lists every layout run.
+
+Release 1.0, 850 MHz
+--------------------
+
+The frozen RTL (8631f5b) laid out flat at 850 MHz in the outline fixed at RTL freeze (238.464 x 149.040 um).
+The closing run, ``make signoff SIGNOFF_RECORD=--record`` on a clean checkout of cee54e8, rebuilt run R6's DEF
+byte for byte and ended ``SIGNOFF PASS bdm: 28 passed`` with every own check passing (``runs/closure.rst``). The
+release run on a clean checkout of 140af62 ended ``SIGNOFF PASS bdm: 29 passed`` with the record held on 18 of 18
+items (``runs/release.rst``). ``make signoff-1.0`` judges the rebuilt layout again under ``signoff/bdm.toml``.
+
+Release 1.1, 850 MHz
+--------------------
+
+Release 1.1 saturates every DPSK soft value at -127 and +127, so every soft value on ``lc_soft`` lies in -127 to
++127 in every mode. It is ECO 1 on release 1.0's routed database (``doc/eco_soft_range.rst``, ``runs/eco1.rst``).
+The frozen RTL, model, bench and flow stay as they were. The model, bench and RTL changes are the patches in
+``eco/``, applied to a copy of the tree, and ``flow/eco_soft_range.tcl`` adds three gates at each of the six DPSK
+soft values' bit-0 registers. The ECO's closing run (120d128) and its release run (e2ded25, clean checkout, 86
+minutes) ended ``SIGNOFF PASS bdm_eco1`` with every own check passing. ``make signoff-1.1`` judges it under
+``signoff/bdm_eco1.toml``.
+
+Release 1.2, 900 MHz
+--------------------
+
+Release 1.2 is a 900 MHz speed grade of release 1.1 for the same place in the chip's die plan
+(``doc/speed_grade.rst``, ``runs/grade900.rst``). It keeps release 1.1's function, outline, pins, pin layers,
+Wi-Fi pin order, M8 and M9 supply pins and abstract. The patched copy of release 1.1's sources is synthesized and
+laid out again with ``dsp_clk`` at 1,111 ps. The outline is taken as given from ``flow/outline_900.mk``, the grid
+below M8 is designed again from a drop map (M6 straps twice as wide, M7 straps twice as dense), and the clock tree
+may use BUFx16f, which keeps the port-register clocks within 10 ps of release 1.1's. ``signoff/bdm_900.toml``
+judges the grade under its own locked limits, holds its ports, pins, pin order and outline to release 1.1's DEF
+and bounds its mean ``dsp_clk`` port-register arrival by release 1.1's within 10 ps.
+
+The grade's closing run, ``make signoff-900 SIGNOFF_RECORD=--record`` at e1d72b1 on layout G3, ended
+``SIGNOFF PASS bdm_900: 29 passed`` with every own check passing and the drop at the assumed and shifted bumps
+below release 1.1's on both rails. Its release run on a clean checkout of 703d1c3 rebuilt G3's DEF byte for byte
+and ended ``SIGNOFF PASS bdm_900: 30 passed`` with the record held on 18 of 18 items, in 56 minutes
+(``runs/release12_excerpt.txt``). ``make signoff-1.2`` judges this layout again.
+
+Release 1.2.1, hand-off views
+-----------------------------
+
+Release 1.2.1 changes only the hand-off timing views (``runs/handoff.rst``). The router's timer, which writes them,
+adds a multi-input switching delay where the functional mode holds ``scan_en`` at 0, and sign-off's timer adds
+none. With it the grade's functional views lay 27.1 ps above flat timing on the least ``dsp_clk`` period. The view
+sessions now leave that delay out (``tools/README.rst``), and a second check beside the flat one holds every
+port's tables of both data edges to flat timing at their first entry. Release 1.1's Liberty views moved by up to
+15.6 ps on 18 port tables and 14.7 ps on the ``ring_clk`` least period, each to within 1 ps of flat timing. The
+layouts, netlists, SPEF, GDS, abstracts and SDCs did not change.
+
+The release run, ``make signoff SIGNOFF_RELEASE=--release`` as one call on a clean checkout of c456356 with an
+empty build folder, rebuilt both layouts byte for byte and ended ``SIGNOFF PASS bdm_eco1: 30 passed`` and
+``SIGNOFF PASS bdm_900: 30 passed``, each with the record held on 18 of 18 items and every own check and bump
+position passing, in 1 hour 42 minutes (``runs/release121_excerpt.txt``). ``make handoff`` in the same checkout
+wrote both sets with every check passing: least periods within 0.21 ps of flat timing and port tables within
+0.86 ps (``runs/handoff121_excerpt.txt``).
+
+Release 1.2.2, 900 MHz grade timing ECO
+---------------------------------------
+
+Release 1.2.2 is release 1.2's layout with seven logic cells of the lane CORDICs swapped in place to their SLVT
+twins by a scripted timing ECO (``flow/eco_grade_vt.tcl``, ``runs/grade900_eco.rst``). The router's timer had read
+the grade at -6.00 ps of setup at SS with ``scan_en`` held at 0 and its multi-input switching delay counted. After
+the ECO it reads +10.29 ps there, at least +12.99 ps in the other three cases, and +6.75 ps of hold at FF. No cell
+moved, no wire changed, and sign-off's figures are release 1.2's but for the SLVT count (9,682 cells) and the
+power (+0.001 mW). ``signoff/bdm_900_eco1.toml`` judges the ECO layout with a frozen table against release 1.2's
+DEF. The closing run at 7c25532 ended ``SIGNOFF PASS bdm_900_eco1: 29 passed`` with every own check passing.
+
+The release run, ``make signoff SIGNOFF_RELEASE=--release`` as one call on a clean checkout of 45cd2ff with an
+empty build folder, rebuilt release 1.0's and release 1.2's DEFs byte for byte and release 1.1's ECO DEF with
+its known sum (90a7b1b1...), applied the grade's ECO, and ended ``SIGNOFF PASS bdm_eco1: 30 passed`` and
+``SIGNOFF PASS bdm_900_eco1: 30 passed``, each with the record held on 18 of 18 items, the frozen table 7 of 7
+and the goals 18 of 18 for the grade, and every own check and bump position passing, in 1 hour 49 minutes 38
+seconds (``runs/release122_excerpt.txt``). The ECO DEF differed from release 1.2's on exactly the seven swapped
+cells. ``make -j2 handoff TOOL_THREADS=3`` in the same checkout then wrote both sets in 27 minutes with every
+check passing (``runs/handoff122_excerpt.txt``). The grade's set passed the switching-delay check in all five
+cases, its abstract equals release 1.1's, its least ``dsp_clk`` period at SS lies 0.06 ps from flat timing and its
+port tables within 0.86 ps. In release 1.1's set 14 of the 15 files equal release 1.2.1's byte for byte. Its GDS
+has the same size and differs in the dates that the flow writes into it.
