@@ -190,11 +190,34 @@ table came out as in release 1.2's closing run, except the SLVT count and the po
 The seven SLVT cells add 0.001 mW, and the worst paths of sign-off (lane 1's ``tau_next[0]`` at SS, the carrier
 to LE search scan path for hold) do not pass through them, so their slacks did not move.
 
+Release run
+-----------
+
+The release 1.2.2 run, ``make signoff SIGNOFF_RELEASE=--release`` as one call on a clean checkout of 45cd2ff with
+an empty build folder, rebuilt release 1.2's DEF with its sum, and the stage swapped the same seven cells in the
+same two rounds, with the same before and after slacks (``runs/release122_excerpt.txt``). The ECO DEF differed
+from release 1.2's on exactly those seven lines (sha256 ``77d9e98d...``). Sign-off under the release bars ended
+``SIGNOFF PASS bdm_900_eco1: 30 passed`` with frozen 7 of 7, goals 18 of 18 and the record held on 18 of 18 items,
+and every own check passed. The hand-off from that database passed the switching-delay check in all five cases
+(``runs/handoff122_excerpt.txt``)::
+
+   PASS held_with           10.29 ps  g_lane[0].u_lane.u_discrim.u_cordic.angle_stage[2][17]$_DFF_P_
+   PASS held_without        14.19 ps  g_lane[1].u_lane.u_discrim.tau_next[0]$_SDFFE_PP0P_
+   PASS free_with           12.99 ps  g_lane[1].u_lane.u_discrim.tau_next[0]$_SDFFE_PP0P_
+   PASS free_without        14.19 ps  g_lane[1].u_lane.u_discrim.tau_next[0]$_SDFFE_PP0P_
+   PASS hold_held_with       6.75 ps  g_lane[1].u_lane.u_carrier.u_angle.z[2][4]$_DFF_P_
+   SWITCHING CHECK PASSED
+
+Beside the hand-off, the ECO GDS of the release run was drawn three more times (``signoff run
+signoff/bdm_900_eco1.toml --only drc --seed N -j 2``, seeds 2 to 4, about 20 minutes each). Every draw passed
+with 0 judged markers, and 58,682 to 61,550 markers in 13 or 14 rules that stock blocks break too.
+
 Not checked
 -----------
 
-- The DRC of the ECO layout was judged in the default draw of 72 of the 360 windows only. The swapped cells differ
-  from their twins only in implant layers, and the 25 draws of release 1.2's layout were not repeated.
+- The DRC of the ECO layout was judged in four draws of 72 of the 360 windows (the default seed and seeds 2 to 4),
+  not in 25. The swapped cells differ from their twins only in implant layers, and the 25 draws of release 1.2's
+  layout were not repeated on it.
 - Hold at SS and TT in the router's timer with the delay counted was not read; sign-off reads hold at every
   corner without it.
 - Whether the router's multi-input switching delay is physical on these cells is not known.

@@ -280,6 +280,27 @@ The record of each run names its causes and fixes.
      - as G3
      - 0
      - 20,934
+   * - release 1.2.2 (make signoff)
+     - 8631f5b with ``eco/3_rtl.patch``
+     - GDS of release 1.1 and of the grade's timing ECO from a clean checkout of 45cd2ff, release 1.0's, 1.1's and
+       1.2's DEFs by their sums; whole sign-off of both under the release bars with the record held, SIGNOFF PASS at
+       ``bdm_eco1`` and ``bdm_900_eco1`` in one call of 1 h 50 min (``grade900_eco.rst``)
+     - +71.2 and +24.7 (sign-off, SS); +10.29 in the router with the switching delay and ``scan_en`` held
+     - 0
+     - +6.4 and +9.0 at FF (sign-off)
+     - as E1 and G3
+     - 0
+     - as E1 and G3
+   * - DRC draws of the grade ECO (signoff run --only drc)
+     - 8631f5b with ``eco/3_rtl.patch``
+     - the release 1.2.2 run's ECO GDS, seeds 2 to 4, 72 of 360 windows each; every draw passed
+       (``grade900_eco.rst``)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 judged in each draw
+     - 20,934
    * - DRC draws of G3 (signoff run --only drc)
      - 8631f5b with ``eco/3_rtl.patch``
      - the grade's GDS, seeds 2 to 25, 72 of 360 windows each; every draw passed (``grade900.rst``)
