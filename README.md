@@ -32,7 +32,7 @@ of the same layout. The release 1.2.2 run, `make signoff SIGNOFF_RELEASE=--relea
 | cells | about 48,000 placed | 112,488 placed | 114,373 placed |
 | outline | 1.6 to 1 from 54%, fixed | 238.464 x 149.040 um, 62.4% routed | the same die and abstract |
 | Wi-Fi bus, layers | two cycles, pin order matched; signals on M1 to M7 | both met, signals on M2 to M7 | the same |
-| DRC | no class of error beyond a stock block's | 0 judged markers in 25 draws of 72 of 360 windows | 0 judged markers (default draw, and 25 draws of G3) |
+| DRC | no class of error beyond a stock block's | 0 judged markers in 25 draws of 72 of 360 windows | 0 judged markers (four draws of the ECO layout, 25 of release 1.2's) |
 | scan, coverage, mutants | full scan; 90% of lines and branches | 17 chains shifted; 99.27% / 97.90%; 30 of 30 and 19 of 20 | the same |
 | sign-off | SIGNOFF PASS | `bdm_eco1`, 30 checks with the record | `bdm_900_eco1`, 30 checks with the record |
 | hand-off | GDS, LEF, netlist, SPEF, Liberty, SDC, pin order | every view checked, manifest written | the same, abstract equal to release 1.1's |
