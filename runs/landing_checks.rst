@@ -76,6 +76,11 @@ own.
      - 9d9d11b
      - as C10; the tree adds release 1.2.1's hand-off view settings and checks, which ``make ci`` does not run
      - as C8
+   * - C13
+     - eade906
+     - as C10; the tree adds the grade's timing ECO, its sign-off configuration, the switching-delay check and
+       release 1.2.2's records, none of which ``make ci`` runs
+     - as C8
 
 C2, C3 and C4 passed all ten checks, in 19 minutes 43 seconds, 17 minutes 19 seconds and 19 minutes 14 seconds
 (``.ci/run`` as a whole), with a load average between 9 and 21 from the other work. C1 took 37 minutes 4 seconds
@@ -478,6 +483,15 @@ with an empty home folder and nothing else running::
    function             pass       371.17       1599
    early                pass       318.07       1442
    g900-early           pass       315.29       1454
+   17 passed, 0 failed
+
+C13 passed all 17 in 8 minutes 5 seconds (``make ci`` counted 484 s) on a fresh clone of eade906 with an empty
+home folder and nothing else running::
+
+   == landing checks in 484 s
+   function             pass       457.72       1602
+   early                pass       389.88       1442
+   g900-early           pass       392.33       1454
    17 passed, 0 failed
 
 Installation

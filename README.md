@@ -45,7 +45,7 @@ Closed:
 - Release 1.1 (ECO 1 on release 1.0's layout) and the 900 MHz grade's layout with its timing ECO 1, each signed off in the release 1.2.2 run.
 - Hand-off views of both releases, each with every check passing and a manifest (`runs/handoff.rst`).
 - The grade meets its clock in the router's timer with the multi-input switching delay counted (`runs/grade900_eco.rst`).
-- Landing checks: 17 checks passed on a fresh clone of 7c25532 with an empty home folder in 6 minutes 31 seconds.
+- Landing checks: 17 checks passed on a fresh clone of eade906 with an empty home folder in 8 minutes 5 seconds (run C13, `runs/landing_checks.rst`).
 - `signoff/pending` is empty.
 
 Open:
