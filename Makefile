@@ -11,6 +11,9 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 -include flow/eco.mk
 -include flow/grade900.mk
 -include flow/grade900_eco.mk
+-include flow/bdm3.mk
+-include flow/bdm3_bench.mk
+-include scripts/bdm3_checks.mk
 -include flow/handoff.mk
 -include tools/switching_delay.mk
 -include scripts/scan.mk

@@ -1,0 +1,19 @@
+# The three-lane derivative: release 1.1's flow settings with the
+# derivative's constraints, SRAM rows, grid and scan chains.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/bdm3_func.sdc
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/bdm3/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/bdm3/pdn.tcl
+
+# SCAN
+# 24 chains on dsp_clk and two on ring_clk, about 1,360 and 860 flops each.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bdm3/scan_stitch.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/bdm3/post_cts.tcl
+export SCAN_CHAINS_DSP = 24
+export SCAN_CHAINS_RING = 2
+
+# CLOCK TREE
+# About 31,000 dsp_clk sinks, half as many again as release 1.1, so the
+# trunk may also use BUFx16f, as in the 900 MHz grade.
+export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 30 -apply_ndr half -repair_clock_nets
