@@ -13,6 +13,7 @@ of every stage is in the algorithm notes and the reference model, which is the d
 The lane's memories and scheduling are in the lane notes.
 
 Speed grade. Release 1.2, the 900 MHz grade of the same block, is planned in the note Speed grade at 900 MHz.
+Three lanes. Release 2.0, with three lanes for twelve channels, is planned in the note Three-lane derivative.
 
 Lane
 ----
