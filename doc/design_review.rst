@@ -214,3 +214,81 @@ the grade's plan as it then stood, and the last column names the check or run of
      - The shares are restated with the derate and the statement narrowed (Speed grade at 900 MHz, section Port
        shares). The skew bound is derived again from the period, 41.5 ps.
      - The target check of the grade, with its skew bound derived from the period of the constraints it reads.
+
+Three-lane review
+-----------------
+
+The plan of the three-lane derivative (``bdm3``) was reviewed in the same way before its layout work, with release
+1.1's documents, RTL, constraints, flow scripts and records beside the plan. The sharing of the context SRAM port,
+the output arbiter, the ring's addressing of twelve contexts and the drop counters were worked through and held.
+Every finding below held for the derivative's plan as it then stood, and the last column names the check or run
+of the derivative that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - TL-1
+     - serious
+     - The top has 17 fixed scan ports, and release 1.1's constraints time ``scan_in[16]`` as the ring chain. The
+       stitch finds no ``scan_in[17]`` for the 18th ``dsp_clk`` chain and stops, and the SDC would time a
+       ``dsp_clk`` chain on ``ring_clk``. Keeping 17 ports gives chains of about 1,930 flops.
+     - The derivative's RTL patch sizes the scan ports from the chain count (24 on ``dsp_clk``, two on
+       ``ring_clk``). ``bdm3`` has constraint files and an interface table of its own, and release 1.1's files
+       stay unchanged.
+     - ``make bdm3-scan-sim`` through all 26 chains, and the shift-mode sdc check of
+       ``signoff run signoff/bdm3.toml``.
+   * - TL-2
+     - serious
+     - ``bdm_top`` defaults to two lanes, and sign-off elaborates the top with its defaults, so sign-off of
+       ``bdm3`` would run two lanes. Lane 2 of the three-lane bench is left unconnected, and equivalence of the
+       three-lane netlist fails on ``chan_valid[2]`` and the other new ports.
+     - A patch on the RTL copy sets the default of ``NUM_LANES`` to 3 (with the scan ports of TL-1), and
+       ``bdm3`` has its own design file listing the copy. The change is an RTL change, proved by the equivalence
+       check.
+     - ``signoff run signoff/bdm3.toml``: function, coverage, mutants and equivalence on the three-lane copy.
+   * - TL-3
+     - serious
+     - The grid was planned against 3% per rail. The six replay SRAMs load the west strip about 23% more per um
+       of height than in release 1.1, which already drew 2.79% on VSS there. At a shifted bump position the west
+       VSS column can stand 44 um or more from the edge, so a grid strengthened only to 2.95% would pass and
+       leave the chip 0.35 mV.
+     - The limit stays the specification's 3%. The derivative's drop at the assumed array and at each shifted
+       position must be no higher than release 1.1's on either rail (1.58% and 2.79% at the array, 2.20% and
+       2.72% at the worst shifted position). The grid is designed from the drop map to that, and the integration
+       notes state the chip's remainder.
+     - The sign-off drop check of ``bdm3``, and ``make bdm3-ir-bumps`` at every shifted position, beside release
+       1.1's figures.
+   * - TL-4
+     - minor
+     - With twelve contexts the ``ring_clk`` registers grow to about 1,715, so one ring chain is 32% longer than
+       the ``dsp_clk`` chains and sets the shift length. The ``dsp_clk`` sinks are about 31,000, not 33,000, which
+       gives 24 chains, not 25.
+     - Two chains on ``ring_clk`` and 24 on ``dsp_clk``, with the sink count corrected. The first synthesis gives
+       1,715 and 30,903 scan flops, chains of 858 and 1,288 at most.
+     - The chain lengths of the scan shift simulation.
+   * - TL-5
+     - minor
+     - Sign-off lets the synthesized count reach 1.5 times ``cells``, so a ceiling of twice the estimate lets the
+       count reach three times the estimate before the check fails.
+     - None to the ceiling. It stays at twice the synthesized estimate (306,000), the allowance for synthesis
+       settings alone. The planned size becomes the derivative's first synthesis count, and the target check
+       compares the placed count with it.
+     - The count by unit in the derivative's synthesis record (``runs/bdm3_synthesis.rst``).
+   * - TL-6
+     - minor
+     - The seven SRAMs were given as about 24 mW by the specification's figures. The specification gives
+       7.1 mW, and 24 mW is the analysis figure, which adds the SRAM views' own 16.8 mW.
+     - Relabelled as the analysis figure (about 50 mW in all), pessimistic by 16.8 mW.
+     - The sign-off power figure of ``bdm3``.
+   * - TL-7
+     - minor
+     - The outline estimate (289 x 181 um, 52,000 um2) did not follow the outline script's rounding. 22,300 and
+       4,575 um2 give a core of 283.392 x 177.120 um and a die of 290.304 x 181.440 um (52,673 um2).
+     - Estimate corrected. The outline itself comes from the derivative's synthesis through the script.
+     - The outline record of the first synthesis (``runs/bdm3_synthesis.rst``), which gave exactly that die.
