@@ -61,7 +61,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
 # Scan access, east edge. The chains carry data only in the shift mode, but
 # their ports are timed here too, with the link controller's budget, so that
-# no endpoint is left unconstrained. Chain 16 is the ring_clk chain.
+# no endpoint is left unconstrained. Chains 24 and 25 are the ring_clk chains.
 set dsp_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23]}]
 set dsp_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23]}]
 set_input_delay {*}$dsp_outside -max 470 $dsp_scan_in

@@ -7,7 +7,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/bdm3/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/bdm3/pdn.tcl
 
 # SCAN
-# 24 chains on dsp_clk and two on ring_clk, about 1,360 and 860 flops each.
+# 24 chains on dsp_clk of 1,287 or 1,288 flops, and two on ring_clk of 857
+# or 858.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bdm3/scan_stitch.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/bdm3/post_cts.tcl
 export SCAN_CHAINS_DSP = 24
