@@ -19,7 +19,7 @@ BDM3_HOLD_LAYOUT ?=
 BDM3_PLACED = $(if $(BDM3_HOLD_LAYOUT),$(BDM3_PLACED_DEF),bdm3-place)
 BDM3_ROUTED = $(if $(BDM3_HOLD_LAYOUT),$(BDM3_ROUTED_DEF),bdm3-gds)
 
-.PHONY: bdm3-floorplan-check bdm3-floorplan-check-final bdm3-target-check bdm3-scan-sim bdm3-scan-sim-placed \
+.PHONY: bdm3-wifi-pin-order bdm3-floorplan-check bdm3-floorplan-check-final bdm3-target-check bdm3-scan-sim bdm3-scan-sim-placed \
         bdm3-fourstate bdm3-ir-bumps bdm3-drop-check
 
 # FLOORPLAN AND SCAN TARGETS
@@ -58,6 +58,13 @@ define bdm3_floorplan_check
 	  echo "FLOORPLAN CHECK FAILED: $$failed"; exit 1; \
 	fi
 endef
+
+# The derivative's Wi-Fi pin order for chip integration, from its placed
+# layout. Release 1.1's target would overwrite release 1.1's file, so this one
+# stands in for it.
+bdm3-wifi-pin-order: $(BDM3_PLACED)
+	DEF=$(BDM3_PLACED_DEF) ORDER=$(BDM3_PIN_ORDER) openroad -no_splash -exit flow/wifi_pin_order.tcl \
+	  > $(BDM3_BUILD)/place/wifi_pin_order.log 2>&1 || { tail -5 $(BDM3_BUILD)/place/wifi_pin_order.log; exit 1; }
 
 bdm3-floorplan-check: $(BDM3_PLACED)
 	$(call bdm3_floorplan_check,$(BDM3_PLACED_DEF),$(BDM3_BUILD)/place)
