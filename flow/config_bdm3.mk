@@ -18,3 +18,11 @@ export SCAN_CHAINS_RING = 2
 # About 31,000 dsp_clk sinks, half as many again as release 1.1, so the
 # trunk may also use BUFx16f, as in the 900 MHz grade.
 export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 30 -apply_ndr half -repair_clock_nets
+
+# PLACEMENT
+# At release 1.1's density of 0.62 the placer spread each lane's channel
+# filter and discriminator over its whole band (the discriminator over 100 to
+# 170 um east to west), and their adder cones missed the clock by 64 ps at
+# placement. At 0.70 each unit keeps 10 to 20% closer and placement meets the
+# clock, with the same global-route overflow.
+export PLACE_DENSITY = 0.70
