@@ -26,8 +26,10 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: help ci unit fourstate bench-sim model-check function signoff scan-sim-placed clean
 
 help:
-	@echo "make ci              the landing checks, eco-src and then four streams side by side, logs in build/ci:"
+	@echo "make ci              the landing checks, eco-src and then six streams side by side, logs in build/ci:"
 	@echo "                       flow-ci, then early, equiv, floorplan-check and scan-sim-placed on its layout;"
+	@echo "                       the same with g900-; bdm3-design, then bdm3-bench beside bdm3-flow-ci and"
+	@echo "                       bdm3-early, bdm3-equiv and bdm3-floorplan-check on its layout;"
 	@echo "                       function; eco-function; unit, bench-sim, fourstate, model-check and"
 	@echo "                       eco-slicer-mutants"
 	@echo "make flow-ci         synthesis, floorplan and placement, stopped by the flow's own checks"
@@ -42,6 +44,8 @@ help:
 	@echo "make bench-sim       the top-level bench's runs in the four-state simulator"
 	@echo "make signoff         every grade: the flow to GDS, the whole sign-off run and the project's own checks"
 	@echo "make signoff-1.1, signoff-900, signoff-1.2, signoff-1.0  one grade or release alone"
+	@echo "make signoff-bdm3    the three-lane derivative: its flow to GDS, the whole sign-off run and its own checks"
+	@echo "make bdm3-place, bdm3-gds, bdm3-early, bdm3-equiv  the three-lane derivative's flow targets (any flow target with bdm3-)"
 	@echo "make g900-place, g900-gds, g900-early, g900-equiv  the 900 MHz grade's flow targets (any flow target with g900-)"
 	@echo "make g900-eco        the grade's timing ECO on its routed database (release 1.2.2's layout)"
 	@echo "make target-check    the targets that sign-off does not measure (SLVT share, loop slack, port-register clocks, Wi-Fi latency)"
@@ -102,17 +106,22 @@ function:
 	signoff run signoff/bdm.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(BUILD)/signoff/function
 
 # LANDING CHECKS
-# The ECO's patched copy is made first, then four streams run side by side
+# The ECO's patched copy is made first, then six streams run side by side
 # (scripts/ci.sh), every check with its own log in build/ci:
 # - the flow through placement, then the early sign-off beside the equivalence
 #   proof, the floorplan check and the scan shift simulation of that layout
+# - the same for the 900 MHz grade's layout, from the patched copy
+# - the three-lane derivative's copy and stimulus, then its bench's short runs
+#   beside its flow through placement, and the early sign-off, equivalence
+#   proof and floorplan check of that layout
 # - the sign-off function checks
 # - the sign-off function checks of the patched copy
 # - the unit tests, the bench and four-state simulations and the model, then
 #   the mutant test of the patched slicer
 # Every check runs, and make ci fails if any of them fails.
 ci:
-	@MAKE="$(MAKE)" PLACED=$(ORFS_RESULTS)/3_place.odb ECO_DESIGN=$(ECO_BUILD)/design.json UNIT_JOBS=$(UNIT_JOBS) \
+	@MAKE="$(MAKE)" PLACED=$(ORFS_RESULTS)/3_place.odb ECO_DESIGN=$(ECO_BUILD)/design.json \
+	  BDM3_COPY=$(BDM3_COPY) BDM3_DESIGN=$(BDM3_DESIGN) UNIT_JOBS=$(UNIT_JOBS) \
 	  bash scripts/ci.sh
 
 scan-sim-placed: $(ORFS_RESULTS)/3_place.odb

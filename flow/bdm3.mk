@@ -45,11 +45,28 @@ BDM3_RESULTS = $(abspath $(BDM3_BUILD)/orfs)/results/asap7/bdm/base
 BDM3_DEF := $(BDM3_BUILD)/final/$(DESIGN_TOP).def
 BDM3_NETLIST := $(BDM3_BUILD)/synth/$(DESIGN_TOP).v
 
+# BDM3_HOLD_PLACED=1 keeps the stages up to placement as they are, for checks
+# that run side by side on one placed layout (-o is not passed to a sub-make).
+BDM3_HOLD = $(if $(BDM3_HOLD_PLACED),-o $(BDM3_RESULTS)/3_place.odb)
+
 bdm3-%: $(BDM3_COPY)
-	$(MAKE) --no-print-directory $(BDM3_SETTINGS) $*
+	$(MAKE) --no-print-directory $(BDM3_SETTINGS) $(BDM3_HOLD) $*
 
 # The outline alone, from the synthesized area (54% at 1.6 to 1).
 .PHONY: bdm3-outline
 
 bdm3-outline: $(BDM3_COPY)
 	$(MAKE) --no-print-directory $(BDM3_SETTINGS) $(BDM3_BUILD)/outline.mk
+
+# WHOLE SIGN-OFF
+# The derivative's layout from its own synthesis to GDS, a database saved at
+# every stage, then the whole sign-off run of bdm3 with the drop at the
+# shifted bumps beside it and the project's own checks of that layout. It is
+# not yet part of make signoff.
+BDM3_OWN_CHECKS := bdm3-floorplan-check-final bdm3-target-check bdm3-scan-sim bdm3-fourstate bdm3-drop-check
+
+.PHONY: signoff-bdm3
+
+signoff-bdm3:
+	$(MAKE) --no-print-directory bdm3-gds bdm3-design
+	$(call whole_signoff,signoff/bdm3.toml,bdm3,$(BDM3_OWN_CHECKS),bdm3-ir-bumps)

@@ -2,11 +2,12 @@
 set -u
 
 # SET BY MAKE CI
-: "${MAKE:?}" "${PLACED:?}" "${ECO_DESIGN:?}" "${UNIT_JOBS:?}"
+: "${MAKE:?}" "${PLACED:?}" "${ECO_DESIGN:?}" "${BDM3_COPY:?}" "${BDM3_DESIGN:?}" "${UNIT_JOBS:?}"
 
 log_dir=build/ci
 checks="flow-ci early equiv floorplan-check scan-sim-placed function eco-src eco-function eco-slicer-mutants
-        unit bench-sim fourstate model-check g900-flow-ci g900-early g900-equiv g900-floorplan-check"
+        unit bench-sim fourstate model-check g900-flow-ci g900-early g900-equiv g900-floorplan-check
+        bdm3-design bdm3-bench bdm3-flow-ci bdm3-early bdm3-equiv bdm3-floorplan-check"
 
 [ -x /usr/bin/time ] || { echo "make ci needs /usr/bin/time (Debian package time)"; exit 1; }
 rm -rf "$log_dir"
@@ -75,6 +76,31 @@ layout_900() {
   fi
 }
 
+# The three-lane derivative's copy and stimulus are made once from the ECO's
+# copy. Its bench's short runs then go beside its layout to placement, whose
+# early sign-off runs beside the equivalence proof and the floorplan check.
+# BDM3_HOLD_PLACED and BDM3_HOLD_LAYOUT keep their make calls from judging
+# its stages again.
+derivative() {
+  local copy=(-o "$ECO_DESIGN" -o "$BDM3_COPY" -o "$BDM3_DESIGN")
+  if [ "$eco_copy" != made ]; then
+    for name in bdm3-design bdm3-bench bdm3-flow-ci bdm3-early bdm3-equiv bdm3-floorplan-check; do not_run $name eco-src; done
+    return
+  fi
+  if ! check bdm3-design -o "$ECO_DESIGN"; then
+    for name in bdm3-bench bdm3-flow-ci bdm3-early bdm3-equiv bdm3-floorplan-check; do not_run $name bdm3-design; done
+    return
+  fi
+  check bdm3-bench "${copy[@]}" &
+  if check bdm3-flow-ci "${copy[@]}"; then
+    check bdm3-early "${copy[@]}" BDM3_HOLD_PLACED=1 &
+    { check bdm3-equiv "${copy[@]}" BDM3_HOLD_PLACED=1; check bdm3-floorplan-check "${copy[@]}" BDM3_HOLD_LAYOUT=1; } &
+  else
+    for name in bdm3-early bdm3-equiv bdm3-floorplan-check; do not_run $name bdm3-flow-ci; done
+  fi
+  wait
+}
+
 # The patched copy's two checks read the copy that eco-src made, for the same
 # reason. The mutant test of the slicer follows the simulations, which leave
 # the most time before the layout stream ends.
@@ -95,6 +121,7 @@ eco_copy=missing
 check eco-src && eco_copy=made
 layout &
 layout_900 &
+derivative &
 check function &
 eco_function &
 simulation &
