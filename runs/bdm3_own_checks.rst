@@ -162,6 +162,44 @@ Moved east by 30.24 um, the west VSS column falls off the die (x = -2.6 um), so 
 (``ew_west``) or 64 um (``ew_east``) from the west core edge, beside the six replay SRAMs. Moved north by 25 um, the
 fourth row falls off the die.
 
+``make bdm3-ir-bumps BDM3_HOLD_LAYOUT=1 IR_BUMPS_JOBS=1`` then judged the routed layout at the three positions
+(``ns`` first on its own, the two others side by side, about 27 minutes each). ``scripts/compare_drop.py`` holds
+them to release 1.1's figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - position
+     - VDD
+     - release 1.1
+     - VSS
+     - release 1.1
+     - worst point
+   * - ``ew_west``
+     - 1.2664%
+     - 1.3656%
+     - 2.3133%
+     - 1.8259%
+     - VSS at ``clkbuf_leaf_41_dsp_clk`` (7.776, 14.04)
+   * - ``ew_east``
+     - 1.8921%
+     - 1.6271%
+     - 3.3979%
+     - 1.8301%
+     - VSS at ``clkbuf_leaf_41_dsp_clk`` (7.776, 14.04)
+   * - ``ns``
+     - 2.0801%
+     - 2.1976%
+     - 1.6273%
+     - 2.7239%
+     - VDD at ``clkbuf_5_5__f_dsp_clk`` (33.318, 2.43)
+
+DROP CHECK FAILED: 3. Both east-west positions exceed release 1.1 on VSS, and ``ew_east`` on VDD as well. At
+``ew_east`` the VSS drop is also above the specification's 3% limit. The worst point lies in the input strip at the
+south-west corner, 64 um from the nearest VSS feed, which is the case of design review TL-3. The grid must be
+strengthened along the west edge before the derivative's drop can be held to release 1.1's.
+
 Failures on bad inputs
 ----------------------
 
@@ -208,6 +246,11 @@ Not run yet
 
 - The Wi-Fi pin order file of the derivative. ``make bdm3-wifi-pin-order`` writes it from the placed layout, and
   until it is committed every floorplan check of the derivative fails on ``wifi_order_file``.
-- ``bdm3-ir-bumps`` and ``bdm3-drop-check`` on the routed layout. The three positions need their own ``--only ir``
-  runs, and the drop at the assumed array needs the whole sign-off run's report of the current DEF. Neither had
-  been made when these runs ended, so the derivative's drop is not yet held to release 1.1's.
+- ``bdm3-drop-check``, the drop at the assumed array itself. The whole sign-off run of the derivative that would
+  have given it was stopped by the kernel for lack of memory after 132 minutes and wrote no report. Its ir
+  logs give 1.28% on VDD and 1.60% on VSS at the assumed array, which is not a judged figure.
+
+The two east-west positions ran beside that whole run and an equivalence run. Each ``--only ir`` run builds the
+workload in the simulator on its own (about 4 GB for the compiler and 2.6 GB for the command), while the whole run
+held 15 GB and the equivalence run about 18 GB, so the machine's 47 GB ran out. Beside a whole run of this size
+the three positions must not meet another large job, or must run one after the other.
