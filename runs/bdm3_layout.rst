@@ -1,0 +1,168 @@
+Three-lane derivative: layout runs
+==================================
+
+The derivative ``bdm3`` is release 1.1's function at three lanes, laid out from the three-lane copy's own synthesis
+(``runs/bdm3_synthesis.rst``) in its own die of 290.304 x 181.440 um (``doc/three_lane.rst``). Every run uses the
+flow twin ``make bdm3-*`` in ``build/bdm3`` with ``constraints/bdm3_func.sdc``, ``flow/config_bdm3.mk`` and the
+hooks in ``flow/bdm3``. Timing is setup and hold at SS and FF with the constraints' 5% derates and uncertainty.
+The router's figures come from its own timing after placement (ideal clocks) or global routing, and sign-off's
+from ``signoff run signoff/bdm3.toml`` with extracted parasitics. The whole flow, synthesis to GDS, takes about
+3 minutes on 8 threads.
+
+D1: release 1.1's placement density
+-----------------------------------
+
+The first pass used release 1.1's settings with the derivative's SRAM rows, 26 chains and the 900 MHz grade's
+grid. The SRAM rows, the corridor and the output region placed as planned, and the congestion map (RUDY) showed
+hot spots only inside the lane datapaths. Detailed placement missed the clock:
+
+::
+
+   wns max -63.7
+   tns max -1281.2
+   g_lane[1].u_lane.u_discrim.sums[2][3] -> g_lane[1].u_lane.u_discrim.tau_next[1]   -63.7 (VIOLATED)
+
+The target at placement is 5% of the period (-59 ps). OpenROAD's timer on the placed DEF put the misses in the
+channel filter (up to -50.7 ps) and the discriminator (up to -48.0 ps) of all three lanes alike, so the cause is
+not the middle lane's band. Both units' cones are adder chains behind high-fanout coefficient and configuration
+registers, and at a density of 0.62 the placer had spread each unit over its whole band: the discriminator over
+100 to 170 um east to west. After the tree and repair, global routing read +5.1 ps at SS and +8.4 ps of hold at
+FF, with 2 gcell edges over the 15% routing reserve (free tracks on each) and detailed routing clean.
+
+D2: placement density 0.70
+--------------------------
+
+At a target density of 0.70 the placer keeps each unit 10 to 20% closer (the 90% spread of the discriminators
+went from 167, 101 and 131 um to 138, 82 and 107 um), and placement meets the clock (worst +3.2 ps, ``acs``
++79.0 ps, ``nco`` +51.6 ps). After the tree and repair:
+
+::
+
+   stage 5_1_grt, parasitics from global routes
+   setup slow worst 9.6 tns 0.0
+   hold slow worst 20.6 tns 0.0
+   setup fast worst 243.3 tns 0.0
+   hold fast worst 8.9 tns 0.0
+   group acs slack 61.9
+   group nco slack 35.8
+   placed cells 168018, SLVT 9879 (5.9%)
+
+Global routing again ended with 2 gcell edges over the reserve and none short of tracks; detailed routing left
+0 violations. The tree builder gave ``dsp_clk`` 1,217 buffers, latency 356.1 to 372.4 ps and 16.2 ps of skew, and
+``ring_clk`` 3.9 ps.
+
+The whole sign-off run of D2 (``-j 2``) passed every check that it finished, among them slack (36 of 36), clocks,
+electrical, sdc, constrained, exceptions, equivalence, rtl, crossings, gatesim (24 of 24), bench, coverage, power,
+ir, routing, placement, macros and LVS. It was killed by the kernel for lack of memory after 132 minutes, during
+the mutants and DRC checks, while a landing check run and the shifted-bump runs went beside it, so it wrote no
+report and no verdict. The own checks of D2 passed (target check: ``acs`` +79.6 ps, ``nco`` +50.5 ps, SLVT 5.9%,
+``runs/bdm3_own_checks.rst``) except the drop at the shifted bumps.
+
+Grid from the drop map
+----------------------
+
+With sign-off's cell power of D2 (49.06 mW), the drop map (``make drop-map`` with ``DROP_MAP_GRID`` and the
+derivative's files, ``scripts/drop_map.tcl``) read the grade's grid as below. ``make bdm3-ir-bumps`` on D2 gave
+the same figures within 0.02% (ew_west VSS 2.31%, ew_east 1.89% and 3.40%, ns 2.08% and 1.63%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - grid
+     - assumed
+     - ew_west
+     - ew_east
+     - ns
+     - worst VSS
+     - against 1.1
+   * - release 1.1's drop
+     - 1.58 / 2.79
+     - 1.37 / 1.83
+     - 1.63 / 1.83
+     - 2.20 / 2.72
+     -
+     -
+   * - the grade's grid (D2)
+     - 1.28 / 1.61
+     - 1.27 / 2.32
+     - 1.91 / 3.41
+     - 2.08 / 1.63
+     - 3.41
+     - fails 3 of 8
+   * - M8 pitch 10.08 um
+     - 0.94 / 1.06
+     - 0.93 / 1.34
+     - 1.30 / 2.17
+     - not run
+     - 2.17
+     - fails
+   * - M8 2.0 um wide, pitch 10.08 um
+     - 0.89 / 0.98
+     - 0.85 / 1.23
+     - 1.20 / 1.98
+     - 1.17 / 1.04
+     - 1.98
+     - fails 1
+   * - M8 and M9 pitch 10.08 um
+     - 0.93 / 0.98
+     - 0.87 / 1.30
+     - 1.24 / 2.11
+     - 1.19 / 1.06
+     - 2.11
+     - fails 1
+   * - M8 and M9 2.0 um wide, pitch 10.08 um
+     - 0.86 / 0.87
+     - 0.77 / 1.15
+     - 1.14 / 1.84
+     - 1.09 / 0.97
+     - 1.84
+     - fails 1 by 0.01
+   * - M8 pitch 6.72 um
+     - 0.81 / 0.89
+     - 0.86 / 1.09
+     - 1.09 / 1.73
+     - 1.12 / 1.03
+     - 1.73
+     - passes
+   * - M8 pitch 6.72 um, M9 pitch 10.08 um (D3)
+     - 0.80 / 0.82
+     - 0.80 / 1.05
+     - 1.04 / 1.68
+     - 1.08 / 0.95
+     - 1.68
+     - passes
+
+Figures are % of 0.7 V, VDD / VSS. The worst cell at the eastward shift is a clock buffer in the south-west input
+strip (8.1, 17.3 um): the shifted array's nearest VSS column stands at 67.9 um, and the column that the assumed
+array has near the west edge is gone. Taking one layer at a time as ideal, that point's 3.41% fell by 2.66 points
+for M8, 2.58 for M6, 1.66 for M1 and M2, 1.10 for M9, 0.95 for M7 and 0.41 for M5. M6 carries signals and is at
+its widest already, so the change went to M8 and M9, which carry none: M8 at a third of the grade's pitch and M9
+at half of it. M8 at 2.0 um and a pitch of 6.72 um is below the layer's least pitch for that width, so it was not
+a candidate. The map rebuilds the grid on D2's placement and feeds the shifted arrays at D2's straps, so the
+figures for D3 are estimates until sign-off and ``make bdm3-ir-bumps`` judge D3.
+
+D3: the grid from the drop map
+------------------------------
+
+D3 is D2's flow with the new grid (5949879). The grid changes the floorplan stage, so every later stage ran again
+and the placement moved:
+
+::
+
+   wns max 0.0            (placement: worst +2.2 ps)
+   stage 5_1_grt, parasitics from global routes
+   setup slow worst 14.4 tns 0.0
+   hold slow worst 26.5 tns 0.0
+   setup fast worst 261.8 tns 0.0
+   hold fast worst 8.4 tns 0.0
+   group acs slack 16.6
+   group nco slack 29.6
+   placed cells 167622, SLVT 13205 (7.9%)
+
+Global routing ended with 3 gcell edges over the reserve, none short of tracks, and detailed routing with 0
+violations. The tree builder gave ``dsp_clk`` 1,117 buffers, latency 319.7 to 340.5 ps and 20.8 ps of skew. The
+router's ``acs`` slack fell to +16.6 ps on this placement, while our target check with extracted parasitics reads
++37.9 ps (``nco`` +51.8 ps), above the 25 ps target. On D2 too the router's figure after global routing lay
+below the target check's (+61.9 against +79.6 ps). The margin of 12.9 ps is thin for a placement that moves this
+much with an unrelated change, so the loop groups are the first item for closure.
