@@ -310,3 +310,31 @@ The record of each run names its causes and fixes.
      - not run
      - 0 judged in each draw
      - 20,934
+   * - D1 (three-lane derivative)
+     - 8631f5b with ``eco/3_rtl.patch`` and ``bdm3/1_rtl.patch``
+     - GDS, release 1.1's placement density 0.62, the grade's grid; placed WNS -63.7 ps (``bdm3_layout.rst``)
+     - +5.1 (global route)
+     - 0
+     - +8.4 at FF (global route)
+     - 2 tracks on 2 edges
+     - 0
+     - 30,922
+   * - D2 (three-lane derivative)
+     - 8631f5b with ``eco/3_rtl.patch`` and ``bdm3/1_rtl.patch``
+     - GDS, placement density 0.70 (placed +3.2 ps); whole sign-off killed for lack of memory after 132 min with
+       every finished check passing; own checks pass but the drop at shifted bumps (ew_east VSS 3.40%)
+     - +9.6 (global route)
+     - 0
+     - +8.9 at FF (global route)
+     - 2 tracks on 2 edges
+     - 0
+     - 30,930
+   * - D3 (three-lane derivative)
+     - 8631f5b with ``eco/3_rtl.patch`` and ``bdm3/1_rtl.patch``
+     - GDS, grid from the drop map (M8 pitch 6.72 um, M9 10.08 um); placed +2.2 ps
+     - +14.4 (global route)
+     - 0
+     - +8.4 at FF (global route)
+     - 3 tracks on 3 edges
+     - 0
+     - 30,882
