@@ -81,6 +81,11 @@ own.
      - as C10; the tree adds the grade's timing ECO, its sign-off configuration, the switching-delay check and
        release 1.2.2's records, none of which ``make ci`` runs
      - as C8
+   * - C14
+     - 5949879
+     - as C10, beside a whole sign-off run of the derivative; the tree adds the derivative's stream
+       (``bdm3-design``, ``bdm3-bench``, ``bdm3-flow-ci``, ``bdm3-early``, ``bdm3-equiv``, ``bdm3-floorplan-check``)
+     - as C8
 
 C2, C3 and C4 passed all ten checks, in 19 minutes 43 seconds, 17 minutes 19 seconds and 19 minutes 14 seconds
 (``.ci/run`` as a whole), with a load average between 9 and 21 from the other work. C1 took 37 minutes 4 seconds
@@ -493,6 +498,27 @@ home folder and nothing else running::
    early                pass       389.88       1442
    g900-early           pass       392.33       1454
    17 passed, 0 failed
+
+C14 ran 23 checks in 11 minutes 42 seconds (``make ci`` counted 701 s) on a fresh clone of 5949879 with an empty
+home folder, beside a whole sign-off run of the derivative. 22 passed and ``bdm3-floorplan-check`` failed, because
+the derivative's Wi-Fi pin order file was not committed yet::
+
+   == landing checks in 701 s
+   bdm3-design          pass        23.98         51
+   bdm3-bench           pass        68.86       1459
+   bdm3-flow-ci         pass       177.43       2014
+   bdm3-equiv           pass       216.30       4476
+   bdm3-floorplan-check FAIL        86.59        556
+   bdm3-early           pass       498.92       1957
+   22 passed, 1 failed
+
+   FAIL  wifi_order_file        flow/bdm3/wifi_pin_order.csv is missing
+
+The file was then generated and committed (3c364ed). In the same clone, brought to e9ad13e, ``make
+bdm3-floorplan-check BDM3_HOLD_LAYOUT=1`` with the environment of ``.ci/run`` passed on C14's placed layout. The
+whole landing run was not repeated. C14 also took memory that the sign-off run beside it needed: the kernel
+stopped that run for lack of memory (``runs/bdm3_layout.rst``, D2), so landing runs and whole sign-off runs are not
+started together any more.
 
 Installation
 ------------
