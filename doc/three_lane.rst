@@ -153,9 +153,7 @@ script, and the units outside the lanes grew from 7,612 to 9,748 cells, mostly i
 holds the fields of twelve contexts.
 
 Release 1.1 went from 103,619 synthesized to 112,488 placed cells (scan, clock tree, port buffers and repair), a
-factor of 1.086. At that factor the derivative comes to about 167,000 placed cells. The allowance for tree and
-repair is measured again on the derivative's layout, and the project's target check compares the placed count
-with the synthesized count.
+factor of 1.086. The derivative's layout D3 placed 167,622 cells, a factor of 1.090 (``runs/bdm3_layout.rst``).
 
 Outline
 -------
@@ -254,9 +252,14 @@ each way, must be no higher than release 1.1's on either rail:
      - 2.20%
      - 2.72%
 
-The bounds are release 1.1's figures from its release run. The strap widths and pitches below M8 and the bump
-columns are designed from the drop map of the derivative's own layout to meet them. The measured figures go into
-the derivative's run records, and the integration notes state the chip's remainder at each position.
+The bounds are release 1.1's figures from its release run. We designed the grid from the drop map of the
+derivative's first routed layout, with sign-off's cell power of that layout (49.1 mW). With the 900 MHz grade's
+grid the drop passed as assumed (1.28% and 1.61%) but failed at the eastward shift, 1.91% on VDD and 3.41% on VSS,
+in the south-west input strip: the shifted array loses the columns near the west edge, and the nearest VSS bump
+stands about 60 um east of the strip. Most of that drop lies on M8 and M6, which carry the current east to west.
+M6 carries signals and is at its widest, so M8 straps come every 6.72 um and M9 straps every 10.08 um, a third
+and a half of the grade's pitch (``flow/bdm3/pdn.tcl``). The map then reads at most 1.08% on VDD and 1.68% on VSS
+at any position. The comparison of eight candidate grids and sign-off's figures are in ``runs/bdm3_layout.rst``.
 
 Power
 -----
@@ -328,8 +331,9 @@ Timing
 The clocks, modes, uncertainty, derates and port budgets are those of release 1.1, so the port shares inside the
 block are the same. The first synthesis estimates that the 1,176 ps clock is missed by 88 ps, on a path in lane 2's
 discriminator from a lane configuration register to ``product_qi``. The same estimate gives 61 ps for release 1.1,
-whose layout closed at +71.2 ps at SS. The layout records of the derivative give the figures after placement and
-repair.
+whose layout closed at +71.2 ps at SS. Placement runs at a target density of 0.70. At release 1.1's 0.62 the placer
+spread each lane's channel filter and discriminator over its whole band, and their adder cones missed the clock by
+64 ps at placement; at 0.70 placement meets it (``runs/bdm3_layout.rst``).
 
 Build
 -----
