@@ -39,6 +39,12 @@ of the same layout. The release 1.2.2 run, `make signoff SIGNOFF_RELEASE=--relea
 
 ## Status
 
+Three-lane derivative `bdm3` (release 2.0, first part, `doc/three_lane.rst`): layout D3 (5949879) reached GDS with
+0 routing violations, placement meeting the clock and the grid designed from the drop map; its whole sign-off run
+(`signoff run signoff/bdm3.toml -j 3`) passed all 26 checks that it had finished when this page was written,
+slack 36 of 36 among them, with rtl, gatesim, mutants, DRC and goals still to report (`runs/bdm3_layout.rst`).
+Release 1.2.2's table above does not cover it.
+
 Closed:
 
 - Specification, plan review, reference model and bench (`doc/`); RTL frozen at 8631f5b, with one ECO patch in `eco/`.
@@ -70,6 +76,8 @@ Open:
 | `make signoff` | `make signoff-1.1` then `make signoff-900`: each layout rebuilt (DEFs checked against the released ones), the whole sign-off run, the drop at shifted bumps and our own checks; 1 h 50 min from an empty build folder (release 1.2.2 run) |
 | `make signoff-1.2`, `make signoff-1.0` | release 1.2's and release 1.0's layouts under their own configurations |
 | `make handoff` | both sets of hand-off views, checked, into `build/handoff` and `build/handoff-900`; 27 min in the release 1.2.2 run |
+| `make signoff-bdm3` | the three-lane derivative from an empty build folder: its flow to GDS, the whole sign-off run, the drop at shifted bumps and its own checks |
+| `make bdm3-gds`, `make bdm3-function` | any flow target of the derivative with `bdm3-`, and its function checks (`flow/bdm3.mk`, `flow/bdm3_bench.mk`, `scripts/bdm3_checks.mk`) |
 | `make handoff-switching-delay` | one hand-off set timed in the router with and without its switching delay |
 
 `SIGNOFF_RECORD=--record` writes `runs/signoff.csv`, and `SIGNOFF_RELEASE=--release` applies the release bars.
