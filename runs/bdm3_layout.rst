@@ -166,3 +166,26 @@ router's ``acs`` slack fell to +16.6 ps on this placement, while our target chec
 +37.9 ps (``nco`` +51.8 ps), above the 25 ps target. On D2 too the router's figure after global routing lay
 below the target check's (+61.9 against +79.6 ps). The margin of 12.9 ps is thin for a placement that moves this
 much with an unrelated change, so the loop groups are the first item for closure.
+
+Own checks of D3, run with ``BDM3_HOLD_LAYOUT=1`` beside D3's sign-off run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - result
+   * - ``bdm3-floorplan-check-final``
+     - FLOORPLAN CHECK PASSED, 15 of 15 items (utilization 61.5%, three SRAM rows, 26 chains of 1,287 to 1,288
+       and 857 to 858 flops, signals on M2 to M7)
+   * - ``bdm3-scan-sim``
+     - SCAN SHIFT PASSED, 32,618 flops on 26 chains, 19 s of simulation
+   * - ``bdm3-fourstate``
+     - FOURSTATE PASS, 8,623 checks
+   * - ``bdm3-target-check``
+     - passed: SLVT 7.9% (13,205 of 167,622); ``acs`` +37.9 ps, ``nco`` +51.8 ps; port-register skew at most
+       11.0 ps at SS and 10.1 ps at FF; mean ``dsp_clk`` port-register insertion 301.3 to 306.2 ps at SS and
+       191.4 to 195.4 ps at FF by interface, ``ring_clk`` 181.2 and 115.0 ps
+   * - ``bdm3-ir-bumps``, ew_east
+     - VDD 0.82%, VSS 1.34% (release 1.1: 1.63% and 1.83%). With M9 every 10.08 um, the shifted bumps stand on
+       straps of their own net, so ew_west and ew_east feed the same straps.
