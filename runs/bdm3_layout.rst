@@ -189,3 +189,69 @@ Own checks of D3, run with ``BDM3_HOLD_LAYOUT=1`` beside D3's sign-off run:
    * - ``bdm3-ir-bumps``, ew_east
      - VDD 0.82%, VSS 1.34% (release 1.1: 1.63% and 1.83%). With M9 every 10.08 um, the shifted bumps stand on
        straps of their own net, so ew_west and ew_east feed the same straps.
+   * - ``bdm3-ir-bumps``, ew_west and ns
+     - ew_west as ew_east; ns VDD 1.08% and VSS 0.92% (release 1.1: 2.20% and 2.72%). The comparison with
+       release 1.1 passes at every position (DROP CHECK PASSED), and ``bdm3-drop-check`` passes at the assumed
+       array with sign-off's figures below.
+
+Sign-off of D3
+--------------
+
+``signoff run signoff/bdm3.toml -j 3`` on D3, nothing else large beside it, took 97 minutes and gave
+``SIGNOFF FAIL bdm3 (not signed off): 27 passed; failed: rtl, record`` (``runs/bdm3_signoff_excerpt.txt``, the
+layout picture ``runs/layout_bdm3.png``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - D3
+     - release 1.1
+   * - setup, func SS / TT / FF
+     - +19.5 / +184.2 / +260.6 ps
+     - +71.2 / +216.8 / +289.6 ps
+   * - hold, SS / TT / FF
+     - +22.1 / +14.1 / +7.9 ps
+     - +25.9 / +16.2 / +6.4 ps
+   * - setup, shift SS
+     - +269.7 ps
+     - +312.8 ps
+   * - port-register skew, clock skew, latency
+     - 9.2 ps, 25.7 ps, 305 ps
+     - 5.5 ps (port)
+   * - power (bench workload, TT)
+     - 48.74 mW, of which SRAMs 24.03 mW
+     - 34.3 mW
+   * - drop as assumed, VDD / VSS
+     - 0.80% / 0.82%
+     - 1.58% / 2.79%
+   * - cells, synthesized / placed
+     - 153,813 / 167,622
+     - 103,619 / 112,488
+   * - bench figures
+     - 1000, 1033, 1026 cycles
+     - 1000, 1025, 1120
+   * - coverage, mutants
+     - passed; 96.7% of all, 85% of control
+     - 99.27% / 97.90%; 30 of 30, 19 of 20
+
+Every outline goal passed (290.304 x 181.440 um, aspect 1.600, 52,673 um2), as did slack in both modes at every
+corner, clocks, electrical, equivalence, crossings, LVS, DRC (0 judged markers in the default draw), power, ir,
+routing, placement, macros, gatesim (24 of 24 runs on both netlists) and the bench. The two failing items, by
+cause:
+
+- ``record``: procedure. ``runs/signoff.csv`` has no row for ``bdm3``, because no run of the derivative has been
+  recorded yet. A run with ``--record`` on the layout that is handed off closes it.
+- ``rtl``, registers: the check's pairing of registers. 3,798 registers of each lane's channel filter delay line
+  found no partner between the RTL (``u_chan_filter.line[1][202]``) and the netlist
+  (``u_chan_filter.line[0][0][0]``), and the 195 registers whose next states it could not match (the filter's
+  accumulators) all read those registers. The ports, outputs (247 of 247), clocks, resets and macro inputs passed,
+  and the equivalence check proved the same netlist equal to the RTL (6 of 6). D2's run, on a netlist from the
+  same synthesis, passed this check. Not yet done: keeping the delay line's names through synthesis, or listing
+  the filter under ``[[retimed]]`` with a proof, and finding why the pairing differs between D2 and D3.
+
+Four mutants survive: ``bdm_interp.sv:197`` and ``bdm_ctx_mgr.sv:138``, as in release 1.1, and
+``bdm_lane_seq.sv:237`` and ``bdm_lane_ctrl.sv:452``, which the bench's record (``runs/bdm3_function.rst``)
+reasons change no output; none is proved. Not run on D3: the DRC draws beyond the default seed, hand-off views and
+a whole ``make signoff-bdm3`` from an empty build folder (its parts were run one by one as above).

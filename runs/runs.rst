@@ -338,3 +338,13 @@ The record of each run names its causes and fixes.
      - 3 tracks on 3 edges
      - 0
      - 30,882
+   * - D3 sign-off (signoff run, 97 min)
+     - 8631f5b with ``eco/3_rtl.patch`` and ``bdm3/1_rtl.patch``
+     - GDS of D3; whole sign-off FAIL with 27 passed, rtl (register pairing) and record failing; own checks and
+       drop at every bump position pass
+     - +19.5 (sign-off, SS)
+     - 0
+     - +7.9 at FF (sign-off)
+     - 3 tracks on 3 edges
+     - 0 judged
+     - 30,882
