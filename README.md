@@ -39,11 +39,12 @@ of the same layout. The release 1.2.2 run, `make signoff SIGNOFF_RELEASE=--relea
 
 ## Status
 
-Three-lane derivative `bdm3` (release 2.0, first part, `doc/three_lane.rst`): layout D3 (5949879) reached GDS with
-0 routing violations, placement meeting the clock and the grid designed from the drop map; its whole sign-off run
-(`signoff run signoff/bdm3.toml -j 3`) passed all 26 checks that it had finished when this page was written,
-slack 36 of 36 among them, with rtl, gatesim, mutants, DRC and goals still to report (`runs/bdm3_layout.rst`).
-Release 1.2.2's table above does not cover it.
+Three-lane derivative `bdm3` (release 2.0, first part, `doc/three_lane.rst`): layout D3 (5949879), 167,622 placed
+cells in 290.304 x 181.440 um, reached GDS with 0 routing violations. Its whole sign-off run gave SIGNOFF FAIL with
+27 checks passed, among them slack in both modes (setup +19.5 ps at SS, hold +7.9 ps at FF), DRC, LVS, equivalence
+and every goal; `rtl` failed on the pairing of the channel filter's delay-line registers and `record` on a missing
+row. Its own checks pass, and its drop is below release 1.1's at the assumed bumps and at every shifted position
+(`runs/bdm3_layout.rst`). It is not signed off, and release 1.2.2's table above does not cover it.
 
 Closed:
 
