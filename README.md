@@ -57,6 +57,11 @@ Closed:
 
 Open:
 
+- `bdm3`: the rtl check's register pairing in the channel filter (equivalence proves the netlist), no recorded
+  sign-off row, `acs` at +37.9 ps against the 25 ps target, four mutant survivors reasoned but not proved, and no
+  hand-off views yet.
+- Landing run C14 (5949879) passed 22 of 23 checks; its failing derivative floorplan check passes with the pin
+  order file committed since, but the whole landing run was not repeated (`runs/landing_checks.rst`).
 - The design needs about 112,000 placed cells at two lanes against the 48,000 first estimated; the plan is corrected to the measured size.
 - DRC checks 72 of the 360 windows a run and does not say which; an expected 0.38% of them are unchecked.
 - One control mutant (a context-store read stage's reset value) survives; by reasoning it changes no output.
