@@ -86,6 +86,10 @@ own.
      - as C10, beside a whole sign-off run of the derivative; the tree adds the derivative's stream
        (``bdm3-design``, ``bdm3-bench``, ``bdm3-flow-ci``, ``bdm3-early``, ``bdm3-equiv``, ``bdm3-floorplan-check``)
      - as C8
+   * - C15
+     - 3d5a8bd
+     - as C10, on an otherwise idle machine; the tree adds the derivative's pin order file and records
+     - as C8
 
 C2, C3 and C4 passed all ten checks, in 19 minutes 43 seconds, 17 minutes 19 seconds and 19 minutes 14 seconds
 (``.ci/run`` as a whole), with a load average between 9 and 21 from the other work. C1 took 37 minutes 4 seconds
@@ -519,6 +523,17 @@ bdm3-floorplan-check BDM3_HOLD_LAYOUT=1`` with the environment of ``.ci/run`` pa
 whole landing run was not repeated. C14 also took memory that the sign-off run beside it needed: the kernel
 stopped that run for lack of memory (``runs/bdm3_layout.rst``, D2), so landing runs and whole sign-off runs are not
 started together any more.
+
+C15 passed all 23 in 11 minutes 33 seconds (``make ci`` counted 691 s) on a fresh clone of 3d5a8bd with an empty
+home folder and nothing else running::
+
+   == landing checks in 691 s
+   bdm3-flow-ci         pass       160.79       2049
+   bdm3-equiv           pass       208.73       4521
+   bdm3-floorplan-check pass        81.79        556
+   function             pass       541.93       1600
+   bdm3-early           pass       505.61       1957
+   23 passed, 0 failed
 
 Installation
 ------------

@@ -52,7 +52,7 @@ Closed:
 - Release 1.1 (ECO 1 on release 1.0's layout) and the 900 MHz grade's layout with its timing ECO 1, each signed off in the release 1.2.2 run.
 - Hand-off views of both releases, each with every check passing and a manifest (`runs/handoff.rst`).
 - The grade meets its clock in the router's timer with the multi-input switching delay counted (`runs/grade900_eco.rst`).
-- Landing checks: 17 checks passed on a fresh clone of eade906 with an empty home folder in 8 minutes 5 seconds (run C13, `runs/landing_checks.rst`).
+- Landing checks: 23 checks passed on a fresh clone of 3d5a8bd with an empty home folder in 11 minutes 33 seconds (run C15, `runs/landing_checks.rst`).
 - `signoff/pending` is empty.
 
 Open:
@@ -60,8 +60,6 @@ Open:
 - `bdm3`: the rtl check's register pairing in the channel filter (equivalence proves the netlist), no recorded
   sign-off row, `acs` at +37.9 ps against the 25 ps target, four mutant survivors reasoned but not proved, and no
   hand-off views yet.
-- Landing run C14 (5949879) passed 22 of 23 checks; its failing derivative floorplan check passes with the pin
-  order file committed since, but the whole landing run was not repeated (`runs/landing_checks.rst`).
 - The design needs about 112,000 placed cells at two lanes against the 48,000 first estimated; the plan is corrected to the measured size.
 - DRC checks 72 of the 360 windows a run and does not say which; an expected 0.38% of them are unchecked.
 - One control mutant (a context-store read stage's reset value) survives; by reasoning it changes no output.
