@@ -6,7 +6,7 @@ to the link controller on the east edge. Each of its two lanes runs one channel 
 buffer, at one sample per cycle, through the channel filter with AGC, the GFSK discriminator and Viterbi detector,
 the EDR DPSK sync correlator, the carrier and timing loops with the DPSK slicers, and the LE preamble search. A
 192-bit Wi-Fi sample bus crosses the block from south to north in two cycles. The block is one flat ASAP7 layout
-with seven SRAMs, shipped at 850 MHz (release 1.1) and as a 900 MHz speed grade for the same place in the die plan
+with five SRAMs, shipped at 850 MHz (release 1.1) and as a 900 MHz speed grade for the same place in the die plan
 (release 1.2.2).
 
 ![routed layout of the 900 MHz grade](runs/layout_900.png)
