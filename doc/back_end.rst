@@ -188,7 +188,7 @@ of 0 and 1/2 cycle (positive in the upper half cycle), the bits and their distan
 
 A bit is one when its distance is positive, which is the Gray mapping of the specification's step tables. Its soft
 value is round_shift(distance, 6) in 1/65536 cycle, saturated to -127 and +127, so an undisturbed pi/4-DQPSK symbol
-gives 127 and an 8DPSK one gives 64. From release 1.1 the saturation is symmetric, as for the GFSK soft values.
+gives 127 on both bits, and an 8DPSK one gives 64 on bit 2 and 64 or 127 on bits 0 and 1. From release 1.1 the saturation is symmetric, as for the GFSK soft values.
 Release 1.0 saturated to -128 and +127 (``eco_soft_range.rst``). Unused bits and soft values are zero. The ten symbols of the sync sequence also leave the
 slicer, and the lane drops them. The output comes 14 cycles after the strobe's event sample entered.
 
