@@ -212,7 +212,8 @@ Context c is slot c mod 4 of lane c / 4. Its registers lie at 32c.
    * - 0x00
      - CTL
      - rw
-     - bit 0 enable, bits 3 to 1 mode (0 BR, 1 EDR 2M, 2 EDR 3M, 3 LE 1M, 4 LE 2M)
+     - bit 0 enable, bits 3 to 1 mode (0 BR, 1 EDR 2M, 2 EDR 3M, 3 LE 1M, 4 LE 2M). Modes 5 to 7 are reserved and
+       must not be enabled.
    * - 0x01
      - TAG
      - rw
@@ -240,11 +241,12 @@ Context c is slot c mod 4 of lane c / 4. Its registers lie at 32c.
    * - 0x08 to 0x0F
      - SYNC
      - rw
-     - sync word, byte 0 bits 7 to 0 first on air; the LE access address uses bytes 0 to 3
+     - sync word, sent from bit 0 of SYNC0 (0x08) to bit 7 of SYNC7 (0x0F), so SYNC0 bit 0 is the first bit on
+       air. The LE access address uses SYNC0 to SYNC3.
    * - 0x10
      - STATE
      - ro
-     - bit 0 stopped, as returned from ``dsp_clk``; bit 1 enable
+     - bit 0 stopped, as returned from ``dsp_clk``, bit 1 enable, bits 7 to 2 read 0
 
 Lane l has DROPS at 0x200 + 16l, an 8-bit saturating count of samples whose tag matched no enabled context of the
 lane. The ring side refreshes a snapshot of every lane's count continuously through a request and acknowledge

@@ -94,7 +94,7 @@ Context c (``4 * lane + slot``, 0 to ``4 * NUM_LANES - 1``) has its block at ``3
    * - 32c + 0x08 to 0x0F
      - SYNC0 to SYNC7
      - rw
-     - sync word, SYNC0 bits 7 to 0 first on air, LE access address in SYNC0 to SYNC3
+     - sync word, SYNC0 bit 0 first on air, LE access address in SYNC0 to SYNC3
    * - 32c + 0x10
      - STATE
      - ro
