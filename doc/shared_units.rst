@@ -44,7 +44,8 @@ The node changes a frame in these ways:
   4 of byte 1 with ack = 1 and the refused bit, and for a read it replaces byte 3 with the register value.
 * A write has bit 7 set, and a read has bit 6 set and bit 7 clear. A frame with both bits set is a write. A frame
   with neither bit gets no ack and performs nothing.
-* A frame for another node, or for this node while it is in reset, leaves with bytes 1 to 3 unchanged.
+* A frame for another node, a frame for this node while it is in reset, and a frame with neither bit leave with
+  bytes 1 to 3 unchanged.
 * A frame cut short (fewer than four bytes) performs nothing.
 
 Reads are never refused. A read of an unmapped address returns 0. A write is refused when it breaks a rule of the
