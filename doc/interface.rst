@@ -128,7 +128,8 @@ output port.
      - scan chains 0 to 15 on ``dsp_clk``, chain 16 on ``ring_clk``
 
 A transfer on a valid/ready port completes at a rising edge of ``dsp_clk`` where both are high. ``chan_ready``
-does not depend on the same cycle's ``chan_valid`` or tag.
+does not depend on the same cycle's ``chan_valid`` or tag. Once ``lc_valid`` is high, it and the beat hold until
+the beat is taken, unless a ``dsp_rst_n`` reset clears them.
 
 Output beats
 ------------

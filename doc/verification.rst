@@ -368,7 +368,8 @@ What is not checked
   are refused until STATE reads stopped.
 - Context switches per 1,000 samples in ``four_ctx``. Switches are not visible at the ports, except for the
   256-sample period of a busy context, which shows in the order of its beats.
-- Whether a beat offered while ``lc_ready`` is low is held. The specification does not ask for it.
+- Whether a beat offered while ``lc_ready`` is low is held until it is taken, as the interface specification
+  asks.
 - The scan ports.
 
 Three-lane bench
