@@ -303,10 +303,14 @@ completes at an edge where the logic behind the port is out of reset.
      - effect
    * - ``dsp_rst_n``
      - clears the lanes, buffer pointers, FIFOs, AGC state and record valid flags. Buffered samples and pending
-       beats are lost. The configuration and the Wi-Fi pipe are kept, and the ring keeps running.
+       beats are lost. The configuration and the Wi-Fi pipe are kept, and the ring keeps running. ``chan_ready``
+       rises at the 4th ``dsp_clk`` edge after the raw release. An enabled context then starts afresh, so its next
+       sample has index 0, as after an enable.
    * - ``ring_rst_n``
      - clears the enables, so every lane stops its contexts at the next sample boundary and drops their samples.
-       Fields and coefficients are kept. Frames keep passing through. The demodulator keeps running.
+       Fields and coefficients are kept. Frames keep passing through. The demodulator keeps running. Until the 7th
+       ``ring_clk`` edge after the raw release every context stays STOPPING, so field writes and enables are
+       refused, although STATE may read 0x01.
 
 Where requests meet
 -------------------
