@@ -287,6 +287,14 @@ then STOPPING until its lane reports it stopped. On ``dsp_clk``, a context whose
 next sample boundary, its buffered samples are dropped, its record is discarded, and its stopped bit rises once the
 lane holds none of its samples.
 
+A packet cut by a disable or a reset gets no closing beat. The stopped bit does not wait for beats already made.
+They can leave the ``lc_`` port after STOPPED, ahead of every beat of a later session of the context. With
+``dsp_clk`` at 850 MHz or above, a context is STOPPED at most 12 ``ring_clk`` cycles after the edge that took its
+clear, and at the latest at the 15th ``ring_clk`` edge after the raw release of a ring reset. The two crossings
+take up to four ``dsp_clk`` and four ``ring_clk`` cycles of this, and the lane up to 64 ``dsp_clk`` cycles, the
+longest measured on the whole-lane test cases with disables at random points and during switches. ``lc_ready``
+does not delay it.
+
 Resets
 ------
 
