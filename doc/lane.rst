@@ -52,10 +52,11 @@ Gain codes
 
 The AGC runs per context on the write side. Samples 32b to 32b + 31 of a context form block b, counted from the
 first sample after the context was enabled. Every sample of block b carries the code chosen from block b - 1, and
-block 0 carries code 0. The code is the largest left shift g from 0 to 7 for which (S << g) < 65536, where S is the
-sum of ``|I| + |Q|`` over the block (18 bits). A block sum of 0 gives 7. The filter applies the code, and every later
-read of the sample sees the same code, so warm-up and replay need no AGC state. The AGC state is not part of the
-record. It is cleared by a ``dsp_clk`` reset and while the context is disabled.
+block 0 carries code 0. With S the sum of ``|I| + |Q|`` over the block (18 bits), the code is the largest left
+shift g from 0 to 7 for which (S << g) < 65536, and 0 when no shift fits (S of 65,536 or more). A block sum of 0
+gives 7. The filter applies the code, and every later read of the sample sees the same code, so warm-up and replay
+need no AGC state. The AGC state is not part of the record. It is cleared by a ``dsp_clk`` reset and while the
+context is disabled.
 
 Read side
 ~~~~~~~~~
