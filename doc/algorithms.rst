@@ -227,15 +227,17 @@ The power monitor sums ``|zI| + |zQ|`` over 32-sample blocks (k mod 32 = 31 ends
 low when its level is below ``EOP_THR``. The second low block in a row ends a packet in ``gfsk``, ``hold`` or
 ``dpsk`` with SYNC_LOSS. The monitor sees each sample once, on its first read, so replays do not count twice.
 
-At SYNC_LOSS a GFSK packet flushes the Viterbi detector, and the last flushed beat carries EOP. A DPSK packet, a
-packet in ``hold`` or a flush with nothing left ends with a status-only beat (count 0). After that end the context
-returns to its search from the next sample.
+At SYNC_LOSS a GFSK packet flushes the Viterbi detector, and the last flushed beat carries EOP. A flush delivers
+every decision it keeps, also past an EDR context's 58th symbol. A DPSK packet, a packet in ``hold`` or a flush
+with nothing left ends with a status-only beat (count 0). After that end the context returns to its search from the
+next sample.
 
 A packet also ends at the beat that carries its ``MAXLEN``-th symbol, with EOP and LENGTH_END, and nothing is
 flushed then. ``MAXLEN = 0`` sets no limit. That beat comes from a decision or a slicer symbol at sample k, so the
 end is late: the context keeps its state and runs its units as before, drops every decision, symbol and low power
 block, and returns to its search from sample ``((k + 47) | 31) + 1``, the first sample of the first power block that
-starts at least 48 samples after k. A flushed beat that reaches MAXLEN ends the packet at once.
+starts at least 48 samples after k. A flushed beat that reaches MAXLEN ends the packet at once. It carries EOP and
+LENGTH_END, and SYNC_LOSS only when it is the last flushed beat, and the decisions after it are not delivered.
 
 The return to the search resets the detector, correlator, offset tracker (and f_nco) and preamble search to their
 initial state, and releases the timing hold from the first sample of the search.
