@@ -467,8 +467,10 @@ Measured results
 The figures below come from ``python3 tests/model/check_model.py --seeds 8 --payload 300``, run on the model as
 committed with the late decision rules above (tracker frequency from k + 4, timing hold from k + 16, late ends).
 Each row is 8 packets (9 for the clean zero-offset rows) of 300 payload symbols, with timing offsets of 0, 0.37 and
-0.75 sample in turn, amplitude 1000 LSB and idle channel before and after. Bits are
-counted over the trailer, header and payload of packets that were found. The check fails when a clean packet is
+0.75 sample in turn, amplitude 1000 LSB and 400 samples of idle channel (zero samples, with the row's noise where it
+has one) before and after. The channel filter runs coefficient sets 0 = (-1, -1, -1, 2, 9, 20, 33, 43, 47) and
+1 = (1, 2, 0, -5, -11, -1, 30, 69, 87), taps 0 to 8. Bits are counted over the trailer, header and payload of
+packets that were found. The check fails when a clean packet is
 missed, has a bit error or wrong status, or when a record save and restore changes the beats.
 
 Offsets are 75 kHz for BR and EDR and 150 kHz for LE. Each cell gives packets found and bit errors in the bits
