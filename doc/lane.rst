@@ -194,9 +194,10 @@ order after R. A lane with no context loaded starts the first context that holds
 
 The wait bound of 4,096 cycles (4.8 us) is longer than the 3,400 cycles in which an 8 Msps stream collects 32
 samples, so steady streams still switch by the 32-sample rule and the bound only serves a stream that has slowed
-or stopped. The end of a stream is then demodulated at most 4,096 cycles plus one switch after its last sample,
-whatever the other contexts do. The unit test measures 4,173 cycles for the 20 stranded samples of case R2-2 of the
-plan review.
+or stopped. With ``lc_ready`` held high, the first unread sample of such a stream is then read at most 4,096
+cycles after its last sample plus, for each other context of the lane, one run of 256 samples and one switch of at
+most 93 cycles (table below). A rate switch or LE replay of another context is served first and adds its own length. The
+unit test measures 4,173 cycles for the 20 stranded samples of case R2-2 of the plan review.
 
 Two contexts of one lane that switch rate together are served one after the other. The first holds the lane
 through its correlation and replay. After the seek it is not preempted by the second, and it leaves when it runs dry
@@ -223,15 +224,20 @@ port adds at most NUM_LANES - 1 cycles per word when the other lanes also switch
    :header-rows: 1
    :widths: 50 25 25
 
-   * - run (lane controller test, 24-cycle stand-in pipeline)
+   * - run
      - mean switch cost
      - longest
-   * - record port idle, no back-pressure
+   * - lane controller test (24-cycle stand-in pipeline), record port idle, no back-pressure
      - 66 cycles
      - 77 cycles
-   * - two other lanes requesting the port in 60% of cycles, beat FIFO stopping the lane in 20% of cycles
+   * - lane controller test, two other lanes requesting the port in 60% of cycles, beat FIFO stopping the lane in
+       20% of cycles
      - 133 cycles
      - 168 cycles
+   * - whole lane on the cases of the lane test (540 switches), the other lane of two requesting the port in every
+       cycle, no back-pressure
+     - 81 cycles
+     - 93 cycles
 
 The switch cost is counted from the decision to the first regular read of the next context. It is above the plan's
 64 cycles even with the stand-in pipeline, because the drain and the save come before the warm-up. Overlapping them
