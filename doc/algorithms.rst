@@ -447,6 +447,13 @@ the switch, up to about 500 samples, and cannot catch up while the stream stays 
 224 samples and ``chan_ready`` falls for about the length of each rate switch. At 8 Msps a sample arrives every 106
 cycles, so the pause costs nothing there.
 
+The lane also stops reading at a block end that can end a packet, until the power decision of that block is out.
+This happens at every block end of a packet that follows a low block, so at a packet's start after a low block and
+at every packet end by power. The stop lasts 11 cycles when the block does not end the packet, and 22 to 54 cycles
+when it does, the longest at a GFSK end, whose detector is flushed (single-context cases of the lane test at one
+sample per cycle). A stream at one sample per cycle that carries many short packets therefore falls behind at each
+packet boundary as well, until ``chan_ready`` falls. No sample is lost.
+
 Stimulus
 --------
 

@@ -79,7 +79,9 @@ context, and finish within 1,148 cycles against 4,037.
 
 Intake pause. A lane cannot replay faster than one sample per cycle. A context streamed at one sample per cycle
 therefore takes no new samples for about the length of its replay and correlation, about 400 cycles a rate switch.
-At 8 Msps a sample arrives every 106 cycles, so nothing is lost there.
+Reading also stops for a short drain at each block end that can end a packet, until the power decision is out
+(algorithm notes, Rate-switch and replay budgets). At 8 Msps a sample arrives every 106 cycles, so nothing is lost
+there.
 
 Lane load. Eight channels at 8 Msps give 64 Msps, against 2 x 850 Msps of lane capacity. The switch policy leaves
 a context only for one holding 32 samples, or after a bounded wait, which keeps switching near a tenth of the lane's

@@ -25,7 +25,7 @@ of the same layout. The release 1.2.2 run, `make signoff SIGNOFF_RELEASE=--relea
 | setup, shift | 100 MHz | +312.8 ps at SS | +306.3 ps at SS |
 | loop paths `acs`, `nco` | at least 25 ps at SS | +137.4 and +169.9 ps | +91.1 and +58.6 ps |
 | port budgets | 530, 470, 640, 590 ps and 4 ns | 21 of 21 held, port-register skew 5.5 ps | 21 of 21 held, port-register skew 9.8 ps |
-| lane rate, rate switch, two switches | 1,000 per 1,000 cycles, at most 1,900 and 4,037 cycles | 1,000, 1,025, 1,120 | 1,000, 1,025, 1,134 |
+| lane rate, rate switch, two switches | 1,000 per 1,000 cycles on one long packet per lane with no packet boundary or replay in the window, at most 1,900 and 4,037 cycles | 1,000, 1,025, 1,120 | 1,000, 1,025, 1,134 |
 | clock balance | grade's port-register arrival within 10 ps of release 1.1's | 259.6 ps at SS, 156.8 at FF | 263.5 ps at SS, 162.0 at FF |
 | static IR drop | 3% per rail, grade no higher than release 1.1 | 1.58% VDD, 2.79% VSS; worst shifted 2.20/2.72% | 1.35% VDD, 2.33% VSS; worst shifted 2.00/2.26% |
 | SLVT share | at most 32% of cells | 7.9% | 8.5% |
