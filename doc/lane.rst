@@ -195,9 +195,9 @@ order after R. A lane with no context loaded starts the first context that holds
 The wait bound of 4,096 cycles (4.8 us) is longer than the 3,400 cycles in which an 8 Msps stream collects 32
 samples, so steady streams still switch by the 32-sample rule and the bound only serves a stream that has slowed
 or stopped. With ``lc_ready`` held high, the first unread sample of such a stream is then read at most 4,096
-cycles after its last sample plus, for each other context of the lane, one run of 256 samples and one switch of at
-most 93 cycles (table below). A rate switch or LE replay of another context is served first and adds its own length. The
-unit test measures 4,173 cycles for the 20 stranded samples of case R2-2 of the plan review.
+cycles after its last sample plus, for each other context of the lane, one run of 256 samples and one switch (93
+cycles at the longest, table below). A rate switch or LE replay of another context is served first and adds its
+own length. The unit test measures 4,173 cycles for the 20 stranded samples of case R2-2 of the plan review.
 
 Two contexts of one lane that switch rate together are served one after the other. The first holds the lane
 through its correlation and replay. After the seek it is not preempted by the second, and it leaves when it runs dry
