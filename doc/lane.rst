@@ -234,8 +234,8 @@ port adds at most NUM_LANES - 1 cycles per word when the other lanes also switch
        20% of cycles
      - 133 cycles
      - 168 cycles
-   * - whole lane on the cases of the lane test (540 switches), the other lane of two requesting the port in every
-       cycle, no back-pressure
+   * - whole lane on the mixed cases of the lane test at sample spacings of 1 to 50 cycles (9,453 switches), the
+       other lane of two requesting the port in every cycle, no back-pressure
      - 81 cycles
      - 93 cycles
 
