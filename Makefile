@@ -9,6 +9,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 -include tools/scan_sim.mk
 -include flow/flow.mk
 -include flow/eco.mk
+-include flow/eco2.mk
 -include flow/grade900.mk
 -include flow/grade900_eco.mk
 -include flow/bdm3.mk
@@ -26,10 +27,12 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: help ci unit fourstate bench-sim model-check function signoff scan-sim-placed clean
 
 help:
-	@echo "make ci              the landing checks, eco-src and then six streams side by side, logs in build/ci:"
+	@echo "make ci              the landing checks, eco-src and then seven streams side by side, logs in build/ci:"
 	@echo "                       flow-ci, then early, equiv, floorplan-check and scan-sim-placed on its layout;"
 	@echo "                       the same with g900-; bdm3-design, then bdm3-bench beside bdm3-flow-ci and"
 	@echo "                       bdm3-early, bdm3-equiv and bdm3-floorplan-check on its layout;"
+	@echo "                       eco2-design, then eco2-bench, eco2-unit, eco2-model-check and eco2-fourstate"
+	@echo "                       beside e2-flow-ci and e2-early, e2-equiv and e2-floorplan-check on its layout;"
 	@echo "                       function; eco-function; unit, bench-sim, fourstate, model-check and"
 	@echo "                       eco-slicer-mutants"
 	@echo "make flow-ci         synthesis, floorplan and placement, stopped by the flow's own checks"
@@ -48,6 +51,10 @@ help:
 	@echo "make bdm3-place, bdm3-gds, bdm3-early, bdm3-equiv  the three-lane derivative's flow targets (any flow target with bdm3-)"
 	@echo "make g900-place, g900-gds, g900-early, g900-equiv  the 900 MHz grade's flow targets (any flow target with g900-)"
 	@echo "make g900-eco        the grade's timing ECO on its routed database (release 1.2.2's layout)"
+	@echo "make eco2-src, eco2-bench, eco2-function, eco2-unit, eco2-model-check, eco2-fourstate  the lane repair's"
+	@echo "                     patched copy (ECO 1 and eco2/ patches, stimulus and vectors generated again) and its checks"
+	@echo "make e2-gds, e2g-gds  release 1.3's layouts of that copy at 850 MHz and 900 MHz (any flow target with e2- or e2g-)"
+	@echo "make signoff-1.3, signoff-1.3-900  release 1.3 at either clock: the layout to GDS, the whole sign-off run and own checks"
 	@echo "make target-check    the targets that sign-off does not measure (SLVT share, loop slack, port-register clocks, Wi-Fi latency)"
 	@echo "make scan-sim        shift simulation through every scan chain of the routed netlist"
 	@echo "make handoff         the views for chip integration: release 1.1 into build/handoff, the 900 MHz grade (release 1.2.2) into build/handoff-900"
@@ -106,7 +113,7 @@ function:
 	signoff run signoff/bdm.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(BUILD)/signoff/function
 
 # LANDING CHECKS
-# The ECO's patched copy is made first, then six streams run side by side
+# The ECO's patched copy is made first, then seven streams run side by side
 # (scripts/ci.sh), every check with its own log in build/ci:
 # - the flow through placement, then the early sign-off beside the equivalence
 #   proof, the floorplan check and the scan shift simulation of that layout
@@ -122,6 +129,7 @@ function:
 ci:
 	@MAKE="$(MAKE)" PLACED=$(ORFS_RESULTS)/3_place.odb ECO_DESIGN=$(ECO_BUILD)/design.json \
 	  BDM3_COPY=$(BDM3_COPY) BDM3_DESIGN=$(BDM3_DESIGN) UNIT_JOBS=$(UNIT_JOBS) \
+	  ECO2_COPY=$(ECO2_COPY) ECO2_DESIGN=$(ECO2_DESIGN) ECO2_G900_DESIGN=$(ECO2_G900_DESIGN) \
 	  bash scripts/ci.sh
 
 scan-sim-placed: $(ORFS_RESULTS)/3_place.odb

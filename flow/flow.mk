@@ -20,6 +20,7 @@ OUTLINE ?= $(DERIVED_OUTLINE)
 STAMPS := $(FLOW_BUILD)/stamps
 FLOORPLAN_HOOKS = flow/common.tcl flow/post_floorplan.tcl flow/scan_replace.tcl flow/check_sdc.tcl flow/pins.tcl flow/macros.tcl flow/check_macros.tcl flow/regions.tcl $(PDN_SCRIPT) flow/check_supply.tcl
 PLACE_HOOKS = flow/common.tcl flow/scan_stitch.tcl flow/pre_detail_place.tcl flow/post_place.tcl flow/check_supply.tcl flow/check_endpoints.tcl flow/report_paths.tcl
+CTS_HOOKS ?= flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl
 
 ORFS_RESULTS = $(abspath $(FLOW_BUILD)/orfs)/results/asap7/bdm/base
 ORFS_REPORTS = $(abspath $(FLOW_BUILD)/orfs)/reports/asap7/bdm/base
@@ -93,7 +94,7 @@ $(ORFS_RESULTS)/3_place.odb: $(STAMPS)/place
 place: $(ORFS_RESULTS)/3_place.odb
 
 # CLOCK TREE, ROUTING, GDS
-$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(FLOW_CONFIG) flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl $(FUNC_SDC),))
+$(eval $(call content_stamp,cts,$(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(FLOW_CONFIG) $(CTS_HOOKS) $(FUNC_SDC),))
 
 $(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
