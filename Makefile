@@ -27,11 +27,11 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: help ci unit fourstate bench-sim model-check function signoff scan-sim-placed clean
 
 help:
-	@echo "make ci              the landing checks, eco-src and then seven streams side by side, logs in build/ci:"
+	@echo "make ci              the landing checks, eco-src and eco2-design, then seven streams side by side, logs in build/ci:"
 	@echo "                       flow-ci, then early, equiv, floorplan-check and scan-sim-placed on its layout;"
 	@echo "                       the same with g900-; bdm3-design, then bdm3-bench beside bdm3-flow-ci and"
 	@echo "                       bdm3-early, bdm3-equiv and bdm3-floorplan-check on its layout;"
-	@echo "                       eco2-design, then eco2-bench, eco2-unit, eco2-model-check and eco2-fourstate"
+	@echo "                       eco2-bench, eco2-unit, eco2-model-check and eco2-fourstate"
 	@echo "                       beside e2-flow-ci and e2-early, e2-equiv and e2-floorplan-check on its layout;"
 	@echo "                       function; eco-function; unit, bench-sim, fourstate, model-check and"
 	@echo "                       eco-slicer-mutants"
@@ -113,13 +113,16 @@ function:
 	signoff run signoff/bdm.toml --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(BUILD)/signoff/function
 
 # LANDING CHECKS
-# The ECO's patched copy is made first, then seven streams run side by side
-# (scripts/ci.sh), every check with its own log in build/ci:
+# The patched copies of ECO 1 and ECO 2 are made first, then seven streams run
+# side by side (scripts/ci.sh), every check with its own log in build/ci:
 # - the flow through placement, then the early sign-off beside the equivalence
 #   proof, the floorplan check and the scan shift simulation of that layout
-# - the same for the 900 MHz grade's layout, from the patched copy
-# - the three-lane derivative's copy and stimulus, then its bench's short runs
-#   beside its flow through placement, and the early sign-off, equivalence
+# - the same for the 900 MHz grade's layout, from ECO 1's copy
+# - the three-lane derivative's copy and stimulus, from ECO 2's copy, then its
+#   bench's short runs beside its flow through placement, and the early
+#   sign-off, equivalence proof and floorplan check of that layout
+# - ECO 2's bench, unit tests, model check and four-state run beside its
+#   850 MHz layout through placement, and the early sign-off, equivalence
 #   proof and floorplan check of that layout
 # - the sign-off function checks
 # - the sign-off function checks of the patched copy

@@ -79,18 +79,18 @@ layout_900() {
   fi
 }
 
-# The three-lane derivative's copy and stimulus are made once from the ECO's
-# copy. Its bench's short runs then go beside its layout to placement, whose
-# early sign-off runs beside the equivalence proof and the floorplan check.
-# BDM3_HOLD_PLACED and BDM3_HOLD_LAYOUT keep their make calls from judging
-# its stages again.
+# The three-lane derivative's copy and stimulus are made once from the lane
+# repair's copy. Its bench's short runs then go beside its layout to
+# placement, whose early sign-off runs beside the equivalence proof and the
+# floorplan check. BDM3_HOLD_PLACED and BDM3_HOLD_LAYOUT keep their make calls
+# from judging its stages again.
 derivative() {
-  local copy=(-o "$ECO_DESIGN" -o "$BDM3_COPY" -o "$BDM3_DESIGN")
-  if [ "$eco_copy" != made ]; then
-    for name in bdm3-design bdm3-bench bdm3-flow-ci bdm3-early bdm3-equiv bdm3-floorplan-check; do not_run $name eco-src; done
+  local copy=(-o "$ECO2_COPY" -o "$BDM3_COPY" -o "$BDM3_DESIGN")
+  if [ "$eco2_copy" != made ]; then
+    for name in bdm3-design bdm3-bench bdm3-flow-ci bdm3-early bdm3-equiv bdm3-floorplan-check; do not_run $name eco2-design; done
     return
   fi
-  if ! check bdm3-design -o "$ECO_DESIGN"; then
+  if ! check bdm3-design -o "$ECO2_COPY"; then
     for name in bdm3-bench bdm3-flow-ci bdm3-early bdm3-equiv bdm3-floorplan-check; do not_run $name bdm3-design; done
     return
   fi
@@ -104,14 +104,14 @@ derivative() {
   wait
 }
 
-# The lane repair's copy, stimulus and design descriptions are made once. Its
-# bench's short runs then go beside its 850 MHz layout to placement, whose
-# early sign-off runs beside the equivalence proof and the floorplan check;
-# its unit tests, model check and four-state run follow the bench.
-# E2_HOLD_PLACED keeps their make calls from judging its stages again.
+# The lane repair's copy, stimulus and design descriptions are made before the
+# streams start. Its bench's short runs go beside its 850 MHz layout to
+# placement, whose early sign-off runs beside the equivalence proof and the
+# floorplan check; its unit tests, model check and four-state run follow the
+# bench. E2_HOLD_PLACED keeps their make calls from judging its stages again.
 repair() {
   local copy=(-o "$ECO2_COPY" -o "$ECO2_DESIGN" -o "$ECO2_G900_DESIGN")
-  if ! check eco2-design; then
+  if [ "$eco2_copy" != made ]; then
     for name in eco2-bench e2-flow-ci e2-early e2-equiv e2-floorplan-check eco2-unit eco2-model-check eco2-fourstate; do
       not_run $name eco2-design
     done
@@ -145,7 +145,9 @@ simulation() {
 
 start=$(date +%s)
 eco_copy=missing
+eco2_copy=missing
 check eco-src && eco_copy=made
+check eco2-design -o "$ECO_DESIGN" && eco2_copy=made
 layout &
 layout_900 &
 derivative &
