@@ -89,7 +89,8 @@ the gain code stored beside it) and then to the units that the packet state uses
      - as ``gfsk``, decisions dropped, until the last sample of the sync window
    * - ``dpsk``
      - EDR
-     - carrier and timing loops and the slicer, symbols delivered as DPSK beats
+     - carrier and timing loops and the slicer, symbols delivered as DPSK beats, and the discriminator with its
+       outputs unused
    * - ``le_search``
      - LE
      - discriminator (f_nco = 0) and the preamble search
@@ -105,7 +106,8 @@ last ``min(strobes since restart, 14)`` of them.
 BR and EDR access code
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In ``search`` the discriminator chooses the strobe phase every 64 samples, and the offset tracker sets the NCO
+In ``search`` the discriminator chooses the strobe phase every 64 samples and keeps it over a block whose timing sums
+are flat, and the offset tracker sets the NCO
 frequency that the discriminator removes. When the correlator reaches ``SYNC_THR`` matching bits at strobe
 ``k_det``, the packet starts: the next decision is the first trailer bit and carries SOP, the timing is held for every
 block end at or after sample ``k_det + 16``, and the strobe that observes the last header bit is
@@ -137,13 +139,18 @@ runs without a context switch in between, because the correlator keeps no record
 #. Correlation pass: a seek to ``s0`` with warm-up, then the 89 window samples through the filter and the
    discriminator into the sync correlator, with f_nco at 0. The discriminator's timing sums see these samples,
    nothing else advances.
-#. Peak at or above ``DPSK_THR``: the carrier unit is seeded with the correlator's frequency and acquires its
+#. EDR, when 256 times the peak exceeds ``DPSK_THR`` times the window energy (the sum of the same magnitude
+   estimate over the 89 rounded products): the carrier unit is seeded with the correlator's frequency and acquires its
    phase on the reference symbol. The lane seeks to the reference symbol ``s0 + tau`` and runs from there in
    ``dpsk``. The carrier delivers one
    symbol per differential step; the ten sync steps are dropped and the first payload symbol carries RATE_SWITCH.
-#. Peak below: the packet is basic rate. The Viterbi detector restarts, the lane seeks to ``k_h - 8`` (two symbols
+#. Otherwise the packet is basic rate. The Viterbi detector restarts, the lane seeks to ``k_h - 8`` (two symbols
    before the first payload bit), drops the two header decisions that come out first, and delivers the rest as
    GFSK with BASIC_RATE on the first beat.
+
+Because the compare takes the peak's share of the window energy, the decision follows the modulation and not the
+level. At 700 to 1,900 LSB, clean EDR 2M packets reach 54 to 64 and basic-rate packets 11 to 28 in units of
+``DPSK_THR`` (model check), and the check and the testbench use 32.
 
 The sync sequence that the stimulus sends and the correlator expects is the reference symbol followed by ten phase
 steps:
@@ -223,7 +230,7 @@ Packet end and status
 ~~~~~~~~~~~~~~~~~~~~~
 
 The power monitor sums ``|zI| + |zQ|`` over 32-sample blocks (k mod 32 = 31 ends a block) and takes the level
-``min(sum >> (g + 8), 255)``, g being the block's gain code, so that the level does not follow the AGC. A block is
+``min(sum >> (g + 8), 255)``, g being the gain code of the block's last sample, the lowest of the block, so that the level does not follow the AGC. A block is
 low when its level is below ``EOP_THR``. The second low block in a row ends a packet in ``gfsk``, ``hold`` or
 ``dpsk`` with SYNC_LOSS. The monitor sees each sample once, on its first read, so replays do not count twice.
 
@@ -447,12 +454,13 @@ the switch, up to about 500 samples, and cannot catch up while the stream stays 
 224 samples and ``chan_ready`` falls for about the length of each rate switch. At 8 Msps a sample arrives every 106
 cycles, so the pause costs nothing there.
 
-The lane also stops reading at a block end that can end a packet, until the power decision of that block is out.
-This happens at every block end of a packet that follows a low block, so at a packet's start after a low block and
-at every packet end by power. The stop lasts 11 cycles when the block does not end the packet, and 22 to 54 cycles
-when it does, the longest at a GFSK end, whose detector is flushed (single-context cases of the lane test at one
-sample per cycle). A stream at one sample per cycle that carries many short packets therefore falls behind at each
-packet boundary as well, until ``chan_ready`` falls. No sample is lost.
+The lane also stops reading at a block end that can end a packet, until the decisions of the samples before it are
+out. This happens at every block end after a low block in ``search``, ``le_access`` and the packet states, so in a
+search over silence or a weak channel, at a packet's start after a low block and at every packet end by power. The
+stop lasts about the pipeline's drain, 11 to 54 cycles on the lane test's single-context cases at one sample per
+cycle before the packet end was made exact, the longest at a GFSK end, whose detector is flushed. A stream at one
+sample per cycle that is silent or carries many short packets is therefore read at about half that rate and falls
+behind until ``chan_ready`` falls. No sample is lost.
 
 Stimulus
 --------
@@ -599,7 +607,9 @@ Known weaknesses
   search after the timeout is late by up to 79 samples, which widens that window: the LE 2M packet of seed 201 at 20
   dB is lost at every offset, while with a return from the next sample it was found.
 - The timing can still change at a block end in the 16 samples after a sync-word match, because the hold takes
-  effect from k + 16. With the hold from k + 32, one BR packet at 20 dB and +75 kHz (seed 202) slipped by a bit. At
+  effect from k + 16, though a flat block no longer moves it. A hold from the match itself would need every block
+  end's phase to wait 16 samples, which in the model lost 8 of 216 packets at 20 dB and plus or minus 75 kHz against
+  3. With the hold from k + 32, one BR packet at 20 dB and +75 kHz (seed 202) slipped by a bit. At
   k + 16 it decodes without error, but the window is narrower, not closed.
 - The offset tracker was measured only with a constant offset. Frequency drift, sample-clock drift, modulation index
   error and adjacent-channel signals are not in the stimulus.

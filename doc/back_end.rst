@@ -27,16 +27,19 @@ phase step of sync symbol m. The steps are 3, -3, 3, -3, 3, -3, -1, 3, 3, 1 (uni
 stimulus sends). Every step is an odd multiple of pi/4, so w_m is one of 1 - j, -1 - j, -1 + j and 1 + j, and each
 term is a selection and negation of r(HI) + r(HQ) and r(HI) - r(HQ). The sums are exact in 14 bits.
 
-The window is the 89 samples s0 .. s0 + 88, in order and without gaps (assertion ``h_in_order``). Sample d = 8j + r
+The window is the 89 samples s0 .. s0 + 88, in order and without gaps (assertion ``h_in_order``, not applied from
+a disable of the window's context until the next ``start``, because a cut window is never finished). Sample d = 8j + r
 of the window feeds offset r (ring p, offsets 1 to 8) and offset r - 8 (ring n, offsets -8 to -1), and offset 0
 when r = 0. Both rings turn by one entry per sample, so the entry at their head always belongs to the current
 sample. The first term of an offset replaces what its entry held, so no clearing is needed. Offset tau is complete
 at d = tau + 80, so the 17 results leave in order of tau, one per sample, through a three-stage magnitude and
 peak pipeline:
 
-* magnitude = max(|CI|, |CQ|) + round_shift(min(|CI|, |CQ|), 1);
+* magnitude = ``max(|CI|, |CQ|) + round_shift(min(|CI|, |CQ|), 1)``;
 * the first offset loads the peak, a later one replaces it only when strictly larger;
-* ``found`` = peak >= ``DPSK_THR`` x 8.
+* ``found`` = 256 x peak > ``DPSK_THR`` x E, where E sums the same magnitude estimate over r(H) of the 89 window
+  samples (16 bits). The product is shifted and added, one bit of ``DPSK_THR`` per cycle in the first eight CORDIC
+  iterations, so it needs no multiplier and no extra cycle.
 
 A sequential CORDIC (12 iterations, one per cycle, 15-bit x and y) gives the angle theta of the peak's C. Since
 C = 10 A^2 sqrt(2) exp(j 8 w) for a carrier w per sample, the frequency is ``freq = round_shift(signed theta, 3)``
@@ -50,7 +53,7 @@ in 1/65536 cycle per sample, which covers plus and minus 500 kHz.
      - meaning
    * - ``found``
      - 1
-     - peak at or above the threshold; low means basic rate
+     - 256 x peak above ``DPSK_THR`` x E; low means basic rate
    * - ``result_start``
      - 16
      - s0 + tau, the sample of the first sync symbol, where the DPSK replay starts
@@ -256,6 +259,9 @@ Ports
    * - correlator
      - ``start``, ``sync_start``, ``threshold``
      - open a window at s0 with ``DPSK_THR``
+   * - correlator
+     - ``stop``
+     - the window's context was disabled (for ``h_in_order`` only)
    * - correlator
      - ``h_valid``, ``h_warm``, ``h_index``, ``h_i``, ``h_q``
      - products of ``bdm_discrim``

@@ -81,8 +81,12 @@ rounded half up by two bits. Two iterations share a stage, which is two 21-bit a
 At eight test angles the model gave the ideal angle within one LSB.
 
 Symbol timing for BR and EDR sums ``|a'| >> 7`` (8 bits) per phase p = k mod 8 over blocks of 64 samples, in 11-bit
-sums. The first sample of each phase in a block restarts its sum. At the last sample of a block (k mod 64 = 63)
-``tau_next`` takes the phase with the largest sum, the lowest phase on a tie. ``tau`` takes ``tau_next`` just
+sums that saturate at 2047. The first sample of each phase in a block restarts its sum, so only a replay from inside a
+block can reach the saturation. At the last sample of a block (k mod 64 = 63) ``tau_next`` takes the phase with the
+largest sum, the lowest phase on a tie, unless the largest sum exceeds the smallest by 32 or less. Such a flat block,
+as a run of equal bits gives, leaves ``tau_next`` as it is. The RTL registers the largest and smallest sums of phases 0
+to 6 before the block end and moves ``tau_next`` one cycle after it, and a strobe in that cycle takes the new phase.
+``tau`` takes ``tau_next`` just
 after each strobe. A strobe is a sample with (k - tau) mod S = 0 that lies at least S/2 samples after the last
 strobe. These two rules keep a change of phase from adding or dropping a symbol.
 
@@ -125,7 +129,8 @@ sets both phases from the preamble search.
    * - 115:113
      - samples since the last strobe, saturating at 4
 
-The z delay line is not saved. A warm-up of at least 16 + S samples refills both the filter and this line.
+The z delay line is not saved. A warm-up of at least 16 + S samples refills both the filter and this line. The lane
+feeds every regular sample to the discriminator in every packet state, ``dpsk`` included.
 
 Viterbi detector
 ----------------
@@ -231,7 +236,7 @@ in our own fixed point. For each sample the unit takes H[k] and, 12 cycles later
 * x = sat11(round_shift(H, 5)) for I and Q.
 * y[k] = x[k] - round_shift(7 y[k-S], 3), computed as (8x - 7y + 3) >> 3 in one adder.
 * m = round_shift(y, 3), P = m_I^2 + m_Q^2.
-* In search, the first sample with P >= 16 PRE_THR^2 is the detection sample d.
+* In search, the first sample with P >= PRE_THR^2 is the detection sample d.
 * With o = (k - d) mod 256, the peak search takes the sample at o = 6S and replaces it by a later sample of
   that period only when P is larger, and tau is the peak index mod S.
 * The signed raw phase a[k] is summed over S <= o < 7S, and at o = 7S - 1 the unit reports
@@ -245,7 +250,7 @@ loaded state, so the RTL leaves them out and still matches bit for bit.
 We depart from the thesis in three places:
 
 * The threshold works on ``|y|^2`` of a rounded y and not on ``|y|``, to avoid a square root. PRE_THR is a magnitude
-  in units of four rounded-y LSBs (1024 H LSBs).
+  in rounded-y LSBs (256 H LSBs).
 * The offset estimate averages the CORDIC phase a[k] itself. The thesis averages a first-order estimate from the
   imaginary part of H. The phase is already at hand in the lane, and its mean over an even number of preamble
   periods is S times the offset per sample without a division by the cosine term and without a dependence on

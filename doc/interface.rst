@@ -226,11 +226,12 @@ Context c is slot c mod 4 of lane c / 4. Its registers lie at 32c.
    * - 0x03
      - DPSK_THR
      - rw
-     - EDR sync correlation threshold
+     - EDR sync correlation threshold, in 1/256 of the sync window's energy (32 in the model check and the
+       testbench)
    * - 0x04
      - PRE_THR
      - rw
-     - LE preamble magnitude threshold
+     - LE preamble magnitude threshold, in rounded-y LSBs (detection at P >= PRE_THR^2)
    * - 0x05
      - EOP_THR
      - rw

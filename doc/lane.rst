@@ -166,7 +166,9 @@ Switching policy
 ~~~~~~~~~~~~~~~~
 
 A context is urgent from the cycle the last sample of its open window is buffered (write index at or past the
-window end) until the window closes. A pending rate switch or LE replay is therefore served as soon as its last sync
+window end) until the window closes, unless the window starts where it ends. Such a window only stops reading behind
+a block end that can end a packet. A context that becomes urgent is ordered behind every context urgent before it
+from that cycle on. A pending rate switch or LE replay is therefore served as soon as its last sync
 sample arrives, and not when 32 samples have collected. The per-context terms of the policy are registered, and so
 is the decision, so at most two more samples are read after a condition arises.
 
@@ -250,7 +252,8 @@ Seeks
 A seek replays the running context from an earlier sample. Reading has stopped at the window end, the pipeline
 drains, the read index is set to the seek target, and the 32 samples before the target are read as warm-up. No
 record moves. A seek from a sample still in the pipeline while a switch is draining cancels the switch. A seek at
-any other time would be lost, and ``a_seek_taken`` checks that none arrives then.
+any other time would be lost, and ``a_seek_taken`` checks that none arrives then, unless the running context is
+stopping because its enable fell, when the seek is dropped with the context.
 
 The window and the seek follow these rules, which the sequencer must keep:
 

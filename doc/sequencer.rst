@@ -7,9 +7,10 @@ forms the output beats with their status bits. It follows the class ``Channel`` 
 same states, index rules and record fields, and it holds the model's two small units of its own: the packet-end
 power monitor and the BR/EDR offset tracker. The arithmetic of both is in the algorithm notes.
 
-The sequencer never stalls a unit. It steers samples by routing enables (``disc_enable``, ``vit_enable``,
-``le_enable``, ``carrier_active``), clears units through pulses that the lane ORs into their ``state_init``, and
-controls the read side through seeks and a read window on the lane controller.
+The sequencer never stalls a unit. It steers samples by routing enables (``vit_enable``, ``le_enable``,
+``carrier_active``), clears units through pulses that the lane ORs into their ``state_init``, and
+controls the read side through seeks and a read window on the lane controller. The discriminator takes every sample
+in every state, so that its delay line and timing sums follow the reads alone.
 
 States
 ------
@@ -73,10 +74,10 @@ Index arithmetic is 16 bits and wraps. k is the sample index of the event, S the
      - window_last processed
      - correlator start at anchor + 44, seek to anchor + 44 (correlation pass, f_nco forced to 0)
    * - ``hold``
-     - correlation peak at or above DPSK_THR
+     - 256 x correlation peak above DPSK_THR x window energy
      - ``dpsk``, carrier seeded with the correlator's frequency, seek to the first sync symbol
    * - ``hold``
-     - peak below DPSK_THR
+     - otherwise
      - ``gfsk`` with BASIC_RATE pending, detector cleared, two decisions dropped, seek to anchor - 8
    * - ``gfsk``, ``hold``, ``dpsk``
      - second low power block in a row, at block end k
@@ -109,6 +110,9 @@ Every sample event is taken in the model's order although the units answer at di
 * Decisions are delayed by the sync-word correlator's latency, so each one is taken with its own match result.
 * The rate switch, the packet end by power, the return after a late end and the correlation result wait until no
   sample is in flight (``units_idle``, the sequencer's own decision delay empty, no unit output in the same cycle).
+* A second low power block read in ``search``, ``le_access`` or a packet state opens a packet end by power at its
+  block end. Once no sample is in flight, it is taken if the decisions and slicer symbols of the samples up to that
+  block end left a packet open without a late end, and dropped otherwise.
 * After a seek, every unit output is ignored until the first warm-up sample of the seek target is read, because
   the lane controller drains the pipeline before it reads that sample.
 
@@ -131,7 +135,7 @@ may return to, and its end stops reading.
    * - EDR, ``gfsk`` or ``hold``, not basic rate
      - anchor - 8
      - anchor + 133
-   * - packet state after a low power block
+   * - ``search``, ``le_access`` or a packet state after a low power block
      - next stop
      - next stop
    * - ``le_search``
@@ -143,7 +147,9 @@ may return to, and its end stops reading.
 
 Next stop is the sample after the next block end, ``((j + 1) | 31) + 1`` for the newest first read j. The late end
 row applies alone. When both EDR rows apply, the earlier end is used. Because of the power row, reading stops behind every block end that can
-end the packet, so the Viterbi flush and the return to the search see no later sample. The LE row keeps the peak
+end a packet, also one that a decision still in flight may start, so the Viterbi flush and the return to the search
+see no later sample. The sequencer asserts this at every such block end (``a_power_stop``). A power row starts where
+it ends, so the lane controller takes it as a stop only. The LE row keeps the peak
 and its warm-up protected until the search reports done, and its end is never reached. Its start never lies
 before the start of the window it replaces, nor before the next sample to read when the window opens, because the
 samples behind the lane's protected base may already be overwritten. The lane controller asserts this for every
@@ -234,14 +240,15 @@ offset tracker, record bits 288 to 273 in BR and EDR.
      - offset tracker, signed phase per symbol
 
 At a load the sequencer also copies the controller's window of the context (``ctl_window_open``,
-``ctl_window_start``, ``ctl_window_end``), which is the window it sent before the switch. The copy decides whether
-a packet end by power finds reading stopped behind its block end.
+``ctl_window_start``, ``ctl_window_end``), which is the window it sent before the switch. The copy tells the
+sequencer whether the window it wants is already in place.
 
 Nothing else needs saving, because the lane switches only while ``idle`` is high and ``seq_atomic`` is low: then
 no decision, flush, clear, seek wait or pending packet end is open. After a load, the sequencer sends no window
 until the first sample it reads gives the next stop, because the lane controller still holds the window sent
 before the switch. A switch therefore acts the same way in every state. In ``le_search`` the window moves again
-with the first product. In a packet state with a low block the hold at the next stop stays in place. In ``hold``
+with the first product. In ``search``, ``le_access`` and the packet states with a low block, the stop at the next block end
+stays in place. In ``hold``
 the sync window stays open, and the context is served first once its samples reach the window end.
 
 Unit test
@@ -249,7 +256,9 @@ Unit test
 
 ``make -C tests/unit/seq lane_seq`` builds the testbench with Verilator and runs it twice: once with a sample
 read every cycle, once with 30% random gaps and context switches. ``tests/unit/seq/gen_seq_vectors.py``
-(``make -C tests/unit/seq vectors``) runs the channel model on nine generated packets at 20 dB and writes, for
+(``make -C tests/unit/seq vectors``) runs the channel model on nine generated packets at 20 dB and on two noiseless packets on the model check's
+settings whose packet end falls at a block end that reading reaches before the deciding decisions (BR at 400 LSB
+with EOP_THR 100, LE 1M at 900 LSB with EOP_THR 8 and MAXLEN 55), and writes, for
 every read of the model, what each unit gave for that sample, and the beats and requests that followed. The
 testbench replays those outputs at fixed latencies, answers the sequencer's correlator steps and flushes, emulates
 the read side (frontier, window end, drain before a seek, phantom reads after an LE detection, record save and
@@ -331,9 +340,24 @@ slicer indices that the late rules use.
      - 0
      - 0
      - 23 and 17
+   * - 9
+     - BR
+     - 0
+     - 14
+     - 0
+     - 0
+     - 0
+   * - 10
+     - LE 1M
+     - 55
+     - 55
+     - 0
+     - 0
+     - 23 and 10
 
-The run without gaps passed 45,322 checks and the run with gaps passed 45,302 with 434 context switches, none
-failed. The test was seen to fail with each late rule moved by a few samples in the RTL: a tracker frequency
+The run without gaps passed 53,509 checks and the run with gaps passed 53,489 with 503 context switches, none
+failed. On the sequencer that took the packet end from the filter output, cases 9 and 10 failed 186 and 67 checks
+and fired ``a_sync_order``. The test was seen to fail with each late rule moved by a few samples in the RTL: a tracker frequency
 from k + 5 (the f_nco checks), a timing hold from k + 17 (the hold requests) and a late end from ``k + 39``
 (the hold release and f_nco checks of case 6). Those runs were not kept.
 
@@ -353,9 +377,10 @@ Known limits
 * In LE 2M a decision can reach the correlator before the match of the previous decision has come back. The extra
   step only changes the correlator's register, which is cleared before it is used again, but that register is part
   of the saved record in ``gfsk``.
-* A packet end by power is held exactly only when the block before was low while the context was already in a
-  packet state. A packet that starts with its last block low sets the stop at the next block end when it starts,
-  which the lane may already have read past at one sample per cycle.
+* In ``search`` and ``le_access`` over blocks below EOP_THR, reading stops at every block end until the pipeline
+  has drained, so a stream in silence at one sample per cycle is read at about half that rate. The figure is
+  estimated from the pipeline's drain, not measured. Nothing is lost, and at 8 Msps a channel is read long before
+  its next block end.
 * The LE window keeps 16 samples more than the replay needs, and ``chan_ready`` falls that much earlier during an
   LE search.
 * Unit latencies are assumed by the unit test: the LE search done comes 3 cycles after the discriminator's output

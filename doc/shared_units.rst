@@ -79,11 +79,11 @@ Context c (``4 * lane + slot``, 0 to ``4 * NUM_LANES - 1``) has its block at ``3
    * - 32c + 0x03
      - DPSK_THR
      - rw
-     - EDR sync correlation peak threshold
+     - EDR sync correlation threshold, in 1/256 of the sync window's energy
    * - 32c + 0x04
      - PRE_THR
      - rw
-     - LE preamble magnitude threshold
+     - LE preamble magnitude threshold, in rounded-y LSBs (detection at P >= PRE_THR^2)
    * - 32c + 0x05
      - EOP_THR
      - rw

@@ -102,13 +102,16 @@ Runs
    * - ``br``
      - BR packets ended by power and by maximum length, EDR contexts that receive basic-rate packets, a
        channel at -45 kHz, rates from one sample per cycle to one per three cycles; a second phase under 50%
-       random stalls
+       random stalls. A third phase of clean packets at idle_before 408 whose timing blocks are flat
      - SYNC_LOSS, LENGTH_END and BASIC_RATE beats
    * - ``edr``
      - EDR 2M and 3M packets at one sample per cycle, one with two packets back to back, and one at one
        sample per two cycles. Then four weak packets per lane (5 LSB, AGC gain code 7) at +60 and -60 kHz
-       with the longest guard time, 5.25 us, so the sync sequence comes late, ended at MAXLEN, DPSK_THR 16
-     - every rate switch seen, ``rate_switch_cycles`` (first phase)
+       with the longest guard time, 5.25 us, so the sync sequence comes late, ended at MAXLEN. Then EDR 2M and
+       basic-rate packets at 700, 1,000 and 1,900 LSB under DPSK_THR 32. Last, an EDR 3M stream at one sample
+       per cycle on each lane beside a copy at 25 or 26 cycles a sample, whose packets end by power
+     - every rate switch seen, ``rate_switch_cycles`` (first phase); all six level packets delivered as sent;
+       the slow copies' beats equal the fast ones'
    * - ``dual_switch``
      - on each lane two EDR contexts whose sync windows close one cycle apart, interleaved with two busy BR
        contexts, all at one sample per cycle, ``lc_ready`` high
@@ -117,9 +120,11 @@ Runs
      - LE 1M and 2M at +150 and -150 kHz, preamble detection in period 1 and in period 3, four contexts per
        lane interleaved at one sample per cycle, and two of them again at 8 Msps in a second phase. Two more
        phases send eight LE packets twice, at amplitudes a hair apart whose largest search power lies just
-       below and just above the preamble threshold
-     - every access-address and payload bit (held to the bits sent by the generator); no packet below the
-       threshold
+       below and just above the preamble threshold over the first three microseconds of the preamble. Two last
+       phases send eight clean LE packets at 1,000 LSB that start after silence or at a context's first sample,
+       at one sample per cycle and at 8 Msps
+     - every access-address and payload bit (held to the bits sent by the generator); the packet below the
+       threshold is detected later than the one above it
    * - ``four_ctx``
      - four LE 1M and LE 2M contexts on every lane at 8 Msps. Then on every lane a long BR packet at one
        sample per cycle beside a short one at one sample every five cycles
@@ -139,7 +144,9 @@ Runs
        alone in mid-traffic with frames passing. Fresh channels after each
      - port rule, ``chan_ready`` back within 8 cycles and the first offered sample taken, frames during the
        ring reset unacknowledged and unperformed, enables cleared and fields kept, DROPS counts the samples of
-       the stopped contexts
+       the stopped contexts. Then every context disabled by CTL clears back to back or by a ring reset, 0 to
+       460 cycles after the first rate switch's window end, each followed by a fresh session, which must equal
+       the model, and no design assertion
    * - ``ring``
      - register access, frames for other nodes, writes against running, stopping and starting contexts, a
        disable in mid-packet and a fresh start of the same channel
@@ -151,8 +158,12 @@ Runs
      - identical beats in every condition, DROPS exact and saturating at 255
    * - ``eop``
      - two packets back to back on one context in BR, LE 1M (maximum length), EDR 2M and LE 2M, streams that
-       end shortly after the last packet
-     - both packets found
+       end shortly after the last packet. Then, on the model check's coefficients: LE 1M ended at MAXLEN 54 to
+       57 with EOP_THR 8, on one context of each lane at one sample per cycle and on four contexts of a lane at
+       one sample every three cycles; weak BR packets after a low block (EOP_THR 100); short and cut LE 1M
+       packets whose preamble starts 10 to 13 samples into a power block; weak BR and EDR on four contexts of a
+       lane
+     - both packets found; nothing after a LENGTH_END beat until the next SOP; no design assertion
 
 The ``ring`` run stops ``dsp_clk`` for a while to hold a context in STOPPING or STARTING, because the ring cannot
 otherwise be held in those states for a whole frame.
