@@ -457,8 +457,8 @@ cycles, so the pause costs nothing there.
 The lane also stops reading at a block end that can end a packet, until the decisions of the samples before it are
 out. This happens at every block end after a low block in ``search``, ``le_access`` and the packet states, so in a
 search over silence or a weak channel, at a packet's start after a low block and at every packet end by power. The
-stop lasts about the pipeline's drain, 11 to 54 cycles on the lane test's single-context cases at one sample per
-cycle before the packet end was made exact, the longest at a GFSK end, whose detector is flushed. A stream at one
+stop lasts the pipeline's drain, 7 to 54 cycles on the lane test's cases (``make eco2-lane-timing``), the
+longest at a GFSK end, whose detector is flushed. A stream at one
 sample per cycle that is silent or carries many short packets is therefore read at about half that rate and falls
 behind until ``chan_ready`` falls. No sample is lost.
 

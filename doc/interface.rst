@@ -292,9 +292,9 @@ A packet cut by a disable or a reset gets no closing beat. The stopped bit does 
 They can leave the ``lc_`` port after STOPPED, ahead of every beat of a later session of the context. With
 ``dsp_clk`` at 850 MHz or above, a context is STOPPED at most 12 ``ring_clk`` cycles after the edge that took its
 clear, and at the latest at the 15th ``ring_clk`` edge after the raw release of a ring reset. The two crossings
-take up to four ``dsp_clk`` and four ``ring_clk`` cycles of this, and the lane up to 64 ``dsp_clk`` cycles, the
-longest measured on the whole-lane test cases with disables at random points and during switches. ``lc_ready``
-does not delay it.
+take up to four ``dsp_clk`` and four ``ring_clk`` cycles of this, and the bound leaves the lane 64 ``dsp_clk``
+cycles. The lane took at most 47 in 880 disables at random points of the lane test's cases, with and without
+back-pressure (``make eco2-lane-timing``). ``lc_ready`` does not delay it.
 
 Resets
 ------

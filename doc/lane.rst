@@ -236,9 +236,9 @@ port adds at most NUM_LANES - 1 cycles per word when the other lanes also switch
        20% of cycles
      - 133 cycles
      - 168 cycles
-   * - whole lane on the mixed cases of the lane test at sample spacings of 1 to 50 cycles (9,453 switches), the
-       other lane of two requesting the port in every cycle, no back-pressure
-     - 81 cycles
+   * - whole lane on the lane test's cases at sample spacings of 1, 4, 16 and 50 cycles (3,698 switches,
+       ``make eco2-lane-timing``), a second lane requesting the port in every cycle, no back-pressure
+     - 79 to 85 cycles
      - 93 cycles
 
 The switch cost is counted from the decision to the first regular read of the next context. It is above the plan's

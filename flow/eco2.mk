@@ -12,7 +12,7 @@ ECO2_COPY := $(ECO2_BUILD)/src.done
 ECO2_DESIGN := $(ECO2_BUILD)/design.json
 ECO2_FUNCTION_JOBS ?= 4
 
-.PHONY: eco2-src eco2-design eco2-function eco2-bench eco2-unit eco2-model-check eco2-fourstate
+.PHONY: eco2-src eco2-design eco2-function eco2-bench eco2-unit eco2-model-check eco2-fourstate eco2-lane-timing
 
 # PATCHED COPY
 # Made in a folder of its own and moved into place, so that a failed patch
@@ -73,6 +73,11 @@ eco2-unit: $(ECO2_COPY)
 
 eco2-model-check: $(ECO2_COPY)
 	python3 $(ECO2_SRC)/tests/model/check_model.py --seeds 2 --jobs 2
+
+# Switch cost, reading stops and time to the stopped bit on the lane test's
+# cases, the figures of the lane notes and the interface.
+eco2-lane-timing: $(ECO2_COPY)
+	$(MAKE) --no-print-directory -C $(ECO2_SRC)/tests/unit/lane timing
 
 eco2-fourstate: $(ECO2_COPY)
 	$(MAKE) --no-print-directory fourstate FOURSTATE_ROOT=$(ECO2_SRC) FOURSTATE_DIR=$(ECO2_BUILD)/fourstate
