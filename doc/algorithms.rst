@@ -479,14 +479,23 @@ an amplitude and AWGN, and rounds to 12 bits. SNR is Es/N0: the noise power in a
 Measured results
 ----------------
 
-The figures below come from ``python3 tests/model/check_model.py --seeds 8 --payload 300``, run on the model as
-committed with the late decision rules above (tracker frequency from k + 4, timing hold from k + 16, late ends).
+The figures below come from ``python3 tests/model/check_model.py --seeds 8 --payload 300``, run on the model of
+release 1.3 (the copy that ``make eco2-src`` makes) with the late decision rules above (tracker frequency from k + 4, timing hold from k + 16, late ends).
 Each row is 8 packets (9 for the clean zero-offset rows) of 300 payload symbols, with timing offsets of 0, 0.37 and
 0.75 sample in turn, amplitude 1000 LSB and 400 samples of idle channel (zero samples, with the row's noise where it
 has one) before and after. The channel filter runs coefficient sets 0 = (-1, -1, -1, 2, 9, 20, 33, 43, 47) and
 1 = (1, 2, 0, -5, -11, -1, 30, 69, 87), taps 0 to 8. Bits are counted over the trailer, header and payload of
 packets that were found. The check fails when a clean packet is
 missed, has a bit error or wrong status, or when a record save and restore changes the beats.
+
+The same check also decodes clean BR, EDR 2M and EDR 3M packets of 80 payload symbols at idle_before 408 (timing
+offsets 0, 0.37 and 0.75, 900 and 1,000 LSB, seeds 0 to 19), clean LE 1M and LE 2M packets of seeds 100 to 102 at
+every idle_before from 0 to 63 and 400 to 431, EDR 2M and basic-rate packets at 700 to 1,900 LSB under one
+DPSK_THR, and EDR packets that end by power in ``dpsk`` switched every 3 to 26 reads, whose beats and
+discriminator outputs must equal the plain run's. With ``--timing-sweep`` it decodes the clean BR and EDR packets
+at every idle_before from 400 to 424, 9,000 packets, and fails: 262 are wrong (86 BR, 84 EDR 2M, 92 EDR 3M), most
+at idle_before 409 to 412 and 419 to 420. Two EDR 3M packets at idle_before 416
+(seeds 4 and 17) carry one wrong DPSK payload bit each, whose sync window holds clipped filter samples.
 
 Offsets are 75 kHz for BR and EDR and 150 kHz for LE. Each cell gives packets found and bit errors in the bits
 counted.
@@ -512,7 +521,7 @@ counted.
      - 8/8 found, 0 in 2864
    * - BR
      - 14 dB
-     - 7/8 found, 164 in 2506
+     - 7/8 found, 320 in 2506
      - 7/8 found, 3 in 2506
      - 7/8 found, 9 in 2506
    * - EDR 2M
@@ -529,7 +538,7 @@ counted.
      - 14 dB
      - 8/8 found, 6 in 5264
      - 8/8 found, 3 in 5264
-     - 7/8 found, 36 in 4606
+     - 7/8 found, 37 in 4606
    * - EDR 3M
      - clean
      - 8/8 found, 0 in 7664
@@ -557,8 +566,8 @@ counted.
      - 8/8 found, 0 in 2400
    * - LE 1M
      - 14 dB
-     - 5/8 found, 0 in 1500
-     - 6/8 found, 0 in 1800
+     - 7/8 found, 0 in 2100
+     - 7/8 found, 0 in 2100
      - 7/8 found, 0 in 2100
    * - LE 2M
      - clean
@@ -601,7 +610,9 @@ Known weaknesses
 
 - At 14 dB the GFSK timing may move by more than one phase at a block end inside the sync word. The strobe then
   repeats or skips a symbol, and a match at the wrong position delivers a packet whose bits are shifted by one (the
-  BR row at 14 dB and +75 kHz holds one such packet).
+  BR row at 14 dB and -75 kHz holds two such packets). Clean BR and EDR packets can still be decoded wrongly at
+  some starts against the timing blocks, 262 of the 9,000 of ``--timing-sweep``, with wrong header and trailer
+  bits. That sweep is not part of the default check.
 - A preamble detection on noise just before an LE packet spends the access-address window on noise, and the packet
   is lost. The check uses ``PRE_THR`` 18 for LE 1M and 24 for LE 2M. LE 1M loses packets at 14 dB. The return to the
   search after the timeout is late by up to 79 samples, which widens that window: the LE 2M packet of seed 201 at 20
