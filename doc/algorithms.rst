@@ -622,6 +622,9 @@ Known weaknesses
   end's phase to wait 16 samples, which in the model lost 8 of 216 packets at 20 dB and plus or minus 75 kHz against
   3. With the hold from k + 32, one BR packet at 20 dB and +75 kHz (seed 202) slipped by a bit. At
   k + 16 it decodes without error, but the window is narrower, not closed.
+- In BR and EDR contexts a block that follows silence or a weaker block still takes the gain code of the block
+  before, so its samples can be shifted into saturation. The two EDR 3M misses of ``--timing-sweep`` have such a
+  block in their sync window. LE contexts cap the code by the samples.
 - The offset tracker was measured only with a constant offset. Frequency drift, sample-clock drift, modulation index
   error and adjacent-channel signals are not in the stimulus.
 - GFSK timing is held for the whole packet, so a long packet with sample-clock drift is not covered.

@@ -51,11 +51,19 @@ Gain codes
 ~~~~~~~~~~
 
 The AGC runs per context on the write side. Samples 32b to 32b + 31 of a context form block b, counted from the
-first sample after the context was enabled. Every sample of block b carries the code chosen from block b - 1, and
-block 0 carries code 0. With S the sum of ``|I| + |Q|`` over the block (18 bits), the code is the largest left
+first sample after the context was enabled. Block b starts with the code chosen from block b - 1, and block 0 starts
+with code 0. With S the sum of ``|I| + |Q|`` over the block (18 bits), the code is the largest left
 shift g from 0 to 7 for which (S << g) < 65536, and 0 when no shift fits (S of 65,536 or more). A block sum of 0
-gives 7. The filter applies the code, and every later read of the sample sees the same code, so warm-up and replay
-need no AGC state. The AGC state is not part of the record. It is cleared by a ``dsp_clk`` reset and while the
+gives 7. In BR and EDR contexts every sample of the block carries that code.
+
+In LE contexts the samples also cap the code. The limit of a sample is the largest g from 0 to 7 for which
+``|I| << g`` and ``|Q| << g`` are both below 2048. Each sample carries the lower of the block's code and its limit,
+and a lower code holds for the rest of the block. The next block starts with no higher code than the lowest limit of
+the block, so a preamble that follows silence or a weaker block is never clipped. BR and EDR keep the block rule
+(see the known weaknesses of the algorithm notes).
+
+The filter applies the code, and every later read of the sample sees the same code, so warm-up and replay need no
+AGC state. The AGC state is not part of the record. It is cleared by a ``dsp_clk`` reset and while the
 context is disabled.
 
 Read side
