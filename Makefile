@@ -190,11 +190,14 @@ release-1.0-layout:
 	@sha256sum -c eco/release_1.0_def.sha256 || { echo "the rebuilt layout is not release 1.0's"; exit 1; }
 
 # Each whole run takes about 30 GB, so the grades are judged one after the
-# other. Both run, and make signoff fails if either fails.
+# other: releases 1.1 and 1.2.2, then release 1.3 at both clocks. Every part
+# runs, and make signoff fails if any fails.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-1.1 || failed="$$failed 1.1"; \
 	$(MAKE) --no-print-directory signoff-900 || failed="$$failed 900"; \
+	$(MAKE) --no-print-directory signoff-1.3 || failed="$$failed 1.3"; \
+	$(MAKE) --no-print-directory signoff-1.3-900 || failed="$$failed 1.3-900"; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; echo "every grade signed off"
 
 signoff-1.1: release-1.0-layout
