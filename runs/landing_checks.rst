@@ -535,6 +535,25 @@ home folder and nothing else running::
    bdm3-early           pass       505.61       1957
    23 passed, 0 failed
 
+C16 passed all 32 in 25 minutes 30 seconds (``make ci`` counted 1,527 s) on a fresh clone of 56100c1 with an empty
+home folder, beside the last hour of release 1.3's whole sign-off run, so that both shared the cores and the
+memory (at least 2.3 GB stayed free). The nine new checks are the lane repair's copy and its 850 MHz layout::
+
+   == landing checks in 1527 s
+   eco2-design          pass        49.04         61
+   eco2-bench           pass       196.14       2151
+   e2-flow-ci           pass       243.90       1595
+   e2-equiv             pass       301.43       3350
+   e2-floorplan-check   pass       146.14        441
+   eco2-unit            pass       927.96        403
+   eco2-model-check     pass        94.64         50
+   eco2-fourstate       pass         0.87        137
+   e2-early             pass      1005.89       1460
+   32 passed, 0 failed
+
+The unit tests of the copy run one after the other and take the longest of the new checks. The time of C16 is not
+that of an idle machine.
+
 Installation
 ------------
 

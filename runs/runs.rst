@@ -348,3 +348,32 @@ The record of each run names its causes and fixes.
      - 3 tracks on 3 edges
      - 0 judged
      - 30,882
+   * - L1 (release 1.3, 850 MHz)
+     - 8631f5b with ``eco/*.patch`` and ``eco2/*.patch`` at f60906e
+     - GDS in release 1.1's outline, the grade's grid, loop margin for repair, BUFx24 in the tree's list; trials
+       T1 to T6 before it (``eco2_layout.rst``)
+     - +12.5 (global route)
+     - 0
+     - not read
+     - 6 tracks on 5 edges
+     - 0
+     - 21,135
+   * - L1 sign-off (make signoff-1.3, 114 min)
+     - as L1
+     - GDS of L1; whole sign-off FAIL with 28 passed, goals failing on the mean port-register clock (301.2 ps at
+       SS against at most 269.6); own checks pass but the target check's insertion
+     - +17.7 (sign-off, SS)
+     - 0
+     - +7.3 at FF (sign-off)
+     - 6 tracks on 5 edges
+     - 0 judged
+     - 21,135
+   * - E2G1 (release 1.3, 900 MHz)
+     - as L1
+     - GDS at 1.111 ns with the grade's settings and the loop margin; every target check passed; not signed off
+     - +11.4 (global route)
+     - 0
+     - not read
+     - 4 tracks on 4 edges
+     - 0
+     - not read
