@@ -82,3 +82,21 @@ check passing (``runs/handoff122_excerpt.txt``). The grade's set passed the swit
 cases, its abstract equals release 1.1's, its least ``dsp_clk`` period at SS lies 0.06 ps from flat timing and its
 port tables within 0.86 ps. In release 1.1's set 14 of the 15 files equal release 1.2.1's byte for byte. Its GDS
 has the same size and differs in the dates that the flow writes into it.
+
+Release 1.3, lane repair (not signed off)
+-----------------------------------------
+
+Release 1.3 mends seven faults of the lane (``runs/eco2.rst``): the discriminator keeps its timing phase over flat
+timing sums, takes every sample and saturates its sums; in LE contexts no sample takes a gain code under which it
+saturates, and the preamble search detects at P >= PRE_THR^2; a packet end by power waits for every earlier
+decision, with reading stopped behind each block end that can end a packet; the sync correlator compares its peak
+with the window's energy (DPSK_THR 32 in the checks); and two assertions no longer fire for a context whose enable
+fell. The model, bench and RTL changes are the patches in ``eco2/``, applied after ECO 1's to a copy of the tree,
+whose stimulus and unit vectors are generated from its own model. The frozen tree and ECO 1's copy are unchanged,
+and releases 1.0 to 1.2.2 stay buildable from their make targets.
+
+The function is laid out afresh in release 1.1's outline and abstract (``runs/eco2_layout.rst``). Layout L1 at 850
+MHz ended ``SIGNOFF FAIL bdm_eco2: 28 passed; failed: goals``, on the mean port-register clock alone (301.2 ps at
+SS and 191.0 ps at FF against release 1.1's 259.6 and 156.8 ps within 10), with setup +17.7 ps and hold +7.3 ps at
+FF. The 900 MHz layout E2G1 passed every target check, its clock within 2.3 ps of release 1.1's, and has not had
+its whole sign-off run. ``make signoff-1.3`` and ``make signoff-1.3-900`` rebuild and judge each.

@@ -6,45 +6,53 @@ to the link controller on the east edge. Each of its two lanes runs one channel 
 buffer, at one sample per cycle, through the channel filter with AGC, the GFSK discriminator and Viterbi detector,
 the EDR DPSK sync correlator, the carrier and timing loops with the DPSK slicers, and the LE preamble search. A
 192-bit Wi-Fi sample bus crosses the block from south to north in two cycles. The block is one flat ASAP7 layout
-with five SRAMs, shipped at 850 MHz (release 1.1) and as a 900 MHz speed grade for the same place in the die plan
-(release 1.2.2).
+with five SRAMs for one place in the die plan. Release 1.3 carries the lane repair (ECO 2, `runs/eco2.rst`) and is
+laid out afresh at 850 MHz; releases 1.1 (850 MHz) and 1.2.2 (900 MHz grade) carry the function before it.
 
-![routed layout of the 900 MHz grade](runs/layout_900.png)
+![routed layout of release 1.3 at 850 MHz](runs/layout_e2.png)
 
 ## Targets and results
 
-Release 1.1's figures come from its closing run (120d128, `signoff/bdm_eco1.toml`), and release 1.2.2's from the
+Release 1.3's figures come from the whole sign-off run of its 850 MHz layout L1 (ECO 2 at f60906e, `make
+signoff-1.3`, `runs/eco2_layout.rst`) with our own checks of the same layout. Release 1.1's come from its closing
+run (120d128, `signoff/bdm_eco1.toml`), and release 1.2.2's from the
 closing run of the grade's timing ECO (7c25532, `signoff/bdm_900_eco1.toml`), each with our own checks
 of the same layout. The release 1.2.2 run, `make signoff SIGNOFF_RELEASE=--release` as one call on a clean checkout of 45cd2ff with an empty build folder, gave every figure of both columns again, with both DEFs rebuilt byte for byte, and `make handoff` then wrote both sets from its databases (`doc/release_notes.rst`).
 
-| target | specification | release 1.1, 850 MHz | release 1.2.2, 900 MHz |
-| --- | --- | --- | --- |
-| setup, func | 1,176 ps (grade 1,111 ps) at SS with 35 ps uncertainty and 5% OCV | +71.2 ps at SS, +216.8 at TT, +289.6 at FF | +24.7 ps at SS, +162.6 at TT, +231.9 at FF |
-| setup in the router's timer with multi-input switching, `scan_en` at 0 | (grade's own target) at least 0 | +63.8 ps at SS (release 1.2.1 hand-off) | +10.3 ps at SS, hold +6.8 ps at FF (release 1.2.2 hand-off) |
-| hold, both modes | 8 ps uncertainty, met at SS and FF | +25.9 ps at SS, +16.2 at TT, +6.4 at FF | +18.0 ps at SS, +12.6 at TT, +9.0 at FF |
-| setup, shift | 100 MHz | +312.8 ps at SS | +306.3 ps at SS |
-| loop paths `acs`, `nco` | at least 25 ps at SS | +137.4 and +169.9 ps | +91.1 and +58.6 ps |
-| port budgets | 530, 470, 640, 590 ps and 4 ns | 21 of 21 held, port-register skew 5.5 ps | 21 of 21 held, port-register skew 9.8 ps |
-| lane rate, rate switch, two switches | 1,000 per 1,000 cycles on one long packet per lane with no packet boundary or replay in the window, at most 1,900 and 4,037 cycles | 1,000, 1,025, 1,120 | 1,000, 1,025, 1,134 |
-| clock balance | grade's port-register arrival within 10 ps of release 1.1's | 259.6 ps at SS, 156.8 at FF | 263.5 ps at SS, 162.0 at FF |
-| static IR drop | 3% per rail, grade no higher than release 1.1 | 1.58% VDD, 2.79% VSS; worst shifted 2.20/2.72% | 1.35% VDD, 2.33% VSS; worst shifted 2.00/2.26% |
-| SLVT share | at most 32% of cells | 7.9% | 8.5% |
-| cells | about 48,000 placed | 112,488 placed | 114,373 placed |
-| outline | 1.6 to 1 from 54%, fixed | 238.464 x 149.040 um, 62.4% routed | the same die and abstract |
-| Wi-Fi bus, layers | two cycles, pin order matched; signals on M1 to M7 | both met, signals on M2 to M7 | the same |
-| DRC | no class of error beyond a stock block's | 0 judged markers in 25 draws of 72 of 360 windows | 0 judged markers (four draws of the ECO layout, 25 of release 1.2's) |
-| scan, coverage, mutants | full scan; 90% of lines and branches | 17 chains shifted; 99.27% / 97.90%; 30 of 30 and 19 of 20 | the same |
-| sign-off | SIGNOFF PASS | `bdm_eco1`, 30 checks with the record | `bdm_900_eco1`, 30 checks with the record |
-| hand-off | GDS, LEF, netlist, SPEF, Liberty, SDC, pin order | every view checked, manifest written | the same, abstract equal to release 1.1's |
+| target | specification | release 1.1, 850 MHz | release 1.2.2, 900 MHz | release 1.3, 850 MHz (L1, not signed off) |
+| --- | --- | --- | --- | --- |
+| setup, func | 1,176 ps (grade 1,111 ps) at SS with 35 ps uncertainty and 5% OCV | +71.2 ps at SS, +216.8 at TT, +289.6 at FF | +24.7 ps at SS, +162.6 at TT, +231.9 at FF | +17.7 ps at SS, +173.3 at TT, +258.3 at FF |
+| setup in the router's timer with multi-input switching, `scan_en` at 0 | (grade's own target) at least 0 | +63.8 ps at SS (release 1.2.1 hand-off) | +10.3 ps at SS, hold +6.8 ps at FF (release 1.2.2 hand-off) | not run |
+| hold, both modes | 8 ps uncertainty, met at SS and FF | +25.9 ps at SS, +16.2 at TT, +6.4 at FF | +18.0 ps at SS, +12.6 at TT, +9.0 at FF | +14.7 ps at SS, +12.2 at TT, +7.3 at FF |
+| setup, shift | 100 MHz | +312.8 ps at SS | +306.3 ps at SS | +386.3 ps at SS |
+| loop paths `acs`, `nco` | at least 25 ps at SS | +137.4 and +169.9 ps | +91.1 and +58.6 ps | +108.3 and +104.5 ps |
+| port budgets | 530, 470, 640, 590 ps and 4 ns | 21 of 21 held, port-register skew 5.5 ps | 21 of 21 held, port-register skew 9.8 ps | held, port-register skew 8.8 ps |
+| lane rate, rate switch, two switches | 1,000 per 1,000 cycles on one long packet per lane with no packet boundary or replay in the window, at most 1,900 and 4,037 cycles | 1,000, 1,025, 1,120 | 1,000, 1,025, 1,134 | 1,000, 1,025, 1,234 |
+| clock balance | grade's port-register arrival within 10 ps of release 1.1's | 259.6 ps at SS, 156.8 at FF | 263.5 ps at SS, 162.0 at FF | **missed**: 301.2 ps at SS, 191.0 at FF |
+| static IR drop | 3% per rail, grade no higher than release 1.1 | 1.58% VDD, 2.79% VSS; worst shifted 2.20/2.72% | 1.35% VDD, 2.33% VSS; worst shifted 2.00/2.26% | 1.42% VDD, 2.29% VSS; worst shifted 1.91/2.22% |
+| SLVT share | at most 32% of cells | 7.9% | 8.5% | 4.6% |
+| cells | about 48,000 placed | 112,488 placed | 114,373 placed | 115,411 placed |
+| outline | 1.6 to 1 from 54%, fixed | 238.464 x 149.040 um, 62.4% routed | the same die and abstract | release 1.1's die and abstract (frozen check passed) |
+| Wi-Fi bus, layers | two cycles, pin order matched; signals on M1 to M7 | both met, signals on M2 to M7 | the same | the same |
+| DRC | no class of error beyond a stock block's | 0 judged markers in 25 draws of 72 of 360 windows | 0 judged markers (four draws of the ECO layout, 25 of release 1.2's) | 0 judged markers in one draw of 72 of 360 windows |
+| scan, coverage, mutants | full scan; 90% of lines and branches | 17 chains shifted; 99.27% / 97.90%; 30 of 30 and 19 of 20 | the same | 17 chains shifted; 99.38% / 97.93%; 29 of 30 and 18 of 20 |
+| sign-off | SIGNOFF PASS | `bdm_eco1`, 30 checks with the record | `bdm_900_eco1`, 30 checks with the record | `bdm_eco2`, SIGNOFF FAIL, 28 passed, goals failed |
+| hand-off | GDS, LEF, netlist, SPEF, Liberty, SDC, pin order | every view checked, manifest written | the same, abstract equal to release 1.1's | not written |
 
 ## Status
 
-Three-lane derivative `bdm3` (release 2.0, first part, `doc/three_lane.rst`): layout D3 (5949879), 167,622 placed
-cells in 290.304 x 181.440 um, reached GDS with 0 routing violations. Its whole sign-off run gave SIGNOFF FAIL with
-27 checks passed, among them slack in both modes (setup +19.5 ps at SS, hold +7.9 ps at FF), DRC, LVS, equivalence
-and every goal; `rtl` failed on the pairing of the channel filter's delay-line registers and `record` on a missing
-row. Its own checks pass, and its drop is below release 1.1's at the assumed bumps and at every shifted position
-(`runs/bdm3_layout.rst`). It is not signed off, and release 1.2.2's table above does not cover it.
+Release 1.3 (ECO 2, the lane repair, `runs/eco2.rst`): the model, RTL and bench patches in `eco2/` mend seven
+faults of the lane, each with a test that failed on release 1.1's function. Its 850 MHz layout L1 gave SIGNOFF FAIL
+with 28 checks passed; the goals failed on the mean port-register clock, 40.5 to 46.0 ps later than release 1.1's,
+to which the chip's tree is balanced. Its 900 MHz layout passed every target check but has not had its whole
+sign-off run. Release 1.3 is not signed off; releases 1.1 and 1.2.2, whose figures stand above, carry the faults
+that it mends.
+
+Three-lane derivative `bdm3` (release 2.0, first part, `doc/three_lane.rst`): it now builds on release 1.3's
+function, and its bench passes every run on it (1000, 1033, 1154). Layout D3 (5949879) was laid out from release
+1.1's function: 167,622 placed cells in 290.304 x 181.440 um, 0 routing violations, SIGNOFF FAIL with 27 checks
+passed (`rtl` on the register pairing of the channel filter's delay line, `record` on a missing row), its own
+checks and the drop at every bump position passing (`runs/bdm3_layout.rst`). It is not signed off.
 
 Closed:
 
@@ -52,11 +60,21 @@ Closed:
 - Release 1.1 (ECO 1 on release 1.0's layout) and the 900 MHz grade's layout with its timing ECO 1, each signed off in the release 1.2.2 run.
 - Hand-off views of both releases, each with every check passing and a manifest (`runs/handoff.rst`).
 - The grade meets its clock in the router's timer with the multi-input switching delay counted (`runs/grade900_eco.rst`).
-- Landing checks: 23 checks passed on a fresh clone of 3d5a8bd with an empty home folder in 11 minutes 33 seconds (run C15, `runs/landing_checks.rst`).
-- `signoff/pending` is empty.
+- Release 1.3's function: model, RTL and bench patches with their tests, the model check's measured results taken
+  again, unit tests, four-state run and the bench on two and three lanes passing.
+- Landing checks: 32 checks passed on a fresh clone of 56100c1 with an empty home folder in 25 minutes 30 seconds,
+  beside a sign-off run (run C16, `runs/landing_checks.rst`).
 
 Open:
 
+- Release 1.3 at 850 MHz: the mean port-register clock (pending in `signoff/pending`). L1's tree put BUFx24 on its
+  upper levels; the next layout fixes the tree's upper levels in the flow and judges them before routing.
+- Release 1.3 at 900 MHz: the whole sign-off run, the router's timer with switching delay, and hand-off views of
+  both grades.
+- The lane repair leaves 262 of the 9,000 clean BR and EDR packets of the model check's timing sweep wrong (730 on
+  release 1.1's model), and BR and EDR blocks after silence can still clip; a gain cap in every mode was tried and
+  cost a noisy EDR rate switch. Two mutants of the new gain-cap logic survive sign-off's mutant run.
+- The three-lane derivative has not been laid out from release 1.3's function.
 - `bdm3`: the rtl check's register pairing in the channel filter (equivalence proves the netlist), no recorded
   sign-off row, `acs` at +37.9 ps against the 25 ps target, four mutant survivors reasoned but not proved, and no
   hand-off views yet.
@@ -77,7 +95,9 @@ Open:
 | `make function`, `make unit`, `make fourstate`, `make model-check` | sign-off's function checks, unit tests, four-state simulation, reference model |
 | `make synth`, `make place`, `make gds` | the frozen tree's flow (release 1.0's layout) |
 | `make eco`, `make g900-gds`, `make g900-eco` | release 1.1's ECO, the grade's flow (release 1.2's layout) and its timing ECO |
-| `make signoff` | `make signoff-1.1` then `make signoff-900`: each layout rebuilt (DEFs checked against the released ones), the whole sign-off run, the drop at shifted bumps and our own checks; 1 h 50 min from an empty build folder (release 1.2.2 run) |
+| `make signoff` | `make signoff-1.1`, `make signoff-900`, then release 1.3's two (below): each layout rebuilt (DEFs checked against the released ones), the whole sign-off run, the drop at shifted bumps and our own checks; 1 h 50 min for the first two from an empty build folder (release 1.2.2 run), about 2 h for each of release 1.3's |
+| `make eco2-src`, `make eco2-function`, `make eco2-unit`, `make eco2-model-check`, `make eco2-lane-timing` | release 1.3's patched copy and its function checks (`flow/eco2.mk`) |
+| `make signoff-1.3`, `make signoff-1.3-900` | release 1.3's layouts at 850 and 900 MHz (`make e2-gds`, `make e2g-gds`), the whole sign-off run, the drop at shifted bumps and our own checks; 114 min for the sign-off of L1 |
 | `make signoff-1.2`, `make signoff-1.0` | release 1.2's and release 1.0's layouts under their own configurations |
 | `make handoff` | both sets of hand-off views, checked, into `build/handoff` and `build/handoff-900`; 27 min in the release 1.2.2 run |
 | `make signoff-bdm3` | the three-lane derivative from an empty build folder: its flow to GDS, the whole sign-off run, the drop at shifted bumps and its own checks |
