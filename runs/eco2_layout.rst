@@ -176,4 +176,5 @@ The same copy laid out as the grade (``make e2g-gds``, settings of ``flow/config
 buffers and the loop margin) synthesized to 107,557 cells and closed with +9.1 ps in the flow's final report, 4
 tracks over on 4 gcell edges after global routing and 0 routing violations. The target check passed every item:
 acs +97.6 ps, nco +94.1 ps, SLVT 6.1%, and the mean port-register arrival 1.2 ps before release 1.1's at SS and
-2.3 ps after it at FF. Its whole sign-off was not run in this part.
+2.3 ps after it at FF. Its whole sign-off was not run. A partial run (``signoff run signoff/bdm_900_eco2.toml --only
+slack,clocks,electrical -j 4``) passed all three checks, with setup +17.6 ps and hold +8.2 ps at the worst corner.
