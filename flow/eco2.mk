@@ -1,9 +1,10 @@
 # ECO 2: the lane repair (release 1.3). The frozen tree and ECO 1's copy stay
 # as they are. A copy of the tree gets ECO 1's patches and then those in eco2/,
 # its stimulus and unit vectors are generated again from its own model, and
-# the copy is laid out afresh in release 1.1's outline: at 850 MHz (make
-# e2-<target>) and as the 900 MHz grade (make e2g-<target>), each in a build
-# folder of its own.
+# the copy is laid out afresh in release 1.1's outline. Release 1.3 is one
+# layout (make e2g-<target>), closed at the 900 MHz grade's clock and signed
+# off at 850 MHz and at 900 MHz. The first layout of the copy at 850 MHz (make
+# e2-<target>) stays as a trial outside make signoff and CI.
 ECO2_BUILD := $(BUILD)/eco2
 ECO2_SRC := $(ECO2_BUILD)/src
 ECO2_PATCHES ?= $(sort $(wildcard eco2/*.patch))
@@ -41,10 +42,11 @@ eco2-src: $(ECO2_COPY)
 
 # DESIGN DESCRIPTIONS
 # One for each clock: 850 MHz with release 1.1's constraints, and the grade.
+# Both name the flow settings that built the one layout.
 ECO2_G900_DESIGN := $(ECO2_BUILD)/design_900.json
 
 $(ECO2_DESIGN): $(ECO2_COPY) scripts/eco_design.py
-	python3 scripts/eco_design.py --copy $(ECO2_SRC) --out $@ --flow-config flow/config_eco2.mk
+	python3 scripts/eco_design.py --copy $(ECO2_SRC) --out $@ --flow-config flow/config_900_eco2.mk
 
 $(ECO2_G900_DESIGN): $(ECO2_COPY) scripts/eco_design.py
 	python3 scripts/eco_design.py --copy $(ECO2_SRC) --out $@ --dsp-period-ns 1.111 \
@@ -82,9 +84,11 @@ eco2-lane-timing: $(ECO2_COPY)
 eco2-fourstate: $(ECO2_COPY)
 	$(MAKE) --no-print-directory fourstate FOURSTATE_ROOT=$(ECO2_SRC) FOURSTATE_DIR=$(ECO2_BUILD)/fourstate
 
-# LAYOUT AT 850 MHZ
+# TRIAL LAYOUT AT 850 MHZ
 # Release 1.1's outline and abstract, taken as given so that the layout drops
-# into the same die plan, with the grade's grid and clock tree buffers.
+# into the same die plan, with the grade's grid and BUFx24 in the tree's list.
+# Its tree missed release 1.1's port-register clock by 41 to 46 ps at SS, so
+# it is no release; make signoff and CI don't build it.
 E2_BUILD := $(BUILD)/e2
 E2_SETTINGS := FLOW_BUILD=$(E2_BUILD) RTL_DIR=$(ECO2_SRC)/rtl \
                FUNC_SDC=constraints/bdm_func.sdc FLOW_CONFIG=flow/config_eco2.mk \
@@ -99,7 +103,9 @@ E2_HOLD = $(if $(E2_HOLD_PLACED),-o $(E2_RESULTS)/3_place.odb)
 e2-%: $(ECO2_DESIGN)
 	$(MAKE) --no-print-directory $(E2_SETTINGS) $(E2_HOLD) $*
 
-# LAYOUT AT 900 MHZ
+# RELEASE 1.3 LAYOUT
+# Closed at 1.111 ns with the grade's settings and the loop margin, in release
+# 1.1's outline, and judged at both clocks.
 E2G_BUILD := $(BUILD)/e2g
 E2G_SETTINGS := FLOW_BUILD=$(E2G_BUILD) RTL_DIR=$(ECO2_SRC)/rtl \
                 FUNC_SDC=constraints/bdm_func_900.sdc FLOW_CONFIG=flow/config_900_eco2.mk \
@@ -114,27 +120,26 @@ E2G_HOLD = $(if $(E2G_HOLD_PLACED),-o $(E2G_RESULTS)/3_place.odb)
 e2g-%: $(ECO2_G900_DESIGN)
 	$(MAKE) --no-print-directory $(E2G_SETTINGS) $(E2G_HOLD) $*
 
-# OWN CHECKS OF BOTH LAYOUTS
-# Those of the 900 MHz grade: targets at each layout's period, with the mean
+# OWN CHECKS AT BOTH CLOCKS
+# Those of the 900 MHz grade, on the one layout: targets at each clock, with the mean
 # port-register insertion held within 10 ps of release 1.1's, the scan shift
 # through every chain, the four-state run of the copy, and the drop at the
 # assumed and shifted bumps no higher than release 1.1's.
 .PHONY: e2-target-check e2-scan-sim e2-ir-bumps e2-drop-check e2g-target-check e2g-scan-sim e2g-ir-bumps e2g-drop-check
 
-e2-target-check: e2-gds
-	$(MAKE) --no-print-directory target-check TARGET_DIR=$(E2_BUILD)/targets TARGET_DEF=$(E2_DEF) \
-	  TARGET_NETLIST=$(E2_NETLIST) TARGET_SDC=constraints/bdm_func.sdc \
+e2-target-check: e2g-gds
+	$(MAKE) --no-print-directory target-check TARGET_DIR=$(E2G_BUILD)/targets_850 TARGET_DEF=$(E2G_DEF) \
+	  TARGET_NETLIST=$(E2G_NETLIST) TARGET_SDC=constraints/bdm_func.sdc \
 	  TARGET_INSERTION_REFERENCE=$(G900_INSERTION_REFERENCE)
 
-e2-scan-sim: e2-gds
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(E2_RESULTS)/6_final.v
+e2-scan-sim: e2g-scan-sim
 
-e2-ir-bumps: e2-gds
-	$(MAKE) --no-print-directory ir-bumps IR_BUMPS_DEF=$(E2_DEF) IR_BUMPS_CONFIG=signoff/bdm_eco2.toml \
-	  IR_BUMPS_NAME=bdm_eco2_bumps IR_BUMPS_DIR=$(E2_BUILD)/ir-bumps IR_BUMPS_REFERENCE=$(G900_DROP_REFERENCE)
+e2-ir-bumps: e2g-gds
+	$(MAKE) --no-print-directory ir-bumps IR_BUMPS_DEF=$(E2G_DEF) IR_BUMPS_CONFIG=signoff/bdm_eco2.toml \
+	  IR_BUMPS_NAME=bdm_eco2_bumps IR_BUMPS_DIR=$(E2G_BUILD)/ir-bumps_850 IR_BUMPS_REFERENCE=$(G900_DROP_REFERENCE)
 
 e2-drop-check:
-	python3 scripts/compare_drop.py --reference $(G900_DROP_REFERENCE) --def $(E2_DEF) \
+	python3 scripts/compare_drop.py --reference $(G900_DROP_REFERENCE) --def $(E2G_DEF) \
 	  assumed=$(BUILD)/signoff/bdm_eco2/report.json
 
 e2g-target-check: e2g-gds
@@ -157,13 +162,13 @@ e2g-drop-check:
 # Each layout from its synthesis to GDS, then the whole sign-off run with the
 # drop at the shifted bumps beside it and the own checks. Release 1.1's DEF is
 # rebuilt first, since both are held to its abstract.
-E2_OWN_CHECKS := e2-floorplan-check-final e2-target-check e2-scan-sim eco2-fourstate e2-drop-check
+E2_OWN_CHECKS := e2g-floorplan-check-final e2-target-check e2-scan-sim eco2-fourstate e2-drop-check
 E2G_OWN_CHECKS := e2g-floorplan-check-final e2g-target-check e2g-scan-sim eco2-fourstate e2g-drop-check
 
 .PHONY: signoff-1.3 signoff-1.3-900
 
 signoff-1.3: release-1.0-layout
-	$(MAKE) --no-print-directory eco e2-gds eco2-design
+	$(MAKE) --no-print-directory eco e2g-gds eco2-design
 	$(call whole_signoff,signoff/bdm_eco2.toml,bdm_eco2,$(E2_OWN_CHECKS),e2-ir-bumps)
 
 signoff-1.3-900: release-1.0-layout

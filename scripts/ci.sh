@@ -9,7 +9,7 @@ log_dir=build/ci
 checks="flow-ci early equiv floorplan-check scan-sim-placed function eco-src eco-function eco-slicer-mutants
         unit bench-sim fourstate model-check g900-flow-ci g900-early g900-equiv g900-floorplan-check
         bdm3-design bdm3-bench bdm3-flow-ci bdm3-early bdm3-equiv bdm3-floorplan-check
-        eco2-design eco2-bench e2-flow-ci e2-early e2-equiv e2-floorplan-check eco2-unit eco2-model-check
+        eco2-design eco2-bench e2g-flow-ci e2g-early e2g-equiv e2g-floorplan-check eco2-unit eco2-model-check
         eco2-fourstate"
 
 [ -x /usr/bin/time ] || { echo "make ci needs /usr/bin/time (Debian package time)"; exit 1; }
@@ -105,25 +105,25 @@ derivative() {
 }
 
 # The lane repair's copy, stimulus and design descriptions are made before the
-# streams start. Its bench's short runs go beside its 850 MHz layout to
+# streams start. Its bench's short runs go beside its layout (the 900 MHz settings) to
 # placement, whose early sign-off runs beside the equivalence proof and the
 # floorplan check; its unit tests, model check and four-state run follow the
-# bench. E2_HOLD_PLACED keeps their make calls from judging its stages again.
+# bench. E2G_HOLD_PLACED keeps their make calls from judging its stages again.
 repair() {
   local copy=(-o "$ECO2_COPY" -o "$ECO2_DESIGN" -o "$ECO2_G900_DESIGN")
   if [ "$eco2_copy" != made ]; then
-    for name in eco2-bench e2-flow-ci e2-early e2-equiv e2-floorplan-check eco2-unit eco2-model-check eco2-fourstate; do
+    for name in eco2-bench e2g-flow-ci e2g-early e2g-equiv e2g-floorplan-check eco2-unit eco2-model-check eco2-fourstate; do
       not_run $name eco2-design
     done
     return
   fi
   { check eco2-bench "${copy[@]}"; check eco2-unit "${copy[@]}"; check eco2-model-check "${copy[@]}";
     check eco2-fourstate "${copy[@]}"; } &
-  if check e2-flow-ci "${copy[@]}"; then
-    check e2-early "${copy[@]}" E2_HOLD_PLACED=1 &
-    { check e2-equiv "${copy[@]}" E2_HOLD_PLACED=1; check e2-floorplan-check "${copy[@]}" E2_HOLD_PLACED=1; } &
+  if check e2g-flow-ci "${copy[@]}"; then
+    check e2g-early "${copy[@]}" E2G_HOLD_PLACED=1 &
+    { check e2g-equiv "${copy[@]}" E2G_HOLD_PLACED=1; check e2g-floorplan-check "${copy[@]}" E2G_HOLD_PLACED=1; } &
   else
-    for name in e2-early e2-equiv e2-floorplan-check; do not_run $name e2-flow-ci; done
+    for name in e2g-early e2g-equiv e2g-floorplan-check; do not_run $name e2g-flow-ci; done
   fi
   wait
 }

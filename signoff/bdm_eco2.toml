@@ -3,11 +3,12 @@ design = "build/eco2/design.json"
 patience = 3
 
 # Release 1.3 at 850 MHz: the lane repair (ECO 2) laid out afresh in release
-# 1.1's outline.
+# 1.1's outline. One layout, closed at the 900 MHz grade's clock, serves both
+# clocks; signoff/bdm_900_eco2.toml judges it at 900 MHz.
 [files]
-synth = "build/e2/synth/bdm_top.v"
-def = "build/e2/final/bdm_top.def"
-gds = "build/e2/final/bdm_top.gds"
+synth = "build/e2g/synth/bdm_top.v"
+def = "build/e2g/final/bdm_top.def"
+gds = "build/e2g/final/bdm_top.gds"
 
 # DROP-IN ABSTRACT
 # The chip's abstract of the block is release 1.1's, so the new layout keeps
