@@ -120,6 +120,78 @@ E2G_HOLD = $(if $(E2G_HOLD_PLACED),-o $(E2G_RESULTS)/3_place.odb)
 e2g-%: $(ECO2_G900_DESIGN)
 	$(MAKE) --no-print-directory $(E2G_SETTINGS) $(E2G_HOLD) $*
 
+# TIMING ECO OF THE 900 MHZ SET
+# The router's timer, with the multi-input switching delay counted and scan_en
+# held at 0, reads E2G1's CORDIC paths about 62 ps slower than sign-off's. The
+# grade's Vt swap (flow/eco_grade_vt.tcl) runs on E2G1's routed database, and
+# the result is judged at 900 MHz under signoff/bdm_900_eco2.toml. No cell
+# moves and no wire changes.
+E2G_ECO := e2g_eco1
+E2G_ECO_BUILD := $(BUILD)/e2g-eco1
+E2G_ECO_RESULTS = $(abspath $(E2G_BUILD)/orfs)/results/asap7/bdm/$(E2G_ECO)
+E2G_ECO_REPORTS = $(abspath $(E2G_BUILD)/orfs)/reports/asap7/bdm/$(E2G_ECO)
+E2G_ECO_LOGS = $(abspath $(E2G_BUILD)/orfs)/logs/asap7/bdm/$(E2G_ECO)
+E2G_ECO_DEF := $(E2G_ECO_BUILD)/final/$(DESIGN_TOP).def
+E2G_ECO_GDS := $(E2G_ECO_BUILD)/final/$(DESIGN_TOP).gds
+E2G_ECO_SETUP_MARGIN := 10
+E2G_ECO_HOLD_MARGIN := 10
+
+.PHONY: e2g-eco e2g-eco-floorplan-check e2g-eco-target-check e2g-eco-scan-sim e2g-eco-ir-bumps e2g-eco-drop-check
+
+e2g-eco: $(ECO2_G900_DESIGN)
+	$(MAKE) --no-print-directory $(E2G_SETTINGS) release-13-eco
+
+ifeq ($(FLOW_BUILD),$(E2G_BUILD))
+$(eval $(call content_stamp,e2g_eco,$(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc $(FLOW_CONFIG) \
+  flow/eco_grade_vt.tcl $(LAYOUT_TIMER_SETTINGS),$(E2G_ECO_SETUP_MARGIN) $(E2G_ECO_HOLD_MARGIN)))
+
+$(E2G_ECO_RESULTS)/5_route.odb: $(STAMPS)/e2g_eco
+	rm -rf $(E2G_ECO_RESULTS) $(E2G_ECO_REPORTS) $(E2G_ECO_LOGS)
+	@mkdir -p $(E2G_ECO_RESULTS) $(E2G_ECO_REPORTS) $(E2G_ECO_BUILD)/final
+	cp $(ORFS_RESULTS)/6_final.odb $(E2G_ECO_RESULTS)/eco_start.odb
+	cp $(ORFS_RESULTS)/6_final.sdc $(E2G_ECO_RESULTS)/eco_start.sdc
+	$(ORFS) FLOW_VARIANT=$(E2G_ECO) run RUN_SCRIPT=$(abspath flow/eco_grade_vt.tcl) RUN_LOG_NAME_STEM=5_eco \
+	  ECO_REPORT=$(abspath $(E2G_ECO_BUILD)/final/eco_report.txt) TIMER_SETTINGS=$(abspath $(LAYOUT_TIMER_SETTINGS)) \
+	  ECO_SETUP_MARGIN=$(E2G_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(E2G_ECO_HOLD_MARGIN) \
+	  > $(E2G_ECO_BUILD)/final/eco.log 2>&1 || { tail -30 $(E2G_ECO_BUILD)/final/eco.log; exit 1; }
+	cp $(ORFS_RESULTS)/6_final.sdc $(E2G_ECO_RESULTS)/5_route.sdc
+	rm $(E2G_ECO_RESULTS)/eco_start.odb
+
+$(E2G_ECO_RESULTS)/6_final.gds: $(E2G_ECO_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=$(E2G_ECO) do-finish do-gds > $(E2G_ECO_BUILD)/final/finish.log 2>&1 \
+	  || { tail -30 $(E2G_ECO_BUILD)/final/finish.log; exit 1; }
+	ODB_FILE=$(E2G_ECO_RESULTS)/6_final.odb DEF_FILE=$(E2G_ECO_DEF) \
+	$(LAYOUT_RUN) flow/write_def.tcl > $(E2G_ECO_BUILD)/final/write_def.log 2>&1
+	cp $(E2G_ECO_RESULTS)/6_final.gds $(E2G_ECO_GDS)
+
+.PHONY: release-13-eco
+release-13-eco: $(E2G_ECO_RESULTS)/6_final.gds
+endif
+
+# Own checks of the ECO layout. The target check's netlist stays E2G1's
+# synthesis, which the swaps do not change.
+e2g-eco-floorplan-check: e2g-eco
+	DEF=$(E2G_ECO_DEF) ORDER=flow/wifi_pin_order.csv \
+	openroad -no_splash -exit scripts/check_floorplan.tcl > $(E2G_ECO_BUILD)/final/floorplan_check.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL) |FLOORPLAN CHECK' $(E2G_ECO_BUILD)/final/floorplan_check.log; \
+	grep -q '^FLOORPLAN CHECK PASSED' $(E2G_ECO_BUILD)/final/floorplan_check.log && [ $$status -eq 0 ]
+
+e2g-eco-target-check: e2g-eco
+	$(MAKE) --no-print-directory target-check TARGET_DIR=$(E2G_ECO_BUILD)/targets TARGET_DEF=$(E2G_ECO_DEF) \
+	  TARGET_NETLIST=$(E2G_NETLIST) TARGET_SDC=constraints/bdm_func_900.sdc \
+	  TARGET_INSERTION_REFERENCE=$(G900_INSERTION_REFERENCE)
+
+e2g-eco-scan-sim: e2g-eco
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(E2G_ECO_RESULTS)/6_final.v
+
+e2g-eco-ir-bumps: e2g-eco
+	$(MAKE) --no-print-directory ir-bumps IR_BUMPS_DEF=$(E2G_ECO_DEF) IR_BUMPS_CONFIG=signoff/bdm_900_eco2.toml \
+	  IR_BUMPS_NAME=bdm_900_eco2_bumps IR_BUMPS_DIR=$(E2G_ECO_BUILD)/ir-bumps IR_BUMPS_REFERENCE=$(G900_DROP_REFERENCE)
+
+e2g-eco-drop-check:
+	python3 scripts/compare_drop.py --reference $(G900_DROP_REFERENCE) --def $(E2G_ECO_DEF) \
+	  assumed=$(BUILD)/signoff/bdm_900_eco2/report.json
+
 # OWN CHECKS AT BOTH CLOCKS
 # Those of the 900 MHz grade, on the one layout: targets at each clock, with the mean
 # port-register insertion held within 10 ps of release 1.1's, the scan shift
@@ -159,11 +231,13 @@ e2g-drop-check:
 	  assumed=$(BUILD)/signoff/bdm_900_eco2/report.json
 
 # WHOLE SIGN-OFF
-# Each layout from its synthesis to GDS, then the whole sign-off run with the
-# drop at the shifted bumps beside it and the own checks. Release 1.1's DEF is
-# rebuilt first, since both are held to its abstract.
+# The layout from its synthesis to GDS (and the grade's timing ECO on it), then
+# the whole sign-off run at each clock with the drop at the shifted bumps beside
+# it and the own checks. Release 1.1's DEF is rebuilt first, since the layout
+# is held to its abstract.
 E2_OWN_CHECKS := e2g-floorplan-check-final e2-target-check e2-scan-sim eco2-fourstate e2-drop-check
 E2G_OWN_CHECKS := e2g-floorplan-check-final e2g-target-check e2g-scan-sim eco2-fourstate e2g-drop-check
+E2G_ECO_OWN_CHECKS := e2g-eco-floorplan-check e2g-eco-target-check e2g-eco-scan-sim eco2-fourstate e2g-eco-drop-check
 
 .PHONY: signoff-1.3 signoff-1.3-900
 
@@ -172,5 +246,5 @@ signoff-1.3: release-1.0-layout
 	$(call whole_signoff,signoff/bdm_eco2.toml,bdm_eco2,$(E2_OWN_CHECKS),e2-ir-bumps)
 
 signoff-1.3-900: release-1.0-layout
-	$(MAKE) --no-print-directory eco e2g-gds eco2-design
-	$(call whole_signoff,signoff/bdm_900_eco2.toml,bdm_900_eco2,$(E2G_OWN_CHECKS),e2g-ir-bumps)
+	$(MAKE) --no-print-directory eco e2g-gds eco2-design e2g-eco
+	$(call whole_signoff,signoff/bdm_900_eco2.toml,bdm_900_eco2,$(E2G_ECO_OWN_CHECKS),e2g-eco-ir-bumps)

@@ -88,24 +88,29 @@ HANDOFF_900 = HANDOFF_DIR=$(HANDOFF_900_DIR) HANDOFF_ODB=$(HANDOFF_900_ODB) HAND
               HANDOFF_RELEASE=$(HANDOFF_900_RELEASE) HANDOFF_SDC_SUFFIX=_900 HANDOFF_REFERENCE_LEF=$(HANDOFF_DIR)/bdm_top.lef \
               HANDOFF_VIEW_WRITER=$(HANDOFF_900_VIEW_WRITER) HANDOFF_SWITCHING_CHECK=$(HANDOFF_900_SWITCHING_CHECK)
 
-# Release 1.3 is one database, closed at the grade's clock, with a set of
-# views for each clock: build/handoff-1.3 at 850 MHz and build/handoff-1.3-900.
-# Both abstracts are held to release 1.1's, and both sets are timed with the
-# router's multi-input switching delay.
+# Release 1.3 is laid out once, closed at the grade's clock: build/handoff-1.3
+# holds the views at 850 MHz from that database, and build/handoff-1.3-900 the
+# grade's from the same database after its timing ECO. Both abstracts are held
+# to release 1.1's, and both sets are timed with the router's multi-input
+# switching delay.
 HANDOFF_13_DIR ?= $(BUILD)/handoff-1.3
 HANDOFF_13_900_DIR ?= $(BUILD)/handoff-1.3-900
 HANDOFF_13_ODB ?= $(E2G_RESULTS)/6_final.odb
+HANDOFF_13_900_ODB ?= $(E2G_ECO_RESULTS)/6_final.odb
 HANDOFF_13_RUN ?=
-HANDOFF_13_COMMON = HANDOFF_ODB=$(HANDOFF_13_ODB) HANDOFF_RUN='$(HANDOFF_13_RUN)' HANDOFF_RELEASE=1.3 \
-                    HANDOFF_REFERENCE_LEF=$(HANDOFF_DIR)/bdm_top.lef HANDOFF_VIEW_WRITER=router HANDOFF_SWITCHING_CHECK=1
+HANDOFF_13_900_RUN ?=
+HANDOFF_13_COMMON = HANDOFF_RELEASE=1.3 HANDOFF_REFERENCE_LEF=$(HANDOFF_DIR)/bdm_top.lef \
+                    HANDOFF_VIEW_WRITER=router HANDOFF_SWITCHING_CHECK=1
 
 .PHONY: handoff handoff-views handoff-900 handoff-1.3
 
 handoff: handoff-views handoff-900 handoff-1.3
 
 handoff-1.3: $(HANDOFF_DIR)/bdm_top.lef
-	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_13_DIR) $(HANDOFF_13_COMMON)
-	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_13_900_DIR) HANDOFF_SDC_SUFFIX=_900 $(HANDOFF_13_COMMON)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_13_DIR) HANDOFF_ODB=$(HANDOFF_13_ODB) \
+	  HANDOFF_RUN='$(HANDOFF_13_RUN)' $(HANDOFF_13_COMMON)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_13_900_DIR) HANDOFF_ODB=$(HANDOFF_13_900_ODB) \
+	  HANDOFF_RUN='$(HANDOFF_13_900_RUN)' HANDOFF_SDC_SUFFIX=_900 $(HANDOFF_13_COMMON)
 
 handoff-views: $(HANDOFF_DIR)/MANIFEST
 

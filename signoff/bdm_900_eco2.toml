@@ -3,20 +3,44 @@ design = "build/eco2/design_900.json"
 patience = 3
 
 # Release 1.3 as the 900 MHz grade: the lane repair (ECO 2) laid out afresh
-# at 1.111 ns in release 1.1's outline.
+# at 1.111 ns in release 1.1's outline (layout E2G1, which signoff/bdm_eco2.toml
+# judges at 850 MHz), with 34 logic cells of the lane CORDICs and carrier angle
+# paths swapped to SLVT by the grade's timing ECO, so that the grade also meets
+# its clock with the router's multi-input switching delay counted.
 [files]
 synth = "build/e2g/synth/bdm_top.v"
-def = "build/e2g/final/bdm_top.def"
-gds = "build/e2g/final/bdm_top.gds"
+def = "build/e2g-eco1/final/bdm_top.def"
+gds = "build/e2g-eco1/final/bdm_top.gds"
 
-# DROP-IN ABSTRACT
-# The chip's abstract of the block is release 1.1's, so the grade keeps its
-# outline, ports, pins and Wi-Fi pin order. Placement, clock tree and routing
-# are new.
+# VT SWAPS ONLY
+# The SLVT twins have the footprint and pins of the cells they replace, so no
+# cell moves and no net is routed again. E2G1 holds release 1.1's ports, pins,
+# pin order and outline (signoff/bdm_eco2.toml), and so the drop-in holds.
 [frozen]
-start = "build/eco1/final/bdm_top.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a speed grade that drops into release 1.1's die plan, so its abstract must not change"
+start = "build/e2g/final/bdm_top.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
+reason = "a timing ECO of Vt swaps on layout E2G1, which keeps release 1.1's abstract: no cell moves and no net is routed again"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+min = 34
+max = 34
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
 
 # CLOCK BALANCE
 # The chip's tree is balanced to release 1.1's mean dsp_clk arrival at the
