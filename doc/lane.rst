@@ -469,7 +469,10 @@ the collision proof. Each test prints its passed and failed checks and ends with
    * - test
      - checks
    * - ``replay_buf``
-     - AGC codes and data of 2,560 samples on four interleaved tags against the AGC model; interleaved tags at one
+     - AGC codes and data of 2,560 samples on four interleaved tags against the AGC model; the same for 2,560 samples
+       of quiet blocks that each hold one strong sample mid-block, slot 3 alone for its first eight blocks and then
+       all slots interleaved, played at full rate and with idle cycles, so that an LE context's lowest sample limit
+       must cap the next block below its sum-based code; interleaved tags at one
        sample per cycle with no reads (``chan_ready`` high until a context reaches 220, none above 224); one
        context streamed at one sample per cycle while read (2,000 samples in 2,000 cycles); back-pressure to the
        limit and release; the open-window case; reads at the newest sample against interleaved pair writes; drops
@@ -499,7 +502,7 @@ Results of ``make -C tests/unit/lane``:
    * - test
      - result
    * - ``replay_buf``
-     - 21 passed, 0 failed. ``chan_ready`` fell at 220 samples with interleaved tags, stream 2,000 samples in 2,000
+     - 29 passed, 0 failed. ``chan_ready`` fell at 220 samples with interleaved tags, stream 2,000 samples in 2,000
        cycles, back-pressure occupancy 224, open window writing stopped at 324
    * - ``collision``
      - proof by 12-step induction passed
@@ -513,6 +516,8 @@ Results of ``make -C tests/unit/lane``:
 Each check was seen to fail once on a bad input: a changed gain code in the AGC vectors, a window that is never
 opened, the ``chan_ready`` threshold at 222 (``a_protected`` fires), fixed-priority arbitration, a write-back that
 ignores the enable, urgent preemption switched off, a wait bound four times longer, and a changed expected beat.
+The capped blocks fail on a buffer whose block limit of slot 3 reads with bit 1 forced high, and on one that updates
+each context's block limit in every cycle except those of its own samples.
 With reads allowed in every even cycle the collision proof fails. One check is weak: in the two-window case the
 second urgent context follows the first in round-robin order as well, so a controller that ignored the urgency
 order there would still pass it.

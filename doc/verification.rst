@@ -162,8 +162,11 @@ Runs
        57 with EOP_THR 8, on one context of each lane at one sample per cycle and on four contexts of a lane at
        one sample every three cycles; weak BR packets after a low block (EOP_THR 100); short and cut LE 1M
        packets whose preamble starts 10 to 13 samples into a power block; weak BR and EDR on four contexts of a
-       lane
-     - both packets found; nothing after a LENGTH_END beat until the next SOP; no design assertion
+       lane; LE 1M packets at 50 to 700 LSB that end a few samples into a power block, whose lowest sample limit
+       caps the next block's gain code, on the last context of each lane at one sample every three cycles and on
+       lane 0 also at one sample per cycle
+     - both packets found; nothing after a LENGTH_END beat until the next SOP; no design assertion; the last
+       decisions before each power end read the noise at the capped code
 
 The ``ring`` run stops ``dsp_clk`` for a while to hold a context in STOPPING or STARTING, because the ring cannot
 otherwise be held in those states for a whole frame.
