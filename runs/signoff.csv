@@ -47,6 +47,22 @@ bdm_900_eco1,setup_slack_ns,0.02465
 bdm_900_eco1,synth_cells,105627
 bdm_900_eco1,timed_endpoints,89323
 bdm_900_eco1,wire_length_um,651118
+bdm_900_eco2,bench_dual_switch_cycles,1235
+bdm_900_eco2,bench_lane_samples_per_kcycle,1000
+bdm_900_eco2,bench_rate_switch_cycles,1025
+bdm_900_eco2,cell_area_um2,17990.6
+bdm_900_eco2,core_area_um2,33510.2
+bdm_900_eco2,die_area_um2,35540.7
+bdm_900_eco2,excepted_endpoints,2088
+bdm_900_eco2,exceptions,18
+bdm_900_eco2,hold_slack_ns,0.008191
+bdm_900_eco2,max_delays_ns,11.111
+bdm_900_eco2,period_ns,1.111
+bdm_900_eco2,power_mw,36.2691
+bdm_900_eco2,setup_slack_ns,0.019375
+bdm_900_eco2,synth_cells,107552
+bdm_900_eco2,timed_endpoints,90371
+bdm_900_eco2,wire_length_um,649497
 bdm_eco1,bench_dual_switch_cycles,1120
 bdm_eco1,bench_lane_samples_per_kcycle,1000
 bdm_eco1,bench_rate_switch_cycles,1025
