@@ -775,6 +775,77 @@ worst slacks of these cases are at least 0 (``make handoff-switching-delay``):
 Sign-off, whose timer does not count the delay, reads the grade at +24.7 ps of setup at SS in both releases. The
 release 1.2.2 figures come from the hand-off of the release 1.2.2 run, and release 1.1's from release 1.2.1's.
 
+Release 1.3
+-----------
+
+Release 1.3 carries the lane repair (``runs/eco2.rst``), and the chip sees these changes of function:
+
+- ``DPSK_THR`` is a ratio. The EDR rate switch is taken when 256 times the sync correlation peak exceeds
+  ``DPSK_THR`` times the sync window's energy, so the setting no longer follows the signal level. Firmware that
+  wrote a value for releases 1.0 to 1.2.2 must write a new one (32 in the model check and the testbench).
+- LE preambles are detected at P >= PRE_THR^2, where releases 1.0 to 1.2.2 detected at P >= 16 PRE_THR^2, so a
+  ``PRE_THR`` setting must be taken four times larger for the same threshold. In LE contexts no sample takes a
+  gain code under which it saturates.
+- A packet ended by power now ends exactly where the model ends it, and no packet is ended a second time.
+- Ports, field addresses, status bits and timing budgets are those of release 1.1.
+
+The layout is new (``runs/eco2_layout.rst``). It is one layout, E2G1, closed at 1,111 ps. Release 1.3 at 850 MHz is
+E2G1 as it stands. Release 1.3 at 900 MHz is E2G1 with 34 logic cells swapped to SLVT in place by the grade's
+timing ECO (E2G1-V), so both share every cell place and wire. Both keep release 1.1's die, pins, pin order and
+supply pins, and ``make handoff-1.3`` holds each abstract to release 1.1's line for line, so the chip takes
+either in release 1.1's place without changing its abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.1
+     - release 1.3, 850 MHz (E2G1)
+     - release 1.3, 900 MHz (E2G1-V)
+   * - mean ``dsp_clk`` port-register arrival SS / FF (sign-off)
+     - 259.6 / 156.8 ps
+     - 257.7 / 158.3 ps
+     - 257.7 / 158.3 ps
+   * - port-register skew (sign-off)
+     - 5.5 ps
+     - 7.3 ps
+     - 7.3 ps
+   * - worst drop at the shifted bumps VDD / VSS
+     - 2.20 / 2.72%
+     - 1.88 / 2.22%
+     - 1.96 / 2.31%
+   * - power at TT with the workload's activity (sign-off)
+     - 34.3 mW
+     - 34.63 mW
+     - 36.27 mW
+   * - router's timer, switching delay counted, ``scan_en`` at 0: setup at SS, hold at FF
+     - +63.8 ps, not run
+     - +12.05 ps, +8.45 ps
+     - +3.35 ps, +8.45 ps
+
+A top tree balanced for release 1.1 stays balanced for either clock of release 1.3. The views are in their own
+folders:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 38 30
+
+   * - release
+     - ``dsp_clk``
+     - database
+     - folder
+   * - 1.3
+     - 1,176 ps
+     - E2G1
+     - ``build/handoff-1.3``
+   * - 1.3, 900 MHz
+     - 1,111 ps
+     - E2G1-V, the timing ECO on E2G1
+     - ``build/handoff-1.3-900``
+
+The figures in the sections above are release 1.1's unless a section names another release.
+
 Estimates
 ---------
 

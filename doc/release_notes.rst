@@ -83,7 +83,7 @@ cases, its abstract equals release 1.1's, its least ``dsp_clk`` period at SS lie
 port tables within 0.86 ps. In release 1.1's set 14 of the 15 files equal release 1.2.1's byte for byte. Its GDS
 has the same size and differs in the dates that the flow writes into it.
 
-Release 1.3, lane repair (not signed off)
+Release 1.3, lane repair, 850 and 900 MHz
 -----------------------------------------
 
 Release 1.3 mends seven faults of the lane (``runs/eco2.rst``): the discriminator keeps its timing phase over flat
@@ -95,8 +95,14 @@ fell. The model, bench and RTL changes are the patches in ``eco2/``, applied aft
 whose stimulus and unit vectors are generated from its own model. The frozen tree and ECO 1's copy are unchanged,
 and releases 1.0 to 1.2.2 stay buildable from their make targets.
 
-The function is laid out afresh in release 1.1's outline and abstract (``runs/eco2_layout.rst``). Layout L1 at 850
-MHz ended ``SIGNOFF FAIL bdm_eco2: 28 passed; failed: goals``, on the mean port-register clock alone (301.2 ps at
-SS and 191.0 ps at FF against release 1.1's 259.6 and 156.8 ps within 10), with setup +17.7 ps and hold +7.3 ps at
-FF. The 900 MHz layout E2G1 passed every target check, its clock within 2.3 ps of release 1.1's, and has not had
-its whole sign-off run. ``make signoff-1.3`` and ``make signoff-1.3-900`` rebuild and judge each.
+The function is laid out afresh in release 1.1's outline and abstract (``runs/eco2_layout.rst``). Layout E2G1,
+closed at the 900 MHz grade's clock, is release 1.3 at 850 MHz: ``make signoff-1.3`` at 3fcfa42 ended ``SIGNOFF
+PASS bdm_eco2: 29 passed`` with every own check passing, setup +82.6 ps and hold +8.2 ps at the worst corners and
+the mean port-register clock at 257.7 ps at SS against release 1.1's 259.6 ps. At 900 MHz the grade's timing ECO
+swaps 34 of E2G1's logic cells to SLVT in place (E2G1-V), so that the router's timer with the multi-input switching
+delay counted reads +3.35 ps instead of -52.95 ps. ``make signoff-1.3-900`` at 4be86ca ended ``SIGNOFF PASS
+bdm_900_eco2: 29 passed`` on E2G1-V, with setup +19.4 ps at SS and every own check passing. The 850 MHz trial
+layouts T1 to T6 and L1 missed the clock balance and stay as ``make e2-<target>``, outside ``make signoff`` and CI.
+``make signoff-1.3`` and ``make signoff-1.3-900`` rebuild and judge both, and ``make handoff-1.3`` writes their
+views. The eop run's phase 8 and the replay buffer's capped-block cases (699e892) came after both sign-off runs,
+which did not judge them.

@@ -139,6 +139,15 @@ Open and unchecked
 - In ``search`` over blocks below EOP_THR a full-rate stream is read at about half rate (estimated, not measured).
 - Sign-off's mutant run of release 1.3 (``runs/eco2_layout.rst``) left two survivors in the new gain-cap logic of
   the replay buffer: ``agc_limit[10]`` stuck at 1 (survivor 26) and the update condition of ``agc_limit`` inverted
-  (survivor 99, control). They need a test that tells them apart, which the repair does not have yet. The third
-  survivor (91, the context store's read stage reset value) is release 1.1's.
+  (survivor 99, control). The replay buffer's unit test already failed on both (128 and 956 mismatches, from its
+  fixed strong sample in block 0), but sign-off counts only the bench, where lane 0's slot 3 never saw a block
+  whose lowest sample limit lies below the next block's code in a way that reaches a beat. The eop run's phase 8
+  now sends LE 1M packets that end a few samples into a power block, so that the block's limit caps the next
+  block's code and the flushed decisions at the power end read the noise at that code. On hand-made copies of the
+  buffer, built into lane 0 only, the run fails with 7 wrong beats (bit 1 of slot 3's limit forced high) and 31
+  (limit updated in every cycle but the context's own), and it passes on the true RTL. The margin for the first is
+  thin: small soft-value changes on one context. Sign-off's own mutants were not run against the new phase, so
+  whether they are caught is not known. The unit test also gained capped blocks on slot 3 alone and between other
+  slots, with and without idle cycles. The third survivor (91, the context store's read stage reset value) is
+  release 1.1's.
 - The bench's twelve-run limit puts every new case into an existing run as a phase of its own.

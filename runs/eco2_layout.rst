@@ -1,5 +1,5 @@
-Release 1.3 layout at 850 MHz
-=============================
+Release 1.3 layout
+==================
 
 The repaired function (``runs/eco2.rst``) changes registers and logic in five lane units, so it is laid out afresh
 and not patched into release 1.1's database. The layout drops into release 1.1's place in the die plan: the flow
@@ -7,6 +7,11 @@ takes release 1.1's die and core as given, keeps its pins, pin order and M8 and 
 ``signoff/bdm_eco2.toml`` holds the ports, pins, pin order and outline to release 1.1's DEF. It uses the 900 MHz
 grade's grid below M8, whose drop at every bump position lies below release 1.1's. Placement, clock tree and
 routing are new. Every run used 6 threads (``make e2-gds TOOL_THREADS=6``), except T1 to T3 with 4.
+
+The trials and L1 below were laid out at 850 MHz and missed the clock balance. The layout closed at the 900 MHz
+grade's clock, E2G1, met it, and is release 1.3 at both clocks (last sections). The 850 MHz trial flow stays in
+the tree as ``make e2-<target>`` (``flow/config_eco2.mk``) and ran last at f60906e. ``make signoff`` and CI no
+longer build it.
 
 Loop margin
 -----------
@@ -169,12 +174,139 @@ SS. The tree builder's choice of buffers and levels follows the placement, so ne
 itself. The next layout needs a tree whose upper levels are fixed (root and trunk buffers chosen and placed by
 the flow, the tree builder below them) and judged by the target check after the tree, before routing.
 
-900 MHz layout
---------------
+Layout E2G1
+-----------
 
 The same copy laid out as the grade (``make e2g-gds``, settings of ``flow/config_900_eco2.mk``: the grade's
 buffers and the loop margin) synthesized to 107,557 cells and closed with +9.1 ps in the flow's final report, 4
 tracks over on 4 gcell edges after global routing and 0 routing violations. The target check passed every item:
 acs +97.6 ps, nco +94.1 ps, SLVT 6.1%, and the mean port-register arrival 1.2 ps before release 1.1's at SS and
-2.3 ps after it at FF. Its whole sign-off was not run. A partial run (``signoff run signoff/bdm_900_eco2.toml --only
-slack,clocks,electrical -j 4``) passed all three checks, with setup +17.6 ps and hold +8.2 ps at the worst corner.
+2.3 ps after it at FF. A partial run (``signoff run signoff/bdm_900_eco2.toml --only slack,clocks,electrical -j
+4``) passed all three checks, with setup +17.6 ps and hold +8.2 ps at the worst corner.
+
+Release 1.3 at 850 MHz
+----------------------
+
+E2G1 meets release 1.1's clock balance, where the 850 MHz trials did not, and it closes at 1,111 ps, so it was
+judged at 850 MHz as it stands. ``signoff/bdm_eco2.toml`` reads E2G1 with release 1.1's constraints and holds its
+ports, pins, pin order and outline to release 1.1's DEF. ``make signoff-1.3 SIGNOFF_RECORD=--record
+SIGNOFF_JOBS=6`` at 3fcfa42 passed in 71 minutes, with every own check and the drop at the shifted bumps beside it
+(``runs/e2g1_signoff_excerpt.txt``)::
+
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS bdm_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its own target check at 850 MHz gave acs +162.6 ps, nco +159.1 ps and SLVT 6.1%, and the mean port-register
+arrival 1.2 ps before release 1.1's at SS (0.1 to 5.5 ps before by interface) and 2.3 ps after it at FF. The
+hand-off views at 850 MHz (``make handoff-1.3``) passed every check, the router's switching-delay cases among them
+(``runs/handoff.rst``, Release 1.3).
+
+Release 1.3 at 900 MHz
+----------------------
+
+The same database passed the whole sign-off at 900 MHz too (``make signoff-1.3-900`` at 3fcfa42, 75 minutes,
+SIGNOFF PASS ``bdm_900_eco2`` with 29 checks, setup +17.6 ps at SS, hold +8.2 ps at FF), but the router's timer
+with the multi-input switching delay counted and ``scan_en`` held at 0, the grade's own hand-off target, read it at
+-52.95 ps at SS. As on release 1.2's grade, the worst paths start at the CORDIC's ``x_stage[0][0]`` and
+``y_stage[0][0]`` in both lanes, and a second group ends at the carrier angle's ``z[2][13]`` to ``z[2][15]``. At
+850 MHz the same case reads +12.05 ps.
+
+The grade's timing ECO (``flow/eco_grade_vt.tcl``, ``make e2g-eco``, release 1.2.2's stage with a margin of 10
+ps) ran on E2G1's routed database in one minute. It swapped 36 LVT and RVT logic cells on those paths to their
+SLVT twins, took two back whose fast hold fell below the margin, and kept 34. No cell moved and no wire changed.
+From its report::
+
+   before: scan_en held, with switching delay: slow setup -52.95, fast hold 8.45 ps
+   after: scan_en held, with switching delay: slow setup 3.35, fast hold 8.45 ps
+   after: scan_en held, without switching delay: slow setup 12.11, fast hold 8.45 ps
+   below margin: g_lane[1].u_lane.u_carrier.u_angle.z[2][15]$_DFF_P_/D 3.35 ps
+   below margin: g_lane[1].u_lane.u_discrim.u_cordic.angle_stage[1][17]$_DFF_P_/D 6.18 ps
+
+The two endpoints left below the 10 ps margin have no LVT or RVT logic cell left on their paths that the hold
+margin allows to swap. The result (E2G1-V) is release 1.3 at 900 MHz, judged under ``signoff/bdm_900_eco2.toml``,
+whose frozen table holds it to E2G1's logic, clock tree and placement and whose goals allow exactly 34 resized
+cells.
+
+``make signoff-1.3-900 SIGNOFF_RECORD=--record SIGNOFF_JOBS=6`` at 4be86ca passed in 77 minutes, with every own
+check and the drop at the shifted bumps beside it (``runs/e2g1v_signoff_excerpt.txt``)::
+
+   PASS  frozen       7 of 7 items passed, 800 s
+   PASS  goals        18 of 18 items passed, 0 s
+   SIGNOFF PASS bdm_900_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The goals hold the ECO to 34 resized cells, none added, removed or moved and no net rerouted. Sign-off's setup at
+SS rose from +17.6 to +19.4 ps. The hand-off views of E2G1-V passed every check (``runs/handoff.rst``, Release
+1.3).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure (sign-off unless named)
+     - E2G1 at 850 MHz
+     - E2G1 at 900 MHz
+     - E2G1-V at 900 MHz
+   * - setup SS / TT / FF, functional
+     - +82.6 / +245.3 / +307.5 ps
+     - +17.6 / +180.3 / +242.5 ps
+     - +19.4 / +180.3 / +242.5 ps
+   * - hold SS / TT / FF
+     - +21.2 / +14.9 / +8.2 ps
+     - +21.2 / +14.9 / +8.2 ps
+     - +21.2 / +14.9 / +8.2 ps
+   * - setup at SS, shift
+     - +409.9 ps
+     - +344.9 ps
+     - +344.9 ps
+   * - router's timer, switching delay counted, ``scan_en`` at 0 (hand-off set)
+     - +12.05 ps at SS, hold +8.45 ps at FF
+     - -52.95 ps at SS (ECO report, before)
+     - +3.35 ps at SS, hold +8.45 ps at FF
+   * - loop slack acs / nco (target check)
+     - +162.6 / +159.1 ps
+     - +97.6 / +94.1 ps
+     - +97.6 / +94.1 ps
+   * - mean dsp_clk port-register arrival SS / FF
+     - 257.7 / 158.3 ps
+     - 257.7 / 158.3 ps
+     - 257.7 / 158.3 ps
+   * - port-register skew, clock skew
+     - 7.3 ps, 28.8 ps
+     - 7.3 ps, 28.8 ps
+     - 7.3 ps, 28.8 ps
+   * - power
+     - 34.63 mW
+     - 36.27 mW
+     - 36.27 mW
+   * - static drop VDD / VSS (assumed bumps)
+     - 1.35% / 2.28%
+     - 1.41% / 2.38%
+     - 1.41% / 2.38%
+   * - worst drop at the shifted bumps VDD / VSS (ns position)
+     - 1.88% / 2.22%
+     - 1.96% / 2.31%
+     - 1.96% / 2.31%
+   * - placed cells, SLVT (target check)
+     - 116,491, 6.1%
+     - 116,491, 6.1%
+     - 116,491, 6.2%
+   * - coverage lines / branches
+     - 99.38 / 97.93%
+     - 99.38 / 97.93%
+     - 99.38 / 97.93%
+   * - mutants, all / control
+     - 29 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+
+The function checks do not depend on the layout, and each run judges them again. In E2G1's 900 MHz run a third
+survivor appeared as number 14, ``x_q[1]`` stuck at 1 in the interpolator's rounding ``13'(x_q) + 13'sd8``. In the
+850 MHz run and in E2G1-V's run number 14 is a slicer mutant, caught, so the draws of those runs differed in that
+place, for a reason we did not find. By reasoning the interpolator mutant changes no output: the added constant
+has zeros in bits 0 to 2, so bit 1 reaches only bits 0 to 3 of the sum, which the following shift by four drops.
+The other survivors are those of L1 (``runs/eco2.rst``). The eop run's phase 8, which fails on hand-made copies of
+survivors 26 and 99, came after these runs (``runs/eco2.rst``), and no sign-off mutant run has judged it.
+

@@ -554,6 +554,23 @@ memory (at least 2.3 GB stayed free). The nine new checks are the lane repair's 
 The unit tests of the copy run one after the other and take the longest of the new checks. The time of C16 is not
 that of an idle machine.
 
+C17 passed all 32 in 25 minutes 11 seconds (``make ci`` counted 1,508 s) on a fresh clone of 699e892 with an empty
+home folder, with nothing else running but the end of a sign-off run's own checks. The lane repair's stream now
+lays out the release layout's settings (``e2g-``) in place of the 850 MHz trial's, and the copy's bench holds the
+eop run's phase 8::
+
+   == landing checks in 1508 s
+   eco2-design          pass        43.37         61
+   eco2-bench           pass       195.79       2194
+   e2g-flow-ci          pass       243.07       1595
+   e2g-equiv            pass       280.63       3220
+   e2g-floorplan-check  pass       143.31        445
+   eco2-unit            pass       908.35        402
+   eco2-model-check     pass        92.71         50
+   eco2-fourstate       pass         0.83        126
+   e2g-early            pass       957.75       1457
+   32 passed, 0 failed
+
 Installation
 ------------
 

@@ -368,12 +368,42 @@ The record of each run names its causes and fixes.
      - 6 tracks on 5 edges
      - 0 judged
      - 21,135
-   * - E2G1 (release 1.3, 900 MHz)
+   * - E2G1 (release 1.3, 850 MHz)
      - as L1
-     - GDS at 1.111 ns with the grade's settings and the loop margin; every target check passed; not signed off
+     - GDS at 1.111 ns with the grade's settings and the loop margin; every target check passed
      - +11.4 (global route)
      - 0
      - not read
      - 4 tracks on 4 edges
      - 0
+     - not read
+   * - E2G1 sign-off at 850 MHz (make signoff-1.3, 71 min)
+     - 3fcfa42
+     - GDS of E2G1 under release 1.1's constraints; whole sign-off PASS with 29 checks, own checks and drop at
+       every bump position pass
+     - +82.6 (sign-off, SS)
+     - 0
+     - +8.2 at FF (sign-off)
+     - 4 tracks on 4 edges
+     - 0 judged
+     - not read
+   * - E2G1 sign-off at 900 MHz (make signoff-1.3-900, 75 min)
+     - 3fcfa42
+     - GDS of E2G1; whole sign-off PASS with 29 checks, own checks pass; the router's timer with the switching
+       delay reads -52.95 ps
+     - +17.6 (sign-off, SS)
+     - 0
+     - +8.2 at FF (sign-off)
+     - 4 tracks on 4 edges
+     - 0 judged
+     - not read
+   * - E2G1-V (release 1.3, 900 MHz; make e2g-eco, then make signoff-1.3-900, 77 min)
+     - 4be86ca
+     - E2G1 with 34 logic cells swapped to SLVT in place; whole sign-off PASS with 29 checks, own checks and drop
+       at every bump position pass; router's timer with the switching delay +3.35 ps
+     - +19.4 (sign-off, SS)
+     - 0
+     - +8.2 at FF (sign-off)
+     - 4 tracks on 4 edges
+     - 0 judged
      - not read

@@ -6,47 +6,50 @@ to the link controller on the east edge. Each of its two lanes runs one channel 
 buffer, at one sample per cycle, through the channel filter with AGC, the GFSK discriminator and Viterbi detector,
 the EDR DPSK sync correlator, the carrier and timing loops with the DPSK slicers, and the LE preamble search. A
 192-bit Wi-Fi sample bus crosses the block from south to north in two cycles. The block is one flat ASAP7 layout
-with five SRAMs for one place in the die plan. Release 1.3 carries the lane repair (ECO 2, `runs/eco2.rst`) and is
-laid out afresh at 850 MHz; releases 1.1 (850 MHz) and 1.2.2 (900 MHz grade) carry the function before it.
+with five SRAMs for one place in the die plan. Release 1.3 carries the lane repair (ECO 2, `runs/eco2.rst`). It is
+laid out afresh once, as layout E2G1, signed off at 850 MHz as it stands and at 900 MHz after a timing ECO of 34
+Vt swaps (E2G1-V). Releases 1.1 (850 MHz) and 1.2.2 (900 MHz grade) carry the function before it.
 
-![routed layout of release 1.3 at 850 MHz](runs/layout_e2.png)
+![routed layout of release 1.3](runs/layout_e2g.png)
 
 ## Targets and results
 
-Release 1.3's figures come from the whole sign-off run of its 850 MHz layout L1 (ECO 2 at f60906e, `make
-signoff-1.3`, `runs/eco2_layout.rst`) with our own checks of the same layout. Release 1.1's come from its closing
+Release 1.3's figures come from the whole sign-off runs of E2G1 at 850 MHz (`make signoff-1.3` at 3fcfa42) and of
+E2G1-V at 900 MHz (`make signoff-1.3-900` at 4be86ca), each with our own checks of the same layout
+(`runs/eco2_layout.rst`). Release 1.1's come from its closing
 run (120d128, `signoff/bdm_eco1.toml`), and release 1.2.2's from the
 closing run of the grade's timing ECO (7c25532, `signoff/bdm_900_eco1.toml`), each with our own checks
-of the same layout. The release 1.2.2 run, `make signoff SIGNOFF_RELEASE=--release` as one call on a clean checkout of 45cd2ff with an empty build folder, gave every figure of both columns again, with both DEFs rebuilt byte for byte, and `make handoff` then wrote both sets from its databases (`doc/release_notes.rst`).
+of the same layout. The release 1.2.2 run, `make signoff SIGNOFF_RELEASE=--release` as one call on a clean checkout of 45cd2ff with an empty build folder, gave every figure of the release 1.1 and 1.2.2 columns again, with both DEFs rebuilt byte for byte, and `make handoff` then wrote both sets from its databases (`doc/release_notes.rst`).
 
-| target | specification | release 1.1, 850 MHz | release 1.2.2, 900 MHz | release 1.3, 850 MHz (L1, not signed off) |
-| --- | --- | --- | --- | --- |
-| setup, func | 1,176 ps (grade 1,111 ps) at SS with 35 ps uncertainty and 5% OCV | +71.2 ps at SS, +216.8 at TT, +289.6 at FF | +24.7 ps at SS, +162.6 at TT, +231.9 at FF | +17.7 ps at SS, +173.3 at TT, +258.3 at FF |
-| setup in the router's timer with multi-input switching, `scan_en` at 0 | (grade's own target) at least 0 | +63.8 ps at SS (release 1.2.1 hand-off) | +10.3 ps at SS, hold +6.8 ps at FF (release 1.2.2 hand-off) | not run |
-| hold, both modes | 8 ps uncertainty, met at SS and FF | +25.9 ps at SS, +16.2 at TT, +6.4 at FF | +18.0 ps at SS, +12.6 at TT, +9.0 at FF | +14.7 ps at SS, +12.2 at TT, +7.3 at FF |
-| setup, shift | 100 MHz | +312.8 ps at SS | +306.3 ps at SS | +386.3 ps at SS |
-| loop paths `acs`, `nco` | at least 25 ps at SS | +137.4 and +169.9 ps | +91.1 and +58.6 ps | +108.3 and +104.5 ps |
-| port budgets | 530, 470, 640, 590 ps and 4 ns | 21 of 21 held, port-register skew 5.5 ps | 21 of 21 held, port-register skew 9.8 ps | held, port-register skew 8.8 ps |
-| lane rate, rate switch, two switches | 1,000 per 1,000 cycles on one long packet per lane with no packet boundary or replay in the window, at most 1,900 and 4,037 cycles | 1,000, 1,025, 1,120 | 1,000, 1,025, 1,134 | 1,000, 1,025, 1,234 |
-| clock balance | grade's port-register arrival within 10 ps of release 1.1's | 259.6 ps at SS, 156.8 at FF | 263.5 ps at SS, 162.0 at FF | **missed**: 301.2 ps at SS, 191.0 at FF |
-| static IR drop | 3% per rail, grade no higher than release 1.1 | 1.58% VDD, 2.79% VSS; worst shifted 2.20/2.72% | 1.35% VDD, 2.33% VSS; worst shifted 2.00/2.26% | 1.42% VDD, 2.29% VSS; worst shifted 1.91/2.22% |
-| SLVT share | at most 32% of cells | 7.9% | 8.5% | 4.6% |
-| cells | about 48,000 placed | 112,488 placed | 114,373 placed | 115,411 placed |
-| outline | 1.6 to 1 from 54%, fixed | 238.464 x 149.040 um, 62.4% routed | the same die and abstract | release 1.1's die and abstract (frozen check passed) |
-| Wi-Fi bus, layers | two cycles, pin order matched; signals on M1 to M7 | both met, signals on M2 to M7 | the same | the same |
-| DRC | no class of error beyond a stock block's | 0 judged markers in 25 draws of 72 of 360 windows | 0 judged markers (four draws of the ECO layout, 25 of release 1.2's) | 0 judged markers in one draw of 72 of 360 windows |
-| scan, coverage, mutants | full scan; 90% of lines and branches | 17 chains shifted; 99.27% / 97.90%; 30 of 30 and 19 of 20 | the same | 17 chains shifted; 99.38% / 97.93%; 29 of 30 and 18 of 20 |
-| sign-off | SIGNOFF PASS | `bdm_eco1`, 30 checks with the record | `bdm_900_eco1`, 30 checks with the record | `bdm_eco2`, SIGNOFF FAIL, 28 passed, goals failed |
-| hand-off | GDS, LEF, netlist, SPEF, Liberty, SDC, pin order | every view checked, manifest written | the same, abstract equal to release 1.1's | not written |
+| target | specification | release 1.1, 850 MHz | release 1.2.2, 900 MHz | release 1.3, 850 MHz (E2G1) | release 1.3, 900 MHz (E2G1-V) |
+| --- | --- | --- | --- | --- | --- |
+| setup, func | 1,176 ps (grade 1,111 ps) at SS with 35 ps uncertainty and 5% OCV | +71.2 ps at SS, +216.8 at TT, +289.6 at FF | +24.7 ps at SS, +162.6 at TT, +231.9 at FF | +82.6 ps at SS, +245.3 at TT, +307.5 at FF | +19.4 ps at SS, +180.3 at TT, +242.5 at FF |
+| setup in the router's timer with multi-input switching, `scan_en` at 0 | (grade's own target) at least 0 | +63.8 ps at SS (release 1.2.1 hand-off) | +10.3 ps at SS, hold +6.8 ps at FF (release 1.2.2 hand-off) | +12.05 ps at SS, hold +8.45 ps at FF (hand-off) | +3.35 ps at SS, hold +8.45 ps at FF (hand-off) |
+| hold, both modes | 8 ps uncertainty, met at SS and FF | +25.9 ps at SS, +16.2 at TT, +6.4 at FF | +18.0 ps at SS, +12.6 at TT, +9.0 at FF | +21.2 ps at SS, +14.9 at TT, +8.2 at FF | +21.2 ps at SS, +14.9 at TT, +8.2 at FF |
+| setup, shift | 100 MHz | +312.8 ps at SS | +306.3 ps at SS | +409.9 ps at SS | +344.9 ps at SS |
+| loop paths `acs`, `nco` | at least 25 ps at SS | +137.4 and +169.9 ps | +91.1 and +58.6 ps | +162.6 and +159.1 ps | +97.6 and +94.1 ps |
+| port budgets | 530, 470, 640, 590 ps and 4 ns | 21 of 21 held, port-register skew 5.5 ps | 21 of 21 held, port-register skew 9.8 ps | held, port-register skew 7.3 ps | held, port-register skew 7.3 ps |
+| lane rate, rate switch, two switches | 1,000 per 1,000 cycles on one long packet per lane with no packet boundary or replay in the window, at most 1,900 and 4,037 cycles | 1,000, 1,025, 1,120 | 1,000, 1,025, 1,134 | 1,000, 1,025, 1,234 | 1,000, 1,025, 1,235 |
+| clock balance | grade's port-register arrival within 10 ps of release 1.1's | 259.6 ps at SS, 156.8 at FF | 263.5 ps at SS, 162.0 at FF | 257.7 ps at SS, 158.3 at FF | 257.7 ps at SS, 158.3 at FF |
+| static IR drop | 3% per rail, grade no higher than release 1.1 | 1.58% VDD, 2.79% VSS; worst shifted 2.20/2.72% | 1.35% VDD, 2.33% VSS; worst shifted 2.00/2.26% | 1.35% VDD, 2.28% VSS; worst shifted 1.88/2.22% | 1.41% VDD, 2.38% VSS; worst shifted 1.96/2.31% |
+| SLVT share | at most 32% of cells | 7.9% | 8.5% | 6.1% | 6.2% |
+| cells | about 48,000 placed | 112,488 placed | 114,373 placed | 116,491 placed | 116,491 placed |
+| outline | 1.6 to 1 from 54%, fixed | 238.464 x 149.040 um, 62.4% routed | the same die and abstract | release 1.1's die and abstract (frozen check passed) | E2G1's cells, tree and wires (frozen check passed, 34 cells resized, none moved, no net rerouted) |
+| Wi-Fi bus, layers | two cycles, pin order matched; signals on M1 to M7 | both met, signals on M2 to M7 | the same | the same | the same |
+| DRC | no class of error beyond a stock block's | 0 judged markers in 25 draws of 72 of 360 windows | 0 judged markers (four draws of the ECO layout, 25 of release 1.2's) | 0 judged markers in one draw of 72 of 360 windows | 0 judged markers in one draw of 72 of 360 windows |
+| scan, coverage, mutants | full scan; 90% of lines and branches | 17 chains shifted; 99.27% / 97.90%; 30 of 30 and 19 of 20 | the same | 17 chains shifted; 99.38% / 97.93%; 29 of 30 and 18 of 20 | 17 chains shifted; 99.38% / 97.93%; 29 of 30 and 18 of 20 |
+| sign-off | SIGNOFF PASS | `bdm_eco1`, 30 checks with the record | `bdm_900_eco1`, 30 checks with the record | `bdm_eco2`, SIGNOFF PASS, 29 checks (figures recorded) | `bdm_900_eco2`, SIGNOFF PASS, 29 checks (figures recorded) |
+| hand-off | GDS, LEF, netlist, SPEF, Liberty, SDC, pin order | every view checked, manifest written | the same, abstract equal to release 1.1's | every view checked, manifest written, abstract equal to release 1.1's | every view checked, manifest written, abstract equal to release 1.1's |
 
 ## Status
 
 Release 1.3 (ECO 2, the lane repair, `runs/eco2.rst`): the model, RTL and bench patches in `eco2/` mend seven
-faults of the lane, each with a test that failed on release 1.1's function. Its 850 MHz layout L1 gave SIGNOFF FAIL
-with 28 checks passed; the goals failed on the mean port-register clock, 40.5 to 46.0 ps later than release 1.1's,
-to which the chip's tree is balanced. Its 900 MHz layout passed every target check but has not had its whole
-sign-off run. Release 1.3 is not signed off; releases 1.1 and 1.2.2, whose figures stand above, carry the faults
-that it mends.
+faults of the lane, each with a test that failed on release 1.1's function. Its layout E2G1, closed at 1,111 ps in
+release 1.1's outline and abstract, is signed off at 850 MHz (`bdm_eco2`, SIGNOFF PASS with 29 checks). At 900 MHz
+the grade's timing ECO swaps 34 of its logic cells to SLVT in place, so that the router's timer with the
+multi-input switching delay reads +3.35 ps instead of -52.95 ps, and that layout E2G1-V is signed off at 900 MHz (`bdm_900_eco2`, SIGNOFF PASS with 29 checks). The 850 MHz trial
+layouts (T1 to T6 and L1, `make e2-<target>`, last run at f60906e) missed the clock balance and are outside
+`make signoff` and CI.
 
 Three-lane derivative `bdm3` (release 2.0, first part, `doc/three_lane.rst`): it now builds on release 1.3's
 function, and its bench passes every run on it (1000, 1033, 1154). Layout D3 (5949879) was laid out from release
@@ -62,18 +65,25 @@ Closed:
 - The grade meets its clock in the router's timer with the multi-input switching delay counted (`runs/grade900_eco.rst`).
 - Release 1.3's function: model, RTL and bench patches with their tests, the model check's measured results taken
   again, unit tests, four-state run and the bench on two and three lanes passing.
-- Landing checks: 32 checks passed on a fresh clone of 56100c1 with an empty home folder in 25 minutes 30 seconds,
-  beside a sign-off run (run C16, `runs/landing_checks.rst`).
+- Release 1.3 signed off at 850 MHz (E2G1, 3fcfa42) and at 900 MHz (E2G1-V, 4be86ca), each with every own check
+  and the drop at every shifted bump position, and both hand-off sets written with every check passing, the
+  router's switching-delay cases among them (`runs/eco2_layout.rst`, `runs/handoff.rst`).
+- Landing checks: 32 checks passed on a fresh clone of 699e892 with an empty home folder in 25 minutes 11 seconds
+  (run C17, `runs/landing_checks.rst`).
 
 Open:
 
-- Release 1.3 at 850 MHz: the mean port-register clock (pending in `signoff/pending`). L1's tree put BUFx24 on its
-  upper levels; the next layout fixes the tree's upper levels in the flow and judges them before routing.
-- Release 1.3 at 900 MHz: the whole sign-off run, the router's timer with switching delay, and hand-off views of
-  both grades.
+- The sign-off runs judged the bench before the eop run's phase 8 (699e892), which fails on hand-made copies of the
+  two gain-cap mutants that sign-off's mutant runs left (26 and 99); no sign-off run has judged the bench with it,
+  and whether it catches sign-off's own mutants is not known. The whole sign-off of both clocks has not been run
+  again at the commit of this page.
 - The lane repair leaves 262 of the 9,000 clean BR and EDR packets of the model check's timing sweep wrong (730 on
   release 1.1's model), and BR and EDR blocks after silence can still clip; a gain cap in every mode was tried and
-  cost a noisy EDR rate switch. Two mutants of the new gain-cap logic survive sign-off's mutant run.
+  cost a noisy EDR rate switch.
+- Release 1.3's `DPSK_THR` and `PRE_THR` settings differ from those of releases 1.0 to 1.2.2 (`doc/integration.rst`,
+  Release 1.3).
+- E2G1-V keeps two endpoints below the timing ECO's 10 ps margin in the router's timer with the switching delay
+  (+3.35 and +6.18 ps).
 - The three-lane derivative has not been laid out from release 1.3's function.
 - `bdm3`: the rtl check's register pairing in the channel filter (equivalence proves the netlist), no recorded
   sign-off row, `acs` at +37.9 ps against the 25 ps target, four mutant survivors reasoned but not proved, and no
@@ -81,7 +91,7 @@ Open:
 - The design needs about 112,000 placed cells at two lanes against the 48,000 first estimated; the plan is corrected to the measured size.
 - DRC checks 72 of the 360 windows a run and does not say which; an expected 0.38% of them are unchecked.
 - One control mutant (a context-store read stage's reset value) survives; by reasoning it changes no output.
-- 1,187 of the rtl check's 66,971 compare points rest on random cycles rather than a proof.
+- 1,187 of the rtl check's 66,971 compare points rest on random cycles rather than a proof (1,210 of 67,757 in release 1.3).
 - The drop at the chip's own bumps is not known; we judged an assumed array moved both ways.
 - OpenROAD's shift-mode reference register at FF sits 0.4 ps after the functional one, for a cause not found.
 - SRAM timing, power and drop rest on typical-only views and the specification's power estimates.
@@ -97,9 +107,9 @@ Open:
 | `make eco`, `make g900-gds`, `make g900-eco` | release 1.1's ECO, the grade's flow (release 1.2's layout) and its timing ECO |
 | `make signoff` | `make signoff-1.1`, `make signoff-900`, then release 1.3's two (below): each layout rebuilt (DEFs checked against the released ones), the whole sign-off run, the drop at shifted bumps and our own checks; 1 h 50 min for the first two from an empty build folder (release 1.2.2 run), about 2 h for each of release 1.3's |
 | `make eco2-src`, `make eco2-function`, `make eco2-unit`, `make eco2-model-check`, `make eco2-lane-timing` | release 1.3's patched copy and its function checks (`flow/eco2.mk`) |
-| `make signoff-1.3`, `make signoff-1.3-900` | release 1.3's layouts at 850 and 900 MHz (`make e2-gds`, `make e2g-gds`), the whole sign-off run, the drop at shifted bumps and our own checks; 114 min for the sign-off of L1 |
+| `make signoff-1.3`, `make signoff-1.3-900` | release 1.3's layout (`make e2g-gds`, and `make e2g-eco` for 900 MHz) at either clock, the whole sign-off run, the drop at shifted bumps and our own checks; 71 and 77 min for the sign-off runs at 6 jobs |
 | `make signoff-1.2`, `make signoff-1.0` | release 1.2's and release 1.0's layouts under their own configurations |
-| `make handoff` | both sets of hand-off views, checked, into `build/handoff` and `build/handoff-900`; 27 min in the release 1.2.2 run |
+| `make handoff` | every set of hand-off views, checked, into `build/handoff`, `build/handoff-900`, `build/handoff-1.3` and `build/handoff-1.3-900` (`make handoff-1.3` for release 1.3's two); 27 min for the first two in the release 1.2.2 run |
 | `make signoff-bdm3` | the three-lane derivative from an empty build folder: its flow to GDS, the whole sign-off run, the drop at shifted bumps and its own checks |
 | `make bdm3-gds`, `make bdm3-function` | any flow target of the derivative with `bdm3-`, and its function checks (`flow/bdm3.mk`, `flow/bdm3_bench.mk`, `scripts/bdm3_checks.mk`) |
 | `make handoff-switching-delay` | one hand-off set timed in the router with and without its switching delay |
