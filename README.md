@@ -29,7 +29,7 @@ of the same layout. The release 1.2.2 run, `make signoff SIGNOFF_RELEASE=--relea
 | setup, shift | 100 MHz | +312.8 ps at SS | +306.3 ps at SS | +409.9 ps at SS | +344.9 ps at SS |
 | loop paths `acs`, `nco` | at least 25 ps at SS | +137.4 and +169.9 ps | +91.1 and +58.6 ps | +162.6 and +159.1 ps | +97.6 and +94.1 ps |
 | port budgets | 530, 470, 640, 590 ps and 4 ns | 21 of 21 held, port-register skew 5.5 ps | 21 of 21 held, port-register skew 9.8 ps | held, port-register skew 7.3 ps | held, port-register skew 7.3 ps |
-| lane rate, rate switch, two switches | 1,000 per 1,000 cycles on one long packet per lane with no packet boundary or replay in the window, at most 1,900 and 4,037 cycles | 1,000, 1,025, 1,120 | 1,000, 1,025, 1,134 | 1,000, 1,025, 1,234 | 1,000, 1,025, 1,235 |
+| lane rate, rate switch, two switches | one sample per cycle (1,000 per 1,000 cycles), at most 1,900 and 4,037 cycles | 1,000 on one long packet per lane with no packet boundary or replay in the window, 1,025, 1,120 | 1,000 on one long packet per lane as for release 1.1, 1,025, 1,134 | 1,000 on one long packet per lane as for release 1.1, but 480 on an idle BR channel (a miss, below), 1,025, 1,234 | 1,000 on one long packet per lane, 480 on an idle BR channel (a miss), 1,025, 1,235 |
 | clock balance | grade's port-register arrival within 10 ps of release 1.1's | 259.6 ps at SS, 156.8 at FF | 263.5 ps at SS, 162.0 at FF | 257.7 ps at SS, 158.3 at FF | 257.7 ps at SS, 158.3 at FF |
 | static IR drop | 3% per rail, grade no higher than release 1.1 | 1.58% VDD, 2.79% VSS; worst shifted 2.20/2.72% | 1.35% VDD, 2.33% VSS; worst shifted 2.00/2.26% | 1.35% VDD, 2.28% VSS; worst shifted 1.88/2.22% | 1.41% VDD, 2.38% VSS; worst shifted 1.96/2.31% |
 | SLVT share | at most 32% of cells | 7.9% | 8.5% | 6.1% | 6.2% |
@@ -73,6 +73,11 @@ Closed:
 
 Open:
 
+- Release 1.3 misses the lane rate on an idle channel. A BR context that streams silence, or noise below EOP_THR,
+  at one sample per cycle is read at about half that rate, because the lane stops reading at every second low block
+  end until its pipeline has drained. The bench's workload run with idle windows measured 480 samples per 1,000
+  cycles on release 1.3's RTL (silence 500, worst 1,000 cycles 488; noise 480, worst 460), against 1,000 on one
+  long packet. The stop came with release 1.3's packet-end repair.
 - The sign-off runs judged the bench before the eop run's phase 8 (699e892), which fails on hand-made copies of the
   two gain-cap mutants that sign-off's mutant runs left (26 and 99); no sign-off run has judged the bench with it,
   and whether it catches sign-off's own mutants is not known. The whole sign-off of both clocks has not been run
