@@ -455,12 +455,10 @@ the switch, up to about 500 samples, and cannot catch up while the stream stays 
 cycles, so the pause costs nothing there.
 
 The lane also stops reading at a block end that can end a packet, until the decisions of the samples before it are
-out. This happens at every block end after a low block in ``search``, ``le_access`` and the packet states, so in a
-search over silence or a weak channel, at a packet's start after a low block and at every packet end by power. The
-stop lasts the pipeline's drain, 7 to 54 cycles on the lane test's cases (``make eco2-lane-timing``), the
-longest at a GFSK end, whose detector is flushed. A stream at one
-sample per cycle that is silent or carries many short packets is therefore read at about half that rate and falls
-behind until ``chan_ready`` falls. No sample is lost.
+out. This happens after a low block in the packet states, and in ``search`` and ``le_access`` only while a decision
+in flight could still complete a match (see the sequencer notes). The stop lasts the pipeline's drain, 7 to 54
+cycles on the lane test's cases (``make eco3-lane-timing``), the longest at a GFSK end, whose detector is flushed.
+A BR or EDR search over silence or noise below EOP_THR is read at one sample per cycle.
 
 Stimulus
 --------
@@ -471,7 +469,10 @@ a 4-bit trailer and a 54-bit header (18 bits sent three times), then a GFSK payl
 sequence above, the payload and two trailer symbols (EDR), with root-raised-cosine pulses (roll-off 0.4, four symbols
 each side) scaled to the GFSK power. LE packets send an 8-bit (1M) or 16-bit (2M) alternating preamble, the 32-bit
 access address and the payload bits. Preambles and trailers alternate from the neighbouring word, as the standard
-sets them. There is no whitening, CRC or FEC, because the lane delivers raw bits.
+sets them. There is no whitening, CRC or FEC, because the lane delivers raw bits. By default the GFSK phase is held
+through a 5 us guard and ramped out ahead of the DPSK pulses. With a silent guard the generator sends nothing from
+1.5 symbols after the header until the DPSK train, whose reference symbol lies 126 + guard + 0.5 symbols after the
+packet start.
 
 The channel applies a carrier offset (Hz), a timing offset (a fraction of a sample that delays the packet), a phase,
 an amplitude and AWGN, and rounds to 12 bits. SNR is Es/N0: the noise power in a bandwidth equal to the symbol rate.
@@ -480,22 +481,23 @@ Measured results
 ----------------
 
 The figures below come from ``python3 tests/model/check_model.py --seeds 8 --payload 300``, run on the model of
-release 1.3 (the copy that ``make eco2-src`` makes) with the late decision rules above (tracker frequency from k + 4, timing hold from k + 16, late ends).
-Each row is 8 packets (9 for the clean zero-offset rows) of 300 payload symbols, with timing offsets of 0, 0.37 and
-0.75 sample in turn, amplitude 1000 LSB and 400 samples of idle channel (zero samples, with the row's noise where it
-has one) before and after. The channel filter runs coefficient sets 0 = (-1, -1, -1, 2, 9, 20, 33, 43, 47) and
-1 = (1, 2, 0, -5, -11, -1, 30, 69, 87), taps 0 to 8. Bits are counted over the trailer, header and payload of
-packets that were found. The check fails when a clean packet is
-missed, has a bit error or wrong status, or when a record save and restore changes the beats.
+release 1.4 (the copy that ``make eco3-src`` makes) with the late decision rules above (tracker frequency from k + 4,
+timing hold from k + 16, late ends). Each row is 8 packets (9 for the clean zero-offset rows) of 300 payload
+symbols, with timing offsets of 0, 0.37 and 0.75 sample in turn, amplitude 1000 LSB and 400 samples of idle channel
+(zero samples, with the row's noise where it has one) before and after. The channel filter runs coefficient sets
+0 = (-1, -1, -1, 2, 9, 20, 33, 43, 47) and 1 = (1, 2, 0, -5, -11, -1, 30, 69, 87), taps 0 to 8. Bits are counted
+over the trailer, header and payload of packets that were found. The check fails when a clean packet is missed,
+has a bit error or wrong status, or when a record save and restore changes the beats.
 
-The same check also decodes clean BR, EDR 2M and EDR 3M packets of 80 payload symbols at idle_before 408 (timing
-offsets 0, 0.37 and 0.75, 900 and 1,000 LSB, seeds 0 to 19), clean LE 1M and LE 2M packets of seeds 100 to 102 at
-every idle_before from 0 to 63 and 400 to 431, EDR 2M and basic-rate packets at 700 to 1,900 LSB under one
-DPSK_THR, and EDR packets that end by power in ``dpsk`` switched every 3 to 26 reads, whose beats and
-discriminator outputs must equal the plain run's. With ``--timing-sweep`` it decodes the clean BR and EDR packets
-at every idle_before from 400 to 424, 9,000 packets, and fails: 262 are wrong (86 BR, 84 EDR 2M, 92 EDR 3M), most
-at idle_before 409 to 412 and 419 to 420. Two EDR 3M packets at idle_before 416
-(seeds 4 and 17) carry one wrong DPSK payload bit each, whose sync window holds clipped filter samples.
+The same check also decodes clean BR, EDR 2M and EDR 3M packets of 80 payload symbols at every idle_before from 400
+to 424 (timing offsets 0, 0.37 and 0.75, 900 and 1,000 LSB, seeds 0 to 19, 9,000 packets), clean BR packets at
+1,000 LSB at every idle_before from 400 to 431 (seeds 0 to 5, 576 packets), clean LE 1M and LE 2M packets of seeds
+100 to 102 at every idle_before from 0 to 63 and 400 to 431, EDR 2M and basic-rate packets at 700 to 1,900 LSB
+under one DPSK_THR, and EDR packets that end by power in ``dpsk`` switched every 3 to 26 reads, whose beats and
+discriminator outputs must equal the plain run's. It also requires every DPSK payload symbol as sent of 65 EDR 2M
+and 3M packets with nothing sent in the guard (4.75, 5.0, 5.05 and 5.25 us, 700 to 1,900 LSB, timing offsets 0,
+0.37 and 0.86) and of the generator's EDR 3M packets of seeds 4 and 17 at idle_before 416. Every one of them
+passes (10,089 checks at ``--seeds 2``, 2 min 41 s at 4 jobs).
 
 Offsets are 75 kHz for BR and EDR and 150 kHz for LE. Each cell gives packets found and bit errors in the bits
 counted.
@@ -518,12 +520,12 @@ counted.
      - 20 dB
      - 8/8 found, 0 in 2864
      - 8/8 found, 0 in 2864
-     - 8/8 found, 0 in 2864
+     - 7/8 found, 0 in 2506
    * - BR
      - 14 dB
-     - 7/8 found, 320 in 2506
-     - 7/8 found, 3 in 2506
-     - 7/8 found, 9 in 2506
+     - 8/8 found, 0 in 2864
+     - 8/8 found, 6 in 2864
+     - 7/8 found, 2 in 2506
    * - EDR 2M
      - clean
      - 8/8 found, 0 in 5264
@@ -531,14 +533,14 @@ counted.
      - 8/8 found, 0 in 5264
    * - EDR 2M
      - 20 dB
-     - 8/8 found, 0 in 5264
+     - 7/8 found, 0 in 4606
      - 8/8 found, 0 in 5264
      - 8/8 found, 0 in 5264
    * - EDR 2M
      - 14 dB
      - 8/8 found, 6 in 5264
-     - 8/8 found, 3 in 5264
-     - 7/8 found, 37 in 4606
+     - 8/8 found, 2 in 5264
+     - 8/8 found, 5 in 5264
    * - EDR 3M
      - clean
      - 8/8 found, 0 in 7664
@@ -551,9 +553,9 @@ counted.
      - 8/8 found, 4 in 7664
    * - EDR 3M
      - 14 dB
-     - 6/8 found, 172 in 5748
-     - 8/8 found, 210 in 7664
-     - 8/8 found, 228 in 7664
+     - 7/8 found, 192 in 6706
+     - 8/8 found, 212 in 7664
+     - 7/8 found, 207 in 6706
    * - LE 1M
      - clean
      - 8/8 found, 0 in 2400
@@ -609,24 +611,22 @@ Known weaknesses
 ----------------
 
 - At 14 dB the GFSK timing may move by more than one phase at a block end inside the sync word. The strobe then
-  repeats or skips a symbol, and a match at the wrong position delivers a packet whose bits are shifted by one (the
-  BR row at 14 dB and -75 kHz holds two such packets). Clean BR and EDR packets can still be decoded wrongly at
-  some starts against the timing blocks, 262 of the 9,000 of ``--timing-sweep``, with wrong header and trailer
-  bits. That sweep is not part of the default check.
+  repeats or skips a symbol, and a match at the wrong position delivers a packet whose bits are shifted by one.
+- The carried timing sums lose two packets at 20 dB that the per-block sums found (BR at +75 kHz and EDR 2M at
+  -75 kHz in the table above), and their cause was not traced.
+- Zero samples before a packet have a product of constant angle, which saturates the carried timing sums. The
+  timing sweep runs on such silence, and real noise before a packet was run only in the noisy rows.
 - A preamble detection on noise just before an LE packet spends the access-address window on noise, and the packet
   is lost. The check uses ``PRE_THR`` 18 for LE 1M and 24 for LE 2M. LE 1M loses packets at 14 dB. The return to the
   search after the timeout is late by up to 79 samples, which widens that window: the LE 2M packet of seed 201 at 20
   dB is lost at every offset, while with a return from the next sample it was found.
 - The timing can still change at a block end in the 16 samples after a sync-word match, because the hold takes
-  effect from k + 16, though a flat block no longer moves it. A hold from the match itself would need every block
+  effect from k + 16, though a flat block does not move it. A hold from the match itself would need every block
   end's phase to wait 16 samples, which in the model lost 8 of 216 packets at 20 dB and plus or minus 75 kHz against
   3. With the hold from k + 32, one BR packet at 20 dB and +75 kHz (seed 202) slipped by a bit. At
   k + 16 it decodes without error, but the window is narrower, not closed.
-- In BR and EDR contexts a block that follows silence or a weaker block still takes the gain code of the block
-  before, so its samples can be shifted into saturation. The two EDR 3M misses of ``--timing-sweep`` have such a
-  block in their sync window. LE contexts cap the code by the samples.
 - The offset tracker was measured only with a constant offset. Frequency drift, sample-clock drift, modulation index
   error and adjacent-channel signals are not in the stimulus.
 - GFSK timing is held for the whole packet, so a long packet with sample-clock drift is not covered.
-- The EDR guard is fixed at 5 us in the stimulus. The correlator's window of plus or minus 8 samples covers the
-  standard's 4.75 to 5.25 us, but only 5 us was run.
+- The packets of the measured-results table keep a guard of 5 us in which the GFSK is ramped out. Guards of 4.75 to
+  5.25 us with nothing sent were run on clean packets only.

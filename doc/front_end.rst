@@ -81,8 +81,9 @@ rounded half up by two bits. Two iterations share a stage, which is two 21-bit a
 At eight test angles the model gave the ideal angle within one LSB.
 
 Symbol timing for BR and EDR sums ``|a'| >> 7`` (8 bits) per phase p = k mod 8 over blocks of 64 samples, in 11-bit
-sums that saturate at 2047. The first sample of each phase in a block restarts its sum, so only a replay from inside a
-block can reach the saturation. At the last sample of a block (k mod 64 = 63) ``tau_next`` takes the phase with the
+sums that saturate at 2047. The first sample of each phase in a block adds to half of that phase's sum from the
+block before, so a block of equal bits, whose sums are nearly flat, keeps the shape of the blocks before it. A few
+blocks of zero samples reach the saturation, because their product has a constant angle. At the last sample of a block (k mod 64 = 63) ``tau_next`` takes the phase with the
 largest sum, the lowest phase on a tie, unless the largest sum exceeds the smallest by 32 or less. Such a flat block,
 as a run of equal bits gives, leaves ``tau_next`` as it is. The RTL registers the largest and smallest sums of phases 0
 to 6 before the block end and moves ``tau_next`` one cycle after it, and a strobe in that cycle takes the new phase.
@@ -227,6 +228,11 @@ number of equal bits and ``out_found`` is set when the count is at least ``sync_
 stage of byte counts and one stage of the sum, and the latency is 4 cycles. The saved state is the 64-bit
 register, which is zero after ``state_init``.
 
+After each decision the unit sweeps a copy of the register. For each shift n from 0 to 24 it counts the bits that
+already match and counts the n bits still to come as matches. ``reach_found`` is set when any count reaches
+``sync_thr``, and ``reach_index`` gives the copy's newest decision. One shift is counted per cycle. The sweep is
+not saved, and a load or clear discards it.
+
 LE preamble search
 ------------------
 
@@ -318,7 +324,7 @@ simulator.
      - 1,869 decisions and states
      - 0
    * - sync_word
-     - 2,093 matches and states
+     - 2,278 matches, states and look-ahead results
      - 0
    * - le_search
      - 20 events and 16 states

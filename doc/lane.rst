@@ -54,13 +54,12 @@ The AGC runs per context on the write side. Samples 32b to 32b + 31 of a context
 first sample after the context was enabled. Block b starts with the code chosen from block b - 1, and block 0 starts
 with code 0. With S the sum of ``|I| + |Q|`` over the block (18 bits), the code is the largest left
 shift g from 0 to 7 for which (S << g) < 65536, and 0 when no shift fits (S of 65,536 or more). A block sum of 0
-gives 7. In BR and EDR contexts every sample of the block carries that code.
+gives 7.
 
-In LE contexts the samples also cap the code. The limit of a sample is the largest g from 0 to 7 for which
-``|I| << g`` and ``|Q| << g`` are both below 2048. Each sample carries the lower of the block's code and its limit,
-and a lower code holds for the rest of the block. The next block starts with no higher code than the lowest limit of
-the block, so a preamble that follows silence or a weaker block is never clipped. BR and EDR keep the block rule
-(see the known weaknesses of the algorithm notes).
+The samples also cap the code. The limit of a sample is the largest g from 0 to 7 for which ``|I| << g`` and
+``|Q| << g`` are both below 2048. Each sample carries the lower of the block's code and its limit, and a lower code
+holds for the rest of the block. The next block starts with no higher code than the lowest limit of the block, so a
+preamble, or an EDR sync sequence after an empty guard, is never clipped after silence or a weaker block.
 
 The filter applies the code, and every later read of the sample sees the same code, so warm-up and replay need no
 AGC state. The AGC state is not part of the record. It is cleared by a ``dsp_clk`` reset and while the
@@ -471,8 +470,8 @@ the collision proof. Each test prints its passed and failed checks and ends with
    * - ``replay_buf``
      - AGC codes and data of 2,560 samples on four interleaved tags against the AGC model; the same for 2,560 samples
        of quiet blocks that each hold one strong sample mid-block, slot 3 alone for its first eight blocks and then
-       all slots interleaved, played at full rate and with idle cycles, so that an LE context's lowest sample limit
-       must cap the next block below its sum-based code; interleaved tags at one
+       all slots interleaved, played at full rate and with idle cycles, so that each context's lowest sample limit
+       must cap the strong sample and the next block below the sum-based code; interleaved tags at one
        sample per cycle with no reads (``chan_ready`` high until a context reaches 220, none above 224); one
        context streamed at one sample per cycle while read (2,000 samples in 2,000 cycles); back-pressure to the
        limit and release; the open-window case; reads at the newest sample against interleaved pair writes; drops
@@ -511,13 +510,14 @@ Results of ``make -C tests/unit/lane``:
    * - ``lane_ctrl``
      - 21 passed, 0 failed. Switch cost as in the table above, stranded end served after 4,172 cycles
    * - ``lane``
-     - 22 passed, 0 failed (table below)
+     - 26 passed, 0 failed (table below)
 
 Each check was seen to fail once on a bad input: a changed gain code in the AGC vectors, a window that is never
 opened, the ``chan_ready`` threshold at 222 (``a_protected`` fires), fixed-priority arbitration, a write-back that
 ignores the enable, urgent preemption switched off, a wait bound four times longer, and a changed expected beat.
 The capped blocks fail on a buffer whose block limit of slot 3 reads with bit 1 forced high, and on one that updates
-each context's block limit in every cycle except those of its own samples.
+each context's block limit in every cycle except those of its own samples. They also fail on a buffer that caps
+only LE contexts (1,734 mismatches at full rate, all in the BR and EDR slots).
 With reads allowed in every even cycle the collision proof fails. One check is weak: in the two-window case the
 second urgent context follows the first in round-robin order as well, so a controller that ignored the urgency
 order there would still pass it.
@@ -599,6 +599,20 @@ or extra. The columns give the lane's activity in the last run.
      - 1
      - 0
      - 0
+   * - ``br_weak_full``
+     - BR at 400 LSB and 30 dB under EOP_THR 100, three packets whose sync words are matched in low blocks
+     - 1
+     - never
+     - 1
+     - 0
+     - 723
+   * - ``idle_silence``, ``idle_noise``, ``idle_noise_edr``
+     - BR with 8,000 zero samples, BR and EDR 2M with noise of sigma 20 LSB, EOP_THR 40
+     - 1
+     - never
+     - 1
+     - 0
+     - 0
    * - ``mixed_noisy_full``
      - BR, EDR 2M, LE 1M, LE 2M at 13 dB
      - 1
@@ -613,6 +627,10 @@ or extra. The columns give the lane's activity in the last run.
      - 15
      - 6
      - 6,503
+
+``make -C tests/unit/lane timing`` reports the samples taken in the worst 1,000-cycle window and on average for the
+idle cases, 1,000 and 1,000. With the look-ahead forced to report no match, ``br_weak_full`` fails against the
+model and ``a_reach_miss`` fires.
 
 Every case passes. Together they cover each mode alone at one sample per cycle and at 8 Msps, under back-pressure,
 and mixed with other contexts at both rates. The beats of a context therefore do not depend on the spacing of its

@@ -25,7 +25,7 @@ five stages:
 
 #. AGC and channel filter. A 17-tap symmetric filter with one coefficient set for 1 Msym/s and one for 2 Msym/s.
    The AGC gain of each sample is chosen on the write side from the power of the context's previous 32-sample block,
-   in LE contexts lowered so that no sample saturates, and stored with the sample, so every later re-read of the sample sees the same gain.
+   lowered so that no sample saturates, and stored with the sample, so every later re-read of the sample sees the same gain.
 #. GFSK detector. The conjugate product of filtered samples one symbol apart goes through a CORDIC arctangent to a
    16-bit phase, the NCO frequency is removed in the phase domain, and an 8-state Viterbi detector decides the bits.
    A correlator compares the decisions with the context's sync word or access address.

@@ -111,7 +111,7 @@ Every sample event is taken in the model's order although the units answer at di
 * The rate switch, the packet end by power, the return after a late end and the correlation result wait until no
   sample is in flight (``units_idle``, the sequencer's own decision delay empty, no unit output in the same cycle).
 * A second low power block read in ``search``, ``le_access`` or a packet state opens a packet end by power at its
-  block end. Once no sample is in flight, it is taken if the decisions and slicer symbols of the samples up to that
+  block end, unless the stop at that block end was waived in a search. Once no sample is in flight, it is taken if the decisions and slicer symbols of the samples up to that
   block end left a packet open without a late end, and dropped otherwise.
 * After a seek, every unit output is ignored until the first warm-up sample of the seek target is read, because
   the lane controller drains the pipeline before it reads that sample.
@@ -138,6 +138,9 @@ may return to, and its end stops reading.
    * - ``search``, ``le_access`` or a packet state after a low power block
      - next stop
      - next stop
+   * - ``search`` or ``le_access`` after a low power block, stop waived
+     - next stop + 32
+     - next stop + 32
    * - ``le_search``
      - newest index - 16, not before the previous start or the next sample to read
      - newest index + 0x7FF0
@@ -149,7 +152,27 @@ Next stop is the sample after the next block end, ``((j + 1) | 31) + 1`` for the
 row applies alone. When both EDR rows apply, the earlier end is used. Because of the power row, reading stops behind every block end that can
 end a packet, also one that a decision still in flight may start, so the Viterbi flush and the return to the search
 see no later sample. The sequencer asserts this at every such block end (``a_power_stop``). A power row starts where
-it ends, so the lane controller takes it as a stop only. The LE row keeps the peak
+it ends, so the lane controller takes it as a stop only.
+
+In a search, a block end k can only end a packet if a decision of a strobe up to k still completes a match. After
+each decision the correlator sweeps a copy of its register and reports whether any register from the copy's
+through 24 more decisions can reach SYNC_THR, counting the bits still to come as matches. The sequencer waives the
+stop at k when that result says no match, every decision up to the copy's newest (index r) has been taken in a
+search state, and k - r is less than 25 half symbols. The waived power row moves to the next block end. No match
+can then be missed:
+
+* A register at a decision up to r was taken before the waiver, and the state is still a search, so none of them
+  matched.
+* Strobes lie at least half a symbol apart, so at most 24 strobes fall in r + 1 to k, and the sweep covers every
+  register they leave.
+* In the model a power end outside a packet state does nothing, so dropping it at a waived block end gives the
+  same beats.
+
+The test is registered with the stop it was made for, and a clear, a load, an LE detection or a return to the
+search discards it. The moved row itself marks the block end as waived, so a record load keeps the mark through
+the window copy. The sequencer asserts that no match comes at or before a waived block end (``a_reach_miss``).
+
+ The LE row keeps the peak
 and its warm-up protected until the search reports done, and its end is never reached. Its start never lies
 before the start of the window it replaces, nor before the next sample to read when the window opens, because the
 samples behind the lane's protected base may already be overwritten. The lane controller asserts this for every
@@ -247,8 +270,8 @@ Nothing else needs saving, because the lane switches only while ``idle`` is high
 no decision, flush, clear, seek wait or pending packet end is open. After a load, the sequencer sends no window
 until the first sample it reads gives the next stop, because the lane controller still holds the window sent
 before the switch. A switch therefore acts the same way in every state. In ``le_search`` the window moves again
-with the first product. In ``search``, ``le_access`` and the packet states with a low block, the stop at the next block end
-stays in place. In ``hold``
+with the first product. In ``search``, ``le_access`` and the packet states with a low block, the stop at the next block end,
+or the row moved past a waived one, stays in place. In ``hold``
 the sync window stays open, and the context is served first once its samples reach the window end.
 
 Unit test
@@ -361,6 +384,9 @@ and fired ``a_sync_order``. The test was seen to fail with each late rule moved 
 from k + 5 (the f_nco checks), a timing hold from k + 17 (the hold requests) and a late end from ``k + 39``
 (the hold release and f_nco checks of case 6). Those runs were not kept.
 
+The testbench does not replay the correlator's look-ahead and holds it invalid, so every stop in a search stays in
+place. The whole-lane test runs the real look-ahead.
+
 Before the sequencer took its copy of the window from the controller at a load, two of twenty random switch
 patterns (seeds 7 and 18) ended the EDR basic-rate packet of case 5 early: a switch just before a block end left the
 copy closed, so the packet end by power at that block end was taken as if reading had not stopped behind it. With
@@ -377,10 +403,9 @@ Known limits
 * In LE 2M a decision can reach the correlator before the match of the previous decision has come back. The extra
   step only changes the correlator's register, which is cleared before it is used again, but that register is part
   of the saved record in ``gfsk``.
-* In ``search`` and ``le_access`` over blocks below EOP_THR, reading stops at every block end until the pipeline
-  has drained, so a stream in silence at one sample per cycle is read at about half that rate. The figure is
-  estimated from the pipeline's drain, not measured. Nothing is lost, and at 8 Msps a channel is read long before
-  its next block end.
+* In ``le_access`` the look-ahead seldom rules a match out, because the access address has 32 bits and up to 24
+  of them are still to come. In LE 2M its 50 samples never cover the pipeline. That state keeps most of its stops
+  for the 40 or 48 decisions it lasts.
 * The LE window keeps 16 samples more than the replay needs, and ``chan_ready`` falls that much earlier during an
   LE search.
 * Unit latencies are assumed by the unit test: the LE search done comes 3 cycles after the discriminator's output

@@ -97,8 +97,11 @@ Runs
      - checks besides the beats
    * - ``workload``
      - one BR and one LE 1M packet of about 12,500 samples, one per lane at one sample per cycle with
-       ``lc_ready`` high. Then EDR 2M, EDR 3M and LE 2M contexts, three per lane, at 8 Msps with rate switches
-     - ``lane_samples_per_kcycle``
+       ``lc_ready`` high. Then EDR 2M, EDR 3M and LE 2M contexts, three per lane, at 8 Msps with rate switches.
+       Then one BR context per lane (EOP_THR 40) at one sample per cycle: 12,800 samples of silence, 12,800
+       samples of noise at 20 LSB per component, and ten BR packets of 200 payload bits at 900 LSB, 200 to 400
+       samples apart, under the same noise
+     - ``lane_samples_per_kcycle``, the idle streams give no beat, ``traffic_end_ns``
    * - ``br``
      - BR packets ended by power and by maximum length, EDR contexts that receive basic-rate packets, a
        channel at -45 kHz, rates from one sample per cycle to one per three cycles; a second phase under 50%
@@ -174,13 +177,20 @@ otherwise be held in those states for a whole frame.
 Figures
 -------
 
-``FIGURE lane_samples_per_kcycle N`` (run ``workload``). Streams at one sample per cycle start together. After
-2,000 cycles for the pipeline to fill, the bench counts the samples each lane takes over 10,240 cycles, and N is
-the least count over the lanes times 1,000 divided by 10,240, rounded down. Each stream is one long packet whose
-start, and for LE the replay after the preamble search, fall before the window and whose end falls after it, so
-the window holds no replay. The stream lasts beyond the window, so a lane that stops taking samples lowers N.
+``FIGURE lane_samples_per_kcycle N`` (run ``workload``). The run measures the lane rate in three windows: the long
+packets, silence and noise. In each, after 2,000 cycles for the pipeline to fill, the bench counts the samples each
+lane takes over 10,240 cycles. N is the least count over the lanes and windows times 1,000 divided by 10,240,
+rounded down. The long packets' start, and for LE the replay after the preamble search, fall before their window
+and their end after it, so that window holds no replay. Each idle stream lasts beyond its window at one sample per
+cycle. The noise keeps every block far below EOP_THR, so no packet can start in either idle window. The bench
+prints each window's count per lane and the fewest samples taken in any 1,000 cycles of it. The short BR packets
+are measured the same way and printed, but do not count towards N.
 An LE replay pauses intake as a rate switch does: with several short LE packets in the window we measured 9,553
 samples in 10,240 cycles on the LE lane.
+
+``FIGURE traffic_end_ns N`` (run ``workload``) is the simulation time at which the traffic phases end and the idle
+channels begin. Sign-off's power analysis takes its activity from the run up to that time, so that the idle
+windows do not lower the power figure.
 
 ``FIGURE rate_switch_cycles N`` (run ``edr``). For each rate switch, the number of ``dsp_clk`` cycles from the
 edge at which the last sample of the DPSK sync window is taken on ``chan_`` to the edge at which the context's

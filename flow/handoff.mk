@@ -102,9 +102,27 @@ HANDOFF_13_900_RUN ?=
 HANDOFF_13_COMMON = HANDOFF_RELEASE=1.3 HANDOFF_REFERENCE_LEF=$(HANDOFF_DIR)/bdm_top.lef \
                     HANDOFF_VIEW_WRITER=router HANDOFF_SWITCHING_CHECK=1
 
-.PHONY: handoff handoff-views handoff-900 handoff-1.3
+# Release 1.4 is laid out once in the same way (layout E3G1). Both its sets
+# come from that one database: build/handoff-1.4 at 850 MHz and
+# build/handoff-1.4-900 at the grade's clock.
+HANDOFF_14_DIR ?= $(BUILD)/handoff-1.4
+HANDOFF_14_900_DIR ?= $(BUILD)/handoff-1.4-900
+HANDOFF_14_ODB ?= $(E3G_RESULTS)/6_final.odb
+HANDOFF_14_900_ODB ?= $(E3G_RESULTS)/6_final.odb
+HANDOFF_14_RUN ?=
+HANDOFF_14_900_RUN ?=
+HANDOFF_14_COMMON = HANDOFF_RELEASE=1.4 HANDOFF_REFERENCE_LEF=$(HANDOFF_DIR)/bdm_top.lef \
+                    HANDOFF_VIEW_WRITER=router HANDOFF_SWITCHING_CHECK=1
 
-handoff: handoff-views handoff-900 handoff-1.3
+.PHONY: handoff handoff-views handoff-900 handoff-1.3 handoff-1.4
+
+handoff: handoff-views handoff-900 handoff-1.4
+
+handoff-1.4: $(HANDOFF_DIR)/bdm_top.lef
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_14_DIR) HANDOFF_ODB=$(HANDOFF_14_ODB) \
+	  HANDOFF_RUN='$(HANDOFF_14_RUN)' $(HANDOFF_14_COMMON)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_14_900_DIR) HANDOFF_ODB=$(HANDOFF_14_900_ODB) \
+	  HANDOFF_RUN='$(HANDOFF_14_900_RUN)' HANDOFF_SDC_SUFFIX=_900 $(HANDOFF_14_COMMON)
 
 handoff-1.3: $(HANDOFF_DIR)/bdm_top.lef
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_13_DIR) HANDOFF_ODB=$(HANDOFF_13_ODB) \

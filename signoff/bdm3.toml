@@ -89,6 +89,9 @@ reason = "context fields and coefficients change only while the contexts that re
 # the six replay SRAMs stand. Its four rows are centred on the die. Each bump
 # feeds its M9 strap at three points 6 um apart: 20 bumps a rail.
 [power]
+# The workload run ends with idle channels, which measure the lane rate. The
+# activity for power comes from the traffic before them.
+to_ns = "traffic_end_ns"
 sources.VDD = [
   ["M9", 10.656, 9.72], ["M9", 10.656, 15.72], ["M9", 10.656, 21.72], ["M9", 10.656, 59.72], ["M9", 10.656, 65.72], ["M9", 10.656, 71.72], ["M9", 10.656, 109.72], ["M9", 10.656, 115.72], ["M9", 10.656, 121.72], ["M9", 10.656, 159.72], ["M9", 10.656, 165.72], ["M9", 10.656, 171.72],
   ["M9", 71.136, 9.72], ["M9", 71.136, 15.72], ["M9", 71.136, 21.72], ["M9", 71.136, 59.72], ["M9", 71.136, 65.72], ["M9", 71.136, 71.72], ["M9", 71.136, 109.72], ["M9", 71.136, 115.72], ["M9", 71.136, 121.72], ["M9", 71.136, 159.72], ["M9", 71.136, 165.72], ["M9", 71.136, 171.72],
