@@ -612,8 +612,10 @@ Known weaknesses
 
 - At 14 dB the GFSK timing may move by more than one phase at a block end inside the sync word. The strobe then
   repeats or skips a symbol, and a match at the wrong position delivers a packet whose bits are shifted by one.
-- The carried timing sums lose two packets at 20 dB that the per-block sums found (BR at +75 kHz and EDR 2M at
-  -75 kHz in the table above), and their cause was not traced.
+- The carried timing sums slow the phase acquisition in the sync word at plus or minus 75 kHz, where the phase and
+  the offset tracker converge together. Over seeds 200 to 399 at 20 dB, 56 of 1,200 BR and EDR packets at plus or
+  minus 75 kHz are missed, against 22 with per-block sums (the second lane repair's run record). The table above
+  shows two of them.
 - Zero samples before a packet have a product of constant angle, which saturates the carried timing sums. The
   timing sweep runs on such silence, and real noise before a packet was run only in the noisy rows.
 - A preamble detection on noise just before an LE packet spends the access-address window on noise, and the packet

@@ -107,8 +107,59 @@ no clean packet lost. Rows that changed, packets found and bit errors::
    EDR 3M 14 dB +75 kHz    8/8, 228       7/8, 207
 
 At 14 dB four packets more are found and three fewer, and the bit errors of the packets found fall from 982 to
-624. Two packets at 20 dB that release 1.3 found are lost: BR at +75 kHz and EDR 2M at -75 kHz. Their cause was not
-traced. The LE rows did not change.
+624. Two packets at 20 dB that release 1.3 found are lost: BR at +75 kHz and EDR 2M at -75 kHz, both seed 201 at a
+timing offset of 0.37. The LE rows did not change.
+
+Eight seeds a row cannot separate a one-packet change from chance, so the 20 dB rows were run again over seeds 200
+to 399 (300 payload symbols, a scratch script around the check's own case runner, not committed). Packets found
+of 200 a row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - model
+     - BR -75 / 0 / +75 kHz
+     - EDR 2M
+     - EDR 3M
+     - missed at +-75 kHz, of 1,200
+   * - release 1.3
+     - 198 / 199 / 196
+     - 197 / 199 / 197
+     - 196 / 198 / 194
+     - 22
+   * - gain cap alone
+     - 197 / 200 / 195
+     - 196 / 199 / 198
+     - 193 / 198 / 198
+     - 23
+   * - carried timing sums alone
+     - 192 / 197 / 192
+     - 188 / 197 / 191
+     - 190 / 198 / 191
+     - 56
+   * - release 1.4
+     - 190 / 198 / 192
+     - 189 / 196 / 190
+     - 192 / 198 / 191
+     - 56
+
+So release 1.4 misses 4.7% of the BR and EDR packets at 20 dB and plus or minus 75 kHz, against 1.8% on release
+1.3, and the carried timing sums cause it. At that offset the strobe phase and the offset tracker must converge
+together in the first three or four blocks of the sync word. The carried half of the block before was measured
+with the offset not yet removed, or on the noise before the packet, whose sums lie near the 2,047 limit, so the
+right phase arrives about one block (8 symbols) later in about a fifth of the packets: over 800 BR and EDR 2M
+packets at plus or minus 75 kHz, 52% were on phase 7, 0 or 1 at block end 511 and 69% at 575, against 68% and 87%
+on release 1.3. In seed 201's BR packet the carried noise shape holds phase 4 until block end 767, and the sync
+word collects 11 wrong bits (53 matches, 54 needed). Resetting the sums at the packet start (a test, not buildable)
+brought the misses only to 48, so most of the loss comes from the carry within the packet. The gain cap changes
+the rate by nothing measurable; it loses the EDR 2M packet of seed 201 by chance, through different gain codes in
+the noise 270 samples before it.
+
+Four variants of the carry were tried on the model: a quarter carried (18 sync misses of 800 against 12 on
+release 1.3 and 39 on release 1.4), a one-block memory (24, and 88 more record bits, where 71 are free), the carried
+half capped at 383 (16) and at 511 (22). The cap at 511 found both packets but failed 12 clean packets of the timing
+sweep and lost two others at 20 dB, so none was taken.
 
 Tried and not taken
 -------------------
@@ -123,7 +174,9 @@ takes effect from k + 16.
 Open and unchecked
 ------------------
 
-- The two 20 dB packets above.
+- Release 1.4 misses 56 of 1,200 BR and EDR packets at 20 dB and plus or minus 75 kHz, against 22 on release 1.3
+  (above). A mend must speed up the phase acquisition at the start of the sync word and keep the carry's
+  protection of flat blocks.
 - The timing hold still takes effect from k + 16, so a block end between the sync word's end and k + 16 can still
   move the held phase when its sums are not flat.
 - The report's case of a clean BR packet whose sync word carries four deliberate bit errors under SYNC_THR 60 was
