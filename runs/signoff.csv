@@ -95,3 +95,20 @@ bdm_eco2,setup_slack_ns,0.08258
 bdm_eco2,synth_cells,107552
 bdm_eco2,timed_endpoints,90371
 bdm_eco2,wire_length_um,649497
+bdm_eco3,bench_dual_switch_cycles,1238
+bdm_eco3,bench_lane_samples_per_kcycle,1000
+bdm_eco3,bench_rate_switch_cycles,1029
+bdm_eco3,bench_traffic_end_ns,212167
+bdm_eco3,cell_area_um2,18462.9
+bdm_eco3,core_area_um2,33510.2
+bdm_eco3,die_area_um2,35540.7
+bdm_eco3,excepted_endpoints,2064
+bdm_eco3,exceptions,18
+bdm_eco3,hold_slack_ns,0.007532
+bdm_eco3,max_delays_ns,11.176
+bdm_eco3,period_ns,1.176
+bdm_eco3,power_mw,34.7114
+bdm_eco3,setup_slack_ns,0.085928
+bdm_eco3,synth_cells,110079
+bdm_eco3,timed_endpoints,92091
+bdm_eco3,wire_length_um,668512
