@@ -102,13 +102,13 @@ HANDOFF_13_900_RUN ?=
 HANDOFF_13_COMMON = HANDOFF_RELEASE=1.3 HANDOFF_REFERENCE_LEF=$(HANDOFF_DIR)/bdm_top.lef \
                     HANDOFF_VIEW_WRITER=router HANDOFF_SWITCHING_CHECK=1
 
-# Release 1.4 is laid out once in the same way (layout E3G1). Both its sets
-# come from that one database: build/handoff-1.4 at 850 MHz and
-# build/handoff-1.4-900 at the grade's clock.
+# Release 1.4 is laid out once in the same way (layout E3G1): build/handoff-1.4
+# holds the views at 850 MHz from that database, and build/handoff-1.4-900 the
+# grade's from the same database after its timing ECO.
 HANDOFF_14_DIR ?= $(BUILD)/handoff-1.4
 HANDOFF_14_900_DIR ?= $(BUILD)/handoff-1.4-900
 HANDOFF_14_ODB ?= $(E3G_RESULTS)/6_final.odb
-HANDOFF_14_900_ODB ?= $(E3G_RESULTS)/6_final.odb
+HANDOFF_14_900_ODB ?= $(E3G_ECO_RESULTS)/6_final.odb
 HANDOFF_14_RUN ?=
 HANDOFF_14_900_RUN ?=
 HANDOFF_14_COMMON = HANDOFF_RELEASE=1.4 HANDOFF_REFERENCE_LEF=$(HANDOFF_DIR)/bdm_top.lef \

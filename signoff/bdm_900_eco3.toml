@@ -4,20 +4,43 @@ patience = 3
 
 # Release 1.4 as the 900 MHz grade: the second lane repair (ECO 3) laid out
 # afresh at 1.111 ns in release 1.1's outline (layout E3G1, which
-# signoff/bdm_eco3.toml judges at 850 MHz).
+# signoff/bdm_eco3.toml judges at 850 MHz), with 16 logic cells swapped to SLVT
+# by the grade's timing ECO, so that the grade also meets its clock with the
+# router's multi-input switching delay counted.
 [files]
 synth = "build/e3g/synth/bdm_top.v"
-def = "build/e3g/final/bdm_top.def"
-gds = "build/e3g/final/bdm_top.gds"
+def = "build/e3g-eco1/final/bdm_top.def"
+gds = "build/e3g-eco1/final/bdm_top.gds"
 
-# DROP-IN ABSTRACT
-# The chip's abstract of the block is release 1.1's, so the new layout keeps
-# its outline, ports, pins and Wi-Fi pin order. Placement, clock tree and
-# routing are new.
+# VT SWAPS ONLY
+# The SLVT twins have the footprint and pins of the cells they replace, so no
+# cell moves and no net is routed again. E3G1 holds release 1.1's ports, pins,
+# pin order and outline (signoff/bdm_eco3.toml), and so the drop-in holds.
 [frozen]
-start = "build/eco1/final/bdm_top.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a new layout of release 1.1's block that drops into the same die plan, so its abstract must not change"
+start = "build/e3g/final/bdm_top.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]
+reason = "a timing ECO of Vt swaps on layout E3G1, which keeps release 1.1's abstract: no cell moves and no net is routed again"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+min = 16
+max = 16
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
 
 # CLOCK BALANCE
 # The chip's tree is balanced to release 1.1's mean dsp_clk arrival at the
