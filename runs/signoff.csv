@@ -63,6 +63,23 @@ bdm_900_eco2,setup_slack_ns,0.019375
 bdm_900_eco2,synth_cells,107552
 bdm_900_eco2,timed_endpoints,90371
 bdm_900_eco2,wire_length_um,649497
+bdm_900_eco3,bench_dual_switch_cycles,1231
+bdm_900_eco3,bench_lane_samples_per_kcycle,1000
+bdm_900_eco3,bench_rate_switch_cycles,1029
+bdm_900_eco3,bench_traffic_end_ns,201136
+bdm_900_eco3,cell_area_um2,18462.9
+bdm_900_eco3,core_area_um2,33510.2
+bdm_900_eco3,die_area_um2,35540.7
+bdm_900_eco3,excepted_endpoints,2064
+bdm_900_eco3,exceptions,18
+bdm_900_eco3,hold_slack_ns,0.007532
+bdm_900_eco3,max_delays_ns,11.111
+bdm_900_eco3,period_ns,1.111
+bdm_900_eco3,power_mw,36.3541
+bdm_900_eco3,setup_slack_ns,0.020928
+bdm_900_eco3,synth_cells,110079
+bdm_900_eco3,timed_endpoints,92091
+bdm_900_eco3,wire_length_um,668512
 bdm_eco1,bench_dual_switch_cycles,1120
 bdm_eco1,bench_lane_samples_per_kcycle,1000
 bdm_eco1,bench_rate_switch_cycles,1025
