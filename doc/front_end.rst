@@ -303,7 +303,10 @@ bench reads stimulus and expected words from ``tests/cases/unit/front/``, which
 from noisy GFSK bursts passed through the models of the earlier units, with random idle cycles between
 samples, warm-up samples, full-scale inputs, state saves and reloads, and every mode. The discriminator bench
 also announces new NCO frequencies for a sample 12 to 29 samples ahead and commits them later, and the model
-takes for each sample the frequency that the inputs select when that sample reaches the offset removal. The bench compares every
+takes for each sample the frequency that the inputs select when that sample reaches the offset removal. The
+sync-word bench also feeds the first 40 bits of a word, so that a match can be reached at a shift of exactly 24 and
+at no smaller one, then wrong bits until no shift reaches the threshold, with a whole sweep after each decision, so
+that the look-ahead of every register on the way is checked. A sweep that starts at shift 1 fails it. The bench compares every
 output and every saved state, prints ``N passed, N failed`` and exits non-zero on any mismatch. Inputs are
 driven on the falling edge because the gated clocks inside the units otherwise race with the stimulus in the
 simulator.
@@ -321,10 +324,10 @@ simulator.
      - 13,648 products, phases and states
      - 0
    * - viterbi
-     - 1,869 decisions and states
+     - 1,873 decisions and states
      - 0
    * - sync_word
-     - 2,278 matches, states and look-ahead results
+     - 2,415 matches, states and look-ahead results
      - 0
    * - le_search
      - 20 events and 16 states

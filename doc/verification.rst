@@ -381,6 +381,32 @@ Release 1.1 (ECO 1, ``eco_soft_range.rst``) keeps this bench and changes it thro
 On the frozen RTL with the model and bench patches, seven of the twelve runs fail with soft values of -128 where
 the model gives -127. With the RTL patch as well every run passes (``runs/eco1.rst``).
 
+Release 1.4 bench
+-----------------
+
+Releases 1.3 and 1.4 change the bench through the patches in ``eco2/`` and ``eco3/`` (the lane repairs' run
+records). Release 1.4's ``workload`` run adds the idle windows of the lane-rate figure above and prints
+``traffic_end_ns``. On release 1.3's RTL the figure falls to 480 (silence 500, noise 480 per 1,000 cycles), and on
+release 1.4's it is 1000 in every window.
+
+Sign-off's function checks of release 1.4 (``make signoff-1.4`` at 784e1ab): every run passes, with
+``lane_samples_per_kcycle`` 1000, ``rate_switch_cycles`` 1029 and ``dual_switch_cycles`` 1238. Coverage is 99.40%
+of lines and 98.10% of branches. Mutants are 28 of 30 over all modules and 19 of 20 in control logic. Three
+mutants survive, each examined by a hand-made copy mutated in lane 1 alone:
+
+- The interpolator mutant (``x_q[1]`` stuck at 1 in ``x_q + 8``) changes no output, because that bit reaches only
+  sum bit 1, which the following shift by 4 drops. All 4,096 inputs were compared.
+- The context store's read stage with an inverted reset value changes no output, by reasoning (as in release 1.1).
+- The look-ahead mutant (``bdm_sync_word``, sweep starting at shift 1) gives the look-ahead of the register one
+  decision older over 23 decisions instead of 24. That still covers the at most 15 strobes before a waived stop,
+  so no beat changes. Only the cycles at which reading stops are waived move (the ``edr`` run ends 17 cycles
+  earlier and the ``eop`` run 8). No check that the bench takes from the specification sees this, so it stays a
+  survivor of the top-level bench. The sync-word unit test fails on it.
+
+A fourth, the packet-end index loaded while the pending end is cleared (``bdm_lane_seq``), survived the function
+run of the same copy and was proved equivalent in the sign-off run. The index is read only while ``eop_pending``
+is set, and every extra load clears it, so the two values agree whenever the index is read.
+
 What is not checked
 -------------------
 
