@@ -844,6 +844,58 @@ folders:
      - E2G1-V, the timing ECO on E2G1
      - ``build/handoff-1.3-900``
 
+Release 1.4
+-----------
+
+Release 1.4 carries the second lane repair (``runs/eco3.rst``). Its settings are those of release 1.3
+(``DPSK_THR`` as a ratio, ``PRE_THR`` as above), and the chip sees these changes of function:
+
+- In every mode no sample takes a gain code under which it saturates, so an EDR sync sequence after a weak or
+  empty guard is not clipped.
+- The GFSK timing carries half of each phase's sum into the next block. Clean BR and EDR packets are decoded at
+  every start and timing offset of the model check. At 20 dB and plus or minus 75 kHz, 4.7% of BR and EDR packets
+  are missed, against 1.8% in release 1.3 (seeds 200 to 399 of the model).
+- A BR or EDR context that receives silence or noise below EOP_THR is read at one sample per cycle, so its backlog
+  and ``chan_ready`` no longer fall behind on an idle channel. A context is STOPPED at most 55 ``dsp_clk`` cycles
+  after its disable reaches the lane in the lane test, within the interface's 64.
+- Ports, field addresses, status bits and timing budgets are those of release 1.1.
+
+The layout is new (``runs/eco3_layout.rst``): one layout, E3G1, closed at 1,111 ps, taken as it stands at 850 MHz
+and with 16 logic cells swapped to SLVT in place at 900 MHz (E3G1-V). Both keep release 1.1's die, pins, pin order
+and supply pins, and ``make handoff-1.4`` holds each abstract to release 1.1's line for line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.1
+     - release 1.4, 850 MHz (E3G1)
+     - release 1.4, 900 MHz (E3G1-V)
+   * - mean ``dsp_clk`` port-register arrival SS / FF (sign-off)
+     - 259.6 / 156.8 ps
+     - 259.7 / 158.0 ps
+     - 259.7 / 158.0 ps
+   * - port-register skew (sign-off)
+     - 5.5 ps
+     - 7.7 ps
+     - 7.7 ps
+   * - worst drop at the shifted bumps VDD / VSS
+     - 2.20 / 2.72%
+     - 1.97 / 2.29%
+     - 2.05 / 2.39%
+   * - power at TT with the workload's traffic (sign-off)
+     - 34.3 mW
+     - 34.71 mW
+     - 36.35 mW
+   * - router's timer, switching delay counted, ``scan_en`` at 0: setup at SS, hold at FF
+     - +63.8 ps, not run
+     - +48.67 ps, +6.75 ps
+     - +13.02 ps, +6.75 ps
+
+A top tree balanced for release 1.1 stays balanced for either clock of release 1.4. The views are in
+``build/handoff-1.4`` (1,176 ps, E3G1) and ``build/handoff-1.4-900`` (1,111 ps, E3G1-V).
+
 The figures in the sections above are release 1.1's unless a section names another release.
 
 Estimates

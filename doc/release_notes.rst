@@ -106,3 +106,24 @@ layouts T1 to T6 and L1 missed the clock balance and stay as ``make e2-<target>`
 ``make signoff-1.3`` and ``make signoff-1.3-900`` rebuild and judge both, and ``make handoff-1.3`` writes their
 views. The eop run's phase 8 and the replay buffer's capped-block cases (699e892) came after both sign-off runs,
 which did not judge them.
+Release 1.4, second lane repair, 850 and 900 MHz
+------------------------------------------------
+
+Release 1.4 mends three faults that release 1.3 left in the lane (``runs/eco3.rst``): each phase's timing sum
+carries half of its value from the block before, so a block of equal bits no longer moves the strobe phase; the
+sample cap on the gain code applies in BR and EDR contexts as in LE; and in ``search`` and ``le_access`` the lane
+stops reading at a low block end only while a decision in flight can still complete a match, so an idle BR or EDR
+channel is read at one sample per cycle. The model check's timing sweep of 9,000 clean packets and 67 EDR packets
+with nothing sent in the guard now pass as part of the default check, and the bench's lane-rate figure covers
+idle channels. The model, RTL and test changes are the patches in ``eco3/``, applied after those of ECO 1 and ECO
+2 to a copy of the tree. Release 1.3's files stay in the tree, and ``make signoff-1.3`` and ``make
+signoff-1.3-900`` still rebuild and judge it (last run at 4be86ca), outside ``make signoff`` and CI.
+
+The function is laid out afresh as layout E3G1 by release 1.3's flow and settings (``runs/eco3_layout.rst``).
+``make signoff-1.4`` at 784e1ab ended ``SIGNOFF PASS bdm_eco3: 29 passed`` (setup +85.9 ps, hold +7.5 ps at the
+worst corners, mean port-register clock 259.7 ps at SS). At 900 MHz the router's timer with the multi-input
+switching delay read E3G1 at -16.33 ps, and the grade's timing ECO swapped 16 logic cells to SLVT in place
+(E3G1-V, +13.02 ps). ``make signoff-1.4-900`` at c67f98e ended ``SIGNOFF PASS bdm_900_eco3: 29 passed`` (setup
++20.9 ps at SS). ``make handoff-1.4`` wrote both sets with every check passing. Release 1.4 is not signed off in
+full: in both runs our floorplan check fails on utilization, 65.0% of the core routed against the 64% it allows.
+Release 1.4 also misses 4.7% of BR and EDR packets at 20 dB and plus or minus 75 kHz, against 1.8% on release 1.3.

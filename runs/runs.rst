@@ -407,3 +407,33 @@ The record of each run names its causes and fixes.
      - 4 tracks on 4 edges
      - 0 judged
      - not read
+   * - E3G1 (release 1.4; make e3g-gds, release 1.3's settings, 7 min at 8 threads)
+     - 784e1ab
+     - GDS at 1.111 ns; 65.0% of the core routed against the floorplan check's 64% (63.1% placed)
+     - +13.0 (global route)
+     - 0
+     - not read
+     - 1 track on 1 edge
+     - 0
+     - 32,987
+   * - E3G1 sign-off at 850 MHz (make signoff-1.4, 51 min)
+     - 784e1ab
+     - GDS of E3G1 under release 1.1's constraints; whole sign-off PASS with 29 checks; own checks and drop at every
+       bump position pass but the floorplan check's utilization
+     - +85.9 (sign-off, SS)
+     - 0
+     - +7.5 at FF (sign-off)
+     - 1 track on 1 edge
+     - 0 judged
+     - not read
+   * - E3G1-V (release 1.4, 900 MHz; make e3g-eco, then make signoff-1.4-900, about 45 min)
+     - c67f98e
+     - E3G1 with 16 logic cells swapped to SLVT in place; whole sign-off PASS with 29 checks; own checks and drop
+       at every bump position pass but the floorplan check's utilization; router's timer with the switching delay
+       +13.02 ps (-16.33 before the ECO)
+     - +20.9 (sign-off, SS)
+     - 0
+     - +7.5 at FF (sign-off)
+     - 1 track on 1 edge
+     - 0 judged
+     - not read
