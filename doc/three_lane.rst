@@ -3,7 +3,8 @@ Three-lane derivative
 
 Releases 1.x have two lanes, eight channels and five SRAMs. The channelizer can feed twelve channels, so a chip
 that demodulates twelve at once takes release 2.0, a derivative with three lanes in a die plan of its own. It has
-release 1.1's function at ``NUM_LANES`` = 3 and runs at 850 MHz like release 1.1. It is judged under its own
+release 1.4's function (release 1.1's with both lane repairs) at ``NUM_LANES`` = 3 and runs at 850 MHz like
+release 1.1. Layout D3 was laid out from release 1.1's function, before the lane repairs. It is judged under its own
 configuration, ``bdm3``, whose locked limits equal those of ``bdm`` except for the cell ceiling, the outline and
 the aspect goal.
 
@@ -14,13 +15,13 @@ lanes. Only the top needs a change, because it defaults to two lanes and has 17 
 What changes
 ------------
 
-- RTL. The frozen RTL with the ECO 1 patches and one more patch, applied to a copy (``make bdm3-src`` writes it to
-  ``build/bdm3/src``). The patch sets the default of ``NUM_LANES`` to 3 and sizes ``scan_in`` and ``scan_out``
+- RTL. The frozen RTL with the patches of ECO 1, ECO 2 and ECO 3 and one more patch, applied to a copy (``make
+  bdm3-src`` writes it to ``build/bdm3/src``). The patch sets the default of ``NUM_LANES`` to 3 and sizes ``scan_in`` and ``scan_out``
   from two new parameters, ``SCAN_CHAINS_DSP`` (24) and ``SCAN_CHAINS_RING`` (2). The top keeps its name.
   Sign-off elaborates the top with its defaults, so the default itself must change, and the equivalence check
   proves the derivative's netlist against the copy.
-- Bench. The locked bench and its stimulus stay as they are. The three-lane bench is the locked bench with ECO 1's
-  bench patch and a lane-count patch applied to a copy (``L`` = 3). It runs on stimulus for three lanes, which
+- Bench. The locked bench and its stimulus stay as they are. The three-lane bench is the locked bench with the lane
+  repairs' bench patches and a lane-count patch applied to a copy (``L`` = 3). It runs on stimulus for three lanes, which
   the locked generator writes, with the same kind of patch, into a folder of its own. No check of the bench is
   removed or weakened. The workload run streams all three lanes at once, and the independence checks place one
   channel in each lane.

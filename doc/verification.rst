@@ -404,7 +404,7 @@ mutants survive, each examined by a hand-made copy mutated in lane 1 alone:
   survivor of the top-level bench. The sync-word unit test fails on it.
 
 A fourth, the packet-end index loaded while the pending end is cleared (``bdm_lane_seq``), survived the function
-run of the same copy and was proved equivalent in the sign-off run. The index is read only while ``eop_pending``
+run of the same copy and the 900 MHz sign-off run, and was proved equivalent in the 850 MHz sign-off run. The index is read only while ``eop_pending``
 is set, and every extra load clears it, so the two values agree whenever the index is read.
 
 What is not checked
