@@ -37,7 +37,7 @@ BDM3_FLOORPLAN_HOOKS := flow/common.tcl flow/post_floorplan.tcl flow/scan_replac
                         flow/bdm3/macros.tcl flow/check_macros.tcl flow/regions.tcl flow/bdm3/pdn.tcl flow/check_supply.tcl
 BDM3_PLACE_HOOKS := flow/common.tcl flow/bdm3/scan_stitch.tcl flow/pre_detail_place.tcl flow/post_place.tcl \
                     flow/check_supply.tcl flow/check_endpoints.tcl flow/report_paths.tcl
-BDM3_SETTINGS := FLOW_BUILD=$(BDM3_BUILD) RTL_DIR=$(BDM3_SRC)/rtl NUM_LANES=3 \
+BDM3_SETTINGS := FLOW_BUILD=$(BDM3_BUILD) RTL_DIR=$(BDM3_SRC)/rtl NUM_LANES=3 OUTLINE=flow/bdm3/outline.mk \
                  FUNC_SDC=constraints/bdm3_func.sdc FLOW_CONFIG=flow/config_bdm3.mk PDN_SCRIPT=flow/bdm3/pdn.tcl \
                  FLOORPLAN_HOOKS="$(BDM3_FLOORPLAN_HOOKS)" PLACE_HOOKS="$(BDM3_PLACE_HOOKS)" \
                  EARLY_CONFIG=signoff/bdm3.toml EARLY_OUT=$(BUILD)/signoff/bdm3-early
