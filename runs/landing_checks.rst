@@ -571,6 +571,38 @@ eop run's phase 8::
    e2g-early            pass       957.75       1457
    32 passed, 0 failed
 
+C18, on a fresh clone of 644ca4c with an empty home folder and nothing else running, passed 31 of 32 in 13 minutes
+18 seconds (``make ci`` counted 797 s). Release 1.4's stream replaces release 1.3's (``eco3-`` and ``e3g-``), and
+its model check runs the timing sweep. ``bdm3-floorplan-check`` failed::
+
+   FAIL  wifi_order_file        bit 0: file wifi_in_data[0] wifi_out_data[0] at 131.340 M5, layout ... at 133.068 M5
+
+The derivative's flow derived its outline from its own synthesis, and release 1.4's function rounded to one more
+block of rows (293.760 x 183.600 um against D3's 290.304 x 181.440 um), so every pin moved off the committed Wi-Fi
+pin order. The outline is fixed at the derivative's first synthesis, so its flow now takes D3's die and core as
+given (``flow/bdm3/outline.mk``). On that outline the placed layout fills 61.9% and every floorplan item passes.
+
+C19 passed all 32 in 13 minutes 17 seconds (``make ci`` counted 795 s) on a fresh clone of 4a9c19e with an empty home
+folder and nothing else running. The checks of release 1.4's stream and of the derivative::
+
+   == landing checks in 795 s
+   eco3-design          pass        23.59         62
+   bdm3-design          pass        35.18         71
+   eco3-bench           pass        89.99       2385
+   e3g-flow-ci          pass       105.13       1621
+   bdm3-bench           pass       145.91       2708
+   bdm3-flow-ci         pass       185.46       2120
+   e3g-equiv            pass       182.12       3320
+   e3g-floorplan-check  pass        66.32        457
+   bdm3-equiv           pass       240.73       4761
+   bdm3-floorplan-check pass       102.11        580
+   eco3-unit            pass       525.60        403
+   e3g-early            pass       529.51       1467
+   eco3-model-check     pass       142.52         49
+   eco3-fourstate       pass         0.47        126
+   bdm3-early           pass       550.62       2018
+   32 passed, 0 failed
+
 Installation
 ------------
 

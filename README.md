@@ -77,6 +77,8 @@ Closed:
   the target check, scan shift, four-state run and the drop at every shifted bump position passing, and both
   hand-off sets written with every check passing, the router's switching-delay cases among them
   (`runs/eco3_layout.rst`, `runs/handoff.rst`).
+- Landing checks: 32 checks passed on a fresh clone of 4a9c19e with an empty home folder in 13 minutes 17 seconds
+  (run C19, `runs/landing_checks.rst`).
 
 Open:
 
