@@ -856,7 +856,7 @@ Release 1.4 carries the second lane repair (``runs/eco3.rst``). Its settings are
   every start and timing offset of the model check. At 20 dB and plus or minus 75 kHz, 4.7% of BR and EDR packets
   are missed, against 1.8% in release 1.3 (seeds 200 to 399 of the model).
 - A BR or EDR context that receives silence or noise below EOP_THR is read at one sample per cycle, so its backlog
-  and ``chan_ready`` no longer fall behind on an idle channel. A context is STOPPED at most 55 ``dsp_clk`` cycles
+  and ``chan_ready`` no longer fall behind on an idle channel. A context is STOPPED at most 52 ``dsp_clk`` cycles
   after its disable reaches the lane in the lane test, within the interface's 64.
 - Ports, field addresses, status bits and timing budgets are those of release 1.1.
 

@@ -243,8 +243,8 @@ port adds at most NUM_LANES - 1 cycles per word when the other lanes also switch
        20% of cycles
      - 133 cycles
      - 168 cycles
-   * - whole lane on the lane test's cases at sample spacings of 1, 4, 16 and 50 cycles (3,698 switches,
-       ``make eco2-lane-timing``), a second lane requesting the port in every cycle, no back-pressure
+   * - whole lane on the lane test's cases at sample spacings of 1, 4, 16 and 50 cycles (3,700 switches,
+       ``make eco3-lane-timing``), a second lane requesting the port in every cycle, no back-pressure
      - 79 to 85 cycles
      - 93 cycles
 

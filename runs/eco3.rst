@@ -86,7 +86,7 @@ still to come fails 89 of them. ``make -C tests/unit/lane timing`` on release 1.
    idle_silence, BR, 8,000 zero samples:    worst 488, mean 515   ->  1000, 1000 per 1,000 cycles
    idle_noise, BR, sigma 20 LSB:            worst 472, mean 502   ->  1000, 1000
    idle_noise_edr, EDR 2M, sigma 20 LSB:    worst 468, mean 499   ->  1000, 1000
-   longest disable to stopped bit (1,040 disables): 47          ->  55 cycles, within the interface's 64
+   longest disable to stopped bit (1,040 disables): 47          ->  52 cycles, within the interface's 64
 
 Noisy packets
 -------------
