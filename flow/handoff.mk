@@ -114,9 +114,26 @@ HANDOFF_14_900_RUN ?=
 HANDOFF_14_COMMON = HANDOFF_RELEASE=1.4 HANDOFF_REFERENCE_LEF=$(HANDOFF_DIR)/bdm_top.lef \
                     HANDOFF_VIEW_WRITER=router HANDOFF_SWITCHING_CHECK=1
 
-.PHONY: handoff handoff-views handoff-900 handoff-1.3 handoff-1.4
+# Release 1.5 in the same way (layout E4G1): build/handoff-1.5 and
+# build/handoff-1.5-900.
+HANDOFF_15_DIR ?= $(BUILD)/handoff-1.5
+HANDOFF_15_900_DIR ?= $(BUILD)/handoff-1.5-900
+HANDOFF_15_ODB ?= $(E4G_RESULTS)/6_final.odb
+HANDOFF_15_900_ODB ?= $(E4G_ECO_RESULTS)/6_final.odb
+HANDOFF_15_RUN ?=
+HANDOFF_15_900_RUN ?=
+HANDOFF_15_COMMON = HANDOFF_RELEASE=1.5 HANDOFF_REFERENCE_LEF=$(HANDOFF_DIR)/bdm_top.lef \
+                    HANDOFF_VIEW_WRITER=router HANDOFF_SWITCHING_CHECK=1
 
-handoff: handoff-views handoff-900 handoff-1.4
+.PHONY: handoff handoff-views handoff-900 handoff-1.3 handoff-1.4 handoff-1.5
+
+handoff: handoff-views handoff-900 handoff-1.5
+
+handoff-1.5: $(HANDOFF_DIR)/bdm_top.lef
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_15_DIR) HANDOFF_ODB=$(HANDOFF_15_ODB) \
+	  HANDOFF_RUN='$(HANDOFF_15_RUN)' $(HANDOFF_15_COMMON)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_15_900_DIR) HANDOFF_ODB=$(HANDOFF_15_900_ODB) \
+	  HANDOFF_RUN='$(HANDOFF_15_900_RUN)' HANDOFF_SDC_SUFFIX=_900 $(HANDOFF_15_COMMON)
 
 handoff-1.4: $(HANDOFF_DIR)/bdm_top.lef
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_14_DIR) HANDOFF_ODB=$(HANDOFF_14_ODB) \

@@ -3,14 +3,14 @@ set -u
 
 # SET BY MAKE CI
 : "${MAKE:?}" "${PLACED:?}" "${ECO_DESIGN:?}" "${BDM3_COPY:?}" "${BDM3_DESIGN:?}" "${UNIT_JOBS:?}"
-: "${ECO3_COPY:?}" "${ECO3_DESIGN:?}" "${ECO3_G900_DESIGN:?}"
+: "${ECO4_COPY:?}" "${ECO4_DESIGN:?}" "${ECO4_G900_DESIGN:?}"
 
 log_dir=build/ci
 checks="flow-ci early equiv floorplan-check scan-sim-placed function eco-src eco-function eco-slicer-mutants
         unit bench-sim fourstate model-check g900-flow-ci g900-early g900-equiv g900-floorplan-check
         bdm3-design bdm3-bench bdm3-flow-ci bdm3-early bdm3-equiv bdm3-floorplan-check
-        eco3-design eco3-bench e3g-flow-ci e3g-early e3g-equiv e3g-floorplan-check eco3-unit eco3-model-check
-        eco3-fourstate"
+        eco4-design eco4-bench e4g-flow-ci e4g-early e4g-equiv e4g-floorplan-check eco4-unit eco4-model-check
+        eco4-fourstate"
 
 [ -x /usr/bin/time ] || { echo "make ci needs /usr/bin/time (Debian package time)"; exit 1; }
 rm -rf "$log_dir"
@@ -79,18 +79,18 @@ layout_900() {
   fi
 }
 
-# The three-lane derivative's copy and stimulus are made once from the second
+# The three-lane derivative's copy and stimulus are made once from the third
 # lane repair's copy. Its bench's short runs then go beside its layout to
 # placement, whose early sign-off runs beside the equivalence proof and the
 # floorplan check. BDM3_HOLD_PLACED and BDM3_HOLD_LAYOUT keep their make calls
 # from judging its stages again.
 derivative() {
-  local copy=(-o "$ECO3_COPY" -o "$BDM3_COPY" -o "$BDM3_DESIGN")
-  if [ "$eco3_copy" != made ]; then
-    for name in bdm3-design bdm3-bench bdm3-flow-ci bdm3-early bdm3-equiv bdm3-floorplan-check; do not_run $name eco3-design; done
+  local copy=(-o "$ECO4_COPY" -o "$BDM3_COPY" -o "$BDM3_DESIGN")
+  if [ "$eco4_copy" != made ]; then
+    for name in bdm3-design bdm3-bench bdm3-flow-ci bdm3-early bdm3-equiv bdm3-floorplan-check; do not_run $name eco4-design; done
     return
   fi
-  if ! check bdm3-design -o "$ECO3_COPY"; then
+  if ! check bdm3-design -o "$ECO4_COPY"; then
     for name in bdm3-bench bdm3-flow-ci bdm3-early bdm3-equiv bdm3-floorplan-check; do not_run $name bdm3-design; done
     return
   fi
@@ -104,26 +104,26 @@ derivative() {
   wait
 }
 
-# The second lane repair's copy, stimulus and design descriptions are made
+# The third lane repair's copy, stimulus and design descriptions are made
 # before the streams start. Its bench's short runs go beside its layout (the
 # 900 MHz settings) to placement, whose early sign-off runs beside the
 # equivalence proof and the floorplan check; its unit tests, model check and
-# four-state run follow the bench. E3G_HOLD_PLACED keeps their make calls from judging its stages again.
+# four-state run follow the bench. E4G_HOLD_PLACED keeps their make calls from judging its stages again.
 repair() {
-  local copy=(-o "$ECO3_COPY" -o "$ECO3_DESIGN" -o "$ECO3_G900_DESIGN")
-  if [ "$eco3_copy" != made ]; then
-    for name in eco3-bench e3g-flow-ci e3g-early e3g-equiv e3g-floorplan-check eco3-unit eco3-model-check eco3-fourstate; do
-      not_run $name eco3-design
+  local copy=(-o "$ECO4_COPY" -o "$ECO4_DESIGN" -o "$ECO4_G900_DESIGN")
+  if [ "$eco4_copy" != made ]; then
+    for name in eco4-bench e4g-flow-ci e4g-early e4g-equiv e4g-floorplan-check eco4-unit eco4-model-check eco4-fourstate; do
+      not_run $name eco4-design
     done
     return
   fi
-  { check eco3-bench "${copy[@]}"; check eco3-unit "${copy[@]}"; check eco3-model-check "${copy[@]}";
-    check eco3-fourstate "${copy[@]}"; } &
-  if check e3g-flow-ci "${copy[@]}"; then
-    check e3g-early "${copy[@]}" E3G_HOLD_PLACED=1 &
-    { check e3g-equiv "${copy[@]}" E3G_HOLD_PLACED=1; check e3g-floorplan-check "${copy[@]}" E3G_HOLD_PLACED=1; } &
+  { check eco4-bench "${copy[@]}"; check eco4-unit "${copy[@]}"; check eco4-model-check "${copy[@]}";
+    check eco4-fourstate "${copy[@]}"; } &
+  if check e4g-flow-ci "${copy[@]}"; then
+    check e4g-early "${copy[@]}" E4G_HOLD_PLACED=1 &
+    { check e4g-equiv "${copy[@]}" E4G_HOLD_PLACED=1; check e4g-floorplan-check "${copy[@]}" E4G_HOLD_PLACED=1; } &
   else
-    for name in e3g-early e3g-equiv e3g-floorplan-check; do not_run $name e3g-flow-ci; done
+    for name in e4g-early e4g-equiv e4g-floorplan-check; do not_run $name e4g-flow-ci; done
   fi
   wait
 }
@@ -145,9 +145,9 @@ simulation() {
 
 start=$(date +%s)
 eco_copy=missing
-eco3_copy=missing
+eco4_copy=missing
 check eco-src && eco_copy=made
-check eco3-design -o "$ECO_DESIGN" && eco3_copy=made
+check eco4-design -o "$ECO_DESIGN" && eco4_copy=made
 layout &
 layout_900 &
 derivative &
