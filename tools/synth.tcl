@@ -55,7 +55,11 @@ read_rtl -top $top {*}$parameters {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 set_thread_count $::env(SYNTH_THREADS)
-synthesize -stages $reports/stages
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages $reports/stages
 
 # REPORTS
 report_results > $reports/results.txt

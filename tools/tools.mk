@@ -8,7 +8,10 @@ TOOL_THREADS ?= 8
 # Run with SYNTH_TOP, SYNTH_PARAMS, SYNTH_SOURCES, SYNTH_SDC, SYNTH_NETLIST and
 # SYNTH_REPORTS exported by the caller.
 SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
-SYNTH_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SYNTH_THREADS=$(TOOL_THREADS) \
+# SYNTH_EFFORT (low, medium, high or max) is the synthesizer's effort; empty
+# keeps its default, with which the released layouts were built.
+SYNTH_EFFORT ?=
+SYNTH_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
             EDA_NO_STAMP=1 gatesyn $(SYNTH_SCRIPT)
 
 # LAYOUT
@@ -21,6 +24,8 @@ LAYOUT_RUN = $(LAYOUT_EXE) -threads $(TOOL_THREADS) -exit
 LAYOUT_VIEW_SETTINGS := $(TOOLS_DIR)/view_settings.tcl
 # Defines count_switching_delay, for the timing ECO of the 900 MHz grade.
 LAYOUT_TIMER_SETTINGS := $(TOOLS_DIR)/timer_settings.tcl
+# Sourced by the repair on global routes of release 1.5's layout.
+LAYOUT_REPAIR_SETTINGS := $(TOOLS_DIR)/repair_settings.tcl
 
 # EQUIVALENCE
 # Run with EQUIV_DIR, EQUIV_NETLIST, EQUIV_TOP, EQUIV_PARAMS, EQUIV_SOURCES,
