@@ -41,11 +41,11 @@ eco4-src: $(ECO4_COPY)
 # DESIGN DESCRIPTIONS
 # One for each clock, both naming the flow settings that built the one layout.
 $(ECO4_DESIGN): $(ECO4_COPY) scripts/eco_design.py
-	python3 scripts/eco_design.py --copy $(ECO4_SRC) --out $@ --flow-config flow/config_900_eco2.mk
+	python3 scripts/eco_design.py --copy $(ECO4_SRC) --out $@ --flow-config flow/config_900_eco4.mk
 
 $(ECO4_G900_DESIGN): $(ECO4_COPY) scripts/eco_design.py
 	python3 scripts/eco_design.py --copy $(ECO4_SRC) --out $@ --dsp-period-ns 1.111 \
-	  --flow-sdc constraints/bdm_func_900.sdc --flow-config flow/config_900_eco2.mk
+	  --flow-sdc constraints/bdm_func_900.sdc --flow-config flow/config_900_eco4.mk
 
 eco4-design: $(ECO4_DESIGN) $(ECO4_G900_DESIGN)
 
@@ -80,12 +80,17 @@ eco4-fourstate: $(ECO4_COPY)
 
 # RELEASE 1.5 LAYOUT
 # Release 1.4's settings: closed at 1.111 ns with the grade's settings and the
-# loop margin, in release 1.1's outline, and judged at both clocks.
+# loop margin, in release 1.1's outline, and judged at both clocks. Two
+# changes keep the routed layout within the floorplan check's 64%: synthesis
+# at high effort, and timing repaired once, on global routes
+# (flow/config_900_eco4.mk).
 E4G_BUILD := $(BUILD)/e4g
 E4G_SETTINGS := FLOW_BUILD=$(E4G_BUILD) RTL_DIR=$(ECO4_SRC)/rtl \
-                FUNC_SDC=constraints/bdm_func_900.sdc FLOW_CONFIG=flow/config_900_eco2.mk \
+                FUNC_SDC=constraints/bdm_func_900.sdc FLOW_CONFIG=flow/config_900_eco4.mk SYNTH_EFFORT=high \
                 OUTLINE=flow/outline_900.mk PDN_SCRIPT=flow/pdn_900.tcl \
                 CTS_HOOKS="flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/loop_margin.tcl" \
+                GROUTE_HOOKS="flow/pre_global_route.tcl flow/repair_global_route.tcl $(LAYOUT_REPAIR_SETTINGS)" \
+                REPAIR_SETTINGS=$(abspath $(LAYOUT_REPAIR_SETTINGS)) \
                 EARLY_CONFIG=signoff/bdm_900_eco4.toml EARLY_OUT=$(BUILD)/signoff/e4g-early
 E4G_RESULTS = $(abspath $(E4G_BUILD)/orfs)/results/asap7/bdm/base
 E4G_DEF := $(E4G_BUILD)/final/$(DESIGN_TOP).def

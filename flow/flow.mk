@@ -21,6 +21,7 @@ STAMPS := $(FLOW_BUILD)/stamps
 FLOORPLAN_HOOKS = flow/common.tcl flow/post_floorplan.tcl flow/scan_replace.tcl flow/check_sdc.tcl flow/pins.tcl flow/macros.tcl flow/check_macros.tcl flow/regions.tcl $(PDN_SCRIPT) flow/check_supply.tcl
 PLACE_HOOKS = flow/common.tcl flow/scan_stitch.tcl flow/pre_detail_place.tcl flow/post_place.tcl flow/check_supply.tcl flow/check_endpoints.tcl flow/report_paths.tcl
 CTS_HOOKS ?= flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl
+GROUTE_HOOKS ?= flow/pre_global_route.tcl
 
 ORFS_RESULTS = $(abspath $(FLOW_BUILD)/orfs)/results/asap7/bdm/base
 ORFS_REPORTS = $(abspath $(FLOW_BUILD)/orfs)/reports/asap7/bdm/base
@@ -46,7 +47,7 @@ $(STAMPS)/$(1): $(2) FORCE
 endef
 
 # SYNTHESIS
-$(eval $(call content_stamp,synth,$(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT),NUM_LANES=$(NUM_LANES)))
+$(eval $(call content_stamp,synth,$(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT),NUM_LANES=$(NUM_LANES)$(if $(SYNTH_EFFORT), effort $(SYNTH_EFFORT))))
 
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(dir $@)
@@ -102,7 +103,7 @@ $(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts
 cts: $(ORFS_RESULTS)/4_cts.odb
 
 # Global routing alone, to judge congestion and timing before detailed routing.
-$(eval $(call content_stamp,groute,$(ORFS_RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/pre_global_route.tcl,))
+$(eval $(call content_stamp,groute,$(ORFS_RESULTS)/4_cts.odb $(FLOW_CONFIG) $(GROUTE_HOOKS),))
 
 $(ORFS_RESULTS)/5_1_grt.odb: $(STAMPS)/groute
 	$(ORFS) do-5_1_grt

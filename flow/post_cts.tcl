@@ -22,5 +22,9 @@ source [file join [file dirname [info script]] scan_restitch.tcl]
 estimate_parasitics -placement
 utl::info FLW 835 "scan inputs under the hold margin: $short before the new order, [short_scan_links] after"
 
-repair_timing_helper
-detailed_placement
+# REPAIR
+# A layout may leave repair to global routing (BDM_CTS_REPAIR = 0).
+if {![info exists ::env(BDM_CTS_REPAIR)] || $::env(BDM_CTS_REPAIR)} {
+  repair_timing_helper
+  detailed_placement
+}
