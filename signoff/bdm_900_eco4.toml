@@ -31,8 +31,8 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-min = 16
-max = 16
+min = 24
+max = 24
 
 [[goal]]
 figure = "cells_moved"
