@@ -107,8 +107,9 @@ BR and EDR access code
 ~~~~~~~~~~~~~~~~~~~~~~
 
 In ``search`` the discriminator chooses the strobe phase every 64 samples and keeps it over a block whose timing sums
-are flat, and the offset tracker sets the NCO
-frequency that the discriminator removes. When the correlator reaches ``SYNC_THR`` matching bits at strobe
+are flat, and the offset tracker sets the NCO frequency that the discriminator removes. The timing sums measure
+each sample's phase against the discriminator's mean phase, a running average that needs no decision (front-end
+notes, section Discriminator), so the strobe phase is found before the tracker has converged. When the correlator reaches ``SYNC_THR`` matching bits at strobe
 ``k_det``, the packet starts: the next decision is the first trailer bit and carries SOP, the timing is held for every
 block end at or after sample ``k_det + 16``, and the strobe that observes the last header bit is
 
@@ -294,18 +295,18 @@ model.
    * - common
      - discriminator
      - 157
-     - 116
+     - 132
    * - common
      - offset tracker
-     - 273
+     - 289
      - 16
    * - common
      - Viterbi detector
-     - 289
+     - 305
      - 216
    * - common
      - sync word correlator
-     - 505
+     - 521
      - 64
 
 .. list-table:: EDR 2M and EDR 3M
@@ -319,18 +320,18 @@ model.
    * - common
      - sequencer, power monitor, discriminator, offset tracker
      - 0
-     - 289
+     - 305
    * - gfsk (states ``search``, ``gfsk``, ``hold``)
      - Viterbi detector
-     - 289
+     - 305
      - 216
    * - gfsk
      - sync word correlator
-     - 505
+     - 521
      - 64
    * - dpsk (state ``dpsk``)
      - carrier unit
-     - 289
+     - 305
      - 152
 
 .. list-table:: LE 1M and LE 2M
@@ -344,22 +345,22 @@ model.
    * - common
      - sequencer, power monitor, discriminator
      - 0
-     - 273
+     - 289
    * - le_search (state ``le_search``)
      - preamble search
-     - 273
+     - 289
      - 298
    * - gfsk (states ``le_access``, ``gfsk``)
      - Viterbi detector
-     - 273
+     - 289
      - 216
    * - gfsk
      - access-address correlator
-     - 489
+     - 505
      - 64
 
-The records take 569 bits (BR, EDR 2M, EDR 3M) and 571 bits (LE 1M, LE 2M) of the 640. Without the shared regions
-EDR would need 721 bits and LE 851. At four lanes the record shrinks to eight words (512 bits), so 57 to 59 bits of
+The records take 585 bits (BR, EDR 2M, EDR 3M) and 587 bits (LE 1M, LE 2M) of the 640. Without the shared regions
+EDR would need 737 bits and LE 867. At four lanes the record shrinks to eight words (512 bits), so 73 to 75 bits of
 each mode must then stay in per-context flip-flops. The sequencer's own 136 bits are:
 
 .. list-table::
@@ -457,7 +458,7 @@ cycles, so the pause costs nothing there.
 The lane also stops reading at a block end that can end a packet, until the decisions of the samples before it are
 out. This happens after a low block in the packet states, and in ``search`` and ``le_access`` only while a decision
 in flight could still complete a match (see the sequencer notes). The stop lasts the pipeline's drain, 7 to 54
-cycles on the lane test's cases (``make eco3-lane-timing``), the longest at a GFSK end, whose detector is flushed.
+cycles on the lane test's cases (``make eco4-lane-timing``), the longest at a GFSK end, whose detector is flushed.
 A BR or EDR search over silence or noise below EOP_THR is read at one sample per cycle.
 
 Stimulus
@@ -481,7 +482,7 @@ Measured results
 ----------------
 
 The figures below come from ``python3 tests/model/check_model.py --seeds 8 --payload 300``, run on the model of
-release 1.4 (the copy that ``make eco3-src`` makes) with the late decision rules above (tracker frequency from k + 4,
+release 1.5 (the copy that ``make eco4-src`` makes) with the late decision rules above (tracker frequency from k + 4,
 timing hold from k + 16, late ends). Each row is 8 packets (9 for the clean zero-offset rows) of 300 payload
 symbols, with timing offsets of 0, 0.37 and 0.75 sample in turn, amplitude 1000 LSB and 400 samples of idle channel
 (zero samples, with the row's noise where it has one) before and after. The channel filter runs coefficient sets
@@ -496,8 +497,12 @@ to 424 (timing offsets 0, 0.37 and 0.75, 900 and 1,000 LSB, seeds 0 to 19, 9,000
 under one DPSK_THR, and EDR packets that end by power in ``dpsk`` switched every 3 to 26 reads, whose beats and
 discriminator outputs must equal the plain run's. It also requires every DPSK payload symbol as sent of 65 EDR 2M
 and 3M packets with nothing sent in the guard (4.75, 5.0, 5.05 and 5.25 us, 700 to 1,900 LSB, timing offsets 0,
-0.37 and 0.86) and of the generator's EDR 3M packets of seeds 4 and 17 at idle_before 416. Every one of them
-passes (10,089 checks at ``--seeds 2``, 2 min 41 s at 4 jobs).
+0.37 and 0.86) and of the generator's EDR 3M packets of seeds 4 and 17 at idle_before 416. Clean BR, EDR 2M and
+EDR 3M packets at 1,000 LSB start at every idle_before from 400 to 463, a whole timing block, at -75, 0 and +75 kHz
+(timing offsets 0, 0.37 and 0.75, seeds 0 to 4, phase 0.7 times the seed, 8,640 packets). Every one of them passes.
+The check also runs the 1,200 BR, EDR 2M and EDR 3M packets at 20 dB and plus or minus 75 kHz of seeds 200 to 399
+(300 payload symbols, timing offsets in turn) and fails when more than 22 are missed, the count of release 1.3; 8
+are missed. At ``--seeds 2`` the check makes 17,605 checks in 5 min 49 s at 4 jobs.
 
 Offsets are 75 kHz for BR and EDR and 150 kHz for LE. Each cell gives packets found and bit errors in the bits
 counted.
@@ -520,12 +525,12 @@ counted.
      - 20 dB
      - 8/8 found, 0 in 2864
      - 8/8 found, 0 in 2864
-     - 7/8 found, 0 in 2506
+     - 8/8 found, 0 in 2864
    * - BR
      - 14 dB
      - 8/8 found, 0 in 2864
-     - 8/8 found, 6 in 2864
-     - 7/8 found, 2 in 2506
+     - 8/8 found, 5 in 2864
+     - 8/8 found, 2 in 2864
    * - EDR 2M
      - clean
      - 8/8 found, 0 in 5264
@@ -533,14 +538,14 @@ counted.
      - 8/8 found, 0 in 5264
    * - EDR 2M
      - 20 dB
-     - 7/8 found, 0 in 4606
+     - 8/8 found, 0 in 5264
      - 8/8 found, 0 in 5264
      - 8/8 found, 0 in 5264
    * - EDR 2M
      - 14 dB
      - 8/8 found, 6 in 5264
      - 8/8 found, 2 in 5264
-     - 8/8 found, 5 in 5264
+     - 8/8 found, 4 in 5264
    * - EDR 3M
      - clean
      - 8/8 found, 0 in 7664
@@ -553,7 +558,7 @@ counted.
      - 8/8 found, 4 in 7664
    * - EDR 3M
      - 14 dB
-     - 7/8 found, 192 in 6706
+     - 8/8 found, 226 in 7664
      - 8/8 found, 212 in 7664
      - 7/8 found, 207 in 6706
    * - LE 1M
@@ -612,10 +617,6 @@ Known weaknesses
 
 - At 14 dB the GFSK timing may move by more than one phase at a block end inside the sync word. The strobe then
   repeats or skips a symbol, and a match at the wrong position delivers a packet whose bits are shifted by one.
-- The carried timing sums slow the phase acquisition in the sync word at plus or minus 75 kHz, where the phase and
-  the offset tracker converge together. Over seeds 200 to 399 at 20 dB, 56 of 1,200 BR and EDR packets at plus or
-  minus 75 kHz are missed, against 22 with per-block sums (the second lane repair's run record). The table above
-  shows two of them.
 - Zero samples before a packet have a product of constant angle, which saturates the carried timing sums. The
   timing sweep runs on such silence, and real noise before a packet was run only in the noisy rows.
 - A preamble detection on noise just before an LE packet spends the access-address window on noise, and the packet

@@ -80,8 +80,13 @@ arithmetic, the arctangent constants are round(atan(2^-i) 2^18 / 2 pi), and the 
 rounded half up by two bits. Two iterations share a stage, which is two 21-bit adders in series. The phase
 At eight test angles the model gave the ideal angle within one LSB.
 
-Symbol timing for BR and EDR sums ``|a'| >> 7`` (8 bits) per phase p = k mod 8 over blocks of 64 samples, in 11-bit
-sums that saturate at 2047. The first sample of each phase in a block adds to half of that phase's sum from the
+Symbol timing for BR and EDR sums ``|a - m| >> 7`` (8 bits) per phase p = k mod 8 over blocks of 64 samples, in
+11-bit sums that saturate at 2047. m is the mean phase, a signed 16-bit register. Each sample is summed against m as
+it stands, and then, if its product has ``|HI| + |HQ| >= 64``, m takes ``m + ((a - m + 64) >>> 7)``, with a read as
+signed. m follows the carrier offset from the first samples of a packet on and needs no strobe, so the sums peak at
+the symbol centres while the offset tracker is still far off. Measured against ``a'``, a tracker that strobes at the
+wrong phase had pulled away flattened the sums, and the phase and the tracker could hold each other off for the
+whole sync word. m runs in every BR and EDR packet state, and never in the LE modes. The first sample of each phase in a block adds to half of that phase's sum from the
 block before, so a block of equal bits, whose sums are nearly flat, keeps the shape of the blocks before it. A few
 blocks of zero samples reach the saturation, because their product has a constant angle. At the last sample of a block (k mod 64 = 63) ``tau_next`` takes the phase with the
 largest sum, the lowest phase on a tie, unless the largest sum exceeds the smallest by 32 or less. Such a flat block,
@@ -108,7 +113,7 @@ sets both phases from the preamble search.
    * - ``out_valid`` (a, a', strobe)
      - 14 cycles (2 product, 9 CORDIC, 1 offset, 2 timing)
 
-.. list-table:: Discriminator state (116 bits, low bit first)
+.. list-table:: Discriminator state (132 bits, low bit first)
    :header-rows: 1
 
    * - bits
@@ -129,6 +134,8 @@ sets both phases from the preamble search.
      - pending hold index
    * - 115:113
      - samples since the last strobe, saturating at 4
+   * - 131:116
+     - mean phase m, signed
 
 The z delay line is not saved. A warm-up of at least 16 + S samples refills both the filter and this line. The lane
 feeds every regular sample to the discriminator in every packet state, ``dpsk`` included.

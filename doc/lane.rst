@@ -243,15 +243,23 @@ port adds at most NUM_LANES - 1 cycles per word when the other lanes also switch
        20% of cycles
      - 133 cycles
      - 168 cycles
-   * - whole lane on the lane test's cases at sample spacings of 1, 4, 16 and 50 cycles (3,700 switches,
-       ``make eco3-lane-timing``), a second lane requesting the port in every cycle, no back-pressure
-     - 79 to 85 cycles
-     - 93 cycles
+   * - whole lane on the lane test's cases at sample spacings of 1, 4, 16 and 50 cycles (88,348 switches,
+       ``make eco4-lane-timing``), a second lane requesting the port in every cycle, no back-pressure
+     - 80 to 84 cycles
+     - 94 cycles
 
 The switch cost is counted from the decision to the first regular read of the next context. It is above the plan's
 64 cycles even with the stand-in pipeline, because the drain and the save come before the warm-up. Overlapping them
 needs units that keep their delay lines through ``state_load``, which the channel filter does not (it clears its
 taps on a load), or a 640-bit save register in each lane.
+
+Windows and seeks from the sequencer apply to ``unit_ctx``. During the drain and the save the sequencer still
+holds that context's state, so what it sends then is the context's own. From the cycle ``unit_ctx`` changes until
+the load or initial-state pulse has passed, it holds the state of the context left, and the controller drops every
+window and seek that it sends. Only a look-ahead waiver of the context left can arrive in those two cycles, because
+the correlator's sweep is not part of ``pipe_idle`` and every other change of the window waits for a sample.
+Dropping the waiver keeps that context's stop at its next block end, which costs a pause when it runs again and
+changes no beat. ``a_seek_taken`` asserts that no seek arrives in those cycles. The rule adds no drain cycle.
 
 Seeks
 ~~~~~
@@ -489,8 +497,9 @@ the collision proof. Each test prints its passed and failed checks and ends with
        context; disable and re-enable; an enable that falls and rises during a write-back
    * - ``lane``
      - the whole lane (buffer, controller, every pipeline unit, sequencer, beat FIFO) with the context manager,
-       fed model-generated packets; every beat against the model's beats for its context, in order, and every
-       slicer symbol's sample index against the carrier's own strobe index
+       fed model-generated packets; every beat against the model's beats for its context, in order, every
+       slicer symbol's sample index against the carrier's own strobe index, and every window that the controller
+       takes against the context whose state the sequencer held when it computed it
 
 Results of ``make -C tests/unit/lane``:
 
@@ -510,7 +519,7 @@ Results of ``make -C tests/unit/lane``:
    * - ``lane_ctrl``
      - 21 passed, 0 failed. Switch cost as in the table above, stranded end served after 4,172 cycles
    * - ``lane``
-     - 26 passed, 0 failed (table below)
+     - 146 passed, 0 failed (table below)
 
 Each check was seen to fail once on a bad input: a changed gain code in the AGC vectors, a window that is never
 opened, the ``chan_ready`` threshold at 222 (``a_protected`` fires), fixed-priority arbitration, a write-back that
@@ -528,8 +537,10 @@ Whole-lane cases
 ``tests/unit/lane/gen_lane_cases.py`` builds each context's stream from the stimulus generator (40 payload
 symbols a packet, 24 dB unless noted, carrier offsets from -30 to +30 kHz) and its expected beats from the channel
 model. The samples of a case's contexts arrive in turn on the lane port, one every spacing cycles, and the output
-port is stalled at random. A case passes when every context's beats equal the model's, in order, with none missing
-or extra. The columns give the lane's activity in the last run.
+port is stalled at random. In the ``search_switch`` cases each context has its own gap of 0 to 3 cycles between
+samples, and the samples arrive in the order they fall due, one every spacing cycles. A case passes when every
+context's beats equal the model's, in order, with none missing or extra. The columns give the lane's activity in the
+last run.
 
 .. list-table:: ``make -C tests/unit/lane lane``
    :header-rows: 1
@@ -548,7 +559,7 @@ or extra. The columns give the lane's activity in the last run.
      - never
      - 1
      - 0, 4, 4, 2, 2
-     - 0, 498, 498, 75, 59
+     - 59, 684, 692, 59, 63
    * - ``br_8msps`` to ``le2m_8msps``
      - one context of the mode, one packet
      - 106
@@ -562,36 +573,36 @@ or extra. The columns give the lane's activity in the last run.
      - 92% of cycles
      - 1
      - 0, 4, 4, 2, 2
-     - 326, 907, 1,311, 167, 351
+     - 550, 931, 1,404, 171, 239
    * - ``mixed_8msps``
      - BR, EDR 2M, LE 1M, EDR 3M, each at 8 Msps
      - 26
      - never
-     - 176
+     - 172
      - 6
      - 0
    * - ``mixed_full``
      - the same four contexts
      - 1
      - 50% of cycles
-     - 35
+     - 34
      - 6
-     - 3,495
+     - 3,947
    * - ``mixed_ends``
      - LE 2M; BR and EDR 2M ending at MAXLEN; LE 1M whose first packet carries another access address and times
        out ahead of two packets
      - 26
      - 70% of 400-cycle intervals
-     - 228
-     - 9
+     - 217
+     - 10
      - 0
    * - ``mixed_ends_full``
      - the same four contexts
      - 1
      - 92% of cycles
-     - 47
-     - 9
-     - 6,139
+     - 45
+     - 10
+     - 6,363
    * - ``br_noisy_full``
      - BR at 13 dB, three packets
      - 1
@@ -605,7 +616,7 @@ or extra. The columns give the lane's activity in the last run.
      - never
      - 1
      - 0
-     - 723
+     - 747
    * - ``idle_silence``, ``idle_noise``, ``idle_noise_edr``
      - BR with 8,000 zero samples, BR and EDR 2M with noise of sigma 20 LSB, EOP_THR 40
      - 1
@@ -619,14 +630,22 @@ or extra. The columns give the lane's activity in the last run.
      - 50% of cycles
      - 44
      - 4
-     - 3,827
+     - 3,831
    * - ``le_ends_full``
      - LE 1M ending at MAXLEN, its first packet timing out, beside LE 2M ending at MAXLEN, three packets each
      - 1
      - 80% of 300-cycle intervals
-     - 15
+     - 13
+     - 7
+     - 3,795
+   * - ``search_switch_00_1`` to ``search_switch_39_3``
+     - BR (EOP_THR 8), EDR 2M or 3M, LE 1M and LE 2M searching silence, each with one clean packet at 600 to
+       1,200 LSB, the LE ones after a packet cut inside its access address; 40 sets of streams
+     - 1, 2, 3 (last digit)
+     - never
+     - 38 to 63, 77 to 108, 135 to 195
      - 6
-     - 6,503
+     - 4,327 to 6,430, 0 to 159, 0
 
 ``make -C tests/unit/lane timing`` reports the samples taken in the worst 1,000-cycle window and on average for the
 idle cases, 1,000 and 1,000. With the look-ahead forced to report no match, ``br_weak_full`` fails against the
@@ -642,6 +661,14 @@ beat of any case, and the sequencer unit test is the check that finds those.
 
 The assertion ``a_window_forward`` was seen to fire in ``le1m_full`` with the earlier LE window rule, whose start
 trailed the newest product without a floor.
+
+On the controller of release 1.4, which took every window the sequencer sent, 5 of the 120 ``search_switch`` cases
+failed. ``a_power_stop`` fired in ``search_switch_04_3`` and ``a_window_forward`` in ``search_switch_34_3``, and
+the window check alone failed ``search_switch_27_2``, ``search_switch_29_1`` and ``search_switch_39_1``. In each,
+a waiver of the context left became the window of the context loaded next. The window check finds such a window
+even where it changes no beat, so it does not wait for the fault to reach an assertion. Which cases fail depends on
+where the switches fall against the sweeps, and a change of the drain or of the record traffic can move the fault
+out of these streams.
 
 The two misses of the earlier lane test (BR at one sample per cycle ending one beat late, and three EDR header bits
 after record loads) came from decisions that the model applied to the next sample while the lane had read on: the

@@ -172,6 +172,10 @@ The test is registered with the stop it was made for, and a clear, a load, an LE
 search discards it. The moved row itself marks the block end as waived, so a record load keeps the mark through
 the window copy. The sequencer asserts that no match comes at or before a waived block end (``a_reach_miss``).
 
+The sweep is not part of ``idle``, so its result can come after the lane controller has decided to leave the
+context. Such a waiver still moves the row of the context left until the controller names the next context, and
+the controller drops it after that (lane notes, section Switch sequence).
+
  The LE row keeps the peak
 and its warm-up protected until the search reports done, and its end is never reached. Its start never lies
 before the start of the window it replaces, nor before the next sample to read when the window opens, because the
