@@ -179,17 +179,17 @@ e4g-eco-drop-check:
 # than release 1.1's.
 .PHONY: e4-target-check e4-ir-bumps e4-drop-check e4g-target-check e4g-scan-sim
 
-e4-target-check: e4g-gds
-	$(MAKE) --no-print-directory target-check TARGET_DIR=$(E4G_BUILD)/targets_850 TARGET_DEF=$(E4G_DEF) \
+e4-target-check: e4g-eco
+	$(MAKE) --no-print-directory target-check TARGET_DIR=$(E4G_ECO_BUILD)/targets_850 TARGET_DEF=$(E4G_ECO_DEF) \
 	  TARGET_NETLIST=$(E4G_NETLIST) TARGET_SDC=constraints/bdm_func.sdc \
 	  TARGET_INSERTION_REFERENCE=$(G900_INSERTION_REFERENCE)
 
-e4-ir-bumps: e4g-gds
-	$(MAKE) --no-print-directory ir-bumps IR_BUMPS_DEF=$(E4G_DEF) IR_BUMPS_CONFIG=signoff/bdm_eco4.toml \
-	  IR_BUMPS_NAME=bdm_eco4_bumps IR_BUMPS_DIR=$(E4G_BUILD)/ir-bumps_850 IR_BUMPS_REFERENCE=$(G900_DROP_REFERENCE)
+e4-ir-bumps: e4g-eco
+	$(MAKE) --no-print-directory ir-bumps IR_BUMPS_DEF=$(E4G_ECO_DEF) IR_BUMPS_CONFIG=signoff/bdm_eco4.toml \
+	  IR_BUMPS_NAME=bdm_eco4_bumps IR_BUMPS_DIR=$(E4G_ECO_BUILD)/ir-bumps_850 IR_BUMPS_REFERENCE=$(G900_DROP_REFERENCE)
 
 e4-drop-check:
-	python3 scripts/compare_drop.py --reference $(G900_DROP_REFERENCE) --def $(E4G_DEF) \
+	python3 scripts/compare_drop.py --reference $(G900_DROP_REFERENCE) --def $(E4G_ECO_DEF) \
 	  assumed=$(BUILD)/signoff/bdm_eco4/report.json
 
 e4g-target-check: e4g-gds
@@ -206,13 +206,13 @@ e4g-scan-sim: e4g-gds
 # beside it and the own checks.
 # Release 1.1's DEF is rebuilt first, since the layout is held to its
 # abstract.
-E4_OWN_CHECKS := e4g-floorplan-check-final e4-target-check e4g-scan-sim eco4-fourstate e4-drop-check
+E4_OWN_CHECKS := e4g-eco-floorplan-check e4-target-check e4g-eco-scan-sim eco4-fourstate e4-drop-check
 E4G_ECO_OWN_CHECKS := e4g-eco-floorplan-check e4g-eco-target-check e4g-eco-scan-sim eco4-fourstate e4g-eco-drop-check
 
 .PHONY: signoff-1.5 signoff-1.5-900
 
 signoff-1.5: release-1.0-layout
-	$(MAKE) --no-print-directory eco e4g-gds eco4-design
+	$(MAKE) --no-print-directory eco e4g-gds eco4-design e4g-eco
 	$(call whole_signoff,signoff/bdm_eco4.toml,bdm_eco4,$(E4_OWN_CHECKS),e4-ir-bumps)
 
 signoff-1.5-900: release-1.0-layout

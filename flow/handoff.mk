@@ -114,11 +114,13 @@ HANDOFF_14_900_RUN ?=
 HANDOFF_14_COMMON = HANDOFF_RELEASE=1.4 HANDOFF_REFERENCE_LEF=$(HANDOFF_DIR)/bdm_top.lef \
                     HANDOFF_VIEW_WRITER=router HANDOFF_SWITCHING_CHECK=1
 
-# Release 1.5 in the same way (layout E4G1): build/handoff-1.5 and
-# build/handoff-1.5-900.
+# Release 1.5 is the grade's timing ECO of layout E4G1 (E4G1-V) at both clocks:
+# without its 24 SLVT swaps the router's timer with the switching delay reads
+# E4G1 below zero at 850 MHz too. build/handoff-1.5 holds the views at 850 MHz
+# and build/handoff-1.5-900 those at 900 MHz, both from that database.
 HANDOFF_15_DIR ?= $(BUILD)/handoff-1.5
 HANDOFF_15_900_DIR ?= $(BUILD)/handoff-1.5-900
-HANDOFF_15_ODB ?= $(E4G_RESULTS)/6_final.odb
+HANDOFF_15_ODB ?= $(E4G_ECO_RESULTS)/6_final.odb
 HANDOFF_15_900_ODB ?= $(E4G_ECO_RESULTS)/6_final.odb
 HANDOFF_15_RUN ?=
 HANDOFF_15_900_RUN ?=

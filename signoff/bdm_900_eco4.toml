@@ -3,10 +3,10 @@ design = "build/eco4/design_900.json"
 patience = 3
 
 # Release 1.5 as the 900 MHz grade: the third lane repair (ECO 4) laid out
-# afresh at 1.111 ns in release 1.1's outline (layout E4G1, which
-# signoff/bdm_eco4.toml judges at 850 MHz), with logic cells swapped to SLVT
-# by the grade's timing ECO, so that the grade also meets its clock with the
-# router's multi-input switching delay counted.
+# afresh at 1.111 ns in release 1.1's outline (layout E4G1), with 24 logic
+# cells swapped to SLVT by the grade's timing ECO (E4G1-V), so that the grade
+# also meets its clock with the router's multi-input switching delay counted.
+# signoff/bdm_eco4.toml judges the same database at 850 MHz.
 [files]
 synth = "build/e4g/synth/bdm_top.v"
 def = "build/e4g-eco1/final/bdm_top.def"
@@ -14,8 +14,8 @@ gds = "build/e4g-eco1/final/bdm_top.gds"
 
 # VT SWAPS ONLY
 # The SLVT twins have the footprint and pins of the cells they replace, so no
-# cell moves and no net is routed again. E4G1 holds release 1.1's ports, pins,
-# pin order and outline (signoff/bdm_eco4.toml), and so the drop-in holds.
+# cell moves and no net is routed again. E4G1-V holds release 1.1's ports,
+# pins, pin order and outline (signoff/bdm_eco4.toml), and so the drop-in holds.
 [frozen]
 start = "build/e4g/final/bdm_top.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement"]

@@ -3,12 +3,14 @@ design = "build/eco4/design.json"
 patience = 3
 
 # Release 1.5 at 850 MHz: the third lane repair (ECO 4) laid out afresh in
-# release 1.1's outline. One layout, closed at the 900 MHz grade's clock, serves
+# release 1.1's outline, closed at the 900 MHz grade's clock, with the grade's
+# 24 Vt swaps (E4G1-V). Without them the router's timer with the switching
+# delay reads the layout at -7 ps even at 850 MHz. The same database serves
 # both clocks; signoff/bdm_900_eco4.toml judges it at 900 MHz.
 [files]
 synth = "build/e4g/synth/bdm_top.v"
-def = "build/e4g/final/bdm_top.def"
-gds = "build/e4g/final/bdm_top.gds"
+def = "build/e4g-eco1/final/bdm_top.def"
+gds = "build/e4g-eco1/final/bdm_top.gds"
 
 # DROP-IN ABSTRACT
 # The chip's abstract of the block is release 1.1's, so the new layout keeps
