@@ -407,6 +407,24 @@ A fourth, the packet-end index loaded while the pending end is cleared (``bdm_la
 run of the same copy and the 900 MHz sign-off run, and was proved equivalent in the 850 MHz sign-off run. The index is read only while ``eop_pending``
 is set, and every extra load clears it, so the two values agree whenever the index is read.
 
+Release 1.5 bench
+-----------------
+
+Release 1.5 changes the bench through the patches in ``eco4/`` (the third lane repair's run record). The bench and
+its stimulus generator are those of release 1.4, and the stimulus is generated again from release 1.5's model. The
+new tests of the repair are in the model check and in the lane and discriminator unit tests, not in this bench.
+
+Sign-off's function checks of release 1.5 (``make signoff-1.5``): every run passes, with
+``lane_samples_per_kcycle`` 1000, ``rate_switch_cycles`` 1025 and ``dual_switch_cycles`` 1234. Coverage is 99.32%
+of lines and 97.92% of branches. Mutants are 29 of 30 over all modules and 18 of 20 in control logic. The look-ahead
+and context-store survivors are those of release 1.4 (above). The third survives the top-level bench:
+
+- The lane controller's window start taken in every cycle in which no window clear arrives (``take_window_set``
+  stuck at 1 for ``window_start``). A copy mutated by hand in both lanes fails the lane unit test: its window check
+  reports windows taken from another context's state in ``mixed_8msps``, and ``a_seek_protected`` fires. In the
+  top-level bench no beat changes and no assertion fires. Why its runs never reach a moved start was not traced,
+  so the mutant stays a survivor of the top-level bench.
+
 What is not checked
 -------------------
 

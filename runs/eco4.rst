@@ -165,6 +165,8 @@ Open and unchecked
   ``a_seek_taken`` were never seen to fail.
 - The ``search_switch`` cases run with the output always ready. The stream was not run through the top-level bench
   on two, three and four lanes, whose unit bench of the top feeds random samples without model beats.
+- Sign-off's mutant run on release 1.5 leaves a new survivor of the top-level bench, the controller's window start
+  taken in every cycle without a clear. The lane unit test fails on it (verification notes, Release 1.5 bench).
 - The timing hold still takes effect from k + 16 after a sync-word match, and the four-bit-error SYNC_THR 60 case of
   an earlier report was not rebuilt.
 - The silence of the timing block is exact zeros, whose product has a constant angle and leaves the mean phase where

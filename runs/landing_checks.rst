@@ -603,6 +603,28 @@ folder and nothing else running. The checks of release 1.4's stream and of the d
    bdm3-early           pass       550.62       2018
    32 passed, 0 failed
 
+C20 passed all 32 in 18 minutes 10 seconds (``make ci`` counted 1,089 s) on a fresh clone of 9a9dd93 with an empty
+home folder, while trial layouts of the clock tree ran beside it. Release 1.5's stream replaces release 1.4's, and
+the derivative now builds on release 1.5. Those checks::
+
+   == landing checks in 1089 s
+   eco4-design          pass        25.85         63
+   bdm3-design          pass        44.23         72
+   eco4-bench           pass       126.03       2385
+   e4g-flow-ci          pass       169.92       1625
+   bdm3-bench           pass       174.92       2708
+   bdm3-flow-ci         pass       206.37       2143
+   e4g-equiv            pass       228.05       3269
+   e4g-floorplan-check  pass        67.73        454
+   bdm3-equiv           pass       321.08       4562
+   bdm3-floorplan-check pass       143.14        588
+   eco4-unit            pass       694.75        403
+   e4g-early            pass       661.23       1471
+   bdm3-early           pass       729.01       2027
+   eco4-model-check     pass       240.37         50
+   eco4-fourstate       pass         0.69        126
+   32 passed, 0 failed
+
 Installation
 ------------
 
