@@ -896,6 +896,64 @@ and supply pins, and ``make handoff-1.4`` holds each abstract to release 1.1's l
 A top tree balanced for release 1.1 stays balanced for either clock of release 1.4. The views are in
 ``build/handoff-1.4`` (1,176 ps, E3G1) and ``build/handoff-1.4-900`` (1,111 ps, E3G1-V).
 
+Release 1.5
+-----------
+
+Release 1.5 carries the third lane repair (``runs/eco4.rst``). Its settings are those of releases 1.3 and 1.4, and
+the chip sees these changes of function:
+
+- The GFSK timing sums measure each sample's phase against a running mean of the phase. Clean BR, EDR 2M and EDR 3M
+  packets are decoded at every start of a timing block at -75, 0 and +75 kHz in the model, and at 20 dB and plus or
+  minus 75 kHz 0.7% of BR and EDR packets are missed (seeds 200 to 399), against 4.7% in release 1.4 and 1.8% in
+  release 1.3.
+- A window or seek that the sequencer sends while the lane swaps contexts is never applied to the next context.
+  Switch cost and reading stops are those of release 1.4, and a context is STOPPED at most 54 ``dsp_clk`` cycles
+  after its disable reaches the lane in the lane test, within the interface's 64.
+- Ports, field addresses, status bits and timing budgets are those of release 1.1.
+
+The layout is new (``runs/eco4_layout.rst``): one layout, E4G1, closed at 1,111 ps, with 24 logic cells swapped to
+SLVT in place (E4G1-V). E4G1-V serves both clocks, because without the swaps the router's timer with the switching
+delay reads E4G1 at -7.39 ps even at 1,176 ps. It keeps release 1.1's die, pins, pin order and supply pins, and
+``make handoff-1.5`` holds each abstract to release 1.1's line for line.
+
+The clock at the port registers is later than release 1.1's. At SS the mean over all 530 ``dsp_clk`` port
+registers is 267.8 ps, 10.0 ps over release 1.1's 257.8 ps, and the Wi-Fi input registers arrive at 270.8 ps,
+12.1 ps over. At FF the mean is 164.6 ps (+6.6 ps). A top tree balanced for release 1.1 therefore sees the
+block's port registers up to 12 ps late at SS: paths from the top into the block gain that much setup margin and
+lose as much hold margin, and paths out of the block the other way round. The drop-in claim for clock balance is
+withdrawn for release 1.5, and these figures stand in its place (``signoff/pending``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.1
+     - release 1.5, 850 MHz (E4G1-V)
+     - release 1.5, 900 MHz (E4G1-V)
+   * - mean ``dsp_clk`` port-register arrival SS / FF (target check)
+     - 257.8 / 158.0 ps
+     - 267.8 / 164.6 ps
+     - 267.8 / 164.6 ps
+   * - port-register skew (sign-off)
+     - 5.5 ps
+     - 8.8 ps
+     - 8.8 ps
+   * - worst drop at the shifted bumps VDD / VSS
+     - 2.20 / 2.72%
+     - 1.95 / 2.30%
+     - 2.04/2.40%
+   * - power at TT with the workload's traffic (sign-off)
+     - 34.3 mW
+     - 34.10 mW
+     - 35.71 mW
+   * - router's timer, switching delay counted, ``scan_en`` at 0: setup at SS, hold at FF
+     - +63.8 ps, not run
+     - +75.04 ps, +8.46 ps
+     - +10.04 ps, +8.46 ps
+
+The views are in ``build/handoff-1.5`` (1,176 ps) and ``build/handoff-1.5-900`` (1,111 ps), both from E4G1-V.
+
 The figures in the sections above are release 1.1's unless a section names another release.
 
 Estimates

@@ -127,3 +127,27 @@ switching delay read E3G1 at -16.33 ps, and the grade's timing ECO swapped 16 lo
 +20.9 ps at SS). ``make handoff-1.4`` wrote both sets with every check passing. Release 1.4 is not signed off in
 full: in both runs our floorplan check fails on utilization, 65.0% of the core routed against the 64% it allows.
 Release 1.4 also misses 4.7% of BR and EDR packets at 20 dB and plus or minus 75 kHz, against 1.8% on release 1.3.
+
+Release 1.5, third lane repair, 850 and 900 MHz
+-----------------------------------------------
+
+Release 1.5 mends three faults that release 1.4 left in the lane (``runs/eco4.rst``): the GFSK timing sums measure
+each sample's phase against a running mean of the phase, so the strobe phase no longer waits for the offset tracker
+and clean BR and EDR packets are decoded at every start of a timing block at -75, 0 and +75 kHz; the same mend
+brings the packets missed at 20 dB and plus or minus 75 kHz from 56 of 1,200 to 8; and the lane controller drops
+windows and seeks that arrive while it swaps contexts, so a look-ahead waiver of the context left never becomes
+the next context's window. The model check holds the whole timing block at three offsets and the 20 dB count, and
+the lane test gains 120 cases of contexts searching while the lane switches among them. The model, RTL and test
+changes are the patches in ``eco4/``, applied after those of the earlier ECOs to a copy of the tree. Release 1.4's
+files stay in the tree, and ``make signoff-1.4`` and ``make signoff-1.4-900`` still rebuild and judge it (last run
+at c67f98e), outside ``make signoff`` and CI.
+
+The function is laid out afresh as layout E4G1 (``runs/eco4_layout.rst``). Synthesis runs at high effort, and
+timing is repaired once, on global routes, so the routed layout fills 63.9% of the core, within our floorplan
+check's 64% (release 1.4: 65.0%). The router's timer with the multi-input switching delay read E4G1 at -72.39 ps at
+900 MHz and -7.39 ps at 850 MHz, and the grade's timing ECO swapped 24 logic cells to SLVT in place (E4G1-V, +10.04
+ps at 900 MHz), which serves both clocks. ``make signoff-1.5`` at 0084d75 ended ``SIGNOFF PASS bdm_eco4: 29 passed``
+(setup +86.0 ps at SS, hold +8.8 ps at FF), and ``make signoff-1.5-900`` at 7fc5257 ended ``SIGNOFF PASS
+bdm_900_eco4: 29 passed`` (setup +21.0 ps at SS). ``make handoff-1.5`` wrote both sets from E4G1-V with every check passing. Release 1.5 is not signed off in full: in both runs our
+target check fails on the clock balance, the mean port-register clock at SS lying 10.0 ps after release 1.1's (12.1
+ps at the Wi-Fi input registers), against the 10 ps allowed.

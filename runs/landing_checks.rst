@@ -625,6 +625,9 @@ the derivative now builds on release 1.5. Those checks::
    eco4-fourstate       pass         0.69        126
    32 passed, 0 failed
 
+C21 passed all 32 in 16 minutes 19 seconds (``make ci`` counted 977 s) on a fresh clone of ec5734d with an empty
+home folder, while the 900 MHz hand-off set of release 1.5 was written beside it.
+
 Installation
 ------------
 

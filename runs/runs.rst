@@ -437,3 +437,51 @@ The record of each run names its causes and fixes.
      - 1 track on 1 edge
      - 0 judged
      - not read
+   * - E4G trials (release 1.5; release 1.4's settings, then synthesis at high effort, then the repair on global
+       routes keeping 10 ps of setup slack in hold repair; about 3 min each at 6 to 8 threads)
+     - the patches of b831d64, settings of the working tree
+     - GDS at 1.111 ns; 64.9%, 64.3% and 63.9% of the core routed
+     - +17.0, +3.9 and +0.3 (routed)
+     - 0
+     - not read
+     - not read
+     - 0
+     - 21,763, 21,551 and 21,427
+   * - E4G1 (release 1.5; make e4g-gds, synthesis at high effort, repair on global routes, 3 min at 8 threads)
+     - 3c6d4ae
+     - GDS at 1.111 ns; 63.9% of the core routed
+     - +14.4 (global route), +11.6 routed
+     - 0
+     - not read
+     - 1 track on 1 edge
+     - 0
+     - 21,427
+   * - E4G1 sign-off at 850 MHz (make signoff-1.5, first run, 64 min)
+     - 7fc5257
+     - GDS of E4G1 under release 1.1's constraints; whole sign-off PASS with 29 checks; own checks pass but the
+       target check's clock balance (+10.0 ps at SS, +12.1 at the Wi-Fi inputs); hand-off switching check -7.39 ps
+     - +86.0 (sign-off, SS)
+     - 0
+     - +8.8 at FF (sign-off)
+     - 1 track on 1 edge
+     - 0 judged
+     - not read
+   * - E4G1-V (release 1.5, 900 MHz; make e4g-eco, then make signoff-1.5-900, 56 min)
+     - 7fc5257
+     - E4G1 with 24 logic cells swapped to SLVT in place; whole sign-off PASS with 29 checks; own checks pass but
+       the clock balance; router's timer with the switching delay +10.04 ps (-72.39 before the ECO)
+     - +21.0 (sign-off, SS)
+     - 0
+     - +8.8 at FF (sign-off)
+     - 1 track on 1 edge
+     - 0 judged
+     - not read
+   * - E4G1-V sign-off at 850 MHz (make signoff-1.5, 53 min)
+     - 0084d75
+     - E4G1-V under release 1.1's constraints; whole sign-off PASS with 29 checks; own checks and drop at every bump position pass but the target check's clock balance; hand-off switching check +75.04 ps
+     - +86.0 (sign-off, SS)
+     - 0
+     - +8.8 at FF (sign-off)
+     - 1 track on 1 edge
+     - 0 judged
+     - not read

@@ -80,6 +80,23 @@ bdm_900_eco3,setup_slack_ns,0.020928
 bdm_900_eco3,synth_cells,110079
 bdm_900_eco3,timed_endpoints,92091
 bdm_900_eco3,wire_length_um,668512
+bdm_900_eco4,bench_dual_switch_cycles,1235
+bdm_900_eco4,bench_lane_samples_per_kcycle,1000
+bdm_900_eco4,bench_rate_switch_cycles,1025
+bdm_900_eco4,bench_traffic_end_ns,201136
+bdm_900_eco4,cell_area_um2,18122.4
+bdm_900_eco4,core_area_um2,33510.2
+bdm_900_eco4,die_area_um2,35540.7
+bdm_900_eco4,excepted_endpoints,2064
+bdm_900_eco4,exceptions,18
+bdm_900_eco4,hold_slack_ns,0.008791
+bdm_900_eco4,max_delays_ns,11.111
+bdm_900_eco4,period_ns,1.111
+bdm_900_eco4,power_mw,35.7138
+bdm_900_eco4,setup_slack_ns,0.021045
+bdm_900_eco4,synth_cells,106778
+bdm_900_eco4,timed_endpoints,92431
+bdm_900_eco4,wire_length_um,659069
 bdm_eco1,bench_dual_switch_cycles,1120
 bdm_eco1,bench_lane_samples_per_kcycle,1000
 bdm_eco1,bench_rate_switch_cycles,1025
@@ -129,3 +146,20 @@ bdm_eco3,setup_slack_ns,0.085928
 bdm_eco3,synth_cells,110079
 bdm_eco3,timed_endpoints,92091
 bdm_eco3,wire_length_um,668512
+bdm_eco4,bench_dual_switch_cycles,1234
+bdm_eco4,bench_lane_samples_per_kcycle,1000
+bdm_eco4,bench_rate_switch_cycles,1025
+bdm_eco4,bench_traffic_end_ns,212167
+bdm_eco4,cell_area_um2,18122.4
+bdm_eco4,core_area_um2,33510.2
+bdm_eco4,die_area_um2,35540.7
+bdm_eco4,excepted_endpoints,2064
+bdm_eco4,exceptions,18
+bdm_eco4,hold_slack_ns,0.008791
+bdm_eco4,max_delays_ns,11.176
+bdm_eco4,period_ns,1.176
+bdm_eco4,power_mw,34.1004
+bdm_eco4,setup_slack_ns,0.086046
+bdm_eco4,synth_cells,106778
+bdm_eco4,timed_endpoints,92431
+bdm_eco4,wire_length_um,659069
