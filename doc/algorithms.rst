@@ -110,10 +110,11 @@ In ``search`` the discriminator chooses the strobe phase every 64 samples and ke
 are flat, and the offset tracker sets the NCO frequency that the discriminator removes. The timing sums measure
 each sample's phase against the discriminator's mean phase, a running average that needs no decision (front-end
 notes, section Discriminator), so the strobe phase is found before the tracker has converged. When the correlator reaches ``SYNC_THR`` matching bits at strobe
-``k_det``, the packet starts: the next decision is the first trailer bit and carries SOP, the timing is held for every
-block end at or after sample ``k_det + 16``, and the strobe that observes the last header bit is
-
-``k_h = k_det + (58 - 14) * 8``.
+``k_det``, the packet starts: the next decision is the first trailer bit and carries SOP, and the timing is held for
+every block end at or after sample ``k_det + 16``. The strobe that observes the last header bit, ``k_h``, is the 44th
+strobe after the match (58 trailer and header bits less the detector's 14 strobes of delay). A block end just before
+the match or in the 16 samples after it can still move the strobe phase, so ``k_h`` is taken from the strobe itself
+and not computed as ``k_det + 44 * 8``, which it equals when the phase stays.
 
 The offset tracker keeps one signed 16-bit register c, the offset as a phase change per symbol. At each strobe with
 ``|HI| + |HQ| >= 64`` it takes the raw phase a and updates
@@ -121,10 +122,15 @@ The offset tracker keeps one signed 16-bit register c, the offset as a phase cha
 ``e = a - c - 8192`` if ``a > c``, else ``e = a - c + 8192``; ``c = clamp(c + round_shift(e, 3), -6144, 6144)``,
 
 and the lane uses ``f_nco = round_shift(c, 3)`` from sample ``k + 4`` on, k being the strobe. The tracker itself uses
-the new c at once. 8192 (1/8 cycle) is the mean phase change
+the new c at once. While the discriminator's timing is free, that is in ``search`` and up to the first block end at or
+after ``k_det + 16``, a strobe counts as a one when ``a > m``, the discriminator's mean phase as that sample was summed
+against, and not when ``a > c``. The error and the update stay as above. The first products after silence come from
+the channel filter's transient, with a small level and a phase that can be far off, and one of them can throw c
+thousands of LSB the wrong way. While the strobe phase is still wrong, the eye is then too small for c to come back,
+and every strobe is decided the same way. m needs no decision, so it cannot lock like that. 8192 (1/8 cycle) is the mean phase change
 of a symbol at modulation index 0.32, and the clamp (94 kHz) keeps noise between packets from leaving c where the
 first symbols of a packet would be decided wrongly. The tracker runs on every GFSK strobe of a BR or EDR context,
-in the packet too, and restarts at zero with every search.
+in the packet too, and restarts at zero with every search. The return to the search also clears m.
 
 BR packets deliver every GFSK decision until the packet ends. EDR contexts deliver the 4 trailer and 54 header bits,
 then enter ``hold``.
@@ -458,7 +464,7 @@ cycles, so the pause costs nothing there.
 The lane also stops reading at a block end that can end a packet, until the decisions of the samples before it are
 out. This happens after a low block in the packet states, and in ``search`` and ``le_access`` only while a decision
 in flight could still complete a match (see the sequencer notes). The stop lasts the pipeline's drain, 7 to 54
-cycles on the lane test's cases (``make eco4-lane-timing``), the longest at a GFSK end, whose detector is flushed.
+cycles on the lane test's cases (``make eco5-lane-timing``), the longest at a GFSK end, whose detector is flushed.
 A BR or EDR search over silence or noise below EOP_THR is read at one sample per cycle.
 
 Stimulus
@@ -482,7 +488,7 @@ Measured results
 ----------------
 
 The figures below come from ``python3 tests/model/check_model.py --seeds 8 --payload 300``, run on the model of
-release 1.5 (the copy that ``make eco4-src`` makes) with the late decision rules above (tracker frequency from k + 4,
+release 1.6 (the copy that ``make eco5-src`` makes) with the late decision rules above (tracker frequency from k + 4,
 timing hold from k + 16, late ends). Each row is 8 packets (9 for the clean zero-offset rows) of 300 payload
 symbols, with timing offsets of 0, 0.37 and 0.75 sample in turn, amplitude 1000 LSB and 400 samples of idle channel
 (zero samples, with the row's noise where it has one) before and after. The channel filter runs coefficient sets
@@ -499,10 +505,15 @@ discriminator outputs must equal the plain run's. It also requires every DPSK pa
 and 3M packets with nothing sent in the guard (4.75, 5.0, 5.05 and 5.25 us, 700 to 1,900 LSB, timing offsets 0,
 0.37 and 0.86) and of the generator's EDR 3M packets of seeds 4 and 17 at idle_before 416. Clean BR, EDR 2M and
 EDR 3M packets at 1,000 LSB start at every idle_before from 400 to 463, a whole timing block, at -75, 0 and +75 kHz
-(timing offsets 0, 0.37 and 0.75, seeds 0 to 4, phase 0.7 times the seed, 8,640 packets). Every one of them passes.
-The check also runs the 1,200 BR, EDR 2M and EDR 3M packets at 20 dB and plus or minus 75 kHz of seeds 200 to 399
-(300 payload symbols, timing offsets in turn) and fails when more than 22 are missed, the count of release 1.3; 8
-are missed. At ``--seeds 2`` the check makes 17,605 checks in 5 min 49 s at 4 jobs.
+(timing offsets 0, 0.37 and 0.75, seeds 0 to 4, phase 0.7 times the seed, 8,640 packets), and at idle_before 454 for
+seeds 1000 to 1299 (8,100 packets). Basic-rate packets in EDR 2M and EDR 3M contexts start at every idle_before from
+400 to 463 (payload 60, timing offsets 0, 0.37 and 0.75, 700 and 1,000 LSB, seeds 0 and 1, 1,536 packets). Two
+named pairs and 800 random pairs of packets on one context (700 to 1,900 LSB, -75, 0 or +75 kHz each, timing
+offsets 0, 0.37 or 0.75, 40 to 160 payload symbols, 400 to 2,500 zero samples between) must deliver both packets as
+sent. Every one of them passes. The check also runs the 1,200 BR, EDR 2M and EDR 3M packets at 20 dB and plus or
+minus 75 kHz of seeds 200 to 399 (300 payload symbols, timing offsets in turn) and fails when more than 22 are
+missed, the count of release 1.3; 4 are missed. At ``--seeds 2`` the check makes 28,046 checks in 5 min 4 s at 6
+jobs.
 
 Offsets are 75 kHz for BR and EDR and 150 kHz for LE. Each cell gives packets found and bit errors in the bits
 counted.
@@ -560,7 +571,7 @@ counted.
      - 14 dB
      - 8/8 found, 226 in 7664
      - 8/8 found, 212 in 7664
-     - 7/8 found, 207 in 6706
+     - 8/8 found, 227 in 7664
    * - LE 1M
      - clean
      - 8/8 found, 0 in 2400
@@ -615,6 +626,14 @@ counted.
 Known weaknesses
 ----------------
 
+- Clean packets can still be missed at a rare start. Of 4,001 pairs of packets on one context (the pair set of the
+  model check at 4,000, run once), the second packet of one is missed: EDR 2M at 761 LSB, -75 kHz, timing offset
+  0.37, 43 payload symbols, seed 50349, idle_before 3123 when sent alone. It is missed alone at that start too, and
+  found one sample earlier or later. Over the sync word the strobe phase moves from 3 to 7 and back, and the offset
+  tracker first moves by about +2,000 before it settles near the offset of -4,915. Release 1.5 missed it as well.
+  Among 6,000 random clean BR and EDR packets (700 to 1,900 LSB, -75, 0 or +75 kHz, starts 400 to 463) none is
+  missed, against 2 on release 1.5.
+
 - At 14 dB the GFSK timing may move by more than one phase at a block end inside the sync word. The strobe then
   repeats or skips a symbol, and a match at the wrong position delivers a packet whose bits are shifted by one.
 - Zero samples before a packet have a product of constant angle, which saturates the carried timing sums. The
@@ -624,7 +643,8 @@ Known weaknesses
   search after the timeout is late by up to 79 samples, which widens that window: the LE 2M packet of seed 201 at 20
   dB is lost at every offset, while with a return from the next sample it was found.
 - The timing can still change at a block end in the 16 samples after a sync-word match, because the hold takes
-  effect from k + 16, though a flat block does not move it. A hold from the match itself would need every block
+  effect from k + 16, though a flat block does not move it. The header end ``k_h`` is taken from the strobes, so the
+  sync window and the basic-rate replay follow such a change. A hold from the match itself would need every block
   end's phase to wait 16 samples, which in the model lost 8 of 216 packets at 20 dB and plus or minus 75 kHz against
   3. With the hold from k + 32, one BR packet at 20 dB and +75 kHz (seed 202) slipped by a bit. At
   k + 16 it decodes without error, but the window is narrower, not closed.

@@ -86,7 +86,9 @@ it stands, and then, if its product has ``|HI| + |HQ| >= 64``, m takes ``m + ((a
 signed. m follows the carrier offset from the first samples of a packet on and needs no strobe, so the sums peak at
 the symbol centres while the offset tracker is still far off. Measured against ``a'``, a tracker that strobes at the
 wrong phase had pulled away flattened the sums, and the phase and the tracker could hold each other off for the
-whole sync word. m runs in every BR and EDR packet state, and never in the LE modes. The first sample of each phase in a block adds to half of that phase's sum from the
+whole sync word. m runs in every BR and EDR packet state, and never in the LE modes. The free hold that comes with
+the return to the search (below) also clears m, so the next packet is summed as the first packet of a context is,
+and not against the offset of the packet before. The first sample of each phase in a block adds to half of that phase's sum from the
 block before, so a block of equal bits, whose sums are nearly flat, keeps the shape of the blocks before it. A few
 blocks of zero samples reach the saturation, because their product has a constant angle. At the last sample of a block (k mod 64 = 63) ``tau_next`` takes the phase with the
 largest sum, the lowest phase on a tie, unless the largest sum exceeds the smallest by 32 or less. Such a flat block,
@@ -103,6 +105,14 @@ depend on when the pulse arrives, and the assertion ``a_hold_ahead`` checks it. 
 samples after the matching strobe, which leaves 4 samples of margin at one sample per cycle. One request can be pending at a time. In the LE modes the sums stop and ``tau_load``
 sets both phases from the preamble search.
 
+The sequencer sends the free hold only once the lane has drained, with the index of the next sample to read, and m
+is cleared as the request arrives. The assertion ``a_mean_clear_at_index`` checks that the last sample to pass the
+mean is the one just before that index, so the clear falls between the same two samples as in the model.
+
+With each sample the unit also gives the sequencer m as that sample was summed against (``out_mean``) and the hold
+after that sample (``out_held``). The offset tracker uses them while the timing is free (algorithm notes, BR and EDR
+access code).
+
 .. list-table::
    :header-rows: 1
 
@@ -110,7 +120,7 @@ sets both phases from the preamble search.
      - latency from ``in_valid``
    * - ``h_valid`` (H)
      - 2 cycles
-   * - ``out_valid`` (a, a', strobe)
+   * - ``out_valid`` (a, a', strobe, m, held)
      - 14 cycles (2 product, 9 CORDIC, 1 offset, 2 timing)
 
 .. list-table:: Discriminator state (132 bits, low bit first)

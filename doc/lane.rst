@@ -243,8 +243,8 @@ port adds at most NUM_LANES - 1 cycles per word when the other lanes also switch
        20% of cycles
      - 133 cycles
      - 168 cycles
-   * - whole lane on the lane test's cases at sample spacings of 1, 4, 16 and 50 cycles (88,348 switches,
-       ``make eco4-lane-timing``), a second lane requesting the port in every cycle, no back-pressure
+   * - whole lane on the lane test's cases at sample spacings of 1, 4, 16 and 50 cycles (88,854 switches,
+       ``make eco5-lane-timing``), a second lane requesting the port in every cycle, no back-pressure
      - 80 to 84 cycles
      - 94 cycles
 
@@ -519,7 +519,7 @@ Results of ``make -C tests/unit/lane``:
    * - ``lane_ctrl``
      - 21 passed, 0 failed. Switch cost as in the table above, stranded end served after 4,172 cycles
    * - ``lane``
-     - 146 passed, 0 failed (table below)
+     - 150 passed, 0 failed (table below)
 
 Each check was seen to fail once on a bad input: a changed gain code in the AGC vectors, a window that is never
 opened, the ``chan_ready`` threshold at 222 (``a_protected`` fires), fixed-priority arbitration, a write-back that
@@ -638,6 +638,35 @@ last run.
      - 13
      - 7
      - 3,795
+   * - ``br_pair_full``
+     - BR at the model check's settings, a packet at -75 kHz and 1,298 LSB, 1,791 zero samples, a packet at +75 kHz
+       and 762 LSB
+     - 1
+     - never
+     - 1
+     - 0
+     - 227
+   * - ``br_pair_mixed``
+     - the same beside a second BR context
+     - 1
+     - 50% of cycles
+     - 27
+     - 0
+     - 2,751
+   * - ``edr3_basic_full``
+     - EDR 3M at the model check's settings, a basic-rate packet whose anchor strobe moved at the match
+     - 1
+     - never
+     - 1
+     - 2
+     - 419
+   * - ``edr3_basic_mixed``
+     - the same beside an EDR 2M context
+     - 1
+     - 50% of cycles
+     - 15
+     - 4
+     - 2,103
    * - ``search_switch_00_1`` to ``search_switch_39_3``
      - BR (EOP_THR 8), EDR 2M or 3M, LE 1M and LE 2M searching silence, each with one clean packet at 600 to
        1,200 LSB, the LE ones after a packet cut inside its access address; 40 sets of streams
@@ -669,6 +698,12 @@ a waiver of the context left became the window of the context loaded next. The w
 even where it changes no beat, so it does not wait for the fault to reach an assertion. Which cases fail depends on
 where the switches fall against the sweeps, and a change of the drain or of the record traffic can move the fault
 out of these streams.
+
+For the ``br_pair`` and ``edr3_basic`` cases the generator also holds the model's beats to the packets as sent, and
+writes no case list when they differ (``make lane SENT_CHECK=off`` skips this). On release 1.5's model it refused
+all four: the second BR packet was not found, and the basic-rate packet came with 26 of 118 bits wrong from symbol
+59 on. These cases compare the RTL with the model on the mean phase cleared at the return to the search, the anchor
+taken from the strobes and the basic-rate seek and window that follow it.
 
 The two misses of the earlier lane test (BR at one sample per cycle ending one beat late, and three EDR header bits
 after record loads) came from decisions that the model applied to the next sample while the lane had read on: the

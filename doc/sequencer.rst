@@ -56,7 +56,7 @@ Index arithmetic is 16 bits and wraps. k is the sample index of the event, S the
      - action
    * - ``search``
      - match at the decision of strobe k
-     - ``gfsk`` with SOP pending, timing held from k + 16, anchor = k + 352
+     - ``gfsk`` with SOP pending, timing held from k + 16, anchor = k + 352 as an estimate
    * - ``le_search``
      - search done at k with phase tau and offset f
      - ``le_access``, f_nco = f, discriminator cleared and loaded with tau, detector and correlator cleared, seek
@@ -67,6 +67,9 @@ Index arithmetic is 16 bits and wraps. k is the sample index of the event, S the
    * - ``le_access``
      - 40 (LE 1M) or 48 (LE 2M) decisions without a match, the last at strobe k
      - late end at k
+   * - ``gfsk`` (BR, EDR)
+     - 44th symbol delivered, not basic rate, at the decision of strobe k
+     - anchor = k, the strobe that observes the last header bit
    * - ``gfsk`` (EDR)
      - 58th symbol delivered, not basic rate
      - ``hold``, window_last = anchor + 132
@@ -93,14 +96,16 @@ Index arithmetic is 16 bits and wraps. k is the sample index of the event, S the
      - back to the search
 
 The return to the search after sample k clears the detector, the correlator and the offset tracker, sets f_nco to
-0, and either releases the timing hold from k + 1 (BR, EDR) or clears the LE search. During a late end the
+0, and either releases the timing hold from k + 1 and clears the discriminator's mean phase (BR, EDR) or clears the
+LE search. During a late end the
 context keeps its state and routing, and the sequencer drops every decision and slicer symbol and ignores the power
 monitor's packet end.
 
 The offset tracker's new frequency, computed at strobe k, is held in ``f_next`` with ``f_from`` = k + 4 and
 ``f_pending`` set. The discriminator uses ``f_next`` for every sample at or after ``f_from`` and the old
 ``f_nco`` before it. The sequencer makes ``f_next`` its ``f_nco`` when a sample at or after ``f_from`` leaves
-the discriminator.
+the discriminator. The tracker takes the mean phase and the hold that the discriminator gives with each strobe, and
+decides against the mean phase while the timing is free (algorithm notes, BR and EDR access code).
 
 Ordering
 --------
@@ -132,7 +137,10 @@ may return to, and its end stops reading.
    * - late end
      - resume
      - resume
-   * - EDR, ``gfsk`` or ``hold``, not basic rate
+   * - EDR, ``gfsk`` or ``hold``, not basic rate, fewer than 44 symbols delivered
+     - anchor - 16
+     - anchor + 133
+   * - EDR, ``gfsk`` or ``hold``, not basic rate, 44 symbols or more delivered
      - anchor - 8
      - anchor + 133
    * - ``search``, ``le_access`` or a packet state after a low power block
@@ -147,6 +155,12 @@ may return to, and its end stops reading.
    * - otherwise
      - closed
      -
+
+Until the 44th symbol the anchor is the estimate k + 352, and the strobes can still move by a change of the strobe
+phase taken at the match strobe and by one from a block end before the hold. Each change moves the strobes by -4 to
++3 samples, so the strobe that sets the anchor lies at most 8 samples before the estimate, and the window starts 8
+samples earlier until then. It never moves back when the anchor is set, which the lane controller's
+``a_window_forward`` checks.
 
 Next stop is the sample after the next block end, ``((j + 1) | 31) + 1`` for the newest first read j. The late end
 row applies alone. When both EDR rows apply, the earlier end is used. Because of the power row, reading stops behind every block end that can
@@ -219,7 +233,8 @@ offset tracker, record bits 288 to 273 in BR and EDR.
      - NCO frequency, signed
    * - anchor
      - 34:19
-     - header end strobe (BR, EDR), or decisions since the replay (``le_access``)
+     - header end strobe (BR, EDR), its estimate k + 352 until the 44th symbol, or decisions since the replay
+       (``le_access``)
    * - window_last
      - 50:35
      - last sample of the sync window
