@@ -12,6 +12,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 -include flow/eco2.mk
 -include flow/eco3.mk
 -include flow/eco4.mk
+-include flow/eco5.mk
 -include flow/grade900.mk
 -include flow/grade900_eco.mk
 -include flow/bdm3.mk
@@ -29,12 +30,12 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: help ci unit fourstate bench-sim model-check function signoff scan-sim-placed clean
 
 help:
-	@echo "make ci              the landing checks, eco-src and eco4-design, then seven streams side by side, logs in build/ci:"
+	@echo "make ci              the landing checks, eco-src and eco5-design, then seven streams side by side, logs in build/ci:"
 	@echo "                       flow-ci, then early, equiv, floorplan-check and scan-sim-placed on its layout;"
 	@echo "                       the same with g900-; bdm3-design, then bdm3-bench beside bdm3-flow-ci and"
 	@echo "                       bdm3-early, bdm3-equiv and bdm3-floorplan-check on its layout;"
-	@echo "                       eco4-bench, eco4-unit, eco4-model-check and eco4-fourstate"
-	@echo "                       beside e4g-flow-ci and e4g-early, e4g-equiv and e4g-floorplan-check on its layout;"
+	@echo "                       eco5-bench, eco5-unit, eco5-model-check and eco5-fourstate"
+	@echo "                       beside e5g-flow-ci and e5g-early, e5g-equiv and e5g-floorplan-check on its layout;"
 	@echo "                       function; eco-function; unit, bench-sim, fourstate, model-check and"
 	@echo "                       eco-slicer-mutants"
 	@echo "make flow-ci         synthesis, floorplan and placement, stopped by the flow's own checks"
@@ -53,17 +54,18 @@ help:
 	@echo "make bdm3-place, bdm3-gds, bdm3-early, bdm3-equiv  the three-lane derivative's flow targets (any flow target with bdm3-)"
 	@echo "make g900-place, g900-gds, g900-early, g900-equiv  the 900 MHz grade's flow targets (any flow target with g900-)"
 	@echo "make g900-eco        the grade's timing ECO on its routed database (release 1.2.2's layout)"
-	@echo "make eco4-src, eco4-bench, eco4-function, eco4-unit, eco4-model-check, eco4-fourstate  the third lane repair's"
-	@echo "                     patched copy (ECO 1, eco2/, eco3/ and eco4/ patches, stimulus and vectors generated again) and its checks"
-	@echo "make e4g-gds         release 1.5's one layout of that copy, closed at 900 MHz (any flow target with e4g-)"
-	@echo "make signoff-1.5, signoff-1.5-900  release 1.5's layout at either clock: the layout to GDS, the whole sign-off run and own checks"
+	@echo "make eco5-src, eco5-bench, eco5-function, eco5-unit, eco5-model-check, eco5-fourstate  the fourth lane repair's"
+	@echo "                     patched copy (ECO 1 and eco2/ to eco5/ patches, stimulus and vectors generated again) and its checks"
+	@echo "make e5g-gds         release 1.6's one layout of that copy, closed at 900 MHz (any flow target with e5g-)"
+	@echo "make signoff-1.6, signoff-1.6-900  release 1.6's layout at either clock: the layout to GDS, the whole sign-off run and own checks"
+	@echo "make eco4-src, e4g-gds, signoff-1.5, signoff-1.5-900  release 1.5 (eco4/ patches), outside make signoff and CI"
 	@echo "make eco3-src, e3g-gds, signoff-1.4, signoff-1.4-900  release 1.4 (eco3/ patches), outside make signoff and CI"
 	@echo "make eco2-src, e2g-gds, signoff-1.3, signoff-1.3-900  release 1.3 (eco2/ patches), outside make signoff and CI"
 	@echo "make target-check    the targets that sign-off does not measure (SLVT share, loop slack, port-register clocks, Wi-Fi latency)"
 	@echo "make scan-sim        shift simulation through every scan chain of the routed netlist"
 	@echo "make handoff         the views for chip integration: release 1.1 into build/handoff, the 900 MHz grade (release 1.2.2) into build/handoff-900,"
-	@echo "                     release 1.5 into build/handoff-1.5 (850 MHz) and build/handoff-1.5-900 (make handoff-1.5);"
-	@echo "                     make handoff-1.4 and handoff-1.3 write releases 1.4's and 1.3's two sets"
+	@echo "                     release 1.6 into build/handoff-1.6 (850 MHz) and build/handoff-1.6-900 (make handoff-1.6);"
+	@echo "                     make handoff-1.5, handoff-1.4 and handoff-1.3 write releases 1.5's, 1.4's and 1.3's two sets"
 	@echo "make handoff-switching-delay  one hand-off set in the router's timer, with and without its switching delay (fails below 0 ps)"
 	@echo "make integration-figures  pin places, supply straps and clock insertion at SS, TT and FF, for the integration notes"
 	@echo "Threads, default for a 15-core machine that runs make ci alone: JOBS=8 (function), EARLY_JOBS=6,"
@@ -138,7 +140,7 @@ function:
 ci:
 	@MAKE="$(MAKE)" PLACED=$(ORFS_RESULTS)/3_place.odb ECO_DESIGN=$(ECO_BUILD)/design.json \
 	  BDM3_COPY=$(BDM3_COPY) BDM3_DESIGN=$(BDM3_DESIGN) UNIT_JOBS=$(UNIT_JOBS) \
-	  ECO4_COPY=$(ECO4_COPY) ECO4_DESIGN=$(ECO4_DESIGN) ECO4_G900_DESIGN=$(ECO4_G900_DESIGN) \
+	  ECO5_COPY=$(ECO5_COPY) ECO5_DESIGN=$(ECO5_DESIGN) ECO5_G900_DESIGN=$(ECO5_G900_DESIGN) \
 	  bash scripts/ci.sh
 
 scan-sim-placed: $(ORFS_RESULTS)/3_place.odb
@@ -196,14 +198,14 @@ release-1.0-layout:
 	@sha256sum -c eco/release_1.0_def.sha256 || { echo "the rebuilt layout is not release 1.0's"; exit 1; }
 
 # Each whole run takes about 30 GB, so the grades are judged one after the
-# other: releases 1.1 and 1.2.2, then release 1.5 at both clocks. Every part
+# other: releases 1.1 and 1.2.2, then release 1.6 at both clocks. Every part
 # runs, and make signoff fails if any fails.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-1.1 || failed="$$failed 1.1"; \
 	$(MAKE) --no-print-directory signoff-900 || failed="$$failed 900"; \
-	$(MAKE) --no-print-directory signoff-1.5 || failed="$$failed 1.5"; \
-	$(MAKE) --no-print-directory signoff-1.5-900 || failed="$$failed 1.5-900"; \
+	$(MAKE) --no-print-directory signoff-1.6 || failed="$$failed 1.6"; \
+	$(MAKE) --no-print-directory signoff-1.6-900 || failed="$$failed 1.6-900"; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; echo "every grade signed off"
 
 signoff-1.1: release-1.0-layout

@@ -1,6 +1,6 @@
 # THE THREE-LANE DERIVATIVE
-# Release 1.5's function at three lanes and 850 MHz in a die plan of its own:
-# the patched copy of ECO 4 with the derivative's patches on top, laid out
+# Release 1.6's function at three lanes and 850 MHz in a die plan of its own:
+# the patched copy of ECO 5 with the derivative's patches on top, laid out
 # from its own synthesis, outline, constraints and hooks in a build folder of
 # its own. Every flow target has a twin: make bdm3-synth, bdm3-place,
 # bdm3-gds, bdm3-early, bdm3-equiv and so on. No file of the releases changes.
@@ -13,12 +13,12 @@ BDM3_COPY := $(BDM3_BUILD)/src.done
 # PATCHED COPY
 # The lane repair's copy, with the derivative's patches applied in order in a
 # folder of their own and then moved into place.
-$(eval $(call content_stamp,bdm3_src,$(ECO_TREE_FILES) $(ECO_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) $(ECO4_PATCHES) $(BDM3_PATCHES),$(BDM3_PATCHES)))
+$(eval $(call content_stamp,bdm3_src,$(ECO_TREE_FILES) $(ECO_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) $(ECO4_PATCHES) $(ECO5_PATCHES) $(BDM3_PATCHES),$(BDM3_PATCHES)))
 
-$(BDM3_COPY): $(STAMPS)/bdm3_src $(ECO4_COPY)
+$(BDM3_COPY): $(STAMPS)/bdm3_src $(ECO5_COPY)
 	@mkdir -p $(BDM3_BUILD)
 	@work=$$(mktemp -d $(BDM3_BUILD)/src.XXXXXX) && \
-	cp -r $(ECO4_SRC)/. $$work/ && \
+	cp -r $(ECO5_SRC)/. $$work/ && \
 	for patch in $(BDM3_PATCHES); do \
 	  echo "apply $$patch"; patch -d $$work -p1 --no-backup-if-mismatch -s < $$patch || { rm -rf $$work; exit 1; }; \
 	done && \

@@ -127,9 +127,26 @@ HANDOFF_15_900_RUN ?=
 HANDOFF_15_COMMON = HANDOFF_RELEASE=1.5 HANDOFF_REFERENCE_LEF=$(HANDOFF_DIR)/bdm_top.lef \
                     HANDOFF_VIEW_WRITER=router HANDOFF_SWITCHING_CHECK=1
 
-.PHONY: handoff handoff-views handoff-900 handoff-1.3 handoff-1.4 handoff-1.5
+# Release 1.6 is laid out in the same way (layout E5G1) and, like release 1.5,
+# serves both clocks from the grade's timing ECO of that layout.
+HANDOFF_16_DIR ?= $(BUILD)/handoff-1.6
+HANDOFF_16_900_DIR ?= $(BUILD)/handoff-1.6-900
+HANDOFF_16_ODB ?= $(E5G_ECO_RESULTS)/6_final.odb
+HANDOFF_16_900_ODB ?= $(E5G_ECO_RESULTS)/6_final.odb
+HANDOFF_16_RUN ?=
+HANDOFF_16_900_RUN ?=
+HANDOFF_16_COMMON = HANDOFF_RELEASE=1.6 HANDOFF_REFERENCE_LEF=$(HANDOFF_DIR)/bdm_top.lef \
+                    HANDOFF_VIEW_WRITER=router HANDOFF_SWITCHING_CHECK=1
 
-handoff: handoff-views handoff-900 handoff-1.5
+.PHONY: handoff handoff-views handoff-900 handoff-1.3 handoff-1.4 handoff-1.5 handoff-1.6
+
+handoff: handoff-views handoff-900 handoff-1.6
+
+handoff-1.6: $(HANDOFF_DIR)/bdm_top.lef
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_16_DIR) HANDOFF_ODB=$(HANDOFF_16_ODB) \
+	  HANDOFF_RUN='$(HANDOFF_16_RUN)' $(HANDOFF_16_COMMON)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_16_900_DIR) HANDOFF_ODB=$(HANDOFF_16_900_ODB) \
+	  HANDOFF_RUN='$(HANDOFF_16_900_RUN)' HANDOFF_SDC_SUFFIX=_900 $(HANDOFF_16_COMMON)
 
 handoff-1.5: $(HANDOFF_DIR)/bdm_top.lef
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_15_DIR) HANDOFF_ODB=$(HANDOFF_15_ODB) \

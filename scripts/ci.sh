@@ -3,14 +3,14 @@ set -u
 
 # SET BY MAKE CI
 : "${MAKE:?}" "${PLACED:?}" "${ECO_DESIGN:?}" "${BDM3_COPY:?}" "${BDM3_DESIGN:?}" "${UNIT_JOBS:?}"
-: "${ECO4_COPY:?}" "${ECO4_DESIGN:?}" "${ECO4_G900_DESIGN:?}"
+: "${ECO5_COPY:?}" "${ECO5_DESIGN:?}" "${ECO5_G900_DESIGN:?}"
 
 log_dir=build/ci
 checks="flow-ci early equiv floorplan-check scan-sim-placed function eco-src eco-function eco-slicer-mutants
         unit bench-sim fourstate model-check g900-flow-ci g900-early g900-equiv g900-floorplan-check
         bdm3-design bdm3-bench bdm3-flow-ci bdm3-early bdm3-equiv bdm3-floorplan-check
-        eco4-design eco4-bench e4g-flow-ci e4g-early e4g-equiv e4g-floorplan-check eco4-unit eco4-model-check
-        eco4-fourstate"
+        eco5-design eco5-bench e5g-flow-ci e5g-early e5g-equiv e5g-floorplan-check eco5-unit eco5-model-check
+        eco5-fourstate"
 
 [ -x /usr/bin/time ] || { echo "make ci needs /usr/bin/time (Debian package time)"; exit 1; }
 rm -rf "$log_dir"
@@ -85,12 +85,12 @@ layout_900() {
 # floorplan check. BDM3_HOLD_PLACED and BDM3_HOLD_LAYOUT keep their make calls
 # from judging its stages again.
 derivative() {
-  local copy=(-o "$ECO4_COPY" -o "$BDM3_COPY" -o "$BDM3_DESIGN")
-  if [ "$eco4_copy" != made ]; then
-    for name in bdm3-design bdm3-bench bdm3-flow-ci bdm3-early bdm3-equiv bdm3-floorplan-check; do not_run $name eco4-design; done
+  local copy=(-o "$ECO5_COPY" -o "$BDM3_COPY" -o "$BDM3_DESIGN")
+  if [ "$eco5_copy" != made ]; then
+    for name in bdm3-design bdm3-bench bdm3-flow-ci bdm3-early bdm3-equiv bdm3-floorplan-check; do not_run $name eco5-design; done
     return
   fi
-  if ! check bdm3-design -o "$ECO4_COPY"; then
+  if ! check bdm3-design -o "$ECO5_COPY"; then
     for name in bdm3-bench bdm3-flow-ci bdm3-early bdm3-equiv bdm3-floorplan-check; do not_run $name bdm3-design; done
     return
   fi
@@ -104,26 +104,26 @@ derivative() {
   wait
 }
 
-# The third lane repair's copy, stimulus and design descriptions are made
+# The fourth lane repair's copy, stimulus and design descriptions are made
 # before the streams start. Its bench's short runs go beside its layout (the
 # 900 MHz settings) to placement, whose early sign-off runs beside the
 # equivalence proof and the floorplan check; its unit tests, model check and
-# four-state run follow the bench. E4G_HOLD_PLACED keeps their make calls from judging its stages again.
+# four-state run follow the bench. E5G_HOLD_PLACED keeps their make calls from judging its stages again.
 repair() {
-  local copy=(-o "$ECO4_COPY" -o "$ECO4_DESIGN" -o "$ECO4_G900_DESIGN")
-  if [ "$eco4_copy" != made ]; then
-    for name in eco4-bench e4g-flow-ci e4g-early e4g-equiv e4g-floorplan-check eco4-unit eco4-model-check eco4-fourstate; do
-      not_run $name eco4-design
+  local copy=(-o "$ECO5_COPY" -o "$ECO5_DESIGN" -o "$ECO5_G900_DESIGN")
+  if [ "$eco5_copy" != made ]; then
+    for name in eco5-bench e5g-flow-ci e5g-early e5g-equiv e5g-floorplan-check eco5-unit eco5-model-check eco5-fourstate; do
+      not_run $name eco5-design
     done
     return
   fi
-  { check eco4-bench "${copy[@]}"; check eco4-unit "${copy[@]}"; check eco4-model-check "${copy[@]}";
-    check eco4-fourstate "${copy[@]}"; } &
-  if check e4g-flow-ci "${copy[@]}"; then
-    check e4g-early "${copy[@]}" E4G_HOLD_PLACED=1 &
-    { check e4g-equiv "${copy[@]}" E4G_HOLD_PLACED=1; check e4g-floorplan-check "${copy[@]}" E4G_HOLD_PLACED=1; } &
+  { check eco5-bench "${copy[@]}"; check eco5-unit "${copy[@]}"; check eco5-model-check "${copy[@]}";
+    check eco5-fourstate "${copy[@]}"; } &
+  if check e5g-flow-ci "${copy[@]}"; then
+    check e5g-early "${copy[@]}" E5G_HOLD_PLACED=1 &
+    { check e5g-equiv "${copy[@]}" E5G_HOLD_PLACED=1; check e5g-floorplan-check "${copy[@]}" E5G_HOLD_PLACED=1; } &
   else
-    for name in e4g-early e4g-equiv e4g-floorplan-check; do not_run $name e4g-flow-ci; done
+    for name in e5g-early e5g-equiv e5g-floorplan-check; do not_run $name e5g-flow-ci; done
   fi
   wait
 }
@@ -145,9 +145,9 @@ simulation() {
 
 start=$(date +%s)
 eco_copy=missing
-eco4_copy=missing
+eco5_copy=missing
 check eco-src && eco_copy=made
-check eco4-design -o "$ECO_DESIGN" && eco4_copy=made
+check eco5-design -o "$ECO_DESIGN" && eco5_copy=made
 layout &
 layout_900 &
 derivative &

@@ -7,7 +7,7 @@ SCAN_NETLIST ?= $(ORFS_RESULTS)/6_final.v
 SCAN_BUILD := $(BUILD)/scan-sim
 SCAN_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard $(SCAN_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
-SCAN_MODELS = models/ICGx1_ASAP7_75t_R.v models/fakeram_256x64.v models/fakeram7_128x64.v
+SCAN_MODELS = models/ICGx1_ASAP7_75t_R.v models/ICGx1_ASAP7_75t_L.v models/fakeram_256x64.v models/fakeram7_128x64.v
 # The bench drives the first clock listed as dsp_clk and the second as ring_clk.
 SCAN_CLOCKS = dsp_clk=0-15 ring_clk=16
 SCAN_TIMEOUT ?= 1800
