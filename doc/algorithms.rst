@@ -111,10 +111,12 @@ are flat, and the offset tracker sets the NCO frequency that the discriminator r
 each sample's phase against the discriminator's mean phase, a running average that needs no decision (front-end
 notes, section Discriminator), so the strobe phase is found before the tracker has converged. When the correlator reaches ``SYNC_THR`` matching bits at strobe
 ``k_det``, the packet starts: the next decision is the first trailer bit and carries SOP, and the timing is held for
-every block end at or after sample ``k_det + 16``. The strobe that observes the last header bit, ``k_h``, is the 44th
-strobe after the match (58 trailer and header bits less the detector's 14 strobes of delay). A block end just before
-the match or in the 16 samples after it can still move the strobe phase, so ``k_h`` is taken from the strobe itself
-and not computed as ``k_det + 44 * 8``, which it equals when the phase stays.
+every block end at or after sample ``k_det + 16``. The header end is ``k_a = k_det + (58 - 14) * 8``, 58 trailer
+and header bits less the detector's 14 strobes of delay. The strobe that actually observes the last header bit,
+``k_h``, is the 44th strobe after the match. It equals ``k_a`` when the strobe phase stays, but a block end just
+before the match or in the 16 samples after it can still move the phase, by -4 to +3 samples each time, so ``k_h``
+lies between ``k_a - 8`` and ``k_a + 6``. The sync window counts from ``k_a``, which is known at the match, and the
+basic-rate replay from ``k_h``.
 
 The offset tracker keeps one signed 16-bit register c, the offset as a phase change per symbol. At each strobe with
 ``|HI| + |HQ| >= 64`` it takes the raw phase a and updates
@@ -138,7 +140,7 @@ then enter ``hold``.
 EDR rate switch
 ~~~~~~~~~~~~~~~
 
-The nominal reference symbol of the sync sequence lies at ``s0 = k_h + 44``: 5 us of guard plus half a symbol, since
+The nominal reference symbol of the sync sequence lies at ``s0 = k_a + 44``: 5 us of guard plus half a symbol, since
 the product ``H[k] = z[k] conj(z[k-8])`` peaks at the centre of a DPSK symbol and at the end of a GFSK symbol. The
 sync window runs from ``s0`` to ``s0 + 88``. When the lane has read ``s0 + 88`` in ``hold``, the rate switch
 runs without a context switch in between, because the correlator keeps no record:
@@ -151,9 +153,11 @@ runs without a context switch in between, because the correlator keeps no record
    phase on the reference symbol. The lane seeks to the reference symbol ``s0 + tau`` and runs from there in
    ``dpsk``. The carrier delivers one
    symbol per differential step; the ten sync steps are dropped and the first payload symbol carries RATE_SWITCH.
-#. Otherwise the packet is basic rate. The Viterbi detector restarts, the lane seeks to ``k_h - 8`` (two symbols
-   before the first payload bit), drops the two header decisions that come out first, and delivers the rest as
-   GFSK with BASIC_RATE on the first beat.
+#. Otherwise the packet is basic rate. The Viterbi detector restarts, the discriminator takes the strobe phase of
+   ``k_h`` with a free strobe gap, the lane seeks to ``k_h - 8`` (two symbols before the first payload bit), drops
+   the two header decisions that come out first, and delivers the rest as GFSK with BASIC_RATE on the first beat.
+   The correlation pass leaves the strobe gap of the window's last sample, which could otherwise drop the strobe at
+   ``k_h - 8``.
 
 Because the compare takes the peak's share of the window energy, the decision follows the modulation and not the
 level. At 700 to 1,900 LSB, clean EDR 2M packets reach 54 to 64 and basic-rate packets 11 to 28 in units of
@@ -293,26 +297,26 @@ model.
    * - common
      - sequencer
      - 0
-     - 136
+     - 152
    * - common
      - power monitor
-     - 136
+     - 152
      - 21
    * - common
      - discriminator
-     - 157
+     - 173
      - 132
    * - common
      - offset tracker
-     - 289
+     - 305
      - 16
    * - common
      - Viterbi detector
-     - 305
+     - 321
      - 216
    * - common
      - sync word correlator
-     - 521
+     - 537
      - 64
 
 .. list-table:: EDR 2M and EDR 3M
@@ -326,18 +330,18 @@ model.
    * - common
      - sequencer, power monitor, discriminator, offset tracker
      - 0
-     - 305
+     - 321
    * - gfsk (states ``search``, ``gfsk``, ``hold``)
      - Viterbi detector
-     - 305
+     - 321
      - 216
    * - gfsk
      - sync word correlator
-     - 521
+     - 537
      - 64
    * - dpsk (state ``dpsk``)
      - carrier unit
-     - 305
+     - 321
      - 152
 
 .. list-table:: LE 1M and LE 2M
@@ -351,23 +355,23 @@ model.
    * - common
      - sequencer, power monitor, discriminator
      - 0
-     - 289
+     - 305
    * - le_search (state ``le_search``)
      - preamble search
-     - 289
+     - 305
      - 298
    * - gfsk (states ``le_access``, ``gfsk``)
      - Viterbi detector
-     - 289
+     - 305
      - 216
    * - gfsk
      - access-address correlator
-     - 505
+     - 521
      - 64
 
-The records take 585 bits (BR, EDR 2M, EDR 3M) and 587 bits (LE 1M, LE 2M) of the 640. Without the shared regions
-EDR would need 737 bits and LE 867. At four lanes the record shrinks to eight words (512 bits), so 73 to 75 bits of
-each mode must then stay in per-context flip-flops. The sequencer's own 136 bits are:
+The records take 601 bits (BR, EDR 2M, EDR 3M) and 603 bits (LE 1M, LE 2M) of the 640. Without the shared regions
+EDR would need 753 bits and LE 883. At four lanes the record shrinks to eight words (512 bits), so 89 to 91 bits of
+each mode must then stay in per-context flip-flops. The sequencer's own 152 bits are:
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +388,7 @@ each mode must then stay in per-context flip-flops. The sequencer's own 136 bits
      - NCO frequency removed by the discriminator, signed, 1/65536 cycle per sample
    * - anchor
      - 16
-     - ``k_h`` (BR, EDR), or decisions since the replay (``le_access``)
+     - ``k_a`` (BR, EDR), or decisions since the replay (``le_access``)
    * - window_last
      - 16
      - last sample of the sync window
@@ -421,6 +425,9 @@ each mode must then stay in per-context flip-flops. The sequencer's own 136 bits
    * - resume
      - 16
      - first sample of the search after a late end
+   * - header_end
+     - 16
+     - ``k_h``, the 44th strobe after the match (BR, EDR)
 
 The model check saves the record, clears every unit, restores the record and warms up after every 7th and every
 37th read, and requires the same beats as a run without switches in every mode, with and without a MAXLEN end
@@ -445,8 +452,8 @@ Counted in sample reads, a rate switch from the read of ``s0 + 88`` until the re
      - 113 to 129
      - 32 warm-up, ``89 - tau`` samples from ``s0 + tau`` to ``s0 + 88``
    * - basic-rate replay instead
-     - 173
-     - 32 warm-up, 141 samples from ``k_h - 8`` to ``k_h + 132``
+     - 167 to 181
+     - 32 warm-up, 135 to 149 samples from ``k_h - 8`` to ``k_a + 132``
    * - LE replay
      - 33 to 40
      - 32 warm-up, 1 to S samples from the peak to the done sample
@@ -643,8 +650,8 @@ Known weaknesses
   search after the timeout is late by up to 79 samples, which widens that window: the LE 2M packet of seed 201 at 20
   dB is lost at every offset, while with a return from the next sample it was found.
 - The timing can still change at a block end in the 16 samples after a sync-word match, because the hold takes
-  effect from k + 16, though a flat block does not move it. The header end ``k_h`` is taken from the strobes, so the
-  sync window and the basic-rate replay follow such a change. A hold from the match itself would need every block
+  effect from k + 16, though a flat block does not move it. The basic-rate replay counts from the strobes, so it
+  follows such a change, while the sync window stays at ``k_a``. A hold from the match itself would need every block
   end's phase to wait 16 samples, which in the model lost 8 of 216 packets at 20 dB and plus or minus 75 kHz against
   3. With the hold from k + 32, one BR packet at 20 dB and +75 kHz (seed 202) slipped by a bit. At
   k + 16 it decodes without error, but the window is narrower, not closed.

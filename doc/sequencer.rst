@@ -56,7 +56,7 @@ Index arithmetic is 16 bits and wraps. k is the sample index of the event, S the
      - action
    * - ``search``
      - match at the decision of strobe k
-     - ``gfsk`` with SOP pending, timing held from k + 16, anchor = k + 352 as an estimate
+     - ``gfsk`` with SOP pending, timing held from k + 16, anchor = k + 352
    * - ``le_search``
      - search done at k with phase tau and offset f
      - ``le_access``, f_nco = f, discriminator cleared and loaded with tau, detector and correlator cleared, seek
@@ -69,7 +69,7 @@ Index arithmetic is 16 bits and wraps. k is the sample index of the event, S the
      - late end at k
    * - ``gfsk`` (BR, EDR)
      - 44th symbol delivered, not basic rate, at the decision of strobe k
-     - anchor = k, the strobe that observes the last header bit
+     - header_end = k, the strobe that observes the last header bit
    * - ``gfsk`` (EDR)
      - 58th symbol delivered, not basic rate
      - ``hold``, window_last = anchor + 132
@@ -81,7 +81,8 @@ Index arithmetic is 16 bits and wraps. k is the sample index of the event, S the
      - ``dpsk``, carrier seeded with the correlator's frequency, seek to the first sync symbol
    * - ``hold``
      - otherwise
-     - ``gfsk`` with BASIC_RATE pending, detector cleared, two decisions dropped, seek to anchor - 8
+     - ``gfsk`` with BASIC_RATE pending, detector cleared, two decisions dropped, discriminator loaded with the
+       strobe phase of header_end and a free strobe gap, seek to header_end - 8
    * - ``gfsk``, ``hold``, ``dpsk``
      - second low power block in a row, at block end k
      - packet end with SYNC_LOSS, then back to the search
@@ -137,11 +138,8 @@ may return to, and its end stops reading.
    * - late end
      - resume
      - resume
-   * - EDR, ``gfsk`` or ``hold``, not basic rate, fewer than 44 symbols delivered
+   * - EDR, ``gfsk`` or ``hold``, not basic rate
      - anchor - 16
-     - anchor + 133
-   * - EDR, ``gfsk`` or ``hold``, not basic rate, 44 symbols or more delivered
-     - anchor - 8
      - anchor + 133
    * - ``search``, ``le_access`` or a packet state after a low power block
      - next stop
@@ -156,11 +154,11 @@ may return to, and its end stops reading.
      - closed
      -
 
-Until the 44th symbol the anchor is the estimate k + 352, and the strobes can still move by a change of the strobe
-phase taken at the match strobe and by one from a block end before the hold. Each change moves the strobes by -4 to
-+3 samples, so the strobe that sets the anchor lies at most 8 samples before the estimate, and the window starts 8
-samples earlier until then. It never moves back when the anchor is set, which the lane controller's
-``a_window_forward`` checks.
+The basic-rate seek returns to header_end - 8. The strobes can still move after the match, by a change of the
+strobe phase taken at the match strobe and by one from a block end before the hold, each by -4 to +3 samples, so
+header_end lies at most 8 samples before the anchor, and the window starts 16 samples before it. The window itself
+counts from the anchor, which is known at the match, so the lane controller sees a context's sync window end from
+the match on, also while the context is switched out.
 
 Next stop is the sample after the next block end, ``((j + 1) | 31) + 1`` for the newest first read j. The late end
 row applies alone. When both EDR rows apply, the earlier end is used. Because of the power row, reading stops behind every block end that can
@@ -233,8 +231,7 @@ offset tracker, record bits 288 to 273 in BR and EDR.
      - NCO frequency, signed
    * - anchor
      - 34:19
-     - header end strobe (BR, EDR), its estimate k + 352 until the 44th symbol, or decisions since the replay
-       (``le_access``)
+     - match strobe + 352 (BR, EDR), or decisions since the replay (``le_access``)
    * - window_last
      - 50:35
      - last sample of the sync window
@@ -271,11 +268,14 @@ offset tracker, record bits 288 to 273 in BR and EDR.
    * - resume
      - 135:120
      - first sample of the search after the late end
+   * - header_end
+     - 151:136
+     - strobe of the last header bit (BR, EDR), from the 44th symbol on
    * - block_sum
-     - 154:136
+     - 170:152
      - power sum of the open block
    * - low_blocks
-     - 156:155
+     - 172:171
      - low blocks in a row, saturating at 2
    * - centre
      - track 15:0

@@ -3,9 +3,9 @@ design = "build/eco5/design_900.json"
 patience = 3
 
 # Release 1.6 as the 900 MHz grade: the fourth lane repair (ECO 5) laid out
-# afresh at 1.111 ns in release 1.1's outline (layout E5G1), with 15 logic
-# cells swapped to SLVT by the grade's timing ECO (E5G1-V), so that the grade
-# also meets its clock with the router's multi-input switching delay counted.
+# afresh at 1.111 ns in release 1.1's outline (layout E5G1). The grade's
+# timing ECO runs on it as on earlier layouts, and swaps no cell, because the
+# router's timer with the multi-input switching delay reads E5G1 at +19.91 ps.
 # signoff/bdm_eco5.toml judges the same database at 850 MHz.
 [files]
 synth = "build/e5g/synth/bdm_top.v"
@@ -31,8 +31,8 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-min = 15
-max = 15
+min = 0
+max = 0
 
 [[goal]]
 figure = "cells_moved"

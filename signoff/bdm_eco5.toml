@@ -3,9 +3,9 @@ design = "build/eco5/design.json"
 patience = 3
 
 # Release 1.6 at 850 MHz: the fourth lane repair (ECO 5) laid out afresh in
-# release 1.1's outline, closed at the 900 MHz grade's clock, with the grade's
-# 15 Vt swaps (E5G1-V). As in release 1.5 the same database serves both
-# clocks; signoff/bdm_900_eco5.toml judges it at 900 MHz.
+# release 1.1's outline, closed at the 900 MHz grade's clock. As in release
+# 1.5 the database after the grade's timing ECO, which swaps no cell in this
+# layout, serves both clocks; signoff/bdm_900_eco5.toml judges it at 900 MHz.
 [files]
 synth = "build/e5g/synth/bdm_top.v"
 def = "build/e5g-eco1/final/bdm_top.def"
