@@ -293,7 +293,7 @@ They can leave the ``lc_`` port after STOPPED, ahead of every beat of a later se
 ``dsp_clk`` at 850 MHz or above, a context is STOPPED at most 12 ``ring_clk`` cycles after the edge that took its
 clear, and at the latest at the 15th ``ring_clk`` edge after the raw release of a ring reset. The two crossings
 take up to four ``dsp_clk`` and four ``ring_clk`` cycles of this, and the bound leaves the lane 64 ``dsp_clk``
-cycles. The lane took at most 56 in 6,000 disables at random points of the lane test's cases, with and without
+cycles. The lane took at most 50 in 6,000 disables at random points of the lane test's cases, with and without
 back-pressure (``make eco5-lane-timing``). ``lc_ready`` does not delay it.
 
 Resets

@@ -243,7 +243,7 @@ port adds at most NUM_LANES - 1 cycles per word when the other lanes also switch
        20% of cycles
      - 133 cycles
      - 168 cycles
-   * - whole lane on the lane test's cases at sample spacings of 1, 4, 16 and 50 cycles (88,854 switches,
+   * - whole lane on the lane test's cases at sample spacings of 1, 4, 16 and 50 cycles (88,853 switches,
        ``make eco5-lane-timing``), a second lane requesting the port in every cycle, no back-pressure
      - 80 to 84 cycles
      - 94 cycles

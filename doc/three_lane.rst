@@ -3,7 +3,7 @@ Three-lane derivative
 
 Releases 1.x have two lanes, eight channels and five SRAMs. The channelizer can feed twelve channels, so a chip
 that demodulates twelve at once takes release 2.0, a derivative with three lanes in a die plan of its own. It has
-release 1.5's function (release 1.1's with the three lane repairs) at ``NUM_LANES`` = 3 and runs at 850 MHz like
+release 1.6's function (release 1.1's with the four lane repairs) at ``NUM_LANES`` = 3 and runs at 850 MHz like
 release 1.1. Layout D3 was laid out from release 1.1's function, before the lane repairs. It is judged under its own
 configuration, ``bdm3``, whose locked limits equal those of ``bdm`` except for the cell ceiling, the outline and
 the aspect goal.
@@ -15,7 +15,7 @@ lanes. Only the top needs a change, because it defaults to two lanes and has 17 
 What changes
 ------------
 
-- RTL. The frozen RTL with the patches of ECO 1, ECO 2, ECO 3 and ECO 4 and one more patch, applied to a copy (``make
+- RTL. The frozen RTL with the patches of ECO 1 to ECO 5 and one more patch, applied to a copy (``make
   bdm3-src`` writes it to ``build/bdm3/src``). The patch sets the default of ``NUM_LANES`` to 3 and sizes ``scan_in`` and ``scan_out``
   from two new parameters, ``SCAN_CHAINS_DSP`` (24) and ``SCAN_CHAINS_RING`` (2). The top keeps its name.
   Sign-off elaborates the top with its defaults, so the default itself must change, and the equivalence check

@@ -425,6 +425,23 @@ and context-store survivors are those of release 1.4 (above). The third survives
   top-level bench no beat changes and no assertion fires. Why its runs never reach a moved start was not traced,
   so the mutant stays a survivor of the top-level bench.
 
+Release 1.6 bench
+-----------------
+
+Release 1.6 changes the bench through the patches in ``eco5/`` (the fourth lane repair's run record). The bench and
+its stimulus generator are those of release 1.5, and the stimulus is generated again from release 1.6's model. The
+new tests of the repair are in the model check and in the lane, sequencer and discriminator unit tests, not in this
+bench.
+
+Sign-off's function checks of release 1.6 (``make signoff-1.6-900``): every run passes, with
+``lane_samples_per_kcycle`` 1000, ``rate_switch_cycles`` 1025 and ``dual_switch_cycles`` 1235. Coverage is 99.33%
+of lines and 98.05% of branches. Mutants are 28 of 30 over all modules and 18 of 20 in control logic. The survivors
+are those of release 1.5: the look-ahead sweep starting at shift 1, the interpolator mutant, the context store's
+inverted reset value and the lane controller's window start taken in every cycle (above). The three-lane bench on
+the same function passes every run (1000, 1037, 1154). Its ``dual_switch`` run failed on a first form of the
+basic-rate mend, which moved the sync window with the strobes, because the lane controller then took two urgent
+contexts in the wrong order (``runs/eco5.rst``).
+
 What is not checked
 -------------------
 

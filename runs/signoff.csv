@@ -97,6 +97,23 @@ bdm_900_eco4,setup_slack_ns,0.021045
 bdm_900_eco4,synth_cells,106778
 bdm_900_eco4,timed_endpoints,92431
 bdm_900_eco4,wire_length_um,659069
+bdm_900_eco5,bench_dual_switch_cycles,1235
+bdm_900_eco5,bench_lane_samples_per_kcycle,1000
+bdm_900_eco5,bench_rate_switch_cycles,1025
+bdm_900_eco5,bench_traffic_end_ns,201136
+bdm_900_eco5,cell_area_um2,18235
+bdm_900_eco5,core_area_um2,33510.2
+bdm_900_eco5,die_area_um2,35540.7
+bdm_900_eco5,excepted_endpoints,2064
+bdm_900_eco5,exceptions,18
+bdm_900_eco5,hold_slack_ns,0.007462
+bdm_900_eco5,max_delays_ns,11.111
+bdm_900_eco5,period_ns,1.111
+bdm_900_eco5,power_mw,36.7722
+bdm_900_eco5,setup_slack_ns,0.028299
+bdm_900_eco5,synth_cells,107338
+bdm_900_eco5,timed_endpoints,92959
+bdm_900_eco5,wire_length_um,662332
 bdm_eco1,bench_dual_switch_cycles,1120
 bdm_eco1,bench_lane_samples_per_kcycle,1000
 bdm_eco1,bench_rate_switch_cycles,1025
