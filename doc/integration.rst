@@ -954,6 +954,64 @@ withdrawn for release 1.5, and these figures stand in its place (``signoff/pendi
 
 The views are in ``build/handoff-1.5`` (1,176 ps) and ``build/handoff-1.5-900`` (1,111 ps), both from E4G1-V.
 
+Release 1.6
+-----------
+
+Release 1.6 carries the fourth lane repair (``runs/eco5.rst``). Its settings are those of releases 1.3 to 1.5, and
+the chip sees these changes of function:
+
+- A packet after another on the same context is searched for as the first packet of a context is, because the
+  return to the search clears the discriminator's mean phase.
+- A basic-rate packet sent to an EDR context loses no payload bit at any start. The replay counts from the strobe
+  that observes the last header bit.
+- While the GFSK timing is free, the offset tracker decides each strobe against the discriminator's mean phase.
+  Clean BR, EDR 2M and EDR 3M packets are decoded at every start of a timing block at -75, 0 and +75 kHz for the
+  seeds run (``runs/eco5.rst``), and at 20 dB and plus or minus 75 kHz 0.3% of BR and EDR packets are missed
+  (seeds 200 to 399), against 0.7% in release 1.5. One clean EDR 2M packet in the 4,001 pairs run is missed at one
+  start, as in release 1.5.
+- Switch cost and reading stops are those of release 1.5, and a context is STOPPED at most 50 ``dsp_clk`` cycles
+  after its disable reaches the lane in the lane test, within the interface's 64.
+- Ports, field addresses, status bits and timing budgets are those of release 1.1.
+
+The layout is new (``runs/eco5_layout.rst``): one layout, E5G1, closed at 1,111 ps. The grade's timing ECO swaps no
+cell in it, so E5G1 as routed serves both clocks. It keeps release 1.1's die, pins, pin order and supply pins, and
+``make handoff-1.6`` holds each abstract to release 1.1's line for line. The clock gates are LVT and one buffer
+delays the whole tree at its root, so the clock at the port registers is release 1.1's again, and the drop-in
+claim for clock balance holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.1
+     - release 1.6, 850 MHz (E5G1)
+     - release 1.6, 900 MHz (E5G1)
+   * - mean ``dsp_clk`` port-register arrival SS / FF (target check)
+     - 257.8 / 158.0 ps
+     - 257.6 / 159.3 ps
+     - 257.6 / 159.3 ps
+   * - port-register skew (sign-off)
+     - 5.5 ps
+     - 9.5 ps
+     - 9.5 ps
+   * - worst drop at the shifted bumps VDD / VSS
+     - 2.20 / 2.72%
+     - 1.88 / 2.19%
+     - 1.97 / 2.28%
+   * - power at TT with the workload's traffic (sign-off)
+     - 34.3 mW
+     - 35.11 mW
+     - 36.77 mW
+   * - router's timer, switching delay counted, ``scan_en`` at 0: setup at SS, hold at FF
+     - +63.8 ps, not run
+     - +84.91 ps, +7.82 ps
+     - +19.91 ps, +7.82 ps
+
+Every interface lies within 3.0 ps of release 1.1's at SS and within 2.5 ps at FF. The views are in
+``build/handoff-1.6`` (1,176 ps) and ``build/handoff-1.6-900`` (1,111 ps), both from E5G1. Release 1.5's notes
+above still hold for its own layout.
+
 The figures in the sections above are release 1.1's unless a section names another release.
 
 Estimates

@@ -151,3 +151,25 @@ ps at 900 MHz), which serves both clocks. ``make signoff-1.5`` at 0084d75 ended 
 bdm_900_eco4: 29 passed`` (setup +21.0 ps at SS). ``make handoff-1.5`` wrote both sets from E4G1-V with every check passing. Release 1.5 is not signed off in full: in both runs our
 target check fails on the clock balance, the mean port-register clock at SS lying 10.0 ps after release 1.1's (12.1
 ps at the Wi-Fi input registers), against the 10 ps allowed.
+
+Release 1.6, fourth lane repair, 850 and 900 MHz
+------------------------------------------------
+
+Release 1.6 mends three faults that release 1.5 left in the lane (``runs/eco5.rst``): the return to the search
+clears the discriminator's mean phase, so the offset of one packet is not carried into the search for the next; the
+basic-rate replay counts from the strobe that observes the last header bit, with the discriminator loaded with that
+strobe's phase, so a basic-rate packet in an EDR context loses no bit at any start; and while the timing is free the
+offset tracker decides each strobe against the mean phase, so the transient at the start of a packet cannot lock it
+on one sign. The model check gains pairs of packets on one context, basic-rate packets at every start of a timing
+block and clean packets over seeds 1000 to 1299, and finds 4 of 1,200 packets at 20 dB and plus or minus 75 kHz
+missed (release 1.5: 8). The model, RTL and test changes are the patches in ``eco5/``, applied after those of the
+earlier ECOs to a copy of the tree. Release 1.5's files stay in the tree, and ``make signoff-1.5`` and ``make
+signoff-1.5-900`` still rebuild and judge it (last run at 0084d75 and 7fc5257), outside ``make signoff`` and CI.
+
+The function is laid out afresh as layout E5G1 (``runs/eco5_layout.rst``). Its clock gates are made LVT, the tree's
+leaf slew is pinned at 30 ps and one BUFx6f at the tree's root delays every sink alike, so the mean port-register
+clock is release 1.1's within 0.2 ps at SS and 1.2 ps at FF. The grade's timing ECO swaps no cell, and E5G1 serves
+both clocks. ``make signoff-1.6`` at 4e69403 ended ``SIGNOFF PASS bdm_eco5: 29 passed`` (setup +93.3 ps at SS, hold +7.5 ps at FF), and
+``make signoff-1.6-900`` at cfbfc2e ended ``SIGNOFF PASS bdm_900_eco5: 29 passed`` (setup +28.3 ps at SS, hold +7.5
+ps at FF). ``make handoff-1.6`` wrote both sets from E5G1 with every check passing. Release 1.6 is not signed off in full: in both
+runs our floorplan check fails on utilization, 64.3% of the core routed against the 64% it allows.

@@ -435,8 +435,8 @@ bench.
 
 Sign-off's function checks of release 1.6 (``make signoff-1.6-900``): every run passes, with
 ``lane_samples_per_kcycle`` 1000, ``rate_switch_cycles`` 1025 and ``dual_switch_cycles`` 1235. Coverage is 99.33%
-of lines and 98.05% of branches. Mutants are 28 of 30 over all modules and 18 of 20 in control logic. The survivors
-are those of release 1.5: the look-ahead sweep starting at shift 1, the interpolator mutant, the context store's
+of lines and 98.05% of branches. Mutants are 28 of 30 over all modules and 18 of 20 in control logic (29 of 30 in the
+850 MHz run's draw). The survivors are those of release 1.5: the look-ahead sweep starting at shift 1, the interpolator mutant, the context store's
 inverted reset value and the lane controller's window start taken in every cycle (above). The three-lane bench on
 the same function passes every run (1000, 1037, 1154). Its ``dual_switch`` run failed on a first form of the
 basic-rate mend, which moved the sync window with the strobes, because the lane controller then took two urgent

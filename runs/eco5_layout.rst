@@ -135,3 +135,55 @@ At 900 MHz the router's timer with the multi-input switching delay counted and `
 +19.91 ps (+20.16 ps without the switching delay), and fast-corner hold at +7.82 ps. The grade's timing ECO (``make
 e5g-eco``) therefore swaps no cell, and E5G1-V, the database that sign-off and the hand-off read at both clocks, is
 E5G1 as routed.
+
+Release 1.6 at 900 MHz
+----------------------
+
+``make signoff-1.6-900 SIGNOFF_RECORD=--record SIGNOFF_JOBS=6`` at cfbfc2e ended in 68 minutes, the rebuild of
+release 1.0's layout included (``runs/e5g1_900_signoff_excerpt.txt``)::
+
+   PASS  slack        36 of 36 items passed, 883 s
+   PASS  mutants      2 of 2 items passed, 3516 s
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF PASS bdm_900_eco5: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +28.3 ps at SS, +189.7 at TT and +247.6 at FF, hold +23.0, +14.9 and +7.5 ps, and the shift mode +286.1 ps
+at SS. Sign-off's mean ``dsp_clk`` arrival is 258.1 ps at SS and 159.0 ps at FF, and the port-register skew 9.5 ps.
+Power with the workload's traffic is 36.77 mW (release 1.5 at 900 MHz: 35.71 mW), and the drop at the assumed
+bumps 1.39% on VDD and 2.21% on VSS. The target check, the scan shift through all 17 chains, the four-state run and
+the drop at the assumed and the three shifted bump arrays (at most 1.97% VDD and 2.28% VSS) pass, each drop below
+release 1.1's. The floorplan check fails on utilization::
+
+   FAIL  utilization            64.3% of 33510 um2 (cells 18369, macros 3170)
+
+A first start of this run stopped in the frozen check, whose start was E5G1 itself ("frozen.start is the final
+layout itself"), because the grade's timing ECO had swapped no cell. The configuration now holds E5G1 to release
+1.1's abstract, as at 850 MHz. A run of the first form of the mends on an earlier E5G layout was stopped when that
+form was dropped.
+
+Release 1.6 at 850 MHz
+----------------------
+
+``make signoff-1.6 SIGNOFF_RECORD=--record SIGNOFF_JOBS=6`` at 4e69403 judged E5G1 with release 1.1's constraints
+and ended in 74 minutes (``runs/e5g1_850_signoff_excerpt.txt``)::
+
+   PASS  mutants      2 of 2 items passed, 3354 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS bdm_eco5: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +93.3 ps at SS, +254.7 at TT and +312.6 at FF, hold +23.0, +14.9 and +7.5 ps, and the shift mode +351.1 ps
+at SS. Power with the workload's traffic is 35.11 mW, and the drop at the assumed bumps 1.34% on VDD and 2.12% on
+VSS. Mutants are 29 of 30 and 18 of 20 in this run's draw. The target check with release 1.1's constraints passes
+(``acs`` +203.7 ps, ``nco`` +231.6 ps, every interface's clock as at 900 MHz), and so do the scan shift, the
+four-state run and the drop at the assumed and the three shifted bump arrays (at most 1.88% VDD and 2.19% VSS), each
+below release 1.1's. The floorplan check fails on utilization as at 900 MHz. The hand-off set at 850 MHz reads
++84.91 ps in the router's timer with the switching delay.
+
+Open and unchecked
+------------------
+
+- Utilization, 64.3% against our 64%. The clock-tree settings add buffers, and the repair at global route added
+  more hold buffers than in E4G1. No layout with less area was tried.
+- The tree's latency moves by whole levels with the placement, so the settings are centred for this netlist only.
+- The root buffer and the pinned slew were chosen from trials on the netlist of the first form of the mends, and
+  the final netlist was laid out once with them.

@@ -485,3 +485,52 @@ The record of each run names its causes and fixes.
      - 1 track on 1 edge
      - 0 judged
      - not read
+   * - E5G trial (release 1.6's function with the first two mends, release 1.5's settings)
+     - working copy of eco5/, not repeatable
+     - GDS; target check at 900 MHz: port registers +16.7 ps at SS and +13.0 ps at FF over release 1.1's, tree 8
+       to 9 levels deep (``runs/eco5_layout.rst``)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - E5G clock-tree trials (LVT gates, leaf slew aims 30 to 45 ps, root buffers BUFx4f and BUFx6f)
+     - working copies of eco5/, not repeatable
+     - GDS each; port registers from -14.0 to +38.8 ps at SS by the target check, the table in
+       ``runs/eco5_layout.rst``
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - E5G1 (release 1.6; make e5g-gds, then make e5g-eco, which swapped no cell)
+     - 4e69403
+     - GDS; target check at 900 MHz passes (port registers -0.2 ps at SS, +1.2 ps at FF); floorplan check fails on
+       utilization, 64.3%; router's timer with the switching delay +19.91 ps at 900 MHz
+     - +19.9 (flow, 1,111 ps)
+     - 0
+     - +7.82 at FF (router's timer)
+     - 3 congested edges after repair
+     - 0
+     - 18,235
+   * - E5G1 sign-off at 900 MHz (make signoff-1.6-900, 68 min)
+     - cfbfc2e
+     - whole sign-off PASS with 29 checks; own checks and the drop at every bump position pass but the floorplan
+       check's utilization (64.3%)
+     - +28.3 (sign-off, SS)
+     - 0
+     - +7.5 at FF (sign-off)
+     - 3 congested edges after repair
+     - 0 judged
+     - 18,235
+   * - E5G1 sign-off at 850 MHz (make signoff-1.6, 74 min)
+     - 4e69403
+     - E5G1 under release 1.1's constraints; whole sign-off PASS with 29 checks; own checks and the drop at every bump position pass but the floorplan check's utilization (64.3%); hand-off switching check +84.91 ps
+     - +93.3 (sign-off, SS)
+     - 0
+     - +7.5 at FF (sign-off)
+     - 3 congested edges after repair
+     - 0 judged
+     - 18,235

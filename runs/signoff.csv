@@ -180,3 +180,20 @@ bdm_eco4,setup_slack_ns,0.086046
 bdm_eco4,synth_cells,106778
 bdm_eco4,timed_endpoints,92431
 bdm_eco4,wire_length_um,659069
+bdm_eco5,bench_dual_switch_cycles,1234
+bdm_eco5,bench_lane_samples_per_kcycle,1000
+bdm_eco5,bench_rate_switch_cycles,1025
+bdm_eco5,bench_traffic_end_ns,212167
+bdm_eco5,cell_area_um2,18235
+bdm_eco5,core_area_um2,33510.2
+bdm_eco5,die_area_um2,35540.7
+bdm_eco5,excepted_endpoints,2064
+bdm_eco5,exceptions,18
+bdm_eco5,hold_slack_ns,0.007462
+bdm_eco5,max_delays_ns,11.176
+bdm_eco5,period_ns,1.176
+bdm_eco5,power_mw,35.1066
+bdm_eco5,setup_slack_ns,0.093299
+bdm_eco5,synth_cells,107338
+bdm_eco5,timed_endpoints,92959
+bdm_eco5,wire_length_um,662332
