@@ -628,6 +628,27 @@ the derivative now builds on release 1.5. Those checks::
 C21 passed all 32 in 16 minutes 19 seconds (``make ci`` counted 977 s) on a fresh clone of ec5734d with an empty
 home folder, while the 900 MHz hand-off set of release 1.5 was written beside it.
 
+C22 passed all 32 in 21 minutes 8 seconds (``make ci`` counted 1,266 s) on a fresh clone of 5f0027b with an empty
+home folder, beside the own checks of release 1.6's 850 MHz sign-off run. Release 1.6's stream replaces release
+1.5's, and the derivative now builds on release 1.6. Those checks::
+
+   eco5-design          pass        24.58         64
+   bdm3-design          pass        46.77         72
+   eco5-bench           pass       140.93       2385
+   e5g-flow-ci          pass       177.76       1624
+   bdm3-bench           pass       205.64       2706
+   bdm3-flow-ci         pass       247.70       2139
+   e5g-equiv            pass       260.44       3355
+   e5g-floorplan-check  pass        78.01        452
+   bdm3-equiv           pass       326.07       4800
+   bdm3-floorplan-check pass       128.37        588
+   eco5-unit            pass       703.11        402
+   e5g-early            pass       688.10       1477
+   bdm3-early           pass       722.26       2036
+   eco5-model-check     pass       395.69         53
+   eco5-fourstate       pass         0.82        143
+   32 passed, 0 failed
+
 Installation
 ------------
 
